@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+"""Writes the testbench's cases into tests/cases/ from the reference model.
+
+Each case is a $readmemh file of 128-bit records, one per line:
+
+  [127:120] kind
+    0x01 geometry table word: [113:112] station, [103:96] tube, [47:0] word
+    0x02 r-t table word:      [113:112] station, [103:96] bin,  [31:0] word
+    0x03 write CUT:           [21:0]
+    0x04 write ZREF:          [19:0]
+    0x05 hit-link word:       [31:0]
+    0x06 expected result:     [95:0]
+    0x07 set RUN
+    0x08 expected KEPT mask after the last candidate: [31:0]
+    0x09 expected register-file entry after the last candidate: [103:96] entry, [79:0] bits
+    0x0A expected LOADED count after the last candidate: [5:0]
+    0x0B wait until every expected result so far has arrived
+  a line of zeros ends the case.
+"""
+
+import argparse
+import math
+import random
+from pathlib import Path
+
+import hyacinth_cf_model as model
+
+# Chamber geometry in 10 um units
+STATION_Z = (100000, 280000, 460000)
+LAYERS = 8
+TUBES_PER_LAYER = 32
+TUBE_PITCH = 3000
+LAYER_PITCH = 2600
+TUBE_RADIUS_UM = 15000
+Z_REFERENCE = 280000
+ROAD_Y = (-48000, -46000, -44000)
+
+
+def tube_centre(station, tube):
+    layer = tube // TUBES_PER_LAYER
+    column = tube % TUBES_PER_LAYER
+    z = STATION_Z[station] + (layer - (LAYERS - 1) / 2) * LAYER_PITCH
+    y = ROAD_Y[station] + column * TUBE_PITCH + (TUBE_PITCH // 2 if layer % 2 else 0)
+    return int(round(y)), int(round(z))
+
+
+def geometry_tables(dead=()):
+    tables = []
+    for station in range(3):
+        words = []
+        for tube in range(256):
+            y, z = tube_centre(station, tube)
+            enabled = 0 if (station, tube) in dead else 1
+            words.append((y & 0xFFFFF) | ((z & 0xFFFFF) << 20) | (enabled << 40))
+        tables.append(words)
+    return tables
+
+
+def drift_radius_um(time_ns):
+    return min(14800.0, TUBE_RADIUS_UM * (time_ns / 700.0) ** 0.85)
+
+
+def rt_tables():
+    tables = []
+    for station in range(3):
+        words = []
+        for bin_index in range(256):
+            t0 = bin_index * 3.125
+            r0 = int(round(drift_radius_um(t0)))
+            r1 = int(round(drift_radius_um(t0 + 3.125)))
+            slope = max(0, min(1023, r1 - r0))
+            sigma = 60.0 + 140.0 * (1.0 - min(1.0, t0 / 700.0)) + 5.0 * station
+            weight = max(1, min(255, int(round(2 ** 20 / sigma ** 2))))
+            words.append((r0 & 0x3FFF) | (slope << 14) | (weight << 24))
+        tables.append(words)
+    return tables
+
+
+def drift_time_for(radius_um):
+    for code in range(1024):
+        if drift_radius_um((code + 0.5) * 0.78125) >= radius_um:
+            return code
+    return 1023
+
+
+class Track:
+    """A track y = a + b z + c z^2 in 10 um units, with its model formats."""
+
+    def __init__(self, rng):
+        self.b = rng.uniform(-0.08, 0.08)
+        self.c = rng.uniform(-4e-8, 4e-8)
+        # aim the track at the middle of each station's road
+        z_mid = STATION_Z[1]
+        y_mid = ROAD_Y[1] + TUBES_PER_LAYER * TUBE_PITCH / 2 + rng.uniform(-20000, 20000)
+        self.a = y_mid - self.b * z_mid - self.c * z_mid ** 2
+
+    def y(self, z):
+        return self.a + self.b * z + self.c * z * z
+
+    def slope(self, z):
+        return self.b + 2 * self.c * z
+
+    def seeds(self, rng, spread=1.0):
+        a = self.a + rng.gauss(0, 60) * spread
+        b = self.b + rng.gauss(0, 2e-4) * spread
+        c = self.c * (1 + rng.gauss(0, 0.1) * spread)
+        return (model.sat(int(round(a * 16)), 24),
+                model.sat(int(round(b * 2 ** 21)), 24),
+                model.sat(int(round(c * 2 ** 40)), 20))
+
+
+def track_hits(track, rng, outliers=0, limit=None):
+    hits = []
+    for station in range(3):
+        for tube in range(256):
+            y, z = tube_centre(station, tube)
+            offset = (y - track.y(z)) * 10.0
+            distance = abs(offset) * math.cos(math.atan(track.slope(z)))
+            if distance < TUBE_RADIUS_UM - 200:
+                radius = max(0.0, distance + rng.gauss(0, 80))
+                hits.append((station, tube, drift_time_for(radius)))
+    for _ in range(outliers):
+        station = rng.randrange(3)
+        near = [h for h in hits if h[0] == station]
+        if near:
+            base = rng.choice(near)
+            hits.append((station, base[1], rng.randrange(0, 900)))
+    rng.shuffle(hits)
+    if limit is not None:
+        hits = hits[:limit]
+    return hits
+
+
+class CaseWriter:
+    def __init__(self, geometry, rt_tables_words, cut, z_reference):
+        self.records = []
+        self.fitter = model.Fitter(geometry, rt_tables_words, cut, z_reference)
+        self.expected_count = 0
+        for station in range(3):
+            for tube in range(256):
+                self.record(0x01, (station << 112) | (tube << 96) | geometry[station][tube])
+            for bin_index in range(256):
+                self.record(0x02, (station << 112) | (bin_index << 96) | rt_tables_words[station][bin_index])
+        self.set_cut(cut)
+        self.set_z_reference(z_reference)
+        self.record(0x07, 0)
+
+    def record(self, kind, payload):
+        self.records.append((kind << 120) | payload)
+
+    def set_cut(self, cut):
+        self.fitter.cut = cut
+        self.record(0x03, cut)
+
+    def set_z_reference(self, z_reference):
+        self.fitter.z_reference = z_reference & 0xFFFFF if z_reference >= 0 else z_reference
+        self.fitter.z_reference = model.to_signed(z_reference & 0xFFFFF, 20)
+        self.record(0x04, z_reference & 0xFFFFF)
+
+    def words(self, words):
+        for word in words:
+            self.record(0x05, word)
+            self.fitter.word(word)
+            while self.expected_count < len(self.fitter.results):
+                self.record(0x06, model.result_word(self.fitter.results[self.expected_count]))
+                self.expected_count += 1
+
+    def candidate(self, seeds, hits, last=True):
+        words = [model.seed_word(model.WORD_SEED_A, seeds[0]),
+                 model.seed_word(model.WORD_SEED_B, seeds[1]),
+                 model.seed_word(model.WORD_SEED_C, seeds[2])]
+        for i, (station, tube, drift_time) in enumerate(hits):
+            words.append(model.hit_word(station, tube, drift_time, 1 if (last and i == len(hits) - 1) else 0))
+        self.words(words)
+
+    def wait(self):
+        self.record(0x0B, 0)
+
+    def readout(self):
+        self.wait()
+        self.record(0x08, self.fitter.last_kept_mask)
+        self.record(0x0A, len(self.fitter.last_entries))
+        for index, entry in enumerate(self.fitter.last_entries):
+            self.record(0x09, (index << 96) | entry.bits())
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            handle.write("// Generated by model/make_cases.py from the reference model; do not edit\n")
+            for value in self.records:
+                handle.write(f"{value:032x}\n")
+            handle.write("0" * 32 + "\n")
+
+
+def new_case(rng, cut=200 * 16, dead=()):
+    return CaseWriter(geometry_tables(dead), rt_tables(), cut, Z_REFERENCE)
+
+
+def case_basic(rng):
+    case = new_case(rng)
+    for _ in range(6):
+        track = Track(rng)
+        case.candidate(track.seeds(rng), track_hits(track, rng, outliers=1))
+    case.readout()
+    return case
+
+
+def case_workload(rng):
+    case = new_case(rng)
+    sizes = [model.ENTRIES, 1, 2, 3, model.ENTRIES, 16]
+    sizes += [rng.randint(4, model.ENTRIES) for _ in range(40)]
+    sizes += [model.ENTRIES] * 4
+    for size in sizes:
+        track = Track(rng)
+        hits = track_hits(track, rng, outliers=rng.randint(0, 2))
+        while len(hits) < size:
+            hits += track_hits(track, rng)
+        case.candidate(track.seeds(rng), hits[:size])
+    return case
+
+
+def case_rejection(rng):
+    """R1 and R3: the third rejection drops a hit, and a full register file
+    whose worst hit is the last one written."""
+    case = new_case(rng, cut=9 * 16)
+    track = Track(rng)
+    hits = track_hits(track, rng)[: model.ENTRIES - 3]
+    good = list(hits)
+    for station in range(3):
+        near = [h for h in good if h[0] == station]
+        hits.append((station, near[0][1], 40 + 60 * station))
+    case.candidate(track.seeds(rng), hits)
+    hits = track_hits(track, rng)
+    while len(hits) < model.ENTRIES - 1:
+        hits += track_hits(track, rng)
+    hits = hits[: model.ENTRIES - 1]
+    hits.append((hits[0][0], hits[0][1], 900))
+    case.candidate(track.seeds(rng), hits)
+    case.readout()
+    return case
+
+
+def case_far_residual(rng):
+    """R4: a residual beyond 8.2 mm competes with a smaller outlier."""
+    case = new_case(rng, cut=4 * 16)
+    track = Track(rng)
+    hits = track_hits(track, rng)[:12]
+    far = hits[0]
+    hits.append((far[0], far[1], 5))
+    hits.append((hits[1][0], hits[1][1], min(1023, hits[1][2] + 40)))
+    case.candidate(track.seeds(rng), hits)
+    case.readout()
+    return case
+
+
+def case_few_hits(rng):
+    """E3: one, two and three hits, and hits on two layers only."""
+    case = new_case(rng)
+    track = Track(rng)
+    hits = track_hits(track, rng)
+    for count in (1, 2, 3):
+        case.candidate(track.seeds(rng), hits[:count])
+    two_layers = [h for h in hits if h[0] == 0 and h[1] // TUBES_PER_LAYER in (1, 2)]
+    two_layers = two_layers * 3
+    case.candidate(track.seeds(rng), two_layers[:6])
+    one_station = [h for h in hits if h[0] == 1]
+    case.candidate(track.seeds(rng), one_station)
+    case.candidate(track.seeds(rng), [(3, 5, 100)])
+    case.readout()
+    return case
+
+
+def case_framing(rng):
+    """E4 and the restart rules: a missing last flag, ENTRIES + 4 hits,
+    station code 3, seeds out of order and stray words before a seed."""
+    case = new_case(rng)
+    track = Track(rng)
+    hits = track_hits(track, rng)
+    while len(hits) < model.ENTRIES + 4:
+        hits += track_hits(track, rng)
+    case.candidate(track.seeds(rng), hits[:6], last=False)
+    case.candidate(track.seeds(rng), hits[: model.ENTRIES + 4])
+    bad = hits[:5] + [(3, 17, 100)] + hits[5:8]
+    case.candidate(track.seeds(rng), bad)
+    seeds = track.seeds(rng)
+    case.words([model.hit_word(0, 1, 2, 0), model.seed_word(model.WORD_SEED_B, seeds[1])])
+    case.words([model.seed_word(model.WORD_SEED_A, seeds[0]), model.seed_word(model.WORD_SEED_C, seeds[2])])
+    case.candidate(seeds, hits[:7])
+    case.words([model.seed_word(model.WORD_SEED_A, seeds[0]), model.seed_word(model.WORD_SEED_B, seeds[1]),
+                model.seed_word(model.WORD_SEED_C, seeds[2])] +
+               [model.hit_word(*h, 0) for h in hits[:4]] +
+               [model.seed_word(model.WORD_SEED_B, seeds[1])])
+    case.candidate(seeds, hits[:5])
+    case.readout()
+    return case
+
+
+def case_settings(rng):
+    """Cut and reference plane written between candidates and in mid-candidate."""
+    case = new_case(rng)
+    track = Track(rng)
+    hits = track_hits(track, rng, outliers=2)
+    seeds = track.seeds(rng)
+    words = [model.seed_word(model.WORD_SEED_A, seeds[0]), model.seed_word(model.WORD_SEED_B, seeds[1]),
+             model.seed_word(model.WORD_SEED_C, seeds[2])]
+    words += [model.hit_word(*h, 1 if i == len(hits) - 1 else 0) for i, h in enumerate(hits)]
+    case.words(words[:6])
+    case.set_cut(16)
+    case.set_z_reference(100000)
+    case.words(words[6:])
+    case.candidate(track.seeds(rng), hits)
+    case.set_z_reference(460000)
+    case.candidate(track.seeds(rng), hits)
+    case.readout()
+    return case
+
+
+def case_dead_tubes(rng):
+    """Tubes flagged as disabled are loaded and never fitted."""
+    track = Track(random.Random(7))
+    hits = track_hits(track, random.Random(8))
+    dead = {(h[0], h[1]) for h in hits[:3]}
+    case = new_case(rng, dead=dead)
+    case.candidate(track.seeds(rng), hits)
+    case.readout()
+    return case
+
+
+CASES = {
+    "basic": case_basic,
+    "workload": case_workload,
+    "rejection": case_rejection,
+    "far_residual": case_far_residual,
+    "few_hits": case_few_hits,
+    "framing": case_framing,
+    "settings": case_settings,
+    "dead_tubes": case_dead_tubes,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--seed", type=int, default=2026)
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for index, (name, builder) in enumerate(CASES.items()):
+        case = builder(random.Random(args.seed + index))
+        case.write(out / f"{name}.mem")
+        print(f"{name}: {len(case.records)} records, {case.expected_count} results")
+
+
+if __name__ == "__main__":
+    main()
