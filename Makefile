@@ -1,0 +1,36 @@
+# Hyacinth-CF build and sign-off
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG = signoff/hyacinth_cf.toml
+JOBS ?= 8
+
+include flow/flow.mk
+
+.PHONY: all cases check-generated bench mutants ci signoff
+
+all: flow-place-gp
+
+# Generated sources
+cases:
+	$(PYTHON) model/make_cases.py
+	$(PYTHON) model/make_rtl_tables.py
+
+# The committed cases and tables must be what the model writes today.
+check-generated:
+	@rm -rf build/generated && mkdir -p build/generated/cases
+	$(PYTHON) model/make_cases.py --out build/generated/cases > /dev/null
+	diff -r tests/cases build/generated/cases --exclude='*.tcl'
+	@echo "generated cases match the model"
+
+# Testbench on the RTL, with the lock and design.json
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
+
+ci: check-generated bench ci-flow
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/hyacinth_cf

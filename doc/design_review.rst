@@ -1,0 +1,171 @@
+=========================
+Hyacinth-CF design review
+=========================
+
+The plan was reviewed against the requirements before any design work, and
+each fault below was shown with a concrete failing case. Rows R, E and B come
+from that review (ordinary operation, errors and mode changes, budgets).
+Rows S come from a second reading of the specification. Every row names the
+test or run that covers it. Testbench runs are named by their ``+test``
+value, and their cases are generated from the reference model. Runs marked
+planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Rejection ranks hits on each pass's residuals and applies the drop
+       from the next pass. So a, b and c come from a fit that still holds
+       the hit that the third rejection drops, while chi-square does not.
+     - high
+     - None in the design, since ranking at the final track needs a fourth
+       pass (about 2.5 n + 146 cycles, over budget). The specification
+       states which hits and which track each result field covers.
+     - testbench ``rejection`` (third rejection drops a hit, checked field
+       by field against the model)
+   * - R2
+     - Lane depth, drain and a sequential LDL\ :sup:`T` solve with two-cycle
+       multiplies do not fit a 40-cycle iteration. 24 hits come out at about
+       215 cycles against 200.
+     - high
+     - Pass 1 trails the loader, an iteration gets 42 cycles, and the solver
+       has two pipelined multipliers and a table-seeded Newton reciprocal.
+       The specification derives the budget, and the schedule is filled in
+       from the RTL.
+     - testbench ``workload`` (latency margin at least 0 with 1, 2, 3, 16
+       and ``ENTRIES`` hits)
+   * - R3
+     - One rejection read port cannot follow two lane writes per cycle, and
+       a read in the write cycle returns the old residual.
+     - medium
+     - The scan reads entry i no earlier than the cycle its write is
+       presented, one entry a cycle, and ends before the solver for every n
+       up to 32.
+     - testbench ``rejection`` (full register file, worst hit written last)
+   * - R4
+     - A 14-bit residual holds only 8.2 mm, so a far hit wraps and the wrong
+       hit is dropped.
+     - medium
+     - Residual is 16 bits, signed and saturated. The station code left the
+       entry to make room.
+     - testbench ``far_residual``
+   * - R5
+     - A readout of the last candidate (72 reads) outlasts a candidate, so
+       under traffic it mixes two candidates.
+     - low
+     - Readout is served only while stopped, otherwise SLVERR.
+     - testbench ``registers`` (readout while running and while stopped)
+   * - E1
+     - A core reset alone leaves the AXI slave taking transfers that nobody
+       answers, and the master hangs.
+     - high
+     - The AXI side sees the core reset first, holds its ready outputs low
+       and answers accesses already taken with SLVERR.
+     - testbench ``core_reset`` (AXI write in flight, access in the first
+       cycle after release)
+   * - E2
+     - An AXI reset alone can corrupt a write through the bridge, and a
+       stale read completion can answer the next read.
+     - high
+     - AXI flops feeding the bridge clear synchronously, the bridge has its
+       own AXI-reset state and drops old completions, and the slave waits
+       for the bridge to be idle.
+     - testbench ``axi_reset`` (during a table write and a table read, then
+       read-back)
+   * - E3
+     - With two kept hits the matrix is rank 2, but rounding leaves a third
+       pivot of one LSB, and a full-scale update leaves with clean status.
+     - medium
+     - The solve is skipped with fewer than three kept hits and fails on a
+       pivot below 1/64 of its diagonal, both setting fit failure.
+       Rejection never leaves fewer than three kept hits.
+     - testbench ``few_hits`` (one, two and three hits, two layers, one
+       station) and ``dead_tubes``
+   * - E4
+     - The hit link cannot recover after a core reset mid-candidate or a
+       missing last flag, and hits past ``ENTRIES`` wrap the write pointer.
+     - medium
+     - Every word carries a type, the parser restarts at the next seed a,
+       loading stops at ``ENTRIES``, and each case sets a status bit.
+     - testbench ``framing`` and ``core_reset``
+   * - E5
+     - SRAM enables cleared asynchronously can move inside the macro's setup
+       and hold window, and a scanned-in write enable can write a row on
+       leaving shift.
+     - low
+     - Enables clear synchronously and are held off in test mode, and the
+       test sequence asserts ``rst_n`` before ``test_mode`` falls.
+     - four-state reset simulation and scan shift simulation exit sequence
+       (both planned)
+   * - B1
+     - At 54% of the synthesized netlist the core can be narrower than the
+       north row of macros, which then does not fit.
+     - high
+     - Utilization is counted on the scan-replaced netlist, macros stand
+       5 um apart, and a core under 1,619.6 um is held at that width with
+       the utilization miss listed.
+     - CI floorplan check, utilization of the first synthesis
+   * - B2
+     - A 24-bit multiply-accumulate needs about 7.0 of the 7.05 ns
+       available, so solver steps cannot be single-cycle.
+     - high
+     - As R2. Multiplies over about 16-bit operands take two pipeline
+       stages.
+     - placed timing at the slow corner, testbench ``workload``
+   * - B3
+     - Register-file select copies drive more than the kit's fanout limit
+       of 8, and the file needs more cells than planned.
+     - medium
+     - Selects are buffered to at most 8 loads, and the estimate was
+       raised.
+     - sign-off electrical checks, register-file port report (planned)
+   * - B4
+     - The unit estimates fall below what their widths need without a
+       full-adder cell.
+     - medium
+     - Each unit is now derived from its widths, which gives about 70,000
+       cells. The first synthesis sets ``ENTRIES`` or corrects the planned
+       size.
+     - first synthesis cell count by unit, in the run records
+   * - S1
+     - A core reset during a table write clears the SRAM enables while
+       address or data change, so a different word can be written.
+     - high
+     - Reset assertion is synchronized. The SRAM enables drop first while
+       address and data hold, and the core reset follows.
+     - testbench ``core_reset`` (table read-back), four-state reset
+       simulation (planned)
+   * - S2
+     - An asynchronous core reset can drop an AXI ready output in the middle
+       of a handshake.
+     - high
+     - Reset assertion is synchronized, and the AXI ready outputs fall on
+       an axi_clk edge before the core reset.
+     - testbench ``core_reset``
+   * - S3
+     - The z origin of a, b and c on the links was undefined, so model and
+       RTL could disagree on every result.
+     - medium
+     - a, b and c are at z = 0 of the geometry tables, converted to the
+       reference plane at the start and back at the end, with the cycles in
+       the schedule.
+     - testbench ``settings`` (three reference planes), and every
+       testbench run compares a, b and c with the model
+   * - S4
+     - A restart after a missing last flag can mix two candidates.
+     - medium
+     - The seed a is held, the open candidate finishes with the framing
+       bit, and the seed is then taken as the next candidate's first word.
+     - testbench ``framing``
+   * - S5
+     - Writing CUT or ZREF while a candidate runs can change it mid-fit.
+     - medium
+     - Both are copied when seed a is taken and used for that candidate
+       only.
+     - testbench ``settings`` (writes in mid-candidate)

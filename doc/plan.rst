@@ -1,0 +1,910 @@
+================================
+Hyacinth-CF design specification
+================================
+
+Design
+======
+
+Hyacinth-CF fits one muon track candidate at a time in the bending plane of a
+three-station drift-tube chamber. The track is the parabola
+y = a + b z + c z\ :sup:`2`, and the block refines the first-stage road (the
+seeds a, b and c) against the drift circles of the candidate's hits. It is one
+flat hard block, ``hyacinth_cf``, in IHP SG13G2 with the kit's standard cells
+and six single-port SRAMs, clocked at 137.5 MHz.
+
+A candidate arrives on the hit link as three seed words and then one word per
+hit. The hit ingress parses the words, and for each hit the loader reads the
+tube's center (y, z) and flags from its station's geometry SRAM and the
+calibration of its drift-time bin from the station's r-t SRAM. The loader
+interpolates the drift radius and writes one entry of the hit register file.
+
+The fit then runs three iterations. In each one the two residual lanes
+evaluate the current track at each entry, write its residual back
+and send their products to the normal-matrix accumulator. The solver factors
+the 3 x 3 normal matrix (LDL\ :sup:`T`) and applies one Gauss-Newton update to
+the track. At the same time the rejection unit scans the new residuals, sums
+chi-square and drops the worst hit if it lies above the programmed cut. After
+the third iteration the track is converted back to z = 0 and the result (a,
+b, c, chi-square, hits kept and four status bits) leaves on the result link.
+Only then does the hit link take the next candidate, so exactly one candidate
+is in flight.
+
+The AXI4-Lite port reaches the control registers, the six tables and a
+readout of the register file. All registers live in the core clock domain.
+The AXI clock domain holds only the protocol engine, and a bridge carries each
+access into the core domain. Ports, registers and their rules are given in the
+Hyacinth-CF interface specification.
+
+The arithmetic is fixed to the bit. The reference model
+(``model/hyacinth_cf_model.py``) computes each value below as an integer of
+the stated width, and the RTL must produce the same integer at each step.
+The model's functions are named where they apply.
+
+Formats
+=======
+
+Coordinates are in units of 10 um and the track's offset in units of
+0.625 um (10 um / 16). All signed quantities are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - Quantity
+     - Bits
+     - Type
+     - Unit and meaning
+   * - y, z (tube center)
+     - 20
+     - signed
+     - 10 um
+   * - tube flags
+     - 8
+     - unsigned
+     - flags[0] = 1 when the tube is enabled, other bits unused
+   * - drift time
+     - 10
+     - unsigned
+     - 0.78125 ns. Bits [9:2] are the r-t bin (3.125 ns) and bits [1:0] the
+       fraction within it.
+   * - r0, radius
+     - 14
+     - unsigned
+     - 1 um
+   * - r-t slope
+     - 10
+     - unsigned
+     - 1 um per bin
+   * - weight
+     - 8
+     - unsigned
+     - 2\ :sup:`20` / sigma\ :sup:`2` with sigma in um (sigma = 100 um
+       gives 105)
+   * - a, offset A
+     - 24
+     - signed
+     - 0.625 um
+   * - b, slope B
+     - 24
+     - signed
+     - dy/dz, LSB 2\ :sup:`-21`
+   * - c, curvature C
+     - 20
+     - signed
+     - y = c 2\ :sup:`-40` z\ :sup:`2` with y and z in 10 um
+   * - z_ref (ZREF)
+     - 20
+     - signed
+     - 10 um
+   * - residual
+     - 16
+     - signed
+     - 1 um, saturated
+   * - cut, weighted residual
+     - 22
+     - unsigned
+     - 1/16 of one (residual / sigma)\ :sup:`2`
+   * - chi-square
+     - 18
+     - unsigned
+     - 1/16, saturated
+   * - hits kept
+     - 6
+     - unsigned
+     - count
+
+The track on the links (a, b, c) is given at z = 0 of the geometry tables.
+Inside the fitter the same three formats (A, B, C) describe the track at the
+reference plane z_ref, so that the distances the lanes multiply are short.
+
+The geometry SRAM word is {flags[7:0], z[19:0], y[19:0]} (48 bits). The r-t
+SRAM word is {weight[7:0], slope[9:0], r0[13:0]} (32 bits). A register-file
+entry has 80 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Written by
+   * - y
+     - [19:0]
+     - loader
+   * - z
+     - [39:20]
+     - loader
+   * - radius
+     - [53:40]
+     - loader
+   * - weight
+     - [61:54]
+     - loader
+   * - tube flag
+     - [62]
+     - loader
+   * - residual
+     - [78:63]
+     - loader (zero), then either lane
+   * - sign
+     - [79]
+     - loader (zero), then either lane. 1 when the tube center lies below
+       the track.
+
+The station code is not kept in the entry, because nothing after the loader
+needs it. A residual can reach the full tube radius (about 16.4 mm), so the
+residual field is 16 bits and saturates.
+
+Fit arithmetic
+==============
+
+Rounding and saturation
+-----------------------
+
+Two operators appear in the formulas below.
+
+``rna(x, k)`` divides x by 2\ :sup:`k` and rounds to nearest, ties away from
+zero. For k <= 0 it is a left shift by -k. For example rna(5, 1) = 3,
+rna(-5, 1) = -3 and rna(-4, 1) = -2. In hardware this is (x + 2\ :sup:`k-1`)
+>> k on the magnitude, with the sign put back.
+
+``satN(x)`` clamps x to the range of an N-bit signed number. ``satuN(x)``
+clamps to 0 .. 2\ :sup:`N` - 1.
+
+Any value the formulas do not saturate is carried at a width where it cannot
+wrap, and the tables give that width. Widths marked "u" are unsigned.
+
+Loading
+-------
+
+For a hit with station s, tube index t and drift time d, the loader reads
+geometry word t and r-t word d[9:2] of station s. The entry gets y, z, the
+weight, the tube flag flags[0] and the radius
+
+   radius = min(16383, r0 + ((slope x d[1:0] + 2) >> 2))
+
+which needs 15 bits before the clamp. Residual and sign are written as zero.
+This is ``load_entry()`` in the model.
+
+Reference plane
+---------------
+
+At the start of a candidate the seeds are moved to z_ref
+(``seeds_to_reference()``), and after the third update the track is moved
+back to z = 0 (``reference_to_origin()``). With
+zsq = rna(z_ref\ :sup:`2`, 16) (23u):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Value
+     - Formula
+     - Width before saturation
+   * - B
+     - sat24(b + rna(c z_ref, 18))
+     - 25
+   * - A
+     - sat24(a + rna(b z_ref, 17) + rna(c zsq, 20))
+     - 27
+   * - C
+     - c
+     -
+   * - b (result)
+     - sat24(B - rna(C z_ref, 18))
+     - 25
+   * - a (result)
+     - sat24(A - rna(B z_ref, 17) + rna(C zsq, 20))
+     - 27
+   * - c (result)
+     - C
+     -
+
+The two conversions are not exact inverses. A candidate that is never
+updated returns its seeds moved to z_ref and back, which can differ from the
+seeds by rounding.
+
+Residual lane
+-------------
+
+Each lane evaluates one entry per cycle at the track (A, B, C). This is
+``lane()`` in the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Value
+     - Formula
+     - Width
+   * - dz
+     - sat20(z - z_ref)
+     - 20 (21 before)
+   * - half_bend
+     - rna(C dz, 19)
+     - 21
+   * - mid_slope
+     - sat24(B + half_bend)
+     - 24 (25 before)
+   * - local_slope
+     - sat24(mid_slope + half_bend)
+     - 24 (25 before)
+   * - predicted
+     - A + rna(mid_slope dz, 17)
+     - 27
+   * - dy
+     - sat21(16 y - predicted)
+     - 21 (27 before)
+   * - index
+     - min(127, \|local_slope\| >> 16)
+     - 7u
+   * - kcos, cos2
+     - slope table at index
+     - 10u, 9u
+   * - distance
+     - rna(dy kcos, 10)
+     - 21
+   * - sign
+     - 1 when distance < 0
+     - 1
+   * - residual
+     - sat16(\|distance\| - radius)
+     - 16 (21 before)
+   * - r
+     - residual, negated when sign = 1
+     - 17
+   * - u
+     - sat12(rna(dz, 8))
+     - 12
+   * - u2
+     - rna(u u, 10)
+     - 13u
+   * - P0 = g
+     - weight cos2
+     - 17u
+   * - P1
+     - rna(g u, 10)
+     - 19
+   * - P2
+     - rna(g u2, 10)
+     - 19u
+   * - P3
+     - rna(P1 u2, 10)
+     - 21
+   * - P4
+     - rna(P2 u2, 10)
+     - 21u
+   * - v0
+     - weight kcos
+     - 18u
+   * - v1
+     - rna(v0 u, 10)
+     - 20
+   * - v2
+     - rna(v0 u2, 10)
+     - 20u
+   * - Q0
+     - rna(r v0, 10)
+     - 24
+   * - Q1
+     - rna(r v1, 10)
+     - 25
+   * - Q2
+     - rna(r v2, 10)
+     - 26
+
+The slope table holds kcos = 640 cos(theta) and cos2 = 400
+cos\ :sup:`2`\ (theta) at the center of each slope bin of width 1/32, for
+\|tan(theta)\| up to 4. Both are generated from the model, and the RTL
+instantiates the generated module without editing it. The distance from the
+parabola to the tube center is the vertical offset dy times cos(theta), so
+``distance`` is in um. With the Jacobian row of a hit equal to a scale factor
+times (1, u, u\ :sup:`2`), the normal matrix has only five distinct sums.
+
+Each entry gets its residual and sign written back in each pass, kept or not.
+The products of an entry that is not kept are zero.
+
+Accumulation
+------------
+
+The accumulator sums the products of the kept entries of one pass:
+S0 .. S4 from P0 .. P4 (28 bits signed each) and T0 .. T2 from Q0 .. Q2
+(32 bits signed each). At 32 entries S4 stays below 2\ :sup:`26` and every
+T sum below 2\ :sup:`30` in magnitude, so the sums cannot wrap.
+
+Solve and update
+----------------
+
+This is ``ldlt_solve()`` and the update in ``fit()``. First both sides are
+brought to block floating point. With kN = max(0, bitlength(max(\|S0\|,
+\|S2\|, \|S4\|)) - 15), each si = sat17(rna(Si, kN)). The right-hand side
+gets a separate kT from the largest of \|T0\|, \|T1\|, \|T2\|, and each
+ti = sat17(rna(Ti, kT)).
+
+The reciprocal of a positive value v returns a mantissa r and an exponent e
+with 1/v close to r 2\ :sup:`-(15+e)`. It takes e = bitlength(v) - 1 and
+normalizes v to a mantissa m in [2\ :sup:`15`, 2\ :sup:`16`) (a left shift,
+or rna for a right shift, and if that rounds up to 2\ :sup:`16` then
+m = 2\ :sup:`15` and e grows by one). The seed table gives
+seed = round(2\ :sup:`30` / m) at the center of bin m[14:8] (15u). One
+Newton-Raphson step follows: error = 2\ :sup:`31` - m seed (31u),
+correction = rna(error, 15) (16u) and r = rna(seed correction, 15) (16u,
+2\ :sup:`14` to 2\ :sup:`15`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 54 22
+
+   * - Value
+     - Formula
+     - Width
+   * - (stop)
+     - fail when s0 < 1
+     -
+   * - r0, e0
+     - reciprocal of s0
+     - 16u, 5u
+   * - c11, c12, c22
+     - rna(s1 s1, 15), rna(s1 s2, 15), rna(s2 s2, 15)
+     - 19
+   * - c1t, c2t
+     - rna(s1 t0, 15), rna(s2 t0, 15)
+     - 19
+   * - l10, l20
+     - sat18(rna(s1 r0, e0 + 1)), sat18(rna(s2 r0, e0 + 1))
+     - 18 (32 before)
+   * - z0
+     - sat24(rna(t0 r0, e0 + 3))
+     - 24 (32 before)
+   * - d1, e12, f22
+     - sat18(s2 - rna(c11 r0, e0)), sat18(s3 - rna(c12 r0, e0)),
+       sat18(s4 - rna(c22 r0, e0))
+     - 18 (34 before)
+   * - y1, y2a
+     - sat18(t1 - rna(c1t r0, e0)), sat18(t2 - rna(c2t r0, e0))
+     - 18 (34 before)
+   * - (stop)
+     - fail when d1 < 1 or 64 d1 < s2
+     -
+   * - r1, e1
+     - reciprocal of d1
+     - 16u, 5u
+   * - cee, cey
+     - rna(e12 e12, 15), rna(e12 y1, 15)
+     - 21
+   * - l21
+     - sat18(rna(e12 r1, e1 + 1))
+     - 18 (33 before)
+   * - z1
+     - sat24(rna(y1 r1, e1 + 3))
+     - 24 (33 before)
+   * - d2, y2
+     - sat18(f22 - rna(cee r1, e1)), sat18(y2a - rna(cey r1, e1))
+     - 18 (36 before)
+   * - (stop)
+     - fail when d2 < 1 or 64 d2 < s4
+     -
+   * - r2, e2
+     - reciprocal of d2
+     - 16u, 5u
+   * - x2
+     - sat24(rna(y2 r2, e2 + 3))
+     - 24 (33 before)
+   * - x1
+     - sat24(z1 - rna(l21 x2, 14))
+     - 24 (28 before)
+   * - x0
+     - sat24(z0 - rna(l10 x1, 14) - rna(l20 x2, 14))
+     - 24 (29 before)
+   * - delta A, B, C
+     - sat32(rna(x0, 2 + kN - kT)), sat32(rna(x1, 3 + kN - kT)),
+       sat32(rna(x2, 2 + kN - kT))
+     - 32
+   * - new track
+     - sat24(A + delta A), sat24(B + delta B), sat20(C + delta C)
+     - 24, 24, 20
+
+Note that z0 and z1 here are forward-substitution values and have nothing to
+do with z_ref. The shift 2 + kN - kT can be negative, in which case rna
+shifts left before the saturation.
+
+The pivot test is the fit-failure rule for a matrix that is nearly rank
+deficient. With two kept hits, or hits on two layers only, rounding can leave
+a small positive pivot, and the update would then be a full-scale jump. So a
+pivot below 1/64 of its diagonal element stops the solve. A failed solve
+leaves the track unchanged and sets the fit-failure bit of the result.
+
+Rejection
+---------
+
+For each kept entry the rejection unit forms the weighted residual
+
+   x = min(2\ :sup:`22` - 1, rna(weight residual\ :sup:`2`, 16))
+
+(38u before the clamp) and sums chi-square over the kept entries (27u at
+32 entries). It also finds the largest x and its entry, taking the first in
+entry order on a tie. After the last entry, if more than three entries are
+kept and the largest x is above the cut (strictly), that entry is cleared
+from the kept mask and its x is subtracted from chi-square. At most one hit
+is dropped per iteration, and the rejection never leaves fewer than three
+kept hits. At the reset value of the cut (2\ :sup:`22` - 1) no hit is ever
+dropped.
+
+For example, with sigma = 100 um (weight 105) and a residual of 400 um,
+x = rna(105 x 160000, 16) = 256, which is chi-square 16. A cut of 144
+(chi-square 9) drops that hit.
+
+Iterations and result
+=====================
+
+The kept mask starts as the tube flags of the loaded entries. A hit that
+was dropped, or whose tube is disabled, stays in the register file and keeps
+its entry number, but adds nothing to the sums. Iteration k (k = 1, 2, 3)
+runs in this order:
+
+1. Pass k evaluates the track of update k - 1 (update 0 is the seed track)
+   at each loaded entry, writes the residuals and signs back, and sums the
+   products of the entries kept so far.
+2. If at least three entries are kept, the solver runs. Otherwise it is
+   skipped. A skipped or failed solve leaves the track as it was and sets the
+   fit-failure bit.
+3. Update k replaces the track when the solve succeeded.
+4. Rejection k scans the residuals of pass k, forms chi-square over the
+   entries kept so far, and may drop one of them. The count that gates
+   steps 2 and 4 is the count before rejection k. The drop takes effect from
+   pass k + 1.
+
+There is no fourth pass. The result fields therefore cover different things:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Covers
+   * - a, b, c
+     - The track after update 3, moved to z = 0. Update 3 still includes any
+       hit that rejection 3 drops.
+   * - chi-square
+     - The hits kept after rejection 3, with the residuals of pass 3 (the
+       track of update 2). Saturated to 18 bits.
+   * - hits kept
+     - The number of hits kept after rejection 3.
+   * - fit failure
+     - Set when any of the three solves failed or was skipped.
+   * - overflow, invalid station, framing
+     - Set by the hit ingress for this candidate.
+
+For example, take ten hits where rejection 1 drops hit 4 and rejection 3
+drops hit 7. Pass 1 sums all ten, and passes 2 and 3 sum nine. The reported
+track comes from update 3, which used hit 7. Chi-square is the sum over the
+eight remaining hits of their pass-3 weighted residuals, and hits kept is 8.
+Ranking the hits at the final track instead would need a fourth pass, which
+does not fit the latency budget.
+
+Candidate framing
+=================
+
+The ingress parser waits for a first seed word, then expects seed b and seed
+c, then loads hits until a hit with the last flag. After a candidate ends it
+takes no word until the candidate's result has been accepted on the result
+link. Each word carries its type, which lets the parser find the start
+of the next candidate. Hits with station code 3 and hits past ``ENTRIES``
+are dropped, and a missing last flag or an out-of-order seed ends or discards
+a candidate. Each of these sets a status bit, and the port-level rules are
+given in the Hyacinth-CF interface specification, section "Framing".
+
+The cut and z_ref are copied into working registers when the parser takes
+seed a, and the candidate uses those copies throughout. A write of CUT or
+ZREF while a candidate is in flight therefore takes effect from the next
+candidate.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Unit
+     - Instance
+     - Function
+   * - Hit ingress
+     - u_ingress
+     - Input slice, word parser, framing status, working copies of cut and
+       z_ref
+   * - Loader
+     - u_loader
+     - SRAM reads, station select, radius interpolation, register-file write
+       port 0
+   * - Table memories
+     - u_tables
+     - Six SRAM wrappers (u_geometry_0..2, u_rt_0..2), loader or bus access
+   * - Hit register file
+     - u_register_file
+     - ``ENTRIES`` x 80-bit flops, 4 read ports, 3 write ports
+   * - Residual lanes
+     - u_lane_0, u_lane_1
+     - Prediction, residual and sign, products
+   * - Normal-matrix accumulator
+     - u_accumulator
+     - Carry-save sums of both lanes' products
+   * - Solver
+     - u_solver
+     - LDL\ :sup:`T` solve and track update
+   * - Track converter
+     - u_converter
+     - Seeds to z_ref, track to z = 0
+   * - Rejection unit
+     - u_rejection
+     - Kept mask, weighted residuals, chi-square, drop
+   * - Sequencer
+     - u_sequencer
+     - Iteration control, result assembly
+   * - Result egress
+     - u_egress
+     - Output slice
+   * - AXI4-Lite slave
+     - u_axi_slave
+     - Protocol engine (AXI domain)
+   * - Bridge and registers
+     - u_bridge, u_registers
+     - Access into the core domain, control and status registers
+   * - Reset control
+     - u_core_reset, u_axi_reset
+     - Reset shift registers of both domains
+
+``ENTRIES`` is set in the package ``hyacinth_cf_pkg`` (planned 24, accepted
+16 to 32). Index and count widths (5 and 6 bits) cover the whole range, so no
+port width changes with it.
+
+The register file is the central resource. Each read port has a separate
+registered one-hot select, replicated per field group, and in the cycle after
+the index is registered its data is an AND-OR of the selected entry, which
+the reader captures in its operand register. A read therefore returns the
+value written at or before the edge that registers the select. Ports 0 and 1
+(the lanes) read y to tube flag, port 2 (rejection) reads weight to sign and
+port 3 (readout) reads the whole entry. The write ports are the loader (all
+fields) and one per lane (residual and sign). A write takes effect at the
+edge that ends the cycle in which it is presented. Each entry has one clock
+gate for the loader-only fields and one for residual and sign.
+
+No two write ports ever write one entry in the same cycle. The loader writes
+entry i before pass 1 issues it, a lane writes only the entry it read, and in
+passes 2 and 3 lane 0 takes the even entries and lane 1 the odd ones. The
+simulation asserts this.
+
+Pass 1 trails the loader. When entry i is written (cycle t), lane 0's select
+for entry i is registered at the end of t and the entry is issued in t + 1.
+Passes 2 and 3 issue two entries per cycle. The rejection unit reads entry i
+through port 2 no earlier than the cycle in which that entry's write is
+presented, so it always sees the new residual. The scan takes one entry per
+cycle. In passes 2 and 3 it therefore needs n cycles from the first lane
+write, while the solver finishes ceil(n/2) + D + 2 + S cycles after the first
+issue (D, S as in the latency budget below). With a lane write depth of at
+most 9 cycles the scan ends first for n up to about 60, which covers
+the accepted range.
+
+Latency budget
+==============
+
+A result must be accepted within 2.5 n + 140 cycles of the cycle in which
+the candidate's first hit word is accepted, for every n from 1 to
+``ENTRIES`` (200 cycles at n = 24). The testbench measures this with
+``res_ready`` held high.
+
+Loading takes one cycle per hit, pass 1 trails it, and passes 2 and 3 take
+ceil(n/2) issue cycles each. Each iteration then adds the lane's product
+depth D, two cycles to resolve the accumulator and the solve time S. So
+
+   latency = n + 2 ceil(n/2) + 3 X + F,   X = D + 2 + S
+
+where F is the fixed part: input slice and parser, loader depth, the issue
+cycle, handovers between units, the final conversion and the result slice.
+The slack 2.5 n - n - 2 ceil(n/2) is smallest at n = 1, where it is -0.5
+cycles. The budget is met for all n when 3 X + F <= 139.
+
+The per-iteration budget is X <= 42 cycles, with D <= 12 and S <= 28. That
+leaves F <= 13. At the stated maxima F is about 15 (2 for the slice and
+parser, 6 for the loader write and its select, 6 for the track converter and
+1 for the result slice), so at n = 1 the units must together come in about
+two cycles under their maxima. The schedule below shows where. At n = 24 the
+same figures give 174 + F against 200, which has ample margin.
+
+Schedule
+========
+
+*Placeholder.* The cycle-by-cycle schedule of one candidate, unit by unit,
+goes here once the RTL pipeline depths are final.
+
+Sizes
+=====
+
+Cell count
+----------
+
+Each unit is counted from its widths at the kit's cell areas (typical
+Liberty). The factors come from synthesizing single operators with the
+flow's synthesis tool and the kit library at the 7.27 ns period. A
+24 x 20 multiplier with Booth recoding, as the flow maps multipliers, gives
+1,882 cells, so 3.9 cells and 43 um\ :sup:`2` per partial-product bit. A
+24-bit adder gives 4.8 cells and 49 um\ :sup:`2` a bit, a 4:2 compressor 11.6
+cells and 110 um\ :sup:`2` a bit, and a 24-input AND-OR 0.67 cells and
+7.3 um\ :sup:`2` per input bit. The kit has no full-adder cell, which is why
+these are high. Every flop is a scan flop (sg13g2_sdfrbp_1,
+68.95 um\ :sup:`2`). The slope table and the reciprocal seed table come to
+about 300 cells each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 16 24
+
+   * - Unit
+     - Flops
+     - Cells
+     - Area (mm\ :sup:`2`)
+     - Architecture estimate
+   * - Hit ingress
+     - 200
+     - 460
+     - 0.016
+     - 600
+   * - Loader
+     - 220
+     - 650
+     - 0.020
+     - 1,500
+   * - Table memories
+     - 830
+     - 1,750
+     - 0.067
+     - 1,000
+   * - Hit register file
+     - 2,400
+     - 7,900
+     - 0.226
+     - 9,100
+   * - Residual lanes (two)
+     - 4,000
+     - 36,000
+     - 0.626
+     - 16,000
+   * - Normal-matrix accumulator
+     - 710
+     - 4,600
+     - 0.086
+     - 2,500
+   * - Solver
+     - 640
+     - 11,200
+     - 0.158
+     - 5,000
+   * - Track converter
+     - 150
+     - 2,600
+     - 0.037
+     - (none)
+   * - Rejection unit
+     - 140
+     - 2,600
+     - 0.037
+     - 1,000
+   * - Sequencer and result egress
+     - 320
+     - 750
+     - 0.027
+     - 1,000
+   * - AXI4-Lite slave, bridge and registers
+     - 410
+     - 1,350
+     - 0.038
+     - 1,500
+   * - Total
+     - 10,000
+     - 70,000
+     - 1.34
+     - 38,700
+
+The lanes dominate. Each lane forms 15 products with 3,758 partial-product
+bits in all, and both lanes run each cycle, which leaves nothing to share.
+Each lane also carries about 2,000 pipeline flops over its 12 stages. The
+register file costs about 330 cells (0.0094 mm\ :sup:`2`) per entry, so the
+accepted range of ``ENTRIES`` moves the total by only about 2,600 cells
+either way.
+
+These figures are estimates from single operators at the typical corner, not
+a synthesis of the design. They put the block at about twice the planned
+34,000 cells, and no value of ``ENTRIES`` closes that gap. By the sizing rule
+of the architecture, the first synthesis sets ``ENTRIES``, and if the count is
+still far from 34,000 the planned size is corrected to the synthesized count.
+The design is neither padded nor cut.
+
+Outline
+-------
+
+The geometry macro (RM_IHPSG13_1P_256x48_c2_bm_bist) is 596.48 x 118.78 um
+and the r-t macro (RM_IHPSG13_1P_256x32_c2_bm_bist) 416.64 x 118.78 um. The
+six macros cover 0.361 mm\ :sup:`2`.
+
+The north row holds two geometry macros and one r-t macro, 5 um apart, so
+the core must be at least 596.48 + 416.64 + 596.48 + 2 x 5 = 1,619.6 um wide.
+At 1.6:1 the core is then 1,012.25 um high, which is 1.639 mm\ :sup:`2`. At
+54% utilization that floor holds 0.524 mm\ :sup:`2` of standard cells. The
+south row (one geometry and two r-t macros) is 1,439.76 um long. Between the
+rows and their 20 um halos the central band is
+1,012.25 - 2 x (118.78 + 20) = 734.69 um high.
+
+With the estimate above (1.34 mm\ :sup:`2` of cells) the 54% outline is
+3.15 mm\ :sup:`2`, a core of about 2,243 x 1,402 um, well above the floor.
+Utilization is counted as OpenROAD counts it, standard cells and macros over
+the core area, on the synthesized and scan-replaced netlist that placement
+starts from. The first runs use the first synthesis, and at RTL freeze the
+outline is recomputed from the frozen netlist at 54% and then fixed. If it
+came out narrower than 1,619.6 um, the core would be held at 1,619.6 x
+1,012.25 um and the utilization target listed as missed with this cause.
+
+Floorplan
+=========
+
+The outline is a 1.6:1 rectangle, wider east to west. Hits enter on the west
+edge and results leave on the east edge, so the data flows west to east
+through the central band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Contents
+   * - North
+     - Geometry 0 (west), r-t 1 (middle), geometry 2 (east). Orientation R0,
+       pins facing south.
+   * - South
+     - r-t 0 (west), geometry 1 (middle), r-t 2 (east). Mirrored (MX), pins
+       facing north.
+   * - West
+     - Hit link in the northern half of the band. AXI4-Lite, scan, clocks
+       and resets south of it.
+   * - East
+     - Result link, centered on the band.
+
+Each station's two SRAMs stand in the same column, so the west, middle and
+east columns hold stations 0, 1 and 2. The macros sit flush with the north
+and south core edges with 20 um halos toward the logic. Along an edge they
+stand 5 um apart, since all their pins face the core and nothing passes
+between them. The gaps between macros and their halos get placement
+blockages, so that no cell lands where its pins can only be reached over a
+macro.
+
+The central band holds, from west to east, the hit ingress and loader, the
+register file, the two lanes (lane 0 north, lane 1 south), the accumulator
+and solver, and the result egress at the east edge. The rejection unit sits
+beside the register file, and the AXI4-Lite slave and the register bank sit
+in the south-west corner near their pins. The register file and the lanes get
+separate placement regions with channels between them, and the register-file
+region is held at a lower density, because its read muxes and select fanout
+compete with the lane multipliers for the same area. The lane operand
+registers are placed against the register file's east face, since the read
+path from the registered select to the operand register has no spare time.
+
+Signals use Metal1 to Metal5. The macros block Metal1 to Metal4 over much of
+each strip, so Metal5 runs east to west and all vertical routing goes through
+the central band.
+
+Clocks and timing
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - SDC clock
+     - Port
+     - Period
+     - Use
+   * - core_clk
+     - clk
+     - 7.27 ns
+     - all units except the AXI4-Lite protocol engine, and the six SRAMs
+   * - axi_clk
+     - axi_clk
+     - 14.54 ns
+     - AXI4-Lite protocol engine and its reset control
+
+The chip derives axi_clk from the core clock with a divider, and each rising
+edge of axi_clk coincides with a rising edge of clk. The two clocks are
+declared on their ports with a common waveform origin, and paths between them
+are timed as ordinary single-period paths. No data synchronizer is used.
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and a setup
+uncertainty of 220 ps. Hold is checked at the slow and fast corners with
+50 ps. The port budgets are given in the interface specification.
+
+The core clock enters on the west edge. Its tree runs a trunk along the
+band's center line with branches to the register regions and to each SRAM's
+clock pin. Insertion delay must be at most 2.7 ns and skew at most 0.6 ns at
+every flop and SRAM clock pin, because the chip balances this tree against
+the router's and the merger's. The axi_clk tree must reach its registers
+within 0.3 ns of the core tree's mean insertion delay, since the crossing
+registers would otherwise see setup and hold windows that the chip does not
+expect. The kit's fanout limit of 8 binds the tree, so leaf clusters hold at
+most 8 sinks. Clock gates are sg13g2_slgcp_1 behind one wrapper, with the test
+enable on ``scan_en``.
+
+The SRAM clock-to-output is 5.3 ns at the slow corner, so nothing but wire
+stands between each macro's output and the register beside it. Multiplies
+of more than about 16-bit operands take two pipeline stages at this period.
+
+Resets
+======
+
+Each domain has a separate active-low reset. Both resets are sampled by a
+shift register on the domain's clock, and the flops' resets therefore assert
+and release on clock edges. The block assumes both clocks run while a reset is
+asserted.
+
+The core reset (``rst_n``) passes a five-flop shift register on clk. The
+second stage (``core_reset_request_n``) clears the SRAM control flops
+(A_MEN, A_WEN, A_REN) synchronously while the address and data flops hold.
+The fifth stage (``core_rst_n``) is the asynchronous reset of all other
+core-domain flop. The enables therefore drop before anything else, and a
+table write in progress completes with its own address and data or does not
+happen. The AXI side samples both stages on axi_clk into ``core_down``, which
+lowers the AXI ready outputs on an axi_clk edge before the core logic is
+reset, because the flag is set within two clk cycles of the request and
+``core_rst_n`` follows three cycles after it.
+
+The AXI reset (``axi_rst_n``) passes a three-flop shift register on axi_clk.
+The second stage (``axi_reset_request_n``) clears the AXI flops that feed the
+bridge synchronously, and the third (``axi_domain_rst_n``) resets the AXI
+domain. The bridge in the core domain samples the request into a separate
+``axi_down`` state, drops the completion of any access begun before, and
+releases on clk once the AXI side is out of reset. What each reset does at
+the ports is given in the interface specification, section "Resets".
+
+Power grid
+==========
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. The TopMetal1 straps are the block's supply pins, and TopMetal2 is
+left to the chip. The Metal5 straps cross each SRAM's vertical Metal4 supply
+pins (VDD!, VDDARRAY!, VSS!), and their width and pitch leave most Metal5
+tracks to signals. Static IR drop must stay within 3% per rail at full-load
+activity, with power fed where the chip's TopMetal2 straps will cross the
+TopMetal1 pins. The workload run of the testbench gives the activity.
+
+Test
+====
+
+The block has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0 by
+case analysis. In ``shift`` both are 1 and both clock ports carry the 25 MHz
+tester clock (40 ns) under the same SDC clock names. Every flop is a scan
+flop, and there are eight chains: seven in the core domain and one in the
+AXI domain, so no chain mixes clocks. No chain ends on the first stage of a
+reset shift register. ``scan_out`` is tied low in the RTL, and the flow
+stitches the chains.
+
+In ``test_mode`` both reset shift registers are bypassed, so the reset ports
+drive the flops directly, and A_MEN is held low so that shifting cannot
+enable a macro. The test sequence asserts ``rst_n`` before ``test_mode``
+falls, so the SRAM enables leave shift cleared.

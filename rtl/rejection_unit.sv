@@ -1,0 +1,165 @@
+// The rejection unit holds the kept mask, which the loader sets from each entry's tube flag, and once per pass it
+// scans the register file through read port 2, one entry a cycle, a cycle behind the lanes' write-backs. For every
+// kept entry we form the weighted residual w r^2 and sum chi-square, and at the end of the scan we drop the first
+// largest entry if it is above the cut and more than three entries are kept.
+module rejection_unit
+  import hyacinth_cf_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           candidate_start,
+  input  logic [21:0]                    cut,
+  input  logic                           rf_load_write,
+  input  logic [INDEX_BITS-1:0]          rf_load_index,
+  input  logic                           rf_load_tube_flag,
+
+  input  logic                           scan_start,
+  input  logic [COUNT_BITS-1:0]          scan_count,
+  input  logic                           scan_count_valid,
+  input  logic [1:0]                     lane_write,
+
+  output logic                           read_enable_next,
+  output logic [INDEX_BITS-1:0]          read_index_next,
+  input  logic [ENTRY_RESIDUAL_BITS-1:0] read_residual,
+  input  logic [ENTRY_WEIGHT_BITS-1:0]   read_weight,
+
+  output logic                           scan_done,
+  output logic [17:0]                    chi_square,
+  output logic [ENTRIES-1:0]             kept_mask,
+  output logic [COUNT_BITS-1:0]          kept_count
+);
+
+  // Weighted residuals never reach the model's 2^22 - 1 limit (255 * 2^30 / 2^16 is below it), so we keep 22 bits
+  // and leave out the clamp.
+  localparam int WEIGHTED_BITS = 22;
+  localparam int SQUARE_BITS = 2 * ENTRY_RESIDUAL_BITS - 1;
+  localparam int PRODUCT_BITS = WEIGHTED_BITS + 16;
+  localparam int SUM_BITS = WEIGHTED_BITS + $clog2(ENTRIES);
+
+  logic                          scanning;
+  logic [COUNT_BITS-1:0]         written_count;
+  logic [COUNT_BITS-1:0]         read_pointer;
+  logic                          read_slot;
+  logic [2**INDEX_BITS-1:0]      kept_padded;
+  logic [4:0]                    stage_valid;
+  logic                          finish;
+  logic                          drop;
+
+  logic signed [ENTRY_RESIDUAL_BITS-1:0] residual_q;
+  logic [ENTRY_WEIGHT_BITS-1:0]          weight_q;
+  logic [SQUARE_BITS-1:0]                square_q;
+  logic [ENTRY_WEIGHT_BITS-1:0]          square_weight_q;
+  logic [PRODUCT_BITS-1:0]               product_q;
+  logic [WEIGHTED_BITS-1:0]              weighted_q;
+  logic [SQUARE_BITS-1:0]                square;
+  logic [PRODUCT_BITS-1:0]               product;
+
+  logic [SUM_BITS-1:0]           chi_sum;
+  logic [SUM_BITS-1:0]           chi_kept;
+  logic [WEIGHTED_BITS-1:0]      largest;
+  logic [INDEX_BITS-1:0]         worst_index;
+  logic [INDEX_BITS-1:0]         accumulate_index;
+
+  // Read issue
+  // An entry is read in the cycle after its write-back was presented. Lanes write in index order, so a count of
+  // write-backs tells which entries hold this pass's residual. Entries that are not kept are not selected and read
+  // as zero.
+  assign kept_padded = (2**INDEX_BITS)'(kept_mask);
+  assign read_slot = scanning && read_pointer < written_count;
+  assign read_enable_next = read_slot && kept_padded[read_pointer[INDEX_BITS-1:0]];
+  assign read_index_next = read_pointer[INDEX_BITS-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_count <= '0;
+      read_pointer <= '0;
+    end else if (scan_start) begin
+      written_count <= '0;
+      read_pointer <= '0;
+    end else begin
+      written_count <= written_count + COUNT_BITS'(lane_write[0]) + COUNT_BITS'(lane_write[1]);
+      read_pointer <= read_pointer + COUNT_BITS'(read_slot);
+    end
+  end
+
+  // Weighted residual pipeline
+  assign square = residual_q * residual_q;
+  assign product = square_weight_q * square_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:0], read_slot};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    residual_q <= read_residual;
+    weight_q <= read_weight;
+    square_q <= square;
+    square_weight_q <= weight_q;
+    product_q <= product;
+    weighted_q <= WEIGHTED_BITS'((product_q + PRODUCT_BITS'(2**15)) >> 16);
+  end
+
+  // Chi-square and first largest
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chi_sum <= '0;
+      largest <= '0;
+      worst_index <= '0;
+      accumulate_index <= '0;
+    end else if (scan_start) begin
+      chi_sum <= '0;
+      largest <= '0;
+      worst_index <= '0;
+      accumulate_index <= '0;
+    end else if (stage_valid[4]) begin
+      chi_sum <= chi_sum + SUM_BITS'(weighted_q);
+      accumulate_index <= accumulate_index + 1'b1;
+      if (weighted_q > largest) begin
+        largest <= weighted_q;
+        worst_index <= accumulate_index;
+      end
+    end
+  end
+
+  // End of scan and drop
+  assign finish = scanning && scan_count_valid && read_pointer == scan_count && stage_valid == '0;
+  assign drop = kept_count > COUNT_BITS'(3) && largest > cut;
+  assign chi_kept = chi_sum - (drop ? SUM_BITS'(largest) : '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scanning <= 1'b0;
+      scan_done <= 1'b0;
+      chi_square <= '0;
+    end else begin
+      scanning <= scan_start || (scanning && !finish);
+      scan_done <= finish;
+      if (finish) begin
+        chi_square <= |chi_kept[SUM_BITS-1:18] ? '1 : chi_kept[17:0];
+      end
+    end
+  end
+
+  // Kept mask
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_mask <= '0;
+      kept_count <= '0;
+    end else if (candidate_start) begin
+      kept_mask <= '0;
+      kept_count <= '0;
+    end else if (rf_load_write) begin
+      kept_mask[rf_load_index] <= rf_load_tube_flag;
+      kept_count <= kept_count + COUNT_BITS'(rf_load_tube_flag);
+    end else if (finish && drop) begin
+      kept_mask[worst_index] <= 1'b0;
+      kept_count <= kept_count - 1'b1;
+    end
+  end
+
+endmodule

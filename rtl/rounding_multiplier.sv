@@ -1,0 +1,145 @@
+// Multiplier with round to nearest (ties away from zero) and an optional addend: rna(a * b, SHIFT) + addend.
+// The partial products and a Wallace tree of 3:2 compressors reduce everything to a sum and a carry row, which an
+// optional register splits from the final carry-propagate add. We fold the rounding into the tree as a constant
+// plus one bit that is set unless the product is negative, because rna(v, s) = floor((v + 2^(s-1) - [v < 0]) / 2^s).
+// Sign extension uses inverted sign bits and the same constant, so every row is only as wide as its operand.
+module rounding_multiplier #(
+  parameter int A_WIDTH       = 16,
+  parameter bit A_SIGNED      = 1'b1,
+  parameter int B_WIDTH       = 16,
+  parameter bit B_SIGNED      = 1'b1,
+  // At least 1
+  parameter int SHIFT         = 10,
+  // Wide enough for the rounded result plus addend, which wraps otherwise
+  parameter int RESULT_WIDTH  = 22,
+  parameter bit HAS_ADDEND    = 1'b0,
+  parameter int ADDEND_WIDTH  = 2,
+  // 1: carry-save register, so the result follows one cycle after the operands
+  parameter bit PIPELINED     = 1'b0
+) (
+  // Unused without the register or the addend
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [ADDEND_WIDTH-1:0] addend,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [A_WIDTH-1:0]      a,
+  input  logic [B_WIDTH-1:0]      b,
+  output logic [RESULT_WIDTH-1:0] result
+);
+
+  localparam int WIDTH = SHIFT + RESULT_WIDTH;
+  localparam int ROWS = B_WIDTH + 1 + int'(HAS_ADDEND);
+  localparam int NODES = 3 * ROWS - 4;
+
+  // Sign corrections and rounding
+  function automatic logic [WIDTH-1:0] constant_row();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int i = 0; i < B_WIDTH; i++) begin
+      if (B_SIGNED && i == B_WIDTH - 1) begin
+        total += WIDTH'(1) << i;
+        total -= WIDTH'(1) << (A_WIDTH - int'(A_SIGNED) + i);
+      end else if (A_SIGNED) begin
+        total -= WIDTH'(1) << (A_WIDTH - 1 + i);
+      end
+    end
+    if (HAS_ADDEND) begin
+      total -= WIDTH'(1) << (ADDEND_WIDTH - 1 + SHIFT);
+    end
+    total += (WIDTH'(1) << (SHIFT - 1)) - WIDTH'(1);
+    return total;
+  endfunction
+
+  logic [WIDTH-1:0] node [NODES] /*verilator split_var*/;
+  logic             negative;
+
+  // Partial products
+  for (genvar i = 0; i < B_WIDTH; i++) begin : g_row
+    logic [A_WIDTH-1:0] selected;
+    logic [A_WIDTH-1:0] pattern;
+
+    assign selected = a & {A_WIDTH{b[i]}};
+
+    // The row of the sign bit of b has weight -2^i, so it is inverted.
+    if (B_SIGNED && i == B_WIDTH - 1 && A_SIGNED) begin : g_negative_signed
+      assign pattern = {selected[A_WIDTH-1], ~selected[A_WIDTH-2:0]};
+    end else if (B_SIGNED && i == B_WIDTH - 1) begin : g_negative
+      assign pattern = ~selected;
+    end else if (A_SIGNED) begin : g_signed
+      assign pattern = {~selected[A_WIDTH-1], selected[A_WIDTH-2:0]};
+    end else begin : g_unsigned
+      assign pattern = selected;
+    end
+
+    assign node[i] = WIDTH'(pattern) << i;
+  end
+
+  assign node[B_WIDTH] = constant_row();
+
+  if (HAS_ADDEND) begin : g_addend
+    assign node[B_WIDTH+1] = WIDTH'({~addend[ADDEND_WIDTH-1], addend[ADDEND_WIDTH-2:0]}) << SHIFT;
+  end
+
+  // Wallace tree
+  // Compressor j takes nodes 3j to 3j+2 and appends its sum and carry, so the last two nodes are the result.
+  for (genvar j = 0; j < ROWS - 2; j++) begin : g_compressor
+    logic [WIDTH-1:0] x;
+    logic [WIDTH-1:0] y;
+    logic [WIDTH-1:0] z;
+
+    assign x = node[3*j];
+    assign y = node[3*j+1];
+    assign z = node[3*j+2];
+    assign node[ROWS+2*j] = x ^ y ^ z;
+    assign node[ROWS+2*j+1] = ((x & y) | (x & z) | (y & z)) << 1;
+  end
+
+  // Sign of the product
+  if (A_SIGNED || B_SIGNED) begin : g_sign
+    logic a_negative;
+    logic b_negative;
+
+    assign a_negative = A_SIGNED && a[A_WIDTH-1];
+    assign b_negative = B_SIGNED && b[B_WIDTH-1];
+    assign negative = (a_negative ^ b_negative) && |a && |b;
+  end else begin : g_no_sign
+    assign negative = 1'b0;
+  end
+
+  // Split below the result
+  // Bit 0 of the carry row is always free, so the rounding bit goes there. Only the carry out of the low part is
+  // kept, which saves a register for every discarded bit.
+  logic [WIDTH-1:0]        sum_row;
+  logic [WIDTH-1:0]        carry_row;
+  logic [SHIFT:0]          low_total;
+  logic [RESULT_WIDTH-1:0] sum_high;
+  logic [RESULT_WIDTH-1:0] carry_high;
+  logic                    low_carry;
+
+  assign sum_row = node[NODES-2];
+  assign carry_row = {node[NODES-1][WIDTH-1:1], ~negative};
+  assign low_total = {1'b0, sum_row[SHIFT-1:0]} + {1'b0, carry_row[SHIFT-1:0]};
+
+  if (PIPELINED) begin : g_register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_high <= '0;
+        carry_high <= '0;
+        low_carry <= 1'b0;
+      end else begin
+        sum_high <= sum_row[WIDTH-1:SHIFT];
+        carry_high <= carry_row[WIDTH-1:SHIFT];
+        low_carry <= low_total[SHIFT];
+      end
+    end
+  end else begin : g_direct
+    assign sum_high = sum_row[WIDTH-1:SHIFT];
+    assign carry_high = carry_row[WIDTH-1:SHIFT];
+    assign low_carry = low_total[SHIFT];
+  end
+
+  // Final add
+  assign result = sum_high + carry_high + RESULT_WIDTH'(low_carry);
+
+endmodule
