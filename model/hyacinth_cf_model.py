@@ -5,11 +5,23 @@ intermediate value is an integer with the width and rounding that the RTL
 uses, so the fitted results agree bit for bit.  Timing is not modelled.
 """
 
+import re
 from dataclasses import dataclass, field
 from decimal import Decimal, getcontext
 from fractions import Fraction
+from pathlib import Path
 
-ENTRIES = 24
+
+def _package_entries():
+    """The register-file size is set once, in the RTL package."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "hyacinth_cf_pkg.sv"
+    match = re.search(r"localparam\s+int\s+ENTRIES\s*=\s*(\d+)\s*;", package.read_text())
+    if not match:
+        raise RuntimeError(f"no ENTRIES in {package}")
+    return int(match.group(1))
+
+
+ENTRIES = _package_entries()
 
 # Field widths
 COORD_BITS = 20

@@ -27,8 +27,8 @@ import hyacinth_cf_model as model
 
 # Chamber geometry in 10 um units
 STATION_Z = (100000, 280000, 460000)
-LAYERS = 8
-TUBES_PER_LAYER = 32
+LAYERS = 6
+TUBES_PER_LAYER = 42
 TUBE_PITCH = 3000
 LAYER_PITCH = 2600
 TUBE_RADIUS_UM = 15000
@@ -109,14 +109,14 @@ class Track:
                 model.sat(int(round(c * 2 ** 40)), 20))
 
 
-def track_hits(track, rng, outliers=0, limit=None):
+def track_hits(track, rng, outliers=0, limit=None, efficiency=0.9):
     hits = []
     for station in range(3):
-        for tube in range(256):
+        for tube in range(LAYERS * TUBES_PER_LAYER):
             y, z = tube_centre(station, tube)
             offset = (y - track.y(z)) * 10.0
             distance = abs(offset) * math.cos(math.atan(track.slope(z)))
-            if distance < TUBE_RADIUS_UM - 200:
+            if distance < TUBE_RADIUS_UM - 200 and rng.random() < efficiency:
                 radius = max(0.0, distance + rng.gauss(0, 80))
                 hits.append((station, tube, drift_time_for(radius)))
     for _ in range(outliers):

@@ -3,7 +3,7 @@ package hyacinth_cf_pkg;
 
   // Register file size
   // INDEX_BITS and COUNT_BITS cover the whole accepted range of ENTRIES (16 to 32), so port widths stay fixed.
-  localparam int ENTRIES = 24;
+  localparam int ENTRIES = 16;
   localparam int INDEX_BITS = 5;
   localparam int COUNT_BITS = 6;
   localparam int READ_PORTS = 4;
