@@ -575,7 +575,10 @@ Units
      - Reset shift registers of both domains
 
 ``ENTRIES`` is set in the package ``hyacinth_cf_pkg`` (planned 24, accepted
-16 to 32). Index and count widths (5 and 6 bits) cover the whole range, so no
+16 to 32) and is 16. The first synthesis of the full RTL gave about 83,000
+cells at 24 entries, far above the planned 34,000, and an entry costs about
+330 cells, so the low end of the range comes nearest the planned size (see
+Sizes). Index and count widths (5 and 6 bits) cover the whole range, so no
 port width changes with it.
 
 The register file is the central resource. Each read port has a separate
@@ -610,7 +613,7 @@ Latency budget
 
 A result must be accepted within 2.5 n + 140 cycles of the cycle in which
 the candidate's first hit word is accepted, for every n from 1 to
-``ENTRIES`` (200 cycles at n = 24). The testbench measures this with
+``ENTRIES`` (180 cycles at n = 16). The testbench measures this with
 ``res_ready`` held high.
 
 Loading takes one cycle per hit, pass 1 trails it, and passes 2 and 3 take
@@ -621,21 +624,71 @@ depth D, two cycles to resolve the accumulator and the solve time S. So
 
 where F is the fixed part: input slice and parser, loader depth, the issue
 cycle, handovers between units, the final conversion and the result slice.
-The slack 2.5 n - n - 2 ceil(n/2) is smallest at n = 1, where it is -0.5
-cycles. The budget is met for all n when 3 X + F <= 139.
+With fewer than three hits the solver is skipped, so the budget binds first
+at n = 3, where 2.5 n - n - 2 ceil(n/2) is -0.5 cycles. The budget is met for
+every n from 3 up when 3 X + F <= 147.
 
-The per-iteration budget is X <= 42 cycles, with D <= 12 and S <= 28. That
-leaves F <= 13. At the stated maxima F is about 15 (2 for the slice and
-parser, 6 for the loader write and its select, 6 for the track converter and
-1 for the result slice), so at n = 1 the units must together come in about
-two cycles under their maxima. The schedule below shows where. At n = 24 the
-same figures give 174 + F against 200, which has ample margin.
+The RTL has D = 10 and S = 28, so X = 40, and F = 17 (2 for the input slice
+and parser, 5 for the loader, 1 for the issue, 1 handover at each of the three
+pass ends, 6 for the track converter and 1 for the result slice). The
+latency is then 137 + n + 2 ceil(n/2) cycles, which leaves a margin of
+2 + n/2 cycles for odd n and 3 + n/2 for even n, and at least 3 cycles at
+n = 3. Candidates with one or two hits skip the solves and leave after about
+70 cycles.
 
 Schedule
 ========
 
-*Placeholder.* The cycle-by-cycle schedule of one candidate, unit by unit,
-goes here once the RTL pipeline depths are final.
+Cycle 0 is the cycle in which the first hit word is accepted, n is the number
+of loaded hits, c = ceil(n/2), and k counts the entry pairs of a pass from 0.
+Every unit hands over by its valid or done pulse, so the table is what those
+pulses give with the RTL's depths (lane write-back 8, products 10, resolve 2,
+solve 28, track converter 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Event
+     - Pass 1
+     - Pass 2
+     - Pass 3
+   * - Read select of entry i or pair k
+     - 7 + i
+     - 48 + n + k
+     - 89 + n + c + k
+   * - Issue to the lanes
+     - 8 + i
+     - 49 + n + k
+     - 90 + n + c + k
+   * - Residual written back
+     - 16 + i
+     - 57 + n + k
+     - 98 + n + c + k
+   * - Last products accumulated
+     - 17 + n
+     - 58 + n + c
+     - 99 + n + 2c
+   * - Accumulator resolved, solve starts
+     - 20 + n
+     - 61 + n + c
+     - 102 + n + 2c
+   * - Solve done
+     - 48 + n
+     - 89 + n + c
+     - 130 + n + 2c
+
+The seeds are converted to the reference plane while the first hits load
+(the converter needs 6 cycles, and the first issue comes 8 cycles after the
+first hit, which itself follows the three seed words). After pass 3 the track
+goes back to z = 0 in 6 cycles, and the result is in the output slice and
+accepted at 137 + n + 2c. The rejection scan of each pass reads one entry a
+cycle behind the write-backs and ends at least 10 cycles before the solve at
+n = 32, so the next pass always starts with the updated kept mask.
+
+The table was derived from the sequencer's pulse chain with the lane and
+solver depths above, and the end-to-end figure matches the workload run of
+the testbench (3 hits: 144 cycles, margin 3).
 
 Sizes
 =====
