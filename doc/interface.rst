@@ -439,7 +439,9 @@ edge 1:
   table write under way is either completed with its own address and data
   or not done, and no other word changes.
 * By edge 4 the AXI side has seen the reset. The slave then takes no new
-  access, and one it has taken but not completed gets SLVERR.
+  access, and one it has taken but not completed gets SLVERR. Such a
+  response does not say whether a table write was done, so software must
+  write the word again after the reset.
 * At edge 5 the rest of the core is reset. ``hit_ready`` and ``res_valid``
   fall, a result not yet accepted is lost, and words taken on the hit link
   since the reset began are lost with their candidate.
