@@ -336,10 +336,14 @@ Solve and update
 ----------------
 
 This is ``ldlt_solve()`` and the update in ``fit()``. First both sides are
-brought to block floating point. With kN = max(0, bitlength(max(\|S0\|,
-\|S2\|, \|S4\|)) - 15), each si = sat17(rna(Si, kN)). The right-hand side
-gets a separate kT from the largest of \|T0\|, \|T1\|, \|T2\|, and each
-ti = sat17(rna(Ti, kT)).
+brought to block floating point. With kN = bitlength(max(\|S0\|, \|S2\|,
+\|S4\|)) - 15, each si = sat17(rna(Si, kN)), where a negative kN is a left
+shift. The right-hand side gets a separate kT from the largest of \|T0\|,
+\|T1\|, \|T2\|, and each ti = sat17(rna(Ti, kT)). Scaling small sums up as
+well as down keeps about 15 significant bits in every operand, which the
+folded Schur products need: with a one-way shift, a rank-1 matrix of small
+sums (S = 1, 1, 1, 1, 1) rounded its products to zero and passed both pivot
+tests.
 
 The reciprocal of a positive value v returns a mantissa r and an exponent e
 with 1/v close to r 2\ :sup:`-(15+e)`. It takes e = bitlength(v) - 1 and

@@ -242,8 +242,13 @@ class Solve:
 
 
 def normalize(values, limit_values):
+    """Scale to 17 bits, with 15 significant bits in the largest limit value.
+
+    Small sums are scaled up as well (a negative shift). Otherwise the
+    products of the factorization round away and a singular matrix can pass
+    both pivot tests."""
     largest = max(abs(v) for v in limit_values)
-    shift = max(0, bit_length(largest) - 15)
+    shift = bit_length(largest) - 15
     return [sat(rna(v, shift), 17) for v in values], shift
 
 

@@ -1,7 +1,8 @@
-// Solver of the 3x3 normal equations and the track update of one iteration. We scale the sums to 17 bits in
-// block floating point, factor the matrix as L D L^T with a table-seeded reciprocal per pivot, substitute back
-// and add the scaled corrections to the track. Two pipelined multipliers issue from a fixed schedule, and every
-// product goes through a post stage (shift by the pivot exponent, round, subtract, saturate) before it is used.
+// Solver of the 3x3 normal equations and the track update of one iteration. We scale the sums up or down to
+// 17 bits in block floating point, so that the largest of S0, S2 and S4 has 15 significant bits (T likewise),
+// factor the matrix as L D L^T with a table-seeded reciprocal per pivot, substitute back and add the scaled
+// corrections to the track. Two pipelined multipliers issue from a fixed schedule, and every product goes
+// through a post stage (shift by the pivot exponent, round, subtract, saturate) before it is used.
 // The sums and the track at the inputs must stay unchanged from solve_start until solve_done.
 //
 // Schedule, by cycle after solve_start (the reciprocal starts at 2, 9, 16 and its result is ready at 6, 13, 20):
@@ -25,11 +26,11 @@
 //   15                                       d2        l21
 //   16                                       y2        z1       reciprocal(d2), pivot 2 test
 //   20    y2*r2
-//   22                                       x2
+//   22                                       x2                 prepare curvature update
 //   23    x2*l21, fused z1    x2*l20                            update curvature
-//   24    (x1 ready)
+//   24    (x1 ready)                                            prepare slope update
 //   25    x1*l10, fused w                              w        update slope
-//   26    (x0 ready)
+//   26    (x0 ready)                                            prepare offset update
 //   27                                                          update offset
 //   28                                                          solve_done
 
@@ -65,18 +66,6 @@ module ldlt_solver (
 
   localparam logic [4:0] LAST_STEP = 5'd27;
 
-  // Round to nearest, ties away from zero
-  // The rounding bit is the last bit shifted out, and a negative value rounds up only when a lower bit is set.
-  function automatic logic signed [44:0] round_shift(input logic signed [43:0] value, input logic [4:0] shift);
-    logic [44:0] extended;
-    logic [44:0] below;
-    logic        round_bit;
-    extended = {value, 1'b0};
-    below = extended & ((45'd1 << shift) - 45'd1);
-    round_bit = extended[{1'b0, shift}] && (!value[43] || below != '0);
-    return 45'(value >>> shift) + 45'($signed({1'b0, round_bit}));
-  endfunction
-
   function automatic logic signed [44:0] clamp(input logic signed [44:0] value, input int bits);
     logic signed [44:0] high;
     high = (45'sd1 <<< (bits - 1)) - 45'sd1;
@@ -109,12 +98,13 @@ module ldlt_solver (
 
   logic [5:0]         sums_length;
   logic [5:0]         rhs_length;
-  logic [3:0]         sums_shift;
-  logic [4:0]         rhs_shift;
-  logic signed [5:0]  scale;
+  logic [5:0]         sums_shift;
+  logic [5:0]         rhs_shift;
+  logic signed [6:0]  scale;
 
+  logic [2:0]         normal_phase;
   logic signed [31:0] normal_input [3];
-  logic [4:0]         normal_shift [3];
+  logic [5:0]         normal_shift [3];
   logic signed [16:0] normal_output [3];
   logic signed [16:0] s_normal [5];
   logic signed [16:0] t_normal [3];
@@ -147,11 +137,20 @@ module ldlt_solver (
   limit_t             post_limit [2];
   logic signed [27:0] post_result [2];
 
+  logic signed [6:0]  update_place;
+  logic               update_from_x2;
+  logic [5:0]         update_shift;
+  logic signed [23:0] update_track;
   logic signed [23:0] update_source;
-  logic signed [5:0]  update_shift;
-  logic signed [40:0] update_track;
-  logic signed [40:0] update_delta;
-  logic signed [40:0] update_sum;
+  logic signed [51:0] update_scaled;
+  logic [52:0]        update_extended;
+  logic [52:0]        update_below;
+  logic               update_round;
+  logic signed [51:0] update_shifted;
+  logic               update_overflow;
+  logic signed [26:0] update_sum;
+  logic signed [23:0] update_wide;
+  logic signed [19:0] update_narrow;
 
   // Step counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,33 +173,67 @@ module ldlt_solver (
   end
 
   // Shift amounts
+  // The model shifts by bit length - 15, to the left for small sums. We shift v * 2^15 to the right by the bit
+  // length instead, which gives the same rounded value for both directions with one shifter.
   assign sums_length = bit_length(magnitude(32'(s0)) | magnitude(32'(s2)) | magnitude(32'(s4)));
   assign rhs_length = bit_length(magnitude(t0) | magnitude(t1) | magnitude(t2));
 
   always_ff @(posedge clk) begin
     if (solve_start) begin
-      sums_shift <= sums_length > 6'd15 ? 4'(sums_length - 6'd15) : '0;
-      rhs_shift <= rhs_length > 6'd15 ? 5'(rhs_length - 6'd15) : '0;
+      sums_shift <= sums_length;
+      rhs_shift <= rhs_length;
     end
   end
 
   // Normalized sums
   // Three rounding shifters serve the eight sums over steps 1 to 3, in the order the schedule first reads them.
+  // The phase flags mark steps 1 to 3 straight from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      normal_phase <= '0;
+    end else begin
+      normal_phase <= {normal_phase[1:0], solve_start};
+    end
+  end
+
   always_comb begin
     normal_input = '{32'(s0), 32'(s1), 32'(s2)};
-    normal_shift = '{5'(sums_shift), 5'(sums_shift), 5'(sums_shift)};
-    if (step == 5'd2) begin
+    normal_shift = '{sums_shift, sums_shift, sums_shift};
+    if (normal_phase[1]) begin
       normal_input = '{t0, 32'(s3), 32'(s4)};
       normal_shift[0] = rhs_shift;
-    end else if (step == 5'd3) begin
+    end else if (normal_phase[2]) begin
       normal_input = '{t1, t2, 32'(s4)};
       normal_shift[0] = rhs_shift;
       normal_shift[1] = rhs_shift;
     end
   end
 
+  // Round to nearest, ties away from zero, and saturate to 17 bits
+  // The rounding bit is the last bit shifted out, and a negative value rounds up only when a lower bit is set.
+  // Saturation is decided on the shifted value, so the increment stays 17 bits wide.
   for (genvar k = 0; k < 3; k++) begin : g_normalize
-    assign normal_output[k] = 17'(clamp(round_shift(44'(normal_input[k]), normal_shift[k]), 17));
+    logic signed [46:0] scaled;
+    logic [47:0]        extended;
+    logic [47:0]        below;
+    logic               round_bit;
+    logic signed [46:0] shifted;
+
+    assign scaled = {normal_input[k], 15'd0};
+    assign extended = {scaled, 1'b0};
+    assign below = extended & ((48'd1 << normal_shift[k]) - 48'd1);
+    assign round_bit = extended[normal_shift[k]] && (!scaled[46] || below != '0);
+    assign shifted = scaled >>> normal_shift[k];
+
+    always_comb begin
+      if (!shifted[46] && (shifted[45:16] != '0 || &shifted[15:0])) begin
+        normal_output[k] = 17'sh0FFFF;
+      end else if (shifted[46] && !(&shifted[45:16])) begin
+        normal_output[k] = 17'sh10000;
+      end else begin
+        normal_output[k] = shifted[16:0] + 17'(round_bit);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -209,7 +242,7 @@ module ldlt_solver (
         s_normal[0] <= normal_output[0];
         s_normal[1] <= normal_output[1];
         s_normal[2] <= normal_output[2];
-        scale <= $signed({2'b00, sums_shift}) - $signed({1'b0, rhs_shift});
+        scale <= $signed({1'b0, sums_shift}) - $signed({1'b0, rhs_shift});
       end
       5'd2: begin
         t_normal[0] <= normal_output[0];
@@ -507,38 +540,49 @@ module ldlt_solver (
     endcase
   end
 
-  // Track update
-  // The model saturates each correction to 32 bits before the add. Any correction beyond 24 bits saturates the
-  // track anyway, so we add the unsaturated correction and saturate once.
-  always_comb begin
+  // Track update controls
+  // Each update is prepared one step early. The model shifts a correction right by 2 + scale (3 + scale for the
+  // slope), which ranges from -30 to 31. We shift x * 2^26 right by that amount plus 26 and limit it to 0..51,
+  // because a left shift of 26 already saturates any nonzero correction and a right shift of 25 leaves zero.
+  assign update_place = scale + (step == 5'd24 ? 7'sd29 : 7'sd28);
+
+  always_ff @(posedge clk) begin
+    update_from_x2 <= step == 5'd22;
+    if (update_place < 7'sd0) begin
+      update_shift <= '0;
+    end else if (update_place > 7'sd51) begin
+      update_shift <= 6'd51;
+    end else begin
+      update_shift <= 6'(update_place);
+    end
     case (step)
-      5'd23: begin
-        update_source = x2;
-        update_shift = scale + 6'sd2;
-        update_track = 41'(track_curvature);
-      end
-      5'd25: begin
-        update_source = difference[0];
-        update_shift = scale + 6'sd3;
-        update_track = 41'(track_slope);
-      end
-      default: begin
-        update_source = difference[0];
-        update_shift = scale + 6'sd2;
-        update_track = 41'(track_offset);
-      end
+      5'd22:   update_track <= 24'(track_curvature);
+      5'd24:   update_track <= track_slope;
+      default: update_track <= track_offset;
     endcase
   end
 
+  // Track update
+  // The model saturates each correction to 32 bits before the add. A correction outside 26 bits saturates the
+  // track in its own direction anyway, so we flag that case and add only the low 26 bits with the rounding bit.
+  assign update_source = update_from_x2 ? x2 : difference[0];
+  assign update_scaled = {{2{update_source[23]}}, update_source, 26'd0};
+  assign update_extended = {update_scaled, 1'b0};
+  assign update_below = update_extended & ((53'd1 << update_shift) - 53'd1);
+  assign update_round = update_extended[update_shift] && (!update_source[23] || update_below != '0);
+  assign update_shifted = update_scaled >>> update_shift;
+  assign update_overflow = update_shifted[51:25] != '0 && update_shifted[51:25] != '1;
+  assign update_sum = 27'(update_track) + 27'($signed(update_shifted[25:0])) + 27'($signed({1'b0, update_round}));
+
   always_comb begin
-    if (update_shift > 6'sd0) begin
-      update_delta = 41'(round_shift(44'(update_source), 5'(update_shift)));
+    if (update_overflow) begin
+      update_wide = update_source[23] ? 24'sh800000 : 24'sh7FFFFF;
+      update_narrow = update_source[23] ? 20'sh80000 : 20'sh7FFFF;
     end else begin
-      update_delta = 41'(update_source) <<< 6'(-update_shift);
+      update_wide = 24'(clamp(45'(update_sum), 24));
+      update_narrow = 20'(clamp(45'(update_sum), 20));
     end
   end
-
-  assign update_sum = update_track + update_delta;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -548,13 +592,13 @@ module ldlt_solver (
       updated_curvature <= '0;
     end else begin
       if (step == 5'd23) begin
-        updated_curvature <= failed ? track_curvature : 20'(clamp(45'(update_sum), 20));
+        updated_curvature <= failed ? track_curvature : update_narrow;
       end
       if (step == 5'd25) begin
-        updated_slope <= failed ? track_slope : 24'(clamp(45'(update_sum), 24));
+        updated_slope <= failed ? track_slope : update_wide;
       end
       if (step == LAST_STEP) begin
-        updated_offset <= failed ? track_offset : 24'(clamp(45'(update_sum), 24));
+        updated_offset <= failed ? track_offset : update_wide;
         solve_ok <= !failed;
       end
     end

@@ -1,8 +1,7 @@
 // Multiplier with round to nearest (ties away from zero) and an optional addend: rna(a * b, SHIFT) + addend.
-// The partial products and a Wallace tree of 3:2 compressors reduce everything to a sum and a carry row, which an
+// Radix-4 Booth rows and a Wallace tree of 3:2 compressors reduce everything to a sum and a carry row, which an
 // optional register splits from the final carry-propagate add. We fold the rounding into the tree as a constant
 // plus one bit that is set unless the product is negative, because rna(v, s) = floor((v + 2^(s-1) - [v < 0]) / 2^s).
-// Sign extension uses inverted sign bits and the same constant, so every row is only as wide as its operand.
 module rounding_multiplier #(
   parameter int A_WIDTH       = 16,
   parameter bit A_SIGNED      = 1'b1,
@@ -29,20 +28,20 @@ module rounding_multiplier #(
 );
 
   localparam int WIDTH = SHIFT + RESULT_WIDTH;
-  localparam int ROWS = B_WIDTH + 1 + int'(HAS_ADDEND);
+  localparam int A_EXTENDED = A_WIDTH + int'(!A_SIGNED);
+  localparam int ROW_WIDTH = A_EXTENDED + 1;
+  localparam int DIGITS = (B_WIDTH + int'(!B_SIGNED) + 1) / 2;
+  localparam int ROWS = DIGITS + 2 + int'(HAS_ADDEND);
   localparam int NODES = 3 * ROWS - 4;
 
-  // Sign corrections and rounding
+  // Sign extension and rounding
+  // A row is sign-extended by inverting its top bit and subtracting that bit's weight here, which keeps every
+  // row as narrow as its operand.
   function automatic logic [WIDTH-1:0] constant_row();
     logic [WIDTH-1:0] total;
     total = '0;
-    for (int i = 0; i < B_WIDTH; i++) begin
-      if (B_SIGNED && i == B_WIDTH - 1) begin
-        total += WIDTH'(1) << i;
-        total -= WIDTH'(1) << (A_WIDTH - int'(A_SIGNED) + i);
-      end else if (A_SIGNED) begin
-        total -= WIDTH'(1) << (A_WIDTH - 1 + i);
-      end
+    for (int k = 0; k < DIGITS; k++) begin
+      total -= WIDTH'(1) << (ROW_WIDTH - 1 + 2 * k);
     end
     if (HAS_ADDEND) begin
       total -= WIDTH'(1) << (ADDEND_WIDTH - 1 + SHIFT);
@@ -51,34 +50,55 @@ module rounding_multiplier #(
     return total;
   endfunction
 
-  logic [WIDTH-1:0] node [NODES] /*verilator split_var*/;
-  logic             negative;
+  logic [WIDTH-1:0]          node [NODES] /*verilator split_var*/;
+  logic [A_EXTENDED-1:0]     a_extended;
+  logic [2*DIGITS-1:0]       b_extended;
+  logic [2*DIGITS:0]         b_window;
+  logic [WIDTH-1:0]          negation_row;
+  logic                      negative;
 
-  // Partial products
-  for (genvar i = 0; i < B_WIDTH; i++) begin : g_row
-    logic [A_WIDTH-1:0] selected;
-    logic [A_WIDTH-1:0] pattern;
+  // Operands as signed numbers
+  assign a_extended = A_EXTENDED'(a);
 
-    assign selected = a & {A_WIDTH{b[i]}};
-
-    // The row of the sign bit of b has weight -2^i, so it is inverted.
-    if (B_SIGNED && i == B_WIDTH - 1 && A_SIGNED) begin : g_negative_signed
-      assign pattern = {selected[A_WIDTH-1], ~selected[A_WIDTH-2:0]};
-    end else if (B_SIGNED && i == B_WIDTH - 1) begin : g_negative
-      assign pattern = ~selected;
-    end else if (A_SIGNED) begin : g_signed
-      assign pattern = {~selected[A_WIDTH-1], selected[A_WIDTH-2:0]};
-    end else begin : g_unsigned
-      assign pattern = selected;
-    end
-
-    assign node[i] = WIDTH'(pattern) << i;
+  if (B_SIGNED) begin : g_b_signed
+    assign b_extended = (2 * DIGITS)'(signed'(b));
+  end else begin : g_b_unsigned
+    assign b_extended = (2 * DIGITS)'(b);
   end
 
-  assign node[B_WIDTH] = constant_row();
+  assign b_window = {b_extended, 1'b0};
+
+  // Booth rows
+  for (genvar k = 0; k < DIGITS; k++) begin : g_row
+    logic                 one;
+    logic                 two;
+    logic                 negate;
+    logic [ROW_WIDTH-1:0] selected;
+    logic [ROW_WIDTH-1:0] pattern;
+
+    assign one = b_window[2*k+1] ^ b_window[2*k];
+    assign two = (b_window[2*k+2] && !b_window[2*k+1] && !b_window[2*k])
+              || (!b_window[2*k+2] && b_window[2*k+1] && b_window[2*k]);
+    assign negate = b_window[2*k+2];
+    assign selected = ({ROW_WIDTH{one}} & {a_extended[A_EXTENDED-1], a_extended})
+                    | ({ROW_WIDTH{two}} & {a_extended, 1'b0});
+    assign pattern = selected ^ {ROW_WIDTH{negate}};
+    assign node[k] = WIDTH'({~pattern[ROW_WIDTH-1], pattern[ROW_WIDTH-2:0]}) << (2 * k);
+  end
+
+  // The +1 that completes each negated row
+  always_comb begin
+    negation_row = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      negation_row[2*k] = b_window[2*k+2];
+    end
+  end
+
+  assign node[DIGITS] = negation_row;
+  assign node[DIGITS+1] = constant_row();
 
   if (HAS_ADDEND) begin : g_addend
-    assign node[B_WIDTH+1] = WIDTH'({~addend[ADDEND_WIDTH-1], addend[ADDEND_WIDTH-2:0]}) << SHIFT;
+    assign node[DIGITS+2] = WIDTH'({~addend[ADDEND_WIDTH-1], addend[ADDEND_WIDTH-2:0]}) << SHIFT;
   end
 
   // Wallace tree
