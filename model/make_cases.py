@@ -290,6 +290,16 @@ def case_framing(rng):
                [model.hit_word(*h, 0) for h in hits[:4]] +
                [model.seed_word(model.WORD_SEED_B, seeds[1])])
     case.candidate(seeds, hits[:5])
+
+    # seed a again in place of seed b or seed c, and a hit in place of seed c
+    other = track.seeds(rng)
+    case.words([model.seed_word(model.WORD_SEED_A, other[0])])
+    case.candidate(seeds, hits[:6])
+    case.words([model.seed_word(model.WORD_SEED_A, other[0]), model.seed_word(model.WORD_SEED_B, other[1])])
+    case.candidate(seeds, hits[2:9])
+    case.words([model.seed_word(model.WORD_SEED_A, other[0]), model.seed_word(model.WORD_SEED_B, other[1]),
+                model.hit_word(*hits[0], 1)])
+    case.candidate(other, hits[:8])
     case.readout()
     return case
 
@@ -310,6 +320,15 @@ def case_settings(rng):
     case.candidate(track.seeds(rng), hits)
     case.set_z_reference(460000)
     case.candidate(track.seeds(rng), hits)
+
+    # written after seed a was taken, so they apply from the next candidate
+    seeds = track.seeds(rng)
+    case.words([model.seed_word(model.WORD_SEED_A, seeds[0])])
+    case.set_cut(9 * 16)
+    case.set_z_reference(100000)
+    case.words([model.seed_word(model.WORD_SEED_B, seeds[1]), model.seed_word(model.WORD_SEED_C, seeds[2])] +
+               [model.hit_word(*h, 1 if i == len(hits) - 1 else 0) for i, h in enumerate(hits)])
+    case.candidate(track.seeds(rng), hits)
     case.readout()
     return case
 
@@ -325,6 +344,135 @@ def case_dead_tubes(rng):
     return case
 
 
+# Candidates found by searching the model for solves that reach a limit, as
+# (seeds, z_ref, cut, hits) with each hit (y, z, drift time) on a station 0
+# tube of its own.
+SOLVER_LIMITS = [
+    # x1 above the 24-bit range
+    ((30749, -771, -27860), 239132, (1 << 22) - 1,
+     [(-61802, 252531, 268), (11166, 266631, 355), (126754, 265495, 391), (-40, 255251, 272),
+      (-20713, 265519, 713), (1144, 266512, 233), (1766, 266657, 936), (2836, 263638, 256),
+      (-27825, 254058, 705), (35587, 267116, 153), (4046, 261655, 256), (11570, 267742, 356)]),
+    # x1 below the 24-bit range
+    ((1603054, -1152243, -46104), 132559, (1 << 22) - 1,
+     [(71841, 162563, 997), (-12332, 173899, 131), (-46161, 160915, 503), (-24575, 172067, 447),
+      (-14942, 162026, 219), (-765, 176093, 88), (-809, 175929, 162), (-405, 175435, 110)]),
+    # second pivot of exactly -1
+    ((6486014, 2708069, 86387), -97190, 16,
+     [(-188226, -119476, 20), (-206259, -80567, 21), (-183033, -123451, 31), (-187853, -119191, 19)]),
+    # first pivot of exactly -1
+    ((-8126560, -252411, 524287), 524031, 200 * 16,
+     [(-2426, -503433, 136), (4322, -496794, 198), (29501, -489828, 725), (16828, -467133, 197)]),
+    # a correction above 2^25 before its saturation
+    ((4750974, -8388608, 233884), 29249, 200 * 16,
+     [(31150, 67757, 305), (36966, 91585, 304), (11507, 83511, 315), (28867, 66888, 289), (14483, 83976, 309),
+      (13632, 82691, 318), (15181, 89451, 436), (41522, 62316, 316), (16341, 88919, 437), (12976, 83455, 318),
+      (13949, 82693, 321), (12785, 83460, 330), (14694, 88836, 456), (12833, 83437, 326), (14793, 88551, 455)]),
+    # a correction below -2^25 before its saturation
+    ((-393227, -8384400, 524287), 42106, (1 << 22) - 1,
+     [(12773, 47662, 835), (-121632, 2192, 657), (85708, 35367, 815), (-6584, 36442, 440), (9509, 39658, 351),
+      (29294, 51990, 351), (8437, 44934, 839), (9913, 33492, 491), (-11773, 44744, 453), (-120176, 1754, 655),
+      (-17552, 29670, 415), (-3190, 30564, 355), (-9901, 37872, 390), (14925, 32067, 414)]),
+]
+
+# Station 2 r-t bins that hold a saturating radius and zero weights
+RADIUS_LIMIT_BIN = 249
+ZERO_WEIGHT_BINS = range(250, 256)
+
+
+def drift_time_with_weight(rt_words, weight):
+    return 4 * next(b for b, word in enumerate(rt_words) if (word >> 24) & 0xFF == weight)
+
+
+def geometry_word(y, z, enabled=1):
+    return (y & 0xFFFFF) | ((z & 0xFFFFF) << 20) | (enabled << 40)
+
+
+def case_extremes(rng):
+    """Tracks and tables at the limits of the number formats: steep and strongly
+    curved tracks, z far from the reference plane, solves that saturate, empty
+    normal sums and a radius that saturates."""
+    geometry = [[geometry_word(rng.randint(-400000, 400000), rng.randint(-524288, 524287))
+                 for _ in range(256)] for _ in range(3)]
+    rt = rt_tables()
+    rt[2][RADIUS_LIMIT_BIN] = 16300 | (1023 << 14) | (200 << 24)
+    for bin_index in ZERO_WEIGHT_BINS:
+        rt[2][bin_index] &= 0xFFFFFF
+
+    # designed candidates take station 0 tubes from 128 on
+    designed = []
+    tube = 128
+
+    def place(hits):
+        nonlocal tube
+        placed = []
+        for y, z, drift_time in hits:
+            geometry[0][tube] = geometry_word(y, z)
+            placed.append((0, tube, drift_time))
+            tube += 1
+        return placed
+
+    # Sixteen tubes 65536 apart in z around z_ref = 0. With C = 2^18 the local
+    # slope is B + dz, so each candidate spans sixteen bins of the slope table.
+    # The last two saturate the slope in both directions.
+    ladder = place([(0, 65536 * (k - 8) + 32768, 40 * k + 100) for k in range(16)])
+    for slope in [65536 * (12 + 16 * j) for j in range(8)] + [(1 << 23) - 1, -(1 << 23)]:
+        curvature = 1 << 18 if slope >= 0 else -(1 << 18)
+        designed.append(((0, slope, curvature), 0, 200 * 16, ladder))
+
+    for seeds, z_reference, cut, hits in SOLVER_LIMITS:
+        designed.append((seeds, z_reference, cut, place(hits)))
+
+    # Every hit on the track at its own drift radius (14.8 mm, weight 255), so T
+    # is zero while S4 is above 2^23 and the corrections are shifted out whole
+    exact = model.radius_from_table(rt[0][240], 960) // 10
+    hits = [(exact, z, 960) for z in [480000] * 8 + [-44000] * 4 + [218000] * 4]
+    designed.append(((0, 0, 0), -44000, 200 * 16, place(hits)))
+
+    # y2a above the 18-bit range: fifteen hits at |dz| = 480000 just above the
+    # track and one at the reference plane 32.8 mm below it
+    far_radius = model.radius_from_table(rt[0][800 >> 2], 800)
+    near_radius = model.radius_from_table(rt[0][700 >> 2], 700)
+    above = (far_radius + 365) // 10
+    below = -((near_radius + 32767) // 10) - 1
+    hits = [(above, 480000 if i % 2 == 0 else -480000, 800) for i in range(15)] + [(below, -3000, 700)]
+    designed.append(((0, 0, 0), 0, (1 << 22) - 1, place(hits)))
+
+    # With the slope at 0 each hit adds 400 x weight to S0, so weight sums of
+    # 139 and 146 give s0 = 27800 and 29200 after normalization, which take
+    # their reciprocal seeds from bins 89 and 100.
+    for weights in [(40, 45, 54), (40, 50, 56)]:
+        hits = [(10 * i, Z_REFERENCE + 2000 * i, drift_time_with_weight(rt[0], weight))
+                for i, weight in enumerate(weights)]
+        designed.append(((0, 0, 0), Z_REFERENCE, 200 * 16, place(hits)))
+
+    case = CaseWriter(geometry, rt, 200 * 16, Z_REFERENCE)
+
+    # random tracks, tubes and reference planes
+    for _ in range(20):
+        count = rng.randint(3, model.ENTRIES)
+        hits = [(rng.randrange(3), rng.randrange(128), rng.randrange(1024)) for _ in range(count)]
+        seeds = (model.sat(rng.randint(-2 ** 23, 2 ** 23) >> rng.randrange(20), 24),
+                 model.sat(rng.randint(-2 ** 23, 2 ** 23) >> rng.randrange(8), 24),
+                 model.sat(rng.randint(-2 ** 19, 2 ** 19) >> rng.randrange(8), 20))
+        case.set_z_reference(rng.randint(-524288, 524287))
+        case.candidate(seeds, hits)
+
+    for seeds, z_reference, cut, hits in designed:
+        case.set_cut(cut)
+        case.set_z_reference(z_reference)
+        case.candidate(seeds, hits)
+
+    # all weights zero, then radii at the limit
+    case.set_cut(200 * 16)
+    case.set_z_reference(Z_REFERENCE)
+    case.candidate((0, 0, 0), [(2, tube, 1000 + 4 * i) for i, tube in enumerate(range(10, 16))])
+    hits = [(2, rng.randrange(128), RADIUS_LIMIT_BIN * 4 + 3 - (i % 2) * 3) for i in range(8)]
+    case.candidate((0, 0, 0), hits)
+    case.readout()
+    return case
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -334,6 +482,7 @@ CASES = {
     "framing": case_framing,
     "settings": case_settings,
     "dead_tubes": case_dead_tubes,
+    "extremes": case_extremes,
 }
 
 

@@ -274,11 +274,14 @@ module hyacinth_cf_tb;
   // Reset windows
   // The core reset reaches the logic on the fifth clk edge that samples rst_n low, and
   // the AXI reset on the third axi_clk edge. Outputs are judged from the following edge
-  // until one edge after the release has reached the flops.
+  // until one edge after the release has reached the flops. The AXI window counts from
+  // the first low sample, because a pulse of one axi_clk cycle is released before the
+  // domain reset has even begun.
   int core_low_edges = 0;
   int core_high_edges = 1000;
   int axi_low_edges = 0;
   int axi_high_edges = 1000;
+  int axi_reset_age = 1000;
   bit core_window = 1'b0;
   bit axi_window = 1'b0;
   bit core_settled = 1'b0;
@@ -522,13 +525,16 @@ module hyacinth_cf_tb;
 
     if (axi_edge) begin
       if (!axi_rst_n) begin
+        axi_reset_age = axi_low_edges == 0 ? 1 : axi_reset_age + 1;
         axi_low_edges++;
         axi_high_edges = 0;
       end else begin
+        if (axi_reset_age < 1000)
+          axi_reset_age++;
         axi_high_edges++;
         axi_low_edges = 0;
       end
-      axi_window = (!axi_rst_n && axi_low_edges >= 4) || (axi_rst_n && axi_high_edges <= 4);
+      axi_window = axi_reset_age >= 4 && (!axi_rst_n || axi_high_edges <= 4);
       axi_settled = axi_rst_n && axi_high_edges > 6;
     end
     axi_protocol = axi_rst_n && axi_high_edges > 4;
@@ -1333,6 +1339,59 @@ module hyacinth_cf_tb;
     $display("FIGURE traffic_end_ns %0.1f", traffic_end_ns);
   endtask
 
+  // The first candidate of the case has no last flag and is ended by the seed a of the
+  // second. RUN is cleared while it is fitted, so the seed a is still held when its result
+  // leaves, and STATUS must show STOPPED while it waits.
+  task automatic run_framing();
+    int held;
+    int words;
+    int loaded;
+    int accepted;
+
+    load_case("framing");
+    if (candidate_records.size() < 3)
+      fail_now("the case needs three candidates");
+    held = candidate_records[1];
+    if (records[held + 1][127:120] != RECORD_RESULT)
+      fail_now("the seed a of the second candidate does not end the first");
+    run_records(0, first_word_record, 1'b1, 1'b1);
+
+    words = 0;
+    loaded = 0;
+    for (int i = first_word_record; i <= held; i++)
+      if (records[i][127:120] == RECORD_WORD) begin
+        words++;
+        if (i < held && records[i][31:30] == 2'b00 && records[i][28:27] != 2'd3 && loaded < ENTRIES)
+          loaded++;
+      end
+    accepted = hit_words_accepted;
+    void'(queue_records(first_word_record, held + 2));
+    wait_for_words(accepted + words);
+
+    section = "with RUN cleared behind a held seed a";
+    expect_write(CTRL_ADDRESS, 32'h0, 4'hF, OKAY);
+    expect_read(STATUS_ADDRESS, STATUS_BUSY, OKAY);
+    wait_results();
+    wait_cycles(8);
+    expect_read(STATUS_ADDRESS, STATUS_STOPPED, OKAY);
+    expect_read(LOADED_ADDRESS, loaded, OKAY);
+
+    // the rest of the second candidate waits on the link
+    accepted = hit_words_accepted;
+    void'(queue_records(held + 2, candidate_records[2]));
+    wait_cycles(40);
+    if (hit_words_accepted != accepted || hit_ready)
+      report_error("the hit link took a word while a held seed a waited with RUN clear");
+    expect_read(STATUS_ADDRESS, STATUS_STOPPED, OKAY);
+
+    section = "after RUN was set again";
+    expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+    fitter_stopped = 1'b0;
+    run_records(candidate_records[2], record_count, 1'b0, 1'b1);
+    wait_results();
+    check_counters();
+  endtask
+
   // Cuts a candidate with a core reset, then brings the fitter back with the next one.
   task automatic cut_by_core_reset(int candidate, bit reset_after_accept, output int resume);
     int first;
@@ -1432,6 +1491,90 @@ module hyacinth_cf_tb;
     // table writes cut by a core reset while stopped
     for (int variant = 0; variant < 2; variant++)
       cut_table_write(variant == 0, 2, variant == 0 ? 37 : 77);
+
+    read_at_core_reset();
+    run_test_mode(1, 37);
+  endtask
+
+  task automatic release_core_reset();
+    while (core_low_edges < 12)
+      @(posedge clk);
+    control_point_before_axi_edge();
+    rst_n = 1'b1;
+    results_since_reset = 0;
+    flagged_since_reset = 0;
+    fitter_stopped = 1'b1;
+  endtask
+
+  // rst_n falls just after an axi_clk edge and the read is presented for the next one.
+  // The slave takes the address while the core reset request is still high, finds it low
+  // at the handshake and answers SLVERR without the bridge.
+  task automatic read_at_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+
+    section = "for a read taken as the core reset arrives";
+    axi_wait();
+    do
+      @(posedge clk);
+    while (axi_clk != 1'b1);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    axi_read(CUT_ADDRESS, data, response);
+    if (response !== SLVERR || data !== 32'h0)
+      report_error($sformatf("read taken at the core reset: 0x%08h %s, expected 0x00000000 SLVERR",
+                             data, response_name(response)));
+    release_core_reset();
+    expect_read(CUT_ADDRESS, CUT_MASK, OKAY);
+    expect_read(STATUS_ADDRESS, STATUS_STOPPED, OKAY);
+  endtask
+
+  // In test_mode both reset pins reach the flops without the shift registers, and the
+  // SRAMs are never enabled. The test sequence asserts rst_n before test_mode falls.
+  task automatic run_test_mode(int station, int index);
+    logic [31:0] target;
+    int waited;
+
+    section = "in test mode";
+    target = rt_words[station][index];
+    control_point();
+    test_mode = 1'b1;
+    queue_axi(AXI_WRITE, rt_address(station, index), ~target, 4'hF, 1'b0, OKAY, 1'b0, '0);
+    expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+    request_read(ID_ADDRESS);
+    waited = 0;
+    while (!s_axi_rvalid) begin
+      @(negedge clk);
+      if (++waited > 100)
+        fail_now("read of ID in test mode got no response");
+    end
+    if (!hit_ready)
+      report_error("hit_ready is low in test mode with RUN set");
+
+    // both resets act before the next clock edge
+    control_point();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (hit_ready || s_axi_rvalid)
+      report_error($sformatf("in test mode the resets left hit_ready %b and s_axi_rvalid %b high",
+                             hit_ready, s_axi_rvalid));
+    repeat (6) @(posedge clk);
+    control_point();
+    test_mode = 1'b0;
+    while (core_low_edges < 12)
+      @(posedge clk);
+    control_point_before_axi_edge();
+    axi_rst_n = 1'b1;
+    release_core_reset();
+
+    section = "after test mode";
+    expect_read(CTRL_ADDRESS, 32'h0, OKAY);
+    expect_read(STATUS_ADDRESS, STATUS_STOPPED, OKAY);
+    check_rt(station, index - 1);
+    check_rt(station, index);
+    check_rt(station, index + 1);
+    axi_wait();
   endtask
 
   // A table write answered OKAY must have taken effect. One answered SLVERR because the core
@@ -1533,6 +1676,10 @@ module hyacinth_cf_tb;
     expect_read(rt_address(0, 5), rt_words[0][5], OKAY);
     check_geometry(0, 200);
 
+    // resets of one axi_clk cycle while the bridge is still busy with a table access
+    cut_bridge_access(1'b0, 2, 37);
+    cut_bridge_access(1'b1, 0, 37);
+
     // the fitter runs on through resets of the AXI domain
     section = "after an AXI reset while the fitter runs";
     start_fitter();
@@ -1551,6 +1698,49 @@ module hyacinth_cf_tb;
     wait_results();
     check_table_sample();
     check_counters();
+  endtask
+
+  // axi_rst_n is low for exactly one axi_clk edge, and the slave takes the table access
+  // on that edge, so the bridge starts it in the core domain in the last clk cycle before
+  // it sees the reset. The access runs on after the AXI domain has come out of reset, and
+  // a read presented in the first cycle after that must wait for it and still return
+  // its own data.
+  task automatic cut_bridge_access(bit write, int station, int index);
+    logic [31:0] target;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    section = $sformatf("after a one-cycle AXI reset during a table %s", write ? "write" : "read");
+    target = rt_words[station][index];
+    written = ~target;
+    axi_wait();
+    do
+      @(posedge clk);
+    while (axi_clk != 1'b1);
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b0;
+    if (write)
+      queue_axi(AXI_WRITE_REQUEST, rt_address(station, index), written, 4'hF, 1'b0, OKAY, 1'b0, '0);
+    else
+      queue_axi(AXI_READ_REQUEST, rt_address(station, index), '0, 4'h0, 1'b0, OKAY, 1'b0, '0);
+    repeat (2) @(posedge clk);
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b1;
+    axi_wait();
+
+    while (axi_high_edges < 3)
+      @(posedge clk);
+    axi_read(rt_address(station, index), data, response);
+    if (response !== OKAY || (data !== target && !(write && data === written)))
+      report_error($sformatf("r-t %0d bin %0d read after the reset: 0x%08h %s, expected 0x%08h%s OKAY",
+                             station, index, data, response_name(response), target,
+                             write ? $sformatf(" or 0x%08h", written) : ""));
+    expect_write(rt_address(station, index), target, 4'hF, OKAY);
+    check_rt(station, index - 1);
+    check_rt(station, index);
+    check_rt(station, index + 1);
+    axi_wait();
   endtask
 
   function automatic logic [31:0] merge_strobes(logic [31:0] old, logic [31:0] data,
@@ -1629,6 +1819,28 @@ module hyacinth_cf_tb;
     expect_write(CTRL_ADDRESS, 32'h0000_0001, 4'hE, OKAY);
     expect_read(CTRL_ADDRESS, 32'h0, OKAY);
     expect_read(STATUS_ADDRESS, STATUS_STOPPED, OKAY);
+
+    // write channel moving with s_axi_wvalid low during reads
+    section = "after reads with a moving write channel";
+    axi_read(ZREF_ADDRESS, original, response);
+    expect_write(CUT_ADDRESS, 32'h0001_2345, 4'hF, OKAY);
+    fork
+      begin
+        expect_read(ZREF_ADDRESS, original, OKAY);
+        expect_read(CUT_ADDRESS, 32'h0001_2345, OKAY);
+      end
+      begin
+        repeat (30) begin
+          @(negedge clk);
+          s_axi_awaddr = random_next() % 2 == 0 ? CUT_ADDRESS : ZREF_ADDRESS;
+          s_axi_wdata = random_next();
+          s_axi_wstrb = 4'(random_next());
+        end
+      end
+    join
+    expect_read(CUT_ADDRESS, 32'h0001_2345, OKAY);
+    expect_read(ZREF_ADDRESS, original, OKAY);
+    expect_read(CTRL_ADDRESS, 32'h0, OKAY);
 
     // unmapped addresses
     section = "at an unmapped address";
@@ -1748,8 +1960,13 @@ module hyacinth_cf_tb;
     reset_both();
     case (test_name)
       "workload": run_workload();
-      "basic", "rejection", "far_residual", "few_hits", "framing", "settings", "dead_tubes":
+      "basic", "rejection", "few_hits", "settings", "dead_tubes":
         run_case(test_name);
+      "far_residual": begin
+        run_case("far_residual");
+        run_case("extremes");
+      end
+      "framing": run_framing();
       "stalls": begin
         run_case("workload");
         $display("[%0.2f ns] %0d gaps on the hit link, %0d cycles with a result held by res_ready",
