@@ -99,10 +99,12 @@ planned do not exist yet.
        and hold window, and a scanned-in write enable can write a row on
        leaving shift.
      - low
-     - Enables clear synchronously and are held off in test mode, and the
-       test sequence asserts ``rst_n`` before ``test_mode`` falls.
-     - four-state reset simulation and scan shift simulation exit sequence
-       (both planned)
+     - Enables clear synchronously and are held off in test mode. Leaving
+       shift, the test sequence asserts ``rst_n``, drops ``scan_en`` and
+       gives five clk cycles before ``test_mode`` falls, because the enable
+       flops hold shift data until a capture edge clears them.
+     - four-state reset simulation (``make check-reset-x``) with the exit
+       sequence; it fails when ``scan_en`` and ``test_mode`` fall together
    * - B1
      - At 54% of the synthesized netlist the core can be narrower than the
        north row of macros, which then does not fit.

@@ -486,9 +486,11 @@ SRAM enables
 The SRAM control inputs (A_MEN, A_WEN, A_REN) come from flops that clear
 synchronously, and a macro does not see an enable change between clock
 edges.
-In ``test_mode`` A_MEN is held low, and the test sequence asserts ``rst_n``
-before ``test_mode`` falls, so a scanned-in write enable cannot write a row
-on leaving shift.
+In ``test_mode`` A_MEN is held low. To leave shift, the tester asserts
+``rst_n`` and ``axi_rst_n``, drops ``scan_en``, gives at least five clk
+cycles, drops ``test_mode`` and then releases the resets. A scanned-in write
+enable then cannot write a row, because the capture edges clear the enable
+flops before ``test_mode`` falls.
 
 Requests that meet
 ==================

@@ -963,5 +963,13 @@ stitches the chains.
 
 In ``test_mode`` both reset shift registers are bypassed, so the reset ports
 drive the flops directly, and A_MEN is held low so that shifting cannot
-enable a macro. The test sequence asserts ``rst_n`` before ``test_mode``
-falls, so the SRAM enables leave shift cleared.
+enable a macro. The SRAM enable flops are scan flops too, so they still hold
+shift data when shifting stops, and their synchronous clear only acts on a
+capture edge. Leaving shift therefore takes this order: assert ``rst_n`` and
+``axi_rst_n``, drop ``scan_en``, give at least five clk cycles, drop
+``test_mode``, and only then release the resets. The five capture edges
+fill the reset shift register with the asserted reset and clear the enable
+flops, so no macro sees an enable when ``test_mode`` hands A_MEN back to
+them. Dropping ``scan_en`` and ``test_mode`` together lets shift data reach
+A_MEN at the next edge, which the four-state check shows on a stitched
+netlist.

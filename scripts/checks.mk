@@ -1,0 +1,171 @@
+# Project checks that the sign-off command does not make, included from the top-level Makefile
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
+PYTHON ?= python3
+YOSYS ?= yosys
+IVERILOG ?= iverilog
+VVP ?= vvp
+OPENROAD ?= openroad
+CHECK_THREADS ?= 4
+
+# Netlist under test, where empty means the RTL. The scan check needs a
+# stitched netlist and the log of the step that stitched it.
+NETLIST ?=
+SCAN_NETLIST ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base/6_final.v
+SCAN_LOG ?= $(CHECKS_ROOT)/build/flow/logs/ihp-sg13g2/hyacinth_cf/base/3_1_place_gp_skip_io.log
+
+# Databases for the timing checks, and optional parasitics by corner
+CLOCK_DATABASE ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base/4_cts.odb
+REGFILE_DATABASE ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base/6_final.odb
+SLOW_SPEF ?=
+FAST_SPEF ?=
+CHECKS_SDC ?= $(CHECKS_ROOT)/constraints/hyacinth_cf.sdc
+
+# Kit views
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CELL_PRIMITIVES = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIBERTY = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+CHECK_RTL = $(shell cd $(CHECKS_ROOT) && $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault check-clocks check-clocks-fault \
+  check-regfile-ports check-regfile-ports-fault checks checks-fault
+
+checks: check-reset-x check-scan-shift check-clocks check-regfile-ports
+
+# Each check must fail on its planted fault.
+checks-fault: check-reset-x-fault check-scan-shift-fault check-clocks-fault check-regfile-ports-fault
+
+# Cell models with a flop delay
+# The kit's flops switch Q in zero time, so a flop behind a few more clock
+# buffers samples its neighbour's new value. A 100 ps delay on every Q keeps
+# the netlist's shift and capture order.
+$(CHECKS_WORK)/cells/sg13g2_stdcell.v: $(CELL_MODELS)
+	@mkdir -p $(dir $@)
+	sed -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
+	  -e 's/^\(\s*\)buf (Q_N, int_fwire_IQN);/\1buf #0.1 (Q_N, int_fwire_IQN);/' $< > $@
+	@grep -q 'buf #0.1 (Q, int_fwire_IQ)' $@ || { echo "No flop output found to delay in $<"; exit 1; }
+
+# RTL elaboration for Icarus
+# Icarus 13 rejects assignment patterns on unpacked arrays and unpacked-array
+# localparams, which the RTL uses. Yosys's slang front end elaborates the same
+# files into plain Verilog, which keeps X and Z and is what runs here.
+$(CHECKS_WORK)/rtl/hyacinth_cf.v: $(addprefix $(CHECKS_ROOT)/,$(CHECK_RTL)) $(CHECKS_ROOT)/design.json
+	@mkdir -p $(dir $@)
+	cd $(CHECKS_ROOT) && $(YOSYS) -q -l $(CHECKS_WORK)/rtl/elaborate.log -p "\
+	  read_liberty -lib $(CELL_LIBERTY) $(SRAM_LIBERTY); \
+	  read_slang --top hyacinth_cf --ignore-assertions $(CHECK_RTL); \
+	  proc; bwmuxmap; bmuxmap; demuxmap; opt_clean; \
+	  write_verilog -noattr $@"
+
+# Four-state reset and scan exit
+RESET_X_DESIGN = $(if $(NETLIST),$(abspath $(NETLIST)),$(CHECKS_WORK)/rtl/hyacinth_cf.v)
+RESET_X_WORK = $(CHECKS_WORK)/reset_x/$(if $(NETLIST),$(basename $(notdir $(NETLIST))),rtl)
+RESET_X_PLUSARGS ?=
+
+define reset_x_run
+	@mkdir -p $(RESET_X_WORK)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/sram_pins.py $(RESET_X_DESIGN) > $(RESET_X_WORK)/sram_pins.svh
+	$(IVERILOG) -g2012 -DFUNCTIONAL $(1) -I$(RESET_X_WORK) -s reset_x_tb -o $(RESET_X_WORK)/reset_x$(2).vvp \
+	  $(CHECKS_ROOT)/tests/reset_x/reset_x_tb.sv $(RESET_X_DESIGN) $(SRAM_MODELS) \
+	  $(CHECKS_WORK)/cells/sg13g2_stdcell.v $(CELL_PRIMITIVES) 2>&1 | grep -v 'sorry: ifnone' || true
+	$(VVP) -n $(RESET_X_WORK)/reset_x$(2).vvp $(RESET_X_PLUSARGS) > $(RESET_X_WORK)/reset_x$(2).log 2>&1 || true
+	@grep -E '^(FIGURE|scan shift|reset_x|[0-9.]+ ns:)' $(RESET_X_WORK)/reset_x$(2).log || true
+endef
+
+check-reset-x: $(RESET_X_DESIGN) $(CHECKS_WORK)/cells/sg13g2_stdcell.v
+	$(call reset_x_run,,)
+	@grep -qx 'reset_x PASS' $(RESET_X_WORK)/reset_x.log
+
+# With s_axi_arvalid left floating, the same testbench must fail.
+check-reset-x-fault: $(RESET_X_DESIGN) $(CHECKS_WORK)/cells/sg13g2_stdcell.v
+	$(call reset_x_run,-DFAULT_UNDRIVEN,_fault)
+	@grep -q '^reset_x FAIL' $(RESET_X_WORK)/reset_x_fault.log || \
+	  { echo "The reset check did not fail with s_axi_arvalid undriven"; exit 1; }
+	@echo "The reset check failed with s_axi_arvalid undriven, as it should"
+
+# Scan shift through every chain
+# Each chain's length is found by simulation and must equal what the flow's
+# stitching step reported, and all chains together must hold every flip-flop.
+SCAN_WORK = $(CHECKS_WORK)/scan_shift
+
+define scan_shift_run
+	@mkdir -p $(SCAN_WORK)
+	@test -f $(1) || { echo "No stitched netlist at $(1)"; exit 1; }
+	@test -f $(SCAN_LOG) || { echo "No stitching log at $(SCAN_LOG)"; exit 1; }
+	sed -n 's/^Scan chain \([0-7]\): \([0-9]*\) registers.*/+length\1=\2/p' $(SCAN_LOG) > $(SCAN_WORK)/lengths
+	grep -cE '^\s*sg13g2_s?df[a-z]*_[0-9]+ ' $(1) | sed 's/^/+scan_flops=/' >> $(SCAN_WORK)/lengths
+	$(IVERILOG) -g2012 -DFUNCTIONAL -s scan_shift_tb -o $(SCAN_WORK)/scan_shift$(2).vvp \
+	  $(CHECKS_ROOT)/tests/scan_shift/scan_shift_tb.sv $(1) $(SRAM_MODELS) \
+	  $(CHECKS_WORK)/cells/sg13g2_stdcell.v $(CELL_PRIMITIVES) 2>&1 | grep -v 'sorry: ifnone' || true
+	$(VVP) -n $(SCAN_WORK)/scan_shift$(2).vvp $$(cat $(SCAN_WORK)/lengths) > $(SCAN_WORK)/scan_shift$(2).log 2>&1 || true
+	@grep -E '^(FIGURE|chain|scan_shift)' $(SCAN_WORK)/scan_shift$(2).log || true
+endef
+
+check-scan-shift: $(CHECKS_WORK)/cells/sg13g2_stdcell.v
+	$(call scan_shift_run,$(SCAN_NETLIST),)
+	@grep -qx 'scan_shift PASS' $(SCAN_WORK)/scan_shift.log
+
+# A copy of the netlist with two scan inputs of chain 3 swapped must fail.
+check-scan-shift-fault: $(CHECKS_WORK)/cells/sg13g2_stdcell.v
+	@mkdir -p $(SCAN_WORK)
+	$(PYTHON) $(CHECKS_ROOT)/tests/scan_shift/break_chain.py $(SCAN_NETLIST) $(SCAN_WORK)/broken.v
+	$(call scan_shift_run,$(SCAN_WORK)/broken.v,_fault)
+	@grep -q '^scan_shift FAIL' $(SCAN_WORK)/scan_shift_fault.log || \
+	  { echo "The scan check did not fail the broken chain"; exit 1; }
+	@echo "The scan check failed the broken chain, as it should"
+
+# Clock insertion delay and skew, and register-file ports
+# Each corner runs in its own session, and every corner must pass.
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_CORNERS = slow fast
+CLOCK_LIMITS ?=
+REGFILE_REQUIRED_SLACK ?= 0.0
+
+# timing_run: script, database, log folder, log stem, extra environment
+define timing_run
+	@mkdir -p $(CHECKS_WORK)/$(3)
+	@test -f $(2) || { echo "No database at $(2)"; exit 1; }
+	@for corner in $(CHECK_CORNERS); do \
+	  cd $(CHECKS_ROOT) && CHECK_CORNER=$$corner CHECK_DATABASE=$(2) CHECK_SDC=$(CHECKS_SDC) \
+	    SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) FLOW_HOME=$(FLOW_HOME) $(5) \
+	    $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/$(1) \
+	    > $(CHECKS_WORK)/$(3)/$(4)_$$corner.log 2>&1; \
+	  grep -q '^Corner' $(CHECKS_WORK)/$(3)/$(4)_$$corner.log || tail -5 $(CHECKS_WORK)/$(3)/$(4)_$$corner.log; \
+	  sed -n '/^Corner/,$$p' $(CHECKS_WORK)/$(3)/$(4)_$$corner.log | grep -v '^FIGURE'; \
+	done
+endef
+
+check-clocks:
+	$(call timing_run,clock_report.tcl,$(CLOCK_DATABASE),clocks,clock_report,CLOCK_LIMITS="$(CLOCK_LIMITS)")
+	@for corner in $(CHECK_CORNERS); do \
+	  grep -qx 'clock_report PASS' $(CHECKS_WORK)/clocks/clock_report_$$corner.log || exit 1; \
+	done
+
+# A skew limit of 1 ps must fail.
+check-clocks-fault:
+	$(call timing_run,clock_report.tcl,$(CLOCK_DATABASE),clocks,clock_report_fault,CLOCK_LIMITS="skew 0.001")
+	@grep -q '^clock_report FAIL' $(CHECKS_WORK)/clocks/clock_report_fault_slow.log || \
+	  { echo "The clock report did not fail a 1 ps skew limit"; exit 1; }
+	@echo "The clock report failed the 1 ps skew limit, as it should"
+
+check-regfile-ports:
+	$(call timing_run,regfile_ports.tcl,$(REGFILE_DATABASE),regfile,regfile_ports,REQUIRED_SLACK=$(REGFILE_REQUIRED_SLACK))
+	@for corner in $(CHECK_CORNERS); do \
+	  grep -qx 'regfile_ports PASS' $(CHECKS_WORK)/regfile/regfile_ports_$$corner.log || exit 1; \
+	done
+
+# A required slack of 10 ns must fail.
+check-regfile-ports-fault:
+	$(call timing_run,regfile_ports.tcl,$(REGFILE_DATABASE),regfile,regfile_ports_fault,REQUIRED_SLACK=10.0)
+	@grep -q '^regfile_ports FAIL' $(CHECKS_WORK)/regfile/regfile_ports_fault_slow.log || \
+	  { echo "The port report did not fail a required slack of 10 ns"; exit 1; }
+	@echo "The port report failed a required slack of 10 ns, as it should"

@@ -1,0 +1,131 @@
+# Worst path of each register-file port, at one corner
+
+set corner $::env(CHECK_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+switch $corner {
+  slow {
+    set cell_corner slow_1p08V_125C
+    set sram_corner slow_1p08V_125C
+    set checks {max min}
+  }
+  fast {
+    set cell_corner fast_1p32V_m40C
+    set sram_corner fast_1p32V_m55C
+    set checks {min}
+  }
+  default {
+    error "CHECK_CORNER is $corner, not slow or fast"
+  }
+}
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach master {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+}
+read_db $::env(CHECK_DATABASE)
+set ::env(HYACINTH_CF_MODE) func
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# Parasitics
+set spef [expr {$corner eq "slow" ? $::env(SLOW_SPEF) : $::env(FAST_SPEF)}]
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "from $spef"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# Registers by name
+# Names follow the RTL's hierarchy. A module that synthesis keeps is joined
+# with a slash, one that it flattens or a generate scope with a dot.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] $cell
+}
+
+proc registers_matching {pattern} {
+  set found {}
+  dict for {name cell} $::registers {
+    if {[regexp "^$pattern\$" $name]} {
+      lappend found $cell
+    }
+  }
+  if {[llength $found] == 0} {
+    error "No register matches $pattern"
+  }
+  return $found
+}
+
+# Paths end on data and gate enable pins only. The scan inputs are left out,
+# since their checks stay in place under func's case analysis.
+proc data_pins {cells} {
+  return [get_pins -of_objects $cells -filter "lib_pin_name == D"]
+}
+
+proc gate_pins {pattern} {
+  set found [get_pins -of_objects [get_cells -quiet -regexp $pattern] -filter "lib_pin_name == GATE"]
+  if {[llength $found] == 0} {
+    error "No clock gate matches $pattern"
+  }
+  return $found
+}
+
+set entry {u_register_file[/.]g_entry\[\d+\][/.]}
+set hit_storage [data_pins [registers_matching "${entry}hit_fields_q.*"]]
+set result_storage [data_pins [registers_matching "${entry}result_fields_q.*"]]
+set hit_gates [gate_pins "${entry}u_hit_gate\[/.\].*"]
+set result_gates [gate_pins "${entry}u_result_gate\[/.\].*"]
+
+# Ports
+# A read port runs from its own select flops through the AND-OR mux to the
+# reader's operand register. A write port runs from the writer's flops into
+# the storage flops and into the clock gates of the entries it writes.
+set selects {u_register_file[/.]g_port\[PORT\][/.]g_group\[\d+\][/.]select_q.*}
+set lanes {g_lane\[LANE\][/.]u_lane[/.].*}
+set readers [list "lane 0" [string map {LANE 0} $lanes] "lane 1" [string map {LANE 1} $lanes] \
+  rejection {u_rejection[/.].*} readout {u_registers[/.].*}]
+set ports {}
+set port 0
+foreach {name reader} $readers {
+  lappend ports "read $name" [registers_matching [string map [list PORT $port] $selects]] \
+    [data_pins [registers_matching $reader]]
+  incr port
+}
+lappend ports "write loader" [registers_matching {u_loader[/.].*}] \
+  [concat $hit_storage $result_storage $hit_gates $result_gates]
+foreach lane {0 1} {
+  lappend ports "write lane $lane" [registers_matching [string map [list LANE $lane] $lanes]] \
+    [concat $result_storage $result_gates]
+}
+
+# Worst path of each port
+set required [expr {double($::env(REQUIRED_SLACK))}]
+set failures 0
+puts "Corner $corner, parasitics $parasitics, required slack $required ns"
+puts [format "%-16s %-5s %9s  %s" port check "slack ns" "worst path"]
+foreach {name from to} $ports {
+  foreach check $checks {
+    set label [expr {$check eq "max" ? "setup" : "hold"}]
+    set ends [find_timing_paths -from $from -to $to -path_delay $check -group_path_count 1]
+    if {[llength $ends] == 0} {
+      puts [format "%-16s %-5s %9s  %s" $name $label "-" "no constrained path"]
+      incr failures
+      continue
+    }
+    set end [lindex $ends 0]
+    set slack [sta::time_sta_ui [$end slack]]
+    set path [$end path]
+    set endpoint [get_full_name [$path pin]]
+    set startpoint [get_full_name [[$path start_path] pin]]
+    puts [format "%-16s %-5s %9.3f  %s -> %s" $name $label $slack $startpoint $endpoint]
+    puts "FIGURE regfile_[string map {" " _} $name]_${corner}_${label}_slack_ns [format %.3f $slack]"
+    if {$slack < $required} {
+      incr failures
+    }
+  }
+}
+
+puts "regfile_ports [expr {$failures == 0 ? "PASS" : "FAIL"}]"
