@@ -8,7 +8,7 @@ JOBS ?= 8
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all cases check-generated bench mutants ci signoff
+.PHONY: all cases check-generated bench function ci signoff
 
 all: flow-place-gp
 
@@ -28,10 +28,11 @@ check-generated:
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
+# The same with coverage and mutants, as CI runs it
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: check-generated bench ci-flow
+ci: check-generated function check-reset-x ci-flow
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/hyacinth_cf
