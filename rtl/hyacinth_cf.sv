@@ -342,33 +342,57 @@ module hyacinth_cf
   logic signed [24:0]    q1 [2];
   logic signed [25:0]    q2 [2];
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    residual_lane u_lane (
-      .clk             (clk),
-      .rst_n           (core_rst_n),
-      .track_offset    (track_offset),
-      .track_slope     (track_slope),
-      .track_curvature (track_curvature),
-      .z_reference     (z_reference),
-      .issue_valid     (issue_valid[lane]),
-      .issue_kept      (issue_kept[lane]),
-      .issue_index     (issue_index[lane]),
-      .rf_read_data    (read_data[lane][ENTRY_HIT_BITS-1:0]),
-      .lane_write      (lane_write[lane]),
-      .lane_index      (lane_index[lane]),
-      .lane_residual   (lane_residual[lane]),
-      .lane_sign       (lane_sign[lane]),
-      .product_valid   (product_valid[lane]),
-      .p0              (p0[lane]),
-      .p1              (p1[lane]),
-      .p2              (p2[lane]),
-      .p3              (p3[lane]),
-      .p4              (p4[lane]),
-      .q0              (q0[lane]),
-      .q1              (q1[lane]),
-      .q2              (q2[lane])
-    );
-  end
+  residual_lane u_lane_0 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .track_offset    (track_offset),
+    .track_slope     (track_slope),
+    .track_curvature (track_curvature),
+    .z_reference     (z_reference),
+    .issue_valid     (issue_valid[0]),
+    .issue_kept      (issue_kept[0]),
+    .issue_index     (issue_index[0]),
+    .rf_read_data    (read_data[0][ENTRY_HIT_BITS-1:0]),
+    .lane_write      (lane_write[0]),
+    .lane_index      (lane_index[0]),
+    .lane_residual   (lane_residual[0]),
+    .lane_sign       (lane_sign[0]),
+    .product_valid   (product_valid[0]),
+    .p0              (p0[0]),
+    .p1              (p1[0]),
+    .p2              (p2[0]),
+    .p3              (p3[0]),
+    .p4              (p4[0]),
+    .q0              (q0[0]),
+    .q1              (q1[0]),
+    .q2              (q2[0])
+  );
+
+  residual_lane u_lane_1 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .track_offset    (track_offset),
+    .track_slope     (track_slope),
+    .track_curvature (track_curvature),
+    .z_reference     (z_reference),
+    .issue_valid     (issue_valid[1]),
+    .issue_kept      (issue_kept[1]),
+    .issue_index     (issue_index[1]),
+    .rf_read_data    (read_data[1][ENTRY_HIT_BITS-1:0]),
+    .lane_write      (lane_write[1]),
+    .lane_index      (lane_index[1]),
+    .lane_residual   (lane_residual[1]),
+    .lane_sign       (lane_sign[1]),
+    .product_valid   (product_valid[1]),
+    .p0              (p0[1]),
+    .p1              (p1[1]),
+    .p2              (p2[1]),
+    .p3              (p3[1]),
+    .p4              (p4[1]),
+    .q0              (q0[1]),
+    .q1              (q1[1]),
+    .q2              (q2[1])
+  );
 
   // Normal-matrix accumulator and solver
   logic               accumulator_clear;

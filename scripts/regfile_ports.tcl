@@ -84,7 +84,7 @@ set result_gates [gate_pins "${entry}u_result_gate\[/.\].*"]
 # reader's operand register. A write port runs from the writer's flops into
 # the storage flops and into the clock gates of the entries it writes.
 set selects {u_register_file[/.]g_port\[PORT\][/.]g_group\[\d+\][/.]select_q.*}
-set lanes {g_lane\[LANE\][/.]u_lane[/.].*}
+set lanes {u_lane_LANE[/.].*}
 set readers [list "lane 0" [string map {LANE 0} $lanes] "lane 1" [string map {LANE 1} $lanes] \
   rejection {u_rejection[/.].*} readout {u_registers[/.].*}]
 set ports {}

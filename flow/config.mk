@@ -1,0 +1,84 @@
+# Hyacinth-CF settings for OpenROAD-flow-scripts, platform ihp-sg13g2
+
+export DESIGN_NAME = hyacinth_cf
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR = $(PROJECT_ROOT)/flow
+PYTHON_EXE ?= python3
+
+# Sources
+# The RTL file list is design.json's, so the flow and sign-off read the same files.
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+ifeq ($(wildcard $(DESIGN_JSON)),)
+  $(error $(DESIGN_JSON) is missing, so the flow has no RTL file list)
+endif
+DESIGN_LIST = import json, os, sys; \
+  print(" ".join(os.path.abspath(name) for name in json.load(open(sys.argv[1]))[sys.argv[2]] or []))
+export VERILOG_FILES := $(shell cd $(PROJECT_ROOT) && $(PYTHON_EXE) -c '$(DESIGN_LIST)' $(DESIGN_JSON) files)
+export VERILOG_INCLUDE_DIRS := $(shell cd $(PROJECT_ROOT) && $(PYTHON_EXE) -c '$(DESIGN_LIST)' $(DESIGN_JSON) inc)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/hyacinth_cf.sdc
+export HYACINTH_CF_MODE = flow
+
+# SRAM views from the PDK
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+export ADDITIONAL_GDS = $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+# Synthesis maps against the slow corner, where setup is signed off. Every
+# OpenROAD stage loads both corners, so repair sees slow setup and fast hold.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7270
+
+# Floorplan
+# The outline, scan flip-flops and tracks are set by the hooks. ABC's buffers
+# are removed before the outline is sized.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# Global placement is driven by wirelength and routability only. The scan
+# chains are stitched by location between its two runs, and timing repair
+# waits for the clock tree, where the port budgets take their final form.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/fence_members.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Clock tree
+# Leaf clusters stay within the fanout limit of 8. Timing repair waits for the
+# hook, which re-reads the constraints against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/release_fences.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HYACINTH_CF_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

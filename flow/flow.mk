@@ -1,0 +1,111 @@
+# Implementation flow targets, included from the top-level Makefile
+# ORFS decides by file dates, so a fresh checkout would rerun every stage. Each
+# stage here waits on a stamp holding the sha256 of its inputs, rewritten only
+# when they change, and runs ORFS's unconditional do- targets.
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 8
+DESIGN_JSON ?= $(FLOW_ROOT)/design.json
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/hyacinth_cf/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  DESIGN_JSON=$(DESIGN_JSON) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+
+# Stage inputs
+FLOW_RTL = $(shell cd $(FLOW_ROOT) && $(PYTHON_EXE) -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SYNTH_INPUTS = $(DESIGN_JSON) $(FLOW_RTL) flow/config.mk constraints/hyacinth_cf.sdc
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/regions.tcl \
+  flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/scan_chains.tcl flow/pins.tcl
+LATE_INPUTS = flow/fence_members.tcl flow/release_fences.tcl flow/post_cts.tcl
+
+# content_stamp: sha256 of the files (and earlier stamps), written only on change
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(1)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+$(FLOW_STAMPS)/synth.sha256: flow-force
+	$(call content_stamp,$(SYNTH_INPUTS))
+
+$(FLOW_STAMPS)/floorplan.sha256: $(FLOW_STAMPS)/synth.sha256 flow-force
+	$(call content_stamp,$(FLOW_STAMPS)/synth.sha256 $(FLOORPLAN_INPUTS))
+
+$(FLOW_STAMPS)/place.sha256: $(FLOW_STAMPS)/floorplan.sha256 flow-force
+	$(call content_stamp,$(FLOW_STAMPS)/floorplan.sha256 $(PLACE_INPUTS))
+
+$(FLOW_STAMPS)/late.sha256: $(FLOW_STAMPS)/place.sha256 flow-force
+	$(call content_stamp,$(FLOW_STAMPS)/place.sha256 $(LATE_INPUTS))
+
+# Stages
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha256
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha256
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Resizing, detailed placement, clock tree, routing and the final views
+# follow in one go. CI stops at global placement.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/late.sha256
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route do-finish do-gds
+
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-final
+flow-synth: $(FLOW_RESULTS)/1_synth.odb
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
+flow-final: $(FLOW_RESULTS)/6_final.odb
+
+# Checks on the globally placed database
+# Every mode's constraints must match the netlist without a warning and leave
+# nothing untimed, and both supply grids must hold together.
+FLOW_MODES = flow func shift
+
+.PHONY: flow-check-constraints flow-check-floorplan flow-check-floorplan-fails flow-early-signoff ci-flow
+flow-check-constraints: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@for mode in $(FLOW_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
+	    HYACINTH_CF_MODE=$$mode CHECK_DATABASE=3_3_place_gp.odb > /dev/null || \
+	    { tail -20 $(FLOW_LOGS)/check_placed_$$mode.log; exit 1; }; \
+	  if grep -E '\[(WARNING|ERROR) (STA|ORD|ODB|PSM)-' $(FLOW_LOGS)/check_placed_$$mode.log; then \
+	    echo "Constraints in mode $$mode: the warnings above fail the check"; exit 1; \
+	  fi; \
+	  grep '^Check' $(FLOW_LOGS)/check_placed_$$mode.log; \
+	done
+
+flow-check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DATABASE=3_3_place_gp.odb
+
+# The damaged copy of the placed database must fail the floorplan check, and
+# for the reasons that the damage plants.
+flow-check-floorplan-fails: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/floorplan_damage.tcl RUN_LOG_NAME_STEM=floorplan_damage
+	@if $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_damaged \
+	  CHECK_DATABASE=3_3_place_gp_damaged.odb > /dev/null; then \
+	  echo "The floorplan check passed a damaged floorplan"; exit 1; \
+	fi
+	@for rule in orientation pin_side halo; do \
+	  grep -q "^FAIL $$rule" $(FLOW_LOGS)/check_floorplan_damaged.log || \
+	    { echo "The floorplan check missed the planted $$rule fault"; exit 1; }; \
+	done
+	@echo "The floorplan check failed the damaged floorplan, as it should"
+
+flow-early-signoff: $(FLOW_RESULTS)/3_3_place_gp.odb
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/hyacinth_cf.toml -j $(FLOW_CORES) \
+	  --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(FLOW_WORK)/signoff_early
+
+ci-flow: flow-place-gp flow-check-constraints flow-check-floorplan flow-check-floorplan-fails flow-early-signoff
