@@ -60,6 +60,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # chains are stitched by location between its two runs, and timing repair
 # waits for the clock tree, where the port budgets take their final form.
 export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl

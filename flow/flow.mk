@@ -24,7 +24,8 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(FLOW_RTL) flow/config.mk constraints/hyacinth_cf
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/regions.tcl \
   flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_chains.tcl flow/pins.tcl
-LATE_INPUTS = flow/fence_members.tcl flow/release_fences.tcl flow/post_cts.tcl
+DETAIL_INPUTS = flow/post_resize.tcl flow/fence_members.tcl
+LATE_INPUTS = flow/release_fences.tcl flow/post_cts.tcl
 
 # content_stamp: sha256 of the files (and earlier stamps), written only on change
 define content_stamp
@@ -45,8 +46,11 @@ $(FLOW_STAMPS)/floorplan.sha256: $(FLOW_STAMPS)/synth.sha256 flow-force
 $(FLOW_STAMPS)/place.sha256: $(FLOW_STAMPS)/floorplan.sha256 flow-force
 	$(call content_stamp,$(FLOW_STAMPS)/floorplan.sha256 $(PLACE_INPUTS))
 
-$(FLOW_STAMPS)/late.sha256: $(FLOW_STAMPS)/place.sha256 flow-force
-	$(call content_stamp,$(FLOW_STAMPS)/place.sha256 $(LATE_INPUTS))
+$(FLOW_STAMPS)/detail.sha256: $(FLOW_STAMPS)/place.sha256 flow-force
+	$(call content_stamp,$(FLOW_STAMPS)/place.sha256 $(DETAIL_INPUTS))
+
+$(FLOW_STAMPS)/late.sha256: $(FLOW_STAMPS)/detail.sha256 flow-force
+	$(call content_stamp,$(FLOW_STAMPS)/detail.sha256 $(LATE_INPUTS))
 
 # Stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -58,16 +62,25 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha256
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-# Resizing, detailed placement, clock tree, routing and the final views
-# follow in one go. CI stops at global placement.
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/late.sha256
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route do-finish do-gds
+# Resizing with timing repair and detailed placement, then the clock tree,
+# routing and the final views. CI stops at global placement.
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/detail.sha256
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: flow-synth flow-floorplan flow-place-gp flow-final
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/late.sha256
+	$(ORFS) do-cts do-route do-finish do-gds
+
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-final flow-place-report
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
+flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
+
+# Setup timing of the placed design at the slow corner, ideal clocks
+flow-place-report: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed HYACINTH_CF_MODE=func
+	@grep -E '^(placed|worst|tns)' $(FLOW_LOGS)/report_placed.log
 
 # Checks on the globally placed database
 # Every mode's constraints must match the netlist without a warning and leave

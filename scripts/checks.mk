@@ -169,3 +169,14 @@ check-regfile-ports-fault:
 	@grep -q '^regfile_ports FAIL' $(CHECKS_WORK)/regfile/regfile_ports_fault_slow.log || \
 	  { echo "The port report did not fail a required slack of 10 ns"; exit 1; }
 	@echo "The port report failed a required slack of 10 ns, as it should"
+
+# Layout picture of a database, coloured by unit
+PICTURE_DATABASE ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base/3_3_place_gp.odb
+PICTURE ?= $(CHECKS_WORK)/layout.png
+
+.PHONY: layout-picture
+layout-picture:
+	@mkdir -p $(dir $(PICTURE)) $(CHECKS_WORK)/picture
+	PICTURE_DATABASE=$(PICTURE_DATABASE) PICTURE_BOXES=$(CHECKS_WORK)/picture/boxes.txt \
+	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) $(CHECKS_ROOT)/scripts/layout_picture.tcl > $(CHECKS_WORK)/picture/dump.log
+	$${PYTHON_EXE:-python3} $(CHECKS_ROOT)/scripts/layout_picture.py $(CHECKS_WORK)/picture/boxes.txt $(PICTURE)
