@@ -1,0 +1,38 @@
+Runs
+====
+
+Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
+5% derates and 220 ps setup uncertainty, unless a record says otherwise.
+"Placed" timing uses ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 22 10 10 10 10 8 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - 001
+     - 71cc992, 3b825f9
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1.25
+   * - 002
+     - 94d3b5d
+     - global placement, then repair on a copy
+     - -3.84
+     - -2294
+     - not timed
+     - not run
+     - not run
+     - 1.33
