@@ -56,7 +56,9 @@ module axi_lite_slave (
   logic        core_down;
   logic        core_down_next;
   logic        can_start;
-  logic        answer;
+  logic        bridge_answered;
+  logic        answer_write;
+  logic        answer_read;
   logic        from_bridge;
   logic [1:0]  answer_response;
   logic [31:0] answer_rdata;
@@ -114,7 +116,12 @@ module axi_lite_slave (
   end
 
   // Response source
-  assign answer          = (state == ACCEPT_WRITE) || (state == ACCEPT_READ) || (state == WAIT_BRIDGE);
+  // The response flops also load in the ACCEPT states, before it is known whether the core is down, so that the
+  // late core_down_next (it comes through the core reset tree) reaches only a few state flops and not these 34
+  // enables. The early value is overwritten before bvalid or rvalid rises.
+  assign bridge_answered = (state == WAIT_BRIDGE) && (core_down || acknowledge);
+  assign answer_write    = (state == ACCEPT_WRITE) || (bridge_answered && request_write);
+  assign answer_read     = (state == ACCEPT_READ) || (bridge_answered && !request_write);
   assign from_bridge     = (state == WAIT_BRIDGE) && !core_down;
   assign answer_response = from_bridge ? response : SLVERR;
   assign answer_rdata    = from_bridge ? response_rdata : 32'd0;
@@ -142,11 +149,11 @@ module axi_lite_slave (
       s_axi_bvalid  <= state_next == WRITE_RESPONSE;
       s_axi_rvalid  <= state_next == READ_RESPONSE;
 
-      if (answer && state_next == WRITE_RESPONSE) begin
+      if (answer_write) begin
         s_axi_bresp <= answer_response;
       end
 
-      if (answer && state_next == READ_RESPONSE) begin
+      if (answer_read) begin
         s_axi_rresp <= answer_response;
         s_axi_rdata <= answer_rdata;
       end

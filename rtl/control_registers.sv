@@ -72,6 +72,8 @@ module control_registers
 
   state_t      state;
   logic        busy_seen;
+  logic        count_result;
+  logic        count_error;
   logic [31:0] results_count;
   logic [31:0] errors_count;
   logic [1:0]  readout_word;
@@ -168,16 +170,28 @@ module control_registers
   end
 
   // Result counters
+  // The acceptance pulse and the status come from the egress at the far edge, so we register them here before
+  // they fan out to the counter enables. The counters move two cycles after the handshake.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_result <= 1'b0;
+      count_error  <= 1'b0;
+    end else begin
+      count_result <= result_accepted;
+      count_error  <= result_accepted && result_status != 4'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       results_count <= 32'd0;
       errors_count  <= 32'd0;
     end else begin
-      if (result_accepted) begin
+      if (count_result) begin
         results_count <= results_count + 32'd1;
       end
 
-      if (result_accepted && result_status != 4'd0) begin
+      if (count_error) begin
         errors_count <= errors_count + 32'd1;
       end
     end

@@ -1,8 +1,8 @@
 // Solver of the 3x3 normal equations and the track update of one iteration. We scale the sums up or down to
 // 17 bits in block floating point, so that the largest of S0, S2 and S4 has 15 significant bits (T likewise),
 // factor the matrix as L D L^T with a table-seeded reciprocal per pivot, substitute back and add the scaled
-// corrections to the track. Two pipelined multipliers issue from a fixed schedule, and every product goes
-// through a post stage (shift by the pivot exponent, round, subtract, saturate) before it is used.
+// corrections to the track. Two pipelined multipliers issue from a fixed schedule and return products already
+// rounded by the pivot exponent, and a post stage subtracts and saturates them before they are used.
 // The sums and the track at the inputs must stay unchanged from solve_start until solve_done.
 //
 // Schedule, by cycle after solve_start (the reciprocal starts at 2, 9, 16 and its result is ready at 6, 13, 20):
@@ -64,7 +64,7 @@ module ldlt_solver (
     LIMIT_24
   } limit_t;
 
-  localparam logic [4:0] LAST_STEP = 5'd27;
+  localparam int LAST_STEP = 27;
 
   function automatic logic signed [44:0] clamp(input logic signed [44:0] value, input int bits);
     logic signed [44:0] high;
@@ -92,8 +92,7 @@ module ldlt_solver (
     return value[31] ? 32'(-value) : 32'(value);
   endfunction
 
-  logic [4:0]         step;
-  logic               running;
+  logic [LAST_STEP:1] at;
   logic               failed;
 
   logic [5:0]         sums_length;
@@ -120,18 +119,25 @@ module ldlt_solver (
   logic [15:0]        r;
   logic [4:0]         e;
 
+  logic [11:0]        select_a0;
+  logic [6:0]         select_b0;
+  logic [7:0]         select_a1;
+  logic [3:0]         select_b1;
+  logic [4:0]         select_shift [2];
+  logic               fused;
+  logic               fused_from_z1;
+  logic [4:0]         e_plus_1;
+  logic [4:0]         e_plus_3;
   logic signed [23:0] issue_a [2];
   logic signed [17:0] issue_b [2];
-  logic               fused;
+  logic [4:0]         issue_shift [2];
   logic signed [27:0] fused_addend;
   logic signed [43:0] product [2];
   logic signed [23:0] difference [2];
 
-  logic [4:0]         post_shift_next [2];
   logic signed [23:0] post_addend_next [2];
   logic               post_subtract_next [2];
   limit_t             post_limit_next [2];
-  logic [4:0]         post_shift [2];
   logic signed [23:0] post_addend [2];
   logic               post_subtract [2];
   limit_t             post_limit [2];
@@ -152,22 +158,18 @@ module ldlt_solver (
   logic signed [23:0] update_wide;
   logic signed [19:0] update_narrow;
 
-  // Step counter
+  // Step flags
+  // One flag per step instead of a counter, so every enable and select below starts at a flop without a decoder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= '0;
-      running <= 1'b0;
+      at <= '0;
       solve_done <= 1'b0;
     end else begin
-      solve_done <= running && step == LAST_STEP;
+      solve_done <= at[LAST_STEP];
       if (solve_start) begin
-        step <= 5'd1;
-        running <= 1'b1;
-      end else if (running && step == LAST_STEP) begin
-        step <= '0;
-        running <= 1'b0;
-      end else if (running) begin
-        step <= step + 5'd1;
+        at <= LAST_STEP'(1);
+      end else begin
+        at <= {at[LAST_STEP-1:1], 1'b0};
       end
     end
   end
@@ -237,30 +239,26 @@ module ldlt_solver (
   end
 
   always_ff @(posedge clk) begin
-    case (step)
-      5'd1: begin
-        s_normal[0] <= normal_output[0];
-        s_normal[1] <= normal_output[1];
-        s_normal[2] <= normal_output[2];
-        scale <= $signed({1'b0, sums_shift}) - $signed({1'b0, rhs_shift});
-      end
-      5'd2: begin
-        t_normal[0] <= normal_output[0];
-        s_normal[3] <= normal_output[1];
-        s_normal[4] <= normal_output[2];
-      end
-      5'd3: begin
-        t_normal[1] <= normal_output[0];
-        t_normal[2] <= normal_output[1];
-      end
-      default: begin
-      end
-    endcase
+    if (at[1]) begin
+      s_normal[0] <= normal_output[0];
+      s_normal[1] <= normal_output[1];
+      s_normal[2] <= normal_output[2];
+      scale <= $signed({1'b0, sums_shift}) - $signed({1'b0, rhs_shift});
+    end
+    if (at[2]) begin
+      t_normal[0] <= normal_output[0];
+      s_normal[3] <= normal_output[1];
+      s_normal[4] <= normal_output[2];
+    end
+    if (at[3]) begin
+      t_normal[1] <= normal_output[0];
+      t_normal[2] <= normal_output[1];
+    end
   end
 
   // Reciprocal
-  assign reciprocal_start = step == 5'd2 || step == 5'd9 || step == 5'd16;
-  assign reciprocal_value = step == 5'd2 ? 17'(s_normal[0]) : 17'(pivot);
+  assign reciprocal_start = at[2] || at[9] || at[16];
+  assign reciprocal_value = at[2] ? 17'(s_normal[0]) : 17'(pivot);
 
   reciprocal u_reciprocal (
     .clk      (clk),
@@ -277,108 +275,93 @@ module ldlt_solver (
       failed <= 1'b0;
     end else if (solve_start) begin
       failed <= 1'b0;
-    end else if (step == 5'd2 && s_normal[0] < 17'sd1) begin
+    end else if (at[2] && s_normal[0] < 17'sd1) begin
       failed <= 1'b1;
-    end else if (step == 5'd9 && (pivot < 18'sd1 || (24'(pivot) <<< 6) < 24'(s_normal[2]))) begin
+    end else if (at[9] && (pivot < 18'sd1 || (24'(pivot) <<< 6) < 24'(s_normal[2]))) begin
       failed <= 1'b1;
-    end else if (step == 5'd16 && (pivot < 18'sd1 || (24'(pivot) <<< 6) < 24'(s_normal[4]))) begin
+    end else if (at[16] && (pivot < 18'sd1 || (24'(pivot) <<< 6) < 24'(s_normal[4]))) begin
       failed <= 1'b1;
     end
   end
 
-  // Multiplier operands
+  // Operand selects
+  // The selects are one-hot flops loaded one step ahead of the issue, so each operand is a plain AND-OR of flops.
+  // Every select has its own copy of the step flags it is built from.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    select_a0 <= {at[24], at[22], at[19], at[13], at[12], at[9], at[8], at[7], at[6], at[5], at[2] || at[3], at[1]};
+    select_b0 <= {at[24], at[22], at[8] || at[9], at[5] || at[6] || at[7] || at[12] || at[13] || at[19], at[3],
+                  at[2], at[1]};
+    select_a1 <= {at[22], at[13], at[12], at[9], at[8], at[6], at[5], at[1] || at[2] || at[7]};
+    select_b1 <= {at[22], at[5] || at[6] || at[7] || at[8] || at[9] || at[12] || at[13], at[2], at[1]};
+    fused <= at[22] || at[24];
+  end
+
+  // Rounding shift of each product: 15, e, e + 1, e + 3, 14
+  (* keep *)
+  always_ff @(posedge clk) begin
+    select_shift[0] <= {1'b0, at[19], 1'b0, at[5] || at[6] || at[7] || at[12] || at[13],
+                        at[1] || at[2] || at[3] || at[8] || at[9]};
+    select_shift[1] <= {at[22], at[9] || at[13], at[7] || at[8] || at[12], at[5] || at[6], at[1] || at[2]};
+  end
+
+  assign e_plus_1 = e + 5'd1;
+  assign e_plus_3 = e + 5'd3;
+
   always_comb begin
-    issue_a = '{default: '0};
-    issue_b = '{default: '0};
-    fused = 1'b0;
-    case (step)
-      5'd2: begin
-        issue_a[0] = 24'(s_normal[1]);
-        issue_b[0] = 18'(s_normal[1]);
-        issue_a[1] = 24'(s_normal[1]);
-        issue_b[1] = 18'(s_normal[2]);
-      end
-      5'd3: begin
-        issue_a[0] = 24'(s_normal[2]);
-        issue_b[0] = 18'(s_normal[2]);
-        issue_a[1] = 24'(s_normal[1]);
-        issue_b[1] = 18'(t_normal[0]);
-      end
-      5'd4: begin
-        issue_a[0] = 24'(s_normal[2]);
-        issue_b[0] = 18'(t_normal[0]);
-      end
-      5'd6: begin
-        issue_a[0] = 24'(c11);
-        issue_b[0] = $signed({2'b00, r});
-        issue_a[1] = 24'(c12);
-        issue_b[1] = $signed({2'b00, r});
-      end
-      5'd7: begin
-        issue_a[0] = 24'(c1t);
-        issue_b[0] = $signed({2'b00, r});
-        issue_a[1] = 24'(c22);
-        issue_b[1] = $signed({2'b00, r});
-      end
-      5'd8: begin
-        issue_a[0] = 24'(c2t);
-        issue_b[0] = $signed({2'b00, r});
-        issue_a[1] = 24'(s_normal[1]);
-        issue_b[1] = $signed({2'b00, r});
-      end
-      5'd9: begin
-        issue_a[0] = 24'(e12);
-        issue_b[0] = e12;
-        issue_a[1] = 24'(s_normal[2]);
-        issue_b[1] = $signed({2'b00, r});
-      end
-      5'd10: begin
-        issue_a[0] = 24'(y1);
-        issue_b[0] = e12;
-        issue_a[1] = 24'(t_normal[0]);
-        issue_b[1] = $signed({2'b00, r});
-      end
-      5'd13: begin
-        issue_a[0] = 24'(cee);
-        issue_b[0] = $signed({2'b00, r});
-        issue_a[1] = 24'(e12);
-        issue_b[1] = $signed({2'b00, r});
-      end
-      5'd14: begin
-        issue_a[0] = 24'(cey);
-        issue_b[0] = $signed({2'b00, r});
-        issue_a[1] = 24'(y1);
-        issue_b[1] = $signed({2'b00, r});
-      end
-      5'd20: begin
-        issue_a[0] = 24'(y2);
-        issue_b[0] = $signed({2'b00, r});
-      end
-      5'd23: begin
-        issue_a[0] = x2;
-        issue_b[0] = l21;
-        fused = 1'b1;
-        issue_a[1] = x2;
-        issue_b[1] = l20;
-      end
-      5'd25: begin
-        issue_a[0] = difference[0];
-        issue_b[0] = l10;
-        fused = 1'b1;
-      end
-      default: begin
-      end
-    endcase
+    issue_a[0] = ({24{select_a0[0]}} & 24'(s_normal[1]))
+               | ({24{select_a0[1]}} & 24'(s_normal[2]))
+               | ({24{select_a0[2]}} & 24'(c11))
+               | ({24{select_a0[3]}} & 24'(c1t))
+               | ({24{select_a0[4]}} & 24'(c2t))
+               | ({24{select_a0[5]}} & 24'(e12))
+               | ({24{select_a0[6]}} & 24'(y1))
+               | ({24{select_a0[7]}} & 24'(cee))
+               | ({24{select_a0[8]}} & 24'(cey))
+               | ({24{select_a0[9]}} & 24'(y2))
+               | ({24{select_a0[10]}} & x2)
+               | ({24{select_a0[11]}} & difference[0]);
+    issue_b[0] = ({18{select_b0[0]}} & 18'(s_normal[1]))
+               | ({18{select_b0[1]}} & 18'(s_normal[2]))
+               | ({18{select_b0[2]}} & 18'(t_normal[0]))
+               | ({18{select_b0[3]}} & {2'b00, r})
+               | ({18{select_b0[4]}} & e12)
+               | ({18{select_b0[5]}} & l21)
+               | ({18{select_b0[6]}} & l10);
+    issue_a[1] = ({24{select_a1[0]}} & 24'(s_normal[1]))
+               | ({24{select_a1[1]}} & 24'(c12))
+               | ({24{select_a1[2]}} & 24'(c22))
+               | ({24{select_a1[3]}} & 24'(s_normal[2]))
+               | ({24{select_a1[4]}} & 24'(t_normal[0]))
+               | ({24{select_a1[5]}} & 24'(e12))
+               | ({24{select_a1[6]}} & 24'(y1))
+               | ({24{select_a1[7]}} & x2);
+    issue_b[1] = ({18{select_b1[0]}} & 18'(s_normal[2]))
+               | ({18{select_b1[1]}} & 18'(t_normal[0]))
+               | ({18{select_b1[2]}} & {2'b00, r})
+               | ({18{select_b1[3]}} & l20);
+    for (int k = 0; k < 2; k++) begin
+      issue_shift[k] = ({5{select_shift[k][0]}} & 5'd15)
+                     | ({5{select_shift[k][1]}} & e)
+                     | ({5{select_shift[k][2]}} & e_plus_1)
+                     | ({5{select_shift[k][3]}} & e_plus_3)
+                     | ({5{select_shift[k][4]}} & 5'd14);
+    end
   end
 
   // The fused addend is due one cycle after the issue.
-  assign fused_addend = step == 5'd24 ? 28'(z1) : x0_partial;
+  always_ff @(posedge clk) begin
+    fused_from_z1 <= at[23];
+  end
+
+  assign fused_addend = fused_from_z1 ? 28'(z1) : x0_partial;
 
   for (genvar k = 0; k < 2; k++) begin : g_multiplier
     solver_multiplier u_multiplier (
       .clk        (clk),
       .operand_a  (issue_a[k]),
       .operand_b  (issue_b[k]),
+      .shift      (issue_shift[k]),
       .fused      (k == 0 ? fused : 1'b0),
       .addend     (fused_addend),
       .product    (product[k]),
@@ -387,96 +370,66 @@ module ldlt_solver (
   end
 
   // Post stage controls
-  // Decoded one step early and registered, so the shifter select comes straight from flops.
   always_comb begin
-    post_shift_next = '{default: '0};
     post_addend_next = '{default: '0};
     post_subtract_next = '{default: 1'b0};
     post_limit_next = '{default: LIMIT_NONE};
-    case (step)
-      5'd3, 5'd4, 5'd5: begin
-        post_shift_next = '{default: 5'd15};
-      end
-      5'd7: begin
-        post_shift_next = '{default: e};
-        post_subtract_next = '{default: 1'b1};
-        post_limit_next = '{default: LIMIT_18};
-        post_addend_next[0] = 24'(s_normal[2]);
-        post_addend_next[1] = 24'(s_normal[3]);
-      end
-      5'd8: begin
-        post_shift_next = '{default: e};
-        post_subtract_next = '{default: 1'b1};
-        post_limit_next = '{default: LIMIT_18};
-        post_addend_next[0] = 24'(t_normal[1]);
-        post_addend_next[1] = 24'(s_normal[4]);
-      end
-      5'd9: begin
-        post_shift_next[0] = e;
-        post_subtract_next[0] = 1'b1;
-        post_limit_next[0] = LIMIT_18;
-        post_addend_next[0] = 24'(t_normal[2]);
-        post_shift_next[1] = e + 5'd1;
-        post_limit_next[1] = LIMIT_18;
-      end
-      5'd10: begin
-        post_shift_next = '{5'd15, e + 5'd1};
-        post_limit_next[1] = LIMIT_18;
-      end
-      5'd11: begin
-        post_shift_next = '{5'd15, e + 5'd3};
-        post_limit_next[1] = LIMIT_24;
-      end
-      5'd14: begin
-        post_shift_next = '{e, e + 5'd1};
-        post_subtract_next[0] = 1'b1;
-        post_limit_next = '{default: LIMIT_18};
-        post_addend_next[0] = 24'(f22);
-      end
-      5'd15: begin
-        post_shift_next = '{e, e + 5'd3};
-        post_subtract_next[0] = 1'b1;
-        post_limit_next = '{LIMIT_18, LIMIT_24};
-        post_addend_next[0] = 24'(y2);
-      end
-      5'd21: begin
-        post_shift_next[0] = e + 5'd3;
-        post_limit_next[0] = LIMIT_24;
-      end
-      5'd24: begin
-        post_shift_next[1] = 5'd14;
-        post_subtract_next[1] = 1'b1;
-        post_addend_next[1] = z0;
-      end
-      default: begin
-      end
-    endcase
+    if (at[7]) begin
+      post_subtract_next = '{default: 1'b1};
+      post_limit_next = '{default: LIMIT_18};
+      post_addend_next[0] = 24'(s_normal[2]);
+      post_addend_next[1] = 24'(s_normal[3]);
+    end
+    if (at[8]) begin
+      post_subtract_next = '{default: 1'b1};
+      post_limit_next = '{default: LIMIT_18};
+      post_addend_next[0] = 24'(t_normal[1]);
+      post_addend_next[1] = 24'(s_normal[4]);
+    end
+    if (at[9]) begin
+      post_subtract_next[0] = 1'b1;
+      post_limit_next = '{default: LIMIT_18};
+      post_addend_next[0] = 24'(t_normal[2]);
+    end
+    if (at[10]) begin
+      post_limit_next[1] = LIMIT_18;
+    end
+    if (at[11]) begin
+      post_limit_next[1] = LIMIT_24;
+    end
+    if (at[14]) begin
+      post_subtract_next[0] = 1'b1;
+      post_limit_next = '{default: LIMIT_18};
+      post_addend_next[0] = 24'(f22);
+    end
+    if (at[15]) begin
+      post_subtract_next[0] = 1'b1;
+      post_limit_next = '{LIMIT_18, LIMIT_24};
+      post_addend_next[0] = 24'(y2);
+    end
+    if (at[21]) begin
+      post_limit_next[0] = LIMIT_24;
+    end
+    if (at[24]) begin
+      post_subtract_next[1] = 1'b1;
+      post_addend_next[1] = z0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    post_shift <= post_shift_next;
     post_addend <= post_addend_next;
     post_subtract <= post_subtract_next;
     post_limit <= post_limit_next;
   end
 
   // Post stage
-  // To subtract base + round_bit we add the complement of base with a carry in of 1 - round_bit, so the shifter
-  // is followed by a single adder.
+  // The product is already rounded, so what is left is one add and the clamp.
   for (genvar k = 0; k < 2; k++) begin : g_post
-    logic [44:0]        extended;
-    logic [44:0]        below;
-    logic               round_bit;
-    logic signed [44:0] base;
     logic signed [44:0] term;
     logic signed [44:0] total;
 
-    assign extended = {product[k], 1'b0};
-    assign below = extended & ((45'd1 << post_shift[k]) - 45'd1);
-    assign round_bit = extended[{1'b0, post_shift[k]}] && (!product[k][43] || below != '0);
-    assign base = 45'(product[k] >>> post_shift[k]);
-    assign term = base ^ {45{post_subtract[k]}};
-    assign total = 45'(post_addend[k]) + term + 45'(round_bit ^ post_subtract[k]);
+    assign term = 45'(product[k]) ^ {45{post_subtract[k]}};
+    assign total = 45'(post_addend[k]) + term + 45'(post_subtract[k]);
 
     always_comb begin
       case (post_limit[k])
@@ -489,65 +442,63 @@ module ldlt_solver (
 
   // Post stage results
   always_ff @(posedge clk) begin
-    case (step)
-      5'd4: begin
-        c11 <= 21'(post_result[0]);
-        c12 <= 21'(post_result[1]);
-      end
-      5'd5: begin
-        c22 <= 21'(post_result[0]);
-        c1t <= 21'(post_result[1]);
-      end
-      5'd6: begin
-        c2t <= 21'(post_result[0]);
-      end
-      5'd8: begin
-        pivot <= 18'(post_result[0]);
-        e12 <= 18'(post_result[1]);
-      end
-      5'd9: begin
-        y1 <= 18'(post_result[0]);
-        f22 <= 18'(post_result[1]);
-      end
-      5'd10: begin
-        y2 <= 18'(post_result[0]);
-        l10 <= 18'(post_result[1]);
-      end
-      5'd11: begin
-        cee <= 21'(post_result[0]);
-        l20 <= 18'(post_result[1]);
-      end
-      5'd12: begin
-        cey <= 21'(post_result[0]);
-        z0 <= 24'(post_result[1]);
-      end
-      5'd15: begin
-        pivot <= 18'(post_result[0]);
-        l21 <= 18'(post_result[1]);
-      end
-      5'd16: begin
-        y2 <= 18'(post_result[0]);
-        z1 <= 24'(post_result[1]);
-      end
-      5'd22: begin
-        x2 <= 24'(post_result[0]);
-      end
-      5'd25: begin
-        x0_partial <= post_result[1];
-      end
-      default: begin
-      end
-    endcase
+    if (at[4]) begin
+      c11 <= 21'(post_result[0]);
+      c12 <= 21'(post_result[1]);
+    end
+    if (at[5]) begin
+      c22 <= 21'(post_result[0]);
+      c1t <= 21'(post_result[1]);
+    end
+    if (at[6]) begin
+      c2t <= 21'(post_result[0]);
+    end
+    if (at[8] || at[15]) begin
+      pivot <= 18'(post_result[0]);
+    end
+    if (at[8]) begin
+      e12 <= 18'(post_result[1]);
+    end
+    if (at[9]) begin
+      y1 <= 18'(post_result[0]);
+      f22 <= 18'(post_result[1]);
+    end
+    if (at[10] || at[16]) begin
+      y2 <= 18'(post_result[0]);
+    end
+    if (at[10]) begin
+      l10 <= 18'(post_result[1]);
+    end
+    if (at[11]) begin
+      cee <= 21'(post_result[0]);
+      l20 <= 18'(post_result[1]);
+    end
+    if (at[12]) begin
+      cey <= 21'(post_result[0]);
+      z0 <= 24'(post_result[1]);
+    end
+    if (at[15]) begin
+      l21 <= 18'(post_result[1]);
+    end
+    if (at[16]) begin
+      z1 <= 24'(post_result[1]);
+    end
+    if (at[22]) begin
+      x2 <= 24'(post_result[0]);
+    end
+    if (at[25]) begin
+      x0_partial <= post_result[1];
+    end
   end
 
   // Track update controls
   // Each update is prepared one step early. The model shifts a correction right by 2 + scale (3 + scale for the
   // slope), which ranges from -30 to 31. We shift x * 2^26 right by that amount plus 26 and limit it to 0..51,
   // because a left shift of 26 already saturates any nonzero correction and a right shift of 25 leaves zero.
-  assign update_place = scale + (step == 5'd24 ? 7'sd29 : 7'sd28);
+  assign update_place = scale + (at[24] ? 7'sd29 : 7'sd28);
 
   always_ff @(posedge clk) begin
-    update_from_x2 <= step == 5'd22;
+    update_from_x2 <= at[22];
     if (update_place < 7'sd0) begin
       update_shift <= '0;
     end else if (update_place > 7'sd51) begin
@@ -555,11 +506,13 @@ module ldlt_solver (
     end else begin
       update_shift <= 6'(update_place);
     end
-    case (step)
-      5'd22:   update_track <= 24'(track_curvature);
-      5'd24:   update_track <= track_slope;
-      default: update_track <= track_offset;
-    endcase
+    if (at[22]) begin
+      update_track <= 24'(track_curvature);
+    end else if (at[24]) begin
+      update_track <= track_slope;
+    end else begin
+      update_track <= track_offset;
+    end
   end
 
   // Track update
@@ -591,13 +544,13 @@ module ldlt_solver (
       updated_slope <= '0;
       updated_curvature <= '0;
     end else begin
-      if (step == 5'd23) begin
+      if (at[23]) begin
         updated_curvature <= failed ? track_curvature : update_narrow;
       end
-      if (step == 5'd25) begin
+      if (at[25]) begin
         updated_slope <= failed ? track_slope : update_wide;
       end
-      if (step == LAST_STEP) begin
+      if (at[LAST_STEP]) begin
         updated_offset <= failed ? track_offset : update_wide;
         solve_ok <= !failed;
       end

@@ -35,11 +35,14 @@ module loader
   localparam logic [14:0] RADIUS_MAX = 15'd16383;
 
   logic                          wait_valid_q [TABLE_CYCLES];
-  logic [1:0]                    wait_station_q [TABLE_CYCLES];
+  logic [1:0]                    wait_station_q [TABLE_CYCLES-1];
   logic [1:0]                    wait_fraction_q [TABLE_CYCLES];
   logic [INDEX_BITS-1:0]         wait_index_q [TABLE_CYCLES];
 
-  logic [USED_GEOMETRY_BITS-1:0] used_geometry [STATIONS];
+  logic [STATIONS-1:0]           pick_y_q;
+  logic [STATIONS-1:0]           pick_z_q;
+  logic [STATIONS-1:0]           pick_rt_low_q;
+  logic [STATIONS-1:0]           pick_rt_high_q;
   logic [USED_GEOMETRY_BITS-1:0] station_geometry;
   logic [RT_BITS-1:0]            station_rt;
   logic                          select_valid_q;
@@ -67,13 +70,16 @@ module loader
   assign lookup_bin = load_time[9:2];
 
   // Wait for the tables
+  // The station travels one stage less, because its last stage is the pick below.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < TABLE_CYCLES; stage++) begin
         wait_valid_q[stage] <= 1'b0;
-        wait_station_q[stage] <= '0;
         wait_fraction_q[stage] <= '0;
         wait_index_q[stage] <= '0;
+      end
+      for (int stage = 0; stage < TABLE_CYCLES - 1; stage++) begin
+        wait_station_q[stage] <= '0;
       end
     end else begin
       wait_valid_q[0] <= load_valid;
@@ -82,34 +88,47 @@ module loader
       wait_index_q[0] <= load_index;
       for (int stage = 1; stage < TABLE_CYCLES; stage++) begin
         wait_valid_q[stage] <= wait_valid_q[stage-1];
-        wait_station_q[stage] <= wait_station_q[stage-1];
         wait_fraction_q[stage] <= wait_fraction_q[stage-1];
         wait_index_q[stage] <= wait_index_q[stage-1];
+      end
+      for (int stage = 1; stage < TABLE_CYCLES - 1; stage++) begin
+        wait_station_q[stage] <= wait_station_q[stage-1];
       end
     end
   end
 
-  // Station select
-  // Flags other than tube enabled are not used by the fit.
-  for (genvar s = 0; s < STATIONS; s++) begin : g_used
-    assign used_geometry[s] = geometry_data[s][USED_GEOMETRY_BITS-1:0];
+  // Station pick
+  // The station is decoded one cycle ahead into one-hot flags, one copy per group of about 20 bits, so the select
+  // below is a shallow AND-OR without a long buffered select net. The copies are equal on purpose, and keep on the
+  // process stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_y_q <= '0;
+      pick_z_q <= '0;
+      pick_rt_low_q <= '0;
+      pick_rt_high_q <= '0;
+    end else begin
+      for (int s = 0; s < STATIONS; s++) begin
+        pick_y_q[s] <= wait_station_q[TABLE_CYCLES-2] == 2'(s);
+        pick_z_q[s] <= wait_station_q[TABLE_CYCLES-2] == 2'(s);
+        pick_rt_low_q[s] <= wait_station_q[TABLE_CYCLES-2] == 2'(s);
+        pick_rt_high_q[s] <= wait_station_q[TABLE_CYCLES-2] == 2'(s);
+      end
+    end
   end
 
+  // Flags other than tube enabled are not used by the fit.
   always_comb begin
-    case (wait_station_q[TABLE_CYCLES-1])
-      2'd0: begin
-        station_geometry = used_geometry[0];
-        station_rt = rt_data[0];
-      end
-      2'd1: begin
-        station_geometry = used_geometry[1];
-        station_rt = rt_data[1];
-      end
-      default: begin
-        station_geometry = used_geometry[2];
-        station_rt = rt_data[2];
-      end
-    endcase
+    station_geometry = '0;
+    station_rt = '0;
+    for (int s = 0; s < STATIONS; s++) begin
+      station_geometry[19:0] |= {20{pick_y_q[s]}} & geometry_data[s][19:0];
+      station_geometry[USED_GEOMETRY_BITS-1:20] |= {(USED_GEOMETRY_BITS - 20){pick_z_q[s]}}
+                                                   & geometry_data[s][USED_GEOMETRY_BITS-1:20];
+      station_rt[15:0] |= {16{pick_rt_low_q[s]}} & rt_data[s][15:0];
+      station_rt[31:16] |= {16{pick_rt_high_q[s]}} & rt_data[s][31:16];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -10,7 +10,8 @@ module reciprocal (
 );
 
   // 1 / value = mantissa * 2^-(15 + exponent). The result is loaded four cycles after start and held until the
-  // next one, so the solver reads it as an operand while the pipeline carries the next pivot.
+  // next one, so the solver reads it as an operand while the pipeline carries the next pivot. The stages are the
+  // normalize shift, the table and mantissa times seed, the correction, and the refinement.
 
   logic [2:0]  valid_q;
 
@@ -21,7 +22,6 @@ module reciprocal (
   logic [15:0] table_seed;
 
   logic [15:0] normal_mantissa_q;
-  logic [15:0] seed_q;
   logic [4:0]  exponent_q;
 
   logic [16:0] high_product_q;
@@ -31,12 +31,11 @@ module reciprocal (
 
   logic [24:0] error;
   logic signed [9:0] correction;
-  logic signed [9:0] correction_q;
+  logic [15:0] factor_q;
   logic [15:0] seed_last_q;
   logic [4:0]  exponent_last_q;
 
-  logic signed [26:0] scaled_correction;
-  logic signed [15:0] refinement;
+  logic [31:0] refined;
 
   // Valid pipe
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,22 +74,21 @@ module reciprocal (
     end
   end
 
+  always_ff @(posedge clk) begin
+    normal_mantissa_q <= normal_mantissa;
+    exponent_q <= normal_exponent;
+  end
+
+  // Seed and mantissa times seed, two halves
   reciprocal_seed_table u_seed_table (
-    .index (normal_mantissa[14:8]),
+    .index (normal_mantissa_q[14:8]),
     .seed  (table_seed)
   );
 
   always_ff @(posedge clk) begin
-    normal_mantissa_q <= normal_mantissa;
-    seed_q <= table_seed;
-    exponent_q <= normal_exponent;
-  end
-
-  // Mantissa times seed, two halves
-  always_ff @(posedge clk) begin
-    high_product_q <= 17'(normal_mantissa_q * seed_q[15:8]);
-    low_product_q <= normal_mantissa_q * seed_q[7:0];
-    seed_next_q <= seed_q;
+    high_product_q <= 17'(normal_mantissa_q * table_seed[15:8]);
+    low_product_q <= normal_mantissa_q * table_seed[7:0];
+    seed_next_q <= table_seed;
     exponent_next_q <= exponent_q;
   end
 
@@ -100,19 +98,20 @@ module reciprocal (
   assign error = 25'(1 << 14) - {high_product_q, 8'd0} - {1'b0, low_product_q};
   assign correction = $signed(10'(error >> 15));
 
+  // We keep 2^15 plus the correction, which is the correction with its sign bit inverted above bit 9, so the
+  // refinement seed + rna(seed * correction, 15) becomes a single rounded product.
   always_ff @(posedge clk) begin
-    correction_q <= correction;
+    factor_q <= {~correction[9], {5{correction[9]}}, correction};
     seed_last_q <= seed_next_q;
     exponent_last_q <= exponent_next_q;
   end
 
   // Refined mantissa
-  assign scaled_correction = $signed({1'b0, seed_last_q}) * correction_q;
-  assign refinement = 16'((scaled_correction + 27'sd16384) >>> 15);
+  assign refined = seed_last_q * factor_q + 32'd16384;
 
   always_ff @(posedge clk) begin
     if (valid_q[2]) begin
-      mantissa <= seed_last_q + refinement;
+      mantissa <= refined[30:15];
       exponent <= exponent_last_q;
     end
   end

@@ -1,7 +1,7 @@
 // The rejection unit holds the kept mask, which the loader sets from each entry's tube flag, and once per pass it
 // scans the register file through read port 2, one entry a cycle, a cycle behind the lanes' write-backs. For every
-// kept entry we form the weighted residual w r^2 and sum chi-square, and at the end of the scan we drop the first
-// largest entry if it is above the cut and more than three entries are kept.
+// kept entry we form the weighted residual w r^2 in a four-stage pipeline and sum chi-square, and at the end of the
+// scan we drop the first largest entry if it is above the cut and more than three entries are kept.
 module rejection_unit
   import hyacinth_cf_pkg::*;
 (
@@ -33,8 +33,7 @@ module rejection_unit
   // Weighted residuals never reach the model's 2^22 - 1 limit (255 * 2^30 / 2^16 is below it), so we keep 22 bits
   // and leave out the clamp.
   localparam int WEIGHTED_BITS = 22;
-  localparam int SQUARE_BITS = 2 * ENTRY_RESIDUAL_BITS - 1;
-  localparam int PRODUCT_BITS = WEIGHTED_BITS + 16;
+  localparam int SCALED_BITS = ENTRY_RESIDUAL_BITS + ENTRY_WEIGHT_BITS;
   localparam int SUM_BITS = WEIGHTED_BITS + $clog2(ENTRIES);
 
   logic                          scanning;
@@ -44,18 +43,18 @@ module rejection_unit
   logic [2**INDEX_BITS-1:0]      kept_padded;
   logic [4:0]                    stage_valid;
   logic                          finish;
+  logic                          ending;
   logic                          drop;
 
   logic signed [ENTRY_RESIDUAL_BITS-1:0] residual_q;
   logic [ENTRY_WEIGHT_BITS-1:0]          weight_q;
-  logic [SQUARE_BITS-1:0]                square_q;
-  logic [ENTRY_WEIGHT_BITS-1:0]          square_weight_q;
-  logic [PRODUCT_BITS-1:0]               product_q;
+  logic signed [SCALED_BITS-1:0]         scaled_q;
+  logic signed [ENTRY_RESIDUAL_BITS-1:0] scaled_residual_q;
+  logic [WEIGHTED_BITS-1:0]              weighted;
   logic [WEIGHTED_BITS-1:0]              weighted_q;
-  logic [SQUARE_BITS-1:0]                square;
-  logic [PRODUCT_BITS-1:0]               product;
 
   logic [SUM_BITS-1:0]           chi_sum;
+  logic [SUM_BITS-1:0]           chi_dropped;
   logic [SUM_BITS-1:0]           chi_kept;
   logic [WEIGHTED_BITS-1:0]      largest;
   logic [INDEX_BITS-1:0]         worst_index;
@@ -84,9 +83,8 @@ module rejection_unit
   end
 
   // Weighted residual pipeline
-  assign square = residual_q * residual_q;
-  assign product = square_weight_q * square_q;
-
+  // We form w * r first and multiply by r again, so the second product can use a rounding multiplier with its
+  // carry-save register and no stage holds a whole 16 x 16 product.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -98,11 +96,27 @@ module rejection_unit
   always_ff @(posedge clk) begin
     residual_q <= read_residual;
     weight_q <= read_weight;
-    square_q <= square;
-    square_weight_q <= weight_q;
-    product_q <= product;
-    weighted_q <= WEIGHTED_BITS'((product_q + PRODUCT_BITS'(2**15)) >> 16);
+    scaled_q <= residual_q * $signed({1'b0, weight_q});
+    scaled_residual_q <= residual_q;
+    weighted_q <= weighted;
   end
+
+  rounding_multiplier #(
+    .A_WIDTH      (SCALED_BITS),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (ENTRY_RESIDUAL_BITS),
+    .B_SIGNED     (1'b1),
+    .SHIFT        (16),
+    .RESULT_WIDTH (WEIGHTED_BITS),
+    .PIPELINED    (1'b1)
+  ) u_weighted_multiplier (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .a      (scaled_q),
+    .b      (scaled_residual_q),
+    .addend ('0),
+    .result (weighted)
+  );
 
   // Chi-square and first largest
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,19 +141,32 @@ module rejection_unit
   end
 
   // End of scan and drop
+  // We register the drop decision and the reduced sum in the cycle the pipeline has drained, and a cycle later the
+  // saturated chi-square and the kept-mask update go out together with scan_done.
   assign finish = scanning && scan_count_valid && read_pointer == scan_count && stage_valid == '0;
-  assign drop = kept_count > COUNT_BITS'(3) && largest > cut;
-  assign chi_kept = chi_sum - (drop ? SUM_BITS'(largest) : '0);
+  assign chi_kept = drop ? chi_dropped : chi_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop <= 1'b0;
+      chi_dropped <= '0;
+    end else if (finish) begin
+      drop <= kept_count > COUNT_BITS'(3) && largest > cut;
+      chi_dropped <= chi_sum - SUM_BITS'(largest);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scanning <= 1'b0;
+      ending <= 1'b0;
       scan_done <= 1'b0;
       chi_square <= '0;
     end else begin
       scanning <= scan_start || (scanning && !finish);
-      scan_done <= finish;
-      if (finish) begin
+      ending <= finish;
+      scan_done <= ending;
+      if (ending) begin
         chi_square <= |chi_kept[SUM_BITS-1:18] ? '1 : chi_kept[17:0];
       end
     end
@@ -156,7 +183,7 @@ module rejection_unit
     end else if (rf_load_write) begin
       kept_mask[rf_load_index] <= rf_load_tube_flag;
       kept_count <= kept_count + COUNT_BITS'(rf_load_tube_flag);
-    end else if (finish && drop) begin
+    end else if (ending && drop) begin
       kept_mask[worst_index] <= 1'b0;
       kept_count <= kept_count - 1'b1;
     end

@@ -42,31 +42,28 @@ module residual_lane
   // Delay lines
   logic                           valid_line  [1:9];
   logic [INDEX_BITS-1:0]          index_line  [1:7];
-  logic [ENTRY_RADIUS_BITS-1:0]   radius_line [1:7];
-  logic signed [ENTRY_Y_BITS-1:0] y_line      [1:5];
+  logic [ENTRY_RADIUS_BITS-1:0]   radius_line [1:6];
+  logic signed [ENTRY_Y_BITS-1:0] y_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_line <= '{default: '0};
       index_line <= '{default: '0};
       radius_line <= '{default: '0};
-      y_line <= '{default: '0};
+      y_1 <= '0;
     end else begin
       valid_line[1] <= issue_valid;
       index_line[1] <= issue_index;
       radius_line[1] <= rf_read_data[ENTRY_RADIUS_LSB +: ENTRY_RADIUS_BITS];
-      y_line[1] <= rf_read_data[ENTRY_Y_LSB +: ENTRY_Y_BITS];
+      y_1 <= rf_read_data[ENTRY_Y_LSB +: ENTRY_Y_BITS];
       for (int k = 2; k <= 9; k++) begin
         valid_line[k] <= valid_line[k-1];
       end
       for (int k = 2; k <= 7; k++) begin
         index_line[k] <= index_line[k-1];
       end
-      for (int k = 2; k <= 7; k++) begin
+      for (int k = 2; k <= 6; k++) begin
         radius_line[k] <= radius_line[k-1];
-      end
-      for (int k = 2; k <= 5; k++) begin
-        y_line[k] <= y_line[k-1];
       end
     end
   end
@@ -90,52 +87,94 @@ module residual_lane
     end
   end
 
-  // Cycle 1: distance from the reference plane
+  // Cycle 1: distance from the reference plane, scaled z and the y offset
+  // We round z - z0 by 8 bits straight from the difference, with both roundings added in parallel, because
+  // u = sat(rna(dz, 8), 12) gives the same value whether or not dz was saturated to 20 bits first.
   logic signed [20:0] dz_wide;
   logic signed [19:0] dz;
+  logic [21:0]        plane_inverted;
+  logic [21:0]        round_up_sum;
+  logic [21:0]        round_up_carry;
+  logic [21:0]        round_down_sum;
+  logic [21:0]        round_down_carry;
+  logic signed [21:0] round_up;
+  logic signed [21:0] round_down;
+  logic signed [13:0] rounded_dz;
+  logic signed [25:0] y_offset;
   logic signed [19:0] dz_2;
   logic signed [19:0] dz_3;
   logic signed [19:0] dz_4;
+  logic signed [11:0] u_2;
+  logic signed [25:0] y_offset_2;
+  logic signed [25:0] y_offset_3;
+  logic signed [25:0] y_offset_4;
   logic [7:0]         weight_2;
   logic [7:0]         weight_3;
   logic [7:0]         weight_4;
   logic [7:0]         weight_5;
   logic [7:0]         weight_6;
-  logic [7:0]         weight_7;
 
   assign dz_wide = z_1 - z_reference;
   assign dz = (dz_wide[20] == dz_wide[19]) ? dz_wide[19:0] : {dz_wide[20], {19{~dz_wide[20]}}};
+
+  // z - z0 + 128 and z - z0 + 127 as z + ~z0 + 129 and z + ~z0 + 128
+  assign plane_inverted = ~22'(z_reference);
+  assign round_up_sum = 22'(z_1) ^ plane_inverted ^ 22'd129;
+  assign round_up_carry = ((22'(z_1) & plane_inverted) | ((22'(z_1) ^ plane_inverted) & 22'd129)) << 1;
+  assign round_down_sum = 22'(z_1) ^ plane_inverted ^ 22'd128;
+  assign round_down_carry = ((22'(z_1) & plane_inverted) | ((22'(z_1) ^ plane_inverted) & 22'd128)) << 1;
+  assign round_up = round_up_sum + round_up_carry;
+  assign round_down = round_down_sum + round_down_carry;
+  assign rounded_dz = dz_wide[20] ? 14'(round_down >>> 8) : 14'(round_up >>> 8);
+
+  assign y_offset = 26'(signed'({y_1, 4'b0000})) - 26'(track_offset);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dz_2 <= '0;
       dz_3 <= '0;
       dz_4 <= '0;
+      u_2 <= '0;
+      y_offset_2 <= '0;
+      y_offset_3 <= '0;
+      y_offset_4 <= '0;
       weight_2 <= '0;
       weight_3 <= '0;
       weight_4 <= '0;
       weight_5 <= '0;
       weight_6 <= '0;
-      weight_7 <= '0;
     end else begin
       dz_2 <= dz;
       dz_3 <= dz_2;
       dz_4 <= dz_3;
+      u_2 <= (rounded_dz[13:11] == '0 || rounded_dz[13:11] == '1) ? rounded_dz[11:0] : {rounded_dz[13], {11{~rounded_dz[13]}}};
+      y_offset_2 <= y_offset;
+      y_offset_3 <= y_offset_2;
+      y_offset_4 <= y_offset_3;
       weight_2 <= (valid_line[1] && kept_1) ? weight_1 : 8'd0;
       weight_3 <= weight_2;
       weight_4 <= weight_3;
       weight_5 <= weight_4;
       weight_6 <= weight_5;
-      weight_7 <= weight_6;
     end
   end
 
-  // Cycles 2 and 3: half bend and slope at the middle
-  logic signed [20:0] half_bend;
+  // Cycles 2 and 3: half bend, slope at the middle, u^2 and weight * u
+  logic [43:0]        bend_sum;
+  logic [43:0]        bend_carry;
+  logic [43:0]        slope_row;
+  logic [43:0]        mid_sum;
+  logic [43:0]        mid_carry;
+  logic [43:0]        half_bend_total;
+  logic [43:0]        mid_slope_total;
   logic signed [24:0] mid_slope_wide;
   logic signed [23:0] mid_slope;
   logic signed [20:0] half_bend_4;
   logic signed [23:0] mid_slope_4;
+  logic [12:0]        u_square;
+  logic signed [19:0] weighted_u;
+  logic [12:0]        u_square_4;
+  logic signed [19:0] weighted_u_4;
 
   rounding_multiplier #(
     .A_WIDTH      (20),
@@ -143,139 +182,30 @@ module residual_lane
     .B_WIDTH      (20),
     .B_SIGNED     (1'b1),
     .SHIFT        (19),
-    .RESULT_WIDTH (21),
-    .PIPELINED    (1'b1)
+    .RESULT_WIDTH (25),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
   ) u_bend_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (track_curvature),
-    .b      (dz_2),
-    .addend ('0),
-    .result (half_bend)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (track_curvature),
+    .b             (dz_2),
+    .addend        ('0),
+    .result        (),
+    .partial_sum   (bend_sum),
+    .partial_carry (bend_carry)
   );
 
-  assign mid_slope_wide = track_slope + 25'(half_bend);
+  // The slope joins the two rows in one 3:2 level, so the half bend and the middle slope take one add each.
+  assign slope_row = {25'(track_slope), 19'd0};
+  assign mid_sum = bend_sum ^ bend_carry ^ slope_row;
+  assign mid_carry = ((bend_sum & bend_carry) | (bend_sum & slope_row) | (bend_carry & slope_row)) << 1;
+  assign half_bend_total = bend_sum + bend_carry;
+  assign mid_slope_total = mid_sum + mid_carry;
+  assign mid_slope_wide = mid_slope_total[43:19];
   assign mid_slope = (mid_slope_wide[24] == mid_slope_wide[23])
                    ? mid_slope_wide[23:0]
                    : {mid_slope_wide[24], {23{~mid_slope_wide[24]}}};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      half_bend_4 <= '0;
-      mid_slope_4 <= '0;
-    end else begin
-      half_bend_4 <= half_bend;
-      mid_slope_4 <= mid_slope;
-    end
-  end
-
-  // Cycle 4: local slope bin and scaled z
-  logic signed [24:0] local_slope_wide;
-  logic signed [23:0] local_slope;
-  logic [7:0]         slope_magnitude;
-  logic signed [20:0] biased_dz;
-  logic signed [12:0] rounded_dz;
-  logic [6:0]         slope_bin_5;
-  logic signed [11:0] u_5;
-
-  assign local_slope_wide = mid_slope_4 + 25'(half_bend_4);
-  assign local_slope = (local_slope_wide[24] == local_slope_wide[23])
-                     ? local_slope_wide[23:0]
-                     : {local_slope_wide[24], {23{~local_slope_wide[24]}}};
-  assign slope_magnitude = 8'((local_slope[23] ? -local_slope : local_slope) >> 16);
-
-  // rna(dz, 8), saturated to 12 bits
-  assign biased_dz = 21'(dz_4) + 21'sd128 - 21'(dz_4[19]);
-  assign rounded_dz = 13'(biased_dz >>> 8);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slope_bin_5 <= '0;
-      u_5 <= '0;
-    end else begin
-      slope_bin_5 <= slope_magnitude[7] ? 7'd127 : slope_magnitude[6:0];
-      u_5 <= (rounded_dz[12] == rounded_dz[11]) ? rounded_dz[11:0] : {rounded_dz[12], {11{~rounded_dz[12]}}};
-    end
-  end
-
-  // Cycles 4 and 5: predicted y and its offset from the tube
-  logic signed [26:0] predicted;
-  logic signed [23:0] y_scaled;
-  logic signed [27:0] dy_wide;
-  logic [9:0]         kcos;
-  logic [8:0]         cos2;
-  logic signed [20:0] dy_6;
-  logic [9:0]         kcos_6;
-  logic [8:0]         cos2_6;
-  logic signed [11:0] u_6;
-
-  rounding_multiplier #(
-    .A_WIDTH      (24),
-    .A_SIGNED     (1'b1),
-    .B_WIDTH      (20),
-    .B_SIGNED     (1'b1),
-    .SHIFT        (17),
-    .RESULT_WIDTH (27),
-    .HAS_ADDEND   (1'b1),
-    .ADDEND_WIDTH (24),
-    .PIPELINED    (1'b1)
-  ) u_prediction_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (mid_slope_4),
-    .b      (dz_4),
-    .addend (track_offset),
-    .result (predicted)
-  );
-
-  assign y_scaled = {y_line[5], 4'b0000};
-  assign dy_wide = 28'(y_scaled) - predicted;
-
-  slope_table u_slope_table (
-    .index (slope_bin_5),
-    .kcos  (kcos),
-    .cos2  (cos2)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dy_6 <= '0;
-      kcos_6 <= '0;
-      cos2_6 <= '0;
-      u_6 <= '0;
-    end else begin
-      dy_6 <= (dy_wide[27:20] == '0 || dy_wide[27:20] == '1) ? dy_wide[20:0] : {dy_wide[27], {20{~dy_wide[27]}}};
-      kcos_6 <= kcos;
-      cos2_6 <= cos2;
-      u_6 <= u_5;
-    end
-  end
-
-  // Cycle 6: distance to the tube centre
-  logic signed [20:0] distance;
-  logic [17:0]        v0;
-  logic [12:0]        u_square;
-  logic signed [20:0] distance_7;
-  logic [17:0]        v0_7;
-  logic [8:0]         cos2_7;
-  logic signed [11:0] u_7;
-  logic [12:0]        u_square_7;
-
-  rounding_multiplier #(
-    .A_WIDTH      (21),
-    .A_SIGNED     (1'b1),
-    .B_WIDTH      (10),
-    .B_SIGNED     (1'b0),
-    .SHIFT        (10),
-    .RESULT_WIDTH (21)
-  ) u_distance_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (dy_6),
-    .b      (kcos_6),
-    .addend ('0),
-    .result (distance)
-  );
 
   rounding_multiplier #(
     .A_WIDTH      (12),
@@ -283,88 +213,378 @@ module residual_lane
     .B_WIDTH      (12),
     .B_SIGNED     (1'b1),
     .SHIFT        (10),
-    .RESULT_WIDTH (13)
+    .RESULT_WIDTH (13),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
   ) u_square_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (u_6),
-    .b      (u_6),
-    .addend ('0),
-    .result (u_square)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (u_2),
+    .b             (u_2),
+    .addend        ('0),
+    .result        (u_square),
+    .partial_sum   (),
+    .partial_carry ()
   );
 
-  assign v0 = weight_6 * kcos_6;
+  // The exact products below use the rounding multiplier on twice the weight with a shift of 1, which rounds
+  // nothing away but splits the work across two cycles.
+  rounding_multiplier #(
+    .A_WIDTH      (12),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (9),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (1),
+    .RESULT_WIDTH (20),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_weighted_u_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (u_2),
+    .b             ({weight_2, 1'b0}),
+    .addend        ('0),
+    .result        (weighted_u),
+    .partial_sum   (),
+    .partial_carry ()
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      distance_7 <= '0;
-      v0_7 <= '0;
-      cos2_7 <= '0;
-      u_7 <= '0;
-      u_square_7 <= '0;
+      half_bend_4 <= '0;
+      mid_slope_4 <= '0;
+      u_square_4 <= '0;
+      weighted_u_4 <= '0;
     end else begin
-      distance_7 <= distance;
-      v0_7 <= v0;
-      cos2_7 <= cos2_6;
-      u_7 <= u_6;
-      u_square_7 <= u_square;
+      half_bend_4 <= half_bend_total[39:19];
+      mid_slope_4 <= mid_slope;
+      u_square_4 <= u_square;
+      weighted_u_4 <= weighted_u;
     end
   end
 
-  // Cycle 7: residual, side and the right-hand-side factors
-  logic [19:0]        distance_magnitude;
+  // Cycle 4: local slope and weight * u^2
+  logic signed [24:0] local_slope_wide;
+  logic [19:0]        weighted_square;
+  logic signed [23:0] local_slope_5;
+  logic signed [19:0] weighted_u_5;
+  logic [12:0]        u_square_5;
+
+  assign local_slope_wide = mid_slope_4 + 25'(half_bend_4);
+
+  rounding_multiplier #(
+    .A_WIDTH      (13),
+    .A_SIGNED     (1'b0),
+    .B_WIDTH      (9),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (1),
+    .RESULT_WIDTH (20),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_weighted_square_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (u_square_4),
+    .b             ({weight_4, 1'b0}),
+    .addend        ('0),
+    .result        (weighted_square),
+    .partial_sum   (),
+    .partial_carry ()
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_slope_5 <= '0;
+      weighted_u_5 <= '0;
+      u_square_5 <= '0;
+    end else begin
+      local_slope_5 <= (local_slope_wide[24] == local_slope_wide[23])
+                     ? local_slope_wide[23:0]
+                     : {local_slope_wide[24], {23{~local_slope_wide[24]}}};
+      weighted_u_5 <= weighted_u_4;
+      u_square_5 <= u_square_4;
+    end
+  end
+
+  // Cycles 4 and 5: offset of the tube from the predicted y
+  // The prediction is negated in the Booth rows and 16 y - offset enters as the addend, so the multiplier
+  // yields 16 y - predicted directly, because rna(-v, s) = -rna(v, s).
+  logic signed [27:0] dy_wide;
+  logic [7:0]         slope_magnitude;
+  logic [6:0]         slope_bin;
+  logic [9:0]         kcos;
+  logic [8:0]         cos2;
+  logic signed [20:0] dy_6;
+  logic [9:0]         kcos_6;
+  logic [9:0]         kcos_factor_6;
+  logic [8:0]         cos2_6;
+  logic [19:0]        weighted_square_6;
+  logic signed [19:0] weighted_u_6;
+  logic [12:0]        u_square_6;
+
+  rounding_multiplier #(
+    .A_WIDTH      (24),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (20),
+    .B_SIGNED     (1'b1),
+    .SHIFT        (17),
+    .RESULT_WIDTH (28),
+    .HAS_ADDEND   (1'b1),
+    .ADDEND_WIDTH (26),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_prediction_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (mid_slope_4),
+    .b             (dz_4),
+    .negate        (1'b1),
+    .addend        (y_offset_4),
+    .result        (dy_wide),
+    .partial_sum   (),
+    .partial_carry ()
+  );
+
+  assign slope_magnitude = 8'((local_slope_5[23] ? -local_slope_5 : local_slope_5) >> 16);
+  assign slope_bin = slope_magnitude[7] ? 7'd127 : slope_magnitude[6:0];
+
+  slope_table u_slope_table (
+    .index (slope_bin),
+    .kcos  (kcos),
+    .cos2  (cos2)
+  );
+
+  // The distance multiplier and the right-hand-side factors each get their own kcos register.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dy_6 <= '0;
+      kcos_6 <= '0;
+      kcos_factor_6 <= '0;
+      cos2_6 <= '0;
+      weighted_square_6 <= '0;
+      weighted_u_6 <= '0;
+      u_square_6 <= '0;
+    end else begin
+      dy_6 <= (dy_wide[27:20] == '0 || dy_wide[27:20] == '1) ? dy_wide[20:0] : {dy_wide[27], {20{~dy_wide[27]}}};
+      kcos_6 <= kcos;
+      kcos_factor_6 <= kcos;
+      cos2_6 <= cos2;
+      weighted_square_6 <= weighted_square;
+      weighted_u_6 <= weighted_u_5;
+      u_square_6 <= u_square_5;
+    end
+  end
+
+  // Cycles 6 and 7: distance to the tube centre, residual and side
+  // The distance multiplier takes |dy| by negating a negative product, so the radius can join its rows. The side
+  // is negative only when the rounded distance is not zero.
+  logic [30:0]        distance_sum;
+  logic [30:0]        distance_carry;
+  logic [30:0]        radius_row;
+  logic [30:0]        residual_sum;
+  logic [30:0]        residual_carry;
+  logic [30:0]        distance_total;
+  logic [30:0]        residual_total;
   logic signed [20:0] residual_wide;
   logic signed [15:0] residual;
-  logic signed [19:0] v1;
-  logic [19:0]        v2;
-  logic [16:0]        g;
-  logic signed [15:0] signed_residual_8;
-  logic [17:0]        v0_8;
-  logic signed [19:0] v1_8;
-  logic [19:0]        v2_8;
-  logic [16:0]        g_8;
-  logic signed [11:0] u_8;
-  logic [12:0]        u_square_8;
+  logic signed [14:0] radius_negated_7;
+  logic               dy_negative_7;
+  logic               distance_negative;
 
-  assign distance_magnitude = distance_7[20] ? 20'(-distance_7) : distance_7[19:0];
-  assign residual_wide = 21'(distance_magnitude) - 21'(radius_line[7]);
+  rounding_multiplier #(
+    .A_WIDTH      (21),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (10),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (10),
+    .RESULT_WIDTH (21),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_distance_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (dy_6),
+    .b             (kcos_6),
+    .negate        (dy_6[20]),
+    .addend        ('0),
+    .result        (),
+    .partial_sum   (distance_sum),
+    .partial_carry (distance_carry)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      radius_negated_7 <= '0;
+      dy_negative_7 <= 1'b0;
+    end else begin
+      radius_negated_7 <= -15'(radius_line[6]);
+      dy_negative_7 <= dy_6[20];
+    end
+  end
+
+  assign radius_row = {21'(radius_negated_7), 10'd0};
+  assign residual_sum = distance_sum ^ distance_carry ^ radius_row;
+  assign residual_carry = ((distance_sum & distance_carry) | (distance_sum & radius_row)
+                        | (distance_carry & radius_row)) << 1;
+  assign residual_total = residual_sum + residual_carry;
+  assign residual_wide = residual_total[30:10];
   assign residual = (residual_wide[20:15] == '0 || residual_wide[20:15] == '1)
                   ? residual_wide[15:0]
                   : {residual_wide[20], {15{~residual_wide[20]}}};
 
+  assign distance_total = distance_sum + distance_carry;
+  assign distance_negative = dy_negative_7 && distance_total[30:10] != '0;
+
+  // Cycles 6 and 7: normal-matrix and right-hand-side factors
+  logic signed [18:0] p1_term;
+  logic [18:0]        p2_term;
+  logic signed [19:0] v1;
+  logic [19:0]        v2;
+  logic [16:0]        g;
+  logic [17:0]        v0;
+  logic [12:0]        u_square_7;
+
   rounding_multiplier #(
-    .A_WIDTH      (18),
+    .A_WIDTH      (9),
     .A_SIGNED     (1'b0),
-    .B_WIDTH      (12),
-    .B_SIGNED     (1'b1),
-    .SHIFT        (10),
-    .RESULT_WIDTH (20)
-  ) u_v1_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (v0_7),
-    .b      (u_7),
-    .addend ('0),
-    .result (v1)
+    .B_WIDTH      (9),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (1),
+    .RESULT_WIDTH (17),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_g_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (cos2_6),
+    .b             ({weight_6, 1'b0}),
+    .addend        ('0),
+    .result        (g),
+    .partial_sum   (),
+    .partial_carry ()
   );
 
   rounding_multiplier #(
-    .A_WIDTH      (18),
+    .A_WIDTH      (10),
     .A_SIGNED     (1'b0),
-    .B_WIDTH      (13),
+    .B_WIDTH      (9),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (1),
+    .RESULT_WIDTH (18),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_v0_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (kcos_factor_6),
+    .b             ({weight_6, 1'b0}),
+    .addend        ('0),
+    .result        (v0),
+    .partial_sum   (),
+    .partial_carry ()
+  );
+
+  rounding_multiplier #(
+    .A_WIDTH      (20),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (9),
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
-    .RESULT_WIDTH (20)
-  ) u_v2_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (v0_7),
-    .b      (u_square_7),
-    .addend ('0),
-    .result (v2)
+    .RESULT_WIDTH (19),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_p1_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (weighted_u_6),
+    .b             (cos2_6),
+    .addend        ('0),
+    .result        (p1_term),
+    .partial_sum   (),
+    .partial_carry ()
   );
 
-  assign g = weight_7 * cos2_7;
+  rounding_multiplier #(
+    .A_WIDTH      (20),
+    .A_SIGNED     (1'b0),
+    .B_WIDTH      (9),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (10),
+    .RESULT_WIDTH (19),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_p2_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (weighted_square_6),
+    .b             (cos2_6),
+    .addend        ('0),
+    .result        (p2_term),
+    .partial_sum   (),
+    .partial_carry ()
+  );
+
+  rounding_multiplier #(
+    .A_WIDTH      (20),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (10),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (10),
+    .RESULT_WIDTH (20),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_v1_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (weighted_u_6),
+    .b             (kcos_factor_6),
+    .addend        ('0),
+    .result        (v1),
+    .partial_sum   (),
+    .partial_carry ()
+  );
+
+  rounding_multiplier #(
+    .A_WIDTH      (20),
+    .A_SIGNED     (1'b0),
+    .B_WIDTH      (10),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (10),
+    .RESULT_WIDTH (20),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
+  ) u_v2_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (weighted_square_6),
+    .b             (kcos_factor_6),
+    .addend        ('0),
+    .result        (v2),
+    .partial_sum   (),
+    .partial_carry ()
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_square_7 <= '0;
+    end else begin
+      u_square_7 <= u_square_6;
+    end
+  end
+
+  // Write-back and the operands of cycle 8
+  // The residual is kept twice so the write port and the Booth rows of the right-hand-side products load
+  // separate registers.
+  logic signed [15:0] residual_8;
+  logic               negative_8;
+  logic signed [18:0] p1_8;
+  logic [18:0]        p2_8;
+  logic [16:0]        g_8;
+  logic [17:0]        v0_8;
+  logic signed [19:0] v1_8;
+  logic [19:0]        v2_8;
+  logic [12:0]        u_square_8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -372,84 +592,65 @@ module residual_lane
       lane_index <= '0;
       lane_residual <= '0;
       lane_sign <= 1'b0;
-      signed_residual_8 <= '0;
-      v0_8 <= '0;
-      v1_8 <= '0;
-      v2_8 <= '0;
-      g_8 <= '0;
-      u_8 <= '0;
-      u_square_8 <= '0;
     end else begin
       lane_write <= valid_line[7];
       lane_index <= index_line[7];
       lane_residual <= residual;
-      lane_sign <= distance_7[20];
-      signed_residual_8 <= distance_7[20] ? -residual : residual;
-      v0_8 <= v0_7;
+      lane_sign <= distance_negative;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_8 <= '0;
+      negative_8 <= 1'b0;
+    end else begin
+      residual_8 <= residual;
+      negative_8 <= distance_negative;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_8 <= '0;
+      p2_8 <= '0;
+      g_8 <= '0;
+      v0_8 <= '0;
+      v1_8 <= '0;
+      v2_8 <= '0;
+      u_square_8 <= '0;
+    end else begin
+      p1_8 <= p1_term;
+      p2_8 <= p2_term;
+      g_8 <= g;
+      v0_8 <= v0;
       v1_8 <= v1;
       v2_8 <= v2;
-      g_8 <= g;
-      u_8 <= u_7;
       u_square_8 <= u_square_7;
     end
   end
 
-  // Cycles 8 and 9: normal-matrix and right-hand-side products
-  logic signed [18:0] p1_term;
-  logic [18:0]        p2_term;
+  // Cycles 8 and 9: the products
+  // The side negates the right-hand-side products in their Booth rows.
+  logic [16:0]        g_9;
   logic signed [18:0] p1_9;
   logic [18:0]        p2_9;
-  logic [16:0]        g_9;
-  logic [12:0]        u_square_9;
   logic signed [20:0] p3_term;
   logic [20:0]        p4_term;
   logic signed [23:0] q0_term;
   logic signed [24:0] q1_term;
   logic signed [25:0] q2_term;
 
-  rounding_multiplier #(
-    .A_WIDTH      (17),
-    .A_SIGNED     (1'b0),
-    .B_WIDTH      (12),
-    .B_SIGNED     (1'b1),
-    .SHIFT        (10),
-    .RESULT_WIDTH (19)
-  ) u_p1_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (g_8),
-    .b      (u_8),
-    .addend ('0),
-    .result (p1_term)
-  );
-
-  rounding_multiplier #(
-    .A_WIDTH      (17),
-    .A_SIGNED     (1'b0),
-    .B_WIDTH      (13),
-    .B_SIGNED     (1'b0),
-    .SHIFT        (10),
-    .RESULT_WIDTH (19)
-  ) u_p2_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (g_8),
-    .b      (u_square_8),
-    .addend ('0),
-    .result (p2_term)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      g_9 <= '0;
       p1_9 <= '0;
       p2_9 <= '0;
-      g_9 <= '0;
-      u_square_9 <= '0;
     end else begin
-      p1_9 <= p1_term;
-      p2_9 <= p2_term;
       g_9 <= g_8;
-      u_square_9 <= u_square_8;
+      p1_9 <= p1_8;
+      p2_9 <= p2_8;
     end
   end
 
@@ -459,14 +660,18 @@ module residual_lane
     .B_WIDTH      (13),
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
-    .RESULT_WIDTH (21)
+    .RESULT_WIDTH (21),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
   ) u_p3_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (p1_9),
-    .b      (u_square_9),
-    .addend ('0),
-    .result (p3_term)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (p1_8),
+    .b             (u_square_8),
+    .addend        ('0),
+    .result        (p3_term),
+    .partial_sum   (),
+    .partial_carry ()
   );
 
   rounding_multiplier #(
@@ -475,14 +680,18 @@ module residual_lane
     .B_WIDTH      (13),
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
-    .RESULT_WIDTH (21)
+    .RESULT_WIDTH (21),
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
   ) u_p4_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (p2_9),
-    .b      (u_square_9),
-    .addend ('0),
-    .result (p4_term)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (p2_8),
+    .b             (u_square_8),
+    .addend        ('0),
+    .result        (p4_term),
+    .partial_sum   (),
+    .partial_carry ()
   );
 
   rounding_multiplier #(
@@ -492,14 +701,18 @@ module residual_lane
     .B_SIGNED     (1'b1),
     .SHIFT        (10),
     .RESULT_WIDTH (24),
-    .PIPELINED    (1'b1)
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
   ) u_q0_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (v0_8),
-    .b      (signed_residual_8),
-    .addend ('0),
-    .result (q0_term)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (v0_8),
+    .b             (residual_8),
+    .negate        (negative_8),
+    .addend        ('0),
+    .result        (q0_term),
+    .partial_sum   (),
+    .partial_carry ()
   );
 
   rounding_multiplier #(
@@ -509,14 +722,18 @@ module residual_lane
     .B_SIGNED     (1'b1),
     .SHIFT        (10),
     .RESULT_WIDTH (25),
-    .PIPELINED    (1'b1)
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
   ) u_q1_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (v1_8),
-    .b      (signed_residual_8),
-    .addend ('0),
-    .result (q1_term)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (v1_8),
+    .b             (residual_8),
+    .negate        (negative_8),
+    .addend        ('0),
+    .result        (q1_term),
+    .partial_sum   (),
+    .partial_carry ()
   );
 
   rounding_multiplier #(
@@ -526,14 +743,18 @@ module residual_lane
     .B_SIGNED     (1'b1),
     .SHIFT        (10),
     .RESULT_WIDTH (26),
-    .PIPELINED    (1'b1)
+    .PIPELINED    (1'b1),
+    .FULL_ROWS    (1'b1)
   ) u_q2_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (v2_8),
-    .b      (signed_residual_8),
-    .addend ('0),
-    .result (q2_term)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (v2_8),
+    .b             (residual_8),
+    .negate        (negative_8),
+    .addend        ('0),
+    .result        (q2_term),
+    .partial_sum   (),
+    .partial_carry ()
   );
 
   // Products

@@ -15,18 +15,29 @@ module result_egress (
 
   logic        res_valid_q;
   logic [95:0] res_data_q;
+  logic        handshake;
+  logic        result_accepted_q;
 
-  // Acceptance pulse
-  // Combinational from res_ready, in the cycle of the handshake. Readers far from the east edge flop it first.
-  assign result_accepted = res_valid_q && res_ready;
+  // Handshake
+  // res_ready arrives late from outside, so it only clears the valid flop here and sets the acceptance flop. The
+  // pulse to the rest of the block comes one cycle after the handshake, while res_data still holds the result.
+  assign handshake = res_valid_q && res_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid_q <= 1'b0;
     end else if (result_valid_in) begin
       res_valid_q <= 1'b1;
-    end else if (result_accepted) begin
+    end else if (handshake) begin
       res_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_accepted_q <= 1'b0;
+    end else begin
+      result_accepted_q <= handshake;
     end
   end
 
@@ -45,5 +56,6 @@ module result_egress (
 
   assign res_valid = res_valid_q;
   assign res_data = res_data_q;
+  assign result_accepted = result_accepted_q;
 
 endmodule

@@ -14,7 +14,9 @@ module rounding_multiplier #(
   parameter bit HAS_ADDEND    = 1'b0,
   parameter int ADDEND_WIDTH  = 2,
   // 1: carry-save register, so the result follows one cycle after the operands
-  parameter bit PIPELINED     = 1'b0
+  parameter bit PIPELINED     = 1'b0,
+  // 1: the register holds the whole rows, and the carry out of the rounded-off bits is resolved after it
+  parameter bit FULL_ROWS     = 1'b0
 ) (
   // Unused without the register or the addend
   /* verilator lint_off UNUSEDSIGNAL */
@@ -24,7 +26,12 @@ module rounding_multiplier #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [A_WIDTH-1:0]      a,
   input  logic [B_WIDTH-1:0]      b,
-  output logic [RESULT_WIDTH-1:0] result
+  // 1: the product is negated before rounding
+  input  logic                    negate = 1'b0,
+  output logic [RESULT_WIDTH-1:0] result,
+  // Operands of the final add, after the register
+  output logic [SHIFT+RESULT_WIDTH-1:0] partial_sum,
+  output logic [SHIFT+RESULT_WIDTH-1:0] partial_carry
 );
 
   localparam int WIDTH = SHIFT + RESULT_WIDTH;
@@ -72,17 +79,17 @@ module rounding_multiplier #(
   for (genvar k = 0; k < DIGITS; k++) begin : g_row
     logic                 one;
     logic                 two;
-    logic                 negate;
+    logic                 flip;
     logic [ROW_WIDTH-1:0] selected;
     logic [ROW_WIDTH-1:0] pattern;
 
     assign one = b_window[2*k+1] ^ b_window[2*k];
     assign two = (b_window[2*k+2] && !b_window[2*k+1] && !b_window[2*k])
               || (!b_window[2*k+2] && b_window[2*k+1] && b_window[2*k]);
-    assign negate = b_window[2*k+2];
+    assign flip = b_window[2*k+2] ^ negate;
     assign selected = ({ROW_WIDTH{one}} & {a_extended[A_EXTENDED-1], a_extended})
                     | ({ROW_WIDTH{two}} & {a_extended, 1'b0});
-    assign pattern = selected ^ {ROW_WIDTH{negate}};
+    assign pattern = selected ^ {ROW_WIDTH{flip}};
     assign node[k] = WIDTH'({~pattern[ROW_WIDTH-1], pattern[ROW_WIDTH-2:0]}) << (2 * k);
   end
 
@@ -90,7 +97,7 @@ module rounding_multiplier #(
   always_comb begin
     negation_row = '0;
     for (int k = 0; k < DIGITS; k++) begin
-      negation_row[2*k] = b_window[2*k+2];
+      negation_row[2*k] = b_window[2*k+2] ^ negate;
     end
   end
 
@@ -116,50 +123,73 @@ module rounding_multiplier #(
   end
 
   // Sign of the product
-  if (A_SIGNED || B_SIGNED) begin : g_sign
-    logic a_negative;
-    logic b_negative;
+  logic a_negative;
+  logic b_negative;
 
-    assign a_negative = A_SIGNED && a[A_WIDTH-1];
-    assign b_negative = B_SIGNED && b[B_WIDTH-1];
-    assign negative = (a_negative ^ b_negative) && |a && |b;
-  end else begin : g_no_sign
-    assign negative = 1'b0;
-  end
+  assign a_negative = A_SIGNED && a[A_WIDTH-1];
+  assign b_negative = B_SIGNED && b[B_WIDTH-1];
+  assign negative = (a_negative ^ b_negative ^ negate) && |a && |b;
 
   // Split below the result
-  // Bit 0 of the carry row is always free, so the rounding bit goes there. Only the carry out of the low part is
-  // kept, which saves a register for every discarded bit.
-  logic [WIDTH-1:0]        sum_row;
-  logic [WIDTH-1:0]        carry_row;
-  logic [SHIFT:0]          low_total;
-  logic [RESULT_WIDTH-1:0] sum_high;
-  logic [RESULT_WIDTH-1:0] carry_high;
-  logic                    low_carry;
+  // Bit 0 of the carry row is always free, so the rounding bit goes there.
+  logic [WIDTH-1:0] sum_row;
+  logic [WIDTH-1:0] carry_row;
 
   assign sum_row = node[NODES-2];
   assign carry_row = {node[NODES-1][WIDTH-1:1], ~negative};
-  assign low_total = {1'b0, sum_row[SHIFT-1:0]} + {1'b0, carry_row[SHIFT-1:0]};
 
-  if (PIPELINED) begin : g_register
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        sum_high <= '0;
-        carry_high <= '0;
-        low_carry <= 1'b0;
-      end else begin
-        sum_high <= sum_row[WIDTH-1:SHIFT];
-        carry_high <= carry_row[WIDTH-1:SHIFT];
-        low_carry <= low_total[SHIFT];
+  if (FULL_ROWS) begin : g_full_rows
+    logic [WIDTH-1:0] total;
+
+    if (PIPELINED) begin : g_register
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          partial_sum <= '0;
+          partial_carry <= '0;
+        end else begin
+          partial_sum <= sum_row;
+          partial_carry <= carry_row;
+        end
       end
+    end else begin : g_direct
+      assign partial_sum = sum_row;
+      assign partial_carry = carry_row;
     end
-  end else begin : g_direct
-    assign sum_high = sum_row[WIDTH-1:SHIFT];
-    assign carry_high = carry_row[WIDTH-1:SHIFT];
-    assign low_carry = low_total[SHIFT];
-  end
 
-  // Final add
-  assign result = sum_high + carry_high + RESULT_WIDTH'(low_carry);
+    assign total = partial_sum + partial_carry;
+    assign result = total[WIDTH-1:SHIFT];
+  end else begin : g_high_rows
+    // Only the carry out of the low part is kept, which saves a register for every discarded bit.
+    logic [SHIFT:0]          low_total;
+    logic [RESULT_WIDTH-1:0] sum_high;
+    logic [RESULT_WIDTH-1:0] carry_high;
+    logic                    low_carry;
+
+    assign low_total = {1'b0, sum_row[SHIFT-1:0]} + {1'b0, carry_row[SHIFT-1:0]};
+
+    if (PIPELINED) begin : g_register
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          sum_high <= '0;
+          carry_high <= '0;
+          low_carry <= 1'b0;
+        end else begin
+          sum_high <= sum_row[WIDTH-1:SHIFT];
+          carry_high <= carry_row[WIDTH-1:SHIFT];
+          low_carry <= low_total[SHIFT];
+        end
+      end
+    end else begin : g_direct
+      assign sum_high = sum_row[WIDTH-1:SHIFT];
+      assign carry_high = carry_row[WIDTH-1:SHIFT];
+      assign low_carry = low_total[SHIFT];
+    end
+
+    assign partial_sum = {sum_high, {SHIFT{low_carry}}};
+    assign partial_carry = {carry_high, SHIFT'(low_carry)};
+
+    // Final add
+    assign result = sum_high + carry_high + RESULT_WIDTH'(low_carry);
+  end
 
 endmodule

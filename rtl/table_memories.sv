@@ -1,7 +1,7 @@
 // Geometry and r-t tables of the three stations, six table_sram wrappers in all. While the fitter runs, the loader
 // reads both tables of a hit's station in the same cycle. While it is stopped (tables_to_bus), the register bank
 // reads or writes one 32-bit window of one word. A geometry word is split at bit 20 into two windows, and a window
-// is written through the bit mask. A bus access completes with table_done four cycles after table_request.
+// is written through the bit mask. A bus access completes with table_done five cycles after table_request.
 module table_memories
   import hyacinth_cf_pkg::*;
 (
@@ -30,7 +30,8 @@ module table_memories
   output logic                     table_done
 );
 
-  // Read return takes three cycles to reach the output registers, and one more for the window select.
+  // Read return takes three cycles to reach the output registers. The window is then picked per station next to
+  // its SRAMs, and the three station words are merged in the last cycle.
   localparam int RETURN_CYCLES = 3;
 
   logic [STATIONS-1:0]      geometry_enable;
@@ -43,13 +44,14 @@ module table_memories
   logic [GEOMETRY_BITS-1:0] geometry_mask;
 
   logic                     return_valid_q [RETURN_CYCLES];
-  logic [1:0]               return_station_q [RETURN_CYCLES];
-  logic                     return_kind_q [RETURN_CYCLES];
-  logic                     return_word_q [RETURN_CYCLES];
-  logic [GEOMETRY_BITS-1:0] return_geometry;
-  logic [31:0]              return_rt;
-  logic [31:0]              geometry_window;
-  logic [31:0]              return_data;
+  logic [1:0]               return_station_q [RETURN_CYCLES-1];
+  logic                     return_kind_q [RETURN_CYCLES-1];
+  logic                     return_word_q [RETURN_CYCLES-1];
+  logic [STATIONS-1:0]      pick_rt_q;
+  logic [STATIONS-1:0]      pick_low_q;
+  logic [STATIONS-1:0]      pick_high_q;
+  logic [31:0]              station_window_q [STATIONS];
+  logic                     merge_valid_q;
   logic [31:0]              table_rdata_q;
   logic                     table_done_q;
 
@@ -156,10 +158,13 @@ module table_memories
   );
 
   // Bus read return
+  // The access fields travel one stage less than valid, because their last stage is the pick below.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < RETURN_CYCLES; stage++) begin
         return_valid_q[stage] <= 1'b0;
+      end
+      for (int stage = 0; stage < RETURN_CYCLES - 1; stage++) begin
         return_station_q[stage] <= '0;
         return_kind_q[stage] <= 1'b0;
         return_word_q[stage] <= 1'b0;
@@ -171,6 +176,8 @@ module table_memories
       return_word_q[0] <= table_word;
       for (int stage = 1; stage < RETURN_CYCLES; stage++) begin
         return_valid_q[stage] <= return_valid_q[stage-1];
+      end
+      for (int stage = 1; stage < RETURN_CYCLES - 1; stage++) begin
         return_station_q[stage] <= return_station_q[stage-1];
         return_kind_q[stage] <= return_kind_q[stage-1];
         return_word_q[stage] <= return_word_q[stage-1];
@@ -178,35 +185,52 @@ module table_memories
     end
   end
 
-  always_comb begin
-    case (return_station_q[RETURN_CYCLES-1])
-      2'd0: begin
-        return_geometry = geometry_data[0];
-        return_rt = rt_data[0];
+  // Window pick per station
+  // We decode station and window one cycle early into one-hot flags per station, so the wide select below is a
+  // local AND-OR beside each pair of SRAMs and no select net crosses between stations. A station that is not
+  // picked gives zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_rt_q <= '0;
+      pick_low_q <= '0;
+      pick_high_q <= '0;
+    end else begin
+      for (int s = 0; s < STATIONS; s++) begin
+        pick_rt_q[s] <= return_valid_q[RETURN_CYCLES-2] && return_station_q[RETURN_CYCLES-2] == 2'(s)
+                        && return_kind_q[RETURN_CYCLES-2];
+        pick_low_q[s] <= return_valid_q[RETURN_CYCLES-2] && return_station_q[RETURN_CYCLES-2] == 2'(s)
+                         && !return_kind_q[RETURN_CYCLES-2] && !return_word_q[RETURN_CYCLES-2];
+        pick_high_q[s] <= return_valid_q[RETURN_CYCLES-2] && return_station_q[RETURN_CYCLES-2] == 2'(s)
+                          && !return_kind_q[RETURN_CYCLES-2] && return_word_q[RETURN_CYCLES-2];
       end
-      2'd1: begin
-        return_geometry = geometry_data[1];
-        return_rt = rt_data[1];
-      end
-      default: begin
-        return_geometry = geometry_data[2];
-        return_rt = rt_data[2];
-      end
-    endcase
+    end
   end
-
-  assign geometry_window = return_word_q[RETURN_CYCLES-1] ? {4'd0, return_geometry[47:20]}
-                                                          : {12'd0, return_geometry[19:0]};
-  assign return_data = return_kind_q[RETURN_CYCLES-1] ? return_rt : geometry_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int s = 0; s < STATIONS; s++) begin
+        station_window_q[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < STATIONS; s++) begin
+        station_window_q[s] <= ({32{pick_rt_q[s]}} & rt_data[s])
+                             | ({32{pick_low_q[s]}} & {12'd0, geometry_data[s][19:0]})
+                             | ({32{pick_high_q[s]}} & {4'd0, geometry_data[s][47:20]});
+      end
+    end
+  end
+
+  // Station merge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_valid_q <= 1'b0;
       table_done_q <= 1'b0;
       table_rdata_q <= '0;
     end else begin
-      table_done_q <= return_valid_q[RETURN_CYCLES-1];
-      if (return_valid_q[RETURN_CYCLES-1]) begin
-        table_rdata_q <= return_data;
+      merge_valid_q <= return_valid_q[RETURN_CYCLES-1];
+      table_done_q <= merge_valid_q;
+      if (merge_valid_q) begin
+        table_rdata_q <= station_window_q[0] | station_window_q[1] | station_window_q[2];
       end
     end
   end

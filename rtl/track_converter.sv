@@ -1,7 +1,8 @@
 // Moves a track between z = 0 and the reference plane z0. Direction 0 takes the seeds to the reference plane
-// and direction 1 takes the fitted track back to z = 0. Going back is the same transform at -z0, so we negate z0
-// once and share one datapath. A single two-stage multiplier forms z0^2, c*z0, b*z0 and c*z0^2 in turn, and
-// convert_done is asserted six cycles after convert_start.
+// and direction 1 takes the fitted track back to z = 0, which is the same transform at -z0, so both directions
+// share one datapath. Three pipelined multipliers form the c*z0, b*z0 and c*z0^2 terms side by side, with the
+// slope and offset folded in as addends, while a fourth keeps z0^2 ready. convert_done is asserted four cycles
+// after convert_start.
 
 module track_converter (
   input  logic               clk,
@@ -20,41 +21,24 @@ module track_converter (
   output logic signed [19:0] out_c
 );
 
-  // Round to nearest, ties away from zero
-  function automatic logic signed [44:0] round_shift(input logic signed [44:0] value, input logic [4:0] shift);
-    logic [45:0] extended;
-    logic [45:0] below;
-    logic        round_bit;
-    extended = {value, 1'b0};
-    below = extended & ((46'd1 << shift) - 46'd1);
-    round_bit = extended[{1'b0, shift}] && (!value[44] || below != '0);
-    return (value >>> shift) + 45'($signed({1'b0, round_bit}));
-  endfunction
+  logic [2:0]         step_q;
 
-  function automatic logic signed [44:0] clamp(input logic signed [44:0] value, input int bits);
-    logic signed [44:0] high;
-    high = (45'sd1 <<< (bits - 1)) - 45'sd1;
-    if (value > high) begin
-      return high;
-    end else if (value < -high - 45'sd1) begin
-      return -high - 45'sd1;
-    end
-    return value;
-  endfunction
-
-  logic [4:0]         step_q;
+  logic [22:0]        plane_square;
+  logic [22:0]        plane_square_q;
+  logic signed [20:0] negated_plane_q;
 
   logic signed [23:0] offset_q;
   logic signed [23:0] slope_q;
+  logic signed [19:0] curvature_q;
   logic signed [20:0] plane_q;
-  logic [22:0]        plane_square_q;
-  logic signed [27:0] partial_q;
+  logic signed [20:0] offset_plane_q;
 
-  logic signed [23:0] operand_a;
-  logic signed [20:0] operand_b;
-  logic signed [34:0] high_q;
-  logic signed [35:0] low_q;
-  logic signed [44:0] product_q;
+  logic signed [24:0] slope_sum;
+  logic signed [27:0] offset_partial;
+  logic signed [22:0] curvature_square;
+  logic signed [27:0] offset_partial_q;
+  logic signed [22:0] curvature_square_q;
+  logic signed [28:0] offset_sum;
 
   // Step pipe
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,58 +46,120 @@ module track_converter (
       step_q <= '0;
       convert_done <= 1'b0;
     end else begin
-      step_q <= {step_q[3:0], convert_start};
-      convert_done <= step_q[4];
+      step_q <= {step_q[1:0], convert_start};
+      convert_done <= step_q[2];
     end
   end
 
+  // Plane terms
+  // z_reference is taken with seed a, at least three cycles before candidate_start, and holds until the result
+  // has left. We square it all the time, so plane_square_q has settled before the first conversion uses it.
+  rounding_multiplier #(
+    .A_WIDTH      (20),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (20),
+    .B_SIGNED     (1'b1),
+    .SHIFT        (16),
+    .RESULT_WIDTH (23),
+    .PIPELINED    (1'b1)
+  ) u_square_multiplier (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .a      (z_reference),
+    .b      (z_reference),
+    .addend ('0),
+    .result (plane_square)
+  );
+
+  always_ff @(posedge clk) begin
+    plane_square_q <= plane_square;
+    negated_plane_q <= -21'(z_reference);
+  end
+
   // Inputs
+  // The plane and the curvature each feed two multipliers, so we register a copy per multiplier to halve the
+  // fanout. Keep stops Yosys from merging the copies.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (convert_start) begin
       offset_q <= in_a;
       slope_q <= in_b;
       out_c <= in_c;
-      plane_q <= direction ? -21'(z_reference) : 21'(z_reference);
+      curvature_q <= in_c;
+      plane_q <= direction ? negated_plane_q : 21'(z_reference);
+      offset_plane_q <= direction ? negated_plane_q : 21'(z_reference);
     end
   end
 
-  // Multiplier operands
-  always_comb begin
-    if (convert_start) begin
-      operand_a = 24'(z_reference);
-      operand_b = 21'(z_reference);
-    end else if (step_q[0]) begin
-      operand_a = 24'(out_c);
-      operand_b = plane_q;
-    end else if (step_q[1]) begin
-      operand_a = slope_q;
-      operand_b = plane_q;
-    end else begin
-      operand_a = $signed({1'b0, plane_square_q});
-      operand_b = 21'(out_c);
-    end
-  end
+  // Products
+  rounding_multiplier #(
+    .A_WIDTH      (20),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (21),
+    .B_SIGNED     (1'b1),
+    .SHIFT        (18),
+    .RESULT_WIDTH (25),
+    .HAS_ADDEND   (1'b1),
+    .ADDEND_WIDTH (24),
+    .PIPELINED    (1'b1)
+  ) u_slope_multiplier (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .a      (out_c),
+    .b      (plane_q),
+    .addend (slope_q),
+    .result (slope_sum)
+  );
 
-  // Two-stage multiplier
-  always_ff @(posedge clk) begin
-    high_q <= operand_a * $signed(operand_b[20:11]);
-    low_q <= operand_a * $signed({1'b0, operand_b[10:0]});
-    product_q <= 45'({high_q, 11'd0}) + 45'(low_q);
-  end
+  rounding_multiplier #(
+    .A_WIDTH      (24),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (21),
+    .B_SIGNED     (1'b1),
+    .SHIFT        (17),
+    .RESULT_WIDTH (28),
+    .HAS_ADDEND   (1'b1),
+    .ADDEND_WIDTH (24),
+    .PIPELINED    (1'b1)
+  ) u_offset_multiplier (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .a      (slope_q),
+    .b      (offset_plane_q),
+    .addend (offset_q),
+    .result (offset_partial)
+  );
 
-  // Rounded terms
+  rounding_multiplier #(
+    .A_WIDTH      (20),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (23),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (20),
+    .RESULT_WIDTH (23),
+    .PIPELINED    (1'b1)
+  ) u_curvature_multiplier (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .a      (curvature_q),
+    .b      (plane_square_q),
+    .addend ('0),
+    .result (curvature_square)
+  );
+
+  // Saturated sums
+  assign offset_sum = 29'(offset_partial_q) + 29'(curvature_square_q);
+
   always_ff @(posedge clk) begin
     if (step_q[1]) begin
-      plane_square_q <= 23'(round_shift(product_q, 5'd16));
+      out_b <= (slope_sum[24] == slope_sum[23]) ? slope_sum[23:0] : {slope_sum[24], {23{~slope_sum[24]}}};
+      offset_partial_q <= offset_partial;
+      curvature_square_q <= curvature_square;
     end
     if (step_q[2]) begin
-      out_b <= 24'(clamp(45'(slope_q) + round_shift(product_q, 5'd18), 24));
-    end
-    if (step_q[3]) begin
-      partial_q <= 28'(45'(offset_q) + round_shift(product_q, 5'd17));
-    end
-    if (step_q[4]) begin
-      out_a <= 24'(clamp(45'(partial_q) + round_shift(product_q, 5'd20), 24));
+      out_a <= (offset_sum[28:23] == '0 || offset_sum[28:23] == '1)
+             ? offset_sum[23:0]
+             : {offset_sum[28], {23{~offset_sum[28]}}};
     end
   end
 
