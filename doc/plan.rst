@@ -632,11 +632,11 @@ With fewer than three hits the solver is skipped, so the budget binds first
 at n = 3, where 2.5 n - n - 2 ceil(n/2) is -0.5 cycles. The budget is met for
 every n from 3 up when 3 X + F <= 147.
 
-The RTL has D = 10 and S = 28, so X = 40, and F = 17 (2 for the input slice
+The RTL has D = 10 and S = 28, so X = 40, and F = 15 (2 for the input slice
 and parser, 5 for the loader, 1 for the issue, 1 handover at each of the three
-pass ends, 6 for the track converter and 1 for the result slice). The
-latency is then 137 + n + 2 ceil(n/2) cycles, which leaves a margin of
-2 + n/2 cycles for odd n and 3 + n/2 for even n, and at least 3 cycles at
+pass ends, 4 for the track converter and 1 for the result slice). The
+latency is then 135 + n + 2 ceil(n/2) cycles, which leaves a margin of
+4 + n/2 cycles for odd n and 5 + n/2 for even n, and at least 5 cycles at
 n = 3. Candidates with one or two hits skip the solves and leave after about
 70 cycles.
 
@@ -647,7 +647,7 @@ Cycle 0 is the cycle in which the first hit word is accepted, n is the number
 of loaded hits, c = ceil(n/2), and k counts the entry pairs of a pass from 0.
 Every unit hands over by its valid or done pulse, so the table is what those
 pulses give with the RTL's depths (lane write-back 8, products 10, resolve 2,
-solve 28, track converter 6).
+solve 28, track converter 4).
 
 .. list-table::
    :header-rows: 1
@@ -683,16 +683,16 @@ solve 28, track converter 6).
      - 130 + n + 2c
 
 The seeds are converted to the reference plane while the first hits load
-(the converter needs 6 cycles, and the first issue comes 8 cycles after the
+(the converter needs 4 cycles, and the first issue comes 8 cycles after the
 first hit, which itself follows the three seed words). After pass 3 the track
-goes back to z = 0 in 6 cycles, and the result is in the output slice and
-accepted at 137 + n + 2c. The rejection scan of each pass reads one entry a
-cycle behind the write-backs and ends at least 10 cycles before the solve at
+goes back to z = 0 in 4 cycles, and the result is in the output slice and
+accepted at 135 + n + 2c. The rejection scan of each pass reads one entry a
+cycle behind the write-backs and ends at least 8 cycles before the solve at
 n = 32, so the next pass always starts with the updated kept mask.
 
 The table was derived from the sequencer's pulse chain with the lane and
 solver depths above, and the end-to-end figure matches the workload run of
-the testbench (3 hits: 144 cycles, margin 3).
+the testbench (3 hits: 142 cycles, margin 5).
 
 Sizes
 =====
