@@ -162,8 +162,10 @@ hit has station 3. Its result then has hits kept 0 and fit failure 1.
 * while the core is in reset,
 * while CTRL.RUN = 0 and no candidate is in flight (a candidate already
   started completes),
-* from the cycle after the word that ends a candidate until that candidate's
-  result has been accepted on the result link.
+* from the cycle after the word that ends a candidate until three cycles
+  after that candidate's result has been accepted on the result link (the
+  acceptance is registered at the result slice and again at the hit slice,
+  because the two links are on opposite edges of the block).
 
 So at most one candidate is in flight, and the result link's back-pressure
 reaches the hit link.
@@ -527,7 +529,8 @@ Requests that meet
      - The candidate completes and its result leaves. STOPPED rises after
        the result is accepted.
    * - Reading RESULTS or ERRORS while a result is accepted
-     - The order is free. The read returns the count before or after that
+     - The counters advance two cycles after the result's handshake. The
+       order is free. The read returns the count before or after that
        result.
    * - Core reset and a table write
      - The word is written completely or not at all.
