@@ -1,0 +1,90 @@
+# Hyacinth-CF
+
+Hyacinth-CF is a three-station muon track circle fitter for a second-stage muon trigger processor, hardened as
+one flat block (`hyacinth_cf`) in IHP SG13G2 at 137.5 MHz with six single-port SRAMs. For each road candidate it
+loads the hits' tube centres and r-t calibration, then runs three Gauss-Newton iterations of a weighted parabola
+fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, dropping the worst hit above a
+programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
+control, tables and diagnostics are on AXI4-Lite.
+
+<img src="runs/r002/layout_gp.png" width="560" alt="Global placement of run 002, coloured by unit">
+
+The block is **not signed off**: it has been taken through placement, not yet through the clock tree, routing
+and the sign-off run. The figures below come from the runs named in each row; `runs/runs.rst` holds the table
+and a record of each run.
+
+| Target (specification) | Measured | Run, commit |
+|---|---|---|
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | placed WNS -3.84 ns, TNS -2294 ns before the RTL timing fixes; see runs/runs.rst for the latest | 002, 94d3b5d |
+| Hold at slow and fast, 50 ps uncertainty | not measured (no clock tree yet) | |
+| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the early sign-off run accepts them | 002, 94d3b5d |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | not measured (no clock tree yet) | |
+| Starting utilization 54% | 53.9% (core 2,235.84 x 1,398.60 um) | 002, 94d3b5d |
+| Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met, floorplan check passes | 002, 94d3b5d |
+| Static IR drop 3% per rail | not measured | |
+| About 34,000 cells as placed | about 99,000 cells synthesized (93,100 without buffers and ties) at 16 entries; the planned size is corrected in the specification | 001, 3b825f9 |
+| Latency at most 2.5 n + 140 cycles | margin 5 cycles at the tightest point (n = 3) | bench workload, 3b7f11c |
+| Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.6% lines and branches; mutants 30/30 and 19/20 | bench, 0384881 |
+| Results bit-exact on the netlist | not run yet (gate-level simulation is part of the full sign-off run) | |
+
+## Running it
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | What CI runs, with a pass/fail count |
+| `make ci` | Generated files, the testbench through sign-off (lock, design, bench, coverage, mutants), the four-state reset check, and the flow through global placement with its checks and the early sign-off |
+| `make function` | The testbench's twelve runs, coverage and mutants through `signoff` |
+| `make checks` / `make checks-fault` | The project's own checks, and each of them on its planted fault |
+| `make cases` | Regenerates tests/cases and the RTL tables from the reference model |
+| `make flow-place-gp`, `flow-place`, `flow-place-report` | Synthesis to global placement; resizing with setup repair and detailed placement; the placed timing |
+| `make layout-picture` | A picture of a database coloured by unit |
+
+The tools come with the machine image: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
+with the ihp-sg13g2 platform, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G2
+PDK in `$PDK_ROOT`. `build/` holds every result and is not part of the repository.
+
+The block is one flat level, so no timing across levels is needed.
+
+## Own checks
+
+The sign-off command does not trace scan chains, simulate in four states, measure the clock trees at the SRAM
+pins or report the register-file ports, so the project has short checks of its own (scripts/checks.mk). Each
+prints its figures, fails on a miss and has a planted-fault target that must fail.
+
+| Target | What it checks | Status |
+|---|---|---|
+| `check-reset-x` | No control output is X or Z after reset (Icarus, on the RTL as Yosys elaborates it, or on a netlist), and the scan exit sequence gives no SRAM enable | passes on the RTL; in CI |
+| `check-scan-shift` | A pattern flushes through each of the eight chains with the stitched length | needs the final netlist, not run on this design yet |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners | needs the clock tree, not run on this design yet |
+| `check-regfile-ports` | Worst path of each register-file read and write port at both corners | needs the routed design, not run on this design yet |
+
+Icarus 13 cannot read the RTL's unpacked-array parameters and assignment patterns, so the RTL case of the
+four-state check simulates the Yosys elaboration of the same files; its X handling differs slightly from a
+simulation of the source.
+
+## Known weaknesses
+
+- The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
+  cycle, and the kit has no full-adder cell. The synthesized logic is close to the ceiling that the locked
+  limits allow (1.5 times 68,000).
+- Mutant 104 (the AXI write data captured outside a write accept) survives: it changes no port, since the bridge
+  reads the data only on the accept edge.
+- The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
+  gate-level runs, which have no assertions, are not affected.
+- ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
+  after mapping than the RTL structure suggests.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `hyacinth_cf_pkg.sv` holds `ENTRIES` |
+| tb/ | Self-checking top-level testbench (twelve runs) |
+| model/ | Bit-exact reference model, the case generator and the RTL table generator |
+| tests/cases/ | Generated test cases; tests/reset_x, tests/scan_shift: benches of the own checks |
+| constraints/ | SDC for the `func` and `shift` modes (one file, mode chosen by a variable) |
+| flow/ | ORFS configuration and hooks: floorplan, macros, pins, power grid, regions, scan, placement repair, clock tree |
+| scripts/ | Own checks: floorplan rules, clock trees, register-file ports, layout picture |
+| signoff/ | Sign-off configuration and the locked limits |
+| doc/ | Specification (plan), interface, design review |
+| runs/ | Run table and run records |
