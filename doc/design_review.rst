@@ -7,8 +7,8 @@ each fault below was shown with a concrete failing case. Rows R, E and B come
 from that review (ordinary operation, errors and mode changes, budgets).
 Rows S come from a second reading of the specification. Every row names the
 test or run that covers it. Testbench runs are named by their ``+test``
-value, and their cases are generated from the reference model. Runs marked
-planned do not exist yet.
+value, and their cases are generated from the reference model. A row whose
+check needs a routed design says so.
 
 .. list-table::
    :header-rows: 1
@@ -126,14 +126,16 @@ planned do not exist yet.
      - medium
      - Selects are buffered to at most 8 loads, and the estimate was
        raised.
-     - sign-off electrical checks, register-file port report (planned)
+     - sign-off electrical checks and the register-file port report
+       (``make check-regfile-ports``), both still to run on a routed
+       design
    * - B4
      - The unit estimates fall below what their widths need without a
        full-adder cell.
      - medium
-     - Each unit is now derived from its widths, which gives about 70,000
-       cells. The first synthesis sets ``ENTRIES`` or corrects the planned
-       size.
+     - Each unit is now derived from its widths. The first synthesis gave
+       about 99,000 cells at 16 entries, so ``ENTRIES`` is 16 and the
+       planned size is corrected in the specification.
      - first synthesis cell count by unit, in the run records
    * - S1
      - A core reset during a table write clears the SRAM enables while
@@ -141,8 +143,8 @@ planned do not exist yet.
      - high
      - Reset assertion is synchronized. The SRAM enables drop first while
        address and data hold, and the core reset follows.
-     - testbench ``core_reset`` (table read-back), four-state reset
-       simulation (planned)
+     - testbench ``core_reset`` (table read-back and neighbouring words),
+       four-state reset simulation (``make check-reset-x``)
    * - S2
      - An asynchronous core reset can drop an AXI ready output in the middle
        of a handshake.
