@@ -59,7 +59,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Global placement is driven by wirelength and routability only. The scan
 # chains are stitched by location between its two runs, and timing repair
 # waits for the clock tree, where the port budgets take their final form.
-export PLACE_DENSITY = 0.62
+# At 0.62 the unfenced units spread thinly over the east of the core, and
+# their control nets crossed it through long buffer chains.
+export PLACE_DENSITY = 0.70
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

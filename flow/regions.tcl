@@ -93,9 +93,10 @@ set register_file_left [expr {$core_left + max(40.0, [cell_area $west_cells] / 0
 
 # Register file
 # Its read muxes and one-hot select buffers need more wiring than cells, so
-# the fence is sized for 50% density over the band's height.
+# the fence is sized for 45% density of the synthesized cells over the band's
+# height, which leaves room for the buffers that repair adds.
 set register_file [unit_cells $block u_register_file]
-set register_file_right [expr {$register_file_left + [cell_area $register_file] / 0.5 / $band_height}]
+set register_file_right [expr {$register_file_left + [cell_area $register_file] / 0.45 / $band_height}]
 fence $block register_file $register_file_left $band_bottom $register_file_right $band_top $register_file
 
 # Lanes
@@ -106,7 +107,9 @@ set lane_0 [unit_cells $block u_lane_0]
 set lane_1 [unit_cells $block u_lane_1]
 set lane_height [expr {($band_height - $channel) / 2}]
 set lane_left [expr {$register_file_right + $channel}]
-set lane_right [expr {$lane_left + max([cell_area $lane_0], [cell_area $lane_1]) / 0.65 / $lane_height}]
+# At 65% of the synthesized cells the lanes overfilled once repair had added
+# its buffers, and detailed placement failed (DPL-0017), so they get 55%.
+set lane_right [expr {$lane_left + max([cell_area $lane_0], [cell_area $lane_1]) / 0.55 / $lane_height}]
 if {$lane_right > $core_right - 100.0} {
   error [format "The fences reach %.1f um, which leaves too little of the %.1f um core for the solver and egress" \
     $lane_right $core_right]
