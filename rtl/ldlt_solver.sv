@@ -99,9 +99,12 @@ module ldlt_solver (
   logic [5:0]         rhs_length;
   logic [5:0]         sums_shift;
   logic [5:0]         rhs_shift;
+  logic [5:0]         sums_shift_next;
+  logic [5:0]         rhs_shift_next;
   logic signed [6:0]  scale;
 
   logic [2:0]         normal_phase;
+  logic [2:0]         normal_select [3][2];
   logic signed [31:0] normal_input [3];
   logic [5:0]         normal_shift [3];
   logic signed [16:0] normal_output [3];
@@ -111,8 +114,7 @@ module ldlt_solver (
   logic signed [20:0] c11, c12, c22, c1t, c2t, cee, cey;
   logic signed [17:0] l10, l20, l21;
   logic signed [17:0] pivot, e12, f22, y1, y2;
-  logic signed [23:0] z0, z1, x2;
-  logic signed [27:0] x0_partial;
+  logic signed [23:0] z0, x2;
 
   logic               reciprocal_start;
   logic [16:0]        reciprocal_value;
@@ -125,7 +127,6 @@ module ldlt_solver (
   logic [3:0]         select_b1;
   logic [4:0]         select_shift [2];
   logic               fused;
-  logic               fused_from_z1;
   logic [4:0]         e_plus_1;
   logic [4:0]         e_plus_3;
   logic signed [23:0] issue_a [2];
@@ -180,16 +181,18 @@ module ldlt_solver (
   assign sums_length = bit_length(magnitude(32'(s0)) | magnitude(32'(s2)) | magnitude(32'(s4)));
   assign rhs_length = bit_length(magnitude(t0) | magnitude(t1) | magnitude(t2));
 
+  assign sums_shift_next = solve_start ? sums_length : sums_shift;
+  assign rhs_shift_next = solve_start ? rhs_length : rhs_shift;
+
   always_ff @(posedge clk) begin
-    if (solve_start) begin
-      sums_shift <= sums_length;
-      rhs_shift <= rhs_length;
-    end
+    sums_shift <= sums_shift_next;
+    rhs_shift <= rhs_shift_next;
   end
 
   // Normalized sums
   // Three rounding shifters serve the eight sums over steps 1 to 3, in the order the schedule first reads them.
-  // The phase flags mark steps 1 to 3 straight from flops.
+  // The phase is decoded a cycle early into one-hot input selects, one copy per shifter and half word, and each
+  // shifter gets its own registered shift amount, so no single flop fans out to all 96 input bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       normal_phase <= '0;
@@ -198,17 +201,38 @@ module ldlt_solver (
     end
   end
 
-  always_comb begin
-    normal_input = '{32'(s0), 32'(s1), 32'(s2)};
-    normal_shift = '{sums_shift, sums_shift, sums_shift};
-    if (normal_phase[1]) begin
-      normal_input = '{t0, 32'(s3), 32'(s4)};
-      normal_shift[0] = rhs_shift;
-    end else if (normal_phase[2]) begin
-      normal_input = '{t1, t2, 32'(s4)};
-      normal_shift[0] = rhs_shift;
-      normal_shift[1] = rhs_shift;
+  for (genvar k = 0; k < 3; k++) begin : g_normal_select
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          normal_select[k][half] <= 3'b001;
+        end else begin
+          normal_select[k][half] <= {normal_phase[1] && !normal_phase[0], normal_phase[0],
+                                     !normal_phase[0] && !normal_phase[1]};
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    normal_shift[0] <= (normal_phase[0] || normal_phase[1]) ? rhs_shift_next : sums_shift_next;
+    normal_shift[1] <= (normal_phase[1] && !normal_phase[0]) ? rhs_shift_next : sums_shift_next;
+    normal_shift[2] <= sums_shift_next;
+  end
+
+  function automatic logic signed [31:0] pick(input logic [2:0] select, input logic signed [31:0] first,
+                                               input logic signed [31:0] second, input logic signed [31:0] third);
+    return ({32{select[0]}} & first) | ({32{select[1]}} & second) | ({32{select[2]}} & third);
+  endfunction
+
+  always_comb begin
+    normal_input[0] = {16'(pick(normal_select[0][1], 32'(s0), t0, t1) >> 16),
+                       16'(pick(normal_select[0][0], 32'(s0), t0, t1))};
+    normal_input[1] = {16'(pick(normal_select[1][1], 32'(s1), 32'(s3), t2) >> 16),
+                       16'(pick(normal_select[1][0], 32'(s1), 32'(s3), t2))};
+    normal_input[2] = {16'(pick(normal_select[2][1], 32'(s2), 32'(s4), 32'(s4)) >> 16),
+                       16'(pick(normal_select[2][0], 32'(s2), 32'(s4), 32'(s4)))};
   end
 
   // Round to nearest, ties away from zero, and saturate to 17 bits
@@ -349,13 +373,6 @@ module ldlt_solver (
     end
   end
 
-  // The fused addend is due one cycle after the issue.
-  always_ff @(posedge clk) begin
-    fused_from_z1 <= at[23];
-  end
-
-  assign fused_addend = fused_from_z1 ? 28'(z1) : x0_partial;
-
   for (genvar k = 0; k < 2; k++) begin : g_multiplier
     solver_multiplier u_multiplier (
       .clk        (clk),
@@ -480,14 +497,16 @@ module ldlt_solver (
     if (at[15]) begin
       l21 <= 18'(post_result[1]);
     end
+    // z1 is read only as the fused addend at step 24, so it shares that register with the partial x0 written
+    // at step 25, and the multiplier addend comes straight from a flop.
     if (at[16]) begin
-      z1 <= 24'(post_result[1]);
+      fused_addend <= 28'(signed'(post_result[1][23:0]));
     end
     if (at[22]) begin
       x2 <= 24'(post_result[0]);
     end
     if (at[25]) begin
-      x0_partial <= post_result[1];
+      fused_addend <= post_result[1];
     end
   end
 

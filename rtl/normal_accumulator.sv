@@ -1,6 +1,7 @@
 // Normal-matrix accumulator. Each of the eight sums is kept as a sum and a carry vector, and every cycle one 4:2
 // compressor level adds both lanes' products to it, so no carry has to propagate while the lanes run. On resolve
 // we add the two vectors once and leave the total in the sum register, with sums_valid two cycles after resolve.
+// Clear and resolve are registered here in one copy per vector, so no control net drives more than 32 flops.
 module normal_accumulator (
   input  logic               clk,
   input  logic               rst_n,
@@ -58,6 +59,10 @@ module normal_accumulator (
     logic [WIDTH[k]-1:0] second_carry;
     logic [WIDTH[k]-1:0] lane_0;
     logic [WIDTH[k]-1:0] lane_1;
+    logic                clear_sum;
+    logic                clear_carry;
+    logic                resolve_sum;
+    logic                resolve_carry;
 
     assign lane_0 = product[0][k][WIDTH[k]-1:0];
     assign lane_1 = product[1][k][WIDTH[k]-1:0];
@@ -67,18 +72,47 @@ module normal_accumulator (
     assign second_sum = first_sum ^ first_carry ^ lane_1;
     assign second_carry = ((first_sum & first_carry) | (first_sum & lane_1) | (first_carry & lane_1)) << 1;
 
+    // Control copies
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clear_sum <= 1'b0;
+        resolve_sum <= 1'b0;
+      end else begin
+        clear_sum <= clear;
+        resolve_sum <= resolve;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clear_carry <= 1'b0;
+        resolve_carry <= 1'b0;
+      end else begin
+        clear_carry <= clear;
+        resolve_carry <= resolve;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sum_q <= '0;
-        carry_q <= '0;
-      end else if (clear) begin
+      end else if (clear_sum) begin
         sum_q <= '0;
-        carry_q <= '0;
-      end else if (resolve_q) begin
+      end else if (resolve_sum) begin
         sum_q <= sum_q + carry_q;
-        carry_q <= '0;
       end else begin
         sum_q <= second_sum;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        carry_q <= '0;
+      end else if (clear_carry || resolve_carry) begin
+        carry_q <= '0;
+      end else begin
         carry_q <= second_carry;
       end
     end
@@ -106,10 +140,12 @@ module normal_accumulator (
   assign t1 = total[6];
   assign t2 = total[7];
 
-  // A lane's products must be zero while its product_valid is low, because every cycle is added.
+  // A lane's products must be zero while its product_valid is low, because every cycle is added. The sums are
+  // zeroed a cycle after clear, so no product may arrive in that cycle either.
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
     if (rst_n) begin
+      assert (!(g_sum[0].clear_sum && product_valid != '0));
       for (int lane = 0; lane < 2; lane++) begin
         assert (product_valid[lane] || {p0[lane], p1[lane], p2[lane], p3[lane], p4[lane],
                                         q0[lane], q1[lane], q2[lane]} == '0);
