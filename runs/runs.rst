@@ -36,3 +36,12 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - not run
      - not run
      - 1.33
+   * - 003
+     - 3b7f11c
+     - resizing and setup repair (E1), detailed placement failed
+     - -3.90
+     - -2686
+     - not timed
+     - not run
+     - not run
+     - 1.80

@@ -67,8 +67,11 @@ simulation of the source.
 - The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
   cycle, and the kit has no full-adder cell. The synthesized logic is close to the ceiling that the locked
   limits allow (1.5 times 68,000).
-- Mutant 104 (the AXI write data captured outside a write accept) survives: it changes no port, since the bridge
-  reads the data only on the accept edge.
+- Mutants: the bars are met (30 of 30 and 19 of 20 at commit 0384881), but the latest draw (commit 79405b1)
+  leaves five survivors that still need better tests: the solver's pivot load at step 15 (two draws), one
+  compressor bit of the converter's offset multiplier, the register bank's result-count flop without reset, and
+  the AXI write data captured outside a write accept. The last changes no port, since the bridge reads the data
+  only on the accept edge.
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
