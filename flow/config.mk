@@ -67,14 +67,13 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/fence_members.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 # Clock tree
 # Leaf clusters stay within the fanout limit of 8. Timing repair waits for the
 # hook, which re-reads the constraints against the built tree.
-export PRE_CTS_TCL = $(FLOW_DIR)/release_fences.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -24,8 +24,8 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(FLOW_RTL) flow/config.mk constraints/hyacinth_cf
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/regions.tcl \
   flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_chains.tcl flow/pins.tcl
-DETAIL_INPUTS = flow/post_resize.tcl flow/fence_members.tcl
-LATE_INPUTS = flow/release_fences.tcl flow/post_cts.tcl
+DETAIL_INPUTS = flow/post_resize.tcl flow/release_fences.tcl
+LATE_INPUTS = flow/post_cts.tcl
 
 # content_stamp: sha256 of the files (and earlier stamps), written only on change
 define content_stamp

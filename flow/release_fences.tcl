@@ -1,7 +1,8 @@
-# Fences released before the clock tree
-# They have placed their units by now. The tree's buffers, and the legalizer
-# that the clock tree step runs straight after building it, need not respect
-# them, and later moves are local.
+# Fences released before legalization
+# Global placement has placed each unit inside its fence by now. Legalizing
+# against exclusive fences failed twice (DPL-0017) on lane cells once repair
+# had added its buffers, while every later move is local, so the fences are
+# taken out here and the units stay where global placement put them.
 
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
