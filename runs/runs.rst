@@ -45,3 +45,21 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - not run
      - not run
      - 1.80
+   * - 004
+     - 3b7f11c
+     - resizing and setup repair, detailed placement failed
+     - -2.96
+     - -1859
+     - not timed
+     - not run
+     - not run
+     - not read
+   * - 005
+     - 79405b1
+     - detailed placement (fences released by hand)
+     - -2.65
+     - -1192
+     - -0.71 (ideal clocks)
+     - not run
+     - not run
+     - 1.99

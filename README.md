@@ -7,22 +7,22 @@ fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, d
 programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
 control, tables and diagnostics are on AXI4-Lite.
 
-<img src="runs/r002/layout_gp.png" width="560" alt="Global placement of run 002, coloured by unit">
+<img src="runs/r005/layout_placed.png" width="560" alt="Placed design of run 005, coloured by unit">
 
 The block is **not signed off**: it has been taken through placement, not yet through the clock tree, routing
-and the sign-off run. The figures below come from the runs named in each row; `runs/runs.rst` holds the table
+and the sign-off run, and its placed timing still misses the clock by 2.65 ns. The figures below come from the runs named in each row; `runs/runs.rst` holds the table
 and a record of each run.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | placed WNS -3.84 ns, TNS -2294 ns before the RTL timing fixes; see runs/runs.rst for the latest | 002, 94d3b5d |
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | placed (ideal clocks, placement parasitics): WNS -2.65 ns, TNS -1192 ns, 1,308 failing endpoints; the placement target of -0.36 ns is missed | 005, 79405b1 |
 | Hold at slow and fast, 50 ps uncertainty | not measured (no clock tree yet) | |
 | Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the early sign-off run accepts them | 002, 94d3b5d |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | not measured (no clock tree yet) | |
-| Starting utilization 54% | 53.9% (core 2,235.84 x 1,398.60 um) | 002, 94d3b5d |
+| Starting utilization 54% | 53.9% of the placement-start netlist at commit 94d3b5d (core 2,235.84 x 1,398.60 um); the retimed RTL of 79405b1 was placed in the same outline at 57% after repair | 002, 005 |
 | Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met, floorplan check passes | 002, 94d3b5d |
 | Static IR drop 3% per rail | not measured | |
-| About 34,000 cells as placed | about 99,000 cells synthesized (93,100 without buffers and ties) at 16 entries; the planned size is corrected in the specification | 001, 3b825f9 |
+| About 34,000 cells as placed | 99,054 cells at the first synthesis (16 entries), 109,136 after the timing retiming, 118,497 instances placed; the planned size is corrected in the specification | 001, 003, 005 |
 | Latency at most 2.5 n + 140 cycles | margin 5 cycles at the tightest point (n = 3) | bench workload, 3b7f11c |
 | Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.6% lines and branches; mutants 30/30 and 19/20 | bench, 0384881 |
 | Results bit-exact on the netlist | not run yet (gate-level simulation is part of the full sign-off run) | |
