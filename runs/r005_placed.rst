@@ -12,6 +12,11 @@ fences released, which is what commit 200ad55 makes the flow do::
    optimize_mirroring
    check_placement -verbose
 
+The outline follows the netlist that placement starts from::
+
+   Outline: 107502 cells 1539310 um2, 6 SRAMs 361015 um2
+   Outline: core 2373.12 x 1481.76 um, utilization 54.0%
+
 Placed timing, slow corner, functional mode, ideal clocks, placement
 parasitics::
 

@@ -19,7 +19,7 @@ and a record of each run.
 | Hold at slow and fast, 50 ps uncertainty | not measured (no clock tree yet) | |
 | Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the early sign-off run accepts them | 002, 94d3b5d |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | not measured (no clock tree yet) | |
-| Starting utilization 54% | 53.9% of the placement-start netlist at commit 94d3b5d (core 2,235.84 x 1,398.60 um); the retimed RTL of 79405b1 was placed in the same outline at 57% after repair | 002, 005 |
+| Starting utilization 54% | 54.0% of the placement-start netlist (107,502 cells, 1.54 mm2, plus the SRAMs); core 2,373.12 x 1,481.76 um, die 2,393.28 x 1,504.44 um; 57% after repair | 005, 79405b1 |
 | Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met, floorplan check passes | 002, 94d3b5d |
 | Static IR drop 3% per rail | not measured | |
 | About 34,000 cells as placed | 99,054 cells at the first synthesis (16 entries), 109,136 after the timing retiming, 118,497 instances placed; the planned size is corrected in the specification | 001, 003, 005 |
