@@ -375,6 +375,13 @@ SOLVER_LIMITS = [
       (-17552, 29670, 415), (-3190, 30564, 355), (-9901, 37872, 390), (14925, 32067, 414)]),
 ]
 
+# Seeds and a reference plane for which b * z0 falls just below a rounding step
+# of the offset conversion, found by a search over the partial products of that
+# product. Two hits leave the seeds unfitted, so the converted offset reaches the
+# result unchanged.
+CONVERSION_ROUNDING = ((193022, 48757, -16762), 244806, 200 * 16,
+                       [(12000, 230000, 300), (14000, 260000, 310)])
+
 # Station 2 r-t bins that hold a saturating radius and zero weights
 RADIUS_LIMIT_BIN = 249
 ZERO_WEIGHT_BINS = range(250, 256)
@@ -445,6 +452,9 @@ def case_extremes(rng):
         hits = [(10 * i, Z_REFERENCE + 2000 * i, drift_time_with_weight(rt[0], weight))
                 for i, weight in enumerate(weights)]
         designed.append(((0, 0, 0), Z_REFERENCE, 200 * 16, place(hits)))
+
+    seeds, z_reference, cut, hits = CONVERSION_ROUNDING
+    designed.append((seeds, z_reference, cut, place(hits)))
 
     case = CaseWriter(geometry, rt, 200 * 16, Z_REFERENCE)
 

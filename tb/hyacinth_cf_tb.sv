@@ -715,7 +715,8 @@ module hyacinth_cf_tb;
     AXI_WRITE_REQUEST,
     AXI_READ_REQUEST,
     AXI_WRITE_RESPONSE,
-    AXI_WRITE_AND_READ
+    AXI_WRITE_AND_READ,
+    AXI_WRITE_LATE_DATA
   } axi_operation_t;
 
   typedef struct {
@@ -813,6 +814,40 @@ module hyacinth_cf_tb;
         s_axi_awvalid = 1'b0;
       if (data_now)
         s_axi_wvalid = 1'b0;
+      if (++waited > AXI_WAIT_CYCLES)
+        fail_now($sformatf("write to 0x%04h was not accepted", address));
+    end
+  endtask
+
+  // The address waits four cycles for the data, while wdata and wstrb move with
+  // s_axi_wvalid low, and wdata changes again in the cycle after the handshake.
+  task automatic bus_write_late_data(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    bit address_now;
+    bit data_now;
+    int waited;
+
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    repeat (4) begin
+      s_axi_wdata = random_next();
+      s_axi_wstrb = 4'(random_next());
+      axi_next();
+    end
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+    waited = 0;
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      address_now = s_axi_awvalid && s_axi_awready;
+      data_now = s_axi_wvalid && s_axi_wready;
+      axi_next();
+      if (address_now)
+        s_axi_awvalid = 1'b0;
+      if (data_now) begin
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = ~data;
+        s_axi_wstrb = 4'hF;
+      end
       if (++waited > AXI_WAIT_CYCLES)
         fail_now($sformatf("write to 0x%04h was not accepted", address));
     end
@@ -976,6 +1011,10 @@ module hyacinth_cf_tb;
             bus_write_response(command.address, response);
           AXI_WRITE_AND_READ:
             bus_write_and_read(command.address, command.data);
+          AXI_WRITE_LATE_DATA: begin
+            bus_write_late_data(command.address, command.data, command.strobe);
+            bus_write_response(command.address, response);
+          end
         endcase
         axi_last_data = data;
         axi_last_response = response;
@@ -1493,6 +1532,15 @@ module hyacinth_cf_tb;
       cut_table_write(variant == 0, 2, variant == 0 ? 37 : 77);
 
     read_at_core_reset();
+    for (int delay = 0; delay < 4; delay++)
+      reset_while_counting(3, delay);
+    section = "after the core resets while results were counted";
+    expect_write(CUT_ADDRESS, case_cut, 4'hF, OKAY);
+    expect_write(ZREF_ADDRESS, case_zref, 4'hF, OKAY);
+    start_fitter();
+    run_records(candidate_records[5], record_count, 1'b0, 1'b1);
+    wait_results();
+    check_counters();
     run_test_mode(1, 37);
   endtask
 
@@ -1527,6 +1575,45 @@ module hyacinth_cf_tb;
     release_core_reset();
     expect_read(CUT_ADDRESS, CUT_MASK, OKAY);
     expect_read(STATUS_ADDRESS, STATUS_STOPPED, OKAY);
+  endtask
+
+  // In test_mode rst_n reaches the core flops directly, so a core reset can begin and end
+  // between two clock edges without the shift register seeing it. We place one at each of
+  // the first cycles after a result is accepted, and every acceptance before it must be
+  // lost from RESULTS and ERRORS. The candidate is flagged, so both counters are involved.
+  task automatic reset_while_counting(int candidate, int delay);
+    section = $sformatf("for a core reset %0d cycles after a result was accepted", delay);
+    expect_write(CUT_ADDRESS, case_cut, 4'hF, OKAY);
+    expect_write(ZREF_ADDRESS, case_zref, 4'hF, OKAY);
+    start_fitter();
+    void'(queue_records(candidate_records[candidate], candidate_records[candidate + 1]));
+    flush_hits();
+    do
+      control_point();
+    while (!(res_valid && res_ready));
+
+    // pulse inside one clk cycle, with test_mode around it
+    repeat (delay + 1) @(posedge clk);
+    #(period_ns / 8.0);
+    test_mode = 1'b1;
+    #(period_ns / 16.0);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    rst_n = 1'b1;
+    #(period_ns / 16.0);
+    test_mode = 1'b0;
+    results_since_reset = 0;
+    flagged_since_reset = 0;
+    fitter_stopped = 1'b1;
+
+    section = $sformatf("after a core reset %0d cycles after a result was accepted", delay);
+    wait_cycles(8);
+    check_counters();
+    expect_read(CTRL_ADDRESS, 32'h0, OKAY);
+    expect_read(STATUS_ADDRESS, STATUS_STOPPED, OKAY);
+    expect_read(CUT_ADDRESS, CUT_MASK, OKAY);
+    if (expected_queue.size() != 0)
+      report_error("the result before the core reset was not accepted");
   endtask
 
   // In test_mode both reset pins reach the flops without the shift registers, and the
@@ -1841,6 +1928,15 @@ module hyacinth_cf_tb;
     expect_read(CUT_ADDRESS, 32'h0001_2345, OKAY);
     expect_read(ZREF_ADDRESS, original, OKAY);
     expect_read(CTRL_ADDRESS, 32'h0, OKAY);
+
+    // data phase late behind its address
+    section = "after a write with late data";
+    queue_axi(AXI_WRITE_LATE_DATA, CUT_ADDRESS, 32'h0003_2100, 4'hF, 1'b1, OKAY, 1'b0, '0);
+    queue_axi(AXI_WRITE_LATE_DATA, ZREF_ADDRESS, 32'h000A_5A5A, 4'h5, 1'b1, OKAY, 1'b0, '0);
+    expect_read(CUT_ADDRESS, 32'h0003_2100, OKAY);
+    expect_read(ZREF_ADDRESS, merge_strobes(original, 32'h000A_5A5A, 4'h5) & ZREF_MASK, OKAY);
+    expect_write(ZREF_ADDRESS, original, 4'hF, OKAY);
+    expect_write(CUT_ADDRESS, 32'h0001_2345, 4'hF, OKAY);
 
     // unmapped addresses
     section = "at an unmapped address";
