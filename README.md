@@ -24,7 +24,7 @@ and a record of each run.
 | Static IR drop 3% per rail | not measured | |
 | About 34,000 cells as placed | 99,054 cells at the first synthesis (16 entries), 109,136 after the timing retiming, 118,497 instances placed; the planned size is corrected in the specification | 001, 003, 005 |
 | Latency at most 2.5 n + 140 cycles | margin 5 cycles at the tightest point (n = 3) | bench workload, 3b7f11c |
-| Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.6% lines and branches; mutants 30/30 and 19/20 | bench, 0384881 |
+| Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.6% lines and branches; mutants 29/30 and 18/20 | bench, a88f2fa |
 | Results bit-exact on the netlist | not run yet (gate-level simulation is part of the full sign-off run) | |
 
 ## Running it
@@ -67,11 +67,10 @@ simulation of the source.
 - The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
   cycle, and the kit has no full-adder cell. The synthesized logic is close to the ceiling that the locked
   limits allow (1.5 times 68,000).
-- Mutants: the bars are met (30 of 30 and 19 of 20 at commit 0384881), but the latest draw (commit 79405b1)
-  leaves five survivors that still need better tests: the solver's pivot load at step 15 (two draws), one
-  compressor bit of the converter's offset multiplier, the register bank's result-count flop without reset, and
-  the AXI write data captured outside a write accept. The last changes no port, since the bridge reads the data
-  only on the accept edge.
+- Mutants: 29 of 30 and 18 of 20 caught at commit commit a88f2fa. Three survivors remain, each shown by
+  reasoning and a targeted test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the
+  pivot is read only at steps 9 and 16, which follow those steps in the one-hot step flags) and the AXI write
+  data captured outside a write accept (the bridge reads it only on its start edge).
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
