@@ -63,3 +63,12 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - not run
      - not run
      - 1.99
+   * - 006
+     - 79405b1
+     - clock tree on run 005 (stock builder, outside the flow)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1.99
