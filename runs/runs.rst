@@ -72,3 +72,12 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - not run
      - not run
      - 1.99
+   * - 007
+     - 79405b1
+     - clock tree and post-tree repair (flow stage on run 005)
+     - -2.32
+     - -1358
+     - -0.153
+     - not run
+     - not run
+     - not read

@@ -9,14 +9,14 @@ control, tables and diagnostics are on AXI4-Lite.
 
 <img src="runs/r005/layout_placed.png" width="560" alt="Placed design of run 005, coloured by unit">
 
-The block is **not signed off**: it has been taken through placement, not yet through the clock tree, routing
-and the sign-off run, and its placed timing still misses the clock by 2.65 ns. The figures below come from the runs named in each row; `runs/runs.rst` holds the table
+The block is **not signed off**: it has been taken through placement and the clock tree, not yet through
+routing and the sign-off run, and its timing still misses the clock by about 2.3 ns. The figures below come from the runs named in each row; `runs/runs.rst` holds the table
 and a record of each run.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
 | Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | placed (ideal clocks, placement parasitics): WNS -2.65 ns, TNS -1192 ns, 1,308 failing endpoints; the placement target of -0.36 ns is missed | 005, 79405b1 |
-| Hold at slow and fast, 50 ps uncertainty | not measured (no hold repair yet) | |
+| Hold at slow and fast, 50 ps uncertainty | after the clock tree (propagated clocks, placement parasitics): hold WNS -0.153 ns, setup WNS -2.32 ns, TNS -1358 ns | 007, 79405b1 |
 | Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the early sign-off run accepts them | 002, 94d3b5d |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns | stock tree, placement parasitics: core_clk 2.704 ns (missed by 4 ps) and 0.409 ns skew at slow, 1.446 and 0.338 at fast; the axi_clk tree sits 2.0 ns before the core tree's mean (limit 0.3) | 006, 79405b1 |
 | Starting utilization 54% | 54.0% of the placement-start netlist (107,502 cells, 1.54 mm2, plus the SRAMs); core 2,373.12 x 1,481.76 um, die 2,393.28 x 1,504.44 um; 57% after repair | 005, 79405b1 |
