@@ -796,6 +796,13 @@ of the architecture, the first synthesis sets ``ENTRIES``, and if the count is
 still far from 34,000 the planned size is corrected to the synthesized count.
 The design is neither padded nor cut.
 
+The first synthesis of the full RTL through the flow gave 99,054 cells at 16
+entries (93,100 without buffers and tie cells), with 23,695 in each lane and
+21,661 in the solver. Retiming the stages for the clock raised that to about
+109,000. The planned size of the block is therefore corrected to about
+110,000 cells synthesized, and ``ENTRIES`` is 16. The run records give the
+count by unit.
+
 Outline
 -------
 
