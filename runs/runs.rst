@@ -81,3 +81,12 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - not run
      - not run
      - not read
+   * - 008
+     - 6d051a0
+     - clock tree, post-tree repair split by mode (reverted)
+     - -5.09
+     - -954
+     - -0.153
+     - not run
+     - not run
+     - not read
