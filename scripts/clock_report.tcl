@@ -1,43 +1,6 @@
 # Clock insertion delay and skew at every flip-flop and SRAM clock pin, at one corner
 
-set corner $::env(CHECK_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-switch $corner {
-  slow {
-    set cell_corner slow_1p08V_125C
-    set sram_corner slow_1p08V_125C
-  }
-  fast {
-    set cell_corner fast_1p32V_m40C
-    set sram_corner fast_1p32V_m55C
-  }
-  default {
-    error "CHECK_CORNER is $corner, not slow or fast"
-  }
-}
-
-# One corner a session
-# With both corners loaded, OpenSTA can mix their clock latencies, so each
-# corner gets its own run, as sign-off does.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-foreach master {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
-}
-read_db $::env(CHECK_DATABASE)
-set ::env(HYACINTH_CF_MODE) func
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-
-# Parasitics
-set spef [expr {$corner eq "slow" ? $::env(SLOW_SPEF) : $::env(FAST_SPEF)}]
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "from $spef"
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+source [file join [file dirname [info script]] load_corner.tcl]
 
 # Limits in ns
 set limits [dict create insertion 2.7 skew 0.6 balance 0.3]

@@ -1,42 +1,9 @@
 # Worst path of each register-file port, at one corner
 
-set corner $::env(CHECK_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-switch $corner {
-  slow {
-    set cell_corner slow_1p08V_125C
-    set sram_corner slow_1p08V_125C
-    set checks {max min}
-  }
-  fast {
-    set cell_corner fast_1p32V_m40C
-    set sram_corner fast_1p32V_m55C
-    set checks {min}
-  }
-  default {
-    error "CHECK_CORNER is $corner, not slow or fast"
-  }
-}
+source [file join [file dirname [info script]] load_corner.tcl]
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-foreach master {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
-}
-read_db $::env(CHECK_DATABASE)
-set ::env(HYACINTH_CF_MODE) func
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-
-# Parasitics
-set spef [expr {$corner eq "slow" ? $::env(SLOW_SPEF) : $::env(FAST_SPEF)}]
-if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "from $spef"
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+# Setup at slow, hold at both
+set checks [expr {$corner eq "slow" ? {max min} : {min}}]
 
 # Registers by name
 # Names follow the RTL's hierarchy. A module that synthesis keeps is joined
