@@ -90,3 +90,12 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - not run
      - not run
      - not read
+   * - 009
+     - 79405b1
+     - register-file port report on the run 007 database
+     - -0.955 (ports)
+     - not read
+     - 0.136 (ports)
+     - not run
+     - not run
+     - not read

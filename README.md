@@ -56,7 +56,7 @@ prints its figures, fails on a miss and has a planted-fault target that must fai
 | `check-reset-x` | No control output is X or Z after reset (Icarus, on the RTL as Yosys elaborates it, or on a netlist), and the scan exit sequence gives no SRAM enable | passes on the RTL; in CI |
 | `check-scan-shift` | A pattern flushes through each of the eight chains with the stitched length | needs the final netlist, not run on this design yet |
 | `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners | fails on the stock tree of run 006 (insertion 2.704 ns, AXI tree 2.0 ns early); listed in signoff/pending |
-| `check-regfile-ports` | Worst path of each register-file read and write port at both corners | needs the routed design, not run on this design yet |
+| `check-regfile-ports` | Worst path of each register-file read and write port at both corners | first run on the clock-tree database (run 009): readout -0.313 ns and loader write -0.955 ns fail at slow, lane reads +3.3 ns; routed report still to come; listed in signoff/pending |
 
 Icarus 13 cannot read the RTL's unpacked-array parameters and assignment patterns, so the RTL case of the
 four-state check simulates the Yosys elaboration of the same files; its X handling differs slightly from a
