@@ -84,3 +84,11 @@ export HOLD_SLACK_MARGIN = 0.03
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Global routing skips the flow's incremental repair: after the clock-tree
+# hook's repair, timing is judged at sign-off and mended by scripted ECO on the
+# routed database, since repair at global route is slow at this size.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Fill: filler cells only. The platform's list also holds decap cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
