@@ -82,6 +82,8 @@ export HYACINTH_CF_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
+# Diodes at the SRAM pins go in ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sram_antennas.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
