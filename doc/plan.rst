@@ -957,6 +957,13 @@ tracks to signals. Static IR drop must stay within 3% per rail at full-load
 activity, with power fed where the chip's TopMetal2 straps will cross the
 TopMetal1 pins. The workload run of the testbench gives the activity.
 
+The chip's grid is not drawn yet, so we take its TopMetal2 straps to run east
+to west with one VDD and one VSS strap every 100 um, the VSS strap 50 um above
+the VDD one. Every crossing with a TopMetal1 pin of the same net is a feed
+point of the IR-drop analysis, which gives about 590 points for each net on
+the present outline. A coarser chip grid will raise the drop, so the pitch
+belongs in the block's integration notes.
+
 Test
 ====
 

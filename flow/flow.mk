@@ -122,3 +122,12 @@ flow-early-signoff: $(FLOW_RESULTS)/3_3_place_gp.odb
 	  --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(FLOW_WORK)/signoff_early
 
 ci-flow: flow-place-gp flow-check-constraints flow-check-floorplan flow-check-floorplan-fails flow-early-signoff
+
+# IR-drop feed points where the chip's TopMetal2 straps cross the TopMetal1 pins
+TOPMETAL2_PITCH ?= 100
+POWER_SOURCES = $(FLOW_ROOT)/signoff/hyacinth_cf.power.toml
+
+.PHONY: power-sources
+power-sources: $(FLOW_RESULTS)/6_final.odb
+	cd $(FLOW_WORK) && POWER_DATABASE=$< TOPMETAL2_PITCH=$(TOPMETAL2_PITCH) POWER_SOURCES=$(POWER_SOURCES) \
+	  openroad -no_splash -exit -threads 1 $(FLOW_ROOT)/scripts/power_sources.tcl

@@ -1,4 +1,4 @@
-include = "signoff/hyacinth_cf.limits.toml"
+include = ["signoff/hyacinth_cf.limits.toml", "signoff/hyacinth_cf.power.toml"]
 design = "design.json"
 
 # axi_clk is divided from clk on the chip, and every one of its rising edges
