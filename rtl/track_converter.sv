@@ -1,8 +1,8 @@
 // Moves a track between z = 0 and the reference plane z0. Direction 0 takes the seeds to the reference plane
 // and direction 1 takes the fitted track back to z = 0, which is the same transform at -z0, so both directions
-// share one datapath. Three pipelined multipliers form the c*z0, b*z0 and c*z0^2 terms side by side, with the
-// slope and offset folded in as addends, while a fourth keeps z0^2 ready. convert_done is asserted four cycles
-// after convert_start.
+// share one datapath. Two pipelined multipliers do all the work: the offset multiplier forms a + b*z0 in the
+// cycle after convert_start and squares z0 in all other cycles, while the curvature multiplier forms c*z0^2 and
+// then b + c*z0. convert_done is asserted four cycles after convert_start.
 
 module track_converter (
   input  logic               clk,
@@ -23,19 +23,17 @@ module track_converter (
 
   logic [2:0]         step_q;
 
-  logic [22:0]        plane_square;
-  logic [22:0]        plane_square_q;
-  logic signed [20:0] negated_plane_q;
+  logic signed [19:0] plane_q;
+  logic signed [23:0] offset_operand_q;
+  logic signed [23:0] offset_addend_q;
+  logic               offset_negate_q;
+  logic signed [27:0] offset_product;
 
-  logic signed [23:0] offset_q;
-  logic signed [23:0] slope_q;
-  logic signed [19:0] curvature_q;
-  logic signed [20:0] plane_q;
-  logic signed [20:0] offset_plane_q;
+  logic signed [23:0] curvature_operand_q;
+  logic signed [23:0] slope_addend_q;
+  logic               slope_negate_q;
+  logic signed [24:0] curvature_product;
 
-  logic signed [24:0] slope_sum;
-  logic signed [27:0] offset_partial;
-  logic signed [22:0] curvature_square;
   logic signed [27:0] offset_partial_q;
   logic signed [22:0] curvature_square_q;
   logic signed [28:0] offset_sum;
@@ -51,70 +49,27 @@ module track_converter (
     end
   end
 
-  // Plane terms
-  // z_reference is taken with seed a, at least three cycles before candidate_start, and holds until the result
-  // has left. We square it all the time, so plane_square_q has settled before the first conversion uses it.
-  rounding_multiplier #(
-    .A_WIDTH      (20),
-    .A_SIGNED     (1'b1),
-    .B_WIDTH      (20),
-    .B_SIGNED     (1'b1),
-    .SHIFT        (16),
-    .RESULT_WIDTH (23),
-    .PIPELINED    (1'b1)
-  ) u_square_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (z_reference),
-    .b      (z_reference),
-    .addend ('0),
-    .result (plane_square)
-  );
-
+  // Offset multiplier operands
+  // z_reference comes from the ingress on the far side of the block, so it only loads flops here. The square
+  // takes 2 z0 with the 17-bit rounding, because rna(2 v, 17) = rna(v, 16) for v >= 0. Both operands load from
+  // z_reference in the same edge, so the square is never formed from two different planes.
   always_ff @(posedge clk) begin
-    plane_square_q <= plane_square;
-    negated_plane_q <= -21'(z_reference);
-  end
-
-  // Inputs
-  // The plane and the curvature each feed two multipliers, so we register a copy per multiplier to halve the
-  // fanout. Keep stops Yosys from merging the copies.
-  (* keep *)
-  always_ff @(posedge clk) begin
+    plane_q <= z_reference;
     if (convert_start) begin
-      offset_q <= in_a;
-      slope_q <= in_b;
-      out_c <= in_c;
-      curvature_q <= in_c;
-      plane_q <= direction ? negated_plane_q : 21'(z_reference);
-      offset_plane_q <= direction ? negated_plane_q : 21'(z_reference);
+      offset_operand_q <= in_b;
+      offset_addend_q <= in_a;
+      offset_negate_q <= direction;
+    end else begin
+      offset_operand_q <= 24'(z_reference) <<< 1;
+      offset_addend_q <= '0;
+      offset_negate_q <= 1'b0;
     end
   end
-
-  // Products
-  rounding_multiplier #(
-    .A_WIDTH      (20),
-    .A_SIGNED     (1'b1),
-    .B_WIDTH      (21),
-    .B_SIGNED     (1'b1),
-    .SHIFT        (18),
-    .RESULT_WIDTH (25),
-    .HAS_ADDEND   (1'b1),
-    .ADDEND_WIDTH (24),
-    .PIPELINED    (1'b1)
-  ) u_slope_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (out_c),
-    .b      (plane_q),
-    .addend (slope_q),
-    .result (slope_sum)
-  );
 
   rounding_multiplier #(
     .A_WIDTH      (24),
     .A_SIGNED     (1'b1),
-    .B_WIDTH      (21),
+    .B_WIDTH      (20),
     .B_SIGNED     (1'b1),
     .SHIFT        (17),
     .RESULT_WIDTH (28),
@@ -122,29 +77,52 @@ module track_converter (
     .ADDEND_WIDTH (24),
     .PIPELINED    (1'b1)
   ) u_offset_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (slope_q),
-    .b      (offset_plane_q),
-    .addend (offset_q),
-    .result (offset_partial)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (offset_operand_q),
+    .b             (plane_q),
+    .negate        (offset_negate_q),
+    .addend        (offset_addend_q),
+    .result        (offset_product)
   );
 
+  // Curvature multiplier operands
+  // The multiplier takes z0^2 straight from the offset multiplier in the convert_start cycle, then 4 z0 with the
+  // slope as addend. rna(4 v, 20) = rna(v, 18) for every v, so one rounding serves both products. The square
+  // is right only if z_reference already held its value two cycles before convert_start. The ingress sets it
+  // with seed a, and seeds b and c follow, so it always does.
+  always_ff @(posedge clk) begin
+    if (convert_start) begin
+      out_c <= in_c;
+    end
+    if (step_q[0]) begin
+      curvature_operand_q <= 24'(plane_q) <<< 2;
+      slope_addend_q <= offset_operand_q;
+    end else begin
+      curvature_operand_q <= offset_product[23:0];
+      slope_addend_q <= '0;
+    end
+    slope_negate_q <= offset_negate_q;
+  end
+
   rounding_multiplier #(
-    .A_WIDTH      (20),
+    .A_WIDTH      (24),
     .A_SIGNED     (1'b1),
-    .B_WIDTH      (23),
-    .B_SIGNED     (1'b0),
+    .B_WIDTH      (20),
+    .B_SIGNED     (1'b1),
     .SHIFT        (20),
-    .RESULT_WIDTH (23),
+    .RESULT_WIDTH (25),
+    .HAS_ADDEND   (1'b1),
+    .ADDEND_WIDTH (24),
     .PIPELINED    (1'b1)
   ) u_curvature_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (curvature_q),
-    .b      (plane_square_q),
-    .addend ('0),
-    .result (curvature_square)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (curvature_operand_q),
+    .b             (out_c),
+    .negate        (slope_negate_q),
+    .addend        (slope_addend_q),
+    .result        (curvature_product)
   );
 
   // Saturated sums
@@ -152,14 +130,33 @@ module track_converter (
 
   always_ff @(posedge clk) begin
     if (step_q[1]) begin
-      out_b <= (slope_sum[24] == slope_sum[23]) ? slope_sum[23:0] : {slope_sum[24], {23{~slope_sum[24]}}};
-      offset_partial_q <= offset_partial;
-      curvature_square_q <= curvature_square;
+      offset_partial_q <= offset_product;
+      curvature_square_q <= curvature_product[22:0];
     end
     if (step_q[2]) begin
+      out_b <= (curvature_product[24] == curvature_product[23])
+             ? curvature_product[23:0]
+             : {curvature_product[24], {23{~curvature_product[24]}}};
       out_a <= (offset_sum[28:23] == '0 || offset_sum[28:23] == '1)
              ? offset_sum[23:0]
              : {offset_sum[28], {23{~offset_sum[28]}}};
+    end
+  end
+
+  // Checks
+  // The multipliers are shared between steps, so a conversion must finish before the next one starts, and the
+  // square it uses was formed two cycles before convert_start.
+  logic signed [19:0] plane_before_q;
+
+  always_ff @(posedge clk) begin
+    plane_before_q <= plane_q;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(convert_start && step_q != '0));
+      assert (!convert_start || (z_reference == plane_q && plane_q == plane_before_q));
+      assert (step_q == '0 || z_reference == plane_q);
     end
   end
 
