@@ -801,7 +801,9 @@ entries (93,100 without buffers and tie cells), with 23,695 in each lane and
 21,661 in the solver. Retiming the stages for the clock raised that to about
 109,000. The planned size of the block is therefore corrected to about
 110,000 cells synthesized, and ``ENTRIES`` is 16. The run records give the
-count by unit.
+count by unit. Run 010 synthesized 103,491 cells, of which 97,162 are logic
+cells without buffers and ties and 9,869 are registers, once the track
+converter shared two multipliers over its steps.
 
 Outline
 -------

@@ -65,9 +65,9 @@ simulation of the source.
 ## Known weaknesses
 
 - The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
-  cycle, and the kit has no full-adder cell. After the timing retiming the synthesized logic is 102,430 cells,
-  430 over the ceiling that the locked limits allow (1.5 times 68,000), which the sign-off size check fails; it
-  is listed in signoff/pending.
+  cycle, and the kit has no full-adder cell. The synthesized logic is 97,162 cells (103,491 with buffers and
+  ties, 9,869 registers) in run 010 at commit d70665d, under the ceiling of 102,000 that the locked limits allow
+  (1.5 times 68,000), since the track converter shares two multipliers over its steps.
 - Mutants: 29 of 30 and 18 of 20 caught at commit a88f2fa. Three survivors remain, each shown by
   reasoning and a targeted test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the
   pivot is read only at steps 9 and 16, which follow those steps in the one-hot step flags) and the AXI write
