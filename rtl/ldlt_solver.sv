@@ -1,8 +1,8 @@
 // Solver of the 3x3 normal equations and the track update of one iteration. We scale the sums up or down to
 // 17 bits in block floating point, so that the largest of S0, S2 and S4 has 15 significant bits (T likewise),
 // factor the matrix as L D L^T with a table-seeded reciprocal per pivot, substitute back and add the scaled
-// corrections to the track. Two pipelined multipliers issue from a fixed schedule and return products already
-// rounded by the pivot exponent, and a post stage subtracts and saturates them before they are used.
+// corrections to the track. Two pipelined multipliers issue from a fixed schedule. Each subtracts the rounded
+// product from an addend inside its own adder, and a post stage only saturates the result before it is used.
 // The sums and the track at the inputs must stay unchanged from solve_start until solve_done.
 //
 // Schedule, by cycle after solve_start (the reciprocal starts at 2, 9, 16 and its result is ready at 6, 13, 20):
@@ -27,9 +27,9 @@
 //   16                                       y2        z1       reciprocal(d2), pivot 2 test
 //   20    y2*r2
 //   22                                       x2                 prepare curvature update
-//   23    x2*l21, fused z1    x2*l20                            update curvature
+//   23    z1 - x2*l21         z0 - x2*l20                       update curvature
 //   24    (x1 ready)                                            prepare slope update
-//   25    x1*l10, fused w                              w        update slope
+//   25    w - x1*l10                                   w        update slope
 //   26    (x0 ready)                                            prepare offset update
 //   27                                                          update offset
 //   28                                                          solve_done
@@ -57,12 +57,6 @@ module ldlt_solver (
   output logic signed [23:0] updated_slope,
   output logic signed [19:0] updated_curvature
 );
-
-  typedef enum logic [1:0] {
-    LIMIT_NONE,
-    LIMIT_18,
-    LIMIT_24
-  } limit_t;
 
   localparam int LAST_STEP = 27;
 
@@ -126,22 +120,22 @@ module ldlt_solver (
   logic [7:0]         select_a1;
   logic [3:0]         select_b1;
   logic [4:0]         select_shift [2];
-  logic               fused;
   logic [4:0]         e_plus_1;
   logic [4:0]         e_plus_3;
   logic signed [23:0] issue_a [2];
   logic signed [17:0] issue_b [2];
   logic [4:0]         issue_shift [2];
-  logic signed [27:0] fused_addend;
+  logic               subtract [2];
+  logic [4:0]         addend_select0;
+  logic [1:0]         addend_select1;
+  logic               addend_shifted [2];
+  logic signed [17:0] addend_source [2];
+  logic signed [43:0] addend [2];
   logic signed [43:0] product [2];
   logic signed [23:0] difference [2];
 
-  logic signed [23:0] post_addend_next [2];
-  logic               post_subtract_next [2];
-  limit_t             post_limit_next [2];
-  logic signed [23:0] post_addend [2];
-  logic               post_subtract [2];
-  limit_t             post_limit [2];
+  logic               limit_18 [2];
+  logic               limit_24 [2];
   logic signed [27:0] post_result [2];
 
   logic signed [6:0]  update_place;
@@ -318,15 +312,27 @@ module ldlt_solver (
                   at[2], at[1]};
     select_a1 <= {at[22], at[13], at[12], at[9], at[8], at[6], at[5], at[1] || at[2] || at[7]};
     select_b1 <= {at[22], at[5] || at[6] || at[7] || at[8] || at[9] || at[12] || at[13], at[2], at[1]};
-    fused <= at[22] || at[24];
   end
 
   // Rounding shift of each product: 15, e, e + 1, e + 3, 14
   (* keep *)
   always_ff @(posedge clk) begin
-    select_shift[0] <= {1'b0, at[19], 1'b0, at[5] || at[6] || at[7] || at[12] || at[13],
+    select_shift[0] <= {at[22] || at[24], at[19], 1'b0, at[5] || at[6] || at[7] || at[12] || at[13],
                         at[1] || at[2] || at[3] || at[8] || at[9]};
     select_shift[1] <= {at[22], at[9] || at[13], at[7] || at[8] || at[12], at[5] || at[6], at[1] || at[2]};
+  end
+
+  // Subtractions
+  // Every subtraction has an addend and every addend is subtracted from, so one flag per multiplier sets both the
+  // negated product and the accumulate.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    subtract[0] <= at[5] || at[6] || at[7] || at[12] || at[13] || at[22] || at[24];
+    subtract[1] <= at[5] || at[6] || at[22];
+    addend_select0 <= {at[13], at[12], at[7], at[6], at[5]};
+    addend_select1 <= {at[6], at[5]};
+    addend_shifted[0] <= at[5] || at[6] || at[7] || at[12] || at[13];
+    addend_shifted[1] <= at[5] || at[6];
   end
 
   assign e_plus_1 = e + 5'd1;
@@ -373,87 +379,69 @@ module ldlt_solver (
     end
   end
 
+  // Addends
+  // An addend enters the multiplier a cycle after its issue, shifted left by the rounding shift of the product.
+  // The pivot-exponent cases are shifted here in the issue cycle. z1 waits in the register of multiplier 0 from
+  // step 16 to its use at step 24, since that multiplier takes no other addend in between.
+  assign addend_source[0] = ({18{addend_select0[0]}} & 18'(s_normal[2]))
+                          | ({18{addend_select0[1]}} & 18'(t_normal[1]))
+                          | ({18{addend_select0[2]}} & 18'(t_normal[2]))
+                          | ({18{addend_select0[3]}} & f22)
+                          | ({18{addend_select0[4]}} & y2);
+  assign addend_source[1] = ({18{addend_select1[0]}} & 18'(s_normal[3]))
+                          | ({18{addend_select1[1]}} & 18'(s_normal[4]));
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (addend_shifted[k]) begin
+        addend[k] <= 44'(addend_source[k]) <<< e;
+      end
+    end
+    if (at[16]) begin
+      addend[0] <= 44'(signed'(post_result[1][23:0])) <<< 14;
+    end
+    if (at[25]) begin
+      addend[0] <= 44'(post_result[1]) <<< 14;
+    end
+    if (at[23]) begin
+      addend[1] <= 44'(z0) <<< 14;
+    end
+  end
+
   for (genvar k = 0; k < 2; k++) begin : g_multiplier
-    solver_multiplier u_multiplier (
+    solver_multiplier #(
+      .SATURATED_OUTPUT (k == 0)
+    ) u_multiplier (
       .clk        (clk),
       .operand_a  (issue_a[k]),
       .operand_b  (issue_b[k]),
+      .negate     (subtract[k]),
+      .accumulate (subtract[k]),
       .shift      (issue_shift[k]),
-      .fused      (k == 0 ? fused : 1'b0),
-      .addend     (fused_addend),
+      .addend     (addend[k]),
       .product    (product[k]),
       .difference (difference[k])
     );
   end
 
-  // Post stage controls
-  always_comb begin
-    post_addend_next = '{default: '0};
-    post_subtract_next = '{default: 1'b0};
-    post_limit_next = '{default: LIMIT_NONE};
-    if (at[7]) begin
-      post_subtract_next = '{default: 1'b1};
-      post_limit_next = '{default: LIMIT_18};
-      post_addend_next[0] = 24'(s_normal[2]);
-      post_addend_next[1] = 24'(s_normal[3]);
-    end
-    if (at[8]) begin
-      post_subtract_next = '{default: 1'b1};
-      post_limit_next = '{default: LIMIT_18};
-      post_addend_next[0] = 24'(t_normal[1]);
-      post_addend_next[1] = 24'(s_normal[4]);
-    end
-    if (at[9]) begin
-      post_subtract_next[0] = 1'b1;
-      post_limit_next = '{default: LIMIT_18};
-      post_addend_next[0] = 24'(t_normal[2]);
-    end
-    if (at[10]) begin
-      post_limit_next[1] = LIMIT_18;
-    end
-    if (at[11]) begin
-      post_limit_next[1] = LIMIT_24;
-    end
-    if (at[14]) begin
-      post_subtract_next[0] = 1'b1;
-      post_limit_next = '{default: LIMIT_18};
-      post_addend_next[0] = 24'(f22);
-    end
-    if (at[15]) begin
-      post_subtract_next[0] = 1'b1;
-      post_limit_next = '{LIMIT_18, LIMIT_24};
-      post_addend_next[0] = 24'(y2);
-    end
-    if (at[21]) begin
-      post_limit_next[0] = LIMIT_24;
-    end
-    if (at[24]) begin
-      post_subtract_next[1] = 1'b1;
-      post_addend_next[1] = z0;
-    end
-  end
-
+  // Post stage limits
   always_ff @(posedge clk) begin
-    post_addend <= post_addend_next;
-    post_subtract <= post_subtract_next;
-    post_limit <= post_limit_next;
+    limit_18[0] <= at[7] || at[8] || at[9] || at[14] || at[15];
+    limit_24[0] <= at[21];
+    limit_18[1] <= at[7] || at[8] || at[9] || at[10] || at[14];
+    limit_24[1] <= at[11] || at[15];
   end
 
   // Post stage
-  // The product is already rounded, so what is left is one add and the clamp.
   for (genvar k = 0; k < 2; k++) begin : g_post
-    logic signed [44:0] term;
-    logic signed [44:0] total;
-
-    assign term = 45'(product[k]) ^ {45{post_subtract[k]}};
-    assign total = 45'(post_addend[k]) + term + 45'(post_subtract[k]);
-
     always_comb begin
-      case (post_limit[k])
-        LIMIT_18: post_result[k] = 28'(clamp(total, 18));
-        LIMIT_24: post_result[k] = 28'(clamp(total, 24));
-        default:  post_result[k] = 28'(total);
-      endcase
+      if (limit_18[k]) begin
+        post_result[k] = 28'(clamp(45'(product[k]), 18));
+      end else if (limit_24[k]) begin
+        post_result[k] = 28'(clamp(45'(product[k]), 24));
+      end else begin
+        post_result[k] = 28'(product[k]);
+      end
     end
   end
 
@@ -497,16 +485,8 @@ module ldlt_solver (
     if (at[15]) begin
       l21 <= 18'(post_result[1]);
     end
-    // z1 is read only as the fused addend at step 24, so it shares that register with the partial x0 written
-    // at step 25, and the multiplier addend comes straight from a flop.
-    if (at[16]) begin
-      fused_addend <= 28'(signed'(post_result[1][23:0]));
-    end
     if (at[22]) begin
       x2 <= 24'(post_result[0]);
-    end
-    if (at[25]) begin
-      fused_addend <= post_result[1];
     end
   end
 
