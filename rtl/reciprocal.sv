@@ -24,18 +24,30 @@ module reciprocal (
   logic [15:0] normal_mantissa_q;
   logic [4:0]  exponent_q;
 
-  logic [16:0] high_product_q;
-  logic [23:0] low_product_q;
+  localparam int SEED_ROWS = 9;
+  localparam int SEED_NODES = 3 * SEED_ROWS - 4;
+  localparam int FACTOR_ROWS = 5;
+  localparam int FACTOR_NODES = 3 * (FACTOR_ROWS + 1) - 4;
+
+  logic [18:0] mantissa_window;
+  logic [SEED_ROWS-1:0] seed_minus;
+  logic [24:0] seed_node [SEED_NODES];
+  logic [24:0] product_sum_q;
+  logic [24:0] product_carry_q;
   logic [15:0] seed_next_q;
   logic [4:0]  exponent_next_q;
 
   logic [24:0] error;
   logic signed [9:0] correction;
-  logic [15:0] factor_q;
+  logic [10:0] correction_window;
+  logic        factor_one_q [FACTOR_ROWS];
+  logic        factor_two_q [FACTOR_ROWS];
+  logic        factor_minus_q [FACTOR_ROWS];
   logic [15:0] seed_last_q;
   logic [4:0]  exponent_last_q;
 
-  logic [31:0] refined;
+  logic [30:0] factor_node [FACTOR_NODES];
+  logic [30:0] refined;
 
   // Valid pipe
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,35 +91,104 @@ module reciprocal (
     exponent_q <= normal_exponent;
   end
 
-  // Seed and mantissa times seed, two halves
+  // Seed and mantissa times seed
+  // Only the low 25 bits of m * seed reach the correction. The mantissa's Booth digits come straight from its
+  // flops, so the table's seed only has to pass the row selects and a four-level carry-save tree.
   reciprocal_seed_table u_seed_table (
     .index (normal_mantissa_q[14:8]),
     .seed  (table_seed)
   );
 
+  assign mantissa_window = {2'b00, normal_mantissa_q, 1'b0};
+
+  for (genvar k = 0; k < SEED_ROWS; k++) begin : g_seed_row
+    logic        one;
+    logic        two;
+    logic [24:0] selected;
+
+    assign one = mantissa_window[2*k+1] ^ mantissa_window[2*k];
+    assign two = (mantissa_window[2*k+2] && !mantissa_window[2*k+1] && !mantissa_window[2*k])
+              || (!mantissa_window[2*k+2] && mantissa_window[2*k+1] && mantissa_window[2*k]);
+    assign seed_minus[k] = mantissa_window[2*k+2];
+    assign selected = ({25{one}} & 25'(table_seed)) | ({25{two}} & (25'(table_seed) << 1));
+
+    // The +1 of a negated row goes into a low bit that the next row leaves free.
+    if (k == 0) begin : g_first
+      assign seed_node[k] = selected ^ {25{seed_minus[k]}};
+    end else begin : g_next
+      assign seed_node[k] = ((selected ^ {25{seed_minus[k]}}) << (2 * k)) | (25'(seed_minus[k-1]) << (2 * k - 2));
+    end
+  end
+
+  for (genvar j = 0; j < SEED_ROWS - 2; j++) begin : g_seed_compressor
+    logic [24:0] x;
+    logic [24:0] y;
+    logic [24:0] z;
+
+    assign x = seed_node[3*j];
+    assign y = seed_node[3*j+1];
+    assign z = seed_node[3*j+2];
+    assign seed_node[SEED_ROWS+2*j] = x ^ y ^ z;
+    assign seed_node[SEED_ROWS+2*j+1] = ((x & y) | (x & z) | (y & z)) << 1;
+  end
+
   always_ff @(posedge clk) begin
-    high_product_q <= 17'(normal_mantissa_q * table_seed[15:8]);
-    low_product_q <= normal_mantissa_q * table_seed[7:0];
+    product_sum_q <= seed_node[SEED_NODES-2];
+    product_carry_q <= seed_node[SEED_NODES-1];
     seed_next_q <= table_seed;
     exponent_next_q <= exponent_q;
   end
 
   // Correction
   // The full correction is 2^15 plus a term between -126 and 128, and only that term is kept. Bits 31 and up
-  // of the error cannot reach it, so the subtraction is 25 bits wide.
-  assign error = 25'(1 << 14) - {high_product_q, 8'd0} - {1'b0, low_product_q};
+  // of the error cannot reach it, so the subtraction is 25 bits wide. Its Booth digits are registered for the
+  // last stage.
+  assign error = 25'(1 << 14) - product_sum_q - product_carry_q;
   assign correction = $signed(10'(error >> 15));
+  assign correction_window = {correction, 1'b0};
 
-  // We keep 2^15 plus the correction, which is the correction with its sign bit inverted above bit 9, so the
-  // refinement seed + rna(seed * correction, 15) becomes a single rounded product.
   always_ff @(posedge clk) begin
-    factor_q <= {~correction[9], {5{correction[9]}}, correction};
+    for (int k = 0; k < FACTOR_ROWS; k++) begin
+      factor_one_q[k] <= correction_window[2*k+1] ^ correction_window[2*k];
+      factor_two_q[k] <= (correction_window[2*k+2] && !correction_window[2*k+1] && !correction_window[2*k])
+                      || (!correction_window[2*k+2] && correction_window[2*k+1] && correction_window[2*k]);
+      factor_minus_q[k] <= correction_window[2*k+2];
+    end
     seed_last_q <= seed_next_q;
     exponent_last_q <= exponent_next_q;
   end
 
   // Refined mantissa
-  assign refined = seed_last_q * factor_q + 32'd16384;
+  // seed + rna(seed * correction, 15) is the top of seed * 2^15 + seed * correction + 2^14, which the last row
+  // carries together with the +1 of the top negated digit.
+  for (genvar k = 0; k < FACTOR_ROWS; k++) begin : g_factor_row
+    logic [30:0] selected;
+
+    assign selected = ({31{factor_one_q[k]}} & 31'(seed_last_q)) | ({31{factor_two_q[k]}} & (31'(seed_last_q) << 1));
+
+    if (k == 0) begin : g_first
+      assign factor_node[k] = selected ^ {31{factor_minus_q[k]}};
+    end else begin : g_next
+      assign factor_node[k] = ((selected ^ {31{factor_minus_q[k]}}) << (2 * k))
+                            | (31'(factor_minus_q[k-1]) << (2 * k - 2));
+    end
+  end
+
+  assign factor_node[FACTOR_ROWS] = {seed_last_q, 15'd16384} | (31'(factor_minus_q[FACTOR_ROWS-1]) << 8);
+
+  for (genvar j = 0; j < FACTOR_ROWS - 1; j++) begin : g_factor_compressor
+    logic [30:0] x;
+    logic [30:0] y;
+    logic [30:0] z;
+
+    assign x = factor_node[3*j];
+    assign y = factor_node[3*j+1];
+    assign z = factor_node[3*j+2];
+    assign factor_node[FACTOR_ROWS+1+2*j] = x ^ y ^ z;
+    assign factor_node[FACTOR_ROWS+2+2*j] = ((x & y) | (x & z) | (y & z)) << 1;
+  end
+
+  assign refined = factor_node[FACTOR_NODES-2] + factor_node[FACTOR_NODES-1];
 
   always_ff @(posedge clk) begin
     if (valid_q[2]) begin
