@@ -27,12 +27,13 @@
 //   16                                       y2        z1       reciprocal(d2), pivot 2 test
 //   20    y2*r2
 //   22                                       x2                 prepare curvature update
-//   23    z1 - x2*l21         z0 - x2*l20                       update curvature
-//   24    (x1 ready)                                            prepare slope update
-//   25    w - x1*l10                                   w        update slope
-//   26    (x0 ready)                                            prepare offset update
-//   27                                                          update offset
-//   28                                                          solve_done
+//   23    z1 - x2*l21         z0 - x2*l20                       scale curvature correction
+//   24    (x1 ready)                                            update curvature, prepare slope update
+//   25    w - x1*l10                                   w        scale slope correction
+//   26    (x0 ready)                                            update slope, prepare offset update
+//   27                                                          scale offset correction
+//   28                                                          update offset
+//   29                                                          solve_done
 
 module ldlt_solver (
   input  logic               clk,
@@ -58,7 +59,7 @@ module ldlt_solver (
   output logic signed [19:0] updated_curvature
 );
 
-  localparam int LAST_STEP = 27;
+  localparam int LAST_STEP = 28;
 
   function automatic logic signed [44:0] clamp(input logic signed [44:0] value, input int bits);
     logic signed [44:0] high;
@@ -148,7 +149,10 @@ module ldlt_solver (
   logic [52:0]        update_below;
   logic               update_round;
   logic signed [51:0] update_shifted;
+  logic signed [25:0] update_correction;
+  logic               update_carry;
   logic               update_overflow;
+  logic               update_negative;
   logic signed [26:0] update_sum;
   logic signed [23:0] update_wide;
   logic signed [19:0] update_narrow;
@@ -505,31 +509,39 @@ module ldlt_solver (
     end else begin
       update_shift <= 6'(update_place);
     end
-    if (at[22]) begin
+    if (at[23]) begin
       update_track <= 24'(track_curvature);
-    end else if (at[24]) begin
+    end else if (at[25]) begin
       update_track <= track_slope;
     end else begin
       update_track <= track_offset;
     end
   end
 
-  // Track update
+  // Scaled correction
   // The model saturates each correction to 32 bits before the add. A correction outside 26 bits saturates the
-  // track in its own direction anyway, so we flag that case and add only the low 26 bits with the rounding bit.
+  // track in its own direction anyway, so we flag that case and keep only the low 26 bits with the rounding bit.
   assign update_source = update_from_x2 ? x2 : difference[0];
   assign update_scaled = {{2{update_source[23]}}, update_source, 26'd0};
   assign update_extended = {update_scaled, 1'b0};
   assign update_below = update_extended & ((53'd1 << update_shift) - 53'd1);
   assign update_round = update_extended[update_shift] && (!update_source[23] || update_below != '0);
   assign update_shifted = update_scaled >>> update_shift;
-  assign update_overflow = update_shifted[51:25] != '0 && update_shifted[51:25] != '1;
-  assign update_sum = 27'(update_track) + 27'($signed(update_shifted[25:0])) + 27'($signed({1'b0, update_round}));
+
+  always_ff @(posedge clk) begin
+    update_correction <= update_shifted[25:0];
+    update_carry <= update_round;
+    update_overflow <= update_shifted[51:25] != '0 && update_shifted[51:25] != '1;
+    update_negative <= update_source[23];
+  end
+
+  // Track update
+  assign update_sum = 27'(update_track) + 27'(update_correction) + 27'($signed({1'b0, update_carry}));
 
   always_comb begin
     if (update_overflow) begin
-      update_wide = update_source[23] ? 24'sh800000 : 24'sh7FFFFF;
-      update_narrow = update_source[23] ? 20'sh80000 : 20'sh7FFFF;
+      update_wide = update_negative ? 24'sh800000 : 24'sh7FFFFF;
+      update_narrow = update_negative ? 20'sh80000 : 20'sh7FFFF;
     end else begin
       update_wide = 24'(clamp(45'(update_sum), 24));
       update_narrow = 20'(clamp(45'(update_sum), 20));
@@ -543,16 +555,26 @@ module ldlt_solver (
       updated_slope <= '0;
       updated_curvature <= '0;
     end else begin
-      if (at[23]) begin
+      if (at[24]) begin
         updated_curvature <= failed ? track_curvature : update_narrow;
       end
-      if (at[25]) begin
+      if (at[26]) begin
         updated_slope <= failed ? track_slope : update_wide;
       end
       if (at[LAST_STEP]) begin
         updated_offset <= failed ? track_offset : update_wide;
         solve_ok <= !failed;
       end
+    end
+  end
+
+  // Done timing
+  // The latency budget counts on solve_done exactly LAST_STEP + 1 cycles after solve_start, and the sequencer must
+  // not start a solve while one runs. A reset inside a solve only drops its done.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!solve_done || $past(solve_start, LAST_STEP + 1));
+      assert (!solve_start || at == '0);
     end
   end
 
