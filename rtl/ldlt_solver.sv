@@ -72,19 +72,38 @@ module ldlt_solver (
     return value;
   endfunction
 
-  function automatic logic [5:0] bit_length(input logic [31:0] value);
-    logic [5:0] length;
-    length = '0;
+  // Bit i is set when |value| >= 2^i. A negative value misses 2^i only when all bits from i up are ones and some
+  // bit below i is set, so no negation is needed.
+  function automatic logic [31:0] reached_powers(input logic signed [31:0] value);
+    logic [31:0] reached;
+    logic [31:0] upper;
     for (int i = 0; i < 32; i++) begin
-      if (value[i]) begin
-        length = 6'(i + 1);
+      upper = 32'hFFFF_FFFF << i;
+      if (value[31]) begin
+        reached[i] = (value | ~upper) != '1 || (value & ~upper) == '0;
+      end else begin
+        reached[i] = (value & upper) != '0;
       end
     end
-    return length;
+    return reached;
   endfunction
 
-  function automatic logic [31:0] magnitude(input logic signed [31:0] value);
-    return value[31] ? 32'(-value) : 32'(value);
+  // Bit length from the reached powers, which form a thermometer code
+  function automatic logic [5:0] thermometer_count(input logic [31:0] reached);
+    logic [5:0] count;
+    int         low;
+    int         high;
+    for (int b = 0; b < 6; b++) begin
+      count[b] = 1'b0;
+      for (int m = 0; m < 32; m++) begin
+        low = m * (2 << b) + (1 << b) - 1;
+        high = (m + 1) * (2 << b) - 1;
+        if (low < 32) begin
+          count[b] = count[b] | (reached[low] && (high >= 32 || !reached[high]));
+        end
+      end
+    end
+    return count;
   endfunction
 
   logic [LAST_STEP:1] at;
@@ -94,8 +113,6 @@ module ldlt_solver (
   logic [5:0]         rhs_length;
   logic [5:0]         sums_shift;
   logic [5:0]         rhs_shift;
-  logic [5:0]         sums_shift_next;
-  logic [5:0]         rhs_shift_next;
   logic signed [6:0]  scale;
 
   logic [2:0]         normal_phase;
@@ -140,7 +157,6 @@ module ldlt_solver (
   logic signed [27:0] post_result [2];
 
   logic signed [6:0]  update_place;
-  logic               update_from_x2;
   logic [5:0]         update_shift;
   logic signed [23:0] update_track;
   logic signed [23:0] update_source;
@@ -175,16 +191,14 @@ module ldlt_solver (
 
   // Shift amounts
   // The model shifts by bit length - 15, to the left for small sums. We shift v * 2^15 to the right by the bit
-  // length instead, which gives the same rounded value for both directions with one shifter.
-  assign sums_length = bit_length(magnitude(32'(s0)) | magnitude(32'(s2)) | magnitude(32'(s4)));
-  assign rhs_length = bit_length(magnitude(t0) | magnitude(t1) | magnitude(t2));
-
-  assign sums_shift_next = solve_start ? sums_length : sums_shift;
-  assign rhs_shift_next = solve_start ? rhs_length : rhs_shift;
+  // length instead, which gives the same rounded value for both directions with one shifter. The sums hold still
+  // from solve_start on, so the lengths are taken every cycle and need no load enable.
+  assign sums_length = thermometer_count(reached_powers(32'(s0)) | reached_powers(32'(s2)) | reached_powers(32'(s4)));
+  assign rhs_length = thermometer_count(reached_powers(t0) | reached_powers(t1) | reached_powers(t2));
 
   always_ff @(posedge clk) begin
-    sums_shift <= sums_shift_next;
-    rhs_shift <= rhs_shift_next;
+    sums_shift <= sums_length;
+    rhs_shift <= rhs_length;
   end
 
   // Normalized sums
@@ -214,9 +228,9 @@ module ldlt_solver (
   end
 
   always_ff @(posedge clk) begin
-    normal_shift[0] <= (normal_phase[0] || normal_phase[1]) ? rhs_shift_next : sums_shift_next;
-    normal_shift[1] <= (normal_phase[1] && !normal_phase[0]) ? rhs_shift_next : sums_shift_next;
-    normal_shift[2] <= sums_shift_next;
+    normal_shift[0] <= (normal_phase[0] || normal_phase[1]) ? rhs_length : sums_length;
+    normal_shift[1] <= (normal_phase[1] && !normal_phase[0]) ? rhs_length : sums_length;
+    normal_shift[2] <= sums_length;
   end
 
   function automatic logic signed [31:0] pick(input logic [2:0] select, input logic signed [31:0] first,
@@ -501,7 +515,6 @@ module ldlt_solver (
   assign update_place = scale + (at[24] ? 7'sd29 : 7'sd28);
 
   always_ff @(posedge clk) begin
-    update_from_x2 <= at[22];
     if (update_place < 7'sd0) begin
       update_shift <= '0;
     end else if (update_place > 7'sd51) begin
@@ -521,7 +534,7 @@ module ldlt_solver (
   // Scaled correction
   // The model saturates each correction to 32 bits before the add. A correction outside 26 bits saturates the
   // track in its own direction anyway, so we flag that case and keep only the low 26 bits with the rounding bit.
-  assign update_source = update_from_x2 ? x2 : difference[0];
+  assign update_source = at[23] ? x2 : difference[0];
   assign update_scaled = {{2{update_source[23]}}, update_source, 26'd0};
   assign update_extended = {update_scaled, 1'b0};
   assign update_below = update_extended & ((53'd1 << update_shift) - 53'd1);
