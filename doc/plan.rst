@@ -632,13 +632,22 @@ With fewer than three hits the solver is skipped, so the budget binds first
 at n = 3, where 2.5 n - n - 2 ceil(n/2) is -0.5 cycles. The budget is met for
 every n from 3 up when 3 X + F <= 147.
 
-The RTL has D = 10 and S = 28, so X = 40, and F = 15 (2 for the input slice
+The RTL has D = 10 and S = 29, so X = 41, and F = 15 (2 for the input slice
 and parser, 5 for the loader, 1 for the issue, 1 handover at each of the three
 pass ends, 4 for the track converter and 1 for the result slice). The
-latency is then 135 + n + 2 ceil(n/2) cycles, which leaves a margin of
-4 + n/2 cycles for odd n and 5 + n/2 for even n, and at least 5 cycles at
+latency is then 138 + n + 2 ceil(n/2) cycles, which leaves a margin of
+1 + n/2 cycles for odd n and 2 + n/2 for even n, and at least 2 cycles at
 n = 3. Candidates with one or two hits skip the solves and leave after about
 70 cycles.
+
+S is the solver's fixed schedule, and every step of it lies on the chain of
+pivots. One cycle takes the shift amounts and one scales s0. Then come three
+reciprocals of four cycles, each followed by a multiply-add of three cycles
+(issue, add, saturate), which ends with x2 in cycle 22. The back substitution
+of x1 and x0 takes two cycles each, because the multiplier saturates those
+two results itself, and the offset correction takes two more (scale, then add
+and saturate). solve_done follows in cycle 29, and the solver asserts that it
+comes exactly S cycles after solve_start.
 
 Schedule
 ========
@@ -647,7 +656,7 @@ Cycle 0 is the cycle in which the first hit word is accepted, n is the number
 of loaded hits, c = ceil(n/2), and k counts the entry pairs of a pass from 0.
 Every unit hands over by its valid or done pulse, so the table is what those
 pulses give with the RTL's depths (lane write-back 8, products 10, resolve 2,
-solve 28, track converter 4).
+solve 29, track converter 4).
 
 .. list-table::
    :header-rows: 1
@@ -659,40 +668,40 @@ solve 28, track converter 4).
      - Pass 3
    * - Read select of entry i or pair k
      - 7 + i
-     - 48 + n + k
-     - 89 + n + c + k
+     - 49 + n + k
+     - 91 + n + c + k
    * - Issue to the lanes
      - 8 + i
-     - 49 + n + k
-     - 90 + n + c + k
+     - 50 + n + k
+     - 92 + n + c + k
    * - Residual written back
      - 16 + i
-     - 57 + n + k
-     - 98 + n + c + k
+     - 58 + n + k
+     - 100 + n + c + k
    * - Last products accumulated
      - 17 + n
-     - 58 + n + c
-     - 99 + n + 2c
+     - 59 + n + c
+     - 101 + n + 2c
    * - Accumulator resolved, solve starts
      - 20 + n
-     - 61 + n + c
-     - 102 + n + 2c
+     - 62 + n + c
+     - 104 + n + 2c
    * - Solve done
-     - 48 + n
-     - 89 + n + c
-     - 130 + n + 2c
+     - 49 + n
+     - 91 + n + c
+     - 133 + n + 2c
 
 The seeds are converted to the reference plane while the first hits load
 (the converter needs 4 cycles, and the first issue comes 8 cycles after the
 first hit, which itself follows the three seed words). After pass 3 the track
 goes back to z = 0 in 4 cycles, and the result is in the output slice and
-accepted at 135 + n + 2c. The rejection scan of each pass reads one entry a
+accepted at 138 + n + 2c. The rejection scan of each pass reads one entry a
 cycle behind the write-backs and ends at least 8 cycles before the solve at
 n = 32, so the next pass always starts with the updated kept mask.
 
 The table was derived from the sequencer's pulse chain with the lane and
 solver depths above, and the end-to-end figure matches the workload run of
-the testbench (3 hits: 142 cycles, margin 5).
+the testbench (3 hits: 145 cycles, margin 2).
 
 Sizes
 =====
