@@ -17,11 +17,11 @@
 //    6    c11*r0              c12*r0         c2t
 //    7    c1t*r0              c22*r0
 //    8    c2t*r0              s1*r0          d1        e12
-//    9    e12*e12             s2*r0          y1        f22      reciprocal(d1), pivot 1 test
-//   10    y1*e12              t0*r0          y2a       l10
-//   11                                       cee       l20
-//   12                                       cey       z0
-//   13    cee*r1              e12*r1
+//    9                        s2*r0          y1        f22      reciprocal(d1), pivot 1 test
+//   10    e12*e12             t0*r0          y2a       l10
+//   11    y1*e12                                       l20
+//   12                                       cee       z0
+//   13    cee*r1              e12*r1         cey
 //   14    cey*r1              y1*r1
 //   15                                       d2        l21
 //   16                                       y2        z1       reciprocal(d2), pivot 2 test
@@ -133,10 +133,16 @@ module ldlt_solver (
   logic [15:0]        r;
   logic [4:0]         e;
 
-  logic [11:0]        select_a0;
-  logic [6:0]         select_b0;
-  logic [7:0]         select_a1;
-  logic [3:0]         select_b1;
+  logic [4:0]         late_a0;
+  logic [1:0]         late_a1;
+  logic [6:0]         early_a0;
+  logic [6:0]         early_a1;
+  logic signed [23:0] early_operand_a [2];
+  logic [1:0]         late_b0;
+  logic [2:0]         late_b1;
+  logic [4:0]         early_b0;
+  logic               early_b1;
+  logic signed [17:0] early_operand_b [2];
   logic [4:0]         select_shift [2];
   logic [4:0]         e_plus_1;
   logic [4:0]         e_plus_3;
@@ -321,22 +327,51 @@ module ldlt_solver (
   end
 
   // Operand selects
-  // The selects are one-hot flops loaded one step ahead of the issue, so each operand is a plain AND-OR of flops.
-  // Every select has its own copy of the step flags it is built from.
+  // One-hot flops, loaded one step ahead of the issue for the sources read in the issue cycle and two steps ahead
+  // for the registered early operands, so every operand is a plain AND-OR of flops.
   (* keep *)
   always_ff @(posedge clk) begin
-    select_a0 <= {at[24], at[22], at[19], at[13], at[12], at[9], at[8], at[7], at[6], at[5], at[2] || at[3], at[1]};
-    select_b0 <= {at[24], at[22], at[8] || at[9], at[5] || at[6] || at[7] || at[12] || at[13] || at[19], at[3],
-                  at[2], at[1]};
-    select_a1 <= {at[22], at[13], at[12], at[9], at[8], at[6], at[5], at[1] || at[2] || at[7]};
-    select_b1 <= {at[22], at[5] || at[6] || at[7] || at[8] || at[9] || at[12] || at[13], at[2], at[1]};
+    late_a0 <= {at[24], at[22], at[13], at[12], at[1]};
+    late_a1 <= {at[22], at[1]};
+    early_a0 <= {at[18], at[9], at[8], at[6], at[5], at[4], at[1] || at[2]};
+    early_a1 <= {at[12], at[11], at[8], at[7], at[5], at[4], at[1] || at[6]};
+    late_b0 <= {at[5] || at[6] || at[7] || at[12] || at[13] || at[19], at[1]};
+    late_b1 <= {at[5] || at[6] || at[7] || at[8] || at[9] || at[12] || at[13], at[2], at[1]};
+    early_b0 <= {at[23], at[21], at[8] || at[9], at[2], at[1]};
+    early_b1 <= at[21];
+  end
+
+  // Early operands
+  // Sources that are ready a cycle before the issue are selected then and registered. Only what is written in the
+  // cycle before the issue (s1, s2, t0, cee, cey, x2, x1) and the reciprocal are selected in the issue cycle.
+  always_ff @(posedge clk) begin
+    early_operand_a[0] <= ({24{early_a0[0]}} & 24'(s_normal[2]))
+                        | ({24{early_a0[1]}} & 24'(c11))
+                        | ({24{early_a0[2]}} & 24'(c1t))
+                        | ({24{early_a0[3]}} & 24'(c2t))
+                        | ({24{early_a0[4]}} & 24'(e12))
+                        | ({24{early_a0[5]}} & 24'(y1))
+                        | ({24{early_a0[6]}} & 24'(y2));
+    early_operand_a[1] <= ({24{early_a1[0]}} & 24'(s_normal[1]))
+                        | ({24{early_a1[1]}} & 24'(c12))
+                        | ({24{early_a1[2]}} & 24'(c22))
+                        | ({24{early_a1[3]}} & 24'(s_normal[2]))
+                        | ({24{early_a1[4]}} & 24'(t_normal[0]))
+                        | ({24{early_a1[5]}} & 24'(e12))
+                        | ({24{early_a1[6]}} & 24'(y1));
+    early_operand_b[0] <= ({18{early_b0[0]}} & 18'(s_normal[2]))
+                        | ({18{early_b0[1]}} & 18'(t_normal[0]))
+                        | ({18{early_b0[2]}} & e12)
+                        | ({18{early_b0[3]}} & l21)
+                        | ({18{early_b0[4]}} & l10);
+    early_operand_b[1] <= {18{early_b1}} & l20;
   end
 
   // Rounding shift of each product: 15, e, e + 1, e + 3, 14
   (* keep *)
   always_ff @(posedge clk) begin
     select_shift[0] <= {at[22] || at[24], at[19], 1'b0, at[5] || at[6] || at[7] || at[12] || at[13],
-                        at[1] || at[2] || at[3] || at[8] || at[9]};
+                        at[1] || at[2] || at[3] || at[9] || at[10]};
     select_shift[1] <= {at[22], at[9] || at[13], at[7] || at[8] || at[12], at[5] || at[6], at[1] || at[2]};
   end
 
@@ -357,37 +392,22 @@ module ldlt_solver (
   assign e_plus_3 = e + 5'd3;
 
   always_comb begin
-    issue_a[0] = ({24{select_a0[0]}} & 24'(s_normal[1]))
-               | ({24{select_a0[1]}} & 24'(s_normal[2]))
-               | ({24{select_a0[2]}} & 24'(c11))
-               | ({24{select_a0[3]}} & 24'(c1t))
-               | ({24{select_a0[4]}} & 24'(c2t))
-               | ({24{select_a0[5]}} & 24'(e12))
-               | ({24{select_a0[6]}} & 24'(y1))
-               | ({24{select_a0[7]}} & 24'(cee))
-               | ({24{select_a0[8]}} & 24'(cey))
-               | ({24{select_a0[9]}} & 24'(y2))
-               | ({24{select_a0[10]}} & x2)
-               | ({24{select_a0[11]}} & difference[0]);
-    issue_b[0] = ({18{select_b0[0]}} & 18'(s_normal[1]))
-               | ({18{select_b0[1]}} & 18'(s_normal[2]))
-               | ({18{select_b0[2]}} & 18'(t_normal[0]))
-               | ({18{select_b0[3]}} & {2'b00, r})
-               | ({18{select_b0[4]}} & e12)
-               | ({18{select_b0[5]}} & l21)
-               | ({18{select_b0[6]}} & l10);
-    issue_a[1] = ({24{select_a1[0]}} & 24'(s_normal[1]))
-               | ({24{select_a1[1]}} & 24'(c12))
-               | ({24{select_a1[2]}} & 24'(c22))
-               | ({24{select_a1[3]}} & 24'(s_normal[2]))
-               | ({24{select_a1[4]}} & 24'(t_normal[0]))
-               | ({24{select_a1[5]}} & 24'(e12))
-               | ({24{select_a1[6]}} & 24'(y1))
-               | ({24{select_a1[7]}} & x2);
-    issue_b[1] = ({18{select_b1[0]}} & 18'(s_normal[2]))
-               | ({18{select_b1[1]}} & 18'(t_normal[0]))
-               | ({18{select_b1[2]}} & {2'b00, r})
-               | ({18{select_b1[3]}} & l20);
+    issue_a[0] = early_operand_a[0]
+               | ({24{late_a0[0]}} & 24'(s_normal[1]))
+               | ({24{late_a0[1]}} & 24'(cee))
+               | ({24{late_a0[2]}} & 24'(cey))
+               | ({24{late_a0[3]}} & x2)
+               | ({24{late_a0[4]}} & difference[0]);
+    issue_b[0] = early_operand_b[0]
+               | ({18{late_b0[0]}} & 18'(s_normal[1]))
+               | ({18{late_b0[1]}} & {2'b00, r});
+    issue_a[1] = early_operand_a[1]
+               | ({24{late_a1[0]}} & 24'(s_normal[1]))
+               | ({24{late_a1[1]}} & x2);
+    issue_b[1] = early_operand_b[1]
+               | ({18{late_b1[0]}} & 18'(s_normal[2]))
+               | ({18{late_b1[1]}} & 18'(t_normal[0]))
+               | ({18{late_b1[2]}} & {2'b00, r});
     for (int k = 0; k < 2; k++) begin
       issue_shift[k] = ({5{select_shift[k][0]}} & 5'd15)
                      | ({5{select_shift[k][1]}} & e)
@@ -493,12 +513,14 @@ module ldlt_solver (
       l10 <= 18'(post_result[1]);
     end
     if (at[11]) begin
-      cee <= 21'(post_result[0]);
       l20 <= 18'(post_result[1]);
     end
     if (at[12]) begin
-      cey <= 21'(post_result[0]);
+      cee <= 21'(post_result[0]);
       z0 <= 24'(post_result[1]);
+    end
+    if (at[13]) begin
+      cey <= 21'(post_result[0]);
     end
     if (at[15]) begin
       l21 <= 18'(post_result[1]);
