@@ -126,7 +126,7 @@ module ldlt_solver (
   logic signed [20:0] c11, c12, c22, c1t, c2t, cee, cey;
   logic signed [17:0] l10, l20, l21;
   logic signed [17:0] pivot, e12, f22, y1, y2;
-  logic signed [23:0] z0, x2;
+  logic signed [23:0] z0, z1, x2;
 
   logic               reciprocal_start;
   logic [16:0]        reciprocal_value;
@@ -152,7 +152,6 @@ module ldlt_solver (
   logic               subtract [2];
   logic [4:0]         addend_select0;
   logic [1:0]         addend_select1;
-  logic               addend_shifted [2];
   logic signed [17:0] addend_source [2];
   logic signed [43:0] addend [2];
   logic signed [43:0] product [2];
@@ -375,17 +374,13 @@ module ldlt_solver (
     select_shift[1] <= {at[22], at[9] || at[13], at[7] || at[8] || at[12], at[5] || at[6], at[1] || at[2]};
   end
 
-  // Subtractions
-  // Every subtraction has an addend and every addend is subtracted from, so one flag per multiplier sets both the
-  // negated product and the accumulate.
+  // Subtractions and addend selects
   (* keep *)
   always_ff @(posedge clk) begin
     subtract[0] <= at[5] || at[6] || at[7] || at[12] || at[13] || at[22] || at[24];
     subtract[1] <= at[5] || at[6] || at[22];
     addend_select0 <= {at[13], at[12], at[7], at[6], at[5]};
     addend_select1 <= {at[6], at[5]};
-    addend_shifted[0] <= at[5] || at[6] || at[7] || at[12] || at[13];
-    addend_shifted[1] <= at[5] || at[6];
   end
 
   assign e_plus_1 = e + 5'd1;
@@ -419,8 +414,8 @@ module ldlt_solver (
 
   // Addends
   // An addend enters the multiplier a cycle after its issue, shifted left by the rounding shift of the product.
-  // The pivot-exponent cases are shifted here in the issue cycle. z1 waits in the register of multiplier 0 from
-  // step 16 to its use at step 24, since that multiplier takes no other addend in between.
+  // The pivot-exponent cases are shifted here in the issue cycle. The register is zero in every other cycle,
+  // which makes a plain product.
   assign addend_source[0] = ({18{addend_select0[0]}} & 18'(s_normal[2]))
                           | ({18{addend_select0[1]}} & 18'(t_normal[1]))
                           | ({18{addend_select0[2]}} & 18'(t_normal[2]))
@@ -430,20 +425,11 @@ module ldlt_solver (
                           | ({18{addend_select1[1]}} & 18'(s_normal[4]));
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (addend_shifted[k]) begin
-        addend[k] <= 44'(addend_source[k]) <<< e;
-      end
-    end
-    if (at[16]) begin
-      addend[0] <= 44'(signed'(post_result[1][23:0])) <<< 14;
-    end
-    if (at[25]) begin
-      addend[0] <= 44'(post_result[1]) <<< 14;
-    end
-    if (at[23]) begin
-      addend[1] <= 44'(z0) <<< 14;
-    end
+    addend[0] <= (44'(addend_source[0]) <<< e)
+               | ({44{at[23]}} & (44'(z1) <<< 14))
+               | ({44{at[25]}} & (44'(post_result[1]) <<< 14));
+    addend[1] <= (44'(addend_source[1]) <<< e)
+               | ({44{at[23]}} & (44'(z0) <<< 14));
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_multiplier
@@ -454,7 +440,6 @@ module ldlt_solver (
       .operand_a  (issue_a[k]),
       .operand_b  (issue_b[k]),
       .negate     (subtract[k]),
-      .accumulate (subtract[k]),
       .shift      (issue_shift[k]),
       .addend     (addend[k]),
       .product    (product[k]),
@@ -524,6 +509,9 @@ module ldlt_solver (
     end
     if (at[15]) begin
       l21 <= 18'(post_result[1]);
+    end
+    if (at[16]) begin
+      z1 <= 24'(post_result[1]);
     end
     if (at[22]) begin
       x2 <= 24'(post_result[0]);

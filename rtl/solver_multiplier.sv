@@ -7,7 +7,6 @@ module solver_multiplier #(
   input  logic signed [23:0] operand_a,
   input  logic signed [17:0] operand_b,
   input  logic               negate,
-  input  logic               accumulate,
   input  logic [4:0]         shift,
   input  logic signed [43:0] addend,
   output logic signed [43:0] product,
@@ -15,8 +14,8 @@ module solver_multiplier #(
 );
 
   // A product issued in cycle c gives `product` = rna(addend + p, shift) in cycle c+2, where p is a * b, or -a * b
-  // with `negate`. The addend is read in cycle c+1 and only with `accumulate` set at issue, and it must come
-  // already shifted left by `shift`, so that the sum rounds as one value. `difference` holds the same result for a
+  // with `negate`. The addend is read in cycle c+1, already shifted left by `shift` so that the sum rounds as one
+  // value, and must be zero for a plain product. `difference` holds the same result for a
   // shift of 14, saturated to 24 bits, from cycle c+2 on a register. Stage 1 ends in a sum and a carry row, stage
   // 2 in the one carry-propagate add, and the final shift follows the last register.
 
@@ -48,7 +47,6 @@ module solver_multiplier #(
   logic [43:0]        sum_q;
   logic [43:0]        carry_q;
   logic [20:0]        round_q;
-  logic               accumulate_q;
   logic [4:0]         shift_q;
 
   logic [43:0]        third_row;
@@ -110,12 +108,11 @@ module solver_multiplier #(
     sum_q <= node[NODES-2];
     carry_q <= node[NODES-1];
     round_q <= round_row;
-    accumulate_q <= accumulate;
     shift_q <= shift;
   end
 
   // Add
-  assign third_row = ({44{accumulate_q}} & addend) | 44'(round_q);
+  assign third_row = addend | 44'(round_q);
   assign merged_sum = sum_q ^ carry_q ^ third_row;
   assign merged_carry = ((sum_q & carry_q) | (sum_q & third_row) | (carry_q & third_row)) << 1;
   assign total = $signed(prefix_add(merged_sum, merged_carry));
