@@ -15,7 +15,14 @@ module reciprocal (
 
   logic [2:0]  valid_q;
 
-  logic [4:0]  leading;
+  logic        step_8;
+  logic        step_4;
+  logic        step_2;
+  logic        step_1;
+  logic [15:0] shifted_8;
+  logic [15:0] shifted_4;
+  logic [15:0] shifted_2;
+  logic [15:0] shifted_1;
   logic [16:0] halved;
   logic [15:0] normal_mantissa;
   logic [4:0]  normal_exponent;
@@ -59,20 +66,22 @@ module reciprocal (
   end
 
   // Leading one and mantissa
-  always_comb begin
-    leading = '0;
-    for (int i = 0; i < 17; i++) begin
-      if (value[i]) begin
-        leading = 5'(i);
-      end
-    end
-  end
+  // Below 2^16 the value is normalized in four shift steps of 8, 4, 2 and 1, each taken when the bits it would
+  // move past the top are all zero, and the steps taken add up to 15 - exponent.
+  assign step_8 = value[15:8] == '0;
+  assign shifted_8 = step_8 ? {value[7:0], 8'd0} : value[15:0];
+  assign step_4 = shifted_8[15:12] == '0;
+  assign shifted_4 = step_4 ? {shifted_8[11:0], 4'd0} : shifted_8;
+  assign step_2 = shifted_4[15:14] == '0;
+  assign shifted_2 = step_2 ? {shifted_4[13:0], 2'd0} : shifted_4;
+  assign step_1 = !shifted_2[15];
+  assign shifted_1 = step_1 ? {shifted_2[14:0], 1'b0} : shifted_2;
 
   assign halved = 17'(({1'b0, value} + 18'd1) >> 1);
 
   // A 17-bit value is rounded to 16 bits, and a carry out of the rounding moves the exponent up.
   always_comb begin
-    if (leading == 5'd16) begin
+    if (value[16]) begin
       if (halved[16]) begin
         normal_mantissa = 16'h8000;
         normal_exponent = 5'd17;
@@ -81,8 +90,8 @@ module reciprocal (
         normal_exponent = 5'd16;
       end
     end else begin
-      normal_mantissa = 16'(value << (5'd15 - leading));
-      normal_exponent = leading;
+      normal_mantissa = shifted_1;
+      normal_exponent = 5'd15 - {1'b0, step_8, step_4, step_2, step_1};
     end
   end
 
