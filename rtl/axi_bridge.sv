@@ -2,7 +2,8 @@
 // access on the register bank and hold the response with the acknowledge until the
 // request falls. While the AXI domain is being reset (axi_down) no access starts and the
 // completion of one already under way is dropped. After a core reset the request must be
-// seen low once before a new access can start.
+// seen low once before a new access can start. The request fields are loaded in every
+// READY cycle, and the register bank decodes the next access from the same fields.
 
 module axi_bridge (
   input  logic        clk,
@@ -20,6 +21,8 @@ module axi_bridge (
   output logic [31:0] response_rdata,
   output logic        idle,
 
+  output logic        access_start_next,
+  output logic [15:0] access_address_next,
   output logic        access_start,
   output logic        access_write,
   output logic [15:0] access_address,
@@ -102,6 +105,11 @@ module axi_bridge (
   end
 
   // Access to the register bank
+  // The fields load in READY whether or not the request is up, so their enable is the state alone. They hold
+  // from the start edge until the bridge is back in READY, which is after access_done.
+  assign access_start_next   = start;
+  assign access_address_next = request_address;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_start   <= 1'b0;
@@ -112,7 +120,7 @@ module axi_bridge (
     end else begin
       access_start <= start;
 
-      if (start) begin
+      if (state == READY) begin
         access_write   <= request_write;
         access_address <= request_address;
         access_wdata   <= request_wdata;

@@ -1,8 +1,8 @@
-// Register bank behind the AXI4-Lite bridge. We decode each access in the cycle the
-// bridge starts it and answer plain registers on the next edge. Table accesses go to
-// table_memories and finish on table_done, and register-file reads take two cycles
-// through read port 3. KEPT, LOADED, the tables and the register-file readout are refused
-// with SLVERR unless the fitter is stopped.
+// Register bank behind the AXI4-Lite bridge. We decode the address that the bridge is about to start, so the
+// access arrives here with its decode and a one-hot register select already in flops, and plain registers answer on
+// the next edge through an AND-OR. Table accesses go to table_memories and finish on table_done, and register-file
+// reads take two cycles through read port 3. KEPT, LOADED, the tables and the register-file readout are refused with
+// SLVERR unless the fitter is stopped.
 
 module control_registers
   import hyacinth_cf_pkg::*;
@@ -10,6 +10,8 @@ module control_registers
   input  logic                  clk,
   input  logic                  rst_n,
 
+  input  logic                  access_start_next,
+  input  logic [15:0]           access_address_next,
   input  logic                  access_start,
   input  logic                  access_write,
   input  logic [15:0]           access_address,
@@ -87,23 +89,35 @@ module control_registers
   logic [1:0]  station;
   logic [10:0] entry_number;
   logic        stopped_only;
+  logic [8:0]  register_select_next;
+
+  logic [1:0]  station_q;
+  logic        unmapped_q;
+  logic        table_hit_q;
+  logic        readout_hit_q;
+  logic        stopped_only_q;
+  logic [8:0]  register_select_q;
+  logic [2:0]  readout_pick_q;
+
   logic        refused;
-  logic        register_write;
   logic        cut_write;
   logic        zref_write;
   logic        run_next;
+  logic        table_answer;
   logic [31:0] register_rdata;
   logic [31:0] table_mask;
+  logic [31:0] table_part;
   logic [31:0] readout_rdata;
 
   // Address decode
-  assign aligned         = access_address[1:0] == 2'd0;
-  assign register_offset = access_address[5:2];
-  assign register_hit    = aligned && (access_address[15:6] == 10'd0) && (register_offset <= LOADED_OFFSET);
+  // This works on the bridge's next address, so its result is in flops in the cycle of access_start.
+  assign aligned         = access_address_next[1:0] == 2'd0;
+  assign register_offset = access_address_next[5:2];
+  assign register_hit    = aligned && access_address_next[15:6] == 10'd0 && register_offset <= LOADED_OFFSET;
 
   always_comb begin
     station_hit = 1'b1;
-    case (access_address[15:12])
+    case (access_address_next[15:12])
       4'h2: station = 2'd0;
       4'h3: station = 2'd1;
       4'h4: station = 2'd2;
@@ -115,18 +129,43 @@ module control_registers
   end
 
   // Unaligned addresses fall through to DECERR with the unmapped ones
-  assign table_hit    = aligned && station_hit && !(access_address[11] && access_address[10]);
-  assign entry_number = access_address[14:4];
-  assign readout_hit  = aligned && access_address[15] && (entry_number < ENTRY_LIMIT) && (access_address[3:2] != 2'd3);
+  assign table_hit    = aligned && station_hit && !(access_address_next[11] && access_address_next[10]);
+  assign entry_number = access_address_next[14:4];
+  assign readout_hit  = aligned && access_address_next[15] && entry_number < ENTRY_LIMIT
+                        && access_address_next[3:2] != 2'd3;
 
-  assign stopped_only = table_hit || readout_hit || (register_hit && (register_offset == KEPT_OFFSET || register_offset == LOADED_OFFSET));
-  assign refused      = stopped_only && !stopped;
+  assign stopped_only = table_hit || readout_hit
+                        || (register_hit && (register_offset == KEPT_OFFSET || register_offset == LOADED_OFFSET));
+
+  for (genvar r = 0; r <= LOADED_OFFSET; r++) begin : g_register_select
+    assign register_select_next[r] = access_start_next && register_hit && register_offset == 4'(r);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      station_q         <= 2'd0;
+      unmapped_q        <= 1'b0;
+      table_hit_q       <= 1'b0;
+      readout_hit_q     <= 1'b0;
+      stopped_only_q    <= 1'b0;
+      register_select_q <= '0;
+    end else begin
+      station_q         <= station;
+      unmapped_q        <= !register_hit && !table_hit && !readout_hit;
+      table_hit_q       <= table_hit;
+      readout_hit_q     <= readout_hit;
+      stopped_only_q    <= stopped_only;
+      register_select_q <= register_select_next;
+    end
+  end
+
+  assign refused = stopped_only_q && !stopped;
 
   // Register writes
-  assign register_write = access_start && access_write && register_hit;
-  assign cut_write      = register_write && register_offset == CUT_OFFSET;
-  assign zref_write     = register_write && register_offset == ZREF_OFFSET;
-  assign run_next       = (register_write && register_offset == CTRL_OFFSET && access_wstrb[0]) ? access_wdata[0] : run;
+  // The register selects are only set in the cycle of access_start.
+  assign cut_write  = access_write && register_select_q[CUT_OFFSET];
+  assign zref_write = access_write && register_select_q[ZREF_OFFSET];
+  assign run_next   = (access_write && register_select_q[CTRL_OFFSET] && access_wstrb[0]) ? access_wdata[0] : run;
 
   // STATUS shows busy_seen, the copy of busy taken with stopped, so that its three bits
   // always agree in one read
@@ -198,19 +237,18 @@ module control_registers
   end
 
   // Read data
+  // Every source is ANDed with a select flop, so access_rdata is zero outside the cycle it answers in. KEPT and
+  // LOADED are masked by stopped as well, which refuses them.
   always_comb begin
-    case (register_offset)
-      ID_OFFSET:      register_rdata = ID_VALUE;
-      CTRL_OFFSET:    register_rdata = {31'd0, run};
-      STATUS_OFFSET:  register_rdata = {29'd0, stopped, busy_seen, run};
-      CUT_OFFSET:     register_rdata = {10'd0, cut_setting};
-      ZREF_OFFSET:    register_rdata = {12'd0, zref_setting};
-      RESULTS_OFFSET: register_rdata = results_count;
-      ERRORS_OFFSET:  register_rdata = errors_count;
-      KEPT_OFFSET:    register_rdata = 32'(kept_mask);
-      LOADED_OFFSET:  register_rdata = 32'(loaded_count);
-      default:        register_rdata = 32'd0;
-    endcase
+    register_rdata = {32{register_select_q[ID_OFFSET]}} & ID_VALUE;
+    register_rdata |= {32{register_select_q[CTRL_OFFSET]}} & {31'd0, run};
+    register_rdata |= {32{register_select_q[STATUS_OFFSET]}} & {29'd0, stopped, busy_seen, run};
+    register_rdata |= {32{register_select_q[CUT_OFFSET]}} & {10'd0, cut_setting};
+    register_rdata |= {32{register_select_q[ZREF_OFFSET]}} & {12'd0, zref_setting};
+    register_rdata |= {32{register_select_q[RESULTS_OFFSET]}} & results_count;
+    register_rdata |= {32{register_select_q[ERRORS_OFFSET]}} & errors_count;
+    register_rdata |= {32{register_select_q[KEPT_OFFSET] && stopped}} & 32'(kept_mask);
+    register_rdata |= {32{register_select_q[LOADED_OFFSET] && stopped}} & 32'(loaded_count);
   end
 
   always_comb begin
@@ -221,13 +259,12 @@ module control_registers
     endcase
   end
 
-  always_comb begin
-    case (readout_word)
-      2'd0:    readout_rdata = read_data[31:0];
-      2'd1:    readout_rdata = read_data[63:32];
-      default: readout_rdata = {16'd0, read_data[79:64]};
-    endcase
-  end
+  assign table_answer = state == TABLE_WAIT && table_done;
+  assign table_part   = {32{table_answer}} & table_rdata & table_mask;
+
+  assign readout_rdata = ({32{readout_pick_q[0]}} & read_data[31:0])
+                       | ({32{readout_pick_q[1]}} & read_data[63:32])
+                       | ({32{readout_pick_q[2]}} & {16'd0, read_data[79:64]});
 
   // Access sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,32 +275,32 @@ module control_registers
       access_rdata     <= 32'd0;
       table_request    <= 1'b0;
       read_enable_next <= 1'b0;
+      readout_pick_q   <= '0;
     end else begin
       access_done      <= 1'b0;
       table_request    <= 1'b0;
       read_enable_next <= 1'b0;
+      readout_pick_q   <= '0;
+      access_rdata     <= register_rdata | table_part | readout_rdata;
 
       case (state)
         IDLE: begin
           if (access_start) begin
-            if (!register_hit && !table_hit && !readout_hit) begin
+            if (unmapped_q) begin
               access_done     <= 1'b1;
               access_response <= DECERR;
-              access_rdata    <= 32'd0;
             end else if (refused) begin
               access_done     <= 1'b1;
               access_response <= SLVERR;
-              access_rdata    <= 32'd0;
-            end else if (table_hit) begin
+            end else if (table_hit_q) begin
               table_request <= 1'b1;
               state         <= TABLE_WAIT;
-            end else if (readout_hit && !access_write) begin
+            end else if (readout_hit_q && !access_write) begin
               read_enable_next <= 1'b1;
               state            <= READOUT_SELECT;
             end else begin
               access_done     <= 1'b1;
               access_response <= OKAY;
-              access_rdata    <= register_rdata;
             end
           end
         end
@@ -271,17 +308,18 @@ module control_registers
           if (table_done) begin
             access_done     <= 1'b1;
             access_response <= OKAY;
-            access_rdata    <= table_rdata & table_mask;
             state           <= IDLE;
           end
         end
         READOUT_SELECT: begin
+          for (int w = 0; w < 3; w++) begin
+            readout_pick_q[w] <= readout_word == 2'(w);
+          end
           state <= READOUT_CAPTURE;
         end
         READOUT_CAPTURE: begin
           access_done     <= 1'b1;
           access_response <= OKAY;
-          access_rdata    <= readout_rdata;
           state           <= IDLE;
         end
         default: begin
@@ -305,13 +343,13 @@ module control_registers
       readout_word    <= 2'd0;
     end else if (access_start) begin
       table_write     <= access_write;
-      table_station   <= station;
+      table_station   <= station_q;
       table_kind      <= access_address[11];
       table_index     <= access_address[11] ? access_address[9:2] : access_address[10:3];
       table_word      <= access_address[2];
       table_wdata     <= access_wdata;
       table_wstrb     <= access_wstrb;
-      read_index_next <= entry_number[INDEX_BITS-1:0];
+      read_index_next <= access_address[INDEX_BITS+3:4];
       readout_word    <= access_address[3:2];
     end
   end

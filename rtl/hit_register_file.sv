@@ -2,7 +2,8 @@
 // fields that only the loader writes (y to tube flag) and one for residual and sign, which the loader clears and
 // either lane writes. A read port registers its index as a one-hot select, and in the next cycle its data is an
 // AND-OR of the selected entry, so the reader can capture it in the same cycle. We keep one copy of every select
-// per group of 8 to 16 output bits so that no select net drives more than about 16 mux inputs.
+// per group of 8 to 16 output bits so that no select net drives more than about 16 mux inputs. The readout port
+// crosses to the register bank at the block's corner and has 8-bit groups.
 module hit_register_file
   import hyacinth_cf_pkg::*;
 (
@@ -10,8 +11,7 @@ module hit_register_file
   input  logic                           rst_n,
   input  logic                           scan_en,
 
-  input  logic                           rf_load_write,
-  input  logic [INDEX_BITS-1:0]          rf_load_index,
+  input  logic [ENTRIES-1:0]             rf_load_select,
   input  logic [ENTRY_BITS-1:0]          rf_load_data,
 
   input  logic [1:0]                     lane_write,
@@ -31,7 +31,7 @@ module hit_register_file
     case (port)
       0, 1: return 6;
       2: return 3;
-      default: return 5;
+      default: return 10;
     endcase
   endfunction
 
@@ -56,7 +56,7 @@ module hit_register_file
           default: return 80;
         endcase
       end
-      default: return group < 5 ? 16 * group : 80;
+      default: return group < 10 ? 8 * group : 80;
     endcase
   endfunction
 
@@ -73,7 +73,7 @@ module hit_register_file
     logic [ENTRY_RESULT_BITS-1:0] result_fields_q;
     logic [ENTRY_RESULT_BITS-1:0] result_fields_next;
 
-    assign load_select = rf_load_write && rf_load_index == INDEX_BITS'(e);
+    assign load_select = rf_load_select[e];
     assign lane_select[0] = lane_write[0] && lane_index[0] == INDEX_BITS'(e);
     assign lane_select[1] = lane_write[1] && lane_index[1] == INDEX_BITS'(e);
 
@@ -95,6 +95,10 @@ module hit_register_file
     assign result_fields_next = ({ENTRY_RESULT_BITS{load_select}} & rf_load_data[ENTRY_BITS-1:ENTRY_HIT_BITS])
                               | ({ENTRY_RESULT_BITS{lane_select[0]}} & {lane_sign[0], lane_residual[0]})
                               | ({ENTRY_RESULT_BITS{lane_select[1]}} & {lane_sign[1], lane_residual[1]});
+
+    always @(posedge clk) begin
+      assert (!(load_select && (lane_select[0] || lane_select[1])));
+    end
 
     always_ff @(posedge hit_clock) begin
       hit_fields_q <= rf_load_data[ENTRY_HIT_BITS-1:0];
@@ -151,8 +155,7 @@ module hit_register_file
 
   // Write port conflicts
   always @(posedge clk) begin
-    assert (!(rf_load_write && lane_write[0] && rf_load_index == lane_index[0]));
-    assert (!(rf_load_write && lane_write[1] && rf_load_index == lane_index[1]));
+    assert ((rf_load_select & (rf_load_select - 1'b1)) == '0);
     assert (!(lane_write[0] && lane_write[1] && lane_index[0] == lane_index[1]));
   end
 

@@ -43,8 +43,20 @@ module hyacinth_cf
 );
 
   // Resets
-  logic core_reset_request_n;
-  logic core_rst_n;
+  // Each group of units takes its own copy of the core reset. The AXI side reads its copy as data, so that
+  // copy drives nothing else.
+  localparam int RESET_AXI_SIDE = 0;
+  localparam int RESET_CONTROL = 1;
+  localparam int RESET_LOADING = 2;
+  localparam int RESET_REGISTER_FILE = 3;
+  localparam int RESET_LANE_0 = 4;
+  localparam int RESET_LANE_1 = 5;
+  localparam int RESET_ACCUMULATOR = 6;
+  localparam int RESET_SOLVER = 7;
+  localparam int RESET_SEQUENCER = 8;
+
+  logic       core_reset_request_n;
+  logic [8:0] core_rst_n;
   logic axi_reset_request_n;
   logic axi_domain_rst_n;
 
@@ -80,7 +92,7 @@ module hyacinth_cf
     .rst_n                (axi_domain_rst_n),
     .axi_reset_request_n  (axi_reset_request_n),
     .core_reset_request_n (core_reset_request_n),
-    .core_rst_n           (core_rst_n),
+    .core_rst_n           (core_rst_n[RESET_AXI_SIDE]),
     .s_axi_awvalid        (s_axi_awvalid),
     .s_axi_awready        (s_axi_awready),
     .s_axi_awaddr         (s_axi_awaddr),
@@ -109,6 +121,8 @@ module hyacinth_cf
     .bridge_idle          (bridge_idle)
   );
 
+  logic        access_start_next;
+  logic [15:0] access_address_next;
   logic        access_start;
   logic        access_write;
   logic [15:0] access_address;
@@ -120,7 +134,7 @@ module hyacinth_cf
 
   axi_bridge u_bridge (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_rst_n[RESET_CONTROL]),
     .axi_reset_request_n  (axi_reset_request_n),
     .core_reset_request_n (core_reset_request_n),
     .request              (bridge_request),
@@ -132,6 +146,8 @@ module hyacinth_cf
     .response             (bridge_response),
     .response_rdata       (bridge_response_rdata),
     .idle                 (bridge_idle),
+    .access_start_next    (access_start_next),
+    .access_address_next  (access_address_next),
     .access_start         (access_start),
     .access_write         (access_write),
     .access_address       (access_address),
@@ -169,7 +185,9 @@ module hyacinth_cf
 
   control_registers u_registers (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[RESET_CONTROL]),
+    .access_start_next   (access_start_next),
+    .access_address_next (access_address_next),
     .access_start     (access_start),
     .access_write     (access_write),
     .access_address   (access_address),
@@ -219,7 +237,7 @@ module hyacinth_cf
 
   hit_ingress u_ingress (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[RESET_LOADING]),
     .hit_valid       (hit_valid),
     .hit_ready       (hit_ready),
     .hit_data        (hit_data),
@@ -253,13 +271,14 @@ module hyacinth_cf
   logic [RT_BITS-1:0]       rt_data [STATIONS];
   logic                     rf_load_write;
   logic [INDEX_BITS-1:0]    rf_load_index;
+  logic [ENTRIES-1:0]       rf_load_select;
   logic [ENTRY_BITS-1:0]    rf_load_data;
   logic                     entry_written;
   logic [INDEX_BITS-1:0]    entry_written_index;
 
   loader u_loader (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[RESET_LOADING]),
     .load_valid          (load_valid),
     .load_station        (load_station),
     .load_tube           (load_tube),
@@ -273,6 +292,7 @@ module hyacinth_cf
     .rt_data             (rt_data),
     .rf_load_write       (rf_load_write),
     .rf_load_index       (rf_load_index),
+    .rf_load_select      (rf_load_select),
     .rf_load_data        (rf_load_data),
     .entry_written       (entry_written),
     .entry_written_index (entry_written_index)
@@ -280,7 +300,7 @@ module hyacinth_cf
 
   table_memories u_tables (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_rst_n[RESET_LOADING]),
     .core_reset_request_n (core_reset_request_n),
     .test_mode            (test_mode),
     .tables_to_bus        (stopped),
@@ -310,10 +330,9 @@ module hyacinth_cf
 
   hit_register_file u_register_file (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[RESET_REGISTER_FILE]),
     .scan_en          (scan_en),
-    .rf_load_write    (rf_load_write),
-    .rf_load_index    (rf_load_index),
+    .rf_load_select   (rf_load_select),
     .rf_load_data     (rf_load_data),
     .lane_write       (lane_write),
     .lane_index       (lane_index),
@@ -344,7 +363,7 @@ module hyacinth_cf
 
   residual_lane u_lane_0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[RESET_LANE_0]),
     .track_offset    (track_offset),
     .track_slope     (track_slope),
     .track_curvature (track_curvature),
@@ -370,7 +389,7 @@ module hyacinth_cf
 
   residual_lane u_lane_1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[RESET_LANE_1]),
     .track_offset    (track_offset),
     .track_slope     (track_slope),
     .track_curvature (track_curvature),
@@ -409,7 +428,7 @@ module hyacinth_cf
 
   normal_accumulator u_accumulator (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RESET_ACCUMULATOR]),
     .clear         (accumulator_clear),
     .resolve       (accumulator_resolve),
     .product_valid (product_valid),
@@ -441,7 +460,7 @@ module hyacinth_cf
 
   ldlt_solver u_solver (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_rst_n[RESET_SOLVER]),
     .solve_start       (solve_start),
     .s0                (s0),
     .s1                (s1),
@@ -470,7 +489,7 @@ module hyacinth_cf
 
   rejection_unit u_rejection (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_rst_n[RESET_REGISTER_FILE]),
     .candidate_start   (candidate_start),
     .cut               (cut),
     .rf_load_write     (rf_load_write),
@@ -496,7 +515,7 @@ module hyacinth_cf
 
   fit_sequencer u_sequencer (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[RESET_SEQUENCER]),
     .candidate_start     (candidate_start),
     .seed_a              (seed_a),
     .seed_b              (seed_b),
@@ -536,7 +555,7 @@ module hyacinth_cf
 
   result_egress u_egress (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[RESET_SEQUENCER]),
     .result_valid_in (result_valid_in),
     .result_data_in  (result_data_in),
     .res_valid       (res_valid),

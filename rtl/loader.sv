@@ -1,7 +1,7 @@
 // Hit loader. For every hit from the ingress we read the tube's geometry word and the drift-time bin's r-t word from
 // the station's two SRAMs in the same cycle. Three cycles later both words sit in the wrapper output registers, and
 // we register the station's pair, interpolate the radius in the next cycle and write the entry through register
-// file port 0. The write is presented five cycles after load_valid, whatever the traffic.
+// file port 0 with a one-hot entry select. The write is presented five cycles after load_valid, whatever the traffic.
 module loader
   import hyacinth_cf_pkg::*;
 (
@@ -23,6 +23,7 @@ module loader
 
   output logic                     rf_load_write,
   output logic [INDEX_BITS-1:0]    rf_load_index,
+  output logic [ENTRIES-1:0]       rf_load_select,
   output logic [ENTRY_BITS-1:0]    rf_load_data,
   output logic                     entry_written,
   output logic [INDEX_BITS-1:0]    entry_written_index
@@ -60,6 +61,7 @@ module loader
 
   logic                          write_q;
   logic [INDEX_BITS-1:0]         write_index_q;
+  logic [ENTRIES-1:0]            write_select_q;
   logic [ENTRY_HIT_BITS-1:0]     write_data_q;
 
   // SRAM lookup
@@ -157,14 +159,20 @@ module loader
   assign radius = radius_sum > RADIUS_MAX ? ENTRY_RADIUS_BITS'(RADIUS_MAX) : radius_sum[ENTRY_RADIUS_BITS-1:0];
 
   // Register file write
+  // The entry select is decoded here into one flop per entry, because the register file's clock gates need their
+  // enable early in the cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
       write_index_q <= '0;
+      write_select_q <= '0;
       write_data_q <= '0;
     end else begin
       write_q <= select_valid_q;
       write_index_q <= select_index_q;
+      for (int e = 0; e < ENTRIES; e++) begin
+        write_select_q[e] <= select_valid_q && select_index_q == INDEX_BITS'(e);
+      end
       write_data_q <= {geometry_q[GEOMETRY_TUBE_ENABLED_BIT],
                        rt_q[RT_WEIGHT_LSB +: RT_WEIGHT_BITS],
                        radius,
@@ -176,6 +184,7 @@ module loader
   // Residual and sign start at zero.
   assign rf_load_write = write_q;
   assign rf_load_index = write_index_q;
+  assign rf_load_select = write_select_q;
   assign rf_load_data = {{ENTRY_RESULT_BITS{1'b0}}, write_data_q};
   assign entry_written = write_q;
   assign entry_written_index = write_index_q;
