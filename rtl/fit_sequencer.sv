@@ -1,7 +1,8 @@
 // Iteration control of the fitter. We convert the seeds to the reference plane, run pass 1 on lane 0 behind the
 // loader, then passes 2 and 3 on both lanes at two entries a cycle. Each pass ends when the solver (or its skip with
 // fewer than three kept hits) and the rejection scan have both finished, and every step follows the units' valid and
-// done pulses rather than counted delays. After pass 3 the track goes back to z = 0 and the result goes to the egress.
+// done pulses, except that the solve and the accumulator's resolve are timed by local copies that assertions hold
+// equal to the units' own pulses. After pass 3 the track goes back to z = 0 and the result goes to the egress.
 module fit_sequencer
   import hyacinth_cf_pkg::*;
 (
@@ -50,11 +51,17 @@ module fit_sequencer
 );
 
   localparam logic [1:0] LAST_PASS = 2'd2;
+  localparam int SOLVE_CYCLES = 28;
 
   logic [1:0]               pass_number;
   logic                     track_ready;
-  logic [COUNT_BITS-1:0]    written_count;
   logic [COUNT_BITS-1:0]    issue_pointer;
+  logic [COUNT_BITS-1:0]    remaining;
+  logic [1:0]               resolve_delay;
+  logic                     sums_ready;
+  logic [4:0]               solve_count;
+  logic                     solve_finished;
+  logic [2:0]               take_solved_track;
   logic [COUNT_BITS-1:0]    product_count;
   logic                     collecting;
   logic                     solve_pending;
@@ -68,8 +75,10 @@ module fit_sequencer
   logic                     pass_start;
   logic                     result_start;
   logic                     paired;
-  logic [COUNT_BITS-1:0]    pointer;
-  logic [COUNT_BITS-1:0]    available;
+  logic                     last_pass;
+  logic [1:0]               stream_enable;
+  logic [1:0]               issue_step;
+  logic [COUNT_BITS-1:0]    remaining_base;
   logic [COUNT_BITS-1:0]    product_total;
   logic                     resolve_next;
   logic [2**INDEX_BITS-1:0] kept_padded;
@@ -92,14 +101,16 @@ module fit_sequencer
   // Pass hand-over
   // solve_start, the read selects, convert_start and result_valid_in are decoded from flops and not registered
   // again. A register on solve_start or the selects would cost three cycles of result latency (one per pass), and
-  // small hit counts have none to spare.
-  assign solve_start = sums_valid && kept_count >= COUNT_BITS'(3);
-  assign solve_skip = sums_valid && kept_count < COUNT_BITS'(3);
+  // small hit counts have none to spare. Their inputs are therefore kept local: sums_ready and solve_finished
+  // repeat the accumulator's sums_valid and the solver's solve_done from our own counters.
+  assign solve_start = sums_ready && kept_count >= COUNT_BITS'(3);
+  assign solve_skip = sums_ready && kept_count < COUNT_BITS'(3);
   assign pass_complete = (solve_pending || scan_pending)
-                      && !(solve_pending && !solve_done && !solve_skip)
+                      && !(solve_pending && !solve_finished && !solve_skip)
                       && !(scan_pending && !scan_done);
-  assign next_pass = pass_complete && pass_number != LAST_PASS;
-  assign result_start = pass_complete && pass_number == LAST_PASS;
+  assign last_pass = pass_number == LAST_PASS;
+  assign next_pass = pass_complete && !last_pass;
+  assign result_start = pass_complete && last_pass;
   assign pass_start = candidate_start || next_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,10 +126,57 @@ module fit_sequencer
       end else if (next_pass) begin
         pass_number <= pass_number + 1'b1;
       end
-      solve_pending <= pass_start || (solve_pending && !solve_done && !solve_skip);
+      solve_pending <= pass_start || (solve_pending && !solve_finished && !solve_skip);
       scan_pending <= pass_start || (scan_pending && !scan_done);
       accumulator_clear <= pass_start;
       scan_start <= pass_start;
+    end
+  end
+
+  // Solve timing
+  // The solver raises solve_done SOLVE_CYCLES cycles after solve_start, and a new start restarts it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolve_delay <= '0;
+      solve_count <= '0;
+    end else begin
+      resolve_delay <= {resolve_delay[0], accumulator_resolve};
+      if (solve_start) begin
+        solve_count <= 5'(SOLVE_CYCLES - 1);
+      end else if (solve_count != '0) begin
+        solve_count <= solve_count - 1'b1;
+      end
+    end
+  end
+
+  assign sums_ready = resolve_delay[1];
+
+  // One copy of the finish flag steers the pass logic and one each the three track registers. The copies are
+  // equal on purpose, and keep on the process stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_finished <= 1'b0;
+    end else begin
+      solve_finished <= solve_count == 5'd1;
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_take_solved
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_solved_track[copy] <= 1'b0;
+      end else begin
+        take_solved_track[copy] <= solve_count == 5'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (sums_ready == sums_valid);
+      assert (solve_finished == solve_done);
     end
   end
 
@@ -126,42 +184,43 @@ module fit_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_count_valid <= 1'b0;
-      written_count <= '0;
       track_ready <= 1'b0;
       fit_failure <= 1'b0;
     end else if (candidate_start) begin
       scan_count_valid <= 1'b0;
-      written_count <= '0;
       track_ready <= 1'b0;
       fit_failure <= 1'b0;
     end else begin
       scan_count_valid <= scan_count_valid || candidate_end;
-      written_count <= written_count + COUNT_BITS'(entry_written);
       track_ready <= track_ready || seed_converted;
-      fit_failure <= fit_failure || solve_skip || (solve_done && !solve_ok);
+      fit_failure <= fit_failure || solve_skip || (solve_finished && !solve_ok);
     end
   end
 
   // Issue
   // Pass 1 issues each entry on lane 0 in the cycle after the loader writes it, and catches up one entry a cycle if
   // the seeds are converted late. Passes 2 and 3 issue even entries on lane 0 and odd entries on lane 1, starting in
-  // the cycle the previous pass completes.
-  assign paired = next_pass || pass_number != '0;
-  assign pointer = next_pass ? '0 : issue_pointer;
-  assign available = paired ? loaded_count : written_count + COUNT_BITS'(entry_written);
-  assign read_enable_next[0] = pointer < available && (paired || track_ready || seed_converted);
-  assign read_enable_next[1] = paired && pointer + 1'b1 < available;
-  assign read_index_next[0] = pointer[INDEX_BITS-1:0];
-  assign read_index_next[1] = INDEX_BITS'(pointer + 1'b1);
+  // the cycle the previous pass completes. remaining counts the entries not yet issued, of those written in pass 1
+  // and of those loaded in passes 2 and 3, so that the enables need no comparison after next_pass.
+  assign paired = pass_number != '0;
+  assign stream_enable[0] = (remaining != '0 || (!paired && entry_written)) && (paired || track_ready || seed_converted);
+  assign stream_enable[1] = paired && remaining > COUNT_BITS'(1);
+  assign read_enable_next[0] = next_pass ? loaded_count != '0 : stream_enable[0];
+  assign read_enable_next[1] = next_pass ? loaded_count > COUNT_BITS'(1) : stream_enable[1];
+  assign read_index_next[0] = next_pass ? '0 : issue_pointer[INDEX_BITS-1:0];
+  assign read_index_next[1] = next_pass ? INDEX_BITS'(1) : INDEX_BITS'(issue_pointer + 1'b1);
+  assign issue_step = 2'(read_enable_next[0]) + 2'(read_enable_next[1]);
+  assign remaining_base = next_pass ? loaded_count : remaining + COUNT_BITS'(!paired && entry_written);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_pointer <= '0;
+      remaining <= '0;
       issue_valid <= '0;
       issue_index <= '{default: '0};
     end else begin
-      issue_pointer <= candidate_start ? '0
-                     : pointer + COUNT_BITS'(read_enable_next[0]) + COUNT_BITS'(read_enable_next[1]);
+      issue_pointer <= candidate_start ? '0 : (next_pass ? '0 : issue_pointer) + COUNT_BITS'(issue_step);
+      remaining <= candidate_start ? '0 : remaining_base - COUNT_BITS'(issue_step);
       issue_valid <= read_enable_next;
       issue_index <= read_index_next;
     end
@@ -193,9 +252,9 @@ module fit_sequencer
   // before the register has it.
   assign seed_converted = convert_done && !converting_result;
   assign result_converted = convert_done && converting_result;
-  assign next_offset = solve_done ? solved_offset : track_offset;
-  assign next_slope = solve_done ? solved_slope : track_slope;
-  assign next_curvature = solve_done ? solved_curvature : track_curvature;
+  assign next_offset = take_solved_track[0] ? solved_offset : track_offset;
+  assign next_slope = take_solved_track[1] ? solved_slope : track_slope;
+  assign next_curvature = take_solved_track[2] ? solved_curvature : track_curvature;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
