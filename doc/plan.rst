@@ -594,7 +594,9 @@ value written at or before the edge that registers the select. Ports 0 and 1
 port 3 (readout) reads the whole entry. The write ports are the loader (all
 fields) and one per lane (residual and sign). A write takes effect at the
 edge that ends the cycle in which it is presented. Each entry has one clock
-gate for the loader-only fields and one for residual and sign.
+gate for the loader-only fields and one for residual and sign. The loader
+presents its write as a registered one-hot entry select, because a clock
+gate needs its enable early in the cycle.
 
 No two write ports ever write one entry in the same cycle. The loader writes
 entry i before pass 1 issues it, a lane writes only the entry it read, and in
@@ -656,7 +658,11 @@ Cycle 0 is the cycle in which the first hit word is accepted, n is the number
 of loaded hits, c = ceil(n/2), and k counts the entry pairs of a pass from 0.
 Every unit hands over by its valid or done pulse, so the table is what those
 pulses give with the RTL's depths (lane write-back 8, products 10, resolve 2,
-solve 29, track converter 4).
+solve 29, track converter 4). The solver and the accumulator sit at the far
+side of the band, so the sequencer repeats the resolve and solve delays with
+counters of its own and starts the next pass from those. RTL assertions check
+that the copies agree with ``sums_valid`` and ``solve_done`` in every cycle,
+and a change of either depth must be made in the sequencer as well.
 
 .. list-table::
    :header-rows: 1
@@ -942,7 +948,9 @@ The core reset (``rst_n``) passes a five-flop shift register on clk. The
 second stage (``core_reset_request_n``) clears the SRAM control flops
 (A_MEN, A_WEN, A_REN) synchronously while the address and data flops hold.
 The fifth stage (``core_rst_n``) is the asynchronous reset of all other
-core-domain flop. The enables therefore drop before anything else, and a
+core-domain flops. It is built as nine equal flops, one for each group of
+units, so that no single net carries the reset to every flop of the core. One
+copy drives only the AXI side's ``core_down`` logic. The enables therefore drop before anything else, and a
 table write in progress completes with its own address and data or does not
 happen. The AXI side samples both stages on axi_clk into ``core_down``, which
 lowers the AXI ready outputs on an axi_clk edge before the core logic is
