@@ -658,11 +658,13 @@ Cycle 0 is the cycle in which the first hit word is accepted, n is the number
 of loaded hits, c = ceil(n/2), and k counts the entry pairs of a pass from 0.
 Every unit hands over by its valid or done pulse, so the table is what those
 pulses give with the RTL's depths (lane write-back 8, products 10, resolve 2,
-solve 29, track converter 4). The solver and the accumulator sit at the far
-side of the band, so the sequencer repeats the resolve and solve delays with
-counters of its own and starts the next pass from those. RTL assertions check
-that the copies agree with ``sums_valid`` and ``solve_done`` in every cycle,
-and a change of either depth must be made in the sequencer as well.
+solve 29, track converter 4). The one exception is the end of a solve. The
+accumulator and the solver sit east of the lanes, while the read selects that
+the next pass starts are registered in the register file, so the sequencer
+repeats the resolve and solve delays with counters of its own and starts the
+pass from those. RTL assertions check that the copies agree with
+``sums_valid`` and ``solve_done`` in every cycle, and a change of either depth
+must be made in the sequencer as well.
 
 .. list-table::
    :header-rows: 1
@@ -945,17 +947,17 @@ and release on clock edges. The block assumes both clocks run while a reset is
 asserted.
 
 The core reset (``rst_n``) passes a five-flop shift register on clk. The
-second stage (``core_reset_request_n``) clears the SRAM control flops
-(A_MEN, A_WEN, A_REN) synchronously while the address and data flops hold.
-The fifth stage (``core_rst_n``) is the asynchronous reset of all other
-core-domain flops. It is built as nine equal flops, one for each group of
-units, so that no single net carries the reset to every flop of the core. One
-copy drives only the AXI side's ``core_down`` logic. The enables therefore drop before anything else, and a
-table write in progress completes with its own address and data or does not
-happen. The AXI side samples both stages on axi_clk into ``core_down``, which
-lowers the AXI ready outputs on an axi_clk edge before the core logic is
-reset, because the flag is set within two clk cycles of the request and
-``core_rst_n`` follows three cycles after it.
+second stage (``core_reset_request_n``) clears the SRAM control flops (A_MEN,
+A_WEN, A_REN) synchronously while the address and data flops hold. The fifth
+stage (``core_rst_n``) is the asynchronous reset of all other core-domain
+flops. It is built as nine equal flops, one for each group of units, so that
+no single net carries the reset to every flop of the core, and one of the
+copies drives only the AXI side's ``core_down`` logic. The enables therefore
+drop before anything else, and a table write in progress completes with its
+own address and data or does not happen. The AXI side samples both stages on
+axi_clk into ``core_down``, which lowers the AXI ready outputs on an axi_clk
+edge before the core logic is reset, because the flag is set within two clk
+cycles of the request and ``core_rst_n`` follows three cycles after it.
 
 The AXI reset (``axi_rst_n``) passes a three-flop shift register on axi_clk.
 The second stage (``axi_reset_request_n``) clears the AXI flops that feed the
