@@ -51,7 +51,7 @@ module fit_sequencer
 );
 
   localparam logic [1:0] LAST_PASS = 2'd2;
-  localparam int SOLVE_CYCLES = 28;
+  localparam int SOLVE_CYCLES = 29;
 
   logic [1:0]               pass_number;
   logic                     track_ready;
