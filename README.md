@@ -23,7 +23,7 @@ and a record of each run.
 | Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met, floorplan check passes | 002, 94d3b5d |
 | Static IR drop 3% per rail | not measured | |
 | About 34,000 cells as placed | 99,054 cells at the first synthesis (16 entries), 109,136 after the timing retiming, 118,497 instances placed; the planned size is corrected in the specification | 001, 003, 005 |
-| Latency at most 2.5 n + 140 cycles | margin 5 cycles at the tightest point (n = 3) | bench workload, 3b7f11c |
+| Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
 | Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.6% lines and branches; mutants 29/30 and 18/20 | bench, a88f2fa |
 | Results bit-exact on the netlist | not run yet (gate-level simulation is part of the full sign-off run) | |
 
