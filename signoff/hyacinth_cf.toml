@@ -1,6 +1,10 @@
 include = ["signoff/hyacinth_cf.limits.toml", "signoff/hyacinth_cf.power.toml"]
 design = "design.json"
 
+# About 100,000 cells flat: the gate-level runs and the decks need longer than
+# the default time-outs.
+patience = 4
+
 # axi_clk is divided from clk on the chip, and every one of its rising edges
 # coincides with one of clk's.
 related_clocks = [["core_clk", "axi_clk"]]
