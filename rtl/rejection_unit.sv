@@ -107,8 +107,7 @@ module rejection_unit
     .B_WIDTH      (ENTRY_RESIDUAL_BITS),
     .B_SIGNED     (1'b1),
     .SHIFT        (16),
-    .RESULT_WIDTH (WEIGHTED_BITS),
-    .PIPELINED    (1'b1)
+    .RESULT_WIDTH (WEIGHTED_BITS)
   ) u_weighted_multiplier (
     .clk    (clk),
     .rst_n  (rst_n),

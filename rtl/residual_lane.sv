@@ -44,6 +44,8 @@ module residual_lane
   logic [INDEX_BITS-1:0]          index_line  [1:7];
   logic [ENTRY_RADIUS_BITS-1:0]   radius_line [1:6];
   logic signed [ENTRY_Y_BITS-1:0] y_1;
+  logic signed [ENTRY_Y_BITS-1:0] y_2;
+  logic signed [ENTRY_Y_BITS-1:0] y_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,11 +53,15 @@ module residual_lane
       index_line <= '{default: '0};
       radius_line <= '{default: '0};
       y_1 <= '0;
+      y_2 <= '0;
+      y_3 <= '0;
     end else begin
       valid_line[1] <= issue_valid;
       index_line[1] <= issue_index;
       radius_line[1] <= rf_read_data[ENTRY_RADIUS_LSB +: ENTRY_RADIUS_BITS];
       y_1 <= rf_read_data[ENTRY_Y_LSB +: ENTRY_Y_BITS];
+      y_2 <= y_1;
+      y_3 <= y_2;
       for (int k = 2; k <= 9; k++) begin
         valid_line[k] <= valid_line[k-1];
       end
@@ -87,7 +93,30 @@ module residual_lane
     end
   end
 
-  // Cycle 1: distance from the reference plane, scaled z and the y offset
+  // Track and plane copies
+  // The track comes from the sequencer and z0 from the ingress, both far from the lane, so each is copied into a
+  // local register every cycle and the lane computes only from the copies. A copy lags by one cycle, which is
+  // safe because both hold still from the cycle before an issue until the lane has drained (checked below).
+  logic signed [23:0] offset_copy;
+  logic signed [23:0] slope_copy;
+  logic signed [19:0] curvature_copy;
+  logic signed [19:0] plane_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_copy <= '0;
+      slope_copy <= '0;
+      curvature_copy <= '0;
+      plane_copy <= '0;
+    end else begin
+      offset_copy <= track_offset;
+      slope_copy <= track_slope;
+      curvature_copy <= track_curvature;
+      plane_copy <= z_reference;
+    end
+  end
+
+  // Cycle 1: distance from the reference plane and scaled z
   // We round z - z0 by 8 bits straight from the difference, with both roundings added in parallel, because
   // u = sat(rna(dz, 8), 12) gives the same value whether or not dz was saturated to 20 bits first.
   logic signed [20:0] dz_wide;
@@ -100,25 +129,21 @@ module residual_lane
   logic signed [21:0] round_up;
   logic signed [21:0] round_down;
   logic signed [13:0] rounded_dz;
-  logic signed [25:0] y_offset;
   logic signed [19:0] dz_2;
   logic signed [19:0] dz_3;
   logic signed [19:0] dz_4;
   logic signed [11:0] u_2;
-  logic signed [25:0] y_offset_2;
-  logic signed [25:0] y_offset_3;
-  logic signed [25:0] y_offset_4;
   logic [7:0]         weight_2;
   logic [7:0]         weight_3;
   logic [7:0]         weight_4;
   logic [7:0]         weight_5;
   logic [7:0]         weight_6;
 
-  assign dz_wide = z_1 - z_reference;
+  assign dz_wide = z_1 - plane_copy;
   assign dz = (dz_wide[20] == dz_wide[19]) ? dz_wide[19:0] : {dz_wide[20], {19{~dz_wide[20]}}};
 
   // z - z0 + 128 and z - z0 + 127 as z + ~z0 + 129 and z + ~z0 + 128
-  assign plane_inverted = ~22'(z_reference);
+  assign plane_inverted = ~22'(plane_copy);
   assign round_up_sum = 22'(z_1) ^ plane_inverted ^ 22'd129;
   assign round_up_carry = ((22'(z_1) & plane_inverted) | ((22'(z_1) ^ plane_inverted) & 22'd129)) << 1;
   assign round_down_sum = 22'(z_1) ^ plane_inverted ^ 22'd128;
@@ -127,17 +152,12 @@ module residual_lane
   assign round_down = round_down_sum + round_down_carry;
   assign rounded_dz = dz_wide[20] ? 14'(round_down >>> 8) : 14'(round_up >>> 8);
 
-  assign y_offset = 26'(signed'({y_1, 4'b0000})) - 26'(track_offset);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dz_2 <= '0;
       dz_3 <= '0;
       dz_4 <= '0;
       u_2 <= '0;
-      y_offset_2 <= '0;
-      y_offset_3 <= '0;
-      y_offset_4 <= '0;
       weight_2 <= '0;
       weight_3 <= '0;
       weight_4 <= '0;
@@ -148,9 +168,6 @@ module residual_lane
       dz_3 <= dz_2;
       dz_4 <= dz_3;
       u_2 <= (rounded_dz[13:11] == '0 || rounded_dz[13:11] == '1) ? rounded_dz[11:0] : {rounded_dz[13], {11{~rounded_dz[13]}}};
-      y_offset_2 <= y_offset;
-      y_offset_3 <= y_offset_2;
-      y_offset_4 <= y_offset_3;
       weight_2 <= (valid_line[1] && kept_1) ? weight_1 : 8'd0;
       weight_3 <= weight_2;
       weight_4 <= weight_3;
@@ -159,7 +176,7 @@ module residual_lane
     end
   end
 
-  // Cycles 2 and 3: half bend, slope at the middle, u^2 and weight * u
+  // Cycles 2 and 3: half bend, slope at the middle, u^2, weight * u and the y offset
   logic [43:0]        bend_sum;
   logic [43:0]        bend_carry;
   logic [43:0]        slope_row;
@@ -175,6 +192,7 @@ module residual_lane
   logic signed [19:0] weighted_u;
   logic [12:0]        u_square_4;
   logic signed [19:0] weighted_u_4;
+  logic signed [25:0] y_offset_4;
 
   rounding_multiplier #(
     .A_WIDTH      (20),
@@ -183,12 +201,11 @@ module residual_lane
     .B_SIGNED     (1'b1),
     .SHIFT        (19),
     .RESULT_WIDTH (25),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .FINAL_ADD    (1'b0)
   ) u_bend_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
-    .a             (track_curvature),
+    .a             (curvature_copy),
     .b             (dz_2),
     .addend        ('0),
     .result        (),
@@ -197,7 +214,7 @@ module residual_lane
   );
 
   // The slope joins the two rows in one 3:2 level, so the half bend and the middle slope take one add each.
-  assign slope_row = {25'(track_slope), 19'd0};
+  assign slope_row = {25'(slope_copy), 19'd0};
   assign mid_sum = bend_sum ^ bend_carry ^ slope_row;
   assign mid_carry = ((bend_sum & bend_carry) | (bend_sum & slope_row) | (bend_carry & slope_row)) << 1;
   assign half_bend_total = bend_sum + bend_carry;
@@ -213,9 +230,7 @@ module residual_lane
     .B_WIDTH      (12),
     .B_SIGNED     (1'b1),
     .SHIFT        (10),
-    .RESULT_WIDTH (13),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (13)
   ) u_square_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -235,9 +250,7 @@ module residual_lane
     .B_WIDTH      (9),
     .B_SIGNED     (1'b0),
     .SHIFT        (1),
-    .RESULT_WIDTH (20),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (20)
   ) u_weighted_u_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -255,11 +268,13 @@ module residual_lane
       mid_slope_4 <= '0;
       u_square_4 <= '0;
       weighted_u_4 <= '0;
+      y_offset_4 <= '0;
     end else begin
       half_bend_4 <= half_bend_total[39:19];
       mid_slope_4 <= mid_slope;
       u_square_4 <= u_square;
       weighted_u_4 <= weighted_u;
+      y_offset_4 <= 26'(signed'({y_3, 4'b0000})) - 26'(offset_copy);
     end
   end
 
@@ -278,9 +293,7 @@ module residual_lane
     .B_WIDTH      (9),
     .B_SIGNED     (1'b0),
     .SHIFT        (1),
-    .RESULT_WIDTH (20),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (20)
   ) u_weighted_square_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -308,7 +321,11 @@ module residual_lane
 
   // Cycles 4 and 5: offset of the tube from the predicted y
   // The prediction is negated in the Booth rows and 16 y - offset enters as the addend, so the multiplier
-  // yields 16 y - predicted directly, because rna(-v, s) = -rna(v, s).
+  // yields 16 y - predicted directly, because rna(-v, s) = -rna(v, s). Its final add is made here, next to the
+  // saturation, and not inside the multiplier where synthesis would stretch it to the depth of the tree.
+  logic [44:0]        prediction_sum;
+  logic [44:0]        prediction_carry;
+  logic [44:0]        dy_total;
   logic signed [27:0] dy_wide;
   logic [7:0]         slope_magnitude;
   logic [6:0]         slope_bin;
@@ -331,8 +348,7 @@ module residual_lane
     .RESULT_WIDTH (28),
     .HAS_ADDEND   (1'b1),
     .ADDEND_WIDTH (26),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .FINAL_ADD    (1'b0)
   ) u_prediction_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -340,10 +356,13 @@ module residual_lane
     .b             (dz_4),
     .negate        (1'b1),
     .addend        (y_offset_4),
-    .result        (dy_wide),
-    .partial_sum   (),
-    .partial_carry ()
+    .result        (),
+    .partial_sum   (prediction_sum),
+    .partial_carry (prediction_carry)
   );
+
+  assign dy_total = prediction_sum + prediction_carry;
+  assign dy_wide = dy_total[44:17];
 
   assign slope_magnitude = 8'((local_slope_5[23] ? -local_slope_5 : local_slope_5) >> 16);
   assign slope_bin = slope_magnitude[7] ? 7'd127 : slope_magnitude[6:0];
@@ -399,8 +418,7 @@ module residual_lane
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
     .RESULT_WIDTH (21),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .FINAL_ADD    (1'b0)
   ) u_distance_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -451,9 +469,7 @@ module residual_lane
     .B_WIDTH      (9),
     .B_SIGNED     (1'b0),
     .SHIFT        (1),
-    .RESULT_WIDTH (17),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (17)
   ) u_g_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -471,9 +487,7 @@ module residual_lane
     .B_WIDTH      (9),
     .B_SIGNED     (1'b0),
     .SHIFT        (1),
-    .RESULT_WIDTH (18),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (18)
   ) u_v0_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -491,9 +505,7 @@ module residual_lane
     .B_WIDTH      (9),
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
-    .RESULT_WIDTH (19),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (19)
   ) u_p1_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -511,9 +523,7 @@ module residual_lane
     .B_WIDTH      (9),
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
-    .RESULT_WIDTH (19),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (19)
   ) u_p2_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -531,9 +541,7 @@ module residual_lane
     .B_WIDTH      (10),
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
-    .RESULT_WIDTH (20),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (20)
   ) u_v1_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -551,9 +559,7 @@ module residual_lane
     .B_WIDTH      (10),
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
-    .RESULT_WIDTH (20),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (20)
   ) u_v2_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -660,9 +666,7 @@ module residual_lane
     .B_WIDTH      (13),
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
-    .RESULT_WIDTH (21),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (21)
   ) u_p3_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -680,9 +684,7 @@ module residual_lane
     .B_WIDTH      (13),
     .B_SIGNED     (1'b0),
     .SHIFT        (10),
-    .RESULT_WIDTH (21),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (21)
   ) u_p4_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -700,9 +702,7 @@ module residual_lane
     .B_WIDTH      (16),
     .B_SIGNED     (1'b1),
     .SHIFT        (10),
-    .RESULT_WIDTH (24),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (24)
   ) u_q0_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -721,9 +721,7 @@ module residual_lane
     .B_WIDTH      (16),
     .B_SIGNED     (1'b1),
     .SHIFT        (10),
-    .RESULT_WIDTH (25),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (25)
   ) u_q1_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -742,9 +740,7 @@ module residual_lane
     .B_WIDTH      (16),
     .B_SIGNED     (1'b1),
     .SHIFT        (10),
-    .RESULT_WIDTH (26),
-    .PIPELINED    (1'b1),
-    .FULL_ROWS    (1'b1)
+    .RESULT_WIDTH (26)
   ) u_q2_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -779,6 +775,16 @@ module residual_lane
       q0 <= q0_term;
       q1 <= q1_term;
       q2 <= q2_term;
+    end
+  end
+
+  // Checks
+  // Each copy must equal its input in the cycle that uses it.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!valid_line[1] || plane_copy == z_reference);
+      assert (!valid_line[2] || curvature_copy == track_curvature);
+      assert (!valid_line[3] || (slope_copy == track_slope && offset_copy == track_offset));
     end
   end
 

@@ -1,7 +1,8 @@
 // Multiplier with round to nearest (ties away from zero) and an optional addend: rna(a * b, SHIFT) + addend.
-// Radix-4 Booth rows and a Wallace tree of 3:2 compressors reduce everything to a sum and a carry row, which an
-// optional register splits from the final carry-propagate add. We fold the rounding into the tree as a constant
-// plus one bit that is set unless the product is negative, because rna(v, s) = floor((v + 2^(s-1) - [v < 0]) / 2^s).
+// Radix-4 Booth rows and a Wallace tree of 3:2 compressors reduce everything to a sum and a carry row. The carry
+// out of the rounded-off bits is resolved in the same cycle, and a register then holds the two rows above them, so
+// the result follows one cycle after the operands. We fold the rounding into the tree as a constant plus one bit
+// that is set unless the product is negative, because rna(v, s) = floor((v + 2^(s-1) - [v < 0]) / 2^s).
 module rounding_multiplier #(
   parameter int A_WIDTH       = 16,
   parameter bit A_SIGNED      = 1'b1,
@@ -13,15 +14,13 @@ module rounding_multiplier #(
   parameter int RESULT_WIDTH  = 22,
   parameter bit HAS_ADDEND    = 1'b0,
   parameter int ADDEND_WIDTH  = 2,
-  // 1: carry-save register, so the result follows one cycle after the operands
-  parameter bit PIPELINED     = 1'b0,
-  // 1: the register holds the whole rows, and the carry out of the rounded-off bits is resolved after it
-  parameter bit FULL_ROWS     = 1'b0
+  // 0: result is not formed, and the user adds partial_sum and partial_carry
+  parameter bit FINAL_ADD     = 1'b1
 ) (
-  // Unused without the register or the addend
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    clk,
   input  logic                    rst_n,
+  // Unused without the addend
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [ADDEND_WIDTH-1:0] addend,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [A_WIDTH-1:0]      a,
@@ -138,58 +137,37 @@ module rounding_multiplier #(
   assign sum_row = node[NODES-2];
   assign carry_row = {node[NODES-1][WIDTH-1:1], ~negative};
 
-  if (FULL_ROWS) begin : g_full_rows
-    logic [WIDTH-1:0] total;
+  // Register above the rounded-off bits
+  // Only the carry out of the low part is kept, which saves a register for every discarded bit.
+  logic [SHIFT:0]          low_total;
+  logic [RESULT_WIDTH-1:0] sum_high;
+  logic [RESULT_WIDTH-1:0] carry_high;
+  logic                    low_carry;
 
-    if (PIPELINED) begin : g_register
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          partial_sum <= '0;
-          partial_carry <= '0;
-        end else begin
-          partial_sum <= sum_row;
-          partial_carry <= carry_row;
-        end
-      end
-    end else begin : g_direct
-      assign partial_sum = sum_row;
-      assign partial_carry = carry_row;
+  assign low_total = {1'b0, sum_row[SHIFT-1:0]} + {1'b0, carry_row[SHIFT-1:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_high <= '0;
+      carry_high <= '0;
+      low_carry <= 1'b0;
+    end else begin
+      sum_high <= sum_row[WIDTH-1:SHIFT];
+      carry_high <= carry_row[WIDTH-1:SHIFT];
+      low_carry <= low_total[SHIFT];
     end
+  end
 
-    assign total = partial_sum + partial_carry;
-    assign result = total[WIDTH-1:SHIFT];
-  end else begin : g_high_rows
-    // Only the carry out of the low part is kept, which saves a register for every discarded bit.
-    logic [SHIFT:0]          low_total;
-    logic [RESULT_WIDTH-1:0] sum_high;
-    logic [RESULT_WIDTH-1:0] carry_high;
-    logic                    low_carry;
+  assign partial_sum = {sum_high, {SHIFT{low_carry}}};
+  assign partial_carry = {carry_high, SHIFT'(low_carry)};
 
-    assign low_total = {1'b0, sum_row[SHIFT-1:0]} + {1'b0, carry_row[SHIFT-1:0]};
-
-    if (PIPELINED) begin : g_register
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          sum_high <= '0;
-          carry_high <= '0;
-          low_carry <= 1'b0;
-        end else begin
-          sum_high <= sum_row[WIDTH-1:SHIFT];
-          carry_high <= carry_row[WIDTH-1:SHIFT];
-          low_carry <= low_total[SHIFT];
-        end
-      end
-    end else begin : g_direct
-      assign sum_high = sum_row[WIDTH-1:SHIFT];
-      assign carry_high = carry_row[WIDTH-1:SHIFT];
-      assign low_carry = low_total[SHIFT];
-    end
-
-    assign partial_sum = {sum_high, {SHIFT{low_carry}}};
-    assign partial_carry = {carry_high, SHIFT'(low_carry)};
-
-    // Final add
+  // Final add
+  // Synthesis keeps this module as a level of its own and does not prune an output that the user leaves open, so
+  // an unused result must not be formed at all.
+  if (FINAL_ADD) begin : g_final_add
     assign result = sum_high + carry_high + RESULT_WIDTH'(low_carry);
+  end else begin : g_no_final_add
+    assign result = '0;
   end
 
 endmodule

@@ -27,11 +27,17 @@ module track_converter (
   logic signed [23:0] offset_operand_q;
   logic signed [23:0] offset_addend_q;
   logic               offset_negate_q;
+  logic [44:0]        offset_sum_row;
+  logic [44:0]        offset_carry_row;
+  logic [44:0]        offset_total;
   logic signed [27:0] offset_product;
 
   logic signed [23:0] curvature_operand_q;
   logic signed [23:0] slope_addend_q;
   logic               slope_negate_q;
+  logic [44:0]        curvature_sum_row;
+  logic [44:0]        curvature_carry_row;
+  logic [44:0]        curvature_total;
   logic signed [24:0] curvature_product;
 
   logic signed [27:0] offset_partial_q;
@@ -75,7 +81,7 @@ module track_converter (
     .RESULT_WIDTH (28),
     .HAS_ADDEND   (1'b1),
     .ADDEND_WIDTH (24),
-    .PIPELINED    (1'b1)
+    .FINAL_ADD    (1'b0)
   ) u_offset_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -83,8 +89,16 @@ module track_converter (
     .b             (plane_q),
     .negate        (offset_negate_q),
     .addend        (offset_addend_q),
-    .result        (offset_product)
+    .result        (),
+    .partial_sum   (offset_sum_row),
+    .partial_carry (offset_carry_row)
   );
+
+  // Both multipliers hand over their registered rows, and their final adds are made here. Inside the
+  // multiplier, synthesis maps an add as slowly as the tree beside it allows, and the saturation below then
+  // comes on top of that.
+  assign offset_total = offset_sum_row + offset_carry_row;
+  assign offset_product = offset_total[44:17];
 
   // Curvature multiplier operands
   // The multiplier takes z0^2 straight from the offset multiplier in the convert_start cycle, then 4 z0 with the
@@ -114,7 +128,7 @@ module track_converter (
     .RESULT_WIDTH (25),
     .HAS_ADDEND   (1'b1),
     .ADDEND_WIDTH (24),
-    .PIPELINED    (1'b1)
+    .FINAL_ADD    (1'b0)
   ) u_curvature_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -122,8 +136,13 @@ module track_converter (
     .b             (out_c),
     .negate        (slope_negate_q),
     .addend        (slope_addend_q),
-    .result        (curvature_product)
+    .result        (),
+    .partial_sum   (curvature_sum_row),
+    .partial_carry (curvature_carry_row)
   );
+
+  assign curvature_total = curvature_sum_row + curvature_carry_row;
+  assign curvature_product = curvature_total[44:20];
 
   // Saturated sums
   assign offset_sum = 29'(offset_partial_q) + 29'(curvature_square_q);
