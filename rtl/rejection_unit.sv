@@ -1,6 +1,6 @@
 // The rejection unit holds the kept mask, which the loader sets from each entry's tube flag, and once per pass it
 // scans the register file through read port 2, one entry a cycle, a cycle behind the lanes' write-backs. For every
-// kept entry we form the weighted residual w r^2 in a four-stage pipeline and sum chi-square, and at the end of the
+// kept entry we form the weighted residual w r^2 in a five-stage pipeline and sum chi-square, and at the end of the
 // scan we drop the first largest entry if it is above the cut and more than three entries are kept.
 module rejection_unit
   import hyacinth_cf_pkg::*;
@@ -41,13 +41,15 @@ module rejection_unit
   logic [COUNT_BITS-1:0]         read_pointer;
   logic                          read_slot;
   logic [2**INDEX_BITS-1:0]      kept_padded;
-  logic [4:0]                    stage_valid;
+  logic [5:0]                    stage_valid;
   logic                          finish;
   logic                          ending;
   logic                          drop;
 
   logic signed [ENTRY_RESIDUAL_BITS-1:0] residual_q;
   logic [ENTRY_WEIGHT_BITS-1:0]          weight_q;
+  logic signed [ENTRY_RESIDUAL_BITS-1:0] residual_delayed_q;
+  logic signed [SCALED_BITS-1:0]         scaled;
   logic signed [SCALED_BITS-1:0]         scaled_q;
   logic signed [ENTRY_RESIDUAL_BITS-1:0] scaled_residual_q;
   logic [WEIGHTED_BITS-1:0]              weighted;
@@ -83,23 +85,42 @@ module rejection_unit
   end
 
   // Weighted residual pipeline
-  // We form w * r first and multiply by r again, so the second product can use a rounding multiplier with its
-  // carry-save register and no stage holds a whole 16 x 16 product.
+  // We form w * r first and multiply by r again, so no stage holds a whole 16 x 16 product. Each product takes
+  // two cycles in a rounding multiplier, and w * r comes out exact because it is formed from 2 w with a shift of 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:0], read_slot};
+      stage_valid <= {stage_valid[4:0], read_slot};
     end
   end
 
   always_ff @(posedge clk) begin
     residual_q <= read_residual;
     weight_q <= read_weight;
-    scaled_q <= residual_q * $signed({1'b0, weight_q});
-    scaled_residual_q <= residual_q;
+    residual_delayed_q <= residual_q;
+    scaled_q <= scaled;
+    scaled_residual_q <= residual_delayed_q;
     weighted_q <= weighted;
   end
+
+  rounding_multiplier #(
+    .A_WIDTH      (ENTRY_RESIDUAL_BITS),
+    .A_SIGNED     (1'b1),
+    .B_WIDTH      (ENTRY_WEIGHT_BITS + 1),
+    .B_SIGNED     (1'b0),
+    .SHIFT        (1),
+    .RESULT_WIDTH (SCALED_BITS)
+  ) u_scaled_multiplier (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (residual_q),
+    .b             ({weight_q, 1'b0}),
+    .addend        ('0),
+    .result        (scaled),
+    .partial_sum   (),
+    .partial_carry ()
+  );
 
   rounding_multiplier #(
     .A_WIDTH      (SCALED_BITS),
@@ -109,12 +130,14 @@ module rejection_unit
     .SHIFT        (16),
     .RESULT_WIDTH (WEIGHTED_BITS)
   ) u_weighted_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .a      (scaled_q),
-    .b      (scaled_residual_q),
-    .addend ('0),
-    .result (weighted)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a             (scaled_q),
+    .b             (scaled_residual_q),
+    .addend        ('0),
+    .result        (weighted),
+    .partial_sum   (),
+    .partial_carry ()
   );
 
   // Chi-square and first largest
@@ -129,7 +152,7 @@ module rejection_unit
       largest <= '0;
       worst_index <= '0;
       accumulate_index <= '0;
-    end else if (stage_valid[4]) begin
+    end else if (stage_valid[5]) begin
       chi_sum <= chi_sum + SUM_BITS'(weighted_q);
       accumulate_index <= accumulate_index + 1'b1;
       if (weighted_q > largest) begin
