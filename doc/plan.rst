@@ -608,11 +608,12 @@ for entry i is registered at the end of t and the entry is issued in t + 1.
 Passes 2 and 3 issue two entries per cycle. The rejection unit reads entry i
 through port 2 no earlier than the cycle in which that entry's write is
 presented, so it always sees the new residual. The scan takes one entry per
-cycle. In passes 2 and 3 it therefore needs n cycles from the first lane
-write, while the solver finishes ceil(n/2) + D + 2 + S cycles after the first
-issue (D, S as in the latency budget below). With a lane write depth of at
-most 9 cycles the scan ends first for n up to about 60, which covers
-the accepted range.
+cycle, and its weighted-residual pipeline adds 9 cycles from the last read to
+scan_done. In passes 2 and 3 the first write-back comes 8 cycles after the
+first issue, so the scan ends n + 17 cycles after that issue, while the solver
+finishes ceil(n/2) + D + 2 + S cycles after it (D, S as in the latency budget
+below). The scan therefore ends first for n up to 47, which covers the
+accepted range.
 
 Latency budget
 ==============
@@ -704,8 +705,16 @@ The seeds are converted to the reference plane while the first hits load
 first hit, which itself follows the three seed words). After pass 3 the track
 goes back to z = 0 in 4 cycles, and the result is in the output slice and
 accepted at 138 + n + 2c. The rejection scan of each pass reads one entry a
-cycle behind the write-backs and ends at least 8 cycles before the solve at
+cycle behind the write-backs and ends at least 7 cycles before the solve at
 n = 32, so the next pass always starts with the updated kept mask.
+
+Each lane computes from copies of the track and of z_ref that it registers
+in every cycle, so that these operands reach its adders and multipliers from
+flops beside them rather than from the sequencer and the ingress. A copy is
+one cycle late. This is safe because the track changes only with solve_done
+or the seed conversion, and z_ref only when seed a is taken, and neither
+happens between the cycle before an issue and the last products of a pass.
+The lane asserts this in simulation.
 
 The table was derived from the sequencer's pulse chain with the lane and
 solver depths above, and the end-to-end figure matches the workload run of
@@ -801,7 +810,7 @@ about 300 cells each.
 
 The lanes dominate. Each lane forms 15 products with 3,758 partial-product
 bits in all, and both lanes run each cycle, which leaves nothing to share.
-Each lane also carries about 2,000 pipeline flops over its 12 stages. The
+Each lane also carries about 1,800 pipeline flops over its 12 stages. The
 register file costs about 330 cells (0.0094 mm\ :sup:`2`) per entry, so the
 accepted range of ``ENTRIES`` moves the total by only about 2,600 cells
 either way.
