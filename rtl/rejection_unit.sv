@@ -118,8 +118,9 @@ module rejection_unit
     .b             ({weight_q, 1'b0}),
     .addend        ('0),
     .result        (scaled),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -136,8 +137,9 @@ module rejection_unit
     .b             (scaled_residual_q),
     .addend        ('0),
     .result        (weighted),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   // Chi-square and first largest

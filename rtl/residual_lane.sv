@@ -177,13 +177,13 @@ module residual_lane
   end
 
   // Cycles 2 and 3: half bend, slope at the middle, u^2, weight * u and the y offset
-  logic [43:0]        bend_sum;
-  logic [43:0]        bend_carry;
-  logic [43:0]        slope_row;
-  logic [43:0]        mid_sum;
-  logic [43:0]        mid_carry;
-  logic [43:0]        half_bend_total;
-  logic [43:0]        mid_slope_total;
+  logic [24:0]        bend_sum;
+  logic [24:0]        bend_carry;
+  logic               bend_low_carry;
+  logic [24:0]        slope_row;
+  logic [24:0]        mid_sum;
+  logic [24:0]        mid_carry;
+  logic [24:0]        half_bend_total;
   logic signed [24:0] mid_slope_wide;
   logic signed [23:0] mid_slope;
   logic signed [20:0] half_bend_4;
@@ -209,17 +209,17 @@ module residual_lane
     .b             (dz_2),
     .addend        ('0),
     .result        (),
-    .partial_sum   (bend_sum),
-    .partial_carry (bend_carry)
+    .sum_high      (bend_sum),
+    .carry_high    (bend_carry),
+    .low_carry     (bend_low_carry)
   );
 
   // The slope joins the two rows in one 3:2 level, so the half bend and the middle slope take one add each.
-  assign slope_row = {25'(slope_copy), 19'd0};
+  assign slope_row = 25'(slope_copy);
   assign mid_sum = bend_sum ^ bend_carry ^ slope_row;
   assign mid_carry = ((bend_sum & bend_carry) | (bend_sum & slope_row) | (bend_carry & slope_row)) << 1;
-  assign half_bend_total = bend_sum + bend_carry;
-  assign mid_slope_total = mid_sum + mid_carry;
-  assign mid_slope_wide = mid_slope_total[43:19];
+  assign half_bend_total = bend_sum + bend_carry + 25'(bend_low_carry);
+  assign mid_slope_wide = mid_sum + mid_carry + 25'(bend_low_carry);
   assign mid_slope = (mid_slope_wide[24] == mid_slope_wide[23])
                    ? mid_slope_wide[23:0]
                    : {mid_slope_wide[24], {23{~mid_slope_wide[24]}}};
@@ -238,8 +238,9 @@ module residual_lane
     .b             (u_2),
     .addend        ('0),
     .result        (u_square),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   // The exact products below use the rounding multiplier on twice the weight with a shift of 1, which rounds
@@ -258,8 +259,9 @@ module residual_lane
     .b             ({weight_2, 1'b0}),
     .addend        ('0),
     .result        (weighted_u),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -270,7 +272,7 @@ module residual_lane
       weighted_u_4 <= '0;
       y_offset_4 <= '0;
     end else begin
-      half_bend_4 <= half_bend_total[39:19];
+      half_bend_4 <= half_bend_total[20:0];
       mid_slope_4 <= mid_slope;
       u_square_4 <= u_square;
       weighted_u_4 <= weighted_u;
@@ -301,8 +303,9 @@ module residual_lane
     .b             ({weight_4, 1'b0}),
     .addend        ('0),
     .result        (weighted_square),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -323,9 +326,9 @@ module residual_lane
   // The prediction is negated in the Booth rows and 16 y - offset enters as the addend, so the multiplier
   // yields 16 y - predicted directly, because rna(-v, s) = -rna(v, s). Its final add is made here, next to the
   // saturation, and not inside the multiplier where synthesis would stretch it to the depth of the tree.
-  logic [44:0]        prediction_sum;
-  logic [44:0]        prediction_carry;
-  logic [44:0]        dy_total;
+  logic [27:0]        prediction_sum;
+  logic [27:0]        prediction_carry;
+  logic               prediction_low_carry;
   logic signed [27:0] dy_wide;
   logic [7:0]         slope_magnitude;
   logic [6:0]         slope_bin;
@@ -357,12 +360,12 @@ module residual_lane
     .negate        (1'b1),
     .addend        (y_offset_4),
     .result        (),
-    .partial_sum   (prediction_sum),
-    .partial_carry (prediction_carry)
+    .sum_high      (prediction_sum),
+    .carry_high    (prediction_carry),
+    .low_carry     (prediction_low_carry)
   );
 
-  assign dy_total = prediction_sum + prediction_carry;
-  assign dy_wide = dy_total[44:17];
+  assign dy_wide = prediction_sum + prediction_carry + 28'(prediction_low_carry);
 
   assign slope_magnitude = 8'((local_slope_5[23] ? -local_slope_5 : local_slope_5) >> 16);
   assign slope_bin = slope_magnitude[7] ? 7'd127 : slope_magnitude[6:0];
@@ -398,13 +401,13 @@ module residual_lane
   // Cycles 6 and 7: distance to the tube centre, residual and side
   // The distance multiplier takes |dy| by negating a negative product, so the radius can join its rows. The side
   // is negative only when the rounded distance is not zero.
-  logic [30:0]        distance_sum;
-  logic [30:0]        distance_carry;
-  logic [30:0]        radius_row;
-  logic [30:0]        residual_sum;
-  logic [30:0]        residual_carry;
-  logic [30:0]        distance_total;
-  logic [30:0]        residual_total;
+  logic [20:0]        distance_sum;
+  logic [20:0]        distance_carry;
+  logic               distance_low_carry;
+  logic [20:0]        radius_row;
+  logic [20:0]        residual_sum;
+  logic [20:0]        residual_carry;
+  logic [20:0]        distance;
   logic signed [20:0] residual_wide;
   logic signed [15:0] residual;
   logic signed [14:0] radius_negated_7;
@@ -427,8 +430,9 @@ module residual_lane
     .negate        (dy_6[20]),
     .addend        ('0),
     .result        (),
-    .partial_sum   (distance_sum),
-    .partial_carry (distance_carry)
+    .sum_high      (distance_sum),
+    .carry_high    (distance_carry),
+    .low_carry     (distance_low_carry)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -441,18 +445,17 @@ module residual_lane
     end
   end
 
-  assign radius_row = {21'(radius_negated_7), 10'd0};
+  assign radius_row = 21'(radius_negated_7);
   assign residual_sum = distance_sum ^ distance_carry ^ radius_row;
   assign residual_carry = ((distance_sum & distance_carry) | (distance_sum & radius_row)
                         | (distance_carry & radius_row)) << 1;
-  assign residual_total = residual_sum + residual_carry;
-  assign residual_wide = residual_total[30:10];
+  assign residual_wide = residual_sum + residual_carry + 21'(distance_low_carry);
   assign residual = (residual_wide[20:15] == '0 || residual_wide[20:15] == '1)
                   ? residual_wide[15:0]
                   : {residual_wide[20], {15{~residual_wide[20]}}};
 
-  assign distance_total = distance_sum + distance_carry;
-  assign distance_negative = dy_negative_7 && distance_total[30:10] != '0;
+  assign distance = distance_sum + distance_carry + 21'(distance_low_carry);
+  assign distance_negative = dy_negative_7 && distance != '0;
 
   // Cycles 6 and 7: normal-matrix and right-hand-side factors
   logic signed [18:0] p1_term;
@@ -477,8 +480,9 @@ module residual_lane
     .b             ({weight_6, 1'b0}),
     .addend        ('0),
     .result        (g),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -495,8 +499,9 @@ module residual_lane
     .b             ({weight_6, 1'b0}),
     .addend        ('0),
     .result        (v0),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -513,8 +518,9 @@ module residual_lane
     .b             (cos2_6),
     .addend        ('0),
     .result        (p1_term),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -531,8 +537,9 @@ module residual_lane
     .b             (cos2_6),
     .addend        ('0),
     .result        (p2_term),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -549,8 +556,9 @@ module residual_lane
     .b             (kcos_factor_6),
     .addend        ('0),
     .result        (v1),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -567,8 +575,9 @@ module residual_lane
     .b             (kcos_factor_6),
     .addend        ('0),
     .result        (v2),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -674,8 +683,9 @@ module residual_lane
     .b             (u_square_8),
     .addend        ('0),
     .result        (p3_term),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -692,8 +702,9 @@ module residual_lane
     .b             (u_square_8),
     .addend        ('0),
     .result        (p4_term),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -711,8 +722,9 @@ module residual_lane
     .negate        (negative_8),
     .addend        ('0),
     .result        (q0_term),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -730,8 +742,9 @@ module residual_lane
     .negate        (negative_8),
     .addend        ('0),
     .result        (q1_term),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   rounding_multiplier #(
@@ -749,8 +762,9 @@ module residual_lane
     .negate        (negative_8),
     .addend        ('0),
     .result        (q2_term),
-    .partial_sum   (),
-    .partial_carry ()
+    .sum_high      (),
+    .carry_high    (),
+    .low_carry     ()
   );
 
   // Products

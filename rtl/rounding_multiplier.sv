@@ -14,7 +14,7 @@ module rounding_multiplier #(
   parameter int RESULT_WIDTH  = 22,
   parameter bit HAS_ADDEND    = 1'b0,
   parameter int ADDEND_WIDTH  = 2,
-  // 0: result is not formed, and the user adds partial_sum and partial_carry
+  // 0: result is not formed, and the user makes the final add
   parameter bit FINAL_ADD     = 1'b1
 ) (
   input  logic                    clk,
@@ -28,9 +28,10 @@ module rounding_multiplier #(
   // 1: the product is negated before rounding
   input  logic                    negate = 1'b0,
   output logic [RESULT_WIDTH-1:0] result,
-  // Operands of the final add, after the register
-  output logic [SHIFT+RESULT_WIDTH-1:0] partial_sum,
-  output logic [SHIFT+RESULT_WIDTH-1:0] partial_carry
+  // Operands of the final add, after the register: result = sum_high + carry_high + low_carry
+  output logic [RESULT_WIDTH-1:0] sum_high,
+  output logic [RESULT_WIDTH-1:0] carry_high,
+  output logic                    low_carry
 );
 
   localparam int WIDTH = SHIFT + RESULT_WIDTH;
@@ -139,10 +140,7 @@ module rounding_multiplier #(
 
   // Register above the rounded-off bits
   // Only the carry out of the low part is kept, which saves a register for every discarded bit.
-  logic [SHIFT:0]          low_total;
-  logic [RESULT_WIDTH-1:0] sum_high;
-  logic [RESULT_WIDTH-1:0] carry_high;
-  logic                    low_carry;
+  logic [SHIFT:0] low_total;
 
   assign low_total = {1'b0, sum_row[SHIFT-1:0]} + {1'b0, carry_row[SHIFT-1:0]};
 
@@ -157,9 +155,6 @@ module rounding_multiplier #(
       low_carry <= low_total[SHIFT];
     end
   end
-
-  assign partial_sum = {sum_high, {SHIFT{low_carry}}};
-  assign partial_carry = {carry_high, SHIFT'(low_carry)};
 
   // Final add
   // Synthesis keeps this module as a level of its own and does not prune an output that the user leaves open, so

@@ -27,17 +27,17 @@ module track_converter (
   logic signed [23:0] offset_operand_q;
   logic signed [23:0] offset_addend_q;
   logic               offset_negate_q;
-  logic [44:0]        offset_sum_row;
-  logic [44:0]        offset_carry_row;
-  logic [44:0]        offset_total;
+  logic [27:0]        offset_high_sum;
+  logic [27:0]        offset_high_carry;
+  logic               offset_low_carry;
   logic signed [27:0] offset_product;
 
   logic signed [23:0] curvature_operand_q;
   logic signed [23:0] slope_addend_q;
   logic               slope_negate_q;
-  logic [44:0]        curvature_sum_row;
-  logic [44:0]        curvature_carry_row;
-  logic [44:0]        curvature_total;
+  logic [24:0]        curvature_high_sum;
+  logic [24:0]        curvature_high_carry;
+  logic               curvature_low_carry;
   logic signed [24:0] curvature_product;
 
   logic signed [27:0] offset_partial_q;
@@ -90,15 +90,15 @@ module track_converter (
     .negate        (offset_negate_q),
     .addend        (offset_addend_q),
     .result        (),
-    .partial_sum   (offset_sum_row),
-    .partial_carry (offset_carry_row)
+    .sum_high      (offset_high_sum),
+    .carry_high    (offset_high_carry),
+    .low_carry     (offset_low_carry)
   );
 
   // Both multipliers hand over their registered rows, and their final adds are made here. Inside the
   // multiplier, synthesis maps an add as slowly as the tree beside it allows, and the saturation below then
   // comes on top of that.
-  assign offset_total = offset_sum_row + offset_carry_row;
-  assign offset_product = offset_total[44:17];
+  assign offset_product = offset_high_sum + offset_high_carry + 28'(offset_low_carry);
 
   // Curvature multiplier operands
   // The multiplier takes z0^2 straight from the offset multiplier in the convert_start cycle, then 4 z0 with the
@@ -137,12 +137,12 @@ module track_converter (
     .negate        (slope_negate_q),
     .addend        (slope_addend_q),
     .result        (),
-    .partial_sum   (curvature_sum_row),
-    .partial_carry (curvature_carry_row)
+    .sum_high      (curvature_high_sum),
+    .carry_high    (curvature_high_carry),
+    .low_carry     (curvature_low_carry)
   );
 
-  assign curvature_total = curvature_sum_row + curvature_carry_row;
-  assign curvature_product = curvature_total[44:20];
+  assign curvature_product = curvature_high_sum + curvature_high_carry + 25'(curvature_low_carry);
 
   // Saturated sums
   assign offset_sum = 29'(offset_partial_q) + 29'(curvature_square_q);
