@@ -810,7 +810,7 @@ about 300 cells each.
 
 The lanes dominate. Each lane forms 15 products with 3,758 partial-product
 bits in all, and both lanes run each cycle, which leaves nothing to share.
-Each lane also carries about 1,800 pipeline flops over its 12 stages. The
+Each lane also carries about 1,800 pipeline flops over its 10 stages. The
 register file costs about 330 cells (0.0094 mm\ :sup:`2`) per entry, so the
 accepted range of ``ENTRIES`` moves the total by only about 2,600 cells
 either way.
