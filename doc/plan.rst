@@ -704,9 +704,14 @@ The seeds are converted to the reference plane while the first hits load
 (the converter needs 4 cycles, and the first issue comes 8 cycles after the
 first hit, which itself follows the three seed words). After pass 3 the track
 goes back to z = 0 in 4 cycles, and the result is in the output slice and
-accepted at 138 + n + 2c. The rejection scan of each pass reads one entry a
-cycle behind the write-backs and ends at least 7 cycles before the solve at
-n = 32, so the next pass always starts with the updated kept mask.
+accepted at 138 + n + 2c. The converter registers its inputs in every cycle
+and picks its operands after those flops, so the seeds or the track that it
+converts must hold still from its start pulse until its done pulse, which the
+sequencer's track register and the ingress's seed registers do.
+
+The rejection scan of each pass reads one entry a cycle behind the
+write-backs and ends at least 7 cycles before the solve at n = 32, so the
+next pass always starts with the updated kept mask.
 
 Each lane computes from copies of the track and of z_ref that it registers
 in every cycle, so that these operands reach its adders and multipliers from

@@ -2,7 +2,8 @@
 // and direction 1 takes the fitted track back to z = 0, which is the same transform at -z0, so both directions
 // share one datapath. Two pipelined multipliers do all the work: the offset multiplier forms a + b*z0 in the
 // cycle after convert_start and squares z0 in all other cycles, while the curvature multiplier forms c*z0^2 and
-// then b + c*z0. convert_done is asserted four cycles after convert_start.
+// then b + c*z0. convert_done is asserted four cycles after convert_start. The inputs must hold still from
+// convert_start until convert_done.
 
 module track_converter (
   input  logic               clk,
@@ -24,9 +25,13 @@ module track_converter (
   logic [2:0]         step_q;
 
   logic signed [19:0] plane_q;
-  logic signed [23:0] offset_operand_q;
-  logic signed [23:0] offset_addend_q;
+  logic signed [23:0] in_a_q;
+  logic signed [23:0] in_b_q;
+  logic               operand_select_q;
+  logic               addend_select_q;
   logic               offset_negate_q;
+  logic signed [23:0] offset_operand;
+  logic signed [23:0] offset_addend;
   logic [27:0]        offset_high_sum;
   logic [27:0]        offset_high_carry;
   logic               offset_low_carry;
@@ -55,21 +60,45 @@ module track_converter (
     end
   end
 
-  // Offset multiplier operands
-  // z_reference comes from the ingress on the far side of the block, so it only loads flops here. The square
-  // takes 2 z0 with the 17-bit rounding, because rna(2 v, 17) = rna(v, 16) for v >= 0. Both operands load from
-  // z_reference in the same edge, so the square is never formed from two different planes.
+  // Inputs
+  // z_reference comes from the ingress on the far side of the block, and convert_start and the track come late
+  // from the sequencer, which takes the solver's track in the cycle of solve_done. So every input only loads a
+  // flop here, in every cycle and with nothing in front of it, and the operands are chosen after the flops.
   always_ff @(posedge clk) begin
     plane_q <= z_reference;
-    if (convert_start) begin
-      offset_operand_q <= in_b;
-      offset_addend_q <= in_a;
-      offset_negate_q <= direction;
+    in_a_q <= in_a;
+    in_b_q <= in_b;
+    out_c <= in_c;
+  end
+
+  // Offset multiplier operands
+  // The square takes 2 z0 with the 17-bit rounding, because rna(2 v, 17) = rna(v, 16) for v >= 0, and both of
+  // its operands come from plane_q. The operand and the addend each get their own copy of the first step flag,
+  // so that neither select drives more than 24 loads in front of the tree. The negation reaches every Booth row,
+  // so it comes straight from a flop.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_select_q <= 1'b0;
     end else begin
-      offset_operand_q <= 24'(z_reference) <<< 1;
-      offset_addend_q <= '0;
-      offset_negate_q <= 1'b0;
+      operand_select_q <= convert_start;
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addend_select_q <= 1'b0;
+    end else begin
+      addend_select_q <= convert_start;
+    end
+  end
+
+  assign offset_operand = operand_select_q ? in_b_q : 24'(plane_q) <<< 1;
+  assign offset_addend = addend_select_q ? in_a_q : '0;
+
+  always_ff @(posedge clk) begin
+    offset_negate_q <= convert_start && direction;
   end
 
   rounding_multiplier #(
@@ -85,10 +114,10 @@ module track_converter (
   ) u_offset_multiplier (
     .clk           (clk),
     .rst_n         (rst_n),
-    .a             (offset_operand_q),
+    .a             (offset_operand),
     .b             (plane_q),
     .negate        (offset_negate_q),
-    .addend        (offset_addend_q),
+    .addend        (offset_addend),
     .result        (),
     .sum_high      (offset_high_sum),
     .carry_high    (offset_high_carry),
@@ -106,12 +135,9 @@ module track_converter (
   // is right only if z_reference already held its value two cycles before convert_start. The ingress sets it
   // with seed a, and seeds b and c follow, so it always does.
   always_ff @(posedge clk) begin
-    if (convert_start) begin
-      out_c <= in_c;
-    end
     if (step_q[0]) begin
       curvature_operand_q <= 24'(plane_q) <<< 2;
-      slope_addend_q <= offset_operand_q;
+      slope_addend_q <= in_b_q;
     end else begin
       curvature_operand_q <= offset_product[23:0];
       slope_addend_q <= '0;
@@ -163,8 +189,8 @@ module track_converter (
   end
 
   // Checks
-  // The multipliers are shared between steps, so a conversion must finish before the next one starts, and the
-  // square it uses was formed two cycles before convert_start.
+  // The multipliers are shared between steps, so a conversion must finish before the next one starts, the
+  // square it uses was formed two cycles before convert_start, and the inputs hold still while it runs.
   logic signed [19:0] plane_before_q;
 
   always_ff @(posedge clk) begin
@@ -176,6 +202,7 @@ module track_converter (
       assert (!(convert_start && step_q != '0));
       assert (!convert_start || (z_reference == plane_q && plane_q == plane_before_q));
       assert (step_q == '0 || z_reference == plane_q);
+      assert (step_q == '0 || (in_a == in_a_q && in_b == in_b_q && in_c == out_c));
     end
   end
 
