@@ -855,10 +855,17 @@ With the estimate above (1.34 mm\ :sup:`2` of cells) the 54% outline is
 3.15 mm\ :sup:`2`, a core of about 2,243 x 1,402 um, well above the floor.
 Utilization is counted as OpenROAD counts it, standard cells and macros over
 the core area, on the synthesized and scan-replaced netlist that placement
-starts from. The first runs use the first synthesis, and at RTL freeze the
-outline is recomputed from the frozen netlist at 54% and then fixed. If it
-came out narrower than 1,619.6 um, the core would be held at 1,619.6 x
-1,012.25 um and the utilization target listed as missed with this cause.
+starts from. The first runs sized the outline from each run's own synthesis.
+If it had come out narrower than 1,619.6 um, the core would have been held at
+1,619.6 x 1,012.25 um and the utilization target listed as missed.
+
+The RTL is frozen, and the outline was recomputed from the frozen netlist and
+then fixed. That netlist starts placement with 99,334 cells of
+1,449,239 um\ :sup:`2` beside the six macros' 361,015 um\ :sup:`2`, so at 54%
+and 1.6:1 the core is 2,316.00 x 1,447.74 um (whole sites and rows). With
+margins of 21 sites and 3 rows the die is 2,336.16 x 1,470.42 um. The
+floorplan hook now places this outline whatever the netlist, and prints the
+utilization that it gives.
 
 Floorplan
 =========

@@ -45,12 +45,12 @@ foreach tie [list $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PORT)] {
   }
 }
 
-# Core at 54% utilization, 1.6 times wider than high
-# The north SRAM row (two 596.48 um geometry macros and one 416.64 um r-t macro,
-# 5 um apart) needs 1,620 um, so a narrower core is held at 1,620 x 1,012 um.
-set target_utilization 0.54
-set aspect_ratio 1.6
-set minimum_width 1620.0
+# Core outline, fixed at RTL freeze
+# 54% of the frozen netlist (99,334 cells with 1,449,239 um2, and the six
+# SRAMs' 361,015 um2) at 1.6:1, rounded to whole sites and rows. The north
+# SRAM row needs 1,620 um, which this width clears.
+set core_width 2316.00
+set core_height 1447.74
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -59,13 +59,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {sqrt(($cell_area + $macro_area) / $target_utilization * $aspect_ratio)}]
-set width_held [expr {$core_width < $minimum_width}]
-if {$width_held} {
-  set core_width $minimum_width
-}
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Die
@@ -80,7 +73,3 @@ set ::env(DIE_AREA) [format "0 0 %.2f %.2f" [expr {$core_right + $margin_x}] [ex
 
 puts [format "Outline: %d cells %.0f um2, %d SRAMs %.0f um2" $cell_count $cell_area $macro_count $macro_area]
 puts [format "Outline: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height [expr {100 * $utilization}]]
-if {$width_held} {
-  puts [format "Outline: utilization misses the 54%% target at %.1f%%, since the core is held at %s" \
-    [expr {100 * $utilization}] "the north SRAM row's width"]
-}
