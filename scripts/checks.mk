@@ -37,12 +37,13 @@ CHECK_RTL = $(shell cd $(CHECKS_ROOT) && $(PYTHON) -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault check-clocks check-clocks-fault \
-  check-regfile-ports check-regfile-ports-fault checks checks-fault
+  check-utilization check-utilization-fault check-regfile-ports check-regfile-ports-fault checks checks-fault own-checks
 
-checks: check-reset-x check-scan-shift check-clocks check-regfile-ports
+checks: check-reset-x check-scan-shift check-clocks check-utilization check-regfile-ports
 
 # Each check must fail on its planted fault.
-checks-fault: check-reset-x-fault check-scan-shift-fault check-clocks-fault check-regfile-ports-fault
+checks-fault: check-reset-x-fault check-scan-shift-fault check-clocks-fault check-utilization-fault \
+  check-regfile-ports-fault
 
 # Cell models with a flop delay
 # The kit's flops switch Q in zero time, so a flop behind a few more clock
@@ -95,27 +96,52 @@ check-reset-x-fault: $(RESET_X_DESIGN) $(CHECKS_WORK)/cells/sg13g2_stdcell.v
 # Scan shift through every chain
 # Each chain's length is found by simulation and must equal what the flow's
 # stitching step reported, and all chains together must hold every flip-flop.
+# Verilator runs it by default. Icarus (SCAN_SIMULATOR=icarus) is kept for a
+# four-state run but takes hours on the routed netlist.
 SCAN_WORK = $(CHECKS_WORK)/scan_shift
+SCAN_SIMULATOR ?= verilator
+VERILATOR ?= verilator
+SCAN_SOURCES = $(CHECKS_ROOT)/tests/scan_shift/scan_shift_tb.sv
+
+$(CHECKS_WORK)/cells/sg13g2_stdcell_verilator.v: $(CELL_MODELS) $(CHECKS_ROOT)/tests/scan_shift/cell_models.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(CHECKS_ROOT)/tests/scan_shift/cell_models.py $< $@
+
+# scan_shift_simulate: netlist, log suffix
+define scan_shift_icarus
+	$(IVERILOG) -g2012 -DFUNCTIONAL -s scan_shift_tb -o $(SCAN_WORK)/scan_shift$(2).vvp \
+	  $(SCAN_SOURCES) $(1) $(SRAM_MODELS) $(CHECKS_WORK)/cells/sg13g2_stdcell.v $(CELL_PRIMITIVES) 2>&1 | \
+	  grep -v 'sorry: ifnone' || true
+	$(VVP) -n $(SCAN_WORK)/scan_shift$(2).vvp $$(cat $(SCAN_WORK)/lengths$(2)) > $(SCAN_WORK)/scan_shift$(2).log 2>&1 || true
+endef
+
+define scan_shift_verilator
+	rm -rf $(SCAN_WORK)/verilator$(2)
+	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL --top-module scan_shift_tb -Mdir $(SCAN_WORK)/verilator$(2) -o scan_shift \
+	  $(SCAN_SOURCES) $(1) $(SRAM_MODELS) $(CHECKS_WORK)/cells/sg13g2_stdcell_verilator.v $(CELL_PRIMITIVES) \
+	  > $(SCAN_WORK)/verilator$(2).log 2>&1 || { tail -20 $(SCAN_WORK)/verilator$(2).log; exit 1; }
+	$(SCAN_WORK)/verilator$(2)/scan_shift $$(cat $(SCAN_WORK)/lengths$(2)) > $(SCAN_WORK)/scan_shift$(2).log 2>&1 || true
+endef
 
 define scan_shift_run
 	@mkdir -p $(SCAN_WORK)
 	@test -f $(1) || { echo "No stitched netlist at $(1)"; exit 1; }
 	@test -f $(SCAN_LOG) || { echo "No stitching log at $(SCAN_LOG)"; exit 1; }
-	sed -n 's/^Scan chain \([0-7]\): \([0-9]*\) registers.*/+length\1=\2/p' $(SCAN_LOG) > $(SCAN_WORK)/lengths
-	grep -cE '^\s*sg13g2_s?df[a-z]*_[0-9]+ ' $(1) | sed 's/^/+scan_flops=/' >> $(SCAN_WORK)/lengths
-	$(IVERILOG) -g2012 -DFUNCTIONAL -s scan_shift_tb -o $(SCAN_WORK)/scan_shift$(2).vvp \
-	  $(CHECKS_ROOT)/tests/scan_shift/scan_shift_tb.sv $(1) $(SRAM_MODELS) \
-	  $(CHECKS_WORK)/cells/sg13g2_stdcell.v $(CELL_PRIMITIVES) 2>&1 | grep -v 'sorry: ifnone' || true
-	$(VVP) -n $(SCAN_WORK)/scan_shift$(2).vvp $$(cat $(SCAN_WORK)/lengths) > $(SCAN_WORK)/scan_shift$(2).log 2>&1 || true
+	sed -n 's/^Scan chain \([0-7]\): \([0-9]*\) registers.*/+length\1=\2/p' $(SCAN_LOG) > $(SCAN_WORK)/lengths$(2)
+	grep -cE '^\s*sg13g2_s?df[a-z]*_[0-9]+ ' $(1) | sed 's/^/+scan_flops=/' >> $(SCAN_WORK)/lengths$(2)
+	$(call scan_shift_$(SCAN_SIMULATOR),$(1),$(2))
 	@grep -E '^(FIGURE|chain|scan_shift)' $(SCAN_WORK)/scan_shift$(2).log || true
 endef
 
-check-scan-shift: $(CHECKS_WORK)/cells/sg13g2_stdcell.v
+SCAN_CELLS = $(CHECKS_WORK)/cells/$(if $(filter icarus,$(SCAN_SIMULATOR)),sg13g2_stdcell.v,sg13g2_stdcell_verilator.v)
+
+check-scan-shift: $(SCAN_CELLS)
 	$(call scan_shift_run,$(SCAN_NETLIST),)
 	@grep -qx 'scan_shift PASS' $(SCAN_WORK)/scan_shift.log
 
 # A copy of the netlist with two scan inputs of chain 3 swapped must fail.
-check-scan-shift-fault: $(CHECKS_WORK)/cells/sg13g2_stdcell.v
+check-scan-shift-fault: $(SCAN_CELLS)
 	@mkdir -p $(SCAN_WORK)
 	$(PYTHON) $(CHECKS_ROOT)/tests/scan_shift/break_chain.py $(SCAN_NETLIST) $(SCAN_WORK)/broken.v
 	$(call scan_shift_run,$(SCAN_WORK)/broken.v,_fault)
@@ -134,6 +160,9 @@ REGFILE_REQUIRED_SLACK ?= 0.0
 define timing_run
 	@mkdir -p $(CHECKS_WORK)/$(3)
 	@test -f $(2) || { echo "No database at $(2)"; exit 1; }
+	@for spef in $(SLOW_SPEF) $(FAST_SPEF); do \
+	  test -f $$spef || { echo "No parasitics at $$spef"; exit 1; }; \
+	done
 	@for corner in $(CHECK_CORNERS); do \
 	  cd $(CHECKS_ROOT) && CHECK_CORNER=$$corner CHECK_DATABASE=$(2) CHECK_SDC=$(CHECKS_SDC) \
 	    SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) FLOW_HOME=$(FLOW_HOME) $(5) \
@@ -169,6 +198,57 @@ check-regfile-ports-fault:
 	@grep -q '^regfile_ports FAIL' $(CHECKS_WORK)/regfile/regfile_ports_fault_slow.log || \
 	  { echo "The port report did not fail a required slack of 10 ns"; exit 1; }
 	@echo "The port report failed a required slack of 10 ns, as it should"
+
+# Utilization
+# Standard cells and macros over the core area, as OpenROAD counts it.
+UTILIZATION_DATABASE ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base/6_final.odb
+UTILIZATION_LIMIT ?= 70
+
+# utilization_run: limit, log stem
+define utilization_run
+	@mkdir -p $(CHECKS_WORK)/utilization
+	@test -f $(UTILIZATION_DATABASE) || { echo "No database at $(UTILIZATION_DATABASE)"; exit 1; }
+	UTILIZATION_DATABASE=$(UTILIZATION_DATABASE) UTILIZATION_LIMIT=$(1) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) $(CHECKS_ROOT)/scripts/utilization.tcl \
+	  > $(CHECKS_WORK)/utilization/$(2).log 2>&1 || true
+	@sed -n '/^Database/,$$p' $(CHECKS_WORK)/utilization/$(2).log | grep -v '^FIGURE' || true
+endef
+
+check-utilization:
+	$(call utilization_run,$(UTILIZATION_LIMIT),utilization)
+	@grep -qx 'utilization PASS' $(CHECKS_WORK)/utilization/utilization.log
+
+# A limit of 1% must fail.
+check-utilization-fault:
+	$(call utilization_run,1,utilization_fault)
+	@grep -q '^utilization FAIL' $(CHECKS_WORK)/utilization/utilization_fault.log || \
+	  { echo "The utilization check did not fail a limit of 1%"; exit 1; }
+	@echo "The utilization check failed a limit of 1%, as it should"
+
+# Every check on the final views
+# Each check runs in its own make, so that one miss does not stop the others,
+# and the summary holds one line per check.
+FINAL_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base
+OWN_WORK = $(CHECKS_WORK)/own
+OWN_CHECKS = check-reset-x check-scan-shift check-clocks check-utilization check-regfile-ports
+OWN_SETTINGS = CHECKS_WORK=$(OWN_WORK) NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v \
+  CLOCK_DATABASE=$(FINAL_RESULTS)/6_final.odb REGFILE_DATABASE=$(FINAL_RESULTS)/6_final.odb \
+  UTILIZATION_DATABASE=$(FINAL_RESULTS)/6_final.odb SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF)
+
+own-checks:
+	@rm -rf $(OWN_WORK) && mkdir -p $(OWN_WORK)
+	@for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory -C $(CHECKS_ROOT) $$check $(OWN_SETTINGS) > $(OWN_WORK)/$$check.log 2>&1; then \
+	    echo "$$check PASS" >> $(OWN_WORK)/verdicts; \
+	  else \
+	    echo "$$check FAIL" >> $(OWN_WORK)/verdicts; \
+	  fi; \
+	  tail -n 4 $(OWN_WORK)/$$check.log; \
+	done
+	$(PYTHON) $(CHECKS_ROOT)/scripts/own_summary.py $(OWN_WORK) > $(OWN_WORK)/summary.txt
+	@cat $(OWN_WORK)/summary.txt
+	@! grep -q '^FAIL' $(OWN_WORK)/summary.txt
 
 # Layout picture of a database, coloured by unit
 PICTURE_DATABASE ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base/3_3_place_gp.odb

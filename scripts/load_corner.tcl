@@ -30,8 +30,19 @@ set_propagated_clock [all_clocks]
 # Parasitics
 set spef [expr {$corner eq "slow" ? $::env(SLOW_SPEF) : $::env(FAST_SPEF)}]
 if {$spef ne ""} {
+  if {![file exists $spef]} {
+    error "No parasitics at $spef"
+  }
   read_spef $spef
   set parasitics "from $spef"
+
+  # Drivers that the SPEF misses are timed without wire load.
+  sta::with_output_to_variable report { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+    error "No count of unannotated drivers in the annotation report"
+  }
+  puts "FIGURE parasitics_${corner}_unannotated_drivers $unannotated"
+  append parasitics " ($unannotated drivers not annotated)"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement

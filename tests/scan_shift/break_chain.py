@@ -4,17 +4,17 @@
 import re
 import sys
 
-INSTANCE = re.compile(r"(sg13g2_s\w+\s+(?:\\\S+|\w+)\s*\()(.*?)\);", re.DOTALL)
-SCAN_PIN = re.compile(r"\.SCD\(\s*(\\\S+\s|[^\s)]+)\s*\)")
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.DOTALL | re.MULTILINE)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", re.MULTILINE)
+
+# Cells that pass their input A to X unchanged: buffers and delay cells,
+# which repair puts on scan paths to fix hold in shift.
+BUFFER = re.compile(r"sg13g2_(buf|dlygate\w+)_\d+")
 
 
-def pin(body, name):
-    match = re.search(r"\." + name + r"\(\s*(\\\S+\s|[^\s)]+)\s*\)", body)
-    return match.group(1).strip() if match else None
-
-
-def rewire(body, net):
-    return SCAN_PIN.sub(lambda _: f".SCD({net} )", body, count=1)
+def net_name(text):
+    return " ".join(text.split())
 
 
 def main():
@@ -22,32 +22,59 @@ def main():
     with open(source) as handle:
         text = handle.read()
 
-    instances = [(match.start(2), match.end(2), match.group(2)) for match in INSTANCE.finditer(text)]
-    by_scan_input = {}
-    for start, end, body in instances:
-        scan_input = pin(body, "SCD")
-        if scan_input is not None:
-            by_scan_input.setdefault(scan_input, []).append((start, end, body))
+    # Loads of each net
+    # A load is (kind, instance, pin): a scan input, a buffer input or an assign.
+    instances = {}
+    loads = {}
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        pins = {pin: net_name(net) for pin, net in PIN.findall(body)}
+        instances[name] = (cell, pins, match.start(3), match.end(3))
+        if "SCD" in pins:
+            loads.setdefault(pins["SCD"], []).append(("scan", name))
+        elif BUFFER.fullmatch(cell) and "A" in pins:
+            loads.setdefault(pins["A"], []).append(("buffer", name))
+    for target_net, driver_net in ASSIGN.findall(text):
+        loads.setdefault(net_name(driver_net), []).append(("assign", net_name(target_net)))
 
-    first = next((entry for name, entries in by_scan_input.items()
-                  if re.fullmatch(r"\\?scan_in\[3\]", name) for entry in entries), None)
-    if first is None:
-        sys.exit(f"{source}: no flip-flop takes scan_in[3]")
-    first_output = pin(first[2], "Q")
-    second = by_scan_input.get(first_output, [None])[0]
-    if second is None:
-        sys.exit(f"{source}: nothing follows the first flip-flop of chain 3")
+    def next_flop(net):
+        """The scan flip-flop that net reaches, through buffers and assigns."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for kind, name in loads.get(current, []):
+                if kind == "scan":
+                    found.append(name)
+                elif kind == "buffer":
+                    pending.append(instances[name][1].get("X", ""))
+                else:
+                    pending.append(name)
+        if len(found) != 1:
+            sys.exit(f"{source}: {net} reaches {len(found)} scan inputs, not one")
+        return found[0]
+
+    first = next_flop("scan_in[3]")
+    second = next_flop(instances[first][1]["Q"])
 
     # The first flop now shifts its own output, and the second takes scan_in[3].
+    first_input = instances[first][1]["SCD"]
+    second_input = instances[second][1]["SCD"]
     edits = []
-    for (start, end, body), new_input in ((first, first_output), (second, pin(first[2], "SCD"))):
-        edits.append((start, end, rewire(body, new_input)))
+    for name, new_input in ((first, second_input), (second, first_input)):
+        start, end = instances[name][2:]
+        body = PIN.sub(lambda pin: f".SCD({new_input} )" if pin.group(1) == "SCD" else pin.group(0), text[start:end])
+        edits.append((start, end, body))
     for start, end, body in sorted(edits, reverse=True):
         text = text[:start] + body + text[end:]
 
     with open(target, "w") as handle:
         handle.write(text)
-    print(f"chain 3: scan inputs of its first two flip-flops swapped in {target}")
+    print(f"chain 3: scan inputs of {first} and {second} swapped in {target}")
 
 
 if __name__ == "__main__":
