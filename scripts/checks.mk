@@ -97,7 +97,7 @@ check-reset-x-fault: $(RESET_X_DESIGN) $(CHECKS_WORK)/cells/sg13g2_stdcell.v
 # Each chain's length is found by simulation and must equal what the flow's
 # stitching step reported, and all chains together must hold every flip-flop.
 # Verilator runs it by default. Icarus (SCAN_SIMULATOR=icarus) is kept for a
-# four-state run but takes hours on the routed netlist.
+# four-state run but is far slower at this size.
 SCAN_WORK = $(CHECKS_WORK)/scan_shift
 SCAN_SIMULATOR ?= verilator
 VERILATOR ?= verilator
@@ -107,7 +107,7 @@ $(CHECKS_WORK)/cells/sg13g2_stdcell_verilator.v: $(CELL_MODELS) $(CHECKS_ROOT)/t
 	@mkdir -p $(dir $@)
 	$(PYTHON) $(CHECKS_ROOT)/tests/scan_shift/cell_models.py $< $@
 
-# scan_shift_simulate: netlist, log suffix
+# Simulators: netlist, log suffix
 define scan_shift_icarus
 	$(IVERILOG) -g2012 -DFUNCTIONAL -s scan_shift_tb -o $(SCAN_WORK)/scan_shift$(2).vvp \
 	  $(SCAN_SOURCES) $(1) $(SRAM_MODELS) $(CHECKS_WORK)/cells/sg13g2_stdcell.v $(CELL_PRIMITIVES) 2>&1 | \
@@ -115,10 +115,12 @@ define scan_shift_icarus
 	$(VVP) -n $(SCAN_WORK)/scan_shift$(2).vvp $$(cat $(SCAN_WORK)/lengths$(2)) > $(SCAN_WORK)/scan_shift$(2).log 2>&1 || true
 endef
 
+# The simulation itself takes a second, so Verilator's C++ is compiled without
+# optimization, which saves about three minutes of the build.
 define scan_shift_verilator
 	rm -rf $(SCAN_WORK)/verilator$(2)
 	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL --top-module scan_shift_tb -Mdir $(SCAN_WORK)/verilator$(2) -o scan_shift \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -DFUNCTIONAL --top-module scan_shift_tb -Mdir $(SCAN_WORK)/verilator$(2) -o scan_shift \
 	  $(SCAN_SOURCES) $(1) $(SRAM_MODELS) $(CHECKS_WORK)/cells/sg13g2_stdcell_verilator.v $(CELL_PRIMITIVES) \
 	  > $(SCAN_WORK)/verilator$(2).log 2>&1 || { tail -20 $(SCAN_WORK)/verilator$(2).log; exit 1; }
 	$(SCAN_WORK)/verilator$(2)/scan_shift $$(cat $(SCAN_WORK)/lengths$(2)) > $(SCAN_WORK)/scan_shift$(2).log 2>&1 || true
