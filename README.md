@@ -35,6 +35,8 @@ and a record of each run.
 | `make ci` | Generated files, the testbench through sign-off (lock, design, bench, coverage, mutants), the four-state reset check, and the flow through global placement with its checks and the early sign-off |
 | `make function` | The testbench's twelve runs, coverage and mutants through `signoff` |
 | `make checks` / `make checks-fault` | The project's own checks, and each of them on its planted fault |
+| `make own-checks` | The own checks on the final views, with a summary |
+| `make signoff` | The flow to GDS, the sign-off run and the own checks |
 | `make cases` | Regenerates tests/cases and the RTL tables from the reference model |
 | `make flow-place-gp`, `flow-place`, `flow-place-report` | Synthesis to global placement; resizing with setup repair and detailed placement; the placed timing |
 | `make layout-picture` | A picture of a database coloured by unit |
@@ -48,15 +50,27 @@ The block is one flat level, so no timing across levels is needed.
 ## Own checks
 
 The sign-off command does not trace scan chains, simulate in four states, measure the clock trees at the SRAM
-pins or report the register-file ports, so the project has short checks of its own (scripts/checks.mk). Each
-prints its figures, fails on a miss and has a planted-fault target that must fail.
+pins, count utilization as the specification does or report the register-file ports, so the project has short
+checks of its own (scripts/checks.mk). Each prints its figures, fails on a miss and has a `-fault` target with a
+planted fault that must fail.
 
-| Target | What it checks | Status |
-|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset (Icarus, on the RTL as Yosys elaborates it, or on a netlist), and the scan exit sequence gives no SRAM enable | passes on the RTL; in CI |
-| `check-scan-shift` | A pattern flushes through each of the eight chains with the stitched length | needs the final netlist, not run on this design yet |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners | fails on the stock tree of run 006 (insertion 2.704 ns, AXI tree 2.0 ns early); listed in signoff/pending |
-| `check-regfile-ports` | Worst path of each register-file read and write port at both corners | first run on the clock-tree database (run 009): readout -0.313 ns and loader write -0.955 ns fail at slow, lane reads +3.3 ns; routed report still to come; listed in signoff/pending |
+| Target | What it checks | Planted fault | Status |
+|---|---|---|---|
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on the RTL; in CI; not yet run on the routed design |
+| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on the stitched netlist of run 010's placement (9,845 flip-flops: four chains of 1,391, three of 1,392 and one of 104); not yet run on the routed design |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | fails on the stock tree of run 006 (insertion 2.704 ns, AXI tree 2.0 ns early); not yet run on the routed design; listed in signoff/pending |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 53.7% on run 010's global placement; not yet run on the routed design |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | on the clock-tree database of run 009: readout read -0.313 ns and loader write -0.955 ns fail at slow, lane reads +3.3 ns; not yet run on the routed design; listed in signoff/pending |
+
+The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
+unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
+check runs the kit's cell models in Verilator with its sequential primitives written as always blocks, which
+was built and run in 2 min 40 s on the placed netlist of run 010; `SCAN_SIMULATOR=icarus` runs the original models in four states.
+
+`make own-checks` runs every check on the final views (6_final.odb and 6_final.v) and writes one line per check,
+with its verdict and main figures, to build/checks/own/summary.txt. It fails if any check fails. `make signoff`
+runs the flow to GDS, the sign-off run (into `SIGNOFF_OUT`) and then the own checks with the sign-off run's
+parasitics.
 
 Icarus 13 cannot read the RTL's unpacked-array parameters and assignment patterns, so the RTL case of the
 four-state check simulates the Yosys elaboration of the same files; its X handling differs slightly from a
@@ -87,7 +101,7 @@ simulation of the source.
 | tests/cases/ | Generated test cases; tests/reset_x, tests/scan_shift: benches of the own checks |
 | constraints/ | SDC for the `func` and `shift` modes (one file, mode chosen by a variable) |
 | flow/ | ORFS configuration and hooks: floorplan, macros, pins, power grid, regions, scan, placement repair, clock tree |
-| scripts/ | Own checks: floorplan rules, clock trees, register-file ports, layout picture |
+| scripts/ | Own checks: floorplan rules, clock trees, utilization, register-file ports, layout picture |
 | signoff/ | Sign-off configuration and the locked limits |
 | doc/ | Specification (plan), interface, design review |
 | runs/ | Run table and run records |
