@@ -120,7 +120,8 @@ endef
 define scan_shift_verilator
 	rm -rf $(SCAN_WORK)/verilator$(2)
 	$(VERILATOR) --binary --timing -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -DFUNCTIONAL --top-module scan_shift_tb -Mdir $(SCAN_WORK)/verilator$(2) -o scan_shift \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -DFUNCTIONAL --top-module scan_shift_tb \
+	  -Mdir $(SCAN_WORK)/verilator$(2) -o scan_shift \
 	  $(SCAN_SOURCES) $(1) $(SRAM_MODELS) $(CHECKS_WORK)/cells/sg13g2_stdcell_verilator.v $(CELL_PRIMITIVES) \
 	  > $(SCAN_WORK)/verilator$(2).log 2>&1 || { tail -20 $(SCAN_WORK)/verilator$(2).log; exit 1; }
 	$(SCAN_WORK)/verilator$(2)/scan_shift $$(cat $(SCAN_WORK)/lengths$(2)) > $(SCAN_WORK)/scan_shift$(2).log 2>&1 || true
@@ -234,6 +235,7 @@ FINAL_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base
 OWN_WORK = $(CHECKS_WORK)/own
 OWN_CHECKS = check-reset-x check-scan-shift check-clocks check-utilization check-regfile-ports
 OWN_SETTINGS = CHECKS_WORK=$(OWN_WORK) NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v \
+  SCAN_LOG=$(subst /results/,/logs/,$(FINAL_RESULTS))/3_1_place_gp_skip_io.log \
   CLOCK_DATABASE=$(FINAL_RESULTS)/6_final.odb REGFILE_DATABASE=$(FINAL_RESULTS)/6_final.odb \
   UTILIZATION_DATABASE=$(FINAL_RESULTS)/6_final.odb SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF)
 
