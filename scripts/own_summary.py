@@ -10,18 +10,22 @@ FIGURE = re.compile(r"^FIGURE (\S+) (\S+)$", re.MULTILINE)
 PARASITICS = re.compile(r"^Corner (\w+), parasitics (.+?)(?:, required|$)", re.MULTILINE)
 
 
-def figures(work, pattern):
+def logs(work, *patterns):
+    return [path for pattern in patterns for path in sorted(glob.glob(os.path.join(work, pattern)))]
+
+
+def figures(work, *patterns):
     found = {}
-    for path in sorted(glob.glob(os.path.join(work, pattern))):
+    for path in logs(work, *patterns):
         with open(path) as handle:
             text = handle.read()
         found.update((name, float(value)) for name, value in FIGURE.findall(text))
     return found
 
 
-def parasitics(work, pattern):
+def parasitics(work, *patterns):
     sources = set()
-    for path in sorted(glob.glob(os.path.join(work, pattern))):
+    for path in logs(work, *patterns):
         with open(path) as handle:
             sources.update(source for _, source in PARASITICS.findall(handle.read()))
     return f"parasitics {' and '.join(sorted(sources))}" if sources else ""
@@ -46,7 +50,7 @@ def scan_shift(work):
 
 
 def clocks(work):
-    values = figures(work, "clocks/clock_report_[sf]*.log")
+    values = figures(work, "clocks/clock_report_slow.log", "clocks/clock_report_fast.log")
     parts = []
     for clock in ("core_clk", "axi_clk"):
         corners = [corner for corner in ("slow", "fast") if f"clock_{clock}_{corner}_insertion_max_ns" in values]
@@ -58,7 +62,7 @@ def clocks(work):
                if f"clock_{corner}_axi_minus_core_mean_ns" in values]
     if offsets:
         parts.append(f"axi_clk mean {'/'.join(offsets)} ns from core_clk")
-    source = parasitics(work, "clocks/clock_report_[sf]*.log")
+    source = parasitics(work, "clocks/clock_report_slow.log", "clocks/clock_report_fast.log")
     return "; ".join(parts + ([source] if parts and source else []))
 
 
@@ -68,7 +72,7 @@ def utilization(work):
 
 
 def regfile_ports(work):
-    values = figures(work, "regfile/regfile_ports_[sf]*.log")
+    values = figures(work, "regfile/regfile_ports_slow.log", "regfile/regfile_ports_fast.log")
     parts = []
     for check in ("setup", "hold"):
         slacks = {name: value for name, value in values.items() if name.endswith(f"_{check}_slack_ns")}
@@ -76,7 +80,7 @@ def regfile_ports(work):
             worst = min(slacks, key=slacks.get)
             port = worst[len("regfile_"):-len(f"_{check}_slack_ns")].replace("_", " ")
             parts.append(f"worst {check} {slacks[worst]:+.3f} ns ({port})")
-    source = parasitics(work, "regfile/regfile_ports_[sf]*.log")
+    source = parasitics(work, "regfile/regfile_ports_slow.log", "regfile/regfile_ports_fast.log")
     return "; ".join(parts + ([source] if parts and source else []))
 
 
