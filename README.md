@@ -56,7 +56,7 @@ planted fault that must fail.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on the RTL; in CI; not yet run on the routed design |
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on the RTL (in CI) and on the stitched netlist of run 010's placement, where Icarus takes 16 minutes; not yet run on the routed design |
 | `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on the stitched netlist of run 010's placement (9,845 flip-flops: four chains of 1,391, three of 1,392 and one of 104); not yet run on the routed design |
 | `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | fails on the stock tree of run 006 (insertion 2.704 ns, AXI tree 2.0 ns early); not yet run on the routed design; listed in signoff/pending |
 | `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 53.7% on run 010's global placement; not yet run on the routed design |
@@ -64,13 +64,14 @@ planted fault that must fail.
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
-check runs the kit's cell models in Verilator with its sequential primitives written as always blocks, which
-was built and run in 2 min 40 s on the placed netlist of run 010; `SCAN_SIMULATOR=icarus` runs the original models in four states.
+check runs the kit's cell models in Verilator with their sequential primitives written as always blocks. On the
+placed netlist of run 010 it was built and run in 2 min 40 s. `SCAN_SIMULATOR=icarus` runs the unchanged models
+in four states.
 
 `make own-checks` runs every check on the final views (6_final.odb and 6_final.v) and writes one line per check,
 with its verdict and main figures, to build/checks/own/summary.txt. It fails if any check fails. `make signoff`
-runs the flow to GDS, the sign-off run (into `SIGNOFF_OUT`) and then the own checks with the sign-off run's
-parasitics.
+runs the flow to GDS, the sign-off run (into `SIGNOFF_OUT`) and then the own checks, which read the slow and fast
+SPEF files that the sign-off run leaves in that folder, if there are any.
 
 Icarus 13 cannot read the RTL's unpacked-array parameters and assignment patterns, so the RTL case of the
 four-state check simulates the Yosys elaboration of the same files; its X handling differs slightly from a
