@@ -22,8 +22,7 @@ def main():
     with open(source) as handle:
         text = handle.read()
 
-    # Loads of each net
-    # A load is (kind, instance, pin): a scan input, a buffer input or an assign.
+    # Loads of each net: scan inputs, buffer inputs and assigns
     instances = {}
     loads = {}
     for match in INSTANCE.finditer(text):
@@ -37,8 +36,8 @@ def main():
     for target_net, driver_net in ASSIGN.findall(text):
         loads.setdefault(net_name(driver_net), []).append(("assign", net_name(target_net)))
 
+    # The one scan input that a net reaches through buffers and assigns
     def next_flop(net):
-        """The scan flip-flop that net reaches, through buffers and assigns."""
         found = []
         pending = [net]
         seen = set()
