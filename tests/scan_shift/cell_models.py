@@ -14,10 +14,10 @@ DELAYED = re.compile(r"^(\s*)wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", r
 
 # Sequential primitives
 # Verilator runs the kit's sequential UDPs as blocking code in its active
-# region. Flops behind a longer clock path then race their neighbours, and the
-# routed netlist takes far too long to build. Each one is replaced by the
-# equivalent always block, with non-blocking updates in the flops. Where set and reset are
-# both asserted, set wins, as in ihp_dff_sr_1.
+# region, so flops behind a longer clock path race their neighbours, and this
+# netlist becomes about 500 MB of C++. Each primitive is replaced by the
+# equivalent always block, with non-blocking updates in the flops. Where set
+# and reset are both asserted, set wins, as in ihp_dff_sr_1.
 PRIMITIVE = re.compile(r"^(\s*)(ihp_\w+)\s*\(([^;]*)\);", re.MULTILINE)
 BEHAVIOUR = {
     "ihp_dff_r": ("q v clock d r xcr",
