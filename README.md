@@ -56,16 +56,16 @@ planted fault that must fail.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on the RTL (in CI) and on the stitched netlist of run 010's placement, where Icarus takes 16 minutes; not yet run on the routed design |
-| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on the stitched netlist of run 010's placement (10,177 flip-flops: seven chains of 1,439 and one of 104); not yet run on the routed design |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | fails on the clock-tree database of run 010 (placement parasitics): core_clk insertion 2.732 ns and skew 0.400 ns at slow, 1.470 and 0.368 ns at fast; the axi_clk tree sits 2.131 ns (slow) and 1.131 ns (fast) before the core tree's mean; not yet run on the routed design; listed in signoff/pending |
-| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 56.5% on run 010's placed database after repair (53.7% at global placement); not yet run on the routed design |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | passes on the clock-tree database of run 010 (placement parasitics): worst setup +0.350 ns (lane 0 write), readout read +0.758 ns and loader write +2.415 ns at slow, worst hold +0.196 ns (loader write, fast); not yet run on the routed design |
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on the RTL (in CI) and on the stitched netlist of run 011's placement, where Icarus takes 16 minutes; not yet run on the routed design |
+| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on the stitched netlist of run 011's placement (10,177 flip-flops: seven chains of 1,439 and one of 104); not yet run on the routed design |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | fails on the clock-tree database of run 011 (placement parasitics): core_clk insertion 2.732 ns and skew 0.400 ns at slow, 1.470 and 0.368 ns at fast; the axi_clk tree sits 2.131 ns (slow) and 1.131 ns (fast) before the core tree's mean; not yet run on the routed design; listed in signoff/pending |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 56.5% on run 011's placed database after repair (53.7% at global placement); not yet run on the routed design |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | passes on the clock-tree database of run 011 (placement parasitics): worst setup +0.350 ns (lane 0 write), readout read +0.758 ns and loader write +2.415 ns at slow, worst hold +0.196 ns (loader write, fast); not yet run on the routed design |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
 check runs the kit's cell models in Verilator with their sequential primitives written as always blocks. On the
-placed netlist of run 010 it was built and run in 2 min 27 s. `SCAN_SIMULATOR=icarus` runs the unchanged models
+placed netlist of run 011 it was built and run in 2 min 27 s. `SCAN_SIMULATOR=icarus` runs the unchanged models
 in four states.
 
 `make own-checks` runs every check on the final views (6_final.odb and 6_final.v) and writes one line per check,
