@@ -143,7 +143,7 @@ class CaseWriter:
                 self.record(0x02, (station << 112) | (bin_index << 96) | rt_tables_words[station][bin_index])
         self.set_cut(cut)
         self.set_z_reference(z_reference)
-        self.record(0x07, 0)
+        self.run()
 
     def record(self, kind, payload):
         self.records.append((kind << 120) | payload)
@@ -172,6 +172,9 @@ class CaseWriter:
         for i, (station, tube, drift_time) in enumerate(hits):
             words.append(model.hit_word(station, tube, drift_time, 1 if (last and i == len(hits) - 1) else 0))
         self.words(words)
+
+    def run(self):
+        self.record(0x07, 0)
 
     def wait(self):
         self.record(0x0B, 0)
@@ -387,6 +390,41 @@ RADIUS_LIMIT_BIN = 249
 ZERO_WEIGHT_BINS = range(250, 256)
 
 
+# Track for the sign at the rounding limits of the distance. The slope of 0.765625 selects slope bin 24, whose
+# kcos of 508 rounds an offset of one step (0.625 um) to a distance of 0, and z_ref = 0 leaves the seeds as
+# they are.
+SIDE_SEEDS = (1000, (24 << 16) + (1 << 15), 0)
+SIDE_Z_REFERENCE = 0
+
+# Rounded distance, side (dy below 0) and the z where the search for the tube starts
+SIDE_TUBES = [(0, True, -60000), (0, False, -20000), (512, True, 20000), (512, False, 60000)]
+
+
+def predicted_offset(z, track, z_reference):
+    """Track offset at z and kcos of its local slope, as the residual lane forms them."""
+    offset, slope, curvature = track
+    dz = model.sat(z - z_reference, model.COORD_BITS)
+    half_bend = model.rna(curvature * dz, 19)
+    mid_slope = model.sat(slope + half_bend, model.B_BITS)
+    local_slope = model.sat(mid_slope + half_bend, model.B_BITS)
+    index = min((1 << model.COS_INDEX_BITS) - 1, abs(local_slope) >> 16)
+    return offset + model.rna(mid_slope * dz, 17), model.KCOS_TABLE[index]
+
+
+def tube_at_distance(track, z_reference, distance, below, z_start):
+    """First tube centre from z_start on whose rounded distance to the track is exactly the given one, with the
+    centre on the given side."""
+    for z in range(z_start, z_start + 256):
+        predicted, kcos = predicted_offset(z, track, z_reference)
+        for y in range(predicted // 16 - 128, predicted // 16 + 128):
+            dy = 16 * y - predicted
+            if dy != 0 and (dy < 0) == below and abs(model.rna(dy * kcos, 10)) == distance:
+                check = model.lane(model.Entry(y, z, 0, 1, 1), track, z_reference)
+                assert check.residual == distance and check.sign == (1 if below and distance else 0)
+                return y, z
+    raise RuntimeError(f"no tube at distance {distance} from z = {z_start}")
+
+
 def drift_time_with_weight(rt_words, weight):
     return 4 * next(b for b, word in enumerate(rt_words) if (word >> 24) & 0xFF == weight)
 
@@ -410,11 +448,11 @@ def case_extremes(rng):
     designed = []
     tube = 128
 
-    def place(hits):
+    def place(hits, enabled=1):
         nonlocal tube
         placed = []
         for y, z, drift_time in hits:
-            geometry[0][tube] = geometry_word(y, z)
+            geometry[0][tube] = geometry_word(y, z, enabled)
             placed.append((0, tube, drift_time))
             tube += 1
         return placed
@@ -456,6 +494,15 @@ def case_extremes(rng):
     seeds, z_reference, cut, hits = CONVERSION_ROUNDING
     designed.append((seeds, z_reference, cut, place(hits)))
 
+    # Tube centres at a rounded distance of exactly 0 and 512 um, below and above the track. The sign is 1
+    # only for the one below at 512. The fitted copy takes their products into the first solve, and the copy
+    # on disabled tubes keeps the seed track in every pass, so the readout after it shows the signs.
+    track = model.seeds_to_reference(*SIDE_SEEDS, SIDE_Z_REFERENCE)
+    hits = [tube_at_distance(track, SIDE_Z_REFERENCE, distance, below, z_start) + (60 + 20 * i,)
+            for i, (distance, below, z_start) in enumerate(SIDE_TUBES)]
+    designed.append((SIDE_SEEDS, SIDE_Z_REFERENCE, 200 * 16, place(hits)))
+    side_hits = place(hits, enabled=0)
+
     case = CaseWriter(geometry, rt, 200 * 16, Z_REFERENCE)
 
     # random tracks, tubes and reference planes
@@ -472,6 +519,11 @@ def case_extremes(rng):
         case.set_cut(cut)
         case.set_z_reference(z_reference)
         case.candidate(seeds, hits)
+
+    case.set_z_reference(SIDE_Z_REFERENCE)
+    case.candidate(SIDE_SEEDS, side_hits)
+    case.readout()
+    case.run()
 
     # all weights zero, then radii at the limit
     case.set_cut(200 * 16)
