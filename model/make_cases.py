@@ -495,13 +495,14 @@ def case_extremes(rng):
     designed.append((seeds, z_reference, cut, place(hits)))
 
     # Tube centres at a rounded distance of exactly 0 and 512 um, below and above the track. The sign is 1
-    # only for the one below at 512. The fitted copy takes their products into the first solve, and the copy
-    # on disabled tubes keeps the seed track in every pass, so the readout after it shows the signs.
+    # only for the one below at 512. The fitted copy takes their products into the first solve. The copy on
+    # disabled tubes keeps the seed track in every pass, so the readout after it shows the signs. It holds
+    # each centre twice in a row, because the later passes give even entries to lane 0 and odd ones to lane 1.
     track = model.seeds_to_reference(*SIDE_SEEDS, SIDE_Z_REFERENCE)
     hits = [tube_at_distance(track, SIDE_Z_REFERENCE, distance, below, z_start) + (60 + 20 * i,)
             for i, (distance, below, z_start) in enumerate(SIDE_TUBES)]
     designed.append((SIDE_SEEDS, SIDE_Z_REFERENCE, 200 * 16, place(hits)))
-    side_hits = place(hits, enabled=0)
+    side_hits = place([hit for hit in hits for _ in range(2)], enabled=0)
 
     case = CaseWriter(geometry, rt, 200 * 16, Z_REFERENCE)
 
