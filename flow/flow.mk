@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl fl
   flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_chains.tcl flow/pins.tcl
 DETAIL_INPUTS = flow/post_resize.tcl flow/release_fences.tcl
-LATE_INPUTS = flow/post_cts.tcl flow/sram_antennas.tcl
+LATE_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/sram_antennas.tcl
 
 # content_stamp: sha256 of the files (and earlier stamps), written only on change
 define content_stamp

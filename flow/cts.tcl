@@ -1,0 +1,278 @@
+# Clock tree finishing: fanout, gated branches and SRAMs, the AXI tree
+
+set ::tree_block [ord::get_db_block]
+set ::tree_dbu [$::tree_block getDbUnitsPerMicron]
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc sta_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_nets -of_objects [sta_pin $iterm]]
+    }
+  }
+  return [get_nets [$net getName]]
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::tree_dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::tree_dbu}]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Clock nets from a port: every net reached through buffers and clock gates
+proc clock_nets {port} {
+  set pending [list [[$::tree_block findBTerm $port] getNet]]
+  set nets {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [net_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"} {
+        continue
+      }
+      set output [output_net [$iterm getInst]]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
+
+# Registers and SRAMs below a clock pin
+proc clock_sinks {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"} {
+    return [list $iterm]
+  }
+  set sinks {}
+  set output [output_net [$iterm getInst]]
+  if {$output ne "NULL"} {
+    foreach load [net_loads $output] {
+      lappend sinks {*}[clock_sinks $load]
+    }
+  }
+  return $sinks
+}
+
+proc late_mean {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Fanout
+# The builder's wider segments leave some roots driving 16 leaf buffers, over
+# the kit's fanout limit of 8. Those loads are split into groups of 8 by
+# position, each behind a buffer of its own.
+set split_count 0
+foreach port {clk axi_clk} {
+  foreach net [clock_nets $port] {
+    set loads [net_loads $net]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads [lsort -real -index 1 [lmap iterm $loads { list $iterm {*}[iterm_location $iterm] }]]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / [llength $group]}]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [sta_net $net] \
+        -load_pins [lmap entry $group { sta_pin [lindex $entry 0] }] -location [list $x $y] \
+        -buffer_name clock_split -net_name clock_split
+      incr split_count
+    }
+  }
+}
+puts "Clock fanout: $split_count buffers added to split nets over 8 loads"
+estimate_parasitics -placement
+
+# Gated branches and SRAMs
+# The builder treats the register-file clock gates and the SRAMs as macro
+# sinks and clocks them about 0.3 ns ahead of the register tree, which would
+# take most of the skew target. Each gate and SRAM clock pin gets delay
+# buffers in front of it until the registers behind it sit at the core mean.
+set ::trim_cell sg13g2_buf_4
+set trim_pins {}
+foreach inst [$::tree_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "sg13g2_slgcp_1"} {
+    lappend trim_pins [$inst findITerm CLK]
+  } elseif {[$master isBlock]} {
+    lappend trim_pins [$inst findITerm A_CLK]
+  }
+}
+set core_mean [late_mean [lmap pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  sta::sta_to_db_pin $pin
+}]]
+
+proc trim_round {pins target step} {
+  set added 0
+  foreach iterm $pins {
+    set behind [expr {[llength [clock_sinks $iterm]] ? [late_mean [clock_sinks $iterm]] : $target}]
+    set stages [expr {int(round(($target - $behind) / $step))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell $::trim_cell -load_pins [list [sta_pin $iterm]] \
+        -location [iterm_location $iterm] -buffer_name clock_trim -net_name clock_trim
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  return $added
+}
+
+set trim_count 0
+foreach step {0.15 0.12} {
+  incr trim_count [trim_round $trim_pins $core_mean $step]
+}
+puts [format "Clock trim: %d buffers ahead of %d gate and SRAM clock pins, core mean %.3f ns" \
+  $trim_count [llength $trim_pins] $core_mean]
+
+# AXI tree delay
+# The axi_clk tree reaches only the AXI engine's registers beside the west
+# pins, so it is built far shallower than the core tree. We delay it at its
+# port to the core tree's mean, in two parts. The first copies the core
+# tree's entry: a buffer where the core trunk's first buffers stand, about
+# 1.2 mm east, and one back beside the port, so that the AXI clock crosses
+# the same length of wire as the core clock. Buffer delay alone grows by a
+# third more from the fast to the slow corner than the core tree does, and
+# left the two trees 0.16 ns apart in opposite directions at the two
+# corners. A chain of small buffers then makes up the rest, with its length
+# chosen for the smallest offset over both corners.
+proc mean_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set sums [dict create]
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} {
+      continue
+    }
+    dict for {corner time} [dict get $rising $clock] {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+    incr count
+  }
+  return [dict map {corner sum} $sums { expr {$sum / $count} }]
+}
+
+proc axi_offsets {core_means} {
+  estimate_parasitics -placement
+  set offsets [dict create]
+  dict for {corner time} [mean_arrivals axi_clk] {
+    dict set offsets $corner [expr {$time - [dict get $core_means $corner]}]
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr {abs($value)} }]]
+}
+
+proc report_offsets {label offsets} {
+  set text [lmap {corner value} $offsets { format "%s %+.3f ns" $corner [expr {$value * 1e9}] }]
+  puts "AXI tree $label: [join $text {, }] from the core mean"
+}
+
+set core_means [mean_arrivals core_clk]
+set offsets [axi_offsets $core_means]
+report_offsets "as built" $offsets
+
+# Core trunk entry
+# The port's wire ends where the core tree first branches, past any single
+# buffer at the port.
+set trunk_net [[$::tree_block findBTerm clk] getNet]
+while {[llength [net_loads $trunk_net]] == 1} {
+  set trunk_net [output_net [[lindex [net_loads $trunk_net] 0] getInst]]
+}
+set trunk_x 0.0
+set trunk_y 0.0
+set trunk_loads [net_loads $trunk_net]
+foreach iterm $trunk_loads {
+  lassign [iterm_location $iterm] x y
+  set trunk_x [expr {$trunk_x + $x / [llength $trunk_loads]}]
+  set trunk_y [expr {$trunk_y + $y / [llength $trunk_loads]}]
+}
+set axi_port [[$::tree_block findBTerm axi_clk] getBBox]
+set axi_x [expr {[[$::tree_block getCoreArea] xMin] / double($::tree_dbu) + 10.0}]
+set axi_y [expr {([$axi_port yMin] + [$axi_port yMax]) / 2.0 / $::tree_dbu}]
+set axi_net [get_nets [[[$::tree_block findBTerm axi_clk] getNet] getName]]
+insert_buffer -buffer_cell sg13g2_buf_16 -net $axi_net -location [list $axi_x $axi_y] \
+  -buffer_name axi_clock_return -net_name axi_clock_return
+set trunk_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $axi_net -location [list $trunk_x $trunk_y] \
+  -buffer_name axi_clock_trunk -net_name axi_clock_trunk]
+set offsets [axi_offsets $core_means]
+report_offsets [format "through the trunk at (%.0f, %.0f) um" $trunk_x $trunk_y] $offsets
+
+# Chain
+# The stages go in at the end of the wire back, ahead of the buffer there,
+# so each one adds the same step. The first stage gives the step at each
+# corner, the bulk of the chain follows from it, and single stages are added
+# while they still help.
+set chain_net [get_nets -of_objects [get_pins -of_objects $trunk_buffer -filter "direction == output"]]
+set stage_count 0
+proc add_axi_stages {count} {
+  upvar 1 chain_net chain_net stage_count stage_count axi_x axi_x axi_y axi_y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $chain_net \
+      -location [list [expr {$axi_x + 4.0 * ($stage_count % 8)}] [expr {$axi_y + 4.0 * ($stage_count / 8)}]] \
+      -buffer_name axi_clock_delay -net_name axi_clock_delay
+    incr stage_count
+  }
+}
+if {[tcl::mathfunc::min {*}[dict values $offsets]] < 0} {
+  set before $offsets
+  add_axi_stages 1
+  set offsets [axi_offsets $core_means]
+  set step [dict map {corner value} $offsets { expr {$value - [dict get $before $corner]} }]
+  set best 0
+  for {set count 1} {$count < 40} {incr count} {
+    set predicted [dict map {corner value} $offsets { expr {$value + $count * [dict get $step $corner]} }]
+    set current [dict map {corner value} $offsets { expr {$value + $best * [dict get $step $corner]} }]
+    if {[worst_offset $predicted] < [worst_offset $current]} {
+      set best $count
+    }
+  }
+  if {$best > 0} {
+    add_axi_stages $best
+    set offsets [axi_offsets $core_means]
+  }
+  while {$stage_count < 40} {
+    set predicted [dict map {corner value} $offsets { expr {$value + [dict get $step $corner]} }]
+    if {[worst_offset $predicted] >= [worst_offset $offsets]} {
+      break
+    }
+    add_axi_stages 1
+    set offsets [axi_offsets $core_means]
+  }
+}
+report_offsets "with $stage_count chain stages" $offsets
