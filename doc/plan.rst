@@ -944,20 +944,64 @@ Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and a setup
 uncertainty of 220 ps. Hold is checked at the slow and fast corners with
 50 ps. The port budgets are given in the interface specification.
 
-The core clock enters on the west edge. Its tree runs a trunk along the
-band's center line with branches to the register regions and to each SRAM's
-clock pin. Insertion delay must be at most 2.7 ns and skew at most 0.6 ns at
-every flop and SRAM clock pin, because the chip balances this tree against
-the router's and the merger's. The axi_clk tree must reach its registers
-within 0.3 ns of the core tree's mean insertion delay, since the crossing
-registers would otherwise see setup and hold windows that the chip does not
-expect. The kit's fanout limit of 8 binds the tree, so leaf clusters hold at
-most 8 sinks. Clock gates are sg13g2_slgcp_1 behind one wrapper, with the test
-enable on ``scan_en``.
+Clock gates are sg13g2_slgcp_1 behind one wrapper, with the test enable on
+``scan_en``. The SRAM clock-to-output is 5.3 ns at the slow corner, so nothing
+but wire stands between each macro's output and the register beside it.
+Multiplies of more than about 16-bit operands take two pipeline stages at this
+period.
 
-The SRAM clock-to-output is 5.3 ns at the slow corner, so nothing but wire
-stands between each macro's output and the register beside it. Multiplies
-of more than about 16-bit operands take two pipeline stages at this period.
+Clock tree
+----------
+
+Insertion delay must be at most 2.7 ns and skew at most 0.6 ns at every flop
+and SRAM clock pin, because the chip balances this tree against the router's
+and the merger's. The axi_clk tree must reach its registers within 0.3 ns of
+the core tree's mean insertion delay, since the crossing registers would
+otherwise see setup and hold windows that the chip does not expect. Routing
+replaces the placement estimate of every clock wire, so the tree is built to
+tighter targets and leaves the rest to routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Figure, at every flop and SRAM clock pin
+     - Limit
+     - Target after the clock tree (slow corner)
+   * - Insertion delay
+     - 2.7 ns
+     - 2.4 ns
+   * - Skew, each clock
+     - 0.6 ns
+     - 0.45 ns
+   * - axi_clk mean less core_clk mean, each corner
+     - 0.3 ns either way
+     - 0.15 ns either way
+
+The core clock enters on the west edge at the band's center line and runs
+east along it, in one wire, to the root of the register tree near the middle
+of the band. From there an H-tree branches to leaf clusters, with buffers at
+most 500 um apart on its upper levels. With the tree builder's usual 100 um
+spacing the tree was about 0.7 ns deeper. The kit's fanout limit of 8
+binds every tree net, so a leaf cluster holds at most 8 sinks, and a net that
+the tree builder leaves with more loads is split into groups of 8 by
+position, each behind a buffer of its own.
+
+The six SRAM clock pins and the 32 register-file clock gates hang on a second,
+shallower tree from the same root wire. The tree builder clocks them about
+0.3 ns ahead of the registers, so each of these pins gets buffers in front of
+it until the registers behind the gate, or the SRAM itself, sit at the core
+tree's mean.
+
+The axi_clk tree serves only the AXI engine's registers beside the west pins,
+so as built it arrives more than 1 ns before the core tree. At its port the
+AXI clock therefore first runs out to the core tree's root and back, which
+gives it the same length of wire as the core clock, and then passes a chain
+of small buffers whose length gives the smallest offset over both corners.
+Buffers alone would not do, because buffer delay grows about a third more
+than the core tree's delay from the fast to the slow corner, and a pure
+buffer chain left the two trees 0.16 ns apart in opposite directions at the
+two corners.
 
 Resets
 ======
