@@ -982,10 +982,10 @@ The core clock enters on the west edge at the band's center line and runs
 east along it, in one wire, to the root of the register tree near the middle
 of the band. From there an H-tree branches to leaf clusters, with buffers at
 most 500 um apart on its upper levels. With the tree builder's usual 100 um
-spacing the tree was about 0.7 ns deeper. The kit's fanout limit of 8
-binds every tree net, so a leaf cluster holds at most 8 sinks, and a net that
-the tree builder leaves with more loads is split into groups of 8 by
-position, each behind a buffer of its own.
+spacing the tree was about 0.6 ns deeper. The kit's fanout limit of 8 binds
+every tree net, so a leaf cluster holds at most 8 sinks, and a net that the
+tree builder leaves with more loads is split into groups of 8 by position,
+each behind a buffer of its own.
 
 The six SRAM clock pins and the 32 register-file clock gates hang on a second,
 shallower tree from the same root wire. The tree builder clocks them about
@@ -994,14 +994,15 @@ it until the registers behind the gate, or the SRAM itself, sit at the core
 tree's mean.
 
 The axi_clk tree serves only the AXI engine's registers beside the west pins,
-so as built it arrives more than 1 ns before the core tree. At its port the
-AXI clock therefore first runs out to the core tree's root and back, which
-gives it the same length of wire as the core clock, and then passes a chain
-of small buffers whose length gives the smallest offset over both corners.
+so as built it arrives about 1.3 ns before the core tree at the slow corner.
+At its port the AXI clock therefore first runs out to the core tree's root
+and back, which gives it the same length of wire as the core clock, and then
+passes a chain of small buffers whose length gives the smallest offset over
+both corners.
 Buffers alone would not do, because buffer delay grows about a third more
-than the core tree's delay from the fast to the slow corner, and a pure
-buffer chain left the two trees 0.16 ns apart in opposite directions at the
-two corners.
+than the core tree's delay from the fast to the slow corner. A chain of
+buffers alone left the AXI tree 0.16 ns late at the slow corner and 0.19 ns
+early at the fast one.
 
 Resets
 ======

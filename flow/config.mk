@@ -74,7 +74,7 @@ export IO_PLACER_V = Metal2
 # Clock tree
 # Leaf clusters stay within the fanout limit of 8. Buffers every 500 um on the
 # tree's upper levels, with levels balanced across the clock gates, took the
-# core tree from 2.6 to 2.0 ns at the slow corner. The hook splits the few
+# core tree from 2.7 to 2.1 ns at the slow corner. The hook splits the few
 # nets that this leaves over the fanout limit, balances the gated branches,
 # the SRAMs and the AXI tree, and then repairs timing against the constraints
 # read again with the tree built.
@@ -83,7 +83,12 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_betw
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HYACINTH_CF_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.03
+
+# The flow reads the platform's copy of the cell Liberty (revision 0.1.3), and
+# the project's checks read the kit's (0.1.4), which gives 24 ps less hold
+# slack at the fast corner. Timing one corner at a time took another 30 ps, so
+# hold is repaired to 80 ps.
+export HOLD_SLACK_MARGIN = 0.08
 
 # Routing
 # Diodes at the SRAM pins go in ahead of global routing.

@@ -158,13 +158,13 @@ puts [format "Clock trim: %d buffers ahead of %d gate and SRAM clock pins, core 
 # The axi_clk tree reaches only the AXI engine's registers beside the west
 # pins, so it is built far shallower than the core tree. We delay it at its
 # port to the core tree's mean, in two parts. The first copies the core
-# tree's entry: a buffer where the core trunk's first buffers stand, about
-# 1.2 mm east, and one back beside the port, so that the AXI clock crosses
-# the same length of wire as the core clock. Buffer delay alone grows by a
-# third more from the fast to the slow corner than the core tree does, and
-# left the two trees 0.16 ns apart in opposite directions at the two
-# corners. A chain of small buffers then makes up the rest, with its length
-# chosen for the smallest offset over both corners.
+# tree's entry: a buffer where the core tree first branches, about 0.9 mm
+# east, and one back beside the port, so that the AXI clock crosses the same
+# length of wire as the core clock. Buffer delay alone grows by a third more
+# from the fast to the slow corner than the core tree does, and a chain of
+# buffers alone left the AXI tree 0.16 ns late at the slow corner and
+# 0.19 ns early at the fast one. A chain of small buffers then makes up the
+# rest, with its length chosen for the smallest offset over both corners.
 proc mean_arrivals {clock} {
   sta::worst_slack_cmd max
   set sums [dict create]
