@@ -17,7 +17,7 @@ proc sta_net {net} {
 }
 
 proc iterm_location {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::tree_dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::tree_dbu}]]
 }
