@@ -34,6 +34,15 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 # Synthesis maps against the slow corner, where setup is signed off. Every
 # OpenROAD stage loads both corners, so repair sees slow setup and fast hold.
 export CORNERS = slow fast
+
+# Cell Liberty from the PDK (revision 0.1.4), as the project's timing checks
+# read it. The platform's copy (0.1.3) has older tables. A clock-tree trial on
+# the placement of run 011 read -0.037 ns of setup slack in the flow and
+# -0.341 ns at the slow corner alone with the PDK's Liberty.
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
@@ -84,10 +93,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HYACINTH_CF_SDC = $(SDC_FILE)
 
-# The flow reads the platform's copy of the cell Liberty (revision 0.1.3), and
-# the project's checks read the kit's (0.1.4), which gives 24 ps less hold
-# slack at the fast corner. Timing one corner at a time took another 30 ps, so
-# hold is repaired to 80 ps.
+# Timing one corner at a time, as sign-off does, read about 30 ps less hold
+# slack than the flow's two-corner session, and the platform's older Liberty
+# another 24 ps, so hold is repaired to 80 ps.
 export HOLD_SLACK_MARGIN = 0.08
 
 # Routing
