@@ -24,7 +24,7 @@ and a record of each run.
 | Static IR drop 3% per rail | not measured | |
 | About 34,000 cells as placed | 99,054 cells at the first synthesis (16 entries), 109,136 after the timing retiming, 118,497 instances placed; the planned size is corrected in the specification | 001, 003, 005 |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
-| Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.6% lines and branches; mutants 29/30 and 18/20 | bench, a88f2fa |
+| Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.65% of lines and 99.62% of branches; mutants 29/30 and 18/20 | bench, adc3a36 |
 | Results bit-exact on the netlist | not run yet (gate-level simulation is part of the full sign-off run) | |
 
 ## Running it
@@ -82,8 +82,9 @@ simulation of the source.
 - The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
   cycle, and the kit has no full-adder cell. The synthesized logic is 97,162 cells (103,491 with buffers and
   ties, 9,869 registers) in run 010 at commit d70665d, under the ceiling of 102,000 that the locked limits allow
-  (1.5 times 68,000), since the track converter shares two multipliers over its steps.
-- Mutants: 29 of 30 and 18 of 20 caught at commit a88f2fa. Three survivors remain, each shown by
+  (1.5 times 68,000), since the track converter shares two multipliers over its steps. The frozen RTL of
+  run 012 synthesizes to 94,122 logic cells (100,317 with buffers and ties) and 9,876 registers.
+- Mutants: 29 of 30 and 18 of 20 caught at commit adc3a36. Three survivors remain, each shown by
   reasoning and a targeted test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the
   pivot is read only at steps 9 and 16, which follow those steps in the one-hot step flags) and the AXI write
   data captured outside a write accept (the bridge reads it only on its start edge).
