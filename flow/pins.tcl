@@ -38,8 +38,11 @@ set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_middle $band_top] \
   -pin_names {hit_valid hit_ready hit_data[*]}
 
 # Control, test and clocks
-# AXI4-Lite, scan, resets and the AXI clock share the southern half of the west edge.
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_bottom $band_middle] \
+# AXI4-Lite, scan, resets and the AXI clock share the southern half of the west
+# edge. They stop 2 um short of the clock pin, because the pin placer put two
+# AXI pins on the half tracks beside it, which broke the Metal3 spacing in
+# run 011.
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_bottom [expr {$clock_y - 2.0}]] \
   -pin_names {axi_clk rst_n axi_rst_n scan_en test_mode scan_in[*] scan_out[*] s_axi_*}
 
 # Result link
