@@ -283,6 +283,7 @@ module hyacinth_cf_tb;
   int axi_high_edges = 1000;
   int axi_reset_age = 1000;
   bit core_window = 1'b0;
+  bit core_reset_acted = 1'b0;
   bit axi_window = 1'b0;
   bit core_settled = 1'b0;
   bit axi_settled = 1'b0;
@@ -517,6 +518,11 @@ module hyacinth_cf_tb;
       core_low_edges = 0;
     end
     core_window = (!rst_n && core_low_edges >= 6) || (rst_n && core_high_edges <= 6);
+
+    // Until the first reset has reached the logic, the outputs hold whatever the flops
+    // powered up with, so results are judged only after it.
+    if (!rst_n && core_low_edges >= 6)
+      core_reset_acted = 1'b1;
     core_protocol = rst_n && core_high_edges > 8;
     if (core_high_edges == 12)
       core_settled = 1'b1;
@@ -566,7 +572,7 @@ module hyacinth_cf_tb;
     hit_taken <= hit_valid && hit_ready;
     if (!rst_n)
       link_state = LINK_IDLE;
-    if (res_valid && res_ready && !core_window)
+    if (res_valid && res_ready && core_reset_acted && !core_window)
       track_result_framing();
     if (hit_valid && hit_ready) begin
       hit_words_accepted++;
@@ -584,7 +590,7 @@ module hyacinth_cf_tb;
     end
     if (res_valid && !res_ready)
       result_waits++;
-    if (res_valid && res_ready && !core_window) begin
+    if (res_valid && res_ready && core_reset_acted && !core_window) begin
       compare_result(res_data);
       if (measure_latency)
         track_result_latency();
