@@ -99,3 +99,30 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - not run
      - not run
      - not read
+   * - 010
+     - d70665d
+     - stopped in the setup repair at placement
+     - -7.545 (before repair)
+     - -887.6
+     - not timed
+     - not run
+     - not run
+     - not read
+   * - 011
+     - 41007af
+     - GDS and the whole sign-off run (routed, extracted)
+     - -1.253
+     - -74.06
+     - -0.171
+     - 0
+     - 0 (router), deck: see record
+     - 2.08
+   * - 012
+     - fda6f95, 955313b
+     - placement (+0.015 ns placed) and clock tree; routing unfinished
+     - -0.046 (flow, after the tree)
+     - -0.196
+     - 0.079 (flow)
+     - 0
+     - not run
+     - 2.00
