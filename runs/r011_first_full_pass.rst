@@ -84,14 +84,83 @@ with 5.94 m of wire and 794,496 vias, and the final cell area is
 Sign-off
 --------
 
-SIGNOFF_SUMMARY
+The run used 8 cores (``-j 8``). These checks passed: lock, design, size, bench, coverage, mutants, equiv, structure,
+crossings, placement, macros, grid, routing, antenna, power, ir, lvs,
+corners, parasitics, clocks, sdc, constrained and exceptions. The IR-drop
+check fed the grid at the 585 VDD and 546 VSS crossings of an assumed 100 um
+TopMetal2 grid. The kit's DRC deck was still running after 70 minutes when
+this record was written, so DRC, and the goals, faults and record checks
+that come after it, are not read yet.
+
+Setup, hold and recovery fail, in the functional mode at the slow corner
+most of all::
+
+   fail recovery/func/slow_1p08V_125C: -0.3809 ns, u_core_reset.domain_stage[2] to u_loader/rf_load_select[14]/RESET_B; 16 of 6483 endpoints
+   fail setup/func/slow_1p08V_125C: -1.253 ns, u_rejection/kept_count[4] to u_register_file/g_port[1].g_group[0].select_q[9]; 381 of 20908 endpoints, 74.06 ns in all
+   fail hold/func/slow_1p08V_125C: -0.17058 ns, u_tables/u_rt_1/write_data_q[5] to .../u_macro/A_DIN[5]; 55 endpoints
+   fail hold/func/typ_1p20V_25C: -0.098121 ns, u_tables/u_geometry_2/address_q[6] to .../u_macro/A_ADDR[6]; 50 endpoints
+   fail hold/func/fast_1p32V_m40C: -0.095518 ns, the same pin; 51 endpoints
+
+The setup path runs from the rejection unit's kept count through the
+sequencer's issue logic into the register file's select flops, and ends on a
+nor3_2 that drives 177 fF at a 1.74 ns slew. The recovery path is one of the
+core reset copies, which leaves through the scan bypass gate and then a
+chain of buf_1 fanout buffers with slews up to 1.25 ns. Neither was visible
+to repair, which only ever saw placement parasitics: the flow skips the
+repair at global routing. Electrical misses have the same cause::
+
+   fail slew/func/slow_1p08V_125C: 515 pins over; worst u_tables/u_rt_0/write_data_q[16]/D 2.128 ns (at most 1.5)
+   fail capacitance/func/slow_1p08V_125C: 27 pins over; worst u_tables/u_rt_1/g_macro.u_macro/A_DOUT[30] 104.8 fF (at most 64)
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_lane_0/_4059_/Y 9 (at most 8)
+
+The SRAM outputs carry their antenna diodes, which count as capacitance,
+and the wire to the output register. The hold misses at the SRAM pins come
+from the stock tree, which clocks the macros apart from their registers.
+
+The gate-level runs failed every start from all ones, on the synthesized and
+the final netlist alike::
+
+   [10.90 ns] ERROR: a result was accepted with no candidate ended
+
+From all ones the result slice offers a word before the first core reset has
+reached it, which the specification leaves undefined, and the testbench
+judged it. Commit 93a417a judges results only after the first reset has
+acted. With that testbench, ``signoff run ... --only gatesim`` on the same
+two netlists passed 24 of 24 runs.
+
+The rtl check compared the final netlist with the RTL and failed::
+
+   fail outputs: 1 of 139 outputs differ from the RTL: s_axi_awready
+   fail registers: 1345 of 9949 registers' next states differ from the RTL: u_registers.access_done, ...
+   fail macros: 144 of 1116 macro inputs differ from the RTL: u_tables.u_geometry_2.g_macro.u_macro/A_BM[0], ...
+   note: 406 registers of the RTL have no partner: u_solver.g_multiplier[0].u_multiplier.sum_q[43], ...
+
+Equivalence of the synthesized and final netlists passed, and so did the
+gate-level runs, so the difference lies between the RTL as the check reads
+it and synthesis. Its cause was not found in this run.
 
 Own checks
 ----------
 
-OWN_SUMMARY
+``make own-checks`` read the final database and netlist with the sign-off
+run's slow and fast SPEF files::
+
+   PASS check-reset-x        0 of 600 control samples unknown, 0 macro enables and 0 writes at scan exit
+   PASS check-scan-shift     10177 flip-flops in 8 chains of 1439 1439 1439 1439 1439 1439 1439 104
+   FAIL check-clocks         core_clk insertion 2.671/1.151 ns, skew 0.379/0.167 ns (slow/fast);
+                             axi_clk mean -1.951/-0.852 ns from core_clk
+   PASS check-utilization    60.8% of the core
+   FAIL check-regfile-ports  worst setup -0.086 ns (write lane 0 slow); worst hold +0.033 ns (write loader fast)
+
+The SPEF files leave 630 drivers unannotated, which the checks print. The
+readout port fails by 0.028 ns at slow, and the lane read ports, the
+specification's first known risk, have 2.45 ns or more.
 
 What follows
 ------------
 
-NEXT_STEPS
+The frozen RTL (run 012) places at +0.015 ns and its new clock tree meets
+insertion, skew and AXI balance on its clock-tree database. The next stages
+are its routing, a scripted repair on the routed database with the sign-off
+run's parasitics for the slack and electrical misses, and the PDK's Liberty
+in every stage (commit fb12bcc).

@@ -115,7 +115,7 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - -74.06
      - -0.171
      - 0
-     - 0 (router), deck: see record
+     - 0 (router), deck not read
      - 2.08
    * - 012
      - fda6f95, 955313b

@@ -7,25 +7,30 @@ fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, d
 programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
 control, tables and diagnostics are on AXI4-Lite.
 
-<img src="runs/r005/layout_placed.png" width="560" alt="Placed design of run 005, coloured by unit">
+<img src="runs/r011/layout_routed.png" width="560" alt="Routed design of run 011, coloured by unit">
 
-The block is **not signed off**: it has been taken through placement and the clock tree, not yet through
-routing and the sign-off run, and its timing still misses the clock by about 2.3 ns. The figures below come from the runs named in each row; `runs/runs.rst` holds the table
-and a record of each run.
+The block is **not signed off**. Run 011 took it through routing to GDS and through the whole sign-off run,
+which fails on setup, hold and recovery slack, on slew and capacitance, and on the RTL comparison of the final
+netlist (signoff/pending). The RTL is frozen at commit fda6f95, and its outline is fixed: core
+2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Run 012, the frozen RTL with the new clock tree, was placed
+and given its tree, and was still routing when these figures were taken. Each row names its run and commit;
+`runs/runs.rst` holds the table of runs and a record of each. The figures come from the runs and commits named in each row, and the text is that of the commit that carries it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | placed (ideal clocks, placement parasitics): WNS -2.65 ns, TNS -1192 ns, 1,308 failing endpoints; the placement target of -0.36 ns is missed | 005, 79405b1 |
-| Hold at slow and fast, 50 ps uncertainty | after the clock tree (propagated clocks, placement parasitics): hold WNS -0.153 ns, setup WNS -2.32 ns, TNS -1358 ns | 007, 79405b1 |
-| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the early sign-off run accepts them | 002, 94d3b5d |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | stock tree, placement parasitics: core_clk 2.704 ns (missed by 4 ps) and 0.409 ns skew at slow, 1.446 and 0.338 at fast; the axi_clk tree sits 2.0 ns before the core tree's mean (limit 0.3) | 006, 79405b1 |
-| Starting utilization 54% | 54.0% of the placement-start netlist (107,502 cells, 1.54 mm2, plus the SRAMs); core 2,373.12 x 1,481.76 um, die 2,393.28 x 1,504.44 um; 57% after repair | 005, 79405b1 |
-| Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met, floorplan check passes | 002, 94d3b5d |
-| Static IR drop 3% per rail | not measured | |
-| About 34,000 cells as placed | 99,054 cells at the first synthesis (16 entries), 109,136 after the timing retiming, 118,497 instances placed; the planned size is corrected in the specification | 001, 003, 005 |
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): WNS -1.253 ns, TNS -74.06 ns, 381 endpoints; recovery -0.381 ns. Placed (ideal clocks): -0.006 ns, which meets the placement target of -0.36 ns; the frozen RTL places at +0.015 ns | 011, 41007af; 012, fda6f95 |
+| Hold at slow and fast, 50 ps uncertainty | routed, extracted: -0.171 ns (slow), -0.098 ns (typical), -0.096 ns (fast), all at SRAM address and data pins | 011, 41007af |
+| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 011, 41007af |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns | routed stock tree: core_clk 2.671 ns and 0.379 ns at slow, 1.151 and 0.167 ns at fast, but the axi_clk tree sits 1.951 ns before the core mean (limit 0.3). New tree on its clock-tree database: 2.127 ns, 0.338 ns, AXI -0.067 ns at slow; 1.284, 0.264, -0.079 ns at fast | 011, 41007af; 012, 955313b |
+| Starting utilization 54% | 54.0% of the frozen netlist (99,334 cells, 1.449 mm2, plus 0.361 mm2 of SRAMs); 60.8% routed (run 011) | 012, fda6f95 |
+| Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI | 012, fda6f95 |
+| Static IR drop 3% per rail | within the limit (sign-off ir passes), fed at the crossings of an assumed 100 um TopMetal2 grid | 011, 41007af |
+| Register-file ports (worst routed path at both corners) | lane 0 write -0.086 ns and readout read -0.028 ns at slow; lane reads +2.45 ns or more; every hold passes (worst +0.033 ns) | 011, 41007af |
+| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes; the kit's DRC deck was still running when these figures were taken, so DRC is not read | 011, 41007af |
+| About 34,000 cells as placed | 94,122 logic cells synthesized (100,317 with buffers and ties), 110,751 instances placed; the planned size is corrected in the specification | 012, fda6f95 |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
 | Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.65% of lines and 99.62% of branches; mutants 29/30 and 18/20 | bench, adc3a36 |
-| Results bit-exact on the netlist | not run yet (gate-level simulation is part of the full sign-off run) | |
+| Results bit-exact on the netlist | all twelve runs pass on the synthesized and the final netlist from three random starts and from all ones (24 of 24), with the testbench of commit 93a417a; the sign-off run itself failed every all-ones start on a testbench fault (see runs/r011) | 011, 41007af |
 
 ## Running it
 
@@ -56,11 +61,11 @@ planted fault that must fail.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on the RTL (in CI) and on the stitched netlist of run 011's placement, where Icarus takes 16 minutes; not yet run on the routed design |
-| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on the stitched netlist of run 011's placement (10,177 flip-flops: seven chains of 1,439 and one of 104); not yet run on the routed design |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | fails on the clock-tree database of run 011 (placement parasitics): core_clk insertion 2.732 ns and skew 0.400 ns at slow, 1.470 and 0.368 ns at fast; the axi_clk tree sits 2.131 ns (slow) and 1.131 ns (fast) before the core tree's mean; not yet run on the routed design; listed in signoff/pending |
-| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 56.5% on run 011's placed database after repair (53.7% at global placement); not yet run on the routed design |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | passes on the clock-tree database of run 011 (placement parasitics): worst setup +0.350 ns (lane 0 write), readout read +0.758 ns and loader write +2.415 ns at slow, worst hold +0.196 ns (loader write, fast); not yet run on the routed design |
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on the RTL (in CI) and on run 011's final netlist: 0 of 600 control samples unknown, no SRAM enable or write at scan exit; Icarus takes about 16 minutes |
+| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 011's final netlist (10,177 flip-flops: seven chains of 1,439 and one of 104) |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | fails on run 011's routed database with the sign-off run's SPEF files: core_clk 2.671 ns and 0.379 ns at slow, 1.151 and 0.167 ns at fast pass, but the axi_clk tree sits 1.951 ns (slow) and 0.852 ns (fast) before the core mean (stock tree; listed in signoff/pending). The new tree passes on run 012's clock-tree database (placement parasitics) |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 60.8% on run 011's routed database (56.5% after placement repair) |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | fails on run 011's routed database with the sign-off run's SPEF files: lane 0 write -0.086 ns and readout read -0.028 ns at slow; every hold passes (worst +0.033 ns, loader write, fast); listed in signoff/pending |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
@@ -90,6 +95,14 @@ simulation of the source.
   data captured outside a write accept (the bridge reads it only on its start edge).
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
+- Timing is repaired only with placement parasitics. After routing, run 011 lost 1.25 ns of setup on nets that
+  the estimate saw as short (a nor3_2 driving 177 fF with a 1.74 ns slew), and left 515 slew and 27 capacitance
+  misses. A scripted repair on the routed database with the sign-off run's parasitics is the next stage.
+- Runs 011 and 012 read the platform's copy of the cell Liberty (revision 0.1.3). Commit fb12bcc (and later)
+  reads the PDK's (0.1.4), which the timing checks read; CI has run it through global placement only.
+- The sign-off rtl check of run 011 leaves 1,345 register next states unmatched, with 406 RTL registers that
+  have no partner in the final netlist, while equivalence of the synthesized and final netlists and the gate-level
+  runs pass. Its cause is not yet found.
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
   after mapping than the RTL structure suggests.
 
