@@ -41,3 +41,6 @@ at the core mean. After the hook the flow read setup -0.046 ns (TNS
 -0.196 ns) and hold +0.079 ns. Global routing had no overflow (38.4% of the
 resources). Detailed routing was still running when these figures were
 taken, so the run has no routed or sign-off figures yet.
+
+.. image:: r012/layout_cts.png
+   :width: 700
