@@ -94,8 +94,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HYACINTH_CF_SDC = $(SDC_FILE)
 
 # Timing one corner at a time, as sign-off does, read about 30 ps less hold
-# slack than the flow's two-corner session, and the platform's older Liberty
-# another 24 ps, so hold is repaired to 80 ps.
+# slack than the flow's two-corner session, and runs 011 and 012 lost another
+# 24 ps to the platform's older Liberty, so hold is repaired to 80 ps. The
+# margin stays at 80 ps with the PDK's Liberty until a routed run shows less
+# is enough.
 export HOLD_SLACK_MARGIN = 0.08
 
 # Routing
