@@ -71,6 +71,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # At 0.62 the unfenced units spread thinly over the east of the core, and
 # their control nets crossed it through long buffer chains.
 export PLACE_DENSITY = 0.70
+# Repair to 70% of the slew limit and 80% of the capacitance limit, since the
+# extracted wires of run 011 read up to 18% slower than global routing did.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -14,6 +14,11 @@ read_sdc $::env(HYACINTH_CF_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Slew, capacitance and fanout
+# Long nets that placement buffered on estimated wires come out of the tree
+# step over the slew limit, and routing lengthens them further.
+repair_design_helper
+
 # Setup in the functional mode
 # The flow's constraints leave scan_en and test_mode free, which times the scan
 # enable tree and the reset bypass at the functional period. Setup is repaired
