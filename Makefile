@@ -34,12 +34,13 @@ function:
 
 ci: check-generated function check-reset-x ci-flow
 
-# Flow to GDS, the sign-off run, and the own checks on the final views
+# Flow to GDS, the ECO on the routed design, the sign-off run, and the own
+# checks on the final views
 # The own checks read the sign-off run's parasitics where it left them, and
 # they run even when sign-off fails.
 SIGNOFF_OUT ?= build/signoff/hyacinth_cf
 
-signoff: flow-final
+signoff: flow-eco
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	slow=$$(find $(SIGNOFF_OUT) -name '*.spef*' -path '*slow*' 2>/dev/null | sort | head -n 1); \

@@ -77,6 +77,38 @@ flow-place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 
+# Timing and electrical ECO on the routed database
+# The repair reads sign-off's own extraction of the routed base design, so it
+# sees the slews and slacks that sign-off will judge. Its result is the eco
+# variant, which the sign-off configuration reads.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/eco
+ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
+ECO_INPUTS = flow/eco.tcl
+
+$(FLOW_STAMPS)/eco.sha256: $(FLOW_STAMPS)/late.sha256 flow-force
+	$(call content_stamp,$(FLOW_STAMPS)/late.sha256 $(ECO_INPUTS))
+
+$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(FLOW_RESULTS)/6_final.odb
+	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/hyacinth_cf.toml -D variant=base -j $(FLOW_CORES) \
+	  --only parasitics --out $(ECO_PARASITICS)
+	test -f $@
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef $(FLOW_STAMPS)/eco.sha256
+	rm -f $@
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  ECO_FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	test -f $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+.PHONY: flow-eco
+flow-eco: $(ECO_RESULTS)/6_final.odb
+
 # Setup timing of the placed design at the slow corner, ideal clocks
 flow-place-report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed HYACINTH_CF_MODE=func

@@ -231,11 +231,12 @@ check-utilization-fault:
 # Every check on the final views
 # Each check runs in its own make, so that one miss does not stop the others,
 # and the summary holds one line per check.
-FINAL_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base
+FINAL_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/eco
+SCAN_PLACE_LOG ?= $(CHECKS_ROOT)/build/flow/logs/ihp-sg13g2/hyacinth_cf/base/3_1_place_gp_skip_io.log
 OWN_WORK = $(CHECKS_WORK)/own
 OWN_CHECKS = check-reset-x check-scan-shift check-clocks check-utilization check-regfile-ports
 OWN_SETTINGS = CHECKS_WORK=$(OWN_WORK) NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v \
-  SCAN_LOG=$(subst /results/,/logs/,$(FINAL_RESULTS))/3_1_place_gp_skip_io.log \
+  SCAN_LOG=$(SCAN_PLACE_LOG) \
   CLOCK_DATABASE=$(FINAL_RESULTS)/6_final.odb REGFILE_DATABASE=$(FINAL_RESULTS)/6_final.odb \
   UTILIZATION_DATABASE=$(FINAL_RESULTS)/6_final.odb SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF)
 

@@ -9,10 +9,15 @@ patience = 4
 # coincides with one of clk's.
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The routed design after its timing and electrical ECO. The flow's own
+# routed design is the variant base (-D variant=base).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/hyacinth_cf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/hyacinth_cf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/hyacinth_cf/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/hyacinth_cf/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hyacinth_cf/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -1,0 +1,139 @@
+# Timing and electrical ECO on the routed database
+# The routed design is repaired against the sign-off extraction of its own
+# wires, then only the new and changed cells are legalized and only their nets
+# are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_eco_start.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(HYACINTH_CF_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+
+foreach corner {slow fast} {
+  set spef $::env(ECO_[string toupper $corner]_SPEF)
+  if {![file exists $spef]} {
+    error "No parasitics for the $corner corner at $spef"
+  }
+  read_spef -corner $corner $spef
+}
+
+# Starting point
+proc net_pins {net} {
+  return [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
+}
+
+set block [ord::get_db_block]
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+
+proc report_state {label} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts "ECO $label: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+    TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "ECO $label: hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > /dev/null
+  puts "ECO $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+}
+report_state start
+
+remove_fillers
+global_route -start_incremental
+
+# Electrical repair
+# The margins leave room for the wires that the router gives the new buffers.
+repair_design -slew_margin 20 -cap_margin 10
+
+# Setup in the functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+
+# Hold in both modes
+repair_timing -hold -hold_margin 0.03
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.03
+report_state repaired
+
+# Legalize only what changed
+# Cells that the repair left alone are locked, so the detailed placer moves
+# only new and resized cells.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    if {[dict get $start_cells $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+  }
+  lappend changed $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "ECO: [llength $changed] new or resized cells"
+
+# Reroute changed nets
+# A net is routed again when its pins changed (new, split or merged by a
+# buffer, or a swapped pin) or when it reaches a new or resized cell, whose
+# pins lie elsewhere.
+set rerouted [dict create]
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+    dict set rerouted $name $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $rerouted] nets rerouted"
+global_route -end_incremental
+
+set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt]
+detailed_route {*}$route_args
+
+# Antennas on the new wires
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
