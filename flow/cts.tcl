@@ -166,23 +166,26 @@ puts [format "Clock trim: %d buffers ahead of %d gate and SRAM clock pins, core 
 # 0.19 ns early at the fast one. A chain of small buffers then makes up the
 # rest, with its length chosen for the smallest offset over both corners.
 proc mean_arrivals {clock} {
-  sta::worst_slack_cmd max
-  set sums [dict create]
-  set count 0
-  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $rising $clock]} {
-      continue
-    }
-    dict for {corner time} [dict get $rising $clock] {
-      if {![dict exists $sums $corner]} {
-        dict set sums $corner 0.0
+  set pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+  set means [dict create]
+  foreach scene [sta::scenes] {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      sta::with_output_to_variable report [list report_arrival -scene $scene -digits 6 $pin]
+      foreach {line name early late} [regexp -all -inline -line {^\((\S+) \^\) r (\S+):(\S+)} $report] {
+        if {$name eq $clock && [string is double -strict $early] && [string is double -strict $late]} {
+          set sum [expr {$sum + ($early + $late) / 2.0}]
+          incr count
+        }
       }
-      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
     }
-    incr count
+    if {$count == 0} {
+      error "No rising $clock arrival at any register at $scene"
+    }
+    dict set means $scene [expr {$sum / $count}]
   }
-  return [dict map {corner sum} $sums { expr {$sum / $count} }]
+  return $means
 }
 
 proc axi_offsets {core_means} {
@@ -199,7 +202,7 @@ proc worst_offset {offsets} {
 }
 
 proc report_offsets {label offsets} {
-  set text [lmap {corner value} $offsets { format "%s %+.3f ns" $corner [expr {$value * 1e9}] }]
+  set text [lmap {corner value} $offsets { format "%s %+.3f ns" $corner $value }]
   puts "AXI tree $label: [join $text {, }] from the core mean"
 }
 
