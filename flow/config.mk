@@ -51,6 +51,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 400
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7270
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
 
 # Floorplan
 # The outline, scan flip-flops and tracks are set by the hooks. ABC's buffers
