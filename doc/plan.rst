@@ -1004,6 +1004,28 @@ than the core tree's delay from the fast to the slow corner. A chain of
 buffers alone left the AXI tree 0.16 ns late at the slow corner and 0.19 ns
 early at the fast one.
 
+Timing closure
+--------------
+
+Timing is repaired three times. After placement the resizer fixes slew,
+capacitance and fanout and then setup, on estimated wires. After the clock
+tree the constraints are read again, so that the port budgets count from the
+tree's mean arrival, and slew, setup in ``func`` and hold in both modes are
+repaired. Placement estimates read long nets as shorter than routing makes
+them, so both repairs aim at 70% of the 1.5 ns slew limit and 80% of each
+capacitance limit.
+
+The last repair is an ECO on the routed design. The sign-off extraction of
+the routed wires is read at both corners, and slew, capacitance, setup and
+hold are repaired against it. Only the new and resized cells are then
+legalized, with every other cell locked in place, and only the nets whose pins
+changed are routed again. On run 011 this took the setup slack from -1.25 ns
+to +0.01 ns and the slew misses from 515 to 30 before rerouting.
+
+Note that the repairs may put a buffer on a long SRAM output net. It stands
+between the macro and its output register, which costs about 0.2 ns of the
+2 ns that the register has after the SRAM's 5.3 ns clock-to-output.
+
 Resets
 ======
 

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 # Stage inputs
 FLOW_RTL = $(shell cd $(FLOW_ROOT) && $(PYTHON_EXE) -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-SYNTH_INPUTS = $(DESIGN_JSON) $(FLOW_RTL) flow/config.mk constraints/hyacinth_cf.sdc
+SYNTH_INPUTS = $(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth_registers.tcl constraints/hyacinth_cf.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/regions.tcl \
   flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_chains.tcl flow/pins.tcl
