@@ -124,9 +124,12 @@ set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt]
 detailed_route {*}$route_args
 
 # Antennas on the new wires
+# Each round reroutes the diodes' nets, which on run 011 pushed a few more
+# nets over the limit (63, then 4, then 1). The margin protects nets that are
+# near the limit in the same round.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  repair_antennas -ratio_margin 20
   detailed_route {*}$route_args
   incr rounds
 }
