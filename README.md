@@ -41,7 +41,8 @@ and given its tree, and was still routing when these figures were taken. Each ro
 | `make function` | The testbench's twelve runs, coverage and mutants through `signoff` |
 | `make checks` / `make checks-fault` | The project's own checks, and each of them on its planted fault |
 | `make own-checks` | The own checks on the final views, with a summary |
-| `make signoff` | The flow to GDS, the sign-off run and the own checks |
+| `make signoff` | The flow to GDS, the ECO on the routed design, the sign-off run and the own checks |
+| `make flow-final`, `flow-eco` | The flow to GDS (variant base); the timing and electrical ECO on it against sign-off's extraction (variant eco, which sign-off reads) |
 | `make cases` | Regenerates tests/cases and the RTL tables from the reference model |
 | `make flow-place-gp`, `flow-place`, `flow-place-report` | Synthesis to global placement; resizing with setup repair and detailed placement; the placed timing |
 | `make layout-picture` | A picture of a database coloured by unit |
@@ -115,7 +116,7 @@ simulation of the source.
 | model/ | Bit-exact reference model, the case generator and the RTL table generator |
 | tests/cases/ | Generated test cases; tests/reset_x, tests/scan_shift: benches of the own checks |
 | constraints/ | SDC for the `func` and `shift` modes (one file, mode chosen by a variable) |
-| flow/ | ORFS configuration and hooks: floorplan, macros, pins, power grid, regions, scan, placement repair, clock tree |
+| flow/ | ORFS configuration and hooks: synthesis, floorplan, macros, pins, power grid, regions, scan, placement repair, clock tree, and the ECO on the routed design |
 | scripts/ | Own checks: floorplan rules, clock trees, utilization, register-file ports, layout picture |
 | signoff/ | Sign-off configuration and the locked limits |
 | doc/ | Specification (plan), interface, design review |
