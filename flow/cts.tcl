@@ -105,7 +105,7 @@ foreach port {clk axi_clk} {
       set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / [llength $group]}]
       insert_buffer -buffer_cell sg13g2_buf_16 -net [sta_net $net] \
         -load_pins [lmap entry $group { sta_pin [lindex $entry 0] }] -location [list $x $y] \
-        -buffer_name clock_split -net_name clock_split
+        -buffer_name clock_split -net_name clock_split_net
       incr split_count
     }
   }
@@ -139,7 +139,7 @@ proc trim_round {pins target step} {
     set stages [expr {int(round(($target - $behind) / $step))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_buffer -buffer_cell $::trim_cell -load_pins [list [sta_pin $iterm]] \
-        -location [iterm_location $iterm] -buffer_name clock_trim -net_name clock_trim
+        -location [iterm_location $iterm] -buffer_name clock_trim -net_name clock_trim_net
       incr added
     }
   }
@@ -230,9 +230,9 @@ set axi_x [expr {[[$::tree_block getCoreArea] xMin] / double($::tree_dbu) + 10.0
 set axi_y [expr {([$axi_port yMin] + [$axi_port yMax]) / 2.0 / $::tree_dbu}]
 set axi_net [get_nets [[[$::tree_block findBTerm axi_clk] getNet] getName]]
 insert_buffer -buffer_cell sg13g2_buf_16 -net $axi_net -location [list $axi_x $axi_y] \
-  -buffer_name axi_clock_return -net_name axi_clock_return
+  -buffer_name axi_clock_return -net_name axi_clock_return_net
 set trunk_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net $axi_net -location [list $trunk_x $trunk_y] \
-  -buffer_name axi_clock_trunk -net_name axi_clock_trunk]
+  -buffer_name axi_clock_trunk -net_name axi_clock_trunk_net]
 set offsets [axi_offsets $core_means]
 report_offsets [format "through the trunk at (%.0f, %.0f) um" $trunk_x $trunk_y] $offsets
 
@@ -248,7 +248,7 @@ proc add_axi_stages {count} {
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell sg13g2_buf_2 -net $chain_net \
       -location [list [expr {$axi_x + 4.0 * ($stage_count % 8)}] [expr {$axi_y + 4.0 * ($stage_count / 8)}]] \
-      -buffer_name axi_clock_delay -net_name axi_clock_delay
+      -buffer_name axi_clock_delay -net_name axi_clock_delay_net
     incr stage_count
   }
 }

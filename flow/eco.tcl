@@ -138,5 +138,18 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Nets named as cells
+# The clock tree's split buffers of run 013 share their names with nets, which
+# a Verilog netlist cannot hold, so each such net gets a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$inst getName]_net"
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets renamed"
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
