@@ -88,10 +88,13 @@ ECO_INPUTS = flow/eco.tcl
 $(FLOW_STAMPS)/eco.sha256: $(FLOW_STAMPS)/late.sha256 flow-force
 	$(call content_stamp,$(FLOW_STAMPS)/late.sha256 $(ECO_INPUTS))
 
+# Only the SPEF files are taken from this run. Its verdict on the base design
+# does not stop the ECO, which the full sign-off run then judges.
 $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(FLOW_RESULTS)/6_final.odb
-	cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/hyacinth_cf.toml -D variant=base -j $(FLOW_CORES) \
+	-cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/hyacinth_cf.toml -D variant=base -j $(FLOW_CORES) \
 	  --only parasitics --out $(ECO_PARASITICS)
-	test -f $@
+	test -s $@
+	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef $(FLOW_STAMPS)/eco.sha256
 	rm -f $@
