@@ -39,8 +39,11 @@ Against run 011's stock tree on the same measure (2.732 ns insertion, AXI
 tree 2.131 ns early) the core tree is 0.6 ns shorter and the AXI tree sits
 at the core mean. After the hook the flow read setup -0.046 ns (TNS
 -0.196 ns) and hold +0.079 ns. Global routing had no overflow (38.4% of the
-resources). Detailed routing was still running when these figures were
-taken, so the run has no routed or sign-off figures yet.
+resources). Detailed routing held at 3 or 4 violations from its 8th iteration
+on, all Metal3 spacing between the clk pin and its AXI neighbours
+(s_axi_araddr[12], s_axi_wdata[21]), since this run's floorplan predates the
+pin fix of commit 5b5d373, and the run was stopped in its 26th
+iteration. It has no routed or sign-off figures, and run 013 took its place.
 
 .. image:: r012/layout_cts.png
    :width: 700

@@ -119,10 +119,28 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - 2.08
    * - 012
      - fda6f95, 955313b
-     - placement (+0.015 ns placed) and clock tree; routing unfinished
+     - placement (+0.015 ns placed) and clock tree; detailed routing held at 4 violations at the clock pin and was stopped
      - -0.046 (flow, after the tree)
      - -0.196
      - 0.079 (flow)
      - 0
      - not run
      - 2.00
+   * - 013
+     - 4356d76
+     - GDS and the whole sign-off run (routed, extracted, before the ECO)
+     - -0.519
+     - -12.21
+     - +0.006 (fast)
+     - 0
+     - 0 (router)
+     - 2.05
+   * - 014
+     - 65d8bf3
+     - ECO trial on run 011, stopped at fill (estimated, not extracted)
+     - +0.014 (estimate)
+     - 0.000 (estimate)
+     - +0.031 (estimate)
+     - not read
+     - 0 (router)
+     - not read

@@ -1,0 +1,105 @@
+Run 013: the frozen RTL routed, and the first ECO on a routed design
+===================================================================
+
+Run 013 took commit 4356d76 through the whole flow (``make flow-final
+FLOW_CORES=10``). Its RTL is the frozen RTL of commit fda6f95, and it is the
+first full run with the new clock tree, the AXI pins kept clear of the clock
+pin, the PDK's Liberty in every stage, and repair to 70% of the slew limit
+and 80% of the capacitance limit at placement and again after the tree. The
+ECO stage (``make flow-eco``) then ran on its routed design with
+``flow/eco.tcl`` of commit 7874f9f.
+
+Placement and clock tree
+------------------------
+
+The floorplan hook read the frozen netlist as before::
+
+   Outline: 99336 cells 1449023 um2, 6 SRAMs 361015 um2
+   Outline: core 2316.00 x 1447.74 um, utilization 54.0%
+
+With the tighter margins, ``repair_design`` at placement took 1,512 s (837 s
+in run 011) and inserted 11,921 buffers in 3,512 nets. After the tree the
+hook added 14 more buffers and resized 9 cells for 41 slew and 10
+capacitance misses. The tree itself printed::
+
+   Clock trim: 34 buffers ahead of 38 gate and SRAM clock pins, core mean 1.984 ns
+   AXI tree with 3 chain stages: slow -0.130 ns, fast -0.093 ns from the core mean
+
+The flow's view after the post-tree repair (placement parasitics, test
+controls low) read setup -0.203 ns, TNS -0.430 ns and hold +0.075 ns.
+
+Routing
+-------
+
+Global routing had no overflow and used 39.0% of the resources (Metal2
+59.7%, Metal3 56.6%, Metal4 32.9%, Metal5 26.7%), and it inserted 313 antenna
+diodes in three rounds. Detailed routing went from 31,926 violations to 0 in
+15 iterations. It held at 64 violations for three iterations, nearly all
+Metal2 spacing and shorts at a few spots of the register file where the
+tree's split buffers sit among the entry flops, and the stubborn-tile passes
+cleared them (the 11th iteration took 25 minutes). After 34 more diodes and a reroute the router reported 0 violations
+and 0 antenna violations. The route stage took 2 h 12 min on 10 threads, and
+the whole flow 3 h 34 min. The final report reads 2,050,361 um\ :sup:`2`
+with the macros (61%) in 117,094 instances.
+
+Sign-off of the routed design
+-----------------------------
+
+The whole sign-off run on this design (``signoff run
+signoff/hyacinth_cf.toml -D variant=base -j 6``) gave, against run 011:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (slow corner, extracted)
+     - Run 011
+     - Run 013
+   * - Setup, func
+     - -1.253 ns, 381 endpoints, TNS -74.06 ns
+     - -0.519 ns, 108 endpoints, TNS -12.21 ns
+   * - Recovery
+     - -0.381 ns
+     - met (+0.109 ns)
+   * - Hold, slow, typical and fast
+     - -0.171, -0.098, -0.096 ns
+     - met at every corner
+   * - Slew over 1.5 ns
+     - 515 pins, worst 2.128 ns
+     - 35 pins, worst 1.768 ns
+   * - Capacitance over the limit
+     - 27 pins, worst 104.8 fF
+     - 2 SRAM outputs, worst 66.15 fF
+
+The worst setup path runs from the rejection unit's ``kept_count`` through
+the sequencer's issue logic to a register-file select, through a chain of
+``buf_1`` fanout buffers and a ``nor3_2`` that drives 108 fF with a 1.08 ns
+slew.
+
+The run also showed a fault of the tree script. Its split buffers and their
+nets were both named ``clock_split`` with a number, and in 28 cases a buffer
+and a net got the same name (``clock_split17500``). The Verilog netlist cannot
+hold that, so sign-off's netlist reader stopped, and structure, crossings,
+equiv, rtl, power, IR drop and the final netlist's testbench runs could not
+run. The same names also left 28 nets without parasitics in the extraction.
+The tree script now gives its nets a prefix of their own (commit 7874f9f), and
+the ECO renames any net that shares a cell's name.
+
+ECO on the routed design
+------------------------
+
+The ECO read sign-off's extraction of the base design at both corners. Its
+own first report agreed with sign-off on slew and capacitance, and read setup
+0.2 ns worse, since the 28 unextracted clock nets were timed without wire::
+
+   ECO start: setup -0.714 ns, TNS -58.243 ns
+   ECO start: hold -0.023 ns
+   ECO start: 35 slew, 3 capacitance, 21 fanout violations
+   ECO repaired: setup 0.021 ns, TNS 0.000 ns
+   ECO repaired: hold 0.033 ns
+   ECO repaired: 0 slew, 3 capacitance, 0 fanout violations
+   ECO: 290 new or resized cells
+   ECO: 732 nets rerouted
+
+The three capacitance misses are SRAM outputs, which the repair cannot
+buffer.
