@@ -7,30 +7,30 @@ fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, d
 programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
 control, tables and diagnostics are on AXI4-Lite.
 
-<img src="runs/r011/layout_routed.png" width="560" alt="Routed design of run 011, coloured by unit">
+<img src="runs/r013/layout_routed.png" width="560" alt="Routed design of run 013, coloured by unit">
 
-The block is **not signed off**. Run 011 took it through routing to GDS and through the whole sign-off run,
-which fails on setup, hold and recovery slack, on slew and capacitance, and on the RTL comparison of the final
-netlist (signoff/pending). The RTL is frozen at commit fda6f95, and its outline is fixed: core
-2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Run 012, the frozen RTL with the new clock tree, was placed
-and given its tree, and was still routing when these figures were taken. Each row names its run and commit;
-`runs/runs.rst` holds the table of runs and a record of each. The figures come from the runs and commits named in each row, and the text is that of the commit that carries it.
+The block is **not signed off**. Run 013 took the frozen RTL (commit fda6f95) through routing to GDS and
+through the whole sign-off run at commit 4356d76. Against run 011 it cut the setup miss from -1.253 ns to
+-0.519 ns, met recovery and hold at every corner, and left 35 slew and 2 capacitance misses instead of 515 and
+27. The ECO stage then repaired that design against the sign-off extraction. The outline is fixed at RTL freeze:
+core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run and commit, and
+`runs/runs.rst` holds the table of runs and a record of each. The text is that of the commit that carries it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): WNS -1.253 ns, TNS -74.06 ns, 381 endpoints; recovery -0.381 ns. Placed (ideal clocks): -0.006 ns, which meets the placement target of -0.36 ns; the frozen RTL places at +0.015 ns | 011, 41007af; 012, fda6f95 |
-| Hold at slow and fast, 50 ps uncertainty | routed, extracted: -0.171 ns (slow), -0.098 ns (typical), -0.096 ns (fast), all at SRAM address and data pins | 011, 41007af |
-| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 011, 41007af |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns | routed stock tree: core_clk 2.671 ns and 0.379 ns at slow, 1.151 and 0.167 ns at fast, but the axi_clk tree sits 1.951 ns before the core mean (limit 0.3). New tree on its clock-tree database: 2.127 ns, 0.338 ns, AXI -0.067 ns at slow; 1.284, 0.264, -0.079 ns at fast | 011, 41007af; 012, 955313b |
-| Starting utilization 54% | 54.0% of the frozen netlist (99,334 cells, 1.449 mm2, plus 0.361 mm2 of SRAMs); 60.8% routed (run 011) | 012, fda6f95 |
-| Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI | 012, fda6f95 |
-| Static IR drop 3% per rail | within the limit (sign-off ir passes), fed at the crossings of an assumed 100 um TopMetal2 grid | 011, 41007af |
-| Register-file ports (worst routed path at both corners) | lane 0 write -0.086 ns and readout read -0.028 ns at slow; lane reads +2.45 ns or more; every hold passes (worst +0.033 ns) | 011, 41007af |
-| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes; the kit's DRC deck was still running when these figures were taken, so DRC is not read | 011, 41007af |
-| About 34,000 cells as placed | 94,122 logic cells synthesized (100,317 with buffers and ties), 110,751 instances placed; the planned size is corrected in the specification | 012, fda6f95 |
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): WNS -0.519 ns, TNS -12.21 ns, 108 endpoints, from the rejection unit's kept count through the sequencer's issue logic to register-file selects; recovery met. The ECO's repair against that extraction reads +0.021 ns before rerouting | 013, 4356d76 |
+| Hold at slow and fast, 50 ps uncertainty | routed, extracted: met in both modes at every corner, worst +0.006 ns (func, fast) | 013, 4356d76 |
+| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 013, 4356d76 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | routed: core_clk 1.917 ns and 0.391 ns at slow, 0.817 and 0.171 ns at fast; axi_clk -0.227 ns (slow) and -0.064 ns (fast) from the core mean. 28 split nets of the tree have no extracted parasitics in this run, so their wires are not counted | 013, 4356d76 |
+| Starting utilization 54% | 54.0% of the frozen netlist (99,336 cells, 1.449 mm2, plus 0.361 mm2 of SRAMs); 61.2% routed | 013, 4356d76 |
+| Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI | 013, 4356d76 |
+| Static IR drop 3% per rail | within the limit in run 011 (sign-off ir), fed at the crossings of an assumed 100 um TopMetal2 grid; not read on run 013, whose netlist sign-off could not parse | 011, 41007af |
+| Register-file ports (worst routed path at both corners) | every read port meets setup (readout +0.470 ns, lanes +2.6 ns or more) and hold; the lane write ports miss setup at their clock gates (lane 0 -0.140 ns, lane 1 -0.426 ns, slow); every hold passes (worst +0.084 ns, loader write, fast) | 013, 4356d76 |
+| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; DRC and LVS of run 013: see runs/r013 | 013, 4356d76 |
+| About 34,000 cells as placed | 94,122 logic cells synthesized (100,317 with buffers and ties), 117,094 instances routed; the planned size is corrected in the specification | 012, fda6f95; 013 |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
 | Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.65% of lines and 99.62% of branches; mutants 29/30 and 18/20 | bench, adc3a36 |
-| Results bit-exact on the netlist | all twelve runs pass on the synthesized and the final netlist from three random starts and from all ones (24 of 24), with the testbench of commit 93a417a; the sign-off run itself failed every all-ones start on a testbench fault (see runs/r011) | 011, 41007af |
+| Results bit-exact on the netlist | all twelve runs pass on run 011's synthesized and final netlists (24 of 24), with the testbench of commit 93a417a; run 013's synthesized netlist passes, and its final netlist could not be read (see runs/r013) | 011, 41007af; 013 |
 
 ## Running it
 
