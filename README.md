@@ -64,9 +64,9 @@ planted fault that must fail.
 |---|---|---|---|
 | `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on the RTL (in CI) and on run 011's final netlist: 0 of 600 control samples unknown, no SRAM enable or write at scan exit; Icarus takes about 16 minutes |
 | `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 011's final netlist (10,177 flip-flops: seven chains of 1,439 and one of 104) |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | fails on run 011's routed database with the sign-off run's SPEF files: core_clk 2.671 ns and 0.379 ns at slow, 1.151 and 0.167 ns at fast pass, but the axi_clk tree sits 1.951 ns (slow) and 0.852 ns (fast) before the core mean (stock tree; listed in signoff/pending). The new tree passes on run 012's clock-tree database (placement parasitics) |
-| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 60.8% on run 011's routed database (56.5% after placement repair) |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | fails on run 011's routed database with the sign-off run's SPEF files: lane 0 write -0.086 ns and readout read -0.028 ns at slow; every hold passes (worst +0.033 ns, loader write, fast); listed in signoff/pending |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 013's routed database with the sign-off run's SPEF files: core_clk 1.917 ns and 0.391 ns at slow, 0.817 and 0.171 ns at fast; axi_clk -0.227 ns (slow) and -0.064 ns (fast) from the core mean. 28 split nets of the tree lack parasitics in that extraction (see runs/r013) |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.2% on run 013's routed database |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | fails on run 013's routed database with the sign-off run's SPEF files: lane 0 write -0.140 ns and lane 1 write -0.426 ns at slow, both at an entry's clock gate; every read port and every hold passes (worst +0.084 ns, loader write, fast); listed in signoff/pending |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
@@ -96,14 +96,20 @@ simulation of the source.
   data captured outside a write accept (the bridge reads it only on its start edge).
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
-- Timing is repaired only with placement parasitics. After routing, run 011 lost 1.25 ns of setup on nets that
-  the estimate saw as short (a nor3_2 driving 177 fF with a 1.74 ns slew), and left 515 slew and 27 capacitance
-  misses. A scripted repair on the routed database with the sign-off run's parasitics is the next stage.
-- Runs 011 and 012 read the platform's copy of the cell Liberty (revision 0.1.3). Commit fb12bcc (and later)
-  reads the PDK's (0.1.4), which the timing checks read; CI has run it through global placement only.
-- The sign-off rtl check of run 011 leaves 1,345 register next states unmatched, with 406 RTL registers that
-  have no partner in the final netlist, while equivalence of the synthesized and final netlists and the gate-level
-  runs pass. Its cause is not yet found.
+- Run 013's sign-off figures are those of the routed design before the ECO. The ECO stage is scripted and
+  ran on it, but its repaired design was not yet judged by a whole sign-off run when these figures were taken.
+- The clock tree script of run 013 gave 28 split buffers the names of nets, which left the final netlist
+  unreadable, so sign-off could not run structure, crossings, equiv, rtl, power, IR drop or the final netlist's
+  testbench runs on it. The script is fixed for the next run, and the ECO renames such nets.
+- Two SRAM outputs of run 013 (u_rt_1 A_DOUT[17] and [24]) drive 66 fF against their 64 fF limit, through a
+  long wire to the output register, and the ECO's repair left them as they were.
+- Runs 011 and 012 read the platform's copy of the cell Liberty (revision 0.1.3); run 013 and later read the
+  PDK's (0.1.4).
+- The sign-off rtl check leaves registers that synthesis merged (for example `s_axi_awready` into
+  `s_axi_wready`) and the recoded state of the control registers without a partner, and fails all that they feed.
+  This is listed as a fault of the command in signoff/pending. The gate-level testbench and equiv stand in for it.
+  A synthesis hook now maps the solver's register arrays to named flip-flops, which pairs 183 more RTL
+  registers; it is not yet in a full run.
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
   after mapping than the RTL structure suggests.
 
