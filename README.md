@@ -9,17 +9,19 @@ control, tables and diagnostics are on AXI4-Lite.
 
 <img src="runs/r013/layout_routed.png" width="560" alt="Routed design of run 013, coloured by unit">
 
-The block is **not signed off**. Run 013 took the frozen RTL (commit fda6f95) through routing to GDS and
-through the whole sign-off run at commit 4356d76. Against run 011 it cut the setup miss from -1.253 ns to
--0.519 ns, met recovery and hold at every corner, and left 35 slew and 2 capacitance misses instead of 515 and
-27. The ECO stage then repaired that design against the sign-off extraction. The outline is fixed at RTL freeze:
+The block is **not signed off**. Run 013 took the frozen RTL (commit fda6f95) through routing to GDS at
+commit 4356d76, and the ECO stage (`flow/eco.tcl` of commit 7874f9f) then repaired the routed design against
+the sign-off extraction. On the ECO's design, sign-off meets setup, hold and recovery in both modes at every
+corner (WNS +0.054 ns), and structure, crossings and equivalence pass. It still misses slew on 27 pins and
+capacitance on one SRAM output, and its rtl check is listed as a fault of the command. Some checks had not
+ended when these figures were taken (see runs/r013). The outline is fixed at RTL freeze:
 core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run and commit, and
 `runs/runs.rst` holds the table of runs and a record of each. The text is that of the commit that carries it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): WNS -0.519 ns, TNS -12.21 ns, 108 endpoints, from the rejection unit's kept count through the sequencer's issue logic to register-file selects; recovery met. The ECO's repair against that extraction reads +0.021 ns before rerouting | 013, 4356d76 |
-| Hold at slow and fast, 50 ps uncertainty | routed, extracted: met in both modes at every corner, worst +0.006 ns (func, fast) | 013, 4356d76 |
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off), after the ECO: WNS +0.054 ns, no endpoint misses; recovery met. Before the ECO: -0.519 ns, TNS -12.21 ns, 108 endpoints, from the rejection unit's kept count through the sequencer's issue logic to register-file selects | 013, 4356d76 and 7874f9f |
+| Hold at slow and fast, 50 ps uncertainty | routed, extracted, after the ECO: met in both modes at every corner, worst +0.056 ns (fast); +0.006 ns before the ECO | 013, 4356d76 and 7874f9f |
 | Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 013, 4356d76 |
 | Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | routed: core_clk 1.917 ns and 0.391 ns at slow, 0.817 and 0.171 ns at fast; axi_clk -0.227 ns (slow) and -0.064 ns (fast) from the core mean. 28 split nets of the tree have no extracted parasitics in this run, so their wires are not counted | 013, 4356d76 |
 | Starting utilization 54% | 54.0% of the frozen netlist (99,336 cells, 1.449 mm2, plus 0.361 mm2 of SRAMs); 61.2% routed | 013, 4356d76 |
