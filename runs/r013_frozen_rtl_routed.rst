@@ -103,3 +103,46 @@ own first report agreed with sign-off on slew and capacitance, and read setup
 
 The three capacitance misses are SRAM outputs, which the repair cannot
 buffer.
+
+Routing the 732 changed nets took four iterations from 4,023 violations to 0.
+The rerouted nets broke the antenna rule on 15 nets, and one round with the
+20% margin (15 diodes, four iterations from 365 violations) left none. The
+filler step then placed 353,405 fillers, and 43 nets named as cells were
+renamed. The ECO took 65 minutes on 8 threads, pin access for each routing
+pass being the largest part.
+
+Sign-off of the ECO's design
+----------------------------
+
+The whole sign-off run on the ECO's design (``signoff run
+signoff/hyacinth_cf.toml -j 8 --record``) passed lock, design, size, bench,
+structure, placement, crossings, antenna, coverage, equiv, grid, parasitics,
+corners and macros, and the slack check now passes at every corner in both
+modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (extracted)
+     - Before the ECO
+     - After the ECO
+   * - Setup, func, slow
+     - -0.519 ns, 108 endpoints
+     - +0.054 ns
+   * - Hold, worst corner
+     - +0.006 ns (fast)
+     - +0.056 ns (fast)
+   * - Slew over 1.5 ns, slow
+     - 35 pins, worst 1.768 ns
+     - 27 pins, worst 1.762 ns
+   * - Capacitance over the limit
+     - 2 SRAM outputs, worst 66.15 fF
+     - 1 SRAM output, 66.08 fF
+
+The 27 slew pins sit on four nets, each driven by a buffer that the ECO added
+or by an old driver whose net the ECO's antenna diodes lengthened, for example
+``fanout19021`` to a scan input of ``u_geometry_1``'s ``read_data[36]`` with
+three diodes. The repair saw none of these nets with wires, so a second round
+on the new extraction is the fix. The rtl check again fails as listed in
+signoff/pending.

@@ -144,3 +144,12 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - not read
      - 0 (router)
      - not read
+   * - 013 ECO
+     - 4356d76, 7874f9f
+     - ECO on run 013's routed design, GDS and the whole sign-off run (routed, extracted)
+     - +0.054
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 (router), deck not finished
+     - 2.05
