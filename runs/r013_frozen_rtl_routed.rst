@@ -146,3 +146,16 @@ or by an old driver whose net the ECO's antenna diodes lengthened, for example
 three diodes. The repair saw none of these nets with wires, so a second round
 on the new extraction is the fix. The rtl check again fails as listed in
 signoff/pending.
+
+The run's power check passed on the ECO's design. IR drop, LVS, rtl and the
+kit's DRC deck had not ended when these figures were taken, so they are not
+read for it. On the design before the ECO, LVS passed, and the seven DRC
+parts that ended (back, front, wells, extra1, extra2, extra3, extra5) read no
+violation. The others had not ended.
+
+The own checks on the ECO's design, with that run's SPEF files
+(``make own-checks``), passed reset-x, scan shift (9,868 flip-flops in 8
+chains), clocks (core_clk 1.909 ns and 0.379 ns at slow, axi_clk -0.196 ns
+from the core mean) and utilization (61.2%). The register-file port check
+read -0.009 ns on lane 0's write enable at an entry's clock gate, where
+sign-off's slack check passes. The cause of that difference was not found.

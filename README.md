@@ -23,16 +23,16 @@ core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run 
 | Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off), after the ECO: WNS +0.054 ns, no endpoint misses; recovery met. Before the ECO: -0.519 ns, TNS -12.21 ns, 108 endpoints, from the rejection unit's kept count through the sequencer's issue logic to register-file selects | 013, 4356d76 and 7874f9f |
 | Hold at slow and fast, 50 ps uncertainty | routed, extracted, after the ECO: met in both modes at every corner, worst +0.056 ns (fast); +0.006 ns before the ECO | 013, 4356d76 and 7874f9f |
 | Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 013, 4356d76 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | routed: core_clk 1.917 ns and 0.391 ns at slow, 0.817 and 0.171 ns at fast; axi_clk -0.227 ns (slow) and -0.064 ns (fast) from the core mean. 28 split nets of the tree have no extracted parasitics in this run, so their wires are not counted | 013, 4356d76 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | routed, after the ECO: core_clk 1.909 ns and 0.379 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.196 ns (slow) and -0.044 ns (fast) from the core mean | 013, 4356d76 and 7874f9f |
 | Starting utilization 54% | 54.0% of the frozen netlist (99,336 cells, 1.449 mm2, plus 0.361 mm2 of SRAMs); 61.2% routed | 013, 4356d76 |
 | Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI | 013, 4356d76 |
 | Static IR drop 3% per rail | within the limit in run 011 (sign-off ir), fed at the crossings of an assumed 100 um TopMetal2 grid; not read on run 013, whose netlist sign-off could not parse | 011, 41007af |
-| Register-file ports (worst routed path at both corners) | every read port meets setup (readout +0.470 ns, lanes +2.6 ns or more) and hold; the lane write ports miss setup at their clock gates (lane 0 -0.140 ns, lane 1 -0.426 ns, slow); every hold passes (worst +0.084 ns, loader write, fast) | 013, 4356d76 |
-| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; DRC and LVS of run 013: see runs/r013 | 013, 4356d76 |
+| Register-file ports (worst routed path at both corners) | after the ECO: every read port meets setup (readout +0.487 ns) and hold; lane 0 write -0.009 ns at slow at a clock-gate enable, lane 1 write +0.145 ns; every hold passes (worst +0.097 ns, loader write, fast) | 013, 4356d76 and 7874f9f |
+| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes before the ECO; the kit's DRC deck had not ended on either design when these figures were taken, and its finished parts read no violation | 013, 4356d76 |
 | About 34,000 cells as placed | 94,122 logic cells synthesized (100,317 with buffers and ties), 117,094 instances routed; the planned size is corrected in the specification | 012, fda6f95; 013 |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
 | Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.65% of lines and 99.62% of branches; mutants 29/30 and 18/20 | bench, adc3a36 |
-| Results bit-exact on the netlist | all twelve runs pass on run 011's synthesized and final netlists (24 of 24), with the testbench of commit 93a417a; run 013's synthesized netlist passes, and its final netlist could not be read (see runs/r013) | 011, 41007af; 013 |
+| Results bit-exact on the netlist | all twelve runs pass on run 011's synthesized and final netlists (24 of 24), with the testbench of commit 93a417a; all 24 pass on run 013's synthesized and final netlists after the ECO | 011, 41007af; 013, 7874f9f |
 
 ## Running it
 
@@ -64,11 +64,11 @@ planted fault that must fail.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on the RTL (in CI) and on run 011's final netlist: 0 of 600 control samples unknown, no SRAM enable or write at scan exit; Icarus takes about 16 minutes |
-| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 011's final netlist (10,177 flip-flops: seven chains of 1,439 and one of 104) |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 013's routed database with the sign-off run's SPEF files: core_clk 1.917 ns and 0.391 ns at slow, 0.817 and 0.171 ns at fast; axi_clk -0.227 ns (slow) and -0.064 ns (fast) from the core mean. 28 split nets of the tree lack parasitics in that extraction (see runs/r013) |
-| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.2% on run 013's routed database |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | fails on run 013's routed database with the sign-off run's SPEF files: lane 0 write -0.140 ns and lane 1 write -0.426 ns at slow, both at an entry's clock gate; every read port and every hold passes (worst +0.084 ns, loader write, fast); listed in signoff/pending |
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 013's final netlist after the ECO: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
+| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 013's final netlist after the ECO (9,868 flip-flops: seven chains of 1,394 or 1,395 and one of 104) |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 013's routed database after the ECO, with the sign-off run's SPEF files: core_clk 1.909 ns and 0.379 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.196 ns (slow) and -0.044 ns (fast) from the core mean |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.2% on run 013's routed database after the ECO |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | fails on run 013's routed database after the ECO: lane 0 write -0.009 ns at slow at an entry's clock-gate enable, where sign-off's slack check passes (cause not found); every other port and every hold passes (worst +0.097 ns, loader write, fast); listed in signoff/pending |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
