@@ -76,7 +76,7 @@ check runs the kit's cell models in Verilator with their sequential primitives w
 placed netlist of run 011 it was built and run in 2 min 27 s. `SCAN_SIMULATOR=icarus` runs the unchanged models
 in four states.
 
-`make own-checks` runs every check on the final views (6_final.odb and 6_final.v) and writes one line per check,
+`make own-checks` runs every check on the final views (6_final.odb and 6_final.v of the eco variant, FINAL_RESULTS) and writes one line per check,
 with its verdict and main figures, to build/checks/own/summary.txt. It fails if any check fails. `make signoff`
 runs the flow to GDS, the sign-off run (into `SIGNOFF_OUT`) and then the own checks, which read the slow and fast
 SPEF files that the sign-off run leaves in that folder, if there are any.
