@@ -50,6 +50,45 @@ report_state start
 remove_fillers
 global_route -start_incremental
 
+# SRAM outputs near their limit
+# An SRAM output may drive 64 fF, and the repair cannot buffer a macro's pin
+# (RSZ-0075). Where the extracted load passes 80% of that, the gates on the net
+# and their antenna diodes are moved to the pin, just outside the halo.
+set sram_load_limit 64e-15
+set slow_scene [sta::find_scene slow]
+set dbu [$block getDbUnitsPerMicron]
+set moved [dict create]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {![$pin isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set load [[sta::find_net [$net getName]] capacitance $slow_scene max]
+    if {$load < 0.8 * $sram_load_limit} {
+      continue
+    }
+    set box [$pin getBBox]
+    if {[$box yMin] == [$macro_box yMin]} {
+      set y [expr {[$macro_box yMin] - 24 * $dbu}]
+    } else {
+      set y [expr {[$macro_box yMax] + 20 * $dbu}]
+    }
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {$inst ne $macro} {
+        $inst setLocation [$box xMin] $y
+        dict set moved [$inst getName] $inst
+      }
+    }
+  }
+}
+puts "ECO: [dict size $moved] cells moved to SRAM outputs"
+
 # Electrical repair
 # The margins leave room for the wires that the router gives the new buffers.
 repair_design -slew_margin 20 -cap_margin 10
@@ -66,12 +105,12 @@ report_state repaired
 
 # Legalize only what changed
 # Cells that the repair left alone are locked, so the detailed placer moves
-# only new and resized cells.
+# only new, resized and moved cells.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
+  if {[dict exists $start_cells $name] && ![dict exists $moved $name]} {
     if {[dict get $start_cells $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

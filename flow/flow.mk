@@ -77,40 +77,48 @@ flow-place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 
-# Timing and electrical ECO on the routed database
-# The repair reads sign-off's own extraction of the routed base design, so it
-# sees the slews and slacks that sign-off will judge. Its result is the eco
-# variant, which the sign-off configuration reads.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/eco
-ECO_PARASITICS = $(FLOW_WORK)/eco_parasitics
+# Timing and electrical ECO on the routed database, in two rounds
+# Each round repairs the routed design against sign-off's own extraction of its
+# wires, so it sees the slews and slacks that sign-off will judge. The second
+# round mends the nets that the first round's buffers and diodes lengthened.
+# Its result, the variant eco2, is what the sign-off configuration reads.
 ECO_INPUTS = flow/eco.tcl
+ECO_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/eco2/6_final.odb
 
-$(FLOW_STAMPS)/eco.sha256: $(FLOW_STAMPS)/late.sha256 flow-force
-	$(call content_stamp,$(FLOW_STAMPS)/late.sha256 $(ECO_INPUTS))
+# eco_round: variant, the variant it starts from, the stamp it follows
+# Only the SPEF files are taken from the parasitics run. Its verdict on the
+# starting design does not stop the round, since the full sign-off run judges
+# the last round's design.
+define eco_round
+$(FLOW_STAMPS)/$(1).sha256: $(FLOW_STAMPS)/$(3).sha256 flow-force
+	$$(call content_stamp,$(FLOW_STAMPS)/$(3).sha256 $(ECO_INPUTS))
 
-# Only the SPEF files are taken from this run. Its verdict on the base design
-# does not stop the ECO, which the full sign-off run then judges.
-$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(FLOW_RESULTS)/6_final.odb
-	-cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/hyacinth_cf.toml -D variant=base -j $(FLOW_CORES) \
-	  --only parasitics --out $(ECO_PARASITICS)
-	test -s $@
-	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+$(FLOW_WORK)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef: $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(2)/6_final.odb
+	-cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/hyacinth_cf.toml -D variant=$(2) -j $(FLOW_CORES) \
+	  --only parasitics --out $(FLOW_WORK)/$(1)_parasitics
+	test -s $$@
+	test -s $(FLOW_WORK)/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef $(FLOW_STAMPS)/eco.sha256
-	rm -f $@
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
-	  ECO_FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
-	test -f $@
+$(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(1)/5_route.odb: \
+  $(FLOW_WORK)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef $(FLOW_STAMPS)/$(1).sha256
+	rm -f $$@
+	mkdir -p $$(dir $$@)
+	cp $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(2)/6_final.odb $$(dir $$@)5_eco_start.odb
+	cp $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(2)/6_final.sdc $$(dir $$@)5_eco_start.sdc
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SLOW_SPEF=$(FLOW_WORK)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef \
+	  ECO_FAST_SPEF=$(FLOW_WORK)/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
+	test -f $$@
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
-	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+$(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(1)/6_final.odb: $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(1)/5_route.odb
+	$(ORFS) FLOW_VARIANT=$(1) do-finish do-gds
+endef
+
+$(eval $(call eco_round,eco,base,late))
+$(eval $(call eco_round,eco2,eco,eco))
 
 .PHONY: flow-eco
-flow-eco: $(ECO_RESULTS)/6_final.odb
+flow-eco: $(ECO_FINAL)
 
 # Setup timing of the placed design at the slow corner, ideal clocks
 flow-place-report: $(FLOW_RESULTS)/3_place.odb

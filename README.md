@@ -44,7 +44,7 @@ core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run 
 | `make checks` / `make checks-fault` | The project's own checks, and each of them on its planted fault |
 | `make own-checks` | The own checks on the final views, with a summary |
 | `make signoff` | The flow to GDS, the ECO on the routed design, the sign-off run and the own checks |
-| `make flow-final`, `flow-eco` | The flow to GDS (variant base); the timing and electrical ECO on it against sign-off's extraction (variant eco, which sign-off reads) |
+| `make flow-final`, `flow-eco` | The flow to GDS (variant base); the timing and electrical ECO on it against sign-off's extraction, in two rounds (variants eco and eco2; sign-off reads eco2) |
 | `make cases` | Regenerates tests/cases and the RTL tables from the reference model |
 | `make flow-place-gp`, `flow-place`, `flow-place-report` | Synthesis to global placement; resizing with setup repair and detailed placement; the placed timing |
 | `make layout-picture` | A picture of a database coloured by unit |
@@ -76,7 +76,7 @@ check runs the kit's cell models in Verilator with their sequential primitives w
 placed netlist of run 011 it was built and run in 2 min 27 s. `SCAN_SIMULATOR=icarus` runs the unchanged models
 in four states.
 
-`make own-checks` runs every check on the final views (6_final.odb and 6_final.v of the eco variant, FINAL_RESULTS) and writes one line per check,
+`make own-checks` runs every check on the final views (6_final.odb and 6_final.v of the eco2 variant, FINAL_RESULTS) and writes one line per check,
 with its verdict and main figures, to build/checks/own/summary.txt. It fails if any check fails. `make signoff`
 runs the flow to GDS, the sign-off run (into `SIGNOFF_OUT`) and then the own checks, which read the slow and fast
 SPEF files that the sign-off run leaves in that folder, if there are any.
