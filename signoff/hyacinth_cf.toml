@@ -19,6 +19,22 @@ synth = "build/flow/results/ihp-sg13g2/hyacinth_cf/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/hyacinth_cf/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/hyacinth_cf/$variant/6_final.gds"
 
+# Cell Liberty from the PDK, as in every flow stage
+# The platform's older copy (revision 0.1.3) gives each input pin a single
+# capacitance, where the PDK's gives a range, and times setup up to 0.16 ns
+# more optimistically on run 013's register-file write paths.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
