@@ -174,3 +174,42 @@ POWER_SOURCES = $(FLOW_ROOT)/signoff/hyacinth_cf.power.toml
 power-sources: $(FLOW_RESULTS)/6_final.odb
 	cd $(FLOW_WORK) && POWER_DATABASE=$< TOPMETAL2_PITCH=$(TOPMETAL2_PITCH) POWER_SOURCES=$(POWER_SOURCES) \
 	  openroad -no_splash -exit -threads 1 $(FLOW_ROOT)/scripts/power_sources.tcl
+
+# Hand-off views for chip integration
+# Runs after 'make signoff' and reruns no stage of the flow. The inputs can be
+# pointed at any routed result and its extraction. A missing input fails.
+HANDOFF_RESULTS ?= $(ECO_FINAL:%/6_final.odb=%)
+HANDOFF_SLOW_SPEF ?= $(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef
+HANDOFF_FAST_SPEF ?= $(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef
+HANDOFF_PORT_REPORTS ?= $(abspath $(OWN_WORK))/regfile
+HANDOFF_OUT ?= $(FLOW_ROOT)/build/handoff
+HANDOFF_LOGS = $(FLOW_WORK)/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds v) $(HANDOFF_SLOW_SPEF) $(HANDOFF_FAST_SPEF) \
+  $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log
+HANDOFF_VIEWS = slow fast func shift abstract
+
+.PHONY: handoff
+handoff:
+	@for input in $(HANDOFF_INPUTS); do \
+	  test -s $$input || { echo "No hand-off input at $$input"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_OUT) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_OUT) $(HANDOFF_LOGS)
+	@for view in $(HANDOFF_VIEWS); do \
+	  echo "Writing the $$view view"; \
+	  cd $(FLOW_ROOT) && HANDOFF_VIEW=$$view HANDOFF_RESULTS=$(HANDOFF_RESULTS) HANDOFF_OUT=$(HANDOFF_OUT) \
+	    HANDOFF_SLOW_SPEF=$(HANDOFF_SLOW_SPEF) HANDOFF_FAST_SPEF=$(HANDOFF_FAST_SPEF) \
+	    HANDOFF_SDC=$(FLOW_ROOT)/constraints/hyacinth_cf.sdc \
+	    openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff.tcl \
+	    > $(HANDOFF_LOGS)/$$view.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$$view.log; exit 1; }; \
+	done
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/hyacinth_cf.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_OUT)/hyacinth_cf.v
+	cp $(HANDOFF_SLOW_SPEF) $(HANDOFF_OUT)/hyacinth_cf_slow.spef
+	cp $(HANDOFF_FAST_SPEF) $(HANDOFF_OUT)/hyacinth_cf_fast.spef
+	cp $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log $(HANDOFF_OUT)/
+	@for view in hyacinth_cf.lef hyacinth_cf_slow.lib hyacinth_cf_fast.lib hyacinth_cf_func.sdc hyacinth_cf_shift.sdc; do \
+	  test -s $(HANDOFF_OUT)/$$view || { echo "No $$view was written"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_OUT)
