@@ -61,7 +61,9 @@ proc set_driving_cell {args} {}
 set ::env(HYACINTH_CF_MODE) func
 read_sdc $::env(HANDOFF_SDC)
 
+# Drivers that the extraction misses are timed without wire load.
 read_spef $spef
+report_parasitic_annotation
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
