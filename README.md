@@ -44,6 +44,7 @@ core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run 
 | `make checks` / `make checks-fault` | The project's own checks, and each of them on its planted fault |
 | `make own-checks` | The own checks on the final views, with a summary |
 | `make signoff` | The flow to GDS, the ECO on the routed design, the sign-off run and the own checks |
+| `make handoff` | The views for chip integration, written from the final design and the sign-off run's extraction into build/handoff |
 | `make flow-final`, `flow-eco` | The flow to GDS (variant base); the timing and electrical ECO on it against sign-off's extraction, in two rounds (variants eco and eco2; sign-off reads eco2) |
 | `make cases` | Regenerates tests/cases and the RTL tables from the reference model |
 | `make flow-place-gp`, `flow-place`, `flow-place-report` | Synthesis to global placement; resizing with setup repair and detailed placement; the placed timing |
@@ -54,6 +55,16 @@ with the ihp-sg13g2 platform, Yosys with read_slang, Verilator 5, Icarus Verilog
 PDK in `$PDK_ROOT`. `build/` holds every result and is not part of the repository.
 
 The block is one flat level, so no timing across levels is needed.
+
+`make handoff` runs after `make signoff` and reruns no stage of the flow. It writes the views that chip
+integration reads into build/handoff: the GDS, an abstract LEF, the final netlist, a Liberty timing model and the
+sign-off SPEF for the slow and the fast corner, the func and shift constraints as sign-off reads them at the slow
+corner, and both logs of the register-file port report. Each timing model is written in an openroad session of its
+own with only its corner loaded, because a fast model written beside the slow corner takes the slow clock-to-output.
+The models are written from the func constraints with their driving cells left out, so no arc includes a port
+driver. The arcs hold no derate or clock uncertainty either, and the top applies its own. `HANDOFF_RESULTS`,
+`HANDOFF_SLOW_SPEF`, `HANDOFF_FAST_SPEF` and `HANDOFF_PORT_REPORTS` point the target at another routed result, and
+a missing input fails it.
 
 ## Own checks
 
@@ -124,7 +135,7 @@ simulation of the source.
 | model/ | Bit-exact reference model, the case generator and the RTL table generator |
 | tests/cases/ | Generated test cases; tests/reset_x, tests/scan_shift: benches of the own checks |
 | constraints/ | SDC for the `func` and `shift` modes (one file, mode chosen by a variable) |
-| flow/ | ORFS configuration and hooks: synthesis, floorplan, macros, pins, power grid, regions, scan, placement repair, clock tree, and the ECO on the routed design |
+| flow/ | ORFS configuration and hooks: synthesis, floorplan, macros, pins, power grid, regions, scan, placement repair, clock tree, the ECO on the routed design, and the hand-off views |
 | scripts/ | Own checks: floorplan rules, clock trees, utilization, register-file ports, layout picture |
 | signoff/ | Sign-off configuration and the locked limits |
 | doc/ | Specification (plan), interface, design review |
