@@ -53,10 +53,10 @@ if {$view in {func shift}} {
 }
 
 # Constraints for the timing view
-# write_timing_model counts a port's driving cell into every arc, 0.27 ns on
-# clk at the slow corner, and OpenSTA has no command that removes one (set_drive
-# and set_input_transition leave it in place). set_driving_cell is therefore
-# ignored while the SDC is read. The top times its own drivers into the pins.
+# write_timing_model counts a port's driving cell into every arc (0.27 ns on
+# clk at the slow corner in run 013), and OpenSTA has no command that removes
+# one, since set_drive and set_input_transition leave it in place. We therefore
+# ignore set_driving_cell while the SDC is read. The top times its own drivers.
 proc set_driving_cell {args} {}
 set ::env(HYACINTH_CF_MODE) func
 read_sdc $::env(HANDOFF_SDC)
