@@ -11,6 +11,12 @@ read_sdc $::env(HYACINTH_CF_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
+# Parasitics
+# Placement estimates first, so that the repair estimates the nets it changes
+# (without them it falls back to wire load models, EST-0027, and run 013's
+# second round came out 0.17 ns worse than it saw). The extraction read after
+# them stands for every net that the repair leaves alone.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   set spef $::env(ECO_[string toupper $corner]_SPEF)
   if {![file exists $spef]} {
@@ -95,7 +101,7 @@ repair_design -slew_margin 20 -cap_margin 10
 
 # Setup in the functional mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 # Hold in both modes
 repair_timing -hold -hold_margin 0.03
