@@ -11,12 +11,6 @@ read_sdc $::env(HYACINTH_CF_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
-# Parasitics
-# Placement estimates first, so that the repair estimates the nets it changes
-# (without them it falls back to wire load models, EST-0027, and run 013's
-# second round came out 0.17 ns worse than it saw). The extraction read after
-# them stands for every net that the repair leaves alone.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   set spef $::env(ECO_[string toupper $corner]_SPEF)
   if {![file exists $spef]} {
@@ -100,8 +94,15 @@ puts "ECO: [dict size $moved] cells moved to SRAM outputs"
 repair_design -slew_margin 20 -cap_margin 10
 
 # Setup in the functional mode
+# Sizing and pin swaps come first, since the extraction still holds for their
+# nets. A new buffer's nets have no wires in this session (EST-0027, wire load
+# models), so run 013's second round, which buffered, saw +0.020 ns and came
+# out at -0.151 ns. Buffering is left for what sizing cannot mend.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
 
 # Hold in both modes
 repair_timing -hold -hold_margin 0.03
