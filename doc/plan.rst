@@ -1015,12 +1015,25 @@ repaired. Placement estimates read long nets as shorter than routing makes
 them, so both repairs aim at 70% of the 1.5 ns slew limit and 80% of each
 capacitance limit.
 
-The last repair is an ECO on the routed design. The sign-off extraction of
-the routed wires is read at both corners, and slew, capacitance, setup and
-hold are repaired against it. Only the new and resized cells are then
-legalized, with every other cell locked in place, and only the nets whose pins
-changed are routed again. On run 011 this took the setup slack from -1.25 ns
-to +0.01 ns and the slew misses from 515 to 30 before rerouting.
+The last repair is an ECO on the routed design, in two rounds. Each round
+reads the sign-off extraction of the routed wires at both corners and repairs
+slew, capacitance, setup and hold against it. Only the new, resized and moved
+cells are then legalized, with every other cell locked in place, and only the
+nets whose pins changed are routed again. The second round starts from the
+first one's routing and mends what the first one's buffers and antenna diodes
+lengthened. On run 013 the first round took setup from -0.519 ns to +0.054 ns
+and left 27 slew misses, which the second round cleared.
+
+Setup is repaired by sizing and pin swaps first. Their nets keep the
+extracted wires, so the repair sees what sign-off will see. A buffer that the
+repair adds has no wires in that session, and its path comes out slower than
+the repair believed (0.17 ns on run 013), so buffering is used only where
+sizing leaves a miss.
+
+An SRAM output may drive 64 fF, and the repair cannot buffer a macro pin.
+Where the extracted load of an SRAM output passes 80% of that, the ECO moves
+the gates on the net and their antenna diodes to the pin, just outside the
+halo.
 
 Note that the repairs may put a buffer on a long SRAM output net. It stands
 between the macro and its output register, which costs about 0.2 ns of the
