@@ -90,7 +90,9 @@ ECO on the routed design
 
 The ECO read sign-off's extraction of the base design at both corners. Its
 own first report agreed with sign-off on slew and capacitance, and read setup
-0.2 ns worse, since the 28 unextracted clock nets were timed without wire::
+0.2 ns worse. We first put that down to the 28 unextracted clock nets. The
+second round showed the main cause: sign-off then read the platform's older
+cell Liberty (see below), and the ECO the PDK's::
 
    ECO start: setup -0.714 ns, TNS -58.243 ns
    ECO start: hold -0.023 ns
@@ -158,4 +160,107 @@ The own checks on the ECO's design, with that run's SPEF files
 chains), clocks (core_clk 1.909 ns and 0.379 ns at slow, axi_clk -0.196 ns
 from the core mean) and utilization (61.2%). The register-file port check
 read -0.009 ns on lane 0's write enable at an entry's clock gate, where
-sign-off's slack check passes. The cause of that difference was not found.
+sign-off's slack check passes. The cause is the cell Liberty, as the next section shows.
+
+The cell Liberty of sign-off
+----------------------------
+
+Sign-off read the platform's copy of the cell Liberty (revision 0.1.3), while
+every flow stage and the own checks read the PDK's (0.1.4). The two have
+almost the same delay tables, but 0.1.3 gives each input pin a single
+capacitance, where 0.1.4 gives a range. OpenSTA takes the top of the range for
+late arrivals and the bottom for early ones. On lane 0's write path to
+``g_entry[15].u_result_gate`` the same database, SPEF and constraints read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Liberty
+     - Arrival (ns)
+     - Required (ns)
+     - Slack (ns)
+   * - platform, 0.1.3 (sign-off)
+     - 7.852
+     - 8.001
+     - +0.150
+   * - PDK, 0.1.4 (port report)
+     - 7.998
+     - 7.989
+     - -0.009
+
+No other setting (derates, uncertainty, case analysis, SPEF reading) moved
+that path. With 0.1.4, 25 register-to-register endpoints of the first ECO's
+design missed setup, worst -0.120 ns at ``u_loader/write_data_q[45]``, which
+sign-off had passed at +0.054 ns. signoff/hyacinth_cf.toml now names the PDK's
+Liberty for all three corners, so sign-off and the flow read the same views.
+
+Second ECO round
+----------------
+
+The second round (variant eco2) started from the first round's routed design
+and read sign-off's extraction of it. It also moved the gates and antenna
+diodes of 22 SRAM outputs whose extracted load was above 80% of 64 fF to their
+pins (44 cells). Its start now equalled the PDK-Liberty timing exactly::
+
+   ECO start: setup -0.120 ns, TNS -0.803 ns
+   ECO start: hold 0.025 ns
+   ECO start: 30 slew, 2 capacitance, 1 fanout violations
+   ECO: 44 cells moved to SRAM outputs
+   ECO repaired: setup 0.020 ns, TNS 0.000 ns
+   ECO repaired: hold 0.032 ns
+   ECO repaired: 0 slew, 2 capacitance, 0 fanout violations
+   ECO: 63 new or resized cells
+   ECO: 144 nets rerouted
+
+Routing took seven iterations from 1,438 violations to 0, and one antenna round
+(seven nets) four more. The round took 75 minutes on 8 threads beside two
+other runs.
+
+The whole sign-off run on it (``-j 8 --record``, PDK Liberty) passed
+electrical at every corner, so the slew and SRAM-output misses are gone. Setup
+at slow in func missed on 29 endpoints, by -0.151 ns at worst
+(``u_solver/normal_select[5]`` to ``s_normal[0][45]``) and -1.018 ns in all,
+where the ECO had seen +0.020 ns. Every hold passed (worst +0.034 ns, fast).
+The ECO's log holds the cause::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+With only the SPEF read, a buffer that the repair inserts has nets with no
+wires, so its paths look faster than they route. Placement estimates loaded
+under the SPEF stop ``repair_design`` (EST-0104), and in a trial, setting the resizer's
+parasitics source by hand stopped ``repair_timing`` (RSZ-0074). Sizing and pin swaps
+leave every net's wires as extracted, so the setup repair now sizes and swaps
+first and buffers only what remains (commit 91dcc47). A trial on this design
+reached +0.043 ns by sizing 27 cells and swapping 32 pin pairs.
+
+The own checks on this design, with its sign-off SPEF files, all passed:
+reset-x, scan shift (9,868 flip-flops in 8 chains), clocks (core_clk 1.909 ns
+and 0.377 ns at slow, 0.830 and 0.180 ns at fast, axi_clk -0.194 and -0.041 ns
+from the core mean), utilization (61.2%) and the register-file ports (worst
+setup +0.143 ns, lane 0 write at slow, worst hold +0.084 ns, loader write at
+fast).
+
+Third ECO round
+---------------
+
+The third round (variant eco3, with ``flow/eco.tcl`` of commit 91dcc47)
+started from the second round's design::
+
+   ECO start: setup -0.151 ns, TNS -1.018 ns
+   ECO start: hold 0.034 ns
+   ECO start: 0 slew, 0 capacitance, 0 fanout violations
+   ECO: 2 cells moved to SRAM outputs
+   ECO repaired: setup 0.043 ns, TNS 0.000 ns
+   ECO repaired: hold 0.034 ns
+   ECO repaired: 0 slew, 0 capacitance, 0 fanout violations
+   ECO: 31 new or resized cells
+   ECO: 133 nets rerouted
+
+No buffer was needed. Routing took four iterations from 575 violations to 0,
+with no antenna violation, and the round took about 50 minutes.
+
+The flow as committed runs two rounds (``make flow-eco``, variants eco and
+eco2), both with the current script. Run 013's third round stands in for that
+second round here, since its first two rounds ran with older scripts, so its
+final design cannot be rebuilt bit for bit from one commit.

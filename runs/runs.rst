@@ -146,10 +146,37 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - not read
    * - 013 ECO
      - 4356d76, 7874f9f
-     - ECO on run 013's routed design, GDS and the whole sign-off run (routed, extracted)
-     - +0.054
+     - ECO on run 013's routed design, GDS and the whole sign-off run (routed, extracted; platform Liberty 0.1.3)
+     - +0.054 (-0.120 with the PDK's Liberty)
      - 0
      - +0.056 (fast)
      - 0
      - 0 (router), deck not finished
      - 2.05
+   * - 013 ECO2
+     - 4356d76, fe5ebce
+     - second ECO round, GDS and the whole sign-off run (PDK Liberty from here on)
+     - -0.151
+     - -1.018
+     - +0.034 (fast)
+     - 0
+     - 0 (router), deck: DECK2
+     - 2.05
+   * - 013 ECO3
+     - 4356d76, 91dcc47
+     - third ECO round (sizing and pin swaps), GDS and the whole sign-off run
+     - WNS3
+     - TNS3
+     - HOLD3
+     - 0
+     - 0 (router), deck: DECK3
+     - 2.05
+   * - 015
+     - fe5ebce to 91dcc47 (stage inputs of fe5ebce)
+     - ``make signoff`` from an empty build; detailed routing when these figures were taken
+     - -0.266 (flow, after the tree)
+     - not read
+     - +0.074 (flow)
+     - 0
+     - not read
+     - not read
