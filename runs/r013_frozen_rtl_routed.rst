@@ -264,3 +264,60 @@ The flow as committed runs two rounds (``make flow-eco``, variants eco and
 eco2), both with the current script. Run 013's third round stands in for that
 second round here, since its first two rounds ran with older scripts, so its
 final design cannot be rebuilt bit for bit from one commit.
+
+Sign-off of the third round's design
+------------------------------------
+
+The whole sign-off run on the third round's design (``signoff run
+signoff/hyacinth_cf.toml -D variant=eco3 -j 6 --record``) passed lock, design,
+size, bench, structure, placement, coverage, antenna, crossings, equiv, grid,
+parasitics, electrical, corners, power, exceptions, clocks, constrained, sdc,
+macros, routing, LVS (11 of 11), IR drop and the final netlist's 24 testbench
+runs. Setup at slow in func still missed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (extracted, PDK Liberty)
+     - First round
+     - Second round
+     - Third round
+   * - Setup, func, slow
+     - -0.120 ns, 25 endpoints (own timing session, register to register)
+     - -0.151 ns, 29 endpoints
+     - -0.122 ns, 27 endpoints
+   * - TNS
+     - not read
+     - -1.018 ns
+     - -1.026 ns
+   * - Hold, worst corner
+     - not read
+     - +0.034 ns (fast)
+     - +0.035 ns (fast)
+   * - Slew and capacitance misses
+     - 27 and 1
+     - none
+     - none
+
+The worst paths (from ``so_r013eco3/timing/func/slow_1p08V_125C/setup.rpt``)
+start at a solver multiplier's normalization shift register
+(``g_multiplier[0].u_multiplier/total_shift_q[0]``), which drives its shift
+muxes through five levels of ``buf_1`` and ``buf_2`` fanout buffers, and end
+at the pivot and coefficient registers. Others run from ``normal_select`` to
+``s_normal`` and from the rejection unit's ``kept_count`` to register-file
+selects. Sizing recovered only 29 ps of the 194 ps that the ECO counted,
+because the resized cells' nets lost their extracted wires in the session
+too. The ECO therefore cannot judge its own repair yet, and the slack row in
+signoff/pending gives this figure.
+
+The static IR drop, fed at the 570 VDD and 546 VSS crossings of an assumed
+100 um TopMetal2 grid, is 0.85 mV on VDD (0.07%) and 0.63 mV on VSS (0.05%).
+
+The own checks on the third round's design, with its sign-off SPEF files
+(``make own-checks``), all passed: reset-x (0 of 600 control samples unknown),
+scan shift (9,868 flip-flops in 8 chains), clocks (core_clk 1.909 ns and
+0.377 ns at slow, 0.831 and 0.181 ns at fast, axi_clk -0.197 and -0.045 ns
+from the core mean), utilization (61.2%) and the register-file ports (worst
+setup +0.128 ns on lane 0's write at slow, worst hold +0.097 ns on the
+loader's write at fast).

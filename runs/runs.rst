@@ -165,9 +165,9 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
    * - 013 ECO3
      - 4356d76, 91dcc47
      - third ECO round (sizing and pin swaps), GDS and the whole sign-off run
-     - WNS3
-     - TNS3
-     - HOLD3
+     - -0.122
+     - -1.026
+     - +0.035 (fast)
      - 0
      - 0 (router), deck: DECK3
      - 2.05

@@ -7,32 +7,34 @@ fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, d
 programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
 control, tables and diagnostics are on AXI4-Lite.
 
-<img src="runs/r013/layout_routed.png" width="560" alt="Routed design of run 013, coloured by unit">
+<img src="runs/r013/layout_eco3.png" width="560" alt="Routed design of run 013 after its third ECO round, coloured by unit">
 
 The block is **not signed off**. Run 013 took the frozen RTL (commit fda6f95) through routing to GDS at
-commit 4356d76, and the ECO stage (`flow/eco.tcl` of commit 7874f9f) then repaired the routed design against
-the sign-off extraction. On the ECO's design, sign-off meets setup, hold and recovery in both modes at every
-corner (WNS +0.054 ns), and structure, crossings and equivalence pass. It still misses slew on 27 pins and
-capacitance on one SRAM output, and its rtl check is listed as a fault of the command. Some checks had not
-ended when these figures were taken (see runs/r013). The outline is fixed at RTL freeze:
-core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run and commit, and
-`runs/runs.rst` holds the table of runs and a record of each. The text is that of the commit that carries it.
+commit 4356d76, and three ECO rounds then repaired the routed design against the sign-off extraction (the last
+with `flow/eco.tcl` of commit 91dcc47). Since commit 2061410 sign-off reads the PDK's cell Liberty, as every flow
+stage does. On the third round's design the whole sign-off run passes everything it finished but setup at the
+slow corner in func, which misses by 0.122 ns on 27 endpoints, and the rtl check, which is listed as a fault of
+the command. Slew, capacitance, hold, recovery, LVS, IR drop and the own checks pass. The kit's DRC deck had not
+ended when these figures were taken (see runs/r013). The outline is fixed at RTL freeze: core 2,316.00 x
+1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run and commit, and `runs/runs.rst` holds the table
+of runs and a record of each. The text is that of the commit that carries it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off), after the ECO: WNS +0.054 ns, no endpoint misses; recovery met. Before the ECO: -0.519 ns, TNS -12.21 ns, 108 endpoints, from the rejection unit's kept count through the sequencer's issue logic to register-file selects | 013, 4356d76 and 7874f9f |
-| Hold at slow and fast, 50 ps uncertainty | routed, extracted, after the ECO: met in both modes at every corner, worst +0.056 ns (fast); +0.006 ns before the ECO | 013, 4356d76 and 7874f9f |
-| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 013, 4356d76 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | routed, after the ECO: core_clk 1.909 ns and 0.379 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.196 ns (slow) and -0.044 ns (fast) from the core mean | 013, 4356d76 and 7874f9f |
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off, PDK Liberty), after the third ECO round: WNS -0.122 ns, 27 endpoints, TNS -1.026 ns, in the solver's normalization and the register-file selects behind the rejection unit's kept count; recovery met (+0.488 ns). Shift mode meets setup at every corner | 013, 4356d76 and 91dcc47 |
+| Hold at slow and fast, 50 ps uncertainty | routed, extracted, after the third round: met in both modes at every corner, worst +0.035 ns (fast, func) | 013, 4356d76 and 91dcc47 |
+| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 013, 4356d76 and 91dcc47 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | routed, third ECO round: core_clk 1.909 ns and 0.377 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.197 ns (slow) and -0.045 ns (fast) from the core mean | 013, 4356d76 and 91dcc47 |
 | Starting utilization 54% | 54.0% of the frozen netlist (99,336 cells, 1.449 mm2, plus 0.361 mm2 of SRAMs); 61.2% routed | 013, 4356d76 |
 | Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI | 013, 4356d76 |
-| Static IR drop 3% per rail | within the limit in run 011 (sign-off ir), fed at the crossings of an assumed 100 um TopMetal2 grid; not read on run 013, whose netlist sign-off could not parse | 011, 41007af |
-| Register-file ports (worst routed path at both corners) | after the ECO: every read port meets setup (readout +0.487 ns) and hold; lane 0 write -0.009 ns at slow at a clock-gate enable, lane 1 write +0.145 ns; every hold passes (worst +0.097 ns, loader write, fast) | 013, 4356d76 and 7874f9f |
-| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes before the ECO; the kit's DRC deck had not ended on either design when these figures were taken, and its finished parts read no violation | 013, 4356d76 |
+| Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points), third ECO round: worst 0.85 mV on VDD (0.07%) and 0.63 mV on VSS (0.05%); sign-off ir passes | 013, 4356d76 and 91dcc47 |
+| Register-file ports (worst routed path at both corners) | third ECO round: every port meets setup at slow (reads: lane 0 +2.728, lane 1 +3.064, rejection +3.748, readout +0.491 ns; writes: loader +2.558, lane 0 +0.128, lane 1 +0.142 ns) and hold at both corners (worst +0.097 ns, loader write, fast) | 013, 4356d76 and 91dcc47 |
+| Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes after the second and third rounds; the first round left 27 slew pins and one SRAM output at 66 fF | 013, fe5ebce and 91dcc47 |
+| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes (11 of 11); DRCLINE | 013, 4356d76 and 91dcc47 |
 | About 34,000 cells as placed | 94,122 logic cells synthesized (100,317 with buffers and ties), 117,094 instances routed; the planned size is corrected in the specification | 012, fda6f95; 013 |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
 | Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.65% of lines and 99.62% of branches; mutants 29/30 and 18/20 | bench, adc3a36 |
-| Results bit-exact on the netlist | all twelve runs pass on run 011's synthesized and final netlists (24 of 24), with the testbench of commit 93a417a; all 24 pass on run 013's synthesized and final netlists after the ECO | 011, 41007af; 013, 7874f9f |
+| Results bit-exact on the netlist | all 24 testbench runs pass on run 013's synthesized and final netlists after each ECO round, and equiv passes | 013, 7874f9f to 91dcc47 |
 
 ## Running it
 
@@ -75,11 +77,11 @@ planted fault that must fail.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 013's final netlist after the ECO: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
-| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 013's final netlist after the ECO (9,868 flip-flops: seven chains of 1,394 or 1,395 and one of 104) |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 013's routed database after the ECO, with the sign-off run's SPEF files: core_clk 1.909 ns and 0.379 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.196 ns (slow) and -0.044 ns (fast) from the core mean |
-| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.2% on run 013's routed database after the ECO |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | fails on run 013's routed database after the ECO: lane 0 write -0.009 ns at slow at an entry's clock-gate enable, where sign-off's slack check passes (cause not found); every other port and every hold passes (worst +0.097 ns, loader write, fast); listed in signoff/pending |
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 013's final netlist after the third ECO round: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
+| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 013's final netlist after the third round (9,868 flip-flops: seven chains of 1,394 or 1,395 and one of 104) |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 013's routed database after the third round, with its sign-off SPEF files: core_clk 1.909 ns and 0.377 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.197 ns (slow) and -0.045 ns (fast) from the core mean |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.2% on run 013's routed database after the third round |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | passes on run 013's routed database after the third round: worst setup +0.128 ns (lane 0 write, slow), readout read +0.491 ns, worst hold +0.097 ns (loader write, fast) |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
@@ -109,20 +111,24 @@ simulation of the source.
   data captured outside a write accept (the bridge reads it only on its start edge).
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
-- Run 013's sign-off figures are those of the routed design before the ECO. The ECO stage is scripted and
-  ran on it, but its repaired design was not yet judged by a whole sign-off run when these figures were taken.
-- The clock tree script of run 013 gave 28 split buffers the names of nets, which left the final netlist
-  unreadable, so sign-off could not run structure, crossings, equiv, rtl, power, IR drop or the final netlist's
-  testbench runs on it. The script is fixed for the next run, and the ECO renames such nets.
-- Two SRAM outputs of run 013 (u_rt_1 A_DOUT[17] and [24]) drive 66 fF against their 64 fF limit, through a
-  long wire to the output register, and the ECO's repair left them as they were.
-- Runs 011 and 012 read the platform's copy of the cell Liberty (revision 0.1.3); run 013 and later read the
-  PDK's (0.1.4).
+- Setup at the slow corner misses by 0.122 ns on 27 endpoints after the third ECO round. The ECO's repair
+  saw +0.043 ns: every net that it touches loses its extracted wires in that session (EST-0027), so its paths
+  look about 0.17 ns faster than they route. The worst paths run from the solver multipliers' normalization
+  shift through the pivot and coefficient updates, and from the rejection unit's kept count to register-file
+  selects, each through several fanout buffers that the kit's fanout limit of 8 calls for.
+- Run 013's final design cannot be rebuilt bit for bit from one commit, since its first two ECO rounds ran
+  with older scripts. The committed flow runs two rounds with the current script, and run 015 (`make signoff`
+  from an empty build) had reached detailed routing when these figures were taken.
+- The clock tree script of run 013 gave 28 split buffers the names of nets. The script is fixed for later
+  runs, and the ECO renames such nets, so run 013's final netlist is readable.
+- Sign-off read the platform's copy of the cell Liberty (revision 0.1.3) until commit 2061410. Its input pins
+  have a single capacitance where the PDK's (0.1.4) give a range, and it timed run 013's first ECO round up to
+  0.16 ns more optimistically. Runs 011 and 012 read the platform's copy in the flow too.
 - The sign-off rtl check leaves registers that synthesis merged (for example `s_axi_awready` into
   `s_axi_wready`) and the recoded state of the control registers without a partner, and fails all that they feed.
   This is listed as a fault of the command in signoff/pending. The gate-level testbench and equiv stand in for it.
   A synthesis hook now maps the solver's register arrays to named flip-flops, which pairs 183 more RTL
-  registers; it is not yet in a full run.
+  registers. It is in run 015, which has not reached sign-off.
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
   after mapping than the RTL structure suggests.
 
