@@ -160,7 +160,7 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - -1.018
      - +0.034 (fast)
      - 0
-     - 0 (router), deck: DECK2
+     - 0 (router), deck not finished
      - 2.05
    * - 013 ECO3
      - 4356d76, 91dcc47
@@ -169,7 +169,7 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - -1.026
      - +0.035 (fast)
      - 0
-     - 0 (router), deck: DECK3
+     - 0 (router), deck not finished
      - 2.05
    * - 015
      - fe5ebce to 91dcc47 (stage inputs of fe5ebce)
