@@ -11,13 +11,16 @@ read_sdc $::env(HYACINTH_CF_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
-foreach corner {slow fast} {
-  set spef $::env(ECO_[string toupper $corner]_SPEF)
-  if {![file exists $spef]} {
-    error "No parasitics for the $corner corner at $spef"
+proc read_extraction {} {
+  foreach corner {slow fast} {
+    set spef $::env(ECO_[string toupper $corner]_SPEF)
+    if {![file exists $spef]} {
+      error "No parasitics for the $corner corner at $spef"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
+read_extraction
 
 # Starting point
 proc net_pins {net} {
@@ -94,14 +97,26 @@ puts "ECO: [dict size $moved] cells moved to SRAM outputs"
 repair_design -slew_margin 20 -cap_margin 10
 
 # Setup in the functional mode
-# Sizing and pin swaps come first, since the extraction still holds for their
-# nets. A new buffer's nets have no wires in this session (EST-0027, wire load
-# models), so run 013's second round, which buffered, saw +0.020 ns and came
-# out at -0.151 ns. Buffering is left for what sizing cannot mend.
+# Sizing and pin swaps come first, and buffering is left for what they cannot
+# mend, since a new buffer's nets have no wires in this session (EST-0027).
+# The nets that the repair changes also lose part or all of their extracted
+# capacitance, so run 013's third round saw +0.043 ns where its netlist on the
+# extraction read again showed -0.114 ns (sign-off -0.122 ns). We read the
+# extraction again after each sizing pass and keep the margin for the rerouted
+# nets, which cost up to 0.054 ns more. read_spef then warns (STA-1651) for
+# each swapped pin.
+set setup_margin 0.05
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  read_extraction
+  puts "ECO sizing pass $pass: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns on the extraction"
+  if {[sta::worst_slack_cmd max] >= [sta::time_ui_sta $setup_margin]} {
+    break
+  }
+}
 if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
 # Hold in both modes
