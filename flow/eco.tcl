@@ -99,8 +99,8 @@ repair_design -slew_margin 20 -cap_margin 10
 # Setup in the functional mode
 # Sizing and pin swaps come first, and buffering is left for what they cannot
 # mend, since a new buffer's nets have no wires in this session (EST-0027).
-# The nets that the repair changes also lose part or all of their extracted
-# capacitance, so run 013's third round saw +0.043 ns where its netlist on the
+# A pin swap also takes the extracted capacitance at the swapped pins off both
+# nets, so run 013's third round saw +0.043 ns where its netlist on the
 # extraction read again showed -0.114 ns (sign-off -0.122 ns). We read the
 # extraction again after each sizing pass and keep the margin for the rerouted
 # nets, which cost up to 0.054 ns more. read_spef then warns (STA-1651) for
