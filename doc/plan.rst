@@ -1024,11 +1024,13 @@ first one's routing and mends what the first one's buffers and antenna diodes
 lengthened. On run 013 the first round took setup from -0.519 ns to +0.054 ns
 and left 27 slew misses, which the second round cleared.
 
-Setup is repaired by sizing and pin swaps first. Their nets keep the
-extracted wires, so the repair sees what sign-off will see. A buffer that the
-repair adds has no wires in that session, and its path comes out slower than
-the repair believed (0.17 ns on run 013), so buffering is used only where
-sizing leaves a miss.
+Setup is repaired by sizing and pin swaps first, and buffering is used only
+where they leave a miss. A buffer that the repair adds has no wires in that
+session, so its path comes out slower than the repair believed (0.17 ns on
+run 013's second round). A pin swap takes the extracted capacitance at the
+swapped pins off both nets, so the ECO reads the extraction again after each
+sizing pass and repairs on from that view, up to three passes. The 0.05 ns
+margin covers the rerouted nets, which cost up to 0.054 ns more on run 013.
 
 An SRAM output may drive 64 fF, and the repair cannot buffer a macro pin.
 Where the extracted load of an SRAM output passes 80% of that, the ECO moves

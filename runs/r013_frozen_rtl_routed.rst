@@ -227,12 +227,15 @@ The ECO's log holds the cause::
    [WARNING EST-0027] no estimated parasitics. Using wire load models.
 
 With only the SPEF read, a buffer that the repair inserts has nets with no
-wires, so its paths look faster than they route. Placement estimates loaded
+wires, so its paths look faster than they route. We took the warning for the
+whole cause at first. Placement estimates loaded
 under the SPEF stop ``repair_design`` (EST-0104), and in a trial, setting the resizer's
-parasitics source by hand stopped ``repair_timing`` (RSZ-0074). Sizing and pin swaps
-leave every net's wires as extracted, so the setup repair now sizes and swaps
-first and buffers only what remains (commit 91dcc47). A trial on this design
-reached +0.043 ns by sizing 27 cells and swapping 32 pin pairs.
+parasitics source by hand stopped ``repair_timing`` (RSZ-0074). We expected sizing and
+pin swaps to leave every net's wires as extracted, so the setup repair now
+sizes and swaps first and buffers only what remains (commit 91dcc47). A trial
+on this design reached +0.043 ns in its own view by sizing 27 cells and
+swapping 32 pin pairs. The next section shows that the swaps broke that
+expectation.
 
 The own checks on this design, with its sign-off SPEF files, all passed:
 reset-x, scan shift (9,868 flip-flops in 8 chains), clocks (core_clk 1.909 ns
@@ -306,10 +309,46 @@ start at a solver multiplier's normalization shift register
 muxes through five levels of ``buf_1`` and ``buf_2`` fanout buffers, and end
 at the pivot and coefficient registers. Others run from ``normal_select`` to
 ``s_normal`` and from the rejection unit's ``kept_count`` to register-file
-selects. Sizing recovered only 29 ps of the 194 ps that the ECO counted,
-because the resized cells' nets lost their extracted wires in the session
-too. The ECO therefore cannot judge its own repair yet, and the slack row in
-signoff/pending gives this figure.
+selects. Sizing recovered only 29 ps of the 194 ps that the ECO counted.
+
+A trial that repeated the third round's repair exactly on the second round's
+database found the cause. The 67 nets on the 29 resized cells kept their
+extracted wire capacitance in the session. The 32 pin swaps did not: after the
+repair, 61 drivers (the swapped cells' pins) were only partly annotated, and
+26 of the 133 changed nets had no wire capacitance left. Over the 133 nets the
+session held 3,957 fF, the extraction read again 4,159 fF and the routed
+design 4,249 fF. The same netlist read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - View of the repaired netlist
+     - Worst setup (ns)
+     - s_normal[0][45]
+     - pivot[2]
+   * - ECO session after the repair
+     - +0.044
+     - +0.044
+     - +0.073
+   * - second round's extraction read again
+     - -0.114
+     - -0.114
+     - -0.022
+   * - third round's sign-off extraction
+     - -0.122
+     - -0.122
+     - -0.076
+
+So EST-0027 was only a warning here, and about two thirds of the error goes
+away when the extraction is read again. The rest comes from the rerouted nets,
+which gained 1 to 4 fF each (0.054 ns on pivot[2]'s path). The ECO now reads
+the extraction again after each sizing pass and repairs on from there (commit
+901e251). On the second round's database the passes read -0.114, +0.018 and
++0.041 ns on the extraction read again, with hold unchanged at +0.034 ns and
+no electrical miss, in 16 minutes on 2 threads up to the repaired report. This
+repair has not yet been routed, and the slack row in signoff/pending gives the
+third round's figure.
 
 The static IR drop, fed at the 570 VDD and 546 VSS crossings of an assumed
 100 um TopMetal2 grid, is 0.85 mV on VDD (0.07%) and 0.63 mV on VSS (0.05%).

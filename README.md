@@ -112,8 +112,10 @@ simulation of the source.
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
 - Setup at the slow corner misses by 0.122 ns on 27 endpoints after the third ECO round. The ECO's repair
-  saw +0.043 ns: every net that it touches loses its extracted wires in that session (EST-0027), so its paths
-  look about 0.17 ns faster than they route. The worst paths run from the solver multipliers' normalization
+  saw +0.043 ns: each pin swap took the extracted capacitance at the swapped pins off both nets in that session,
+  so the repaired paths looked about 0.16 ns faster than they route. The ECO now reads the extraction again after
+  each sizing pass (commit 901e251); on the second round's design three passes reach +0.041 ns on the extraction
+  read again, before rerouting, which has not yet run. The worst paths run from the solver multipliers' normalization
   shift through the pivot and coefficient updates, and from the rejection unit's kept count to register-file
   selects, each through several fanout buffers that the kit's fanout limit of 8 calls for.
 - Run 013's final design cannot be rebuilt bit for bit from one commit, since its first two ECO rounds ran
