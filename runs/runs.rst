@@ -173,10 +173,10 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - 2.05
    * - 015
      - fe5ebce to 91dcc47 (stage inputs of fe5ebce)
-     - ``make signoff`` from an empty build; detailed routing when these figures were taken
+     - ``make signoff`` from an empty build; detailed routing ended (3 h 15 min on 8 threads beside other runs), final report running and the ECO not started when these figures were taken
      - -0.266 (flow, after the tree)
      - not read
      - +0.074 (flow)
      - 0
-     - not read
+     - 0 (router), 0 antenna
      - not read

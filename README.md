@@ -120,7 +120,7 @@ simulation of the source.
   selects, each through several fanout buffers that the kit's fanout limit of 8 calls for.
 - Run 013's final design cannot be rebuilt bit for bit from one commit, since its first two ECO rounds ran
   with older scripts. The committed flow runs two rounds with the current script, and run 015 (`make signoff`
-  from an empty build) had reached detailed routing when these figures were taken.
+  from an empty build) had routed with no violation but not yet started its ECO when these figures were taken.
 - The clock tree script of run 013 gave 28 split buffers the names of nets. The script is fixed for later
   runs, and the ECO renames such nets, so run 013's final netlist is readable.
 - Sign-off read the platform's copy of the cell Liberty (revision 0.1.3) until commit 2061410. Its input pins
