@@ -30,7 +30,7 @@ of runs and a record of each. The text is that of the commit that carries it.
 | Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points), third ECO round: worst 0.85 mV on VDD (0.07%) and 0.63 mV on VSS (0.05%); sign-off ir passes | 013, 4356d76 and 91dcc47 |
 | Register-file ports (worst routed path at both corners) | third ECO round: every port meets setup at slow (reads: lane 0 +2.728, lane 1 +3.064, rejection +3.748, readout +0.491 ns; writes: loader +2.558, lane 0 +0.128, lane 1 +0.142 ns) and hold at both corners (worst +0.097 ns, loader write, fast) | 013, 4356d76 and 91dcc47 |
 | Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes after the second and third rounds; the first round left 27 slew pins and one SRAM output at 66 fF | 013, fe5ebce and 91dcc47 |
-| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes (11 of 11); the kit's DRC deck had not ended on the third round's design when these figures were taken (parts extra0, extra3 and extra4 running); the parts that ended there (back, front, wells, extra1, extra2, extra5), and extra3 on the second round's design, hold no violation item in their result files | 013, 4356d76 and 91dcc47 |
+| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes (11 of 11); the kit's DRC deck had not ended on the third round's design when these figures were taken (parts extra0 and extra4 running for two hours); the seven parts that ended there (back, front, wells, extra1, extra2, extra3, extra5) hold no violation item in their result files | 013, 4356d76 and 91dcc47 |
 | About 34,000 cells as placed | 94,122 logic cells synthesized (100,317 with buffers and ties), 117,094 instances routed; the planned size is corrected in the specification | 012, fda6f95; 013 |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
 | Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.65% of lines and 99.62% of branches; mutants 29/30 and 18/20 | bench, adc3a36 |
