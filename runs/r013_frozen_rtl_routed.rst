@@ -365,7 +365,6 @@ The kit's DRC deck had not ended on the third round's design when these
 figures were taken. Seven of its parts (back, front, wells, extra1, extra2,
 extra3 and extra5) had ended there, and on the second round's design, each
 with no violation item in its result file. Parts extra0 and extra4 had run
-for two hours. The parts
-extra0 and extra4 ran for more than two and a half hours on the second
-round's design beside the other runs without ending, and that run was
-stopped to give the third round's deck the cores.
+for two hours on the third round's design. On the second round's design they
+ran for more than two and a half hours beside the other runs without ending,
+and that run was stopped to give the third round's deck the cores.
