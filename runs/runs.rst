@@ -172,7 +172,7 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - 0 (router), deck not finished
      - 2.05
    * - 015
-     - fe5ebce to 91dcc47 (stage inputs of fe5ebce)
+     - fe5ebce; worktree moved to d312015 before the ECO (no stage input before the ECO changed)
      - ``make signoff`` from an empty build; detailed routing ended (3 h 15 min on 8 threads beside other runs), final report running and the ECO not started when these figures were taken
      - -0.266 (flow, after the tree)
      - not read
