@@ -41,6 +41,13 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The kit's extra DRC rules run flat on one thread. On run 013's final GDS two
+# of their parts (front-end and latch-up) had not ended after two and a half
+# hours, so a whole run leaves them out, as a release over 10,000 cells does.
+# They are run on their own, and the README gives their state.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hyacinth_cf.sdc"]
