@@ -1015,14 +1015,16 @@ repaired. Placement estimates read long nets as shorter than routing makes
 them, so both repairs aim at 70% of the 1.5 ns slew limit and 80% of each
 capacitance limit.
 
-The last repair is an ECO on the routed design, in two rounds. Each round
+The last repair is an ECO on the routed design, in five rounds. Each round
 reads the sign-off extraction of the routed wires at both corners and repairs
 slew, capacitance, setup and hold against it. Only the new, resized and moved
 cells are then legalized, with every other cell locked in place, and only the
-nets whose pins changed are routed again. The second round starts from the
-first one's routing and mends what the first one's buffers and antenna diodes
-lengthened. On run 013 the first round took setup from -0.519 ns to +0.054 ns
-and left 27 slew misses, which the second round cleared.
+nets whose pins changed are routed again. Each round starts from the one
+before and mends what that one's buffers, antenna diodes and rerouted nets
+cost once they were routed. On run 013 the first round took setup from
+-0.519 ns to +0.054 ns (platform Liberty) and left 27 slew misses, which the
+second round cleared. Rounds three to five only resized cells and swapped
+pins, and took setup from -0.151 ns to -0.122, -0.025 and then a pass.
 
 Setup is repaired by sizing and pin swaps first, and buffering is used only
 where they leave a miss. A buffer that the repair adds has no wires in that

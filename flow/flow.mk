@@ -77,13 +77,15 @@ flow-place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 
-# Timing and electrical ECO on the routed database, in two rounds
+# Timing and electrical ECO on the routed database, in five rounds
 # Each round repairs the routed design against sign-off's own extraction of its
-# wires, so it sees the slews and slacks that sign-off will judge. The second
-# round mends the nets that the first round's buffers and diodes lengthened.
-# Its result, the variant eco2, is what the sign-off configuration reads.
+# wires, so it sees the slews and slacks that sign-off will judge. Each later
+# round mends what the one before cost once routed, since new buffers and
+# rerouted nets have no extracted wires in the round that made them. Run 013
+# met setup only after its fifth round. The last result, the variant eco5, is
+# what the sign-off configuration reads.
 ECO_INPUTS = flow/eco.tcl
-ECO_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/eco2/6_final.odb
+ECO_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/eco5/6_final.odb
 
 # eco_round: variant, the variant it starts from, the stamp it follows
 # Only the SPEF files are taken from the parasitics run. Its verdict on the
@@ -116,6 +118,9 @@ endef
 
 $(eval $(call eco_round,eco,base,late))
 $(eval $(call eco_round,eco2,eco,eco))
+$(eval $(call eco_round,eco3,eco2,eco2))
+$(eval $(call eco_round,eco4,eco3,eco3))
+$(eval $(call eco_round,eco5,eco4,eco4))
 
 .PHONY: flow-eco
 flow-eco: $(ECO_FINAL)
