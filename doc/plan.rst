@@ -1024,7 +1024,7 @@ before and mends what that one's buffers, antenna diodes and rerouted nets
 cost once they were routed. On run 013 the first round took setup from
 -0.519 ns to +0.054 ns (platform Liberty) and left 27 slew misses, which the
 second round cleared. Rounds three to five only resized cells and swapped
-pins, and took setup from -0.151 ns to -0.122, -0.025 and then a pass.
+pins, and took setup from -0.151 ns to -0.122, -0.025 and +0.045 ns.
 
 Setup is repaired by sizing and pin swaps first, and buffering is used only
 where they leave a miss. A buffer that the repair adds has no wires in that

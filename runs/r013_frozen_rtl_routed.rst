@@ -368,3 +368,105 @@ with no violation item in its result file. Parts extra0 and extra4 had run
 for two hours on the third round's design. On the second round's design they
 ran for more than two and a half hours beside the other runs without ending,
 and that run was stopped to give the third round's deck the cores.
+
+Rounds four and five
+--------------------
+
+Two more rounds ran on run 013 with the current ``flow/eco.tcl`` (the
+re-read loop of commit 901e251), each from the sign-off extraction of the
+round before, on 4 threads. Neither needed a buffer::
+
+   round 4 (from the third round's design)
+   ECO start: setup -0.122 ns, TNS -1.026 ns
+   ECO sizing pass 1: setup -0.116 ns on the extraction
+   ECO sizing pass 2: setup -0.004 ns on the extraction
+   ECO sizing pass 3: setup 0.005 ns on the extraction
+   ECO: 15 new or resized cells
+   ECO: 57 nets rerouted
+
+   round 5 (from the fourth round's design)
+   ECO start: setup -0.025 ns, TNS -0.025 ns
+   ECO sizing pass 1: setup 0.008 ns on the extraction
+   ECO sizing pass 2: setup 0.000 ns on the extraction
+   ECO sizing pass 3: setup 0.024 ns on the extraction
+   ECO: 2 new or resized cells
+   ECO: 12 nets rerouted
+
+Each was routed to 0 violations in four iterations with no antenna
+violation, and each round took about an hour up to the GDS. Once sizing and
+pin swaps are read against the extraction again, the routed result stays
+close to what the ECO saw: the fourth round's +0.005 ns came out at
+-0.025 ns on one endpoint (``normal_select[3]`` to ``s_normal[0][45]``), and
+the fifth round's +0.024 ns came out at +0.045 ns.
+
+Whole sign-off run on the fifth round's design
+----------------------------------------------
+
+``signoff run signoff/hyacinth_cf.toml -D variant=eco5 -j 6 --record`` ended
+in 40 minutes with::
+
+   SIGNOFF OPEN hyacinth_cf (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed except rtl, which is listed as a fault of the command.
+The kit's extra DRC rules were left out (``decks.extra_rules = false``, see
+below). The figures it recorded are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (extracted, PDK Liberty)
+     - Third round
+     - Fourth round
+     - Fifth round
+   * - Setup, func, slow
+     - -0.122 ns, 27 endpoints
+     - -0.025 ns, 1 endpoint
+     - +0.045 ns
+   * - Hold, worst corner
+     - +0.035 ns (fast)
+     - +0.034 ns (fast)
+     - +0.035 ns (fast)
+   * - Slew, capacitance, fanout
+     - met
+     - met
+     - met
+   * - DRC (kit's main rules), LVS
+     - 7 of 9 parts ended clean, LVS 11 of 11
+     - 0 items, LVS 11 of 11
+     - 0 items, LVS 11 of 11
+
+The closest setup paths of the fifth round (``timing/func/slow_1p08V_125C/setup.rpt``)::
+
+   0.0446 u_solver/late_b1[1]  -> u_solver/g_multiplier[1].u_multiplier/sum_q[17]
+   0.0498 u_solver/normal_select[5] -> u_solver/s_normal[0][45]
+   0.0514 u_solver/at[2]       -> u_solver/u_reciprocal/normal_mantissa_q[12]
+   0.0519 u_solver/g_multiplier[1].u_multiplier/total_shift_q[0] -> u_solver/addend[0][20]
+
+Shift mode has +12.144 ns of setup at slow and +0.049 ns of hold at fast.
+The static IR drop is 0.853 mV on VDD (0.071%) and 0.632 mV on VSS (0.053%),
+and the workload's power at the typical corner 103.8 mW. The rtl check finds
+the same merged registers as before (1 output, 1,492 register next states
+and 144 SRAM inputs).
+
+The own checks on the fifth round's design, with its sign-off SPEF files,
+all passed, with the same figures as on the third round: reset-x (0 of 600
+control samples unknown), scan shift (9,868 flip-flops in 8 chains), clocks
+(core_clk 1.909 ns and 0.377 ns at slow, axi_clk -0.197 ns from the core
+mean), utilization (61.2%) and the register-file ports (worst setup
++0.128 ns, worst hold +0.097 ns).
+
+Extra DRC rules
+---------------
+
+The kit's extra rules run flat on one thread in nine parts. On the second
+and third rounds' designs the front-end part (extra0: NW, Act, Gat, pSD and
+the like) and the latch-up part (extra4: LU.c, LU.c1) ran for more than two
+and a half hours without ending, while the whole remaining run takes 40
+minutes. The sign-off configuration therefore leaves the extra rules out,
+as a release of a design over 10,000 cells does, and every run prints that
+note. They were run on their own on the fourth round's GDS (``signoff run``
+with a copy of the configuration without that setting, ``--only drc -j 4``).
+Parts extra1, extra2, extra3 and extra5 (latch-up LU.a, LU.d, LU.d1, and the
+metal rules) ended with no violation in 19 to 30 minutes each, as did the
+main deck.

@@ -4,6 +4,8 @@ Runs
 Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
 5% derates and 220 ps setup uncertainty, unless a record says otherwise.
 "Placed" timing uses ideal clocks and placement parasitics.
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures
+of the whole sign-off run on run 013's fifth ECO round.
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +173,30 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
      - 0
      - 0 (router), deck not finished
      - 2.05
+   * - 013 ECO4
+     - 4356d76; ``flow/eco.tcl`` of 901e251
+     - fourth ECO round (sizing and pin swaps, extraction read again after each pass), GDS and the whole sign-off run
+     - -0.025
+     - -0.025
+     - +0.034 (fast)
+     - 0
+     - 0 (main deck); extra rules run apart
+     - 2.05
+   * - 013 ECO5
+     - 4356d76; ``flow/eco.tcl`` of 901e251
+     - fifth ECO round, GDS and the whole sign-off run: SIGNOFF OPEN, only rtl open (tool)
+     - +0.045
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0 (main deck); extra rules run apart
+     - 2.05
    * - 015
      - fe5ebce; worktree moved to d312015 before the ECO (no stage input before the ECO changed)
-     - ``make signoff`` from an empty build; detailed routing ended (3 h 15 min on 8 threads beside other runs), final report running and the ECO not started when these figures were taken
-     - -0.266 (flow, after the tree)
-     - not read
-     - +0.074 (flow)
+     - ``make signoff`` from an empty build: GDS, two ECO rounds, sign-off run stopped by the kernel's out-of-memory killer after its timing checks, own checks all passed
+     - -0.539 (59 endpoints)
+     - -14.54
+     - +0.032 (fast)
      - 0
-     - 0 (router), 0 antenna
-     - not read
+     - 0 (router), 0 antenna; deck not run
+     - 2.05

@@ -7,34 +7,38 @@ fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, d
 programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
 control, tables and diagnostics are on AXI4-Lite.
 
-<img src="runs/r013/layout_eco3.png" width="560" alt="Routed design of run 013 after its third ECO round, coloured by unit">
+<img src="runs/r013/layout_eco5.png" width="560" alt="Routed design of run 013 after its fifth ECO round, coloured by unit">
 
 The block is **not signed off**. Run 013 took the frozen RTL (commit fda6f95) through routing to GDS at
-commit 4356d76, and three ECO rounds then repaired the routed design against the sign-off extraction (the last
-with `flow/eco.tcl` of commit 91dcc47). Since commit 2061410 sign-off reads the PDK's cell Liberty, as every flow
-stage does. On the third round's design the whole sign-off run passes everything it finished but setup at the
-slow corner in func, which misses by 0.122 ns on 27 endpoints, and the rtl check, which is listed as a fault of
-the command. Slew, capacitance, hold, recovery, LVS, IR drop and the own checks pass. The kit's DRC deck had not
-ended when these figures were taken (see runs/r013). The outline is fixed at RTL freeze: core 2,316.00 x
-1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run and commit, and `runs/runs.rst` holds the table
-of runs and a record of each. The text is that of the commit that carries it.
+commit 4356d76, and five ECO rounds then repaired the routed design against the sign-off extraction (the last
+two with `flow/eco.tcl` of commit 901e251). The whole sign-off run on the fifth round's design ends in
+SIGNOFF OPEN: every check passes but rtl, which is listed as a fault of the command. Setup at the slow corner
+is met by +0.045 ns. The sign-off configuration leaves out the kit's extra DRC rules, as a release of a design
+over 10,000 cells does, because two of their parts run for hours. Run on their own on the fourth round's GDS,
+seven of their nine parts held no violation, and the front-end and latch-up parts had not ended when these
+figures were taken (see runs/r013).
+Run 015, the first `make signoff` from an empty build, ran only two ECO rounds and missed setup by 0.539 ns
+and the slew limit on 7 pins. Those misses stand in signoff/pending. The flow now runs five rounds, which has
+not yet run from an empty build. The outline is fixed at RTL freeze: core 2,316.00 x 1,447.74 um, die
+2,336.16 x 1,470.42 um. Each row names its run and commit, and `runs/runs.rst` holds the table of runs and a
+record of each. The text is that of the commit that carries it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off, PDK Liberty), after the third ECO round: WNS -0.122 ns, 27 endpoints, TNS -1.026 ns, in the solver's normalization and the register-file selects behind the rejection unit's kept count; recovery met (+0.488 ns). Shift mode meets setup at every corner | 013, 4356d76 and 91dcc47 |
-| Hold at slow and fast, 50 ps uncertainty | routed, extracted, after the third round: met in both modes at every corner, worst +0.035 ns (fast, func) | 013, 4356d76 and 91dcc47 |
-| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 013, 4356d76 and 91dcc47 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | routed, third ECO round: core_clk 1.909 ns and 0.377 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.197 ns (slow) and -0.045 ns (fast) from the core mean | 013, 4356d76 and 91dcc47 |
-| Starting utilization 54% | 54.0% of the frozen netlist (99,336 cells, 1.449 mm2, plus 0.361 mm2 of SRAMs); 61.2% routed | 013, 4356d76 |
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off, PDK Liberty), after the fifth ECO round: met, WNS +0.045 ns (solver multiplier and normal-matrix paths); shift mode +12.144 ns. Run 015 from an empty build, two rounds: -0.539 ns on 59 endpoints | 013 fifth ECO round, 4356d76 and 901e251; 015, d312015 |
+| Hold at slow and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.035 ns (fast, func) | 013 fifth ECO round, 4356d76 and 901e251 |
+| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 013 fifth ECO round, 4356d76 and 901e251 |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | routed, fifth ECO round: core_clk 1.909 ns and 0.377 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.197 ns (slow) and -0.045 ns (fast) from the core mean | 013 fifth ECO round, 4356d76 and 901e251 |
+| Starting utilization 54% | 54.0% of the frozen netlist (99,336 cells, 1.449 mm2, plus 0.361 mm2 of SRAMs); 61.2% routed | 013, 4356d76; 013 fifth ECO round, 4356d76 and 901e251 |
 | Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI | 013, 4356d76 |
-| Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points), third ECO round: worst 0.85 mV on VDD (0.07%) and 0.63 mV on VSS (0.05%); sign-off ir passes | 013, 4356d76 and 91dcc47 |
-| Register-file ports (worst routed path at both corners) | third ECO round: every port meets setup at slow (reads: lane 0 +2.728, lane 1 +3.064, rejection +3.748, readout +0.491 ns; writes: loader +2.558, lane 0 +0.128, lane 1 +0.142 ns) and hold at both corners (worst +0.097 ns, loader write, fast) | 013, 4356d76 and 91dcc47 |
-| Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes after the second and third rounds; the first round left 27 slew pins and one SRAM output at 66 fF | 013, fe5ebce and 91dcc47 |
-| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes (11 of 11); the kit's DRC deck had not ended on the third round's design when these figures were taken (parts extra0 and extra4 running for two hours); the seven parts that ended there (back, front, wells, extra1, extra2, extra3, extra5) hold no violation item in their result files | 013, 4356d76 and 91dcc47 |
+| Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points): worst 0.853 mV on VDD (0.071%) and 0.632 mV on VSS (0.053%); sign-off ir passes | 013 fifth ECO round, 4356d76 and 901e251 |
+| Register-file ports (worst routed path at both corners) | fifth ECO round: every port meets setup at slow (reads: lane 0 +2.728, lane 1 +3.064, rejection +3.748, readout +0.491 ns; writes: loader +2.558, lane 0 +0.128, lane 1 +0.142 ns) and hold at both corners (worst +0.097 ns, loader write, fast) | 013 fifth ECO round, 4356d76 and 901e251 |
+| Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes. Run 015 from an empty build, two rounds: 7 pins over the slew limit, worst 1.600 ns | 013 fifth ECO round, 4356d76 and 901e251; 015, d312015 |
+| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes (11 of 11); the kit's main DRC deck finds nothing (590 rules). The extra rules are left out of whole runs; on the fourth round's GDS seven of their nine parts ended with no violation, and the front-end and latch-up parts had not ended | 013 fifth ECO round, 4356d76 and 901e251; 013 fourth round |
 | About 34,000 cells as placed | 94,122 logic cells synthesized (100,317 with buffers and ties), 117,094 instances routed; the planned size is corrected in the specification | 012, fda6f95; 013 |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
 | Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.65% of lines and 99.62% of branches; mutants 29/30 and 18/20 | bench, adc3a36 |
-| Results bit-exact on the netlist | all 24 testbench runs pass on run 013's synthesized and final netlists after each ECO round, and equiv passes | 013, 7874f9f to 91dcc47 |
+| Results bit-exact on the netlist | all 24 testbench runs pass on run 013's synthesized and final netlists after each ECO round, and equiv passes | 013, 7874f9f to 901e251 |
 
 ## Running it
 
@@ -47,7 +51,7 @@ of runs and a record of each. The text is that of the commit that carries it.
 | `make own-checks` | The own checks on the final views, with a summary |
 | `make signoff` | The flow to GDS, the ECO on the routed design, the sign-off run and the own checks |
 | `make handoff` | The views for chip integration, written from the final design and the sign-off run's extraction into build/handoff |
-| `make flow-final`, `flow-eco` | The flow to GDS (variant base); the timing and electrical ECO on it against sign-off's extraction, in two rounds (variants eco and eco2; sign-off reads eco2) |
+| `make flow-final`, `flow-eco` | The flow to GDS (variant base); the timing and electrical ECO on it against sign-off's extraction, in five rounds (variants eco to eco5; sign-off reads eco5) |
 | `make cases` | Regenerates tests/cases and the RTL tables from the reference model |
 | `make flow-place-gp`, `flow-place`, `flow-place-report` | Synthesis to global placement; resizing with setup repair and detailed placement; the placed timing |
 | `make layout-picture` | A picture of a database coloured by unit |
@@ -77,11 +81,11 @@ planted fault that must fail.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 013's final netlist after the third ECO round: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
-| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 013's final netlist after the third round (9,868 flip-flops: seven chains of 1,394 or 1,395 and one of 104) |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 013's routed database after the third round, with its sign-off SPEF files: core_clk 1.909 ns and 0.377 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.197 ns (slow) and -0.045 ns (fast) from the core mean |
-| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.2% on run 013's routed database after the third round |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | passes on run 013's routed database after the third round: worst setup +0.128 ns (lane 0 write, slow), readout read +0.491 ns, worst hold +0.097 ns (loader write, fast) |
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 013's final netlist after the fifth ECO round: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
+| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 013's final netlist after the fifth round (9,868 flip-flops: seven chains of 1,394 or 1,395 and one of 104) |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 013's routed database after the fifth round, with its sign-off SPEF files: core_clk 1.909 ns and 0.377 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.197 ns (slow) and -0.045 ns (fast) from the core mean |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.2% on run 013's routed database after the fifth round |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | passes on run 013's routed database after the fifth round: worst setup +0.128 ns (lane 0 write, slow), readout read +0.491 ns, worst hold +0.097 ns (loader write, fast) |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
@@ -89,7 +93,7 @@ check runs the kit's cell models in Verilator with their sequential primitives w
 placed netlist of run 011 it was built and run in 2 min 27 s. `SCAN_SIMULATOR=icarus` runs the unchanged models
 in four states.
 
-`make own-checks` runs every check on the final views (6_final.odb and 6_final.v of the eco2 variant, FINAL_RESULTS) and writes one line per check,
+`make own-checks` runs every check on the final views (6_final.odb and 6_final.v of the eco5 variant, FINAL_RESULTS) and writes one line per check,
 with its verdict and main figures, to build/checks/own/summary.txt. It fails if any check fails. `make signoff`
 runs the flow to GDS, the sign-off run (into `SIGNOFF_OUT`) and then the own checks, which read the slow and fast
 SPEF files that the sign-off run leaves in that folder, if there are any.
@@ -111,16 +115,19 @@ simulation of the source.
   data captured outside a write accept (the bridge reads it only on its start edge).
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
-- Setup at the slow corner misses by 0.122 ns on 27 endpoints after the third ECO round. The ECO's repair
-  saw +0.043 ns: each pin swap took the extracted capacitance at the swapped pins off both nets in that session,
-  so the repaired paths looked about 0.16 ns faster than they route. The ECO now reads the extraction again after
-  each sizing pass (commit 901e251); on the second round's design three passes reach +0.041 ns on the extraction
-  read again, before rerouting, which has not yet run. The worst paths run from the solver multipliers' normalization
-  shift through the pivot and coefficient updates, and from the rejection unit's kept count to register-file
-  selects, each through several fanout buffers that the kit's fanout limit of 8 calls for.
-- Run 013's final design cannot be rebuilt bit for bit from one commit, since its first two ECO rounds ran
-  with older scripts. The committed flow runs two rounds with the current script, and run 015 (`make signoff`
-  from an empty build) had routed with no violation but not yet started its ECO when these figures were taken.
+- Setup at the slow corner passes on run 013's fifth ECO round with +0.045 ns, the closest paths in the solver's
+  multipliers and normal-matrix selects. Run 015, built with the flow of that time from an empty build, missed by
+  0.539 ns after two rounds, from the rejection unit's kept count to register-file selects, and left 7 pins over
+  the slew limit. In both of its rounds sizing left a miss, and the ECO's buffering fallback then timed the new
+  nets with no wires, so each round's repaired figure was optimistic. A round also keeps its last sizing pass
+  rather than its best. The flow now runs five rounds as run 013 did, but no build from empty has run them yet.
+- Run 013's final design cannot be rebuilt bit for bit from one commit, since its first three ECO rounds ran
+  with older scripts. Its fourth and fifth rounds ran with the current `flow/eco.tcl`.
+- The kit's extra DRC rules are left out of whole sign-off runs (`decks.extra_rules = false`), as a release of a
+  design over 10,000 cells does. They run flat on one thread, and their front-end part (extra0) and latch-up part
+  (extra4) did not end within two and a half hours on run 013's second and third rounds. Run on their own on
+  the fourth round's GDS, parts extra1, extra2, extra3 and extra5 held no violation, and extra0 and extra4 had not
+  ended when these figures were taken.
 - The clock tree script of run 013 gave 28 split buffers the names of nets. The script is fixed for later
   runs, and the ECO renames such nets, so run 013's final netlist is readable.
 - Sign-off read the platform's copy of the cell Liberty (revision 0.1.3) until commit 2061410. Its input pins
@@ -130,7 +137,7 @@ simulation of the source.
   `s_axi_wready`) and the recoded state of the control registers without a partner, and fails all that they feed.
   This is listed as a fault of the command in signoff/pending. The gate-level testbench and equiv stand in for it.
   A synthesis hook now maps the solver's register arrays to named flip-flops, which pairs 183 more RTL
-  registers. It is in run 015, which has not reached sign-off.
+  registers. It is in run 015, whose sign-off run stopped before the rtl check.
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
   after mapping than the RTL structure suggests.
 
