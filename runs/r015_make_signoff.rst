@@ -63,6 +63,11 @@ The sign-off extraction read much worse than the flow's own view::
    ECO: 48 new or resized cells
    ECO: 151 nets rerouted
 
+The worst endpoint before the first round was
+``u_rejection/u_weighted_multiplier/low_carry`` (-1.403 ns), in the
+rejection unit, placed along the west edge as in run 013. Sizing
+and pin swaps alone took it to -0.021 ns in the first pass.
+
 In both rounds sizing left a miss, so the ECO buffered, and the buffered
 paths were timed with no wires on the new nets. The repaired figure of each
 round is therefore optimistic, as the next round's start shows. The sizing
