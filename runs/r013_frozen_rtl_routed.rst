@@ -469,4 +469,7 @@ note. They were run on their own on the fourth round's GDS (``signoff run``
 with a copy of the configuration without that setting, ``--only drc -j 4``).
 Parts extra1, extra2, extra3 and extra5 (latch-up LU.a, LU.d, LU.d1, and the
 metal rules) ended with no violation in 19 to 30 minutes each, as did the
-main deck.
+main deck. The front-end part ended with no violation after 8,949 s and the
+latch-up part after 11,846 s, and the run passed drc (3 of 3 items) in
+12,276 s. The fifth round's GDS, which differs by two resized cells, has
+not had the extra rules.

@@ -14,9 +14,9 @@ commit 4356d76, and five ECO rounds then repaired the routed design against the 
 two with `flow/eco.tcl` of commit 901e251). The whole sign-off run on the fifth round's design ends in
 SIGNOFF OPEN: every check passes but rtl, which is listed as a fault of the command. Setup at the slow corner
 is met by +0.045 ns. The sign-off configuration leaves out the kit's extra DRC rules, as a release of a design
-over 10,000 cells does, because two of their parts run for hours. Run on their own on the fourth round's GDS,
-seven of their nine parts held no violation, and the front-end and latch-up parts had not ended when these
-figures were taken (see runs/r013).
+over 10,000 cells does, because two of their parts run for hours. Run on their own on the fourth round's GDS
+(`--only drc`, 3 h 25 min), all of them passed with no violation (see runs/r013). They have not been run on the
+fifth round's GDS.
 Run 015, the first `make signoff` from an empty build, ran only two ECO rounds and missed setup by 0.539 ns
 and the slew limit on 7 pins. Those misses stand in signoff/pending. The flow now runs five rounds, which has
 not yet run from an empty build. The outline is fixed at RTL freeze: core 2,316.00 x 1,447.74 um, die
@@ -34,7 +34,7 @@ record of each. The text is that of the commit that carries it.
 | Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points): worst 0.853 mV on VDD (0.071%) and 0.632 mV on VSS (0.053%); sign-off ir passes | 013 fifth ECO round, 4356d76 and 901e251 |
 | Register-file ports (worst routed path at both corners) | fifth ECO round: every port meets setup at slow (reads: lane 0 +2.728, lane 1 +3.064, rejection +3.748, readout +0.491 ns; writes: loader +2.558, lane 0 +0.128, lane 1 +0.142 ns) and hold at both corners (worst +0.097 ns, loader write, fast) | 013 fifth ECO round, 4356d76 and 901e251 |
 | Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes. Run 015 from an empty build, two rounds: 7 pins over the slew limit, worst 1.600 ns | 013 fifth ECO round, 4356d76 and 901e251; 015, d312015 |
-| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes (11 of 11); the kit's main DRC deck finds nothing (590 rules). The extra rules are left out of whole runs; on the fourth round's GDS seven of their nine parts ended with no violation, and the front-end and latch-up parts had not ended | 013 fifth ECO round, 4356d76 and 901e251; 013 fourth round |
+| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes (11 of 11); the kit's main DRC deck finds nothing (590 rules). The extra rules are left out of whole runs; run on their own on the fourth round's GDS they passed with no violation (front-end part 2 h 29 min, latch-up part 3 h 17 min) | 013 fifth ECO round, 4356d76 and 901e251; 013 fourth round |
 | About 34,000 cells as placed | 94,122 logic cells synthesized (100,317 with buffers and ties), 117,094 instances routed; the planned size is corrected in the specification | 012, fda6f95; 013 |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
 | Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.65% of lines and 99.62% of branches; mutants 29/30 and 18/20 | bench, adc3a36 |
@@ -126,8 +126,8 @@ simulation of the source.
 - The kit's extra DRC rules are left out of whole sign-off runs (`decks.extra_rules = false`), as a release of a
   design over 10,000 cells does. They run flat on one thread, and their front-end part (extra0) and latch-up part
   (extra4) did not end within two and a half hours on run 013's second and third rounds. Run on their own on
-  the fourth round's GDS, parts extra1, extra2, extra3 and extra5 held no violation, and extra0 and extra4 had not
-  ended when these figures were taken.
+  the fourth round's GDS, every part passed with no violation (extra0 in 2 h 29 min, extra4 in 3 h 17 min). The
+  fifth round, which resized two cells, has not had them.
 - The clock tree script of run 013 gave 28 split buffers the names of nets. The script is fixed for later
   runs, and the ECO renames such nets, so run 013's final netlist is readable.
 - Sign-off read the platform's copy of the cell Liberty (revision 0.1.3) until commit 2061410. Its input pins
