@@ -91,8 +91,8 @@ macros, power, exceptions, clocks, constrained and sdc, and it failed::
          fail setup/func/slow_1p08V_125C: -0.53895 ns (at least 0), u_rejection/kept_count[4]$_DFFE_PN0P_/Q
          to u_register_file/g_port[1].g_group[1].select_q[15]$_DFF_PN0_/D; 59 of 20301 endpoints miss, by 14.54 ns in all
 
-The 7 slew pins are two top-level gates, a register-file select fanout and
-the A_MEN pin of r-t SRAM 0 (0.617 ns against its 0.595 ns limit). Hold is
+The 7 slew pins are two top-level gates, four pins on one register-file
+select net and the A_MEN pin of r-t SRAM 0 (0.617 ns against its 0.595 ns limit). Hold is
 met at every corner (worst +0.032 ns, fast). The run did not reach drc, lvs,
 ir, rtl or mutants. The own checks that ``make signoff`` runs after it all
 passed, on its extraction:
