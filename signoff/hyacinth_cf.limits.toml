@@ -108,3 +108,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_latency_margin_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: 54% starting utilization of the frozen
+# netlist's cells and SRAMs gives a core of 2,316.00 x 1,447.74 um and a die
+# of 2,336.16 x 1,470.42 um (1.6:1).
+[[goal]]
+figure = "die_area_um2"
+max = 3435200
