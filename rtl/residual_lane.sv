@@ -192,7 +192,7 @@ module residual_lane
   logic signed [19:0] weighted_u;
   logic [12:0]        u_square_4;
   logic signed [19:0] weighted_u_4;
-  logic signed [25:0] y_offset_4;
+  logic signed [24:0] y_offset_4;
 
   rounding_multiplier #(
     .A_WIDTH      (20),
@@ -276,7 +276,7 @@ module residual_lane
       mid_slope_4 <= mid_slope;
       u_square_4 <= u_square;
       weighted_u_4 <= weighted_u;
-      y_offset_4 <= 26'(signed'({y_3, 4'b0000})) - 26'(offset_copy);
+      y_offset_4 <= 25'(signed'({y_3, 4'b0000})) - 25'(offset_copy);
     end
   end
 
@@ -350,7 +350,7 @@ module residual_lane
     .SHIFT        (17),
     .RESULT_WIDTH (28),
     .HAS_ADDEND   (1'b1),
-    .ADDEND_WIDTH (26),
+    .ADDEND_WIDTH (25),
     .FINAL_ADD    (1'b0)
   ) u_prediction_multiplier (
     .clk           (clk),
