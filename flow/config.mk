@@ -65,10 +65,17 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# Wire parasitics
+# Every estimate from placement on uses wire resistance and capacitance fitted
+# to the sign-off extraction of run 015's routed design (flow/set_rc.tcl). The
+# platform's values read 12% less capacitance, and half of it on Metal5, so
+# the flow saw -0.75 ns where sign-off read -1.40 ns.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # Placement
-# Global placement is driven by wirelength and routability only. The scan
-# chains are stitched by location between its two runs, and timing repair
-# waits for the clock tree, where the port budgets take their final form.
+# Global placement is timing driven. The scan chains are stitched by location
+# between its two runs, and timing repair waits for the clock tree, where the
+# port budgets take their final form.
 # At 0.62 the unfenced units spread thinly over the east of the core, and
 # their control nets crossed it through long buffer chains.
 export PLACE_DENSITY = 0.70
@@ -77,7 +84,7 @@ export PLACE_DENSITY = 0.70
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
@@ -105,16 +112,25 @@ export HYACINTH_CF_SDC = $(SDC_FILE)
 # is enough.
 export HOLD_SLACK_MARGIN = 0.08
 
+# Setup is repaired to 0.1 ns, after the tree and again at global route, to
+# leave room for the difference between the estimates and the extraction.
+export SETUP_SLACK_MARGIN = 0.1
+
 # Routing
 # Diodes at the SRAM pins go in ahead of global routing.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sram_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_start.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_end.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Global routing skips the flow's incremental repair: after the clock-tree
-# hook's repair, timing is judged at sign-off and mended by scripted ECO on the
-# routed database, since repair at global route is slow at this size.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing repairs slew, capacitance and timing on the routed wires'
+# estimates, so that detailed routing starts with timing nearly met and the
+# ECO only mops up.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Final report
+# Functional timing on the final extraction at the sign-off corners' scaling.
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 
 # Fill: filler cells only. The platform's list also holds decap cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -23,9 +23,10 @@ FLOW_RTL = $(shell cd $(FLOW_ROOT) && $(PYTHON_EXE) -c \
 SYNTH_INPUTS = $(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth_registers.tcl constraints/hyacinth_cf.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/regions.tcl \
   flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_chains.tcl flow/pins.tcl
+PLACE_INPUTS = flow/scan_chains.tcl flow/pins.tcl flow/set_rc.tcl
 DETAIL_INPUTS = flow/post_resize.tcl flow/release_fences.tcl
-LATE_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/sram_antennas.tcl
+LATE_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/sram_antennas.tcl flow/global_route_start.tcl flow/global_route_end.tcl \
+  flow/final_timing.tcl
 
 # content_stamp: sha256 of the files (and earlier stamps), written only on change
 define content_stamp

@@ -1,3 +1,71 @@
+# SRAM wrapper registers to their macro pins
+# The wrappers' address, data, enable and output registers are moved right
+# beside the macro pin they drive or take, in the 40 um strip between the
+# macro's halo and the band's fences, so that A_DOUT reaches its register by
+# wire alone and the enables come from a flop next to the pin. Global
+# placement left them up to 0.5 mm away, and A_MEN of r-t SRAM 0 broke its
+# slew limit in run 015. Buffers between a register and the pin move too.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo 20.0
+set strip 40.0
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set core [$block getCoreArea]
+  if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    set y [expr {round([$box yMin] - ($halo + $strip / 2) * $dbu)}]
+  } else {
+    set y [expr {round([$box yMax] + ($halo + $strip / 2) * $dbu)}]
+  }
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set x [[$pin getBBox] xMin]
+    set nets [list $net]
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach term [$net getITerms] {
+          set inst [$term getInst]
+          set master [$inst getMaster]
+          if {$inst eq $macro || [$master isBlock] || [$inst isFixed]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            $inst setLocation $x $y
+            incr moved
+            continue
+          }
+          set inputs 0
+          foreach other [$inst getITerms] {
+            if {[$other isInputSignal]} {
+              incr inputs
+            }
+          }
+          if {$inputs == 1} {
+            $inst setLocation $x $y
+            incr moved
+            foreach other [$inst getITerms] {
+              if {$other ne $term && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+}
+puts "SRAM wrapper registers and buffers moved to their pins: $moved"
+estimate_parasitics -placement
+
 # Setup repair at placement
 # The stock flow repairs setup only after the clock tree. Repairing here, with
 # placement parasitics and ideal clocks, lets detailed placement legalize the

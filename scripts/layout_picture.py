@@ -14,8 +14,18 @@ COLOURS = {
     "fence": 0xffffff, "die": 0x202020, "pin": 0xffff00,
 }
 
+# Key, in the order of the band from west to east
+KEY = [
+    ("u_ingress", "hit ingress"), ("u_loader", "loader"), ("u_axi_slave", "AXI4-Lite slave"),
+    ("u_bridge", "AXI bridge"), ("u_registers", "control registers"), ("u_tables", "SRAM wrappers"),
+    ("u_register_file", "hit register file"), ("u_rejection", "rejection unit"), ("u_lane_0", "residual lane 0"),
+    ("u_lane_1", "residual lane 1"), ("u_accumulator", "accumulator"), ("u_solver", "solver"),
+    ("u_sequencer", "sequencer"), ("u_egress", "result egress"), ("top", "top level, clock tree"),
+    ("macro", "SRAM"), ("pin", "signal pins"),
+]
 
-def main(boxes, png, width=1400, height=900):
+
+def main(boxes, png, width=1800, height=900):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("TOP")
@@ -29,6 +39,21 @@ def main(boxes, png, width=1400, height=900):
             layers[kind] = (len(layers) + 1, layout.layer(len(layers) + 1, 0))
         top.shapes(layers[kind][1]).insert(db.Box(x0, y0, x1, y1))
 
+    # Key beside the die
+    die = top.bbox()
+    step = die.height() // (len(KEY) + 2)
+    swatch = step * 6 // 10
+    left = die.right + die.width() // 40
+    text_layer = layout.layer(100, 0)
+    for row, (kind, label) in enumerate(KEY):
+        if kind not in layers:
+            layers[kind] = (len(layers) + 1, layout.layer(len(layers) + 1, 0))
+        y = die.top - (row + 1) * step
+        top.shapes(layers[kind][1]).insert(db.Box(left, y, left + swatch, y + swatch))
+        top.shapes(text_layer).insert(db.Text(label, db.Trans(left + swatch * 3 // 2, y + swatch // 2), swatch, 0))
+    # An empty frame that holds the labels inside the picture
+    top.shapes(layout.layer(101, 0)).insert(db.Box(left, die.bottom, left + die.width() // 5, die.bottom + 1))
+
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.show_layout(layout, True)
@@ -40,6 +65,14 @@ def main(boxes, png, width=1400, height=900):
         node.frame_color = colour
         node.dither_pattern = 1 if kind in ("fence", "die") else 0
         view.insert_layer(view.end_layers(), node)
+    node = lay.LayerPropertiesNode()
+    node.source = "100/0"
+    node.frame_color = 0xffffff
+    view.insert_layer(view.end_layers(), node)
+    view.set_config("text-visible", "true")
+    view.set_config("apply-text-trans", "true")
+    view.set_config("text-color", "#ffffff")
+    view.set_config("default-text-size", str(swatch * layout.dbu))
     view.max_hier()
     view.zoom_fit()
     view.save_image(png, width, height)

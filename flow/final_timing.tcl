@@ -1,0 +1,41 @@
+# Functional timing on the final extraction at the sign-off corners
+# The final report extracts nominal capacitance, with the kit's via
+# resistance (flow/set_rc.tcl). The sign-off corners scale that capacitance
+# by 1.12 (slow) and 0.88 (fast), so each corner reads a copy of the SPEF
+# with its unit scaled the same way. Run 015's final report, at nominal
+# capacitance and 2 ohm vias, read -0.93 ns on the path where sign-off read
+# -1.40 ns.
+
+set spef $::env(RESULTS_DIR)/6_final.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  set scaled $::env(RESULTS_DIR)/6_final_$corner.spef
+  set in [open $spef]
+  set out [open $scaled w]
+  while {[gets $in line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      set line "*C_UNIT $factor PF"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  read_spef -corner $corner $scaled
+}
+
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set ::env(HYACINTH_CF_MODE) func
+read_sdc $::env(HYACINTH_CF_SDC)
+set_propagated_clock [all_clocks]
+
+puts "Final timing, functional mode, extracted"
+report_worst_slack -max -corner slow -digits 3
+report_tns -max -corner slow -digits 3
+report_worst_slack -min -corner fast -digits 3
+report_worst_slack -min -corner slow -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > /dev/null
+puts "electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+  [sta::max_fanout_violation_count] fanout violations"
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $::env(REPORTS_DIR)/6_final_setup_ends.rpt
+report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 3 > $::env(REPORTS_DIR)/6_final_setup.rpt

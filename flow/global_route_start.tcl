@@ -1,0 +1,10 @@
+# Ahead of global routing
+
+source [file join [file dirname [info script]] sram_antennas.tcl]
+
+# Repair in the functional mode
+# The flow's constraints leave scan_en and test_mode free, which times the
+# reset bypass at the functional period. The repair after global routing
+# works with both held low, as sign-off times the functional mode, and the
+# hook after it lifts them again. Shift-mode hold was repaired after the tree.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
