@@ -73,9 +73,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # Placement
-# Global placement is timing driven. The scan chains are stitched by location
-# between its two runs, and timing repair waits for the clock tree, where the
-# port budgets take their final form.
+# Global placement is driven by wirelength and routability. Timing-driven
+# placement stopped after 16 minutes in its resizer (RSZ-2008, no wire step
+# for a buffer on the reset tree's root gate) in a trial on run 015's
+# netlist. The scan chains are stitched by location between its two runs,
+# and timing repair waits for the clock tree, where the port budgets take
+# their final form.
 # At 0.62 the unfenced units spread thinly over the east of the core, and
 # their control nets crossed it through long buffer chains.
 export PLACE_DENSITY = 0.70
@@ -84,7 +87,7 @@ export PLACE_DENSITY = 0.70
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
