@@ -867,6 +867,16 @@ margins of 21 sites and 3 rows the die is 2,336.16 x 1,470.42 um. The
 floorplan hook now places this outline whatever the netlist, and prints the
 utilization that it gives.
 
+One change reached the RTL after the freeze. The rtl sign-off check found the
+top sum and carry registers of each lane's prediction multiplier without a
+partner in the netlist, because ``y_offset_4`` carried two copies of its sign
+bit and synthesis dropped the register of the second. The register is now 25
+bits wide with one sign bit, and the multiplier takes a 25-bit addend, so the
+function is unchanged. Synthesis also keeps every flip-flop under its RTL name
+and leaves state encodings alone. Together they add 3,367 um\ :sup:`2`
+(99,347 cells of 1,452,659 um\ :sup:`2` at placement), and the fixed outline
+then holds 54.1%.
+
 Floorplan
 =========
 
@@ -902,14 +912,57 @@ macro.
 
 The central band holds, from west to east, the hit ingress and loader, the
 register file, the two lanes (lane 0 north, lane 1 south), the accumulator
-and solver, and the result egress at the east edge. The rejection unit sits
-beside the register file, and the AXI4-Lite slave and the register bank sit
-in the south-west corner near their pins. The register file and the lanes get
-separate placement regions with channels between them, and the register-file
-region is held at a lower density, because its read muxes and select fanout
-compete with the lane multipliers for the same area. The lane operand
-registers are placed against the register file's east face, since the read
-path from the registered select to the operand register has no spare time.
+and solver, and the result egress at the east edge. The AXI4-Lite slave and
+the register bank sit in the south-west corner near their pins. Each unit
+gets its own exclusive placement region, and channels of 15 um stay open
+between them for repair buffers and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Region
+     - Place
+     - Contents and density
+   * - ingress, control
+     - west strip, north and south
+     - hit ingress and loader (north, beside the hit pins); AXI4-Lite slave,
+       bridge, register bank and AXI reset (south). 60%
+   * - register_file
+     - east of the west strip, band height
+     - the register file at 45%, and at 60% the rejection unit and the
+       sequencer's issue logic that drives the read selects
+   * - lane_0, lane_1
+     - east of the register file, north and south halves
+     - one lane each. 55%
+   * - accumulator
+     - east of the lanes, band height
+     - the accumulator. 55%
+   * - solver
+     - east of the SRAM rows, whole core height
+     - the solver. 55%
+   * - egress
+     - 60 um strip along the east edge
+     - the result egress, beside the result pins
+
+The register file's read muxes and select fanout need more wiring than
+cells, so its share is held at a lower density. The lane operand registers
+are placed against the register file's east face, since the read path from
+the registered select to the operand register has no spare time. The read
+selects are decoded from the sequencer's issue state and the rejection unit's
+kept count, so that logic is found by tracing back from the select registers
+to the registers that launch it, and it joins the register file's region with
+the rejection unit, which reads its own port. With the sequencer east and the
+rejection unit west, this path crossed the die twice in run 015. The rest of
+the sequencer fills the gap between the accumulator and the solver. The
+regions are released before detailed placement, once global placement has
+put every unit inside its own.
+
+The SRAM wrappers' registers are moved after global placement to the macro
+pin that each drives or takes, in the 40 um strip between the macro's halo
+and the band's regions, together with any buffer between them and the pin.
+Then each output register is reached by wire alone, and the enables come
+from a flop next to the pin.
 
 Signals use Metal1 to Metal5. The macros block Metal1 to Metal4 over much of
 each strip, so Metal5 runs east to west and all vertical routing goes through
