@@ -1,0 +1,171 @@
+Run 016: ``make signoff`` from an empty build, with the flow correlated to sign-off
+===================================================================================
+
+Run 016 is the second ``make signoff`` from an empty build directory. It
+differs from run 015 in four ways, each taken from what run 015 showed:
+
+- the flow's wire estimates and its final report are correlated with the
+  sign-off extraction,
+- the rejection unit and the sequencer's issue logic share the register
+  file's placement region, every other unit has a region of its own, and the
+  SRAM wrappers' registers stand at their macro pins,
+- the flow repairs slew, capacitance and timing again after global routing,
+- synthesis keeps every flip-flop under its RTL name, and one lane register
+  lost a duplicate sign bit, so that the rtl check can pair every register.
+
+Wire parasitics
+---------------
+
+We compared the flow's placement estimate with sign-off's extraction on run
+015's routed design before its ECO (``scripts/rc_correlation.tcl``, 94,526
+signal and 1,645 clock nets). Sign-off extracts with the same OpenRCX rules
+as the flow's final report, but it gives each via the kit's 20 ohm, where the
+platform's settings give 2 ohm and the database keeps that value, and it
+scales the extracted capacitance by 1.12 at the slow corner and by 0.88 at the
+fast one. The platform's estimate read 12% less capacitance than the
+extraction over all nets, and less than half of it on Metal5 (0.086 against
+0.198 fF/um), which carries half the length of the nets over 200 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Per micron of estimated length
+     - Platform
+     - Fitted (``flow/set_rc.tcl``)
+     - Extraction, slow
+   * - Signal capacitance (fF)
+     - 0.173
+     - 0.199
+     - 0.197 (0.199 on nets over 50 um)
+   * - Signal resistance (ohm)
+     - 2.07
+     - 2.20
+     - 2.20 on nets of 50 to 200 um, 1.41 over 200 um
+   * - Clock capacitance (fF)
+     - 0.145
+     - 0.162
+     - 0.162
+
+Routed signal nets are 5% longer than their Steiner estimates. The fast
+extraction has 0.786 times the slow capacitance and the same resistance. The
+global-route estimate now takes the kit's sheet resistance (0.515 ohm/um on
+Metal2 to Metal5) and via resistance, with the fitted capacitance per layer.
+
+The twenty worst endpoints of run 015's routed design before its ECO, at the
+slow corner in ``func`` (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Endpoint
+     - Platform estimate
+     - Fitted estimate
+     - Sign-off extraction
+   * - ``u_rejection/u_weighted_multiplier/low_carry``
+     - -0.287
+     - -0.801
+     - -1.402
+   * - ``u_register_file/g_port[2].g_group[1].select_q[15]``
+     - +0.203
+     - -0.318
+     - -1.053
+   * - ``u_register_file/g_port[2].g_group[2].select_q[15]``
+     - +0.203
+     - -0.317
+     - -1.053
+   * - ``u_register_file/g_port[2].g_group[2].select_q[12]``
+     - +0.178
+     - -0.347
+     - -1.047
+   * - ``u_register_file/g_port[2].g_group[1].select_q[12]``
+     - +0.180
+     - -0.344
+     - -1.030
+   * - ``u_register_file/g_port[2].g_group[0].select_q[15]``
+     - +0.189
+     - -0.337
+     - -1.028
+   * - ``u_register_file/g_port[2].g_group[0].select_q[12]``
+     - +0.163
+     - -0.368
+     - -1.028
+   * - ``u_register_file/g_port[2].g_group[2].select_q[10]``
+     - +0.228
+     - -0.294
+     - -1.019
+   * - ``u_register_file/g_port[2].g_group[1].select_q[10]``
+     - +0.228
+     - -0.294
+     - -1.019
+   * - ``u_register_file/g_port[2].g_group[0].select_q[10]``
+     - +0.220
+     - -0.306
+     - -0.987
+   * - ``u_register_file/g_port[2].g_group[1].select_q[5]``
+     - +0.116
+     - -0.404
+     - -0.903
+   * - ``u_register_file/g_port[2].g_group[2].select_q[5]``
+     - +0.122
+     - -0.397
+     - -0.890
+   * - ``u_register_file/g_port[2].g_group[0].select_q[5]``
+     - +0.104
+     - -0.421
+     - -0.886
+   * - ``u_register_file/g_port[2].g_group[1].select_q[4]``
+     - +0.133
+     - -0.394
+     - -0.866
+   * - ``u_register_file/g_port[2].g_group[2].select_q[4]``
+     - +0.133
+     - -0.394
+     - -0.865
+   * - ``u_register_file/g_port[2].g_group[2].select_q[14]``
+     - +0.268
+     - -0.247
+     - -0.865
+   * - ``u_register_file/g_port[2].g_group[0].select_q[4]``
+     - +0.123
+     - -0.408
+     - -0.860
+   * - ``u_register_file/g_port[2].g_group[1].select_q[14]``
+     - +0.264
+     - -0.252
+     - -0.858
+   * - ``u_register_file/g_port[2].g_group[0].select_q[14]``
+     - +0.253
+     - -0.268
+     - -0.848
+   * - ``u_rejection/u_weighted_multiplier/sum_high[1]``
+     - -0.035
+     - -0.536
+     - -0.843
+
+
+The fitted estimate reads -1.245 ns for the worst path against -1.402 ns
+extracted (platform: -0.747 ns), and over the 1,054 worst endpoints it is
+0.10 ns pessimistic at the median where the platform's was 0.25 ns
+optimistic. The register-file select paths stay 0.5 to 0.7 ns optimistic:
+their last nets (the select decode's ``nor3`` and ``nand4`` outputs) were
+routed with 40 to 80% more capacitance than their Steiner length gives, a
+detour through the register file's crowded wiring that only global routing
+can see. That is why the flow now repairs again after global routing. The
+clock nets' estimate puts 0.3 to 0.45 ns more insertion delay on each path
+than the extraction, on launch and capture alike, so it moved the slack of
+these two paths by 0.03 and 0.10 ns.
+
+The final report extracted nominal capacitance with 2 ohm vias, and read
+-0.930 ns on the path where sign-off read -1.402 ns. ``flow/final_timing.tcl``
+now reads the final extraction at each sign-off corner's scaling, with the
+kit's via resistance. On run 015's routed design it reads exactly what the
+sign-off extraction gave its ECO: setup -1.402 ns (TNS -107.681 ns), hold
+-0.100 ns at the fast corner, and 11 slew, 8 capacitance and 18 fanout
+violations.
+
+Timing-driven global placement was tried on run 015's netlist and stopped
+after 16 minutes in its resizer (RSZ-2008: no wire step for a buffer on the
+reset tree's root gate), so placement stays driven by wirelength and
+routability.
