@@ -9,7 +9,119 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # Only the layout is needed, so no views are loaded.
 if {$view eq "abstract"} {
   read_db $results/6_final.odb
-  write_abstract_lef -bloat_occupied_layers $out/hyacinth_cf.lef
+  write_abstract_lef -bloat_occupied_layers $out/whole_layers.lef
+
+  # Openings at the pins
+  # The abstract obstructs every occupied layer over the whole block, its own
+  # pins included, and a top router then finds no access to them. Each pin gets
+  # an opening of its own shape grown by the layer's minimum spacing, since
+  # anything the top draws that close to a pin must be on the pin's net.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set openings {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set margin [$layer getSpacing]
+        dict lappend openings [$layer getName] [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+
+  set file [open $out/whole_layers.lef]
+  set whole [read $file]
+  close $file
+  if {![regexp {^(.*\n  OBS\n)(.*?)(\n  END\n.*)$} $whole -> head obstructions tail]} {
+    error "No obstructions in the abstract"
+  }
+
+  # Each whole-layer rectangle is cut into vertical slabs at the openings'
+  # edges, and the free spans of neighbouring slabs are joined again.
+  set lines {}
+  foreach {-> layer body} [regexp -all -inline {LAYER (\S+) ;((?:\s+RECT[^;]*;)*)} $obstructions] {
+    lappend lines "    LAYER $layer ;"
+    set holes [expr {[dict exists $openings $layer] ? [dict get $openings $layer] : {}}]
+    foreach {-> x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body] {
+      lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+      set edges [list $x0 $x1]
+      set near {}
+      foreach hole $holes {
+        lassign $hole left bottom right top
+        if {$right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} {
+          lappend edges [expr {max($left, $x0)}] [expr {min($right, $x1)}]
+          lappend near $hole
+        }
+      }
+      set edges [lsort -integer -unique $edges]
+      set started {}
+      foreach xa [lrange $edges 0 end-1] xb [lrange $edges 1 end] {
+        set spans {}
+        foreach hole $near {
+          lassign $hole left bottom right top
+          if {$left <= $xa && $right >= $xb} {
+            lappend spans [list [expr {max($bottom, $y0)}] [expr {min($top, $y1)}]]
+          }
+        }
+        set free {}
+        set y $y0
+        foreach span [lsort -integer -index 0 $spans] {
+          lassign $span bottom top
+          if {$bottom > $y} {
+            lappend free [list $y $bottom]
+          }
+          set y [expr {max($y, $top)}]
+        }
+        if {$y < $y1} {
+          lappend free [list $y $y1]
+        }
+        dict for {span start} $started {
+          if {$span ni $free} {
+            lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$start / double($dbu)}] \
+              [expr {[lindex $span 0] / double($dbu)}] [expr {$xa / double($dbu)}] [expr {[lindex $span 1] / double($dbu)}]]
+            dict unset started $span
+          }
+        }
+        foreach span $free {
+          if {![dict exists $started $span]} {
+            dict set started $span $xa
+          }
+        }
+      }
+      dict for {span start} $started {
+        lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$start / double($dbu)}] \
+          [expr {[lindex $span 0] / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {[lindex $span 1] / double($dbu)}]]
+      }
+    }
+  }
+  set file [open $out/hyacinth_cf.lef w]
+  puts -nonewline $file "$head[join $lines \n]$tail"
+  close $file
+  file delete $out/whole_layers.lef
+  exit
+}
+
+# Netlist
+# write_verilog leaves out physical-only cells, and with them the antenna
+# diodes, whose pins the extraction loads. Timed flat without them, the hit
+# link's setup came out up to 44 ps better than in the layout at the slow
+# corner. The diodes are therefore written as ordinary cells, and only the
+# fillers, decaps and taps are left out.
+if {$view eq "netlist"} {
+  read_db $results/6_final.odb
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set type [$master getType]
+      if {$type eq "CORE_ANTENNACELL"} {
+        $master setType CORE
+      } elseif {[$master isFiller] || [string match "ENDCAP*" $type] || $type in {CORE_WELLTAP CORE_SPACER}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/hyacinth_cf.v
   exit
 }
 
@@ -29,7 +141,7 @@ switch $view {
     set sram_corner fast_1p32V_m55C
   }
   default {
-    error "HANDOFF_VIEW is $view, not one of slow, fast, func, shift or abstract"
+    error "HANDOFF_VIEW is $view, not one of slow, fast, func, shift, netlist or abstract"
   }
 }
 set spef [expr {$corner eq "slow" ? $::env(HANDOFF_SLOW_SPEF) : $::env(HANDOFF_FAST_SPEF)}]
