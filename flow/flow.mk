@@ -190,9 +190,9 @@ HANDOFF_PORT_REPORTS ?= $(abspath $(OWN_WORK))/regfile
 HANDOFF_OUT ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_LOGS = $(FLOW_WORK)/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds v) $(HANDOFF_SLOW_SPEF) $(HANDOFF_FAST_SPEF) \
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds) $(HANDOFF_SLOW_SPEF) $(HANDOFF_FAST_SPEF) \
   $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log
-HANDOFF_VIEWS = slow fast func shift abstract
+HANDOFF_VIEWS = slow fast func shift netlist abstract
 
 .PHONY: handoff
 handoff:
@@ -210,11 +210,90 @@ handoff:
 	    > $(HANDOFF_LOGS)/$$view.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$$view.log; exit 1; }; \
 	done
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/hyacinth_cf.gds
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_OUT)/hyacinth_cf.v
 	cp $(HANDOFF_SLOW_SPEF) $(HANDOFF_OUT)/hyacinth_cf_slow.spef
 	cp $(HANDOFF_FAST_SPEF) $(HANDOFF_OUT)/hyacinth_cf_fast.spef
 	cp $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log $(HANDOFF_OUT)/
-	@for view in hyacinth_cf.lef hyacinth_cf_slow.lib hyacinth_cf_fast.lib hyacinth_cf_func.sdc hyacinth_cf_shift.sdc; do \
+	@for view in hyacinth_cf.lef hyacinth_cf.v hyacinth_cf_slow.lib hyacinth_cf_fast.lib hyacinth_cf_func.sdc \
+	  hyacinth_cf_shift.sdc; do \
 	  test -s $(HANDOFF_OUT)/$$view || { echo "No $$view was written"; exit 1; }; \
 	done
-	@ls -l $(HANDOFF_OUT)
+	@# Manifest: one line a view with its SHA-256, its size in bytes and its name
+	@cd $(HANDOFF_OUT) && { \
+	  echo "# Views written by make handoff from $(HANDOFF_RESULTS)"; \
+	  echo "# with $(HANDOFF_SLOW_SPEF) and $(HANDOFF_FAST_SPEF)"; \
+	  for view in $$(ls | grep -v '^MANIFEST'); do \
+	    echo "$$(sha256sum $$view | cut -d' ' -f1)  $$(stat -c %s $$view)  $$view"; \
+	  done; } > MANIFEST.txt
+	@cat $(HANDOFF_OUT)/MANIFEST.txt
+
+# Acceptance checks of the hand-off views, as the chip's top-level owner runs them
+# They read the views in ACCEPT_VIEWS and the routed database they came from,
+# and each fails on a miss. Each -fault target plants a fault in a copy of a
+# view, and the check must fail for that fault's reason.
+ACCEPT_VIEWS ?= $(HANDOFF_OUT)
+ACCEPT_DATABASE ?= $(HANDOFF_RESULTS)/6_final.odb
+ACCEPT_WORK ?= $(FLOW_ROOT)/build/accept
+ACCEPT_THREADS ?= 2
+ACCEPT_TOLERANCE ?= 0.005
+ACCEPT_CORNERS = slow fast
+PYTHON ?= python3
+
+.PHONY: accept accept-fault accept-lef accept-lef-fault accept-liberty accept-liberty-fault accept-pair \
+  accept-pair-fault
+
+accept: accept-lef accept-liberty accept-pair
+accept-fault: accept-lef-fault accept-liberty-fault accept-pair-fault
+
+# LEF against the database and the GDS
+$(ACCEPT_WORK)/lef/layout.txt: $(ACCEPT_DATABASE)
+	@mkdir -p $(dir $@)
+	ACCEPT_DATABASE=$< ACCEPT_LAYOUT=$@.part openroad -exit -no_init -no_splash -threads $(ACCEPT_THREADS) \
+	  $(FLOW_ROOT)/scripts/accept_lef.tcl > $(ACCEPT_WORK)/lef/layout.log 2>&1 || { tail -5 $(ACCEPT_WORK)/lef/layout.log; exit 1; }
+	mv $@.part $@
+
+accept-lef: $(ACCEPT_WORK)/lef/layout.txt
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_lef.py $(ACCEPT_VIEWS)/hyacinth_cf.lef $< $(ACCEPT_VIEWS)/hyacinth_cf.gds \
+	  > $(ACCEPT_WORK)/lef/accept_lef.log || true
+	@grep -v '^FIGURE' $(ACCEPT_WORK)/lef/accept_lef.log
+	@grep -qx 'accept_lef PASS' $(ACCEPT_WORK)/lef/accept_lef.log
+
+# A pin moved to the wrong edge, Metal4 left unobstructed and a TopMetal2 strap must each fail.
+accept-lef-fault: $(ACCEPT_WORK)/lef/layout.txt
+	$(PYTHON) $(FLOW_ROOT)/tests/cases/lef_damage.py $(ACCEPT_VIEWS)/hyacinth_cf.lef $(ACCEPT_WORK)/lef/damaged.lef
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_lef.py $(ACCEPT_WORK)/lef/damaged.lef $< $(ACCEPT_VIEWS)/hyacinth_cf.gds \
+	  > $(ACCEPT_WORK)/lef/accept_lef_fault.log || true
+	@for rule in 'sides hit_data\[0\]' 'obstruction Metal4' 'topmetal2 VDD'; do \
+	  grep -q "^FAIL $$rule" $(ACCEPT_WORK)/lef/accept_lef_fault.log || \
+	    { echo "The LEF check did not fail $$rule on the damaged LEF"; exit 1; }; \
+	done
+	@echo "The LEF check failed the moved pin, the missing Metal4 obstruction and the TopMetal2 strap, as it should"
+
+# Liberty against flat timing, one corner a session
+$(ACCEPT_WORK)/liberty/flat_%.txt: $(ACCEPT_VIEWS)/hyacinth_cf.v $(ACCEPT_VIEWS)/hyacinth_cf_%.spef
+	@mkdir -p $(dir $@)
+	cd $(FLOW_ROOT) && ACCEPT_CORNER=$* ACCEPT_NETLIST=$< ACCEPT_SPEF=$(ACCEPT_VIEWS)/hyacinth_cf_$*.spef \
+	  ACCEPT_SDC=$(FLOW_ROOT)/constraints/hyacinth_cf.sdc ACCEPT_FLAT=$@.part \
+	  sta -no_init -no_splash -threads $(ACCEPT_THREADS) -exit scripts/accept_liberty.tcl 2>&1 | \
+	  grep -v '^Warning 16[45][0-9]' > $(ACCEPT_WORK)/liberty/flat_$*.log
+	@test -s $@.part || { tail -5 $(ACCEPT_WORK)/liberty/flat_$*.log; exit 1; }
+	mv $@.part $@
+
+accept-liberty: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_WORK)/liberty/flat_$(corner).txt)
+	@status=0; for corner in $(ACCEPT_CORNERS); do \
+	  $(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_VIEWS)/hyacinth_cf_$$corner.lib \
+	    $(ACCEPT_WORK)/liberty/flat_$$corner.txt --corner $$corner --tolerance $(ACCEPT_TOLERANCE) \
+	    > $(ACCEPT_WORK)/liberty/accept_liberty_$$corner.log || status=1; \
+	  grep -v '^FIGURE' $(ACCEPT_WORK)/liberty/accept_liberty_$$corner.log; \
+	done; exit $$status
+
+# A fast model with the slow model's setup and hold must fail.
+accept-liberty-fault: $(ACCEPT_WORK)/liberty/flat_fast.txt
+	$(PYTHON) $(FLOW_ROOT)/tests/cases/liberty_damage.py $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib \
+	  $(ACCEPT_VIEWS)/hyacinth_cf_fast.lib $(ACCEPT_WORK)/liberty/damaged_fast.lib
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_WORK)/liberty/damaged_fast.lib $< --corner fast \
+	  --tolerance $(ACCEPT_TOLERANCE) > $(ACCEPT_WORK)/liberty/accept_liberty_fault.log || true
+	@for rule in 'setup hit_data' 'hold s_axi_'; do \
+	  grep -q "^FAIL $$rule" $(ACCEPT_WORK)/liberty/accept_liberty_fault.log || \
+	    { echo "The Liberty check did not fail $$rule with the slow constraints in the fast model"; exit 1; }; \
+	done
+	@echo "The Liberty check failed the fast model with the slow setup and hold, as it should"
