@@ -297,3 +297,49 @@ accept-liberty-fault: $(ACCEPT_WORK)/liberty/flat_fast.txt
 	    { echo "The Liberty check did not fail $$rule with the slow constraints in the fast model"; exit 1; }; \
 	done
 	@echo "The Liberty check failed the fast model with the slow setup and hold, as it should"
+
+# Two fitters in a top from the LEF and the Liberty models alone
+# Yosys maps the top's router and merger registers, OpenROAD places them around
+# the two blocks and finds access to every block pin, and each corner's session
+# times every arc of its model. Slack is printed but not judged, since the top
+# has no clock tree.
+ACCEPT_PAIR_GAP ?= 20
+ACCEPT_CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ACCEPT_PAIR = $(ACCEPT_WORK)/pair
+
+# pair_layout: damage script or empty, log stem
+define pair_layout
+	cd $(FLOW_ROOT) && ACCEPT_PAIR_STAGE=layout ACCEPT_VIEWS=$(ACCEPT_VIEWS) ACCEPT_PAIR_NETLIST=$(ACCEPT_PAIR)/pair.v \
+	  ACCEPT_PAIR_GAP=$(ACCEPT_PAIR_GAP) ACCEPT_PAIR_DATABASE=$(ACCEPT_PAIR)/$(2).odb ACCEPT_PAIR_DAMAGE=$(1) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads $(ACCEPT_THREADS) scripts/accept_pair.tcl \
+	  > $(ACCEPT_PAIR)/$(2).log 2>&1 || true
+	@grep -E '^(Blocks|Block pins|#macro|FAIL|accept_pair)' $(ACCEPT_PAIR)/$(2).log || true
+endef
+
+$(ACCEPT_PAIR)/pair.v: $(FLOW_ROOT)/scripts/accept_pair.v $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_pair.py $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib > $(ACCEPT_PAIR)/arcs.txt
+	yosys -q -l $(ACCEPT_PAIR)/synth.log -p "read_liberty -lib $(ACCEPT_CELL_LIBERTY); \
+	  read_liberty -lib $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib; read_verilog $<; \
+	  synth -top hyacinth_cf_pair -flatten; dfflibmap -liberty $(ACCEPT_CELL_LIBERTY); \
+	  abc -liberty $(ACCEPT_CELL_LIBERTY); opt_clean; write_verilog -noattr $@"
+
+accept-pair: $(ACCEPT_PAIR)/pair.v
+	$(call pair_layout,,layout)
+	@grep -q '^#macroNoAp *= *0$$' $(ACCEPT_PAIR)/layout.log || { echo "Pin access left block pins without a point"; exit 1; }
+	@status=0; grep -qx 'accept_pair PASS' $(ACCEPT_PAIR)/layout.log || status=1; \
+	for corner in $(ACCEPT_CORNERS); do \
+	  cd $(FLOW_ROOT) && ACCEPT_PAIR_STAGE=timing ACCEPT_CORNER=$$corner ACCEPT_VIEWS=$(ACCEPT_VIEWS) \
+	    ACCEPT_PAIR_ARCS=$(ACCEPT_PAIR)/arcs.txt ACCEPT_PAIR_DATABASE=$(ACCEPT_PAIR)/layout.odb FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -no_splash -threads $(ACCEPT_THREADS) scripts/accept_pair.tcl \
+	    > $(ACCEPT_PAIR)/timing_$$corner.log 2>&1; \
+	  sed -n '/^Corner/,$$p' $(ACCEPT_PAIR)/timing_$$corner.log | grep -v '^FIGURE'; \
+	  grep -qx 'accept_pair PASS' $(ACCEPT_PAIR)/timing_$$corner.log || status=1; \
+	done; exit $$status
+
+# The second block moved into the first must fail placement.
+accept-pair-fault: $(ACCEPT_PAIR)/pair.v
+	$(call pair_layout,$(FLOW_ROOT)/tests/cases/pair_damage.tcl,layout_fault)
+	@grep -q '^FAIL placement .* apart' $(ACCEPT_PAIR)/layout_fault.log || \
+	  { echo "The top's check did not fail the overlapping blocks"; exit 1; }
+	@echo "The top's check failed the overlapping blocks, as it should"
