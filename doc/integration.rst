@@ -1,0 +1,377 @@
+=================================
+Hyacinth-CF integration notes
+=================================
+
+Hyacinth-CF is one flat hard block, ``hyacinth_cf``, that the chip places
+between the hit router on its west side and the result merger on its east
+side. These notes give what the chip's top level needs to place, supply,
+clock, constrain and test it. The figures come from run 013 after its fifth
+ECO round (the run 013 record and the sign-off figures table), and each names
+the run or the command that gave it, so that they can be replaced when the
+block is rebuilt. Anything not measured is marked so.
+
+Views
+=====
+
+``make handoff`` writes the views into ``build/handoff`` and lists each one
+with its SHA-256 and its size in bytes in ``MANIFEST.txt``. A note that cites
+a view should cite that line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - hyacinth_cf.gds
+     - Layout
+   * - hyacinth_cf.lef
+     - Abstract: outline, pins, obstructions
+   * - hyacinth_cf.v
+     - Netlist, antenna diodes included, fillers, decaps and taps left out
+   * - hyacinth_cf_slow.lib, hyacinth_cf_fast.lib
+     - Timing models at 1.08 V 125 C and 1.32 V -40 C, func mode
+   * - hyacinth_cf_slow.spef, hyacinth_cf_fast.spef
+     - Sign-off extraction at both corners
+   * - hyacinth_cf_func.sdc, hyacinth_cf_shift.sdc
+     - The block's constraints as sign-off reads them at the slow corner
+   * - regfile_ports_slow.log, regfile_ports_fast.log
+     - Register-file port report
+
+The views of run 013 were checked with ``make accept ACCEPT_DATABASE=<run 013's
+eco5 6_final.odb>``, described under "Acceptance checks".
+
+Outline and pins
+================
+
+The die is 2,336.16 x 1,470.42 um with its origin at 0 0, and the block is
+placed in orientation R0, so that the hit pins face the router. Signal pins are Metal3 rectangles of 0.72 x 0.20 um at the
+die edge. They lie on the block's own track grid (0.48 um in x, 0.42 um in y
+from the origin), so the top must use the same grid and put the block's origin
+on a multiple of 0.48 um in x and 0.42 um in y. With the platform's stock
+Metal3 pitch of 0.48 um in y, pin access found no track through any pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 64
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - West
+     - Metal3
+     - 170
+     - hit link, clocks, resets, AXI4-Lite, scan
+   * - East
+     - Metal3
+     - 98
+     - result link (``res_valid``, ``res_ready``, ``res_data``)
+   * - North, south
+     -
+     - 0
+     -
+
+Pin counts are from ``make accept-lef`` on run 013's views. The ports and
+their protocols are in the Hyacinth-CF interface specification.
+
+Obstructions and spacing
+------------------------
+
+The LEF obstructs Metal1 to Metal5 and TopMetal1 from y = 10.71 to
+1,459.71 um across the whole width, and nothing on TopMetal2. Each pin and
+each supply strap has an opening of its own shape grown by its layer's
+minimum spacing (0.21 um on Metal3, 1.64 um on TopMetal1), so the top can
+reach it. The strips below 10.71 um and above 1,459.71 um hold nothing on any
+metal in the GDS, and Metal1 to Metal5 keep at least 0.375 um from the west
+and east edges.
+
+Two blocks may therefore abut north to south. The acceptance top places them
+20 um apart (rounded up to the 0.42 um grid), which leaves a channel for the
+top's supply straps and tie-offs. No halo is needed around the block, because
+its own SRAM halos and placement blockages lie inside its outline.
+
+Supply
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Pin
+     - Layer
+     - Shapes
+   * - VDD
+     - TopMetal1
+     - 38 upright straps, 3.6 um wide, every 60 um from x = 2,273.28 um
+       westward, y = 11.12 to 1,459.71 um
+   * - VSS
+     - TopMetal1
+     - 39 upright straps, 3.6 um wide, every 60 um from x = 2,303.28 um
+       westward, y = 10.71 to 1,459.30 um
+
+The block has no ring, and TopMetal2 is left to the chip. The chip's TopMetal2
+straps join the block by vias on the TopMetal1 pins (a macro grid with only
+``add_pdn_connect``).
+
+The static IR drop was computed with the chip's grid assumed, since it is not
+drawn yet. The rule below feeds every crossing of a chip strap with a block
+strap of the same net, and is written by ``scripts/power_sources.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Assumed TopMetal2 grid
+     - Value
+   * - Direction
+     - east to west
+   * - Pitch, each net
+     - 100 um
+   * - VSS strap offset
+     - 50 um above the VDD strap
+   * - Feed points
+     - 570 on VDD, 546 on VSS
+   * - Worst static drop (run 013, fifth ECO round)
+     - 0.853 mV on VDD (0.071%), 0.632 mV on VSS (0.053%), limit 3%
+
+A coarser chip grid raises the drop roughly in proportion to the distance
+between feed points, so a pitch above 100 um needs the analysis repeated with
+``TOPMETAL2_PITCH`` set to it.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+   * - core_clk
+     - clk
+     - 7.27 ns
+     - all core logic and the six SRAMs
+   * - axi_clk
+     - axi_clk
+     - 14.54 ns
+     - divided from clk on the chip, each rising edge on a rising edge of clk
+
+The two clocks are timed as one synchronous pair, so the chip must deliver
+axi_clk from the same source with its edges aligned to clk at the block's
+pins. The chip balances the router's and the merger's trees against the
+block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 20 20 22
+
+   * - Figure
+     - Slow
+     - Fast
+     - Source
+   * - core_clk insertion, earliest to latest register (ns)
+     - 1.089 to 1.469
+     - 0.502 to 0.697
+     - Liberty clock tree arcs
+   * - axi_clk insertion, earliest to latest register (ns)
+     - 1.356 to 1.431
+     - not measured
+     - Liberty clock tree arcs
+   * - core_clk insertion at every flop and SRAM pin, worst (ns)
+     - 1.909
+     - 0.831
+     - ``make check-clocks``
+   * - core_clk skew (ns)
+     - 0.377
+     - 0.181
+     - ``make check-clocks``
+   * - axi_clk mean less core_clk mean (ns)
+     - -0.197
+     - -0.045
+     - ``make check-clocks``
+
+The Liberty arcs count the registers only and start at the clock pin with a
+zero transition, while the own check counts the SRAM and clock-gate pins as
+well, which is why the two worst figures differ. A top that balances its tree
+to the Liberty arcs will see its own hold at the block's pins as the models
+give it.
+
+Resets
+======
+
+``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
+passes a shift register of its own domain (five stages on clk, three on
+axi_clk), so the chip needs no synchronizer. Both clocks must run while either
+reset is asserted. ``rst_n`` must stay low for at least two clk cycles and
+``axi_rst_n`` for at least one axi_clk cycle. The two resets may be released
+in either order, and the core leaves reset five clk cycles after ``rst_n``
+rises. The wire from each reset pin to its first stage is bounded by a path
+delay of 3.6 ns, which the models give as a setup arc against clk or axi_clk.
+
+Port budgets
+============
+
+Each budget is the time outside the block, counted from the block's mean clock
+arrival, and the block meets it with the drivers and loads below (the
+constraints and the locked limits give the same values).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 16 14 14
+
+   * - Ports
+     - Clock
+     - Budget max
+     - Input min
+     - Driver
+     - Load
+   * - ``hit_*``
+     - core_clk
+     - 2.9 ns
+     - 0.1 ns
+     - sg13g2_buf_2
+     - 10 fF
+   * - ``res_*``
+     - core_clk
+     - 3.6 ns
+     - 0.1 ns
+     - sg13g2_buf_2
+     - 20 fF
+   * - ``s_axi_*``
+     - axi_clk
+     - 6.5 ns
+     - 0.1 ns
+     - sg13g2_buf_2
+     - 15 fF
+   * - clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``
+     - core_clk or axi_clk
+     - 3.6 ns
+     - 0.1 ns
+     - sg13g2_buf_4
+     -
+   * - ``scan_out``
+     - core_clk or axi_clk
+     - 3.6 ns
+     -
+     -
+     - 10 fF
+
+Output minimum delays are 0. In shift mode every budget is 20 ns of the
+40 ns tester period. The router sits beside the west edge and the merger
+across the die, which is why the result link has the longer budget.
+
+Scan
+====
+
+Every flop is a scan flop on one of eight chains. Chains 0 to 6 are clocked
+by clk and chain 7 by axi_clk, so no chain mixes clocks. In shift mode both
+clock ports carry the 25 MHz tester clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Chain
+     - Ports
+     - Length (run 013, ``make check-scan-shift``)
+   * - 0 to 6
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - 1,394 or 1,395 flops each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 104 flops
+
+``scan_en`` and ``test_mode`` are 0 in functional mode. ``test_mode`` bypasses
+both reset shift registers, so the reset ports drive the flops directly, and
+holds every SRAM's A_MEN low. To leave shift, the tester asserts both resets,
+drops ``scan_en``, gives at least five clk cycles, drops ``test_mode`` and only
+then releases the resets. Dropping ``scan_en`` and ``test_mode`` together can
+let shifted data enable an SRAM.
+
+SRAMs
+=====
+
+The six SRAMs are inside the block and need nothing from the chip. Their BIST
+ports are tied inactive in the RTL (A_BIST_EN, A_BIST_MEN, A_BIST_WEN,
+A_BIST_REN and A_BIST_CLK at 0, the BIST address and data at 0), and A_DLY is
+tied to 1 as the macro's datasheet asks. A memory BIST therefore has to go
+through the AXI4-Lite table windows.
+
+Antennas
+========
+
+The LEF carries no antenna values. Inside the block every net passed the
+router's antenna check and the sign-off antenna check. Wires that the top
+attaches to the block's pins are not seen by those checks, so the top should
+place an ``sg13g2_antennanp`` diode beside each block input and each gate
+that a block output drives, and check its GDS with the stricter antenna deck.
+This was not run on a top.
+
+Power
+=====
+
+The workload run of the testbench gives the activity. At the typical corner
+the block takes 103.8 mW (run 013, fifth ECO round, sign-off power). Its
+breakdown by group (sequential, combinational, clock, macros) has not been
+reported, and no power was measured at the slow or fast corner.
+
+Acceptance checks
+=================
+
+Three checks read the views as a top-level owner would, each from
+``make accept``, and each has a ``-fault`` target with a planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - What it checks
+     - Result on run 013's views
+   * - ``accept-lef``
+     - Size, pin names, directions, layers, sides and shapes against the
+       database and the GDS; obstructions over every drawn extent and the
+       SRAMs' obstructions except at the pins; supply pins equal to the
+       TopMetal1 straps; nothing on TopMetal2
+     - passes; 170 west and 98 east Metal3 pins, 38 VDD and 39 VSS straps
+   * - ``accept-liberty``
+     - Setup, hold and clock-to-output of every port at each corner against
+       flat OpenSTA timing of the netlist with its SPEF, within 5 ps
+     - fails on clock-to-output (see below); setup, hold, reset and clock tree
+       arcs agree to 0.1 ps at both corners
+   * - ``accept-pair``
+     - Two blocks placed from the LEF in a top between router and merger
+       registers, pin access on every block pin, and every model arc timed at
+       both corners
+     - passes; 536 of 536 block pins connected with access points, 1,052 of
+       1,052 arcs timed at each corner
+
+The tolerance of 5 ps is a tenth of the 50 ps hold uncertainty. Both sides
+use the same cell views and parasitics, so they should agree to the model's
+rounding and to the linear interpolation of its load table between 1 and
+23.4 fF.
+
+The models' clock-to-output is optimistic against flat timing at the
+constraints' loads (worst: ``res_data[91]`` by 653 ps at slow and 222 ps at
+fast, ``s_axi_rdata[30]`` by 401 ps, ``scan_out[4]`` by 508 ps, ``hit_ready``
+by 15 ps). The largest misses are on outputs whose buffer drives a long wire
+inside the block (``res_data[91]`` carries 0.29 pF), which the model's table
+does not follow. Until the models are corrected, a top must time the block's
+outputs flat or add these margins. The models also give only the late
+clock-to-output, which is up to 40 ps later than the earliest arrival at the
+slow corner, so hold at the block's outputs is that much optimistic at the
+top.
+
+What was not run
+================
+
+* Detailed routing of a top with the block, and DRC and LVS of such a top.
+* The stricter antenna deck on a top's GDS.
+* A shift-mode timing model. The models are written in func mode, where the
+  scan inputs have no arcs.
+* Power by group and at the slow and fast corners.
+* The kit's extra DRC rules on the fifth round's GDS (they passed on the
+  fourth round's).
