@@ -191,9 +191,9 @@ HANDOFF_PORT_REPORTS ?= $(abspath $(OWN_WORK))/regfile
 HANDOFF_OUT ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_LOGS = $(FLOW_WORK)/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds v) $(HANDOFF_SLOW_SPEF) $(HANDOFF_FAST_SPEF) \
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds) $(HANDOFF_SLOW_SPEF) $(HANDOFF_FAST_SPEF) \
   $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log
-HANDOFF_VIEWS = slow fast func shift abstract
+HANDOFF_VIEWS = slow fast func shift netlist abstract
 
 .PHONY: handoff
 handoff:
@@ -211,11 +211,136 @@ handoff:
 	    > $(HANDOFF_LOGS)/$$view.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$$view.log; exit 1; }; \
 	done
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/hyacinth_cf.gds
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_OUT)/hyacinth_cf.v
 	cp $(HANDOFF_SLOW_SPEF) $(HANDOFF_OUT)/hyacinth_cf_slow.spef
 	cp $(HANDOFF_FAST_SPEF) $(HANDOFF_OUT)/hyacinth_cf_fast.spef
 	cp $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log $(HANDOFF_OUT)/
-	@for view in hyacinth_cf.lef hyacinth_cf_slow.lib hyacinth_cf_fast.lib hyacinth_cf_func.sdc hyacinth_cf_shift.sdc; do \
+	@for view in hyacinth_cf.lef hyacinth_cf.v hyacinth_cf_slow.lib hyacinth_cf_fast.lib hyacinth_cf_func.sdc \
+	  hyacinth_cf_shift.sdc; do \
 	  test -s $(HANDOFF_OUT)/$$view || { echo "No $$view was written"; exit 1; }; \
 	done
-	@ls -l $(HANDOFF_OUT)
+	@# Manifest: one line a view with its SHA-256, its size in bytes and its name
+	@cd $(HANDOFF_OUT) && { \
+	  echo "# Views written by make handoff from $(HANDOFF_RESULTS)"; \
+	  echo "# with $(HANDOFF_SLOW_SPEF) and $(HANDOFF_FAST_SPEF)"; \
+	  for view in $$(ls | grep -v '^MANIFEST'); do \
+	    echo "$$(sha256sum $$view | cut -d' ' -f1)  $$(stat -c %s $$view)  $$view"; \
+	  done; } > MANIFEST.txt
+	@cat $(HANDOFF_OUT)/MANIFEST.txt
+
+# Acceptance checks of the hand-off views, as the chip's top-level owner runs them
+# They read the views in ACCEPT_VIEWS and the routed database they came from,
+# and each fails on a miss. Each -fault target plants a fault in a copy of a
+# view, and the check must fail for that fault's reason.
+ACCEPT_VIEWS ?= $(HANDOFF_OUT)
+ACCEPT_DATABASE ?= $(HANDOFF_RESULTS)/6_final.odb
+ACCEPT_WORK ?= $(FLOW_ROOT)/build/accept
+ACCEPT_THREADS ?= 2
+ACCEPT_TOLERANCE ?= 0.005
+ACCEPT_CORNERS = slow fast
+PYTHON ?= python3
+
+.PHONY: accept accept-fault accept-lef accept-lef-fault accept-liberty accept-liberty-fault accept-pair \
+  accept-pair-fault
+
+accept: accept-lef accept-liberty accept-pair
+accept-fault: accept-lef-fault accept-liberty-fault accept-pair-fault
+
+# LEF against the database and the GDS
+$(ACCEPT_WORK)/lef/layout.txt: $(ACCEPT_DATABASE)
+	@mkdir -p $(dir $@)
+	ACCEPT_DATABASE=$< ACCEPT_LAYOUT=$@.part openroad -exit -no_init -no_splash -threads $(ACCEPT_THREADS) \
+	  $(FLOW_ROOT)/scripts/accept_lef.tcl > $(ACCEPT_WORK)/lef/layout.log 2>&1 || { tail -5 $(ACCEPT_WORK)/lef/layout.log; exit 1; }
+	mv $@.part $@
+
+accept-lef: $(ACCEPT_WORK)/lef/layout.txt
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_lef.py $(ACCEPT_VIEWS)/hyacinth_cf.lef $< $(ACCEPT_VIEWS)/hyacinth_cf.gds \
+	  > $(ACCEPT_WORK)/lef/accept_lef.log || true
+	@grep -v '^FIGURE' $(ACCEPT_WORK)/lef/accept_lef.log
+	@grep -qx 'accept_lef PASS' $(ACCEPT_WORK)/lef/accept_lef.log
+
+# A pin moved to the wrong edge, Metal4 left unobstructed and a TopMetal2 strap must each fail.
+accept-lef-fault: $(ACCEPT_WORK)/lef/layout.txt
+	$(PYTHON) $(FLOW_ROOT)/tests/cases/lef_damage.py $(ACCEPT_VIEWS)/hyacinth_cf.lef $(ACCEPT_WORK)/lef/damaged.lef
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_lef.py $(ACCEPT_WORK)/lef/damaged.lef $< $(ACCEPT_VIEWS)/hyacinth_cf.gds \
+	  > $(ACCEPT_WORK)/lef/accept_lef_fault.log || true
+	@for rule in 'sides hit_data\[0\]' 'obstruction Metal4' 'topmetal2 VDD'; do \
+	  grep -q "^FAIL $$rule" $(ACCEPT_WORK)/lef/accept_lef_fault.log || \
+	    { echo "The LEF check did not fail $$rule on the damaged LEF"; exit 1; }; \
+	done
+	@echo "The LEF check failed the moved pin, the missing Metal4 obstruction and the TopMetal2 strap, as it should"
+
+# Liberty against flat timing, one corner a session
+$(ACCEPT_WORK)/liberty/flat_%.txt: $(ACCEPT_VIEWS)/hyacinth_cf.v $(ACCEPT_VIEWS)/hyacinth_cf_%.spef
+	@mkdir -p $(dir $@)
+	cd $(FLOW_ROOT) && ACCEPT_CORNER=$* ACCEPT_NETLIST=$< ACCEPT_SPEF=$(ACCEPT_VIEWS)/hyacinth_cf_$*.spef \
+	  ACCEPT_SDC=$(FLOW_ROOT)/constraints/hyacinth_cf.sdc ACCEPT_FLAT=$@.part \
+	  sta -no_init -no_splash -threads $(ACCEPT_THREADS) -exit scripts/accept_liberty.tcl 2>&1 | \
+	  grep -v '^Warning 16[45][0-9]' > $(ACCEPT_WORK)/liberty/flat_$*.log
+	@test -s $@.part || { tail -5 $(ACCEPT_WORK)/liberty/flat_$*.log; exit 1; }
+	mv $@.part $@
+
+accept-liberty: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_WORK)/liberty/flat_$(corner).txt)
+	@status=0; for corner in $(ACCEPT_CORNERS); do \
+	  $(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_VIEWS)/hyacinth_cf_$$corner.lib \
+	    $(ACCEPT_WORK)/liberty/flat_$$corner.txt --corner $$corner --tolerance $(ACCEPT_TOLERANCE) \
+	    > $(ACCEPT_WORK)/liberty/accept_liberty_$$corner.log || status=1; \
+	  grep -v '^FIGURE' $(ACCEPT_WORK)/liberty/accept_liberty_$$corner.log; \
+	done; exit $$status
+
+# A fast model with the slow model's setup and hold must fail.
+accept-liberty-fault: $(ACCEPT_WORK)/liberty/flat_fast.txt
+	$(PYTHON) $(FLOW_ROOT)/tests/cases/liberty_damage.py $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib \
+	  $(ACCEPT_VIEWS)/hyacinth_cf_fast.lib $(ACCEPT_WORK)/liberty/damaged_fast.lib
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_WORK)/liberty/damaged_fast.lib $< --corner fast \
+	  --tolerance $(ACCEPT_TOLERANCE) > $(ACCEPT_WORK)/liberty/accept_liberty_fault.log || true
+	@for rule in 'setup hit_data' 'hold s_axi_'; do \
+	  grep -q "^FAIL $$rule" $(ACCEPT_WORK)/liberty/accept_liberty_fault.log || \
+	    { echo "The Liberty check did not fail $$rule with the slow constraints in the fast model"; exit 1; }; \
+	done
+	@echo "The Liberty check failed the fast model with the slow setup and hold, as it should"
+
+# Two fitters in a top from the LEF and the Liberty models alone
+# Yosys maps the top's router and merger registers, OpenROAD places them around
+# the two blocks and finds access to every block pin, and each corner's session
+# times every arc of its model. Slack is printed but not judged, since the top
+# has no clock tree.
+ACCEPT_PAIR_GAP ?= 20
+ACCEPT_CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ACCEPT_PAIR = $(ACCEPT_WORK)/pair
+
+# pair_layout: damage script or empty, log stem
+define pair_layout
+	cd $(FLOW_ROOT) && ACCEPT_PAIR_STAGE=layout ACCEPT_VIEWS=$(ACCEPT_VIEWS) ACCEPT_PAIR_NETLIST=$(ACCEPT_PAIR)/pair.v \
+	  ACCEPT_PAIR_GAP=$(ACCEPT_PAIR_GAP) ACCEPT_PAIR_DATABASE=$(ACCEPT_PAIR)/$(2).odb ACCEPT_PAIR_DAMAGE=$(1) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads $(ACCEPT_THREADS) scripts/accept_pair.tcl \
+	  > $(ACCEPT_PAIR)/$(2).log 2>&1 || true
+	@grep -E '^(Blocks|Block pins|#macro|FAIL|accept_pair)' $(ACCEPT_PAIR)/$(2).log || true
+endef
+
+$(ACCEPT_PAIR)/pair.v: $(FLOW_ROOT)/scripts/accept_pair.v $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_pair.py $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib > $(ACCEPT_PAIR)/arcs.txt
+	yosys -q -l $(ACCEPT_PAIR)/synth.log -p "read_liberty -lib $(ACCEPT_CELL_LIBERTY); \
+	  read_liberty -lib $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib; read_verilog $<; \
+	  synth -top hyacinth_cf_pair -flatten; dfflibmap -liberty $(ACCEPT_CELL_LIBERTY); \
+	  abc -liberty $(ACCEPT_CELL_LIBERTY); opt_clean; write_verilog -noattr $@"
+
+accept-pair: $(ACCEPT_PAIR)/pair.v
+	$(call pair_layout,,layout)
+	@grep -q '^#macroNoAp *= *0$$' $(ACCEPT_PAIR)/layout.log || { echo "Pin access left block pins without a point"; exit 1; }
+	@status=0; grep -qx 'accept_pair PASS' $(ACCEPT_PAIR)/layout.log || status=1; \
+	for corner in $(ACCEPT_CORNERS); do \
+	  cd $(FLOW_ROOT) && ACCEPT_PAIR_STAGE=timing ACCEPT_CORNER=$$corner ACCEPT_VIEWS=$(ACCEPT_VIEWS) \
+	    ACCEPT_PAIR_ARCS=$(ACCEPT_PAIR)/arcs.txt ACCEPT_PAIR_DATABASE=$(ACCEPT_PAIR)/layout.odb FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -no_splash -threads $(ACCEPT_THREADS) scripts/accept_pair.tcl \
+	    > $(ACCEPT_PAIR)/timing_$$corner.log 2>&1; \
+	  sed -n '/^Corner/,$$p' $(ACCEPT_PAIR)/timing_$$corner.log | grep -v '^FIGURE'; \
+	  grep -qx 'accept_pair PASS' $(ACCEPT_PAIR)/timing_$$corner.log || status=1; \
+	done; exit $$status
+
+# The second block moved into the first must fail placement.
+accept-pair-fault: $(ACCEPT_PAIR)/pair.v
+	$(call pair_layout,$(FLOW_ROOT)/tests/cases/pair_damage.tcl,layout_fault)
+	@grep -q '^FAIL placement .* apart' $(ACCEPT_PAIR)/layout_fault.log || \
+	  { echo "The top's check did not fail the overlapping blocks"; exit 1; }
+	@echo "The top's check failed the overlapping blocks, as it should"
