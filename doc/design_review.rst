@@ -5,7 +5,9 @@ Hyacinth-CF design review
 The plan was reviewed against the requirements before any design work, and
 each fault below was shown with a concrete failing case. Rows R, E and B come
 from that review (ordinary operation, errors and mode changes, budgets).
-Rows S come from a second reading of the specification. Every row names the
+Rows S come from a second reading of the specification. Rows H come from
+the chip owner's acceptance checks of the hand-off views, run on run 013's
+views. Every row names the
 test or run that covers it. Testbench runs are named by their ``+test``
 value, and their cases are generated from the reference model. A row whose
 check needs a routed design says so.
@@ -173,3 +175,29 @@ check needs a routed design says so.
      - Both are copied when seed a is taken and used for that candidate
        only.
      - testbench ``settings`` (writes in mid-candidate)
+   * - H1
+     - The abstract LEF, written with its occupied layers bloated,
+       obstructed Metal1 to TopMetal1 over the whole block, so all 268
+       signal pins and the 77 supply-strap rectangles lay under an
+       obstruction and a top router could reach none of them.
+     - high
+     - Each pin gets an opening in the obstruction, the pin shape grown by
+       the layer's minimum spacing.
+     - ``make accept-lef`` (and ``accept-lef-fault``)
+   * - H2
+     - The hand-off netlist left out the 1,719 antenna diodes that the SPEF
+       loads, so flat timing from the views was up to 44 ps optimistic on
+       hit-link setup at the slow corner.
+     - medium
+     - The netlist view holds the diodes as ordinary cells.
+     - ``make accept-liberty`` (setup and hold agree to 0.0 ps)
+   * - H3
+     - The Liberty models' clock-to-output is optimistic against flat
+       timing: 653 ps at slow and 222 ps at fast on ``res_data[91]``, whose
+       output buffer drives 0.29 pF of wire inside the block, and up to
+       401 ps on AXI and 508 ps on scan outputs. They also carry only the
+       late clock-to-output, up to 40 ps after the earliest arrival.
+     - high
+     - Open: the models are not yet fit for a top's timing, which must
+       time the block's outputs flat until they are.
+     - ``make accept-liberty`` (fails on run 013's views)
