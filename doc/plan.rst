@@ -1015,24 +1015,35 @@ repaired. Placement estimates read long nets as shorter than routing makes
 them, so both repairs aim at 70% of the 1.5 ns slew limit and 80% of each
 capacitance limit.
 
-The last repair is an ECO on the routed design, in five rounds. Each round
-reads the sign-off extraction of the routed wires at both corners and repairs
-slew, capacitance, setup and hold against it. Only the new, resized and moved
-cells are then legalized, with every other cell locked in place, and only the
-nets whose pins changed are routed again. Each round starts from the one
-before and mends what that one's buffers, antenna diodes and rerouted nets
-cost once they were routed. On run 013 the first round took setup from
--0.519 ns to +0.054 ns (platform Liberty) and left 27 slew misses, which the
-second round cleared. Rounds three to five only resized cells and swapped
-pins, and took setup from -0.151 ns to -0.122, -0.025 and +0.045 ns.
+The last repair is an ECO on the routed design, run as passes of one stage
+(``make flow-eco``). Each pass reads the sign-off extraction of the routed
+wires at both corners and first reports setup, hold and the slew,
+capacitance and fanout counts. A design with at least 0.02 ns of setup and
+hold slack and no electrical violation goes through unchanged, because these
+figures are the ones sign-off will read. Otherwise the pass repairs slew,
+capacitance, setup and hold against the extraction. Only the new, resized and
+moved cells are then legalized, with every other cell locked in place, and
+only the nets whose pins changed are routed again. The next pass starts from
+the routed result. The passes stop once a design is met, when a design gains
+nothing over the one before it, or after five repairs. We rank designs by
+worst setup up to 0.02 ns, then by the number of electrical violations, then
+by hold, and the best one is copied into the variant ``eco``, which sign-off,
+the own checks and the hand-off read.
 
 Setup is repaired by sizing and pin swaps first, and buffering is used only
-where they leave a miss. A buffer that the repair adds has no wires in that
-session, so its path comes out slower than the repair believed (0.17 ns on
-run 013's second round). A pin swap takes the extracted capacitance at the
-swapped pins off both nets, so the ECO reads the extraction again after each
-sizing pass and repairs on from that view, up to three passes. The 0.05 ns
-margin covers the rerouted nets, which cost up to 0.054 ns more on run 013.
+where they leave a miss. Every net carries a placement estimate under the
+extraction, so a net that the repair creates or rewires is timed with an
+estimated wire. Before this, a new buffer's nets had no wire in the session,
+and run 015's second round predicted +0.045 ns where its extraction read
+-0.539 ns. A pin swap also leaves the swapped nets partly annotated, so after
+each sizing pass the extraction is read again and the changed nets are
+estimated again. Up to three sizing passes run, and the one with the best
+setup on that view is kept. In run 015's first round the passes read
+-0.113, +0.011 and -0.054 ns, and the last one had been kept. The repair aims at 0.05 ns of
+setup and 0.03 ns of hold, which covers the rerouted nets (up to 0.054 ns on
+run 013). At the end of a pass the rerouted design is extracted with the
+platform's rules and timed again, so the pass reports what it predicts for
+sign-off's extraction.
 
 An SRAM output may drive 64 fF, and the repair cannot buffer a macro pin.
 Where the extracted load of an SRAM output passes 80% of that, the ECO moves

@@ -1,7 +1,8 @@
-# Timing and electrical ECO on the routed database
-# The routed design is repaired against the sign-off extraction of its own
-# wires, then only the new and changed cells are legalized and only their nets
-# are routed again.
+# Timing and electrical ECO on the routed database, one pass
+# The routed design is judged against the sign-off extraction of its own
+# wires. A design that meets every limit with its margin goes through
+# untouched. Otherwise it is repaired, only the new and changed cells are
+# legalized, and only their nets are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
@@ -10,6 +11,16 @@ set ::clock_tree_built 1
 read_sdc $::env(HYACINTH_CF_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+
+set pass $::env(ECO_PASS)
+set block [ord::get_db_block]
+
+# Parasitics
+# Every net gets placement estimates first and the extraction is read over
+# them. A net that the repair creates or rewires is then estimated again from
+# its pins. Without the estimates such a net had no wire at all (EST-0027),
+# and run 015's second round read +0.045 ns where sign-off read -0.539 ns.
+estimate_parasitics -placement
 
 proc read_extraction {} {
   foreach corner {slow fast} {
@@ -27,10 +38,20 @@ proc net_pins {net} {
   return [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
 }
 
-set block [ord::get_db_block]
+proc cell_state {inst} {
+  set inputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      set net [$term getNet]
+      lappend inputs [[$term getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return [list [[$inst getMaster] getName] $inputs]
+}
+
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+  dict set start_cells [$inst getName] [cell_state $inst]
 }
 set start_nets [dict create]
 foreach net [$block getNets] {
@@ -39,16 +60,98 @@ foreach net [$block getNets] {
   }
 }
 
+# Cells whose master or input nets differ from the start
+proc changed_cells {} {
+  set changed [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set state [cell_state $inst]
+    if {![dict exists $::start_cells $name] || [dict get $::start_cells $name] ne $state} {
+      dict set changed $name $state
+    }
+  }
+  return $changed
+}
+
+# Nets whose pins differ from the start, or whose cells were moved
+proc changed_nets {} {
+  set changed [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::start_nets $name] || [dict get $::start_nets $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name inst} $::moved {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  return $changed
+}
+
+# The extraction again, with estimated wires on the changed nets
+# read_spef warns (STA-1651) for each pin that a repair moved to another net,
+# and leaves such a net partly annotated, so those nets are estimated after it.
+proc time_extraction {} {
+  read_extraction
+  set changed [changed_nets]
+  dict for {name net} $changed {
+    set timed [sta::find_net $name]
+    if {$timed ne "NULL"} {
+      est::estimate_parasitic_net $timed
+    }
+  }
+  return [dict size $changed]
+}
+
+proc worst_setup {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+
+# Figures of the pass, one line each for setup, hold and the electrical limits
+# Setup is judged in the functional mode, hold and the limits in both.
 proc report_state {label} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  puts "ECO $label: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
-    TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+  lassign [worst_setup] slack total
   unset_case_analysis [get_ports {scan_en test_mode}]
-  puts "ECO $label: hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > /dev/null
-  puts "ECO $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set fanouts [sta::max_fanout_violation_count]
+  puts "ECO pass $::pass $label: setup WNS [format %.3f $slack] ns, TNS [format %.3f $total] ns"
+  puts "ECO pass $::pass $label: hold WNS [format %.3f $hold] ns"
+  puts "ECO pass $::pass $label: $slews slew, $caps capacitance, $fanouts fanout violations"
+  return [list $slack $hold [expr {$slews + $caps + $fanouts}]]
 }
-report_state start
+
+# Margins
+# The stage passes the slacks at which a design on sign-off's own extraction
+# is left alone. The electrical limits are met at the limit there, since the
+# wires are final. The repair aims further out, because rerouted nets and new
+# buffers cost up to 0.054 ns once routed on run 013.
+set met_setup $::env(ECO_MET_SETUP)
+set met_hold $::env(ECO_MET_HOLD)
+set setup_margin 0.05
+set hold_margin 0.03
+
+set moved [dict create]
+lassign [report_state start] start_setup start_hold start_violations
+if {$start_setup >= $met_setup && $start_hold >= $met_hold && $start_violations == 0} {
+  puts "ECO pass $pass: met at start, design left unchanged"
+  exit
+}
+if {!$::env(ECO_REPAIR)} {
+  puts "ECO pass $pass: no repair in this pass"
+  exit
+}
 
 remove_fillers
 global_route -start_incremental
@@ -60,7 +163,6 @@ global_route -start_incremental
 set sram_load_limit 64e-15
 set slow_scene [sta::find_scene slow]
 set dbu [$block getDbUnitsPerMicron]
-set moved [dict create]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -91,85 +193,127 @@ foreach macro [$block getInsts] {
   }
 }
 puts "ECO: [dict size $moved] cells moved to SRAM outputs"
+if {[dict size $moved] > 0} {
+  time_extraction
+}
 
 # Electrical repair
 # The margins leave room for the wires that the router gives the new buffers.
 repair_design -slew_margin 20 -cap_margin 10
+time_extraction
 
 # Setup in the functional mode
-# Sizing and pin swaps come first, and buffering is left for what they cannot
-# mend, since a new buffer's nets have no wires in this session (EST-0027).
-# A pin swap also takes the extracted capacitance at the swapped pins off both
-# nets, so run 013's third round saw +0.043 ns where its netlist on the
-# extraction read again showed -0.114 ns (sign-off -0.122 ns). We read the
-# extraction again after each sizing pass and keep the margin for the rerouted
-# nets, which cost up to 0.054 ns more. read_spef then warns (STA-1651) for
-# each swapped pin.
-set setup_margin 0.05
+# Sizing and pin swaps come first, each pass judged on the extraction read
+# again, and the best pass is kept. The passes of run 015's first round read
+# -0.113, +0.011 and -0.054 ns, and the last one had been kept.
+proc restore_cells {cells} {
+  set tech_db [ord::get_db]
+  foreach name [dict keys [changed_cells]] {
+    if {![dict exists $cells $name] && [dict exists $::start_cells $name]} {
+      dict set cells $name [dict get $::start_cells $name]
+    }
+  }
+  dict for {name state} $cells {
+    set inst [$::block findInst $name]
+    lassign $state master inputs
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$tech_db findMaster $master]
+    }
+    set wanted [dict create {*}$inputs]
+    set terms {}
+    foreach term [$inst getITerms] {
+      set pin [[$term getMTerm] getName]
+      if {![dict exists $wanted $pin]} {
+        continue
+      }
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getName] ne [dict get $wanted $pin]} {
+        $term disconnect
+        lappend terms $term [dict get $wanted $pin]
+      }
+    }
+    foreach {term net} $terms {
+      $term connect [$::block findNet $net]
+    }
+  }
+}
+
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  read_extraction
-  puts "ECO sizing pass $pass: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns on the extraction"
-  if {[sta::worst_slack_cmd max] >= [sta::time_ui_sta $setup_margin]} {
+set best_setup [lindex [worst_setup] 0]
+set best_cells [changed_cells]
+set best_pass 0
+set last_pass 0
+for {set sizing 1} {$sizing <= 3} {incr sizing} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+  time_extraction
+  set slack [lindex [worst_setup] 0]
+  puts "ECO sizing pass $sizing: setup [format %.3f $slack] ns on the extraction"
+  set last_pass $sizing
+  if {$slack > $best_setup} {
+    set best_setup $slack
+    set best_cells [changed_cells]
+    set best_pass $sizing
+  }
+  if {$slack >= $setup_margin} {
     break
   }
 }
-if {[sta::worst_slack_cmd max] < 0} {
+if {$best_pass != $last_pass} {
+  restore_cells $best_cells
+  time_extraction
+  puts "ECO: sizing pass $best_pass kept, setup [format %.3f [lindex [worst_setup] 0]] ns on the extraction"
+}
+if {$best_setup < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  time_extraction
 }
 
 # Hold in both modes
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
+time_extraction
 report_state repaired
 
 # Legalize only what changed
 # Cells that the repair left alone are locked, so the detailed placer moves
 # only new, resized and moved cells.
-set changed {}
+set changed [changed_cells]
+dict for {name inst} $moved {
+  dict set changed $name 1
+}
+set rerouted [changed_nets]
+if {[dict size $changed] == 0 && [dict size $rerouted] == 0} {
+  puts "ECO pass $pass: the repair changed nothing, design left unchanged"
+  exit
+}
+
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && ![dict exists $moved $name]} {
-    if {[dict get $start_cells $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-      continue
-    }
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  lappend changed $inst
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO: [llength $changed] new or resized cells"
+puts "ECO: [dict size $changed] new, resized or moved cells"
 
 # Reroute changed nets
 # A net is routed again when its pins changed (new, split or merged by a
-# buffer, or a swapped pin) or when it reaches a new or resized cell, whose
-# pins lie elsewhere.
-set rerouted [dict create]
-foreach inst $changed {
+# buffer, or a swapped pin) or when it reaches a new, resized or moved cell,
+# whose pins lie elsewhere.
+dict for {name state} $changed {
+  set inst [$block findInst $name]
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set rerouted [$net getName] $net
     }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
-    dict set rerouted $name $net
   }
 }
 dict for {name net} $rerouted {
@@ -214,3 +358,15 @@ puts "ECO: $renamed nets renamed"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Timing on the new wires
+# The routed result is extracted with the platform's rules, as the final
+# report does, so the end figures include the rerouted nets. The next pass
+# reads sign-off's own extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_end.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_end.spef
+}
+report_state end

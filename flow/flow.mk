@@ -77,50 +77,24 @@ flow-place-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 
-# Timing and electrical ECO on the routed database, in five rounds
-# Each round repairs the routed design against sign-off's own extraction of its
-# wires, so it sees the slews and slacks that sign-off will judge. Each later
-# round mends what the one before cost once routed, since new buffers and
-# rerouted nets have no extracted wires in the round that made them. Run 013
-# met setup only after its fifth round. The last result, the variant eco5, is
-# what the sign-off configuration reads.
-ECO_INPUTS = flow/eco.tcl
-ECO_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/eco5/6_final.odb
+# Timing and electrical ECO on the routed database
+# Each pass repairs the routed design against sign-off's own extraction of its
+# wires, so it sees the slews and slacks that sign-off will judge, and the
+# next pass starts from its result. The passes stop once a design is met, when
+# one gains nothing over the design before it, or after ECO_PASSES repairs.
+# The best design is copied into the variant eco, which sign-off, the own
+# checks and the hand-off read. Each pass keeps a content stamp and a record
+# in build/flow/stamps and is not run again while its inputs are unchanged.
+ECO_PASSES ?= 5
+ECO_INPUTS = flow/eco.tcl flow/eco_passes.py
+ECO_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/eco/6_final.odb
 
-# eco_round: variant, the variant it starts from, the stamp it follows
-# Only the SPEF files are taken from the parasitics run. Its verdict on the
-# starting design does not stop the round, since the full sign-off run judges
-# the last round's design.
-define eco_round
-$(FLOW_STAMPS)/$(1).sha256: $(FLOW_STAMPS)/$(3).sha256 flow-force
-	$$(call content_stamp,$(FLOW_STAMPS)/$(3).sha256 $(ECO_INPUTS))
+$(FLOW_STAMPS)/eco.sha256: flow-force
+	$(call content_stamp,$(ECO_INPUTS))
 
-$(FLOW_WORK)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef: $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(2)/6_final.odb
-	-cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/hyacinth_cf.toml -D variant=$(2) -j $(FLOW_CORES) \
-	  --only parasitics --out $(FLOW_WORK)/$(1)_parasitics
-	test -s $$@
-	test -s $(FLOW_WORK)/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
-
-$(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(1)/5_route.odb: \
-  $(FLOW_WORK)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef $(FLOW_STAMPS)/$(1).sha256
-	rm -f $$@
-	mkdir -p $$(dir $$@)
-	cp $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(2)/6_final.odb $$(dir $$@)5_eco_start.odb
-	cp $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(2)/6_final.sdc $$(dir $$@)5_eco_start.sdc
-	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SLOW_SPEF=$(FLOW_WORK)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef \
-	  ECO_FAST_SPEF=$(FLOW_WORK)/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
-	test -f $$@
-
-$(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(1)/6_final.odb: $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/$(1)/5_route.odb
-	$(ORFS) FLOW_VARIANT=$(1) do-finish do-gds
-endef
-
-$(eval $(call eco_round,eco,base,late))
-$(eval $(call eco_round,eco2,eco,eco))
-$(eval $(call eco_round,eco3,eco2,eco2))
-$(eval $(call eco_round,eco4,eco3,eco3))
-$(eval $(call eco_round,eco5,eco4,eco4))
+$(ECO_FINAL): $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha256
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/eco_passes.py --root $(FLOW_ROOT) --work $(FLOW_WORK) --orfs "$(ORFS)" \
+	  --signoff $(SIGNOFF) --jobs $(FLOW_CORES) --passes $(ECO_PASSES)
 
 .PHONY: flow-eco
 flow-eco: $(ECO_FINAL)

@@ -9,10 +9,10 @@ patience = 4
 # coincides with one of clk's.
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The routed design after the fifth round of its timing and electrical ECO.
+# The routed design after its timing and electrical ECO (make flow-eco).
 # The flow's own routed design is the variant base (-D variant=base).
 [vars]
-variant = "eco5"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hyacinth_cf/base/1_2_yosys.v"
