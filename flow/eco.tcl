@@ -15,13 +15,6 @@ source $::env(FASTROUTE_TCL)
 set pass $::env(ECO_PASS)
 set block [ord::get_db_block]
 
-# Parasitics
-# Every net gets placement estimates first and the extraction is read over
-# them. A net that the repair creates or rewires is then estimated again from
-# its pins. Without the estimates such a net had no wire at all (EST-0027),
-# and run 015's second round read +0.045 ns where sign-off read -0.539 ns.
-estimate_parasitics -placement
-
 proc read_extraction {} {
   foreach corner {slow fast} {
     set spef $::env(ECO_[string toupper $corner]_SPEF)
@@ -99,7 +92,17 @@ proc changed_nets {} {
 # The extraction again, with estimated wires on the changed nets
 # read_spef warns (STA-1651) for each pin that a repair moved to another net,
 # and leaves such a net partly annotated, so those nets are estimated after it.
+# The repairs cannot run on estimated parasitics here: over an extraction they
+# stop with EST-0104, and without incremental global routing a pin swap
+# crashes in the router's callback. The estimates therefore come only after
+# the last repair, and the repairs themselves still see no wire on a net that
+# they create.
 proc time_extraction {} {
+  if {[catch {estimate_parasitics -placement} message]} {
+    puts "ECO: no estimated wires ($message), the changed nets are timed as read"
+    read_extraction
+    return 0
+  }
   read_extraction
   set changed [changed_nets]
   dict for {name net} $changed {
@@ -194,17 +197,18 @@ foreach macro [$block getInsts] {
 }
 puts "ECO: [dict size $moved] cells moved to SRAM outputs"
 if {[dict size $moved] > 0} {
-  time_extraction
+  read_extraction
 }
 
 # Electrical repair
 # The margins leave room for the wires that the router gives the new buffers.
 repair_design -slew_margin 20 -cap_margin 10
-time_extraction
+read_extraction
 
 # Setup in the functional mode
 # Sizing and pin swaps come first, each pass judged on the extraction read
-# again, and the best pass is kept. The passes of run 015's first round read
+# again, and the best pass is kept. Buffering is left for what they cannot
+# mend, since a new buffer's nets have no wire until the repairs end. The passes of run 015's first round read
 # -0.113, +0.011 and -0.054 ns, and the last one had been kept.
 proc restore_cells {cells} {
   set tech_db [ord::get_db]
@@ -246,7 +250,7 @@ set last_pass 0
 for {set sizing 1} {$sizing <= 3} {incr sizing} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
-  time_extraction
+  read_extraction
   set slack [lindex [worst_setup] 0]
   puts "ECO sizing pass $sizing: setup [format %.3f $slack] ns on the extraction"
   set last_pass $sizing
@@ -261,19 +265,18 @@ for {set sizing 1} {$sizing <= 3} {incr sizing} {
 }
 if {$best_pass != $last_pass} {
   restore_cells $best_cells
-  time_extraction
+  read_extraction
   puts "ECO: sizing pass $best_pass kept, setup [format %.3f [lindex [worst_setup] 0]] ns on the extraction"
 }
 if {$best_setup < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  time_extraction
 }
 
 # Hold in both modes
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
-time_extraction
+puts "ECO: [time_extraction] changed nets timed with estimated wires"
 report_state repaired
 
 # Legalize only what changed
