@@ -1031,19 +1031,19 @@ by hold, and the best one is copied into the variant ``eco``, which sign-off,
 the own checks and the hand-off read.
 
 Setup is repaired by sizing and pin swaps first, and buffering is used only
-where they leave a miss. Every net carries a placement estimate under the
-extraction, so a net that the repair creates or rewires is timed with an
-estimated wire. Before this, a new buffer's nets had no wire in the session,
-and run 015's second round predicted +0.045 ns where its extraction read
--0.539 ns. A pin swap also leaves the swapped nets partly annotated, so after
-each sizing pass the extraction is read again and the changed nets are
-estimated again. Up to three sizing passes run, and the one with the best
-setup on that view is kept. In run 015's first round the passes read
--0.113, +0.011 and -0.054 ns, and the last one had been kept. The repair aims at 0.05 ns of
-setup and 0.03 ns of hold, which covers the rerouted nets (up to 0.054 ns on
-run 013). At the end of a pass the rerouted design is extracted with the
-platform's rules and timed again, so the pass reports what it predicts for
-sign-off's extraction.
+where they leave a miss. The repairs run on the extraction alone, so a net
+that they create has no wire while they run. Once they end, every net gets a
+placement estimate, the extraction is read over it, and each net whose pins
+changed is estimated again, so the repaired figures include the new wires.
+Before this, run 015's second round predicted +0.045 ns where its extraction
+read -0.539 ns. A pin swap leaves the swapped nets partly annotated, so the
+extraction is read again after each sizing pass. Up to three sizing passes
+run, and the one with the best setup on that view is kept. In run 015's
+first round the passes read -0.113, +0.011 and -0.054 ns, and the last one
+had been kept. The repair aims at 0.05 ns of setup and 0.03 ns of hold,
+which covers the rerouted nets (up to 0.054 ns on run 013). At the end of a
+pass the rerouted design is extracted with the platform's rules and timed
+again, so the pass reports what it predicts for sign-off's extraction.
 
 An SRAM output may drive 64 fF, and the repair cannot buffer a macro pin.
 Where the extracted load of an SRAM output passes 80% of that, the ECO moves
