@@ -268,8 +268,15 @@ if {$best_pass != $last_pass} {
   read_extraction
   puts "ECO: sizing pass $best_pass kept, setup [format %.3f [lindex [worst_setup] 0]] ns on the extraction"
 }
+# The global routes of nets that the sizing passes rewired are stale, and
+# buffering builds its trees from them (RSZ-0074 on run 015's second round),
+# so they are routed again first. A failed buffering pass leaves the sizing.
 if {$best_setup < 0} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  global_route -end_incremental
+  global_route -start_incremental
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
+    puts "ECO: buffering stopped ($message)"
+  }
 }
 
 # Hold in both modes
