@@ -114,12 +114,9 @@ class Stage:
         record_path = self.stamps / f"{variant}.json"
         results = self.results(variant)
         log = self.work / LOGS / variant / "5_eco.log"
-        done = stamp.is_file() and stamp.read_text() == stamp_text and record_path.is_file()
-        if done:
+        record = None
+        if stamp.is_file() and stamp.read_text() == stamp_text and record_path.is_file():
             record = json.loads(record_path.read_text())
-            if record["outcome"] == "repaired" and any(not (results / name).is_file() for name in FINAL_VIEWS):
-                done = False
-        if done:
             print(f"ECO pass {number}: inputs unchanged, its record is kept")
         else:
             stamp.unlink(missing_ok=True)
@@ -128,8 +125,8 @@ class Stage:
             shutil.copyfile(inputs[0], results / "5_eco_start.odb")
             shutil.copyfile(inputs[1], results / "5_eco_start.sdc")
             run(f"{self.orfs} FLOW_VARIANT={variant} run RUN_SCRIPT={self.root}/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco "
-                f"ECO_PASS={number} ECO_REPAIR={int(repair)} ECO_MET_SETUP={MET_SETUP} ECO_MET_HOLD={MET_HOLD} ECO_SLOW_SPEF={spefs['slow']} ECO_FAST_SPEF={spefs['fast']}",
-                self.root)
+                f"ECO_PASS={number} ECO_REPAIR={int(repair)} ECO_MET_SETUP={MET_SETUP} ECO_MET_HOLD={MET_HOLD} "
+                f"ECO_SLOW_SPEF={spefs['slow']} ECO_FAST_SPEF={spefs['fast']}", self.root)
             text = log.read_text(errors="replace")
             figures = self.figures(log)
             if "start" not in figures or len(figures["start"]) != 3:
@@ -141,18 +138,24 @@ class Stage:
             elif f"ECO pass {number}: the repair changed nothing" in text:
                 outcome = "unchanged"
             elif (results / "5_route.odb").is_file() and "end" in figures:
-                run(f"{self.orfs} FLOW_VARIANT={variant} do-finish do-gds", self.root)
-                if any(not (results / name).is_file() for name in FINAL_VIEWS):
-                    sys.exit(f"ECO pass {number}: finish or GDS wrote no final views in {results}")
-                outcome = "repaired"
+                outcome = "routed"
             else:
                 sys.exit(f"ECO pass {number} stopped before its end, see {log}")
             record = {"pass": number, "start_variant": start, "variant": variant, "outcome": outcome,
                       "figures": figures}
-            if outcome != "repaired":
+            if outcome != "routed":
                 shutil.rmtree(results)
             record_path.write_text(json.dumps(record, indent=1) + "\n")
             stamp.write_text(stamp_text)
+
+        # Finish and GDS of a routed pass, also after a stop between the two
+        if record["outcome"] in ("routed", "repaired") and any(not (results / name).is_file() for name in FINAL_VIEWS):
+            run(f"{self.orfs} FLOW_VARIANT={variant} do-finish do-gds", self.root)
+            if any(not (results / name).is_file() for name in FINAL_VIEWS):
+                sys.exit(f"ECO pass {number}: finish or GDS wrote no final views in {results}")
+        if record["outcome"] == "routed":
+            record["outcome"] = "repaired"
+            record_path.write_text(json.dumps(record, indent=1) + "\n")
         for label in ("start", "repaired", "end"):
             if label in record["figures"]:
                 print(self.summary(number, label, record["figures"][label]))
