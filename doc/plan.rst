@@ -1043,7 +1043,9 @@ first round the passes read -0.113, +0.011 and -0.054 ns, and the last one
 had been kept. The repair aims at 0.05 ns of setup and 0.03 ns of hold,
 which covers the rerouted nets (up to 0.054 ns on run 013). At the end of a
 pass the rerouted design is extracted with the platform's rules and timed
-again, so the pass reports what it predicts for sign-off's extraction.
+again. That view is not sign-off's. On run 015's second-round design it read
++0.019 ns and no slew miss where sign-off's extraction of the same result
+read -0.376 ns and 7 slew misses, so only the next pass's start counts.
 
 An SRAM output may drive 64 fF, and the repair cannot buffer a macro pin.
 Where the extracted load of an SRAM output passes 80% of that, the ECO moves
