@@ -9,19 +9,23 @@ control, tables and diagnostics are on AXI4-Lite.
 
 <img src="runs/r013/layout_eco5.png" width="560" alt="Routed design of run 013 after its fifth ECO round, coloured by unit">
 
-The block is **not signed off**. Run 013 took the frozen RTL (commit fda6f95) through routing to GDS at
-commit 4356d76, and five ECO rounds then repaired the routed design against the sign-off extraction (the last
-two with `flow/eco.tcl` of commit 901e251). The whole sign-off run on the fifth round's design ends in
-SIGNOFF OPEN: every check passes but rtl, which is listed as a fault of the command. Setup at the slow corner
-is met by +0.045 ns. The sign-off configuration leaves out the kit's extra DRC rules, as a release of a design
-over 10,000 cells does, because two of their parts run for hours. Run on their own on the fourth round's GDS
-(`--only drc`, 3 h 25 min), all of them passed with no violation (see runs/r013). They have not been run on the
-fifth round's GDS.
-Run 015, the first `make signoff` from an empty build, ran only two ECO rounds and missed setup by 0.539 ns
-and the slew limit on 7 pins. Those misses stand in signoff/pending. The flow now runs five rounds, which has
-not yet run from an empty build. The outline is fixed at RTL freeze: core 2,316.00 x 1,447.74 um, die
-2,336.16 x 1,470.42 um. Each row names its run and commit, and `runs/runs.rst` holds the table of runs and a
-record of each. The text is that of the commit that carries it.
+The block is **not signed off**. The figures below come from run 013, whose RTL (commit fda6f95) went
+through routing to GDS at commit 4356d76, after which five ECO rounds repaired the routed design against the
+sign-off extraction (the last two with `flow/eco.tcl` of commit 901e251). The whole sign-off run on the fifth
+round's design ended in SIGNOFF OPEN, with every check passing but rtl, and setup at the slow corner met by
++0.045 ns. Since then one lane register lost a duplicate sign bit and synthesis keeps every flip-flop under its
+RTL name, so that the rtl check can pair every register (it passes on the new netlist after global placement,
+commit b326a08). Run 013's design therefore no longer matches the RTL, and it cannot be rebuilt from one commit.
+Run 016 is the `make signoff` from an empty build that is meant to replace it, at commit 70a2a6b, with the
+flow's wire estimates and final report correlated to the sign-off extraction, a placement region for each
+unit, repair after global routing and the ECO as one stage of passes. It had reached global routing with no
+overflow when this text was written (runs/r016_make_signoff.rst). Run 015, the first `make signoff` from an
+empty build, missed setup by 0.539 ns and the slew limit on 7 pins, and those misses stand in signoff/pending
+until run 016 ends. The sign-off configuration leaves out the kit's extra DRC rules, as a release of a design
+over 10,000 cells does, because two of their parts run for hours. Run on their own on run 013's fourth round
+(`--only drc`, 3 h 25 min), all of them passed with no violation. The outline is fixed at RTL freeze: core
+2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run and commit, and `runs/runs.rst`
+holds the table of runs and a record of each. The text is that of the commit that carries it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -50,8 +54,9 @@ record of each. The text is that of the commit that carries it.
 | `make checks` / `make checks-fault` | The project's own checks, and each of them on its planted fault |
 | `make own-checks` | The own checks on the final views, with a summary |
 | `make signoff` | The flow to GDS, the ECO on the routed design, the sign-off run and the own checks |
-| `make handoff` | The views for chip integration, written from the final design and the sign-off run's extraction into build/handoff |
-| `make flow-final`, `flow-eco` | The flow to GDS (variant base); the timing and electrical ECO on it against sign-off's extraction, in five rounds (variants eco to eco5; sign-off reads eco5) |
+| `make handoff` | The views for chip integration, written from the final design and the sign-off run's extraction into build/handoff, with a manifest (MANIFEST.txt: SHA-256, size and name of each view) |
+| `make accept`, `accept-fault` | The chip owner's acceptance checks on the views (LEF against the layout, Liberty against flat timing, two blocks in a top), and each on its planted fault |
+| `make flow-final`, `flow-eco` | The flow to GDS (variant base); the timing and electrical ECO on it against sign-off's extraction, as passes that stop when the design is met or gains nothing, at most five (the best pass becomes variant eco, which sign-off reads) |
 | `make cases` | Regenerates tests/cases and the RTL tables from the reference model |
 | `make flow-place-gp`, `flow-place`, `flow-place-report` | Synthesis to global placement; resizing with setup repair and detailed placement; the placed timing |
 | `make layout-picture` | A picture of a database coloured by unit |
@@ -70,7 +75,9 @@ own with only its corner loaded, because a fast model written beside the slow co
 The models are written from the func constraints with their driving cells left out, so no arc includes a port
 driver. The arcs hold no derate or clock uncertainty either, and the top applies its own. `HANDOFF_RESULTS`,
 `HANDOFF_SLOW_SPEF`, `HANDOFF_FAST_SPEF` and `HANDOFF_PORT_REPORTS` point the target at another routed result, and
-a missing input fails it.
+a missing input fails it. The abstract's obstructions cover Metal1 to TopMetal1 with an opening at each pin, and the
+netlist view holds the antenna diodes that the SPEF loads. doc/integration.rst gives what the chip's top-level
+owner needs, and `make accept` runs the acceptance checks on the views.
 
 ## Own checks
 
@@ -93,7 +100,7 @@ check runs the kit's cell models in Verilator with their sequential primitives w
 placed netlist of run 011 it was built and run in 2 min 27 s. `SCAN_SIMULATOR=icarus` runs the unchanged models
 in four states.
 
-`make own-checks` runs every check on the final views (6_final.odb and 6_final.v of the eco5 variant, FINAL_RESULTS) and writes one line per check,
+`make own-checks` runs every check on the final views (6_final.odb and 6_final.v of the eco variant, FINAL_RESULTS) and writes one line per check,
 with its verdict and main figures, to build/checks/own/summary.txt. It fails if any check fails. `make signoff`
 runs the flow to GDS, the sign-off run (into `SIGNOFF_OUT`) and then the own checks, which read the slow and fast
 SPEF files that the sign-off run leaves in that folder, if there are any.
@@ -115,12 +122,13 @@ simulation of the source.
   data captured outside a write accept (the bridge reads it only on its start edge).
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
-- Setup at the slow corner passes on run 013's fifth ECO round with +0.045 ns, the closest paths in the solver's
-  multipliers and normal-matrix selects. Run 015, built with the flow of that time from an empty build, missed by
-  0.539 ns after two rounds, from the rejection unit's kept count to register-file selects, and left 7 pins over
-  the slew limit. In both of its rounds sizing left a miss, and the ECO's buffering fallback then timed the new
-  nets with no wires, so each round's repaired figure was optimistic. A round also keeps its last sizing pass
-  rather than its best. The flow now runs five rounds as run 013 did, but no build from empty has run them yet.
+- Setup at the slow corner passes on run 013's fifth ECO round with +0.045 ns. Run 015, built with the flow of
+  that time from an empty build, missed by 0.539 ns after two rounds, from the rejection unit's kept count to
+  register-file selects, and left 7 pins over the slew limit. The ECO is now one stage of passes that keeps the
+  best, but its repairs still see no wire on the nets they create: over an extraction, OpenROAD's repairs stop on
+  estimated parasitics (EST-0104). Only the next pass's start, on sign-off's extraction, judges a repair. On run
+  015's second round one pass took setup from -0.539 to -0.376 ns by sizing, and its buffering fallback stopped
+  with RSZ-0074.
 - Run 013's final design cannot be rebuilt bit for bit from one commit, since its first three ECO rounds ran
   with older scripts. Its fourth and fifth rounds ran with the current `flow/eco.tcl`.
 - The kit's extra DRC rules are left out of whole sign-off runs (`decks.extra_rules = false`), as a release of a
@@ -133,11 +141,14 @@ simulation of the source.
 - Sign-off read the platform's copy of the cell Liberty (revision 0.1.3) until commit 2061410. Its input pins
   have a single capacitance where the PDK's (0.1.4) give a range, and it timed run 013's first ECO round up to
   0.16 ns more optimistically. Runs 011 and 012 read the platform's copy in the flow too.
-- The sign-off rtl check leaves registers that synthesis merged (for example `s_axi_awready` into
-  `s_axi_wready`) and the recoded state of the control registers without a partner, and fails all that they feed.
-  This is listed as a fault of the command in signoff/pending. The gate-level testbench and equiv stand in for it.
-  A synthesis hook now maps the solver's register arrays to named flip-flops, which pairs 183 more RTL
-  registers. It is in run 015, whose sign-off run stopped before the rtl check.
+- The sign-off rtl check failed on run 013's netlist, where synthesis had merged equal registers, recoded the
+  control registers' state and dropped a duplicate sign bit of each lane's `y_offset_4`. The RTL now has one
+  sign bit there, and the synthesis hook keeps every flip-flop and state encoding. On the netlist after global
+  placement at commit b326a08, rtl passes (139 of 139 outputs, 9,971 of 9,971 next states and 1,116 of 1,116 SRAM
+  inputs proved) and so does equiv, for 0.23% more cell area. No routed design has been checked yet.
+- The hand-off Liberty models' clock-to-output is optimistic against flat timing on run 013's views, by up to
+  653 ps at slow on `res_data[91]`, whose output buffer drove 0.29 pF of wire inside the block, so
+  `make accept-liberty` fails. A top must time the block's outputs flat until this is mended.
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
   after mapping than the RTL structure suggests.
 
@@ -153,5 +164,5 @@ simulation of the source.
 | flow/ | ORFS configuration and hooks: synthesis, floorplan, macros, pins, power grid, regions, scan, placement repair, clock tree, the ECO on the routed design, and the hand-off views |
 | scripts/ | Own checks: floorplan rules, clock trees, utilization, register-file ports, layout picture |
 | signoff/ | Sign-off configuration and the locked limits |
-| doc/ | Specification (plan), interface, design review |
+| doc/ | Specification (plan), interface, integration notes, design review |
 | runs/ | Run table and run records |
