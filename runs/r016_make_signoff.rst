@@ -169,3 +169,47 @@ Timing-driven global placement was tried on run 015's netlist and stopped
 after 16 minutes in its resizer (RSZ-2008: no wire step for a buffer on the
 reset tree's root gate), so placement stays driven by wirelength and
 routability.
+
+Flow to global routing
+----------------------
+
+Synthesis ran at commit 70a2a6b and kept every flip-flop::
+
+   Outline: 99347 cells 1452659 um2, 6 SRAMs 361015 um2
+   Outline: core 2316.00 x 1447.74 um, utilization 54.1%
+   Register file fence: 400 select registers, 4415 rejection and issue cells beside them
+   SRAM wrapper registers and buffers moved to their pins: 1734
+
+Each stage's own view of setup in ``func`` at the slow corner (ns), with the
+estimate that stage uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage (parasitics)
+     - Before repair
+     - After repair
+     - Hold after repair
+   * - Placement (placement estimate, ideal clocks)
+     - -3.060 (TNS -238.3)
+     - -0.066 (1 endpoint)
+     - not repaired
+   * - Clock tree (placement estimate, tree built)
+     - -0.284 (TNS -19.0)
+     - -0.165 (1 endpoint)
+     - +0.054 (1,656 hold buffers)
+   * - Global route (global-route estimate)
+     - -0.652 (TNS -51.0)
+     - +0.021, then -0.321 (TNS -0.492) after antenna repair
+     - +0.068 (284 hold buffers)
+
+Placement started further from closure than run 015's (-1.517 ns) because
+the fitted wires are heavier, and its repair ended closer (run 015: -0.219 ns).
+The worst endpoint after the tree stayed in the sequencer's track converter
+(``u_converter/u_offset_multiplier/low_carry``), which the setup repair could
+not take below -0.155 ns. Global routing had no overflow on any layer (Metal2
+62.8%, Metal3 52.3%, Metal4 35.7%, Metal5 17.7% of their derated tracks). Its
+repair reached +0.021 ns, and the antenna repair that follows it in the stage
+(86 jumpers, then 231 and 11 diodes) gave back 0.34 ns on a few endpoints.
+Synthesis to global routing took 1 h 50 min on 8 threads beside other runs.
