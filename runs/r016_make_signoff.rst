@@ -212,4 +212,4 @@ not take below -0.155 ns. Global routing had no overflow on any layer (Metal2
 62.8%, Metal3 52.3%, Metal4 35.7%, Metal5 17.7% of their derated tracks). Its
 repair reached +0.021 ns, and the antenna repair that follows it in the stage
 (86 jumpers, then 231 and 11 diodes) gave back 0.34 ns on a few endpoints.
-Synthesis to global routing took 1 h 50 min on 8 threads beside other runs.
+Synthesis to global routing took about 2 h on 8 threads beside other runs.
