@@ -213,3 +213,22 @@ not take below -0.155 ns. Global routing had no overflow on any layer (Metal2
 repair reached +0.021 ns, and the antenna repair that follows it in the stage
 (86 jumpers, then 231 and 11 diodes) gave back 0.34 ns on a few endpoints.
 Synthesis to global routing took about 2 h on 8 threads beside other runs.
+
+.. image:: r016/layout_grt.png
+   :width: 700
+   :alt: Run 016 after global routing, coloured by unit, with its key
+
+.. image:: r016/grt_congestion.png
+   :width: 700
+   :alt: Run 016's global-route congestion heat map
+
+The first picture is the design after global routing, coloured by unit
+(``make layout-picture``). Each unit stands in its own region: the west strip
+(ingress and loader north, AXI south), the register file with the rejection
+unit in its south-west part, the two lanes, the accumulator, the sequencer in
+the gap, and the full-height solver, with the result egress at the east pins.
+The second is the router's usage heat map over the same outline
+(``make congestion-picture``, green low, dark red at capacity). The dense
+parts are the register file's west half and the band's centre line east of
+the lanes, where the sequencer's and solver's buses cross. The vertical
+stripes are the power straps, and no tile overflows.

@@ -265,3 +265,20 @@ layout-picture:
 	PICTURE_DATABASE=$(PICTURE_DATABASE) PICTURE_BOXES=$(CHECKS_WORK)/picture/boxes.txt \
 	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) $(CHECKS_ROOT)/scripts/layout_picture.tcl > $(CHECKS_WORK)/picture/dump.log
 	$${PYTHON_EXE:-python3} $(CHECKS_ROOT)/scripts/layout_picture.py $(CHECKS_WORK)/picture/boxes.txt $(PICTURE)
+
+# Global-route congestion picture of a database
+# The router's heat map, saved by OpenROAD's GUI without a display, with the
+# usage of every tile in a CSV beside it. ImageMagick shrinks it for a record.
+CONGESTION_DATABASE ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base/5_1_grt.odb
+CONGESTION_PICTURE ?= $(CHECKS_WORK)/congestion.png
+
+.PHONY: congestion-picture
+congestion-picture:
+	@mkdir -p $(dir $(CONGESTION_PICTURE)) $(CHECKS_WORK)/congestion
+	QT_QPA_PLATFORM=offscreen MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  PICTURE_DATABASE=$(CONGESTION_DATABASE) FASTROUTE_TCL=$(CHECKS_ROOT)/flow/fastroute.tcl \
+	  PICTURE=$(CHECKS_WORK)/congestion/full.png \
+	  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -gui $(CHECKS_ROOT)/scripts/congestion_picture.tcl \
+	  > $(CHECKS_WORK)/congestion/picture.log 2>&1
+	test -s $(CHECKS_WORK)/congestion/full.png.csv
+	convert $(CHECKS_WORK)/congestion/full.png -resize 700x -colors 48 PNG8:$(CONGESTION_PICTURE)
