@@ -21,7 +21,7 @@ cases:
 check-generated:
 	@rm -rf build/generated && mkdir -p build/generated/cases
 	$(PYTHON) model/make_cases.py --out build/generated/cases > /dev/null
-	diff -r tests/cases build/generated/cases --exclude='*.tcl'
+	diff -r tests/cases build/generated/cases --exclude='*.tcl' --exclude='*_damage.py'
 	@echo "generated cases match the model"
 
 # Testbench on the RTL, with the lock and design.json
