@@ -194,6 +194,9 @@ HANDOFF_THREADS ?= 2
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds) $(HANDOFF_SLOW_SPEF) $(HANDOFF_FAST_SPEF) \
   $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log
 HANDOFF_VIEWS = slow fast func shift netlist abstract
+HANDOFF_LOAD_POINTS = 0 1 2 3 4 5 6
+HANDOFF_ENV = HANDOFF_RESULTS=$(HANDOFF_RESULTS) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_SLOW_SPEF=$(HANDOFF_SLOW_SPEF) \
+  HANDOFF_FAST_SPEF=$(HANDOFF_FAST_SPEF) HANDOFF_SDC=$(FLOW_ROOT)/constraints/hyacinth_cf.sdc
 
 .PHONY: handoff
 handoff:
@@ -204,18 +207,36 @@ handoff:
 	mkdir -p $(HANDOFF_OUT) $(HANDOFF_LOGS)
 	@for view in $(HANDOFF_VIEWS); do \
 	  echo "Writing the $$view view"; \
-	  cd $(FLOW_ROOT) && HANDOFF_VIEW=$$view HANDOFF_RESULTS=$(HANDOFF_RESULTS) HANDOFF_OUT=$(HANDOFF_OUT) \
-	    HANDOFF_SLOW_SPEF=$(HANDOFF_SLOW_SPEF) HANDOFF_FAST_SPEF=$(HANDOFF_FAST_SPEF) \
-	    HANDOFF_SDC=$(FLOW_ROOT)/constraints/hyacinth_cf.sdc \
+	  cd $(FLOW_ROOT) && HANDOFF_VIEW=$$view $(HANDOFF_ENV) \
 	    openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff.tcl \
 	    > $(HANDOFF_LOGS)/$$view.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$$view.log; exit 1; }; \
+	done
+	@# Output arcs
+	@# Each corner's outputs are timed flat at every point of the model's load
+	@# axis, in a session a point, and the tables are written from those
+	@# arrivals: the latest into the model and the earliest into its early twin.
+	@for corner in slow fast; do \
+	  mv $(HANDOFF_OUT)/hyacinth_cf_$$corner.lib $(HANDOFF_LOGS)/written_$$corner.lib || exit 1; \
+	  $(PYTHON_EXE) flow/output_arcs.py loads $(HANDOFF_LOGS)/written_$$corner.lib \
+	    --points $(words $(HANDOFF_LOAD_POINTS)) > $(HANDOFF_LOGS)/loads_$$corner.txt || exit 1; \
+	  arrivals=; \
+	  for point in $(HANDOFF_LOAD_POINTS); do \
+	    echo "Timing the $$corner outputs at load point $$point"; \
+	    arrivals="$$arrivals $(HANDOFF_LOGS)/arrivals_$${corner}_$$point.txt"; \
+	    cd $(FLOW_ROOT) && HANDOFF_VIEW=$${corner}_outputs $(HANDOFF_ENV) HANDOFF_LOAD_POINT=$$point \
+	      HANDOFF_LOADS=$(HANDOFF_LOGS)/loads_$$corner.txt HANDOFF_ARRIVALS=$(HANDOFF_LOGS)/arrivals_$${corner}_$$point.txt \
+	      openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff.tcl \
+	      > $(HANDOFF_LOGS)/$${corner}_outputs_$$point.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$${corner}_outputs_$$point.log; exit 1; }; \
+	  done; \
+	  $(PYTHON_EXE) flow/output_arcs.py patch $(HANDOFF_LOGS)/written_$$corner.lib $$arrivals --library hyacinth_cf_$$corner \
+	    --late $(HANDOFF_OUT)/hyacinth_cf_$$corner.lib --early $(HANDOFF_OUT)/hyacinth_cf_$${corner}_early.lib || exit 1; \
 	done
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/hyacinth_cf.gds
 	cp $(HANDOFF_SLOW_SPEF) $(HANDOFF_OUT)/hyacinth_cf_slow.spef
 	cp $(HANDOFF_FAST_SPEF) $(HANDOFF_OUT)/hyacinth_cf_fast.spef
 	cp $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log $(HANDOFF_OUT)/
-	@for view in hyacinth_cf.lef hyacinth_cf.v hyacinth_cf_slow.lib hyacinth_cf_fast.lib hyacinth_cf_func.sdc \
-	  hyacinth_cf_shift.sdc; do \
+	@for view in hyacinth_cf.lef hyacinth_cf.v hyacinth_cf_slow.lib hyacinth_cf_fast.lib hyacinth_cf_slow_early.lib \
+	  hyacinth_cf_fast_early.lib hyacinth_cf_func.sdc hyacinth_cf_shift.sdc; do \
 	  test -s $(HANDOFF_OUT)/$$view || { echo "No $$view was written"; exit 1; }; \
 	done
 	@# Manifest: one line a view with its SHA-256, its size in bytes and its name

@@ -130,18 +130,18 @@ if {$view eq "netlist"} {
 # fast view would take the slow clock-to-output and hide hold misses at the top.
 # The constraints of each mode are written as read at the slow corner.
 switch $view {
-  slow - func - shift {
+  slow - slow_outputs - func - shift {
     set corner slow
     set cell_corner slow_1p08V_125C
     set sram_corner slow_1p08V_125C
   }
-  fast {
+  fast - fast_outputs {
     set corner fast
     set cell_corner fast_1p32V_m40C
     set sram_corner fast_1p32V_m55C
   }
   default {
-    error "HANDOFF_VIEW is $view, not one of slow, fast, func, shift, netlist or abstract"
+    error "HANDOFF_VIEW is $view, not one of slow, fast, slow_outputs, fast_outputs, func, shift, netlist or abstract"
   }
 }
 set spef [expr {$corner eq "slow" ? $::env(HANDOFF_SLOW_SPEF) : $::env(HANDOFF_FAST_SPEF)}]
@@ -173,6 +173,18 @@ proc set_driving_cell {args} {}
 set ::env(HYACINTH_CF_MODE) func
 read_sdc $::env(HANDOFF_SDC)
 
+# Loads of one point of the output tables
+# They are set ahead of the parasitics. A load changed after the first timing
+# was not always applied to an annotated net, so each point has its own session.
+if {$view in {slow_outputs fast_outputs}} {
+  set point $::env(HANDOFF_LOAD_POINT)
+  set file [open $::env(HANDOFF_LOADS)]
+  foreach line [split [read -nonewline $file] \n] {
+    set_load [lindex $line [expr {$point + 1}]] [get_ports [lindex $line 0]]
+  }
+  close $file
+}
+
 # Drivers that the extraction misses are timed without wire load.
 read_spef $spef
 report_parasitic_annotation
@@ -180,4 +192,32 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Timing view
-write_timing_model -library_name hyacinth_cf_$corner $out/hyacinth_cf_$corner.lib
+if {$view in {slow fast}} {
+  write_timing_model -library_name hyacinth_cf_$corner $out/hyacinth_cf_$corner.lib
+  exit
+}
+
+# Output arrivals at one load point
+# write_timing_model reads each output's table off its driving cell at the
+# capacitance of the whole port net and leaves out the wire's resistance. A top
+# reading the table at its own load was up to 653 ps early on run 013, and
+# 14 ps early even with the port net added. These arrivals replace the tables.
+# The model's other arcs carry no derate, so neither do these.
+unset_timing_derate
+set file [open $::env(HANDOFF_ARRIVALS) w]
+foreach port [get_ports * -filter "direction == output"] {
+  foreach transition {rise fall} {
+    foreach side {max min} {
+      set arrivals {}
+      foreach end [find_timing_paths -${transition}_to $port -path_delay $side -group_path_count 100 \
+          -endpoint_path_count 1] {
+        lappend arrivals [expr {[$end data_arrival_time] * 1e9}]
+      }
+      if {$arrivals ne {}} {
+        puts $file [format "%s %s %s %.5f %.5f" [get_full_name $port] $transition $side \
+          [tcl::mathfunc::$side {*}$arrivals] [get_property $port slew_${side}_$transition]]
+      }
+    }
+  }
+}
+close $file
