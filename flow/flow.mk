@@ -300,15 +300,19 @@ $(ACCEPT_WORK)/liberty/flat_%.txt: $(ACCEPT_VIEWS)/hyacinth_cf.v $(ACCEPT_VIEWS)
 	@test -s $@.part || { tail -5 $(ACCEPT_WORK)/liberty/flat_$*.log; exit 1; }
 	mv $@.part $@
 
+# Each corner has a model for the latest and one for the earliest arrivals.
 accept-liberty: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_WORK)/liberty/flat_$(corner).txt)
 	@status=0; for corner in $(ACCEPT_CORNERS); do \
-	  $(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_VIEWS)/hyacinth_cf_$$corner.lib \
-	    $(ACCEPT_WORK)/liberty/flat_$$corner.txt --corner $$corner --tolerance $(ACCEPT_TOLERANCE) \
-	    > $(ACCEPT_WORK)/liberty/accept_liberty_$$corner.log || status=1; \
-	  grep -v '^FIGURE' $(ACCEPT_WORK)/liberty/accept_liberty_$$corner.log; \
+	  for view in $$corner $${corner}_early; do \
+	    $(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_VIEWS)/hyacinth_cf_$$view.lib \
+	      $(ACCEPT_WORK)/liberty/flat_$$corner.txt --corner $$view --tolerance $(ACCEPT_TOLERANCE) \
+	      $$(test $$view = $$corner || echo --early) > $(ACCEPT_WORK)/liberty/accept_liberty_$$view.log || status=1; \
+	    grep -v '^FIGURE' $(ACCEPT_WORK)/liberty/accept_liberty_$$view.log; \
+	  done; \
 	done; exit $$status
 
-# A fast model with the slow model's setup and hold must fail.
+# A fast model with the slow model's setup and hold must fail, and so must the
+# early fast model in place of the late one.
 accept-liberty-fault: $(ACCEPT_WORK)/liberty/flat_fast.txt
 	$(PYTHON) $(FLOW_ROOT)/tests/cases/liberty_damage.py $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib \
 	  $(ACCEPT_VIEWS)/hyacinth_cf_fast.lib $(ACCEPT_WORK)/liberty/damaged_fast.lib
@@ -319,6 +323,11 @@ accept-liberty-fault: $(ACCEPT_WORK)/liberty/flat_fast.txt
 	    { echo "The Liberty check did not fail $$rule with the slow constraints in the fast model"; exit 1; }; \
 	done
 	@echo "The Liberty check failed the fast model with the slow setup and hold, as it should"
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_VIEWS)/hyacinth_cf_fast_early.lib $< --corner fast \
+	  --tolerance $(ACCEPT_TOLERANCE) > $(ACCEPT_WORK)/liberty/accept_liberty_fault_early.log || true
+	@grep -q '^FAIL clock_to_output' $(ACCEPT_WORK)/liberty/accept_liberty_fault_early.log || \
+	  { echo "The Liberty check did not fail the early fast model read as the late one"; exit 1; }
+	@echo "The Liberty check failed the early fast model read as the late one, as it should"
 
 # Two fitters in a top from the LEF and the Liberty models alone
 # Yosys maps the top's router and merger registers, OpenROAD places them around

@@ -99,6 +99,7 @@ def main():
     parser.add_argument("flat")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
+    parser.add_argument("--early", action="store_true", help="the early model, whose outputs give the earliest arrival")
     arguments = parser.parse_args()
 
     pins = read_liberty(arguments.liberty)
@@ -139,6 +140,7 @@ def main():
 
     # Clock-to-output at the constraints' load, read from the table by linear
     # interpolation between its two neighbouring loads
+    side, rule = ("min", "early_clock_to_output") if arguments.early else ("max", "clock_to_output")
     for port, pin in sorted(pins.items()):
         if pin["direction"] != "output":
             continue
@@ -146,18 +148,18 @@ def main():
         measured = {key[1:]: value for key, value in outputs.items() if key[0] == port}
         if not arcs:
             if measured:
-                misses.append(f"FAIL clock_to_output {port}: in the flat timing, not in the model")
+                misses.append(f"FAIL {rule} {port}: in the flat timing, not in the model")
             continue
         for arc in arcs:
             for transition in ("rise", "fall"):
-                late = measured.get((transition, "max"))
+                flat = measured.get((transition, side))
                 soon = measured.get((transition, "min"))
-                if late is None:
-                    misses.append(f"FAIL clock_to_output {port} {transition}: not in the flat timing")
+                if flat is None:
+                    misses.append(f"FAIL {rule} {port} {transition}: not in the flat timing")
                     continue
-                load = late[0]
+                load = flat[0]
                 model = interpolate(*arc["tables"][f"cell_{transition}"], load)
-                compare("clock_to_output", port, f"{transition} at {load * 1000:g} fF", model, late[1])
+                compare(rule, port, f"{transition} at {load * 1000:g} fF", model, flat[1])
                 key = group_of(port)
                 if soon is not None and (key not in early or model - soon[1] > early[key][0]):
                     early[key] = (model - soon[1], port, f"{transition} at {load * 1000:g} fF")
@@ -176,14 +178,14 @@ def main():
             compare("clock_tree", port, side, model, flat)
 
     print(f"Corner {arguments.corner}, tolerance {tolerance * 1000:.0f} ps, model less flat timing")
-    print(f"{'Group':<12} {'Check':<16} {'Worst (ps)':>10}  Port")
+    print(f"{'Group':<12} {'Check':<21} {'Worst (ps)':>10}  Port")
     for (group, rule), (difference, port, detail) in sorted(worst.items()):
-        print(f"{group:<12} {rule:<16} {difference * 1000:>10.1f}  {port} {detail}")
+        print(f"{group:<12} {rule:<21} {difference * 1000:>10.1f}  {port} {detail}")
         label = group.replace(" ", "_")
         print(f"FIGURE liberty_{arguments.corner}_{label}_{rule}_ps {difference * 1000:.1f}")
-    print("Early clock-to-output: the model's late arc less the flat early arrival (hold optimism at the top)")
+    print("Early clock-to-output: the model's arc less the flat early arrival (hold optimism at a top that reads it)")
     for group, (difference, port, detail) in sorted(early.items()):
-        print(f"{group:<12} {'early_output':<16} {difference * 1000:>10.1f}  {port} {detail}")
+        print(f"{group:<12} {'early_output':<21} {difference * 1000:>10.1f}  {port} {detail}")
     for miss in misses:
         print(miss)
     print(f"accept_liberty {'FAIL' if misses else 'PASS'}")
