@@ -192,12 +192,23 @@ check needs a routed design says so.
      - The netlist view holds the diodes as ordinary cells.
      - ``make accept-liberty`` (setup and hold agree to 0.0 ps)
    * - H3
-     - The Liberty models' clock-to-output is optimistic against flat
-       timing: 653 ps at slow and 222 ps at fast on ``res_data[91]``, whose
-       output buffer drives 0.29 pF of wire inside the block, and up to
-       401 ps on AXI and 508 ps on scan outputs. They also carry only the
-       late clock-to-output, up to 40 ps after the earliest arrival.
+     - The Liberty models took each output's table at the capacitance of the
+       whole port net, carried that capacitance on the pin and left out the
+       wire to the port. A top reading the table at its own load saw
+       ``res_data[91]`` (0.29 pF of wire inside the block) 653 ps early at
+       the slow corner, and AXI and scan outputs up to 401 and 508 ps early.
      - high
-     - Open: the models are not yet fit for a top's timing, which must
-       time the block's outputs flat until they are.
-     - ``make accept-liberty`` (fails on run 013's views)
+     - The hand-off times the block flat at every point of the model's load
+       axis, a session for each point and corner, writes the output tables
+       from those arrivals and slews, and leaves no capacitance on the output
+       pins.
+     - ``make accept-liberty`` (clock-to-output within 1.9 ps at both corners)
+   * - H4
+     - The models gave only the latest clock-to-output, up to 66 ps later
+       than the earliest arrival at the slow corner, so hold at a top was
+       optimistic.
+     - high
+     - An early model of each corner carries the earliest arrivals, for
+       ``read_liberty -min`` at a top.
+     - ``make accept-liberty`` (early models within 1.9 ps) and
+       ``accept-liberty-fault`` (the early model read as the late one fails)

@@ -30,7 +30,11 @@ a view should cite that line.
    * - hyacinth_cf.v
      - Netlist, antenna diodes included, fillers, decaps and taps left out
    * - hyacinth_cf_slow.lib, hyacinth_cf_fast.lib
-     - Timing models at 1.08 V 125 C and 1.32 V -40 C, func mode
+     - Timing models at 1.08 V 125 C and 1.32 V -40 C, func mode, with the
+       latest clock-to-output
+   * - hyacinth_cf_slow_early.lib, hyacinth_cf_fast_early.lib
+     - The same models with the earliest clock-to-output, for hold at a top
+       (OpenSTA: ``read_liberty -min``)
    * - hyacinth_cf_slow.spef, hyacinth_cf_fast.spef
      - Sign-off extraction at both corners
    * - hyacinth_cf_func.sdc, hyacinth_cf_shift.sdc
@@ -340,8 +344,9 @@ Three checks read the views as a top-level owner would, each from
    * - ``accept-liberty``
      - Setup, hold and clock-to-output of every port at each corner against
        flat OpenSTA timing of the netlist with its SPEF, within 5 ps
-     - fails on clock-to-output (see below); setup, hold, reset and clock tree
-       arcs agree to 0.1 ps at both corners
+     - passes; clock-to-output of the late and the early models within
+       1.9 ps of flat timing, setup, hold, reset and clock tree arcs within
+       0.1 ps, at both corners
    * - ``accept-pair``
      - Two blocks placed from the LEF in a top between router and merger
        registers, pin access on every block pin, and every model arc timed at
@@ -354,16 +359,16 @@ use the same cell views and parasitics, so they should agree to the model's
 rounding and to the linear interpolation of its load table between 1 and
 23.4 fF.
 
-The models' clock-to-output is optimistic against flat timing at the
-constraints' loads (worst: ``res_data[91]`` by 653 ps at slow and 222 ps at
-fast, ``s_axi_rdata[30]`` by 401 ps, ``scan_out[4]`` by 508 ps, ``hit_ready``
-by 15 ps). The largest misses are on outputs whose buffer drives a long wire
-inside the block (``res_data[91]`` carries 0.29 pF), which the model's table
-does not follow. Until the models are corrected, a top must time the block's
-outputs flat or add these margins. The models also give only the late
-clock-to-output, which is up to 40 ps later than the earliest arrival at the
-slow corner, so hold at the block's outputs is that much optimistic at the
-top.
+The output tables are written from flat timing of the block, one openroad
+session for each load point of the writer's axis and each corner, with the
+load set before the parasitics are read. The writer alone read each table at
+the capacitance of the whole port net and put that capacitance on the pin,
+so a top that adds its own load saw ``res_data[91]``, whose buffer drives
+0.29 pF of wire inside the block, 653 ps early at the slow corner. The output
+pins now carry no capacitance, since the tables hold the port's own net. The
+late model's clock-to-output is up to 66 ps (slow) and 45 ps (fast) later
+than the earliest arrival, so a top times hold at the block's outputs with
+the early models.
 
 What was not run
 ================
