@@ -148,9 +148,6 @@ simulation of the source.
   sign bit there, and the synthesis hook keeps every flip-flop and state encoding. On the netlist after global
   placement at commit b326a08, rtl passes (139 of 139 outputs, 9,971 of 9,971 next states and 1,116 of 1,116 SRAM
   inputs proved) and so does equiv, for 0.23% more cell area. No routed design has been checked yet.
-- The hand-off Liberty models' clock-to-output is optimistic against flat timing on run 013's views, by up to
-  653 ps at slow on `res_data[91]`, whose output buffer drove 0.29 pF of wire inside the block, so
-  `make accept-liberty` fails. A top must time the block's outputs flat until this is mended.
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
   after mapping than the RTL structure suggests.
 
