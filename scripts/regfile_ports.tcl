@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] load_corner.tcl]
 
-# Setup at slow, hold at both
-set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+# Setup and hold at both corners
+set checks {max min}
 
 # Registers by name
 # Names follow the RTL's hierarchy. A module that synthesis keeps is joined
@@ -68,6 +68,60 @@ foreach lane {0 1} {
     [concat $result_storage $result_gates]
 }
 
+# Worst stages of a path
+# A stage is one cell with the wire it drives, from the arrival at its input
+# to the arrival at the next cell's input. The launching flop's stage starts
+# at its clock pin.
+set shown_stages 3
+
+# OpenSTA gives no arrival for a clock pin, so the launching flop's clock to
+# output delay is read from its line in the path's full report.
+proc launch_delay {end start} {
+  sta::set_report_path_format full
+  sta::set_report_path_digits 6
+  sta::with_output_to_variable report [list sta::report_path_end $end]
+  set name [get_full_name $start]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(-?\d+\.\d+)\s+-?\d+\.\d+ [\^v] (\S+) \(} $line -> delay pin] && $pin eq $name} {
+      return $delay
+    }
+  }
+  error "No line for $name in the report of its path"
+}
+
+proc path_stages {end check} {
+  set points [get_property $end points]
+  set start [lindex $points 0]
+  set from [expr {[get_property $start arrival] - [launch_delay $end [get_property $start pin]]}]
+  set driver {}
+  set stages {}
+  foreach point $points {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output"} {
+      set driver [list [$point edge] [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name]]
+    } else {
+      lappend stages [list [expr {$arrival - $from}] $arrival {*}$driver]
+      set from $arrival
+    }
+  }
+  return $stages
+}
+
+proc print_stages {end check} {
+  set stages [path_stages $end $check]
+  set worst [lrange [lsort -real -decreasing -index 0 $stages] 0 [expr {$::shown_stages - 1}]]
+  set index 0
+  foreach stage $stages {
+    incr index
+    if {$stage in $worst} {
+      lassign $stage delay arrival edge pin cell
+      puts [format "  stage %2d/%-2d  delay %6.3f  arrival %6.3f  %s %s %s" \
+        $index [llength $stages] $delay $arrival $edge $pin $cell]
+    }
+  }
+}
+
 # Worst path of each port
 set required [expr {double($::env(REQUIRED_SLACK))}]
 set failures 0
@@ -89,6 +143,7 @@ foreach {name from to} $ports {
     set startpoint [get_full_name [[$path start_path] pin]]
     puts [format "%-16s %-5s %9.3f  %s -> %s" $name $label $slack $startpoint $endpoint]
     puts "FIGURE regfile_[string map {" " _} $name]_${corner}_${label}_slack_ns [format %.3f $slack]"
+    print_stages $end $check
     if {$slack < $required} {
       incr failures
     }
