@@ -202,6 +202,31 @@ check-regfile-ports-fault:
 	  { echo "The port report did not fail a required slack of 10 ns"; exit 1; }
 	@echo "The port report failed a required slack of 10 ns, as it should"
 
+# Register-file port excerpt for the hand-off
+# The document's first line names the run whose reports it shows, so the run
+# has no default and must be given with its logs.
+REGFILE_RUN ?=
+REGFILE_LOGS ?= $(CHECKS_WORK)/regfile
+REGFILE_EXCERPT ?= $(CHECKS_ROOT)/doc/regfile_ports.rst
+
+.PHONY: regfile-excerpt regfile-excerpt-fault
+regfile-excerpt:
+	@test -n "$(REGFILE_RUN)" || { echo "REGFILE_RUN must name the run of the port reports"; exit 1; }
+	$(PYTHON) $(CHECKS_ROOT)/scripts/regfile_excerpt.py --run "$(REGFILE_RUN)" --out $(REGFILE_EXCERPT) \
+	  $(REGFILE_LOGS)/regfile_ports_slow.log $(REGFILE_LOGS)/regfile_ports_fast.log
+
+# The same reports with the slow one cut off halfway must fail.
+regfile-excerpt-fault:
+	@mkdir -p $(CHECKS_WORK)/regfile_excerpt
+	head -c $$(( $$(wc -c < $(REGFILE_LOGS)/regfile_ports_slow.log) / 2 )) $(REGFILE_LOGS)/regfile_ports_slow.log \
+	  > $(CHECKS_WORK)/regfile_excerpt/regfile_ports_slow.log
+	@if $(PYTHON) $(CHECKS_ROOT)/scripts/regfile_excerpt.py --run "a cut report" \
+	  --out $(CHECKS_WORK)/regfile_excerpt/regfile_ports.rst \
+	  $(CHECKS_WORK)/regfile_excerpt/regfile_ports_slow.log $(REGFILE_LOGS)/regfile_ports_fast.log; then \
+	  echo "The excerpt was written from a cut report"; exit 1; \
+	fi
+	@echo "The excerpt failed on a cut report, as it should"
+
 # Utilization
 # Standard cells and macros over the core area, as OpenROAD counts it.
 UTILIZATION_DATABASE ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base/6_final.odb
