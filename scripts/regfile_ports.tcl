@@ -74,8 +74,8 @@ foreach lane {0 1} {
 # at its clock pin.
 set shown_stages 3
 
-# OpenSTA gives no arrival for a clock pin, so the launching flop's clock to
-# output delay is read from its line in the path's full report.
+# A path's points start at the launching flop's output, so its clock to
+# output delay is read from that line of the path's full report.
 proc launch_delay {end start} {
   sta::set_report_path_format full
   sta::set_report_path_digits 6
@@ -89,7 +89,7 @@ proc launch_delay {end start} {
   error "No line for $name in the report of its path"
 }
 
-proc path_stages {end check} {
+proc path_stages {end} {
   set points [get_property $end points]
   set start [lindex $points 0]
   set from [expr {[get_property $start arrival] - [launch_delay $end [get_property $start pin]]}]
@@ -108,8 +108,8 @@ proc path_stages {end check} {
   return $stages
 }
 
-proc print_stages {end check} {
-  set stages [path_stages $end $check]
+proc print_stages {end} {
+  set stages [path_stages $end]
   set worst [lrange [lsort -real -decreasing -index 0 $stages] 0 [expr {$::shown_stages - 1}]]
   set index 0
   foreach stage $stages {
@@ -143,7 +143,7 @@ foreach {name from to} $ports {
     set startpoint [get_full_name [[$path start_path] pin]]
     puts [format "%-16s %-5s %9.3f  %s -> %s" $name $label $slack $startpoint $endpoint]
     puts "FIGURE regfile_[string map {" " _} $name]_${corner}_${label}_slack_ns [format %.3f $slack]"
-    print_stages $end $check
+    print_stages $end
     if {$slack < $required} {
       incr failures
     }
