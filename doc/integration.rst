@@ -40,7 +40,8 @@ a view should cite that line.
    * - hyacinth_cf_func.sdc, hyacinth_cf_shift.sdc
      - The block's constraints as sign-off reads them at the slow corner
    * - regfile_ports_slow.log, regfile_ports_fast.log
-     - Register-file port report
+     - Register-file port report, summarized in the document Register-file
+       port timing
 
 The views of run 013 were checked with ``make accept ACCEPT_DATABASE=<run 013's
 eco5 6_final.odb>``, described under "Acceptance checks".

@@ -94,7 +94,7 @@ planted fault that must fail.
 | `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 013's final netlist after the fifth round (9,868 flip-flops: seven chains of 1,394 or 1,395 and one of 104) |
 | `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 013's routed database after the fifth round, with its sign-off SPEF files: core_clk 1.909 ns and 0.377 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.197 ns (slow) and -0.045 ns (fast) from the core mean |
 | `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.2% on run 013's routed database after the fifth round |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup at slow and hold at both corners | a required slack of 10 ns | passes on run 013's routed database after the fifth round: worst setup +0.128 ns (lane 0 write, slow), readout read +0.491 ns, worst hold +0.097 ns (loader write, fast) |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup and hold at both corners, with the three worst stages of each path; `make regfile-excerpt` turns the two reports into doc/regfile_ports.rst | a required slack of 10 ns (the excerpt: a cut report) | passes on run 013's routed database after the fifth round: worst setup +0.128 ns (lane 0 write, slow), readout read +0.491 ns, worst hold +0.097 ns (loader write, fast) |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
