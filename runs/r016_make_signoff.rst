@@ -232,3 +232,42 @@ The second is the router's usage heat map over the same outline
 parts are the register file's west half and the band's centre line east of
 the lanes, where the sequencer's and solver's buses cross. The vertical
 stripes are the power straps, and no tile overflows.
+
+Detailed routing and the final report
+-------------------------------------
+
+Detailed routing ended with no violation after 2 h 4 min on 8 threads (run
+015: 2 h 25 min), including two rounds of antenna repair (34, then 2 nets).
+The design area is 2,071,828 um\ :sup:`2` (62%). The final report's
+functional timing, on the final extraction at the sign-off corners' scaling
+(``flow/final_timing.tcl``)::
+
+   Final timing, functional mode, extracted
+   final slow setup: 0.066 ns
+   final fast hold: 0.012 ns
+   final slow hold: 0.029 ns
+   tns max 0.000
+   electrical: 0 slew, 0 capacitance, 12 fanout violations
+
+So the routed design before any ECO meets setup by +0.066 ns on the flow's
+own correlated view, where run 015 stood at -1.402 ns, and its hold is
+positive at both corners. The fanout violations are repair and clock-tree
+buffers whose nets later took antenna diodes, which OpenSTA counts as loads
+(``u_lane_1/fanout13880/X`` drives 13 pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Run 015 (setup, ns)
+     - Run 016 (setup, ns)
+   * - Placement, after repair (estimate)
+     - -0.219
+     - -0.066
+   * - Global route, after repair (estimate)
+     - not repaired
+     - -0.321
+   * - Routed, flow's final report
+     - -0.930 (nominal, 2 ohm vias), -1.402 at sign-off scaling
+     - +0.066 (sign-off scaling)

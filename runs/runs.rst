@@ -202,10 +202,10 @@ of the whole sign-off run on run 013's fifth ECO round.
      - 2.05
    * - 016
      - 70a2a6b
-     - ``make flow-final`` from an empty build, in progress: global route with no overflow; figures here are the global-route estimate after repair and antenna repair
-     - -0.321 (estimate)
-     - -0.492 (estimate)
-     - +0.068 (estimate)
+     - ``make flow-final`` from an empty build: GDS; figures from the flow's final report on the final extraction at the sign-off corners' scaling; the ECO and sign-off follow
+     - +0.066
      - 0
-     - not run
-     - 1.81 (design area at placement)
+     - +0.012 (fast)
+     - 0
+     - 0 (router), 0 antenna; deck not run
+     - 2.07
