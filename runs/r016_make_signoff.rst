@@ -236,6 +236,10 @@ stripes are the power straps, and no tile overflows.
 Detailed routing and the final report
 -------------------------------------
 
+.. image:: r016/layout_routed.png
+   :width: 700
+   :alt: Run 016 routed, before its ECO, coloured by unit, with its key
+
 Detailed routing ended with no violation after 2 h 4 min on 8 threads (run
 015: 2 h 25 min), including two rounds of antenna repair (34, then 2 nets).
 The design area is 2,071,828 um\ :sup:`2` (62%). The final report's

@@ -7,7 +7,7 @@ fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, d
 programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
 control, tables and diagnostics are on AXI4-Lite.
 
-<img src="runs/r013/layout_eco5.png" width="560" alt="Routed design of run 013 after its fifth ECO round, coloured by unit">
+<img src="runs/r016/layout_routed.png" width="700" alt="Routed design of run 016 before its ECO, coloured by unit, with the key">
 
 The block is **not signed off**. The figures below come from run 013, whose RTL (commit fda6f95) went
 through routing to GDS at commit 4356d76, after which five ECO rounds repaired the routed design against the
