@@ -259,6 +259,19 @@ positive at both corners. The fanout violations are repair and clock-tree
 buffers whose nets later took antenna diodes, which OpenSTA counts as loads
 (``u_lane_1/fanout13880/X`` drives 13 pins).
 
+The ECO's first pass then read sign-off's own extraction of the same design
+(``signoff run ... --only parasitics``), and its start figures agree with the
+flow's final report to the picosecond::
+
+   ECO pass 1 start: setup WNS 0.066 ns, TNS 0.000 ns
+   ECO pass 1 start: hold WNS 0.012 ns
+   ECO pass 1 start: 0 slew, 0 capacitance, 15 fanout violations
+
+The pass repairs because hold is under its 0.02 ns margin and the buffers
+with diodes count as over the fanout limit. (The ECO session counts 15 where
+the final report counts 12, since it times the flow's constraints with the
+test controls free.)
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -275,3 +288,6 @@ buffers whose nets later took antenna diodes, which OpenSTA counts as loads
    * - Routed, flow's final report
      - -0.930 (nominal, 2 ohm vias), -1.402 at sign-off scaling
      - +0.066 (sign-off scaling)
+   * - Routed, sign-off's extraction (ECO start)
+     - -1.402
+     - +0.066
