@@ -149,7 +149,8 @@ simulation of the source.
   control registers' state and dropped a duplicate sign bit of each lane's `y_offset_4`. The RTL now has one
   sign bit there, and the synthesis hook keeps every flip-flop and state encoding. On the netlist after global
   placement at commit b326a08, rtl passes (139 of 139 outputs, 9,971 of 9,971 next states and 1,116 of 1,116 SRAM
-  inputs proved) and so does equiv, for 0.23% more cell area. No routed design has been checked yet.
+  inputs proved) and so does equiv, for 0.23% more cell area. On run 016's routed design before its ECO, rtl
+  passes too, so its row has left signoff/pending.
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
   after mapping than the RTL structure suggests.
 
