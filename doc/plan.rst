@@ -1071,9 +1071,12 @@ capacitance limit.
 The last repair is an ECO on the routed design, run as passes of one stage
 (``make flow-eco``). Each pass reads the sign-off extraction of the routed
 wires at both corners and first reports setup, hold and the slew,
-capacitance and fanout counts. A design with at least 0.02 ns of setup and
-hold slack and no electrical violation goes through unchanged, because these
-figures are the ones sign-off will read. Otherwise the pass repairs slew,
+capacitance and fanout counts, with antenna diodes not counted as fanout,
+as sign-off counts them. A design that meets setup and hold and has no
+electrical violation goes through unchanged, because these figures are the
+ones sign-off will read. Run 016's routed design started with hold at
++0.012 ns, and an earlier margin of 0.02 ns made the pass repair it, to
+-0.345 ns of setup and 9 slew misses. Otherwise the pass repairs slew,
 capacitance, setup and hold against the extraction. Only the new, resized and
 moved cells are then legalized, with every other cell locked in place, and
 only the nets whose pins changed are routed again. The next pass starts from

@@ -16,9 +16,12 @@ import sys
 from pathlib import Path
 
 # A design at sign-off's extraction with these slacks (ns) and no slew,
-# capacitance or fanout violation is left alone.
-MET_SETUP = 0.02
-MET_HOLD = 0.02
+# capacitance or fanout violation is left alone. They are sign-off's own
+# limits, since the figures come from its extraction: run 016's routed design
+# started with hold +0.012 ns, passed sign-off, and a pass that repaired it to
+# a 0.02 ns margin came out at -0.345 ns of setup and 9 slew misses.
+MET_SETUP = 0.0
+MET_HOLD = 0.0
 
 RESULTS = Path("results/ihp-sg13g2/hyacinth_cf")
 LOGS = Path("logs/ihp-sg13g2/hyacinth_cf")
