@@ -1071,10 +1071,10 @@ capacitance limit.
 The last repair is an ECO on the routed design, run as passes of one stage
 (``make flow-eco``). Each pass reads the sign-off extraction of the routed
 wires at both corners and first reports setup, hold and the slew,
-capacitance and fanout counts, with antenna diodes not counted as fanout,
-as sign-off counts them. A design that meets setup and hold and has no
-electrical violation goes through unchanged, because these figures are the
-ones sign-off will read. Run 016's routed design started with hold at
+capacitance and fanout counts, with antenna diodes not counted as fanout.
+Sign-off's own slack and electrical checks run on the same extraction, and a
+design that passes both, or that meets setup and hold with no electrical
+violation in the pass's own count, goes through unchanged. Run 016's routed design started with hold at
 +0.012 ns, and an earlier margin of 0.02 ns made the pass repair it, to
 -0.345 ns of setup and 9 slew misses. Otherwise the pass repairs slew,
 capacitance, setup and hold against the extraction. Only the new, resized and

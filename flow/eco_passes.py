@@ -23,6 +23,12 @@ from pathlib import Path
 MET_SETUP = 0.0
 MET_HOLD = 0.0
 
+# Sign-off judges the starting design's slack and electrical limits on the
+# same extraction, and a design that passes both is left alone. The pass's
+# own count differs: OpenSTA counts nets of nine pins (two in run 016) that
+# sign-off passes, and a repair of them cost 0.345 ns of setup.
+JUDGED = ("slack", "electrical")
+
 RESULTS = Path("results/ihp-sg13g2/hyacinth_cf")
 LOGS = Path("logs/ihp-sg13g2/hyacinth_cf")
 SPEFS = {"slow": "slow_1p08V_125C.spef", "fast": "fast_1p32V_m40C.spef"}
@@ -71,7 +77,10 @@ class Stage:
         if not report.is_file() or any(not (folder / "parasitics" / name).is_file() for name in SPEFS.values()):
             return False
         data = json.loads(report.read_text())
-        if data.get("checks", {}).get("parasitics", {}).get("status") != "pass":
+        checks = data.get("checks", {})
+        if checks.get("parasitics", {}).get("status") != "pass":
+            return False
+        if any(checks.get(name, {}).get("status") not in ("pass", "fail", "open") for name in JUDGED):
             return False
         databases = [value for key, value in data["inputs"].items() if key.endswith("/6_final.odb")]
         if databases != [sha256(odb)]:
@@ -90,10 +99,12 @@ class Stage:
         if not self.extraction_current(folder, odb):
             # The verdict of a parasitics-only run is not the pass's concern.
             run(f"{self.signoff} run signoff/hyacinth_cf.toml -D variant={variant} -j {self.jobs} "
-                f"--only parasitics --out {folder}", self.root)
+                f"--only parasitics,{','.join(JUDGED)} --out {folder}", self.root)
             if not self.extraction_current(folder, odb):
                 sys.exit(f"No usable extraction of {odb} in {folder}")
-        return {corner: folder / "parasitics" / name for corner, name in SPEFS.items()}
+        checks = json.loads((folder / "report.json").read_text())["checks"]
+        passed = all(checks[name]["status"] == "pass" for name in JUDGED)
+        return {corner: folder / "parasitics" / name for corner, name in SPEFS.items()}, passed
 
     # One pass
     # The pass's stamp holds the sha256 of everything it reads, and its record
@@ -109,10 +120,10 @@ class Stage:
 
     def run_pass(self, number, start, repair):
         variant = f"eco_pass{number}"
-        spefs = self.extract(number, start)
+        spefs, passed = self.extract(number, start)
         inputs = [self.results(start) / "6_final.odb", self.results(start) / "6_final.sdc",
                   spefs["slow"], spefs["fast"], self.root / "flow/eco.tcl", self.root / "constraints/hyacinth_cf.sdc"]
-        stamp_text = "".join(f"{sha256(path)}  {path}\n" for path in inputs) + f"repair {int(repair)} met {MET_SETUP} {MET_HOLD}\n"
+        stamp_text = "".join(f"{sha256(path)}  {path}\n" for path in inputs) + f"repair {int(repair)} met {MET_SETUP} {MET_HOLD} signoff {int(passed)}\n"
         stamp = self.stamps / f"{variant}.sha256"
         record_path = self.stamps / f"{variant}.json"
         results = self.results(variant)
@@ -129,6 +140,7 @@ class Stage:
             shutil.copyfile(inputs[1], results / "5_eco_start.sdc")
             run(f"{self.orfs} FLOW_VARIANT={variant} run RUN_SCRIPT={self.root}/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco "
                 f"ECO_PASS={number} ECO_REPAIR={int(repair)} ECO_MET_SETUP={MET_SETUP} ECO_MET_HOLD={MET_HOLD} "
+                f"ECO_SIGNOFF_MET={int(passed)} "
                 f"ECO_SLOW_SPEF={spefs['slow']} ECO_FAST_SPEF={spefs['fast']}", self.root)
             text = log.read_text(errors="replace")
             figures = self.figures(log)
