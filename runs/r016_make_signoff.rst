@@ -291,3 +291,38 @@ test controls free.)
    * - Routed, sign-off's extraction (ECO start)
      - -1.402
      - +0.066
+
+Sign-off on the routed design before the ECO
+--------------------------------------------
+
+A whole sign-off run on the routed design before any ECO (``signoff run
+signoff/hyacinth_cf.toml -D variant=base -j 6``, beside the ECO's first pass)
+was stopped after 36 minutes, once its timing checks had ended, to free the
+machine for ``make signoff``. By then it had passed lock, design, size,
+bench, structure, placement, coverage, crossings, antenna, equiv, parasitics,
+corners, grid, exceptions, constrained, clocks and sdc. rtl, slack and
+electrical passed every item of their own and failed only on the rows of
+signoff/pending that still listed them::
+
+   FAIL  rtl          6 of 7 items passed, 759 s
+         fail pending/*: nothing fails under the pending row hyacinth_cf:rtl: remove the row
+   FAIL  electrical   19 of 20 items passed, 778 s
+         fail pending/*: nothing fails under the pending row hyacinth_cf:electrical: remove the row
+         note: antenna diodes count as capacitance, and not as fanout
+   FAIL  slack        39 of 40 items passed, 788 s
+         fail pending/*: nothing fails under the pending row hyacinth_cf:slack: remove the row
+
+The three rows are gone. Worst slacks in its reports: setup +0.066 ns (func,
+slow), hold +0.012 ns (func, fast), shift setup +13.47 ns and hold +0.100 ns.
+It did not reach gatesim, mutants, routing, macros, power, ir, drc, lvs and
+goals.
+
+The ECO's first pass, meanwhile, judged the same design by its own counts:
+hold under its 0.02 ns margin and 15 buffers over the fanout limit, which
+OpenSTA counts with their antenna diodes. Its repair came out at -0.345 ns of
+setup and 9 slew misses before rerouting, so it was stopped. The ECO now
+leaves a design alone when sign-off's own slack and electrical checks pass on
+the extraction that the pass reads, and its margins are sign-off's limits.
+Without the diodes, its count still finds two nets of nine pins in the
+lanes' ``v0`` multipliers that sign-off passes, so the pass takes sign-off's
+verdict, not its own count.
