@@ -326,3 +326,26 @@ the extraction that the pass reads, and its margins are sign-off's limits.
 Without the diodes, its count still finds two nets of nine pins in the
 lanes' ``v0`` multipliers that sign-off passes, so the pass takes sign-off's
 verdict, not its own count.
+
+Whole sign-off run of ``make signoff``
+--------------------------------------
+
+``make signoff FLOW_CORES=8 JOBS=8`` then went on in the same build at commit
+36d54ee (stage stamps unchanged since 70a2a6b). The ECO's first pass found
+sign-off's slack and electrical checks passing and left the design unchanged,
+so variant ``eco`` is the routed design itself. The sign-off run passed 29
+checks, among them rtl, equiv, gatesim, mutants, slack (setup +0.066 ns,
+func slow), electrical, clocks, routing, antenna, ir, lvs (11 of 11), drc
+(main deck) and goals, and failed only ``record``::
+
+   FAIL  record       17 of 19 items passed, 0 s
+         fail excepted_endpoints: 12580, recorded as 12526 (within 0.02)
+         fail wire_length_um: 5.6449e+06, recorded as 6.1125e+06 (within 1.22e+05)
+   SIGNOFF FAIL hyacinth_cf (not signed off): 29 passed; failed: record
+
+runs/signoff.csv still holds run 013's figures, so it must be written again
+from this design (``--record``). The own checks that followed all passed:
+reset-x (0 of 600 unknown), scan shift (9,921 flip-flops in 8 chains),
+clocks (core_clk 2.051/0.887 ns insertion, 0.513/0.235 ns skew at slow/fast;
+axi_clk +0.042 ns from the core mean), utilization 61.8%, register-file ports
+(worst setup +0.356 ns, worst hold +0.059 ns). Power 104.2 mW.

@@ -20,8 +20,9 @@ Run 016 is the `make signoff` from an empty build that is meant to replace it, a
 flow's wire estimates and final report correlated to the sign-off extraction, a placement region for each
 unit, repair after global routing and the ECO as one stage of passes. Routed with no violation, its own final
 report on the final extraction at the sign-off corners' scaling reads setup +0.066 ns, hold +0.012 ns (fast)
-and no slew or capacitance miss before any ECO (runs/r016_make_signoff.rst); the ECO and the sign-off run had
-not ended when this text was written. Run 015, the first `make signoff` from an
+and no slew or capacitance miss before any ECO (runs/r016_make_signoff.rst). Its ECO left it unchanged, and
+its whole sign-off run passed 29 checks and failed only `record`, because runs/signoff.csv still holds run
+013's figures; the own checks all passed. Run 015, the first `make signoff` from an
 empty build, missed setup by 0.539 ns and the slew limit on 7 pins, and those misses stand in signoff/pending
 until run 016 ends. The sign-off configuration leaves out the kit's extra DRC rules, as a release of a design
 over 10,000 cells does, because two of their parts run for hours. Run on their own on run 013's fourth round
