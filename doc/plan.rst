@@ -1071,8 +1071,7 @@ capacitance limit.
 The last repair is an ECO on the routed design, run as passes of one stage
 (``make flow-eco``). Each pass reads the sign-off extraction of the routed
 wires at both corners and first reports setup, hold and the slew,
-capacitance and fanout counts, with antenna diodes not counted as fanout.
-Sign-off's own slack and electrical checks run on the same extraction, and a
+capacitance and fanout counts. Sign-off's own slack and electrical checks run on the same extraction, and a
 design that passes both, or that meets setup and hold with no electrical
 violation in the pass's own count, goes through unchanged. Run 016's routed design started with hold at
 +0.012 ns, and an earlier margin of 0.02 ns made the pass repair it, to

@@ -118,34 +118,6 @@ proc worst_setup {} {
   return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 }
 
-# Nets over the fanout limit of 8, antenna diodes aside
-# OpenSTA counts a diode as a load, so a buffer whose net took diodes from
-# the antenna repair reads over the limit (15 such in run 016), while sign-off
-# counts diodes as capacitance only.
-proc fanout_violations {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set loads 0
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "OUTPUT"} {
-        incr loads
-      }
-    }
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-        incr loads
-      }
-    }
-    if {$loads > 8} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # Figures of the pass, one line each for setup, hold and the electrical limits
 # Setup is judged in the functional mode, hold and the limits in both.
 proc report_state {label} {
@@ -156,7 +128,7 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > /dev/null
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  set fanouts [fanout_violations]
+  set fanouts [sta::max_fanout_violation_count]
   puts "ECO pass $::pass $label: setup WNS [format %.3f $slack] ns, TNS [format %.3f $total] ns"
   puts "ECO pass $::pass $label: hold WNS [format %.3f $hold] ns"
   puts "ECO pass $::pass $label: $slews slew, $caps capacitance, $fanouts fanout violations"

@@ -25,8 +25,9 @@ MET_HOLD = 0.0
 
 # Sign-off judges the starting design's slack and electrical limits on the
 # same extraction, and a design that passes both is left alone. The pass's
-# own count differs: OpenSTA counts nets of nine pins (two in run 016) that
-# sign-off passes, and a repair of them cost 0.345 ns of setup.
+# own OpenSTA count differs: it takes antenna diodes for loads (15 nets over
+# the fanout limit in run 016, which sign-off passes), and a repair of them
+# cost 0.345 ns of setup.
 JUDGED = ("slack", "electrical")
 
 RESULTS = Path("results/ihp-sg13g2/hyacinth_cf")
@@ -97,7 +98,7 @@ class Stage:
         folder = self.work / f"eco_pass{number}_parasitics"
         odb = self.results(variant) / "6_final.odb"
         if not self.extraction_current(folder, odb):
-            # The verdict of a parasitics-only run is not the pass's concern.
+            # Only the slack and electrical verdicts count here, not the run's.
             run(f"{self.signoff} run signoff/hyacinth_cf.toml -D variant={variant} -j {self.jobs} "
                 f"--only parasitics,{','.join(JUDGED)} --out {folder}", self.root)
             if not self.extraction_current(folder, odb):
