@@ -325,7 +325,7 @@ leaves a design alone when sign-off's own slack and electrical checks pass on
 the extraction that the pass reads, and its margins are sign-off's limits.
 Without the diodes, its count still finds two nets of nine pins in the
 lanes' ``v0`` multipliers that sign-off passes, so the pass takes sign-off's
-verdict, not its own count.
+verdict, and that count without diodes was dropped again (commit c6f969e).
 
 Whole sign-off run of ``make signoff``
 --------------------------------------

@@ -201,11 +201,11 @@ of the whole sign-off run on run 013's fifth ECO round.
      - 0 (router), 0 antenna; deck not run
      - 2.05
    * - 016
-     - 70a2a6b
-     - ``make flow-final`` from an empty build: GDS; figures from the flow's final report on the final extraction at the sign-off corners' scaling; the ECO and sign-off follow
+     - 70a2a6b to GDS; ECO and sign-off at 36d54ee (stage stamps unchanged)
+     - ``make signoff`` from an empty build: GDS, ECO left the design unchanged, whole sign-off run: 29 passed, record failed (runs/signoff.csv holds run 013's figures); own checks all passed
      - +0.066
      - 0
      - +0.012 (fast)
      - 0
-     - 0 (router), 0 antenna; deck not run
+     - 0 (router), 0 antenna, main deck 0; extra rules not run
      - 2.07
