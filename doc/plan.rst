@@ -1060,13 +1060,17 @@ early at the fast one.
 Timing closure
 --------------
 
-Timing is repaired three times. After placement the resizer fixes slew,
+Timing is repaired four times. After placement the resizer fixes slew,
 capacitance and fanout and then setup, on estimated wires. After the clock
 tree the constraints are read again, so that the port budgets count from the
 tree's mean arrival, and slew, setup in ``func`` and hold in both modes are
 repaired. Placement estimates read long nets as shorter than routing makes
-them, so both repairs aim at 70% of the 1.5 ns slew limit and 80% of each
-capacitance limit.
+them, so these repairs aim at 70% of the 1.5 ns slew limit and 80% of each
+capacitance limit. After global routing the resizer repairs once more on the
+router's own wires, with ``scan_en`` and ``test_mode`` held low as in the
+functional mode, and aims at 0.1 ns of setup and 0.08 ns of hold. The
+register-file select nets detour through the file's crowded wiring, and only
+global routing sees that detour (run 016 record).
 
 The last repair is an ECO on the routed design, run as passes of one stage
 (``make flow-eco``). Each pass reads the sign-off extraction of the routed
