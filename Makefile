@@ -38,11 +38,13 @@ ci: check-generated function check-reset-x ci-flow
 # checks on the final views
 # The own checks read the sign-off run's parasitics where it left them, and
 # they run even when sign-off fails.
+# SIGNOFF_ARGS=--release runs the release bars as well.
 SIGNOFF_OUT ?= build/signoff/hyacinth_cf
+SIGNOFF_ARGS ?=
 
 signoff: flow-eco
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	slow=$$(find $(SIGNOFF_OUT) -name '*.spef*' -path '*slow*' 2>/dev/null | sort | head -n 1); \
 	fast=$$(find $(SIGNOFF_OUT) -name '*.spef*' -path '*fast*' 2>/dev/null | sort | head -n 1); \
 	$(MAKE) --no-print-directory own-checks SLOW_SPEF=$(or $(SLOW_SPEF),$$slow) FAST_SPEF=$(or $(FAST_SPEF),$$fast) || status=1; \
