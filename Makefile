@@ -49,3 +49,16 @@ signoff: flow-eco
 	fast=$$(find $(SIGNOFF_OUT) -name '*.spef*' -path '*fast*' 2>/dev/null | sort | head -n 1); \
 	$(MAKE) --no-print-directory own-checks SLOW_SPEF=$(or $(SLOW_SPEF),$$slow) FAST_SPEF=$(or $(FAST_SPEF),$$fast) || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules, which whole runs leave out, on their own
+# The copy of the configuration keeps its name, so its report reads as the
+# block's. It runs the drc check alone, and takes hours.
+EXTRA_DRC_OUT ?= build/signoff/extra_rules
+EXTRA_DRC_JOBS ?= 4
+
+.PHONY: signoff-extra-drc
+signoff-extra-drc:
+	@mkdir -p build/extra_rules
+	sed 's/^extra_rules = false/extra_rules = true/' $(CONFIG) > build/extra_rules/hyacinth_cf.toml
+	grep -q '^extra_rules = true' build/extra_rules/hyacinth_cf.toml
+	$(SIGNOFF) run build/extra_rules/hyacinth_cf.toml -j $(EXTRA_DRC_JOBS) --only drc --out $(EXTRA_DRC_OUT)
