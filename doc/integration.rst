@@ -5,10 +5,10 @@ Hyacinth-CF integration notes
 Hyacinth-CF is one flat hard block, ``hyacinth_cf``, that the chip places
 between the hit router on its west side and the result merger on its east
 side. These notes give what the chip's top level needs to place, supply,
-clock, constrain and test it. The figures come from run 013 after its fifth
-ECO round (the run 013 record and the sign-off figures table), and each names
-the run or the command that gave it, so that they can be replaced when the
-block is rebuilt. Anything not measured is marked so.
+clock, constrain and test it. The figures come from run 017, the signed-off
+design (its run record), and each names the run or the command that gave it,
+so that they can be replaced when the block is rebuilt. Anything not measured
+is marked so.
 
 Views
 =====
@@ -43,8 +43,9 @@ a view should cite that line.
      - Register-file port report, summarized in the document Register-file
        port timing
 
-The views of run 013 were checked with ``make accept ACCEPT_DATABASE=<run 013's
-eco5 6_final.odb>``, described under "Acceptance checks".
+The views of run 017 were written by ``make handoff`` after its ``make
+signoff`` and checked with ``make accept``, described under "Acceptance
+checks".
 
 Outline and pins
 ================
@@ -77,7 +78,7 @@ Metal3 pitch of 0.48 um in y, pin access found no track through any pin.
      - 0
      -
 
-Pin counts are from ``make accept-lef`` on run 013's views. The ports and
+Pin counts are from ``make accept-lef`` on run 017's views. The ports and
 their protocols are in the Hyacinth-CF interface specification.
 
 Obstructions and spacing
@@ -137,8 +138,8 @@ strap of the same net, and is written by ``scripts/power_sources.tcl``.
      - 50 um above the VDD strap
    * - Feed points
      - 570 on VDD, 546 on VSS
-   * - Worst static drop (run 013, fifth ECO round)
-     - 0.853 mV on VDD (0.071%), 0.632 mV on VSS (0.053%), limit 3%
+   * - Worst static drop (run 017, sign-off ir)
+     - 0.765 mV on VDD (0.064%), 0.768 mV on VSS (0.064%), limit 3%
 
 A coarser chip grid raises the drop roughly in proportion to the distance
 between feed points, so a pitch above 100 um needs the analysis repeated with
@@ -178,24 +179,24 @@ block's insertion delay.
      - Fast
      - Source
    * - core_clk insertion, earliest to latest register (ns)
-     - 1.089 to 1.469
-     - 0.502 to 0.697
-     - Liberty clock tree arcs
+     - 1.150 to 1.671
+     - 0.513 to 0.759
+     - Liberty clock tree arcs (rise)
    * - axi_clk insertion, earliest to latest register (ns)
-     - 1.356 to 1.431
-     - not measured
-     - Liberty clock tree arcs
+     - 1.629 to 1.683
+     - 0.720 to 0.766
+     - Liberty clock tree arcs (rise)
    * - core_clk insertion at every flop and SRAM pin, worst (ns)
-     - 1.909
-     - 0.831
+     - 2.051
+     - 0.887
      - ``make check-clocks``
    * - core_clk skew (ns)
-     - 0.377
-     - 0.181
+     - 0.513
+     - 0.235
      - ``make check-clocks``
    * - axi_clk mean less core_clk mean (ns)
-     - -0.197
-     - -0.045
+     - +0.063
+     - +0.042
      - ``make check-clocks``
 
 The Liberty arcs count the registers only and start at the clock pin with a
@@ -281,13 +282,13 @@ clock ports carry the 25 MHz tester clock.
 
    * - Chain
      - Ports
-     - Length (run 013, ``make check-scan-shift``)
+     - Length (run 017, ``make check-scan-shift``)
    * - 0 to 6
      - ``scan_in[0:6]``, ``scan_out[0:6]``
-     - 1,394 or 1,395 flops each
+     - 1,402 or 1,403 flops each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 104 flops
+     - 102 flops
 
 ``scan_en`` and ``test_mode`` are 0 in functional mode. ``test_mode`` bypasses
 both reset shift registers, so the reset ports drive the flops directly, and
@@ -319,7 +320,7 @@ Power
 =====
 
 The workload run of the testbench gives the activity. At the typical corner
-the block takes 103.8 mW (run 013, fifth ECO round, sign-off power). Its
+the block takes 104.2 mW (run 017, sign-off power). Its
 breakdown by group (sequential, combinational, clock, macros) has not been
 reported, and no power was measured at the slow or fast corner.
 
@@ -335,7 +336,7 @@ Three checks read the views as a top-level owner would, each from
 
    * - Target
      - What it checks
-     - Result on run 013's views
+     - Result on run 017's views
    * - ``accept-lef``
      - Size, pin names, directions, layers, sides and shapes against the
        database and the GDS; obstructions over every drawn extent and the
@@ -346,8 +347,8 @@ Three checks read the views as a top-level owner would, each from
      - Setup, hold and clock-to-output of every port at each corner against
        flat OpenSTA timing of the netlist with its SPEF, within 5 ps
      - passes; clock-to-output of the late and the early models within
-       1.9 ps of flat timing, setup, hold, reset and clock tree arcs within
-       0.1 ps, at both corners
+       2.1 ps of flat timing (slow; 1.1 ps fast), setup, hold, reset and
+       clock tree arcs within 0.1 ps, at both corners
    * - ``accept-pair``
      - Two blocks placed from the LEF in a top between router and merger
        registers, pin access on every block pin, and every model arc timed at
@@ -367,9 +368,15 @@ the capacitance of the whole port net and put that capacitance on the pin,
 so a top that adds its own load saw ``res_data[91]``, whose buffer drives
 0.29 pF of wire inside the block, 653 ps early at the slow corner. The output
 pins now carry no capacitance, since the tables hold the port's own net. The
-late model's clock-to-output is up to 66 ps (slow) and 45 ps (fast) later
-than the earliest arrival, so a top times hold at the block's outputs with
-the early models.
+late model's clock-to-output is up to 63 ps (slow) and 42 ps (fast) later
+than the earliest arrival (run 017), so a top times hold at the block's
+outputs with the early models.
+
+The acceptance top clocks its router and merger registers with ideal clocks,
+so its hold figures (worst -0.553 ns at slow and -0.270 ns at fast) show the
+block's clock insertion that the chip's tree must balance.
+``accept-pair`` checks placement, pin access and that every arc is timed,
+not the top's slack.
 
 What was not run
 ================

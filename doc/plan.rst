@@ -835,6 +835,10 @@ entries (93,100 without buffers and tie cells), with 23,695 in each lane and
 count by unit. Run 010 synthesized 103,491 cells, of which 97,162 are logic
 cells without buffers and ties and 9,869 are registers, once the track
 converter shared two multipliers over its steps.
+The signed-off design of run 017 synthesizes to 100,320 cells with 9,921
+scan flip-flops, starts placement with 99,347 cells of 1.453 mm\ :sup:`2`,
+and ends routed with 2.07 mm\ :sup:`2` of cells and macros, 61.8% of the
+core.
 
 Outline
 -------

@@ -224,3 +224,45 @@ OpenSTA's list of them (``report_parasitic_annotation -report_unannotated``
 on the slow file) holds only the clock tree's dummy loads (``clkload*``),
 whose outputs drive no net. doc/regfile_ports.rst is generated from this run's port reports
 (``make regfile-excerpt REGFILE_RUN="run 017"``).
+
+Release run
+-----------
+
+``signoff run signoff/hyacinth_cf.toml -j 6 --release`` on the same design
+and commit took 21 minutes and ended::
+
+   SIGNOFF PASS hyacinth_cf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the note that a release of over 10,000 cells leaves out the kit's extra
+DRC rules. Its figures equal those of the run above.
+
+Hand-off views and acceptance
+-----------------------------
+
+``make handoff`` wrote the views from variant ``eco`` and the sign-off run's
+SPEF files in 12 min 35 s, and ``make accept`` read them in 2 min 23 s. The
+manifest's first lines::
+
+   c6f5244656182745a49c4943ab567b0e29d378c3d32cf0b8ab5745f134a82b09  153099400  hyacinth_cf.gds
+   4ceeb5ea1e5316f0addcc3a6c64b6a72595be8bbf7620fd9dd56d2a7376f8ee4  61514  hyacinth_cf.lef
+   0e515775addef57270fc62ff7be9984c4b9d8a51c84b9eeec24cb4dd557e826e  25223192  hyacinth_cf.v
+   8819b22c999705423400ad25818538649303411dcbbb236e876d21d8334bfde9  221422  hyacinth_cf_slow.lib
+   f99349137a117fb6c307f84ace2344e67c25468f4020dd11b57ba040b71486db  221432  hyacinth_cf_fast.lib
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - ``accept-lef``
+     - passes: 2,336.160 x 1,470.420 um, 170 west and 98 east Metal3 pins,
+       38 VDD and 39 VSS TopMetal1 straps, Metal1 to Metal5 obstructed over
+       98.54% of the die
+   * - ``accept-liberty``
+     - passes: clock-to-output within 2.1 ps of flat timing at slow
+       (``res_data[78]``) and 1.1 ps at fast, for the late and the early
+       models; setup, hold, reset and clock tree arcs within 0.1 ps
+   * - ``accept-pair``
+     - passes: two blocks in a 2,816.16 x 3,012.66 um top, 536 of 536 block
+       pins with access points, 1,052 of 1,052 arcs timed at each corner
