@@ -151,6 +151,39 @@ bounds) are unchanged. signoff/pending then held no row, and ``make
 signoff`` was started again at commit 23948cf. Its stage stamps were
 unchanged, so it went straight to the sign-off run.
 
+Misses by class
+---------------
+
+Each class of miss that kept run 013 and run 015 from signing off, against
+run 017. Run 015 was the first ``make signoff`` from an empty build, and run
+013's fifth ECO round the best design before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Class
+     - Before (run, figure)
+     - Run 017
+   * - Setup, func, slow
+     - run 015: -1.402 ns routed before its ECO, -0.539 ns on 59 endpoints
+       after two rounds
+     - +0.066 ns routed, no ECO repair
+   * - Slew
+     - run 015: 11 pins over before its ECO, 7 after two rounds (worst
+       1.600 ns against 1.5 ns), ``u_rt_0`` ``A_MEN`` 0.617 ns against its
+       0.595 ns pin limit
+     - no pin over; worst 0.372 ns, at ``u_rt_1`` ``A_MEN``
+   * - Capacitance and fanout
+     - run 015: 8 capacitance and 18 fanout violations before its ECO
+     - none; worst 50.05 fF of 64 fF, fanout 8 of 8
+   * - rtl
+     - run 013, fifth round: 1 output, 1,492 register next states and 144
+       SRAM inputs unpaired (merged registers, recoded state, a dropped
+       duplicate sign bit)
+     - passes: 139 of 139 outputs, 9,971 of 9,971 next states, 1,116 of
+       1,116 SRAM inputs proved equal to the RTL
+
 Whole sign-off run
 ------------------
 
@@ -266,3 +299,15 @@ manifest's first lines::
    * - ``accept-pair``
      - passes: two blocks in a 2,816.16 x 3,012.66 um top, 536 of 536 block
        pins with access points, 1,052 of 1,052 arcs timed at each corner
+
+Planted faults
+--------------
+
+On run 017's views each own check and each acceptance check failed on its
+planted fault, as it should: ``make checks-fault`` (reset-x with
+``s_axi_arvalid`` undriven, a broken scan chain, a 1 ps skew limit, a 1%
+utilization limit, a required port slack of 10 ns), ``make accept-fault``
+(a moved pin, a missing Metal4 obstruction and a TopMetal2 strap in the LEF,
+the fast model with the slow setup and hold, the early model read as the
+late one, two overlapping blocks) and ``make regfile-excerpt-fault`` (a cut
+report).
