@@ -386,5 +386,5 @@ What was not run
 * A shift-mode timing model. The models are written in func mode, where the
   scan inputs have no arcs.
 * Power by group and at the slow and fast corners.
-* The kit's extra DRC rules on the fifth round's GDS (they passed on the
-  fourth round's).
+* DRC density. Sign-off's DRC notes that it was not checked. The kit's main
+  and extra rules found nothing on run 017's GDS.

@@ -311,3 +311,17 @@ utilization limit, a required port slack of 10 ns), ``make accept-fault``
 the fast model with the slow setup and hold, the early model read as the
 late one, two overlapping blocks) and ``make regfile-excerpt-fault`` (a cut
 report).
+
+Extra DRC rules
+---------------
+
+The kit's extra rules, which whole runs leave out, ran on their own on the
+same GDS (``make signoff-extra-drc``, ``--only drc -j 4`` on a copy of the
+configuration that turns them on), beside the sign-off run::
+
+   PASS  drc          3 of 3 items passed, 6922 s
+           note: density was not checked
+
+Every part ended with no marker. The front-end part (extra0) took 6,113 s and
+the latch-up part (extra4) 6,634 s, against 8,949 s and 11,846 s on run 013's
+fourth round.

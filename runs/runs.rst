@@ -5,7 +5,7 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
 5% derates and 220 ps setup uncertainty, unless a record says otherwise.
 "Placed" timing uses ideal clocks and placement parasitics.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of the whole sign-off run on run 013's fifth ECO round.
+of run 017, the signed-off design.
 
 .. list-table::
    :header-rows: 1
@@ -208,4 +208,13 @@ of the whole sign-off run on run 013's fifth ECO round.
      - +0.012 (fast)
      - 0
      - 0 (router), 0 antenna, main deck 0; extra rules not run
+     - 2.07
+   * - 017
+     - 9286308 to GDS; sign-off at 23948cf (stage stamps unchanged)
+     - ``make signoff`` from a fresh checkout and an empty build: GDS, ECO left the design unchanged, whole sign-off run SIGNOFF PASS (30 passed); own checks all passed
+     - +0.066
+     - 0
+     - +0.012 (fast)
+     - 0
+     - 0 (router), 0 antenna, main deck 0; extra rules 0
      - 2.07

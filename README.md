@@ -7,45 +7,39 @@ fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, d
 programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
 control, tables and diagnostics are on AXI4-Lite.
 
-<img src="runs/r016/layout_routed.png" width="700" alt="Routed design of run 016 before its ECO, coloured by unit, with the key">
+<img src="runs/r017/layout_routed.png" width="700" alt="Routed design of run 017, coloured by unit, with the key">
 
-The block is **not signed off**. The figures below come from run 013, whose RTL (commit fda6f95) went
-through routing to GDS at commit 4356d76, after which five ECO rounds repaired the routed design against the
-sign-off extraction (the last two with `flow/eco.tcl` of commit 901e251). The whole sign-off run on the fifth
-round's design ended in SIGNOFF OPEN, with every check passing but rtl, and setup at the slow corner met by
-+0.045 ns. Since then one lane register lost a duplicate sign bit and synthesis keeps every flip-flop under its
-RTL name, so that the rtl check can pair every register (it passes on the new netlist after global placement,
-commit b326a08). Run 013's design therefore no longer matches the RTL, and it cannot be rebuilt from one commit.
-Run 016 is the `make signoff` from an empty build that is meant to replace it, at commit 70a2a6b, with the
-flow's wire estimates and final report correlated to the sign-off extraction, a placement region for each
-unit, repair after global routing and the ECO as one stage of passes. Routed with no violation, its own final
-report on the final extraction at the sign-off corners' scaling reads setup +0.066 ns, hold +0.012 ns (fast)
-and no slew or capacitance miss before any ECO (runs/r016_make_signoff.rst). Its ECO left it unchanged, and
-its whole sign-off run passed 29 checks and failed only `record`, because runs/signoff.csv still holds run
-013's figures; the own checks all passed. Run 015, the first `make signoff` from an
-empty build, missed setup by 0.539 ns and the slew limit on 7 pins, and those misses stand in signoff/pending
-until run 016 ends. The sign-off configuration leaves out the kit's extra DRC rules, as a release of a design
-over 10,000 cells does, because two of their parts run for hours. Run on their own on run 013's fourth round
-(`--only drc`, 3 h 25 min), all of them passed with no violation. The outline is fixed at RTL freeze: core
-2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um. Each row names its run and commit, and `runs/runs.rst`
-holds the table of runs and a record of each. The text is that of the commit that carries it.
+The block is signed off. Run 017, `make signoff` from a fresh checkout with an empty build, ran the flow to GDS
+at commit 9286308. Its ECO found the routed design met and left it unchanged, and the whole sign-off run, at
+commit 23948cf with the same stage inputs and runs/signoff.csv written from this design, ended in
+`SIGNOFF PASS hyacinth_cf: 30 passed`. The project's own checks passed on the same design. Every figure below
+comes from that run (runs/r017_signed_off.rst) unless its row names another. The sign-off configuration leaves
+out the kit's extra DRC rules, as a release of a design over 10,000 cells does, and their state is given in the
+DRC row. The outline is fixed at RTL freeze: core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um.
+`runs/runs.rst` holds the table of runs and a record of each. The text is that of the commit that carries it.
 
-| Target (specification) | Measured | Run, commit |
-|---|---|---|
-| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off, PDK Liberty), after the fifth ECO round: met, WNS +0.045 ns (solver multiplier and normal-matrix paths); shift mode +12.144 ns. Run 015 from an empty build, two rounds: -0.539 ns on 59 endpoints | 013 fifth ECO round, 4356d76 and 901e251; 015, d312015 |
-| Hold at slow and fast, 50 ps uncertainty | met in both modes at every corner, worst +0.035 ns (fast, func) | 013 fifth ECO round, 4356d76 and 901e251 |
-| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass | 013 fifth ECO round, 4356d76 and 901e251 |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | routed, fifth ECO round: core_clk 1.909 ns and 0.377 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.197 ns (slow) and -0.045 ns (fast) from the core mean | 013 fifth ECO round, 4356d76 and 901e251 |
-| Starting utilization 54% | 54.0% of the frozen netlist (99,336 cells, 1.449 mm2, plus 0.361 mm2 of SRAMs); 61.2% routed | 013, 4356d76; 013 fifth ECO round, 4356d76 and 901e251 |
-| Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI | 013, 4356d76 |
-| Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points): worst 0.853 mV on VDD (0.071%) and 0.632 mV on VSS (0.053%); sign-off ir passes | 013 fifth ECO round, 4356d76 and 901e251 |
-| Register-file ports (worst routed path at both corners) | fifth ECO round: every port meets setup at slow (reads: lane 0 +2.728, lane 1 +3.064, rejection +3.748, readout +0.491 ns; writes: loader +2.558, lane 0 +0.128, lane 1 +0.142 ns) and hold at both corners (worst +0.097 ns, loader write, fast) | 013 fifth ECO round, 4356d76 and 901e251 |
-| Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes. Run 015 from an empty build, two rounds: 7 pins over the slew limit, worst 1.600 ns | 013 fifth ECO round, 4356d76 and 901e251; 015, d312015 |
-| Routing, antennas, DRC, LVS | router and sign-off routing and antenna checks clean; LVS passes (11 of 11); the kit's main DRC deck finds nothing (590 rules). The extra rules are left out of whole runs; run on their own on the fourth round's GDS they passed with no violation (front-end part 2 h 29 min, latch-up part 3 h 17 min) | 013 fifth ECO round, 4356d76 and 901e251; 013 fourth round |
-| About 34,000 cells as placed | 94,122 logic cells synthesized (100,317 with buffers and ties), 117,094 instances routed; the planned size is corrected in the specification | 012, fda6f95; 013 |
-| Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages | bench workload, 902ab4a |
-| Results bit-exact against the model on RTL | all twelve testbench runs pass; coverage 99.65% of lines and 99.62% of branches; mutants 29/30 and 18/20 | bench, adc3a36 |
-| Results bit-exact on the netlist | all 24 testbench runs pass on run 013's synthesized and final netlists after each ECO round, and equiv passes | 013, 7874f9f to 901e251 |
+This design is release 1.0 (git tag `v1.0`). `signoff run --release` passed on it as well, `make handoff` wrote
+its views for chip integration, and the acceptance checks of `make accept` pass on them: the LEF matches the
+layout, the Liberty models are within 2.1 ps of flat timing at both corners, and two blocks read from the views
+into a small top are placed legally with every pin reachable and every arc timed (doc/integration.rst).
+
+| Target (specification) | Measured, run 017 |
+|---|---|
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): met, WNS +0.066 ns, TNS 0 (SRAM read of station 1's geometry table into its output register); shift mode +13.475 ns (recovery) |
+| Hold at slow and fast, 50 ps uncertainty | met in both modes at every corner: func +0.012 ns (fast) and +0.029 ns (slow), shift +0.034 ns (fast) |
+| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass; port register skew at most 0.047 ns |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | core_clk 2.051 ns and 0.513 ns at slow, 0.887 and 0.235 ns at fast, SRAM clock pins included; axi_clk mean +0.063 ns (slow) and +0.042 ns (fast) from the core mean |
+| Starting utilization 54% | 54.1% of the netlist that placement starts from (99,347 cells, 1.453 mm2, plus 0.361 mm2 of SRAMs); 61.8% routed |
+| Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI |
+| Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points): 0.765 mV on VDD and 0.768 mV on VSS (0.064%); sign-off ir passes |
+| Register-file ports (worst routed path at both corners) | every port meets setup at slow (reads: lane 0 +2.478, lane 1 +2.993, rejection +2.909, readout +2.205 ns; writes: loader +3.341, lane 0 +0.656, lane 1 +0.356 ns) and hold at both corners (worst +0.059 ns, lane 1 write, fast); doc/regfile_ports.rst |
+| Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes, no pin over; worst slew 0.372 ns at an SRAM's A_MEN (limit 0.595 ns) |
+| Routing, antennas, DRC, LVS | router 0 violations; sign-off routing and antenna pass; LVS 11 of 11; the kit's main DRC deck finds nothing. The extra rules, run on their own on the same GDS (`make signoff-extra-drc`, 1 h 55 min on 4 threads), find nothing either |
+| About 34,000 cells as placed | 100,320 cells synthesized (sign-off's count), 99,347 at placement, 118,041 instances in the final report; the planned size is corrected in the specification |
+| Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages |
+| Results bit-exact against the model on RTL | bench passes (all twelve runs); coverage 99.65% of lines and 99.62% of branches; mutants 29 of 30 and 18 of 20 |
+| Results bit-exact on the netlist | gatesim passes (24 runs on the synthesized and final netlists), equiv and rtl pass |
+| Power (no target) | 104.2 mW at the typical corner on the workload run |
 
 ## Running it
 
@@ -56,7 +50,8 @@ holds the table of runs and a record of each. The text is that of the commit tha
 | `make function` | The testbench's twelve runs, coverage and mutants through `signoff` |
 | `make checks` / `make checks-fault` | The project's own checks, and each of them on its planted fault |
 | `make own-checks` | The own checks on the final views, with a summary |
-| `make signoff` | The flow to GDS, the ECO on the routed design, the sign-off run and the own checks |
+| `make signoff` | The flow to GDS, the ECO on the routed design, the sign-off run and the own checks (`SIGNOFF_ARGS=--release` adds the release bars) |
+| `make signoff-extra-drc` | The kit's extra DRC rules alone on the final GDS, which whole sign-off runs leave out (hours) |
 | `make handoff` | The views for chip integration, written from the final design and the sign-off run's extraction into build/handoff, with a manifest (MANIFEST.txt: SHA-256, size and name of each view) |
 | `make accept`, `accept-fault` | The chip owner's acceptance checks on the views (LEF against the layout, Liberty against flat timing, two blocks in a top), and each on its planted fault |
 | `make flow-final`, `flow-eco` | The flow to GDS (variant base); the timing and electrical ECO on it against sign-off's extraction, as passes that stop when the design is met or gains nothing, at most five (the best pass becomes variant eco, which sign-off reads) |
@@ -93,11 +88,11 @@ planted fault that must fail.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 013's final netlist after the fifth ECO round: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
-| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 013's final netlist after the fifth round (9,868 flip-flops: seven chains of 1,394 or 1,395 and one of 104) |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 013's routed database after the fifth round, with its sign-off SPEF files: core_clk 1.909 ns and 0.377 ns at slow, 0.831 and 0.181 ns at fast; axi_clk -0.197 ns (slow) and -0.045 ns (fast) from the core mean |
-| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.2% on run 013's routed database after the fifth round |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup and hold at both corners, with the three worst stages of each path; `make regfile-excerpt` turns the two reports into doc/regfile_ports.rst | a required slack of 10 ns (the excerpt: a cut report) | passes on run 013's routed database after the fifth round: worst setup +0.128 ns (lane 0 write, slow), readout read +0.491 ns, worst hold +0.097 ns (loader write, fast) |
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 017's final netlist: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
+| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 017's final netlist (9,921 flip-flops: seven chains of 1,402 or 1,403 and one of 102) |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 017's routed database with its sign-off SPEF files: core_clk 2.051 ns and 0.513 ns at slow, 0.887 and 0.235 ns at fast; axi_clk +0.063 ns (slow) and +0.042 ns (fast) from the core mean |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.8% on run 017's routed database |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup and hold at both corners, with the three worst stages of each path; `make regfile-excerpt` turns the two reports into doc/regfile_ports.rst | a required slack of 10 ns (the excerpt: a cut report) | passes on run 017's routed database: worst setup +0.356 ns (lane 1 write, slow), worst hold +0.059 ns (lane 1 write, fast) |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
@@ -117,43 +112,39 @@ simulation of the source.
 ## Known weaknesses
 
 - The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
-  cycle, and the kit has no full-adder cell. The synthesized logic is 97,162 cells (103,491 with buffers and
-  ties, 9,869 registers) in run 010 at commit d70665d, under the ceiling of 102,000 that the locked limits allow
-  (1.5 times 68,000), since the track converter shares two multipliers over its steps. The frozen RTL of
-  run 012 synthesizes to 94,122 logic cells (100,317 with buffers and ties) and 9,876 registers.
-- Mutants: 29 of 30 and 18 of 20 caught at commit adc3a36. Three survivors remain, each shown by
-  reasoning and a targeted test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the
-  pivot is read only at steps 9 and 16, which follow those steps in the one-hot step flags) and the AXI write
-  data captured outside a write accept (the bridge reads it only on its start edge).
+  cycle, and the kit has no full-adder cell. The frozen RTL synthesizes to 100,320 cells in run 017 (sign-off's
+  count), under the ceiling of 102,000 that the locked limits allow (1.5 times 68,000), since the track converter
+  shares two multipliers over its steps.
+- The margins are small: setup +0.066 ns on an SRAM read into its output register, hold +0.012 ns at the fast
+  corner on an SRAM write-data path (run 017). The ECO was not needed on run 017. Its repairs still see no wire on
+  the nets they create: over an extraction, OpenROAD's repairs stop on estimated parasitics (EST-0104), so only
+  the next pass's start, on sign-off's extraction, judges a repair. Its buffering fallback stopped with RSZ-0074
+  on run 015, the last design it had to repair.
+- Antenna repair after the global-route repair gives back up to 0.34 ns on a few endpoints (runs 016 and 017:
+  +0.021 ns after repair, -0.321 ns after the diodes and jumpers on the global-route estimate). The routed
+  design's extraction then read +0.066 ns.
+- The placement estimate of the clock wires puts 0.3 to 0.45 ns more insertion on each path than the extraction,
+  which moves slack in the placement and tree repairs by up to 0.1 ns (run 016 record).
+- OpenSTA counts antenna diodes as loads, so the flow's final report lists 12 fanout violations and the ECO's
+  start 15, where sign-off's electrical check counts a diode as capacitance and finds none. The ECO takes
+  sign-off's verdict.
+- The scaling of the extracted capacitance to the sign-off corners is written twice, in `flow/final_timing.tcl`
+  and in the ECO's end report. Merging them changes an input of the late stages and would rerun the flow from the
+  clock tree, so it waits for the next change there.
+- Mutants: 29 of 30 and 18 of 20 caught (run 017). Three survivors remain, each shown by reasoning and a targeted
+  test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the pivot is read only at steps
+  9 and 16, which follow those steps in the one-hot step flags) and the AXI write data captured outside a write
+  accept (the bridge reads it only on its start edge).
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
-- Setup at the slow corner passes on run 013's fifth ECO round with +0.045 ns. Run 015, built with the flow of
-  that time from an empty build, missed by 0.539 ns after two rounds, from the rejection unit's kept count to
-  register-file selects, and left 7 pins over the slew limit. The ECO is now one stage of passes that keeps the
-  best, but its repairs still see no wire on the nets they create: over an extraction, OpenROAD's repairs stop on
-  estimated parasitics (EST-0104). Only the next pass's start, on sign-off's extraction, judges a repair. On run
-  015's second round one pass took setup from -0.539 to -0.376 ns by sizing, and its buffering fallback stopped
-  with RSZ-0074.
-- Run 013's final design cannot be rebuilt bit for bit from one commit, since its first three ECO rounds ran
-  with older scripts. Its fourth and fifth rounds ran with the current `flow/eco.tcl`.
-- The kit's extra DRC rules are left out of whole sign-off runs (`decks.extra_rules = false`), as a release of a
-  design over 10,000 cells does. They run flat on one thread, and their front-end part (extra0) and latch-up part
-  (extra4) did not end within two and a half hours on run 013's second and third rounds. Run on their own on
-  the fourth round's GDS, every part passed with no violation (extra0 in 2 h 29 min, extra4 in 3 h 17 min). The
-  fifth round, which resized two cells, has not had them.
-- The clock tree script of run 013 gave 28 split buffers the names of nets. The script is fixed for later
-  runs, and the ECO renames such nets, so run 013's final netlist is readable.
-- Sign-off read the platform's copy of the cell Liberty (revision 0.1.3) until commit 2061410. Its input pins
-  have a single capacitance where the PDK's (0.1.4) give a range, and it timed run 013's first ECO round up to
-  0.16 ns more optimistically. Runs 011 and 012 read the platform's copy in the flow too.
-- The sign-off rtl check failed on run 013's netlist, where synthesis had merged equal registers, recoded the
-  control registers' state and dropped a duplicate sign bit of each lane's `y_offset_4`. The RTL now has one
-  sign bit there, and the synthesis hook keeps every flip-flop and state encoding. On the netlist after global
-  placement at commit b326a08, rtl passes (139 of 139 outputs, 9,971 of 9,971 next states and 1,116 of 1,116 SRAM
-  inputs proved) and so does equiv, for 0.23% more cell area. On run 016's routed design before its ECO, rtl
-  passes too, so its row has left signoff/pending.
+- Sign-off's DRC notes that density was not checked. The kit's extra DRC rules are left out of whole runs
+  (`decks.extra_rules = false`), as a release of a design over 10,000 cells does, and run on their own with
+  `make signoff-extra-drc` (see the DRC row above).
 - ABC's area script turns prefix adders into ripple chains inside large cones, so some stages measure deeper
   after mapping than the RTL structure suggests.
+- Earlier runs are not signed off: run 013's final design came from ECO rounds with older scripts, and runs 011
+  and 012 read the platform's older copy of the cell Liberty (revision 0.1.3), which timed up to 0.16 ns more
+  optimistically. Their records stay in runs/ as history.
 
 ## Repository
 
