@@ -4,9 +4,14 @@ Run 017: ``make signoff`` from an empty build, signed off
 Run 017 rebuilt the block from a fresh checkout of commit 9286308 with an
 empty build directory, on a machine that held none of run 016's results. Its
 stage inputs are those of run 016 (70a2a6b), so it also shows whether the
-flow repeats itself at a fixed thread count. It does: every stage figure
-below equals run 016's. The whole run took far less time than run 016,
-because nothing else ran beside it.
+flow repeats itself at a fixed thread count. Every slack, TNS and buffer
+count in the stage table below equals run 016's, and so do the final report
+and the sign-off figures. Two counts differ slightly from run 016's record:
+4,416 rejection and issue cells joined the register file's region against
+4,415, and the global-route usage by layer differs by up to 0.2 points. Run
+016's logs were lost with its machine, so we could not tell whether its
+record took them from another report. The whole run took far less time than
+run 016, on a machine with nothing else running.
 
 ::
 
@@ -83,9 +88,9 @@ after two rounds of antenna repair (34 nets, then 2), and the design area is
 
 The routed design, coloured by unit (``make layout-picture``), and the
 router's usage after global routing (``make congestion-picture``, green low,
-dark red at capacity) are those of run 016. The register file's west half and
-the band's centre line east of the lanes are the busiest parts, and no tile
-overflows.
+dark red at capacity) were drawn from run 017's own databases. The register
+file's west half and the band's centre line east of the lanes are the busiest
+parts, and no tile overflows.
 
 ECO
 ---
@@ -262,7 +267,7 @@ Release run
 -----------
 
 ``signoff run signoff/hyacinth_cf.toml -j 6 --release`` on the same design
-and commit took 21 minutes and ended::
+and commit took 26 minutes, beside the hand-off and the extra DRC rules, and ended::
 
    SIGNOFF PASS hyacinth_cf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
