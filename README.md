@@ -76,8 +76,8 @@ driver. The arcs hold no derate or clock uncertainty either, and the top applies
 a missing input fails it. The abstract's obstructions cover Metal1 to TopMetal1 with an opening at each pin, and the
 netlist view holds the antenna diodes that the SPEF loads. The models' output tables are written from flat timing
 at each load point, a session for each, and an early model of each corner (`*_early.lib`) gives the earliest
-clock-to-output for hold at a top. This takes `make handoff` from 6 to 27 minutes. doc/integration.rst gives what the chip's top-level
-owner needs, and `make accept` runs the acceptance checks on the views.
+clock-to-output for hold at a top. Those sessions take most of the target's time (12 min 35 s on run 017).
+doc/integration.rst gives what the chip's top-level owner needs, and `make accept` runs the acceptance checks on the views.
 
 ## Own checks
 
