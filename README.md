@@ -23,6 +23,11 @@ its views for chip integration, and the acceptance checks of `make accept` pass 
 layout, the Liberty models are within 2.1 ps of flat timing at both corners, and two blocks read from the views
 into a small top are placed legally with every pin reachable and every arc timed (doc/integration.rst).
 
+signoff/pending holds no row. What stays open is listed under Known weaknesses below: thin margins (setup
++0.066 ns, hold +0.012 ns), an ECO whose repairs were not exercised on run 017, and checks not run at all
+(routing, DRC and LVS of a top with the block, a shift-mode timing model, power by group and at the slow and fast
+corners, DRC density).
+
 | Target (specification) | Measured, run 017 |
 |---|---|
 | Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): met, WNS +0.066 ns, TNS 0 (SRAM read of station 1's geometry table into its output register); shift mode +13.475 ns (recovery) |
