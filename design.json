@@ -7,6 +7,7 @@
     "rtl/axi_reset_control.sv",
     "rtl/axi_lite_slave.sv",
     "rtl/axi_bridge.sv",
+    "rtl/revision_ties.sv",
     "rtl/control_registers.sv",
     "rtl/hit_ingress.sv",
     "rtl/table_sram.sv",

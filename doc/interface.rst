@@ -332,6 +332,16 @@ Register map
      - RO, stopped only
      - 0x00000000
      - [5:0] entries loaded for the last candidate
+   * - 0x0024
+     - REVISION
+     - RO
+     - 0x01010000
+     - [31:24] release major, [23:16] release minor, [15:0] metal revision
+
+REVISION gives the release and its metal revision. Release 1.1 reads
+0x01010000. Each of its 32 bits comes from a tie cell of its own, so a change
+made in the metal layers alone (see the integration notes, section "Metal-only
+changes") can set any bit, and the metal revision counts such changes.
 
 BUSY is set from the cycle after a seed a is taken on the link until that
 candidate's result is accepted. A seed a that waits in the input slice after
@@ -393,7 +403,7 @@ Responses
      - Given for
    * - OKAY (0)
      - every access not listed below. A write to a read-only register
-       (ID, STATUS, RESULTS, ERRORS, and KEPT, LOADED or the register-file
+       (ID, STATUS, RESULTS, ERRORS, REVISION, and KEPT, LOADED or the register-file
        window while stopped) is ignored with OKAY.
    * - SLVERR (2)
      - a "stopped only" access while STOPPED = 0, which changes nothing.
@@ -402,7 +412,7 @@ Responses
        done (see "Resets"). A read answered with SLVERR returns 0.
    * - DECERR (3)
      - an address outside the map, which includes all addresses with
-       bits [1:0] not zero, 0x0024 to 0x1FFF, the top 1 KB of each
+       bits [1:0] not zero, 0x0028 to 0x1FFF, the top 1 KB of each
        station's range (0x2C00 to 0x2FFF for station 0), 0x5000 to 0x7FFF,
        offset 12 of a register-file entry, and entries from ``ENTRIES``
        on. Nothing changes and a read

@@ -64,6 +64,7 @@ module control_registers
   localparam logic [3:0] ERRORS_OFFSET  = 4'd6;
   localparam logic [3:0] KEPT_OFFSET    = 4'd7;
   localparam logic [3:0] LOADED_OFFSET  = 4'd8;
+  localparam logic [3:0] REVISION_OFFSET = 4'd9;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -89,14 +90,14 @@ module control_registers
   logic [1:0]  station;
   logic [10:0] entry_number;
   logic        stopped_only;
-  logic [8:0]  register_select_next;
+  logic [9:0]  register_select_next;
 
   logic [1:0]  station_q;
   logic        unmapped_q;
   logic        table_hit_q;
   logic        readout_hit_q;
   logic        stopped_only_q;
-  logic [8:0]  register_select_q;
+  logic [9:0]  register_select_q;
   logic [2:0]  readout_pick_q;
 
   logic        refused;
@@ -108,12 +109,13 @@ module control_registers
   logic [31:0] table_mask;
   logic [31:0] table_part;
   logic [31:0] readout_rdata;
+  logic [31:0] revision;
 
   // Address decode
   // This works on the bridge's next address, so its result is in flops in the cycle of access_start.
   assign aligned         = access_address_next[1:0] == 2'd0;
   assign register_offset = access_address_next[5:2];
-  assign register_hit    = aligned && access_address_next[15:6] == 10'd0 && register_offset <= LOADED_OFFSET;
+  assign register_hit    = aligned && access_address_next[15:6] == 10'd0 && register_offset <= REVISION_OFFSET;
 
   always_comb begin
     station_hit = 1'b1;
@@ -137,7 +139,7 @@ module control_registers
   assign stopped_only = table_hit || readout_hit
                         || (register_hit && (register_offset == KEPT_OFFSET || register_offset == LOADED_OFFSET));
 
-  for (genvar r = 0; r <= LOADED_OFFSET; r++) begin : g_register_select
+  for (genvar r = 0; r <= REVISION_OFFSET; r++) begin : g_register_select
     assign register_select_next[r] = access_start_next && register_hit && register_offset == 4'(r);
   end
 
@@ -236,6 +238,13 @@ module control_registers
     end
   end
 
+  // Release and metal revision
+  revision_ties #(
+    .VALUE ({RELEASE_MAJOR, RELEASE_MINOR, METAL_REVISION})
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Read data
   // Every source is ANDed with a select flop, so access_rdata is zero outside the cycle it answers in. KEPT and
   // LOADED are masked by stopped as well, which refuses them.
@@ -249,6 +258,7 @@ module control_registers
     register_rdata |= {32{register_select_q[ERRORS_OFFSET]}} & errors_count;
     register_rdata |= {32{register_select_q[KEPT_OFFSET] && stopped}} & 32'(kept_mask);
     register_rdata |= {32{register_select_q[LOADED_OFFSET] && stopped}} & 32'(loaded_count);
+    register_rdata |= {32{register_select_q[REVISION_OFFSET]}} & revision;
   end
 
   always_comb begin
