@@ -91,7 +91,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
