@@ -13,8 +13,10 @@ module hyacinth_cf_tb;
   localparam logic [15:0] ERRORS_ADDRESS = 16'h0018;
   localparam logic [15:0] KEPT_ADDRESS = 16'h001C;
   localparam logic [15:0] LOADED_ADDRESS = 16'h0020;
+  localparam logic [15:0] REVISION_ADDRESS = 16'h0024;
 
   localparam logic [31:0] ID_VALUE = 32'h4843_4631;
+  localparam logic [31:0] REVISION_VALUE = 32'h0101_0000;
   localparam logic [31:0] CUT_MASK = 32'h003F_FFFF;
   localparam logic [31:0] ZREF_MASK = 32'h000F_FFFF;
   localparam logic [31:0] STATUS_RUN = 32'h1;
@@ -136,6 +138,7 @@ module hyacinth_cf_tb;
   // Run state
   string test_name = "basic";
   int unsigned seed = 1;
+  logic [31:0] expected_revision = REVISION_VALUE;
   bit stall_mode = 1'b0;
   int error_count = 0;
   bit finished = 1'b0;
@@ -764,6 +767,7 @@ module hyacinth_cf_tb;
       ERRORS_ADDRESS: return "ERRORS";
       KEPT_ADDRESS: return "KEPT";
       LOADED_ADDRESS: return "LOADED";
+      REVISION_ADDRESS: return "REVISION";
       default: ;
     endcase
     if (address >= 16'h2000 && address < 16'h5000 && address[11:0] < 12'h800)
@@ -1887,6 +1891,8 @@ module hyacinth_cf_tb;
     expect_read(ERRORS_ADDRESS, 32'h0, OKAY);
     expect_read(KEPT_ADDRESS, 32'h0, OKAY);
     expect_read(LOADED_ADDRESS, 32'h0, OKAY);
+    expect_read(REVISION_ADDRESS, expected_revision, OKAY);
+    $display("[%0.2f ns] REVISION 0x%08h", $realtime, axi_last_data);
 
     // read-only registers ignore writes
     section = "after a write to a read-only register";
@@ -1896,12 +1902,14 @@ module hyacinth_cf_tb;
     expect_write(ERRORS_ADDRESS, 32'hFFFF_FFFF, 4'hF, OKAY);
     expect_write(KEPT_ADDRESS, 32'hFFFF_FFFF, 4'hF, OKAY);
     expect_write(LOADED_ADDRESS, 32'hFFFF_FFFF, 4'hF, OKAY);
+    expect_write(REVISION_ADDRESS, 32'hFFFF_FFFF, 4'hF, OKAY);
     expect_read(ID_ADDRESS, ID_VALUE, OKAY);
     expect_read(STATUS_ADDRESS, STATUS_STOPPED, OKAY);
     expect_read(RESULTS_ADDRESS, 32'h0, OKAY);
     expect_read(ERRORS_ADDRESS, 32'h0, OKAY);
     expect_read(KEPT_ADDRESS, 32'h0, OKAY);
     expect_read(LOADED_ADDRESS, 32'h0, OKAY);
+    expect_read(REVISION_ADDRESS, expected_revision, OKAY);
 
     // read-write registers and byte strobes
     check_strobes(CUT_ADDRESS, CUT_MASK, CUT_MASK);
@@ -1946,7 +1954,7 @@ module hyacinth_cf_tb;
 
     // unmapped addresses
     section = "at an unmapped address";
-    unmapped = '{16'h0024, 16'h00FC, 16'h1000, 16'h1FFC, 16'h2C00, 16'h2FFC, 16'h5000, 16'h7FFC,
+    unmapped = '{16'h0028, 16'h00FC, 16'h1000, 16'h1FFC, 16'h2C00, 16'h2FFC, 16'h5000, 16'h7FFC,
                  16'h800C, 16'(16'h8000 + ENTRIES * 16), 16'hFFFC};
     foreach (unmapped[i]) begin
       expect_read(unmapped[i], 32'h0, DECERR);
@@ -2001,7 +2009,8 @@ module hyacinth_cf_tb;
     expect_read(entry_address(ENTRIES - 1, 2), 32'h0, SLVERR);
     expect_read(CUT_ADDRESS, case_cut, OKAY);
     expect_read(RESULTS_ADDRESS, 32'h0, OKAY);
-    expect_read(16'h0024, 32'h0, DECERR);
+    expect_read(REVISION_ADDRESS, expected_revision, OKAY);
+    expect_read(16'h0028, 32'h0, DECERR);
 
     // write before read when both wait
     queue_axi(AXI_WRITE_AND_READ, CUT_ADDRESS, 32'h0002_ABCD, 4'hF, 1'b0, OKAY, 1'b0, '0);
@@ -2019,6 +2028,7 @@ module hyacinth_cf_tb;
     expect_read(rt_address(0, 1), 32'h0, SLVERR);
     expect_read(entry_address(1, 0), 32'h0, SLVERR);
     expect_read(KEPT_ADDRESS, 32'h0, SLVERR);
+    expect_read(REVISION_ADDRESS, expected_revision, OKAY);
     loaded = 0;
     for (int i = candidate_records[0] + 3; i < candidate_records[1]; i++)
       if (records[i][127:120] == RECORD_WORD && records[i][31:30] == 2'b00 &&
@@ -2052,6 +2062,7 @@ module hyacinth_cf_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision=%h", expected_revision));
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
       random_state = 1;
