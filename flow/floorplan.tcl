@@ -9,6 +9,21 @@ scan_replace
 # ABC buffers
 remove_buffers
 
+# Revision tie cells
+# The floorplan step's tie repair swaps every tie cell for new ones named after
+# their loads. The REVISION register's bits keep the tie cells that the RTL
+# names, so that a metal-only change can find and move them.
+set revision_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_registers/u_revision.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_ties
+  }
+}
+if {$revision_ties != 32} {
+  error "$revision_ties REVISION tie cells found, 32 expected"
+}
+
 # Area of the netlist that placement starts from
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
