@@ -1189,3 +1189,112 @@ flops, so no macro sees an enable when ``test_mode`` hands A_MEN back to
 them. Dropping ``scan_en`` and ``test_mode`` together lets shift data reach
 A_MEN at the next edge, which the four-state check shows on a stitched
 netlist.
+
+Spare cells
+===========
+
+The layout carries spare cells so that a fix found after the masks are made
+needs new metal and via masks only. They sit in clusters on a grid of 140 um,
+so every point of the core lies within 99 um of a cluster centre. A centre
+that falls on an SRAM or its halo moves to the nearest row that can take a
+cluster. Each cluster fills two or three rows, about 34 um wide, around its
+centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 10 54
+
+   * - Kind
+     - Cell
+     - Count
+     - Reason
+   * - NAND2
+     - sg13g2_nand2_1
+     - 2
+     - builds any function, and most enable and select fixes need one or two
+   * - NOR2
+     - sg13g2_nor2_1
+     - 2
+     - the OR-type qualifier, without an inverter in front
+   * - Inverter
+     - sg13g2_inv_2
+     - 2
+     - polarity fixes, with drive for a short net
+   * - AND-OR
+     - sg13g2_a21o_1
+     - 1
+     - a qualified select in one cell, the shape of the read muxes and the
+       register decode
+   * - XOR2
+     - sg13g2_xor2_1
+     - 1
+     - sign and compare fixes in the lanes and the solver
+   * - MUX2
+     - sg13g2_mux2_1
+     - 1
+     - replaces a source with another one or with a constant
+   * - Buffer
+     - sg13g2_buf_2
+     - 1
+     - hold delay, a repeater, or a driver between a tie cell and its load
+   * - Scan flip-flop
+     - sg13g2_sdfrbp_1
+     - 1
+     - one more pipeline or state bit
+   * - Clock gate
+     - sg13g2_slgcp_1
+     - 1
+     - gates a new group of registers, or a spare flip-flop
+   * - Tie-high
+     - sg13g2_tiehi
+     - 1
+     - sets a bit that a tie-low cell holds, as in a change of REVISION
+
+Clusters whose centre lies in the register file's, a lane's or the solver's
+region, or between the accumulator and the solver where the sequencer sits,
+get a second set of NAND2, NOR2, inverters, AND-OR, XOR2, MUX2 and buffer.
+These units hold most of the logic, so a fix there is the most likely to need
+more than a single gate.
+
+Every spare input is tied low by a tie-low cell of the cluster, eight inputs
+at most to a cell, and no spare output is connected. A spare flip-flop has
+D, SCD, SCE, CLK and RESET_B tied low, so it stays in reset and never
+toggles, and it belongs to no scan chain. To use one, a change moves CLK to a
+core_clk leaf net that has fewer than eight loads (or to a spare clock gate
+fed from such a net), RESET_B to the core domain's synchronized reset, and D
+and Q to the new logic. SCE and SCD stay tied low, so such a flop is left
+out of the shift test, and the change's record must say so.
+
+Names start with ``spare_``: the cells are ``spare_NNN_KIND_N``, their tie
+cells ``spare_NNN_tielo_N`` and the tie nets ``spare_NNN_tie_N``, where NNN
+is the cluster. The flow places the clusters after global placement and
+before legalization (``flow/spares.tcl``). They are placed FIRM, so
+legalization moves the logic around them and no later legalization moves
+them. The spare gates, the tie cells and the tie nets are dont_touch, so
+repair leaves them alone. The spare flip-flops are not, because the clock
+tree builder stops on a dont_touch register. Their inputs are constant, so
+they are on no timed path and repair never picks them. Filler cells go in
+around them.
+
+The spare cells count in the utilization. The own check ``make
+check-spares`` measures on a database, for each kind, the distance from every
+register to the nearest free spare of that kind, and fails beyond 120 um.
+The grid leaves every point within 99 um of a cluster centre, and a cell of
+a cluster sits up to about 17 um from its centre. Run 018 placed 165
+clusters, 123 of them dense, with 4,281 cells (52,456 um\ :sup:`2`, 1.6% of
+the core), and its farthest register was 115.5 um from an XOR2 after
+legalization.
+
+Revision register
+=================
+
+REVISION (AXI4-Lite address 0x0024) holds the release and a metal revision.
+Release 1.1 reads 0x01010000. Each of the 32 bits comes from a kit tie cell
+of its own, ``u_registers/u_revision.g_bit[B].g_low.u_tie`` (``g_high`` for
+a 1), which feeds one AND gate of the register read mux. Synthesis keeps the
+cells, since the tie cells are instances in the RTL. The floorplan step sets
+them dont_touch, because its tie repair would otherwise replace every tie
+cell by new ones named after their loads. Global placement puts each one
+beside the gate it feeds. A metal-only change sets a bit by moving the
+gate's input to a spare tie-high cell (a tie swap), and clears one by moving
+it to a spare tie-low net.

@@ -37,13 +37,14 @@ CHECK_RTL = $(shell cd $(CHECKS_ROOT) && $(PYTHON) -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: check-reset-x check-reset-x-fault check-scan-shift check-scan-shift-fault check-clocks check-clocks-fault \
-  check-utilization check-utilization-fault check-regfile-ports check-regfile-ports-fault checks checks-fault own-checks
+  check-utilization check-utilization-fault check-regfile-ports check-regfile-ports-fault check-spares \
+  check-spares-fault checks checks-fault own-checks
 
-checks: check-reset-x check-scan-shift check-clocks check-utilization check-regfile-ports
+checks: check-reset-x check-scan-shift check-clocks check-utilization check-regfile-ports check-spares
 
 # Each check must fail on its planted fault.
 checks-fault: check-reset-x-fault check-scan-shift-fault check-clocks-fault check-utilization-fault \
-  check-regfile-ports-fault
+  check-regfile-ports-fault check-spares-fault
 
 # Cell models with a flop delay
 # The kit's flops switch Q in zero time, so a flop behind a few more clock
@@ -132,7 +133,9 @@ define scan_shift_run
 	@test -f $(1) || { echo "No stitched netlist at $(1)"; exit 1; }
 	@test -f $(SCAN_LOG) || { echo "No stitching log at $(SCAN_LOG)"; exit 1; }
 	sed -n 's/^Scan chain \([0-7]\): \([0-9]*\) registers.*/+length\1=\2/p' $(SCAN_LOG) > $(SCAN_WORK)/lengths$(2)
-	grep -cE '^\s*sg13g2_s?df[a-z]*_[0-9]+ ' $(1) | sed 's/^/+scan_flops=/' >> $(SCAN_WORK)/lengths$(2)
+	grep -E '^\s*sg13g2_s?df[a-z]*_[0-9]+ ' $(1) | grep -cv '^\s*[a-z0-9_]* spare_' | sed 's/^/+scan_flops=/' \
+	  >> $(SCAN_WORK)/lengths$(2)
+	@grep -E '^\s*sg13g2_s?df[a-z]*_[0-9]+ spare_' $(1) | wc -l | sed 's/$$/ spare flip-flops, in no chain/'
 	$(call scan_shift_$(SCAN_SIMULATOR),$(1),$(2))
 	@grep -E '^(FIGURE|chain|scan_shift)' $(SCAN_WORK)/scan_shift$(2).log || true
 endef
@@ -253,17 +256,44 @@ check-utilization-fault:
 	  { echo "The utilization check did not fail a limit of 1%"; exit 1; }
 	@echo "The utilization check failed a limit of 1%, as it should"
 
+# Spare cells
+# Every register must lie within SPARE_DISTANCE um of a free spare of each
+# kind, and every spare must still be fixed in place.
+SPARE_DATABASE ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/base/6_final.odb
+SPARE_DISTANCE ?= 120
+
+# spare_run: limit, log stem
+define spare_run
+	@mkdir -p $(CHECKS_WORK)/spares
+	@test -f $(SPARE_DATABASE) || { echo "No database at $(SPARE_DATABASE)"; exit 1; }
+	SPARE_DATABASE=$(SPARE_DATABASE) SPARE_DISTANCE=$(1) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) $(CHECKS_ROOT)/scripts/spare_cells.tcl \
+	  > $(CHECKS_WORK)/spares/$(2).log 2>&1 || true
+	@sed -n '/^kind/,$$p' $(CHECKS_WORK)/spares/$(2).log | grep -v '^FIGURE' || true
+endef
+
+check-spares:
+	$(call spare_run,$(SPARE_DISTANCE),spare_cells)
+	@grep -qx 'spare_cells PASS' $(CHECKS_WORK)/spares/spare_cells.log
+
+# A distance of 1 um must fail.
+check-spares-fault:
+	$(call spare_run,1,spare_cells_fault)
+	@grep -q '^FAIL nand2 within' $(CHECKS_WORK)/spares/spare_cells_fault.log || \
+	  { echo "The spare check did not fail a distance of 1 um"; exit 1; }
+	@echo "The spare check failed a distance of 1 um, as it should"
+
 # Every check on the final views
 # Each check runs in its own make, so that one miss does not stop the others,
 # and the summary holds one line per check.
 FINAL_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/hyacinth_cf/eco
 SCAN_PLACE_LOG ?= $(CHECKS_ROOT)/build/flow/logs/ihp-sg13g2/hyacinth_cf/base/3_1_place_gp_skip_io.log
 OWN_WORK = $(CHECKS_WORK)/own
-OWN_CHECKS = check-reset-x check-scan-shift check-clocks check-utilization check-regfile-ports
+OWN_CHECKS = check-reset-x check-scan-shift check-clocks check-utilization check-regfile-ports check-spares
 OWN_SETTINGS = CHECKS_WORK=$(OWN_WORK) NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v \
   SCAN_LOG=$(SCAN_PLACE_LOG) \
   CLOCK_DATABASE=$(FINAL_RESULTS)/6_final.odb REGFILE_DATABASE=$(FINAL_RESULTS)/6_final.odb \
-  UTILIZATION_DATABASE=$(FINAL_RESULTS)/6_final.odb SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF)
+  UTILIZATION_DATABASE=$(FINAL_RESULTS)/6_final.odb SPARE_DATABASE=$(FINAL_RESULTS)/6_final.odb SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF)
 
 own-checks:
 	@rm -rf $(OWN_WORK) && mkdir -p $(OWN_WORK)

@@ -54,10 +54,18 @@ foreach clock {core_clk axi_clk} {
     dict set clocked [get_full_name $pin] 1
   }
 }
+# Spare flip-flops have their clock tied low until a metal-only change uses one.
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_full_name $pin] ni $sram_names && ![dict exists $clocked [get_full_name $pin]]} {
-    lappend unclocked [get_full_name $pin]
+  set name [get_full_name $pin]
+  if {$name in $sram_names || [dict exists $clocked $name]} {
+    continue
+  }
+  if {[string match spare_* $name]} {
+    incr spare_flops
+  } else {
+    lappend unclocked $name
   }
 }
 
@@ -110,7 +118,7 @@ foreach clock {core_clk axi_clk} {
     [format "%s skew %.3f ns, limit %.3f" $clock $skew [dict get $limits skew]]
 }
 
-verdict [expr {[llength $unclocked] == 0}] "[llength $unclocked] flip-flops on neither clock"
+verdict [expr {[llength $unclocked] == 0}] "[llength $unclocked] flip-flops on neither clock ($spare_flops unused spares left out)"
 foreach name [lrange $unclocked 0 4] {
   puts "  $name"
 }

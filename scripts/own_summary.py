@@ -84,12 +84,24 @@ def regfile_ports(work):
     return "; ".join(parts + ([source] if parts and source else []))
 
 
+def spares(work):
+    values = figures(work, "spares/spare_cells.log")
+    distances = {name: value for name, value in values.items() if name.endswith("_farthest_um")}
+    if not distances:
+        return ""
+    worst = max(distances, key=distances.get)
+    kind = worst[len("spare_"):-len("_farthest_um")]
+    return (f"every register within {distances[worst]:.1f} um of a free spare of each kind (farthest: {kind}), "
+            f"{values.get('spare_used', 0):.0f} spares in use")
+
+
 SUMMARIES = {
     "check-reset-x": reset_x,
     "check-scan-shift": scan_shift,
     "check-clocks": clocks,
     "check-utilization": utilization,
     "check-regfile-ports": regfile_ports,
+    "check-spares": spares,
 }
 
 

@@ -6,12 +6,14 @@ set limit [expr {double($::env(UTILIZATION_LIMIT))}]
 
 # Instance areas
 # Filler cells go in after routing and would count the core as full, so they
-# are left out. Tap, antenna and tie cells count as standard cells.
+# are left out. Tap, antenna, tie and spare cells count as standard cells.
 set cell_area 0.0
 set cell_count 0
 set macro_area 0.0
 set macro_count 0
 set filler_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight])}]
@@ -23,6 +25,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
   }
 }
 
@@ -40,6 +46,7 @@ puts [format "Database %s, core %.2f x %.2f um" [file tail $::env(UTILIZATION_DA
 puts [format "%-15s %8s %12s" kind count "area mm2"]
 puts [format "%-15s %8d %12.4f" "standard cells" $cell_count [expr {$cell_area / $square_um / 1e6}]]
 puts [format "%-15s %8d %12.4f" macros $macro_count [expr {$macro_area / $square_um / 1e6}]]
+puts [format "%-15s %8d %12.4f" "of which spares" $spare_count [expr {$spare_area / $square_um / 1e6}]]
 puts [format "%-15s %8d %12s" fillers $filler_count "-"]
 puts [format "%-15s %8s %12.4f" core "" [expr {$core_area / $square_um / 1e6}]]
 puts "FIGURE utilization_pct [format %.1f $utilization]"
