@@ -14,6 +14,27 @@ read_sdc $::env(HYACINTH_CF_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM hold margin
+# An SRAM's hold time at the fast corner grows by about 0.85 ps for each ps
+# that the data edge at its pin gets faster (0.39 ns at 30 ps), so it follows
+# every change of the few microns of wire at the pin. Routing and extraction
+# took 56 ps off these paths on run 017, whose SRAM write data ended at
+# +0.012 ns. The SRAM clock pins therefore carry 0.06 ns more hold
+# uncertainty through every repair up to global routing, and the hook after
+# global routing takes it off. A pin's own uncertainty replaces the clock's,
+# so the setup figure is repeated.
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == A_CLK"]
+  }
+}
+if {[llength $sram_clock_pins] != 6} {
+  error "[llength $sram_clock_pins] SRAM clock pins found, 6 expected"
+}
+set_clock_uncertainty -setup 0.22 $sram_clock_pins
+set_clock_uncertainty -hold 0.11 $sram_clock_pins
+
 # Slew, capacitance and fanout
 # Long nets that placement buffered on estimated wires come out of the tree
 # step over the slew limit, and routing lengthens them further.
@@ -34,6 +55,17 @@ repair_timing_helper -hold
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing_helper -hold
 
+detailed_placement
+estimate_parasitics -placement
+
+# Hold again on the legal placement
+# Legalizing the hold buffers moved them up to 60 um on run 018 and took the
+# worst hold from +0.080 to +0.042 ns, so the repair runs once more, and only
+# its few new buffers move.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing_helper -hold
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
