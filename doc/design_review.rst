@@ -7,7 +7,8 @@ each fault below was shown with a concrete failing case. Rows R, E and B come
 from that review (ordinary operation, errors and mode changes, budgets).
 Rows S come from a second reading of the specification. Rows H come from
 the chip owner's acceptance checks of the hand-off views, run on run 013's
-views. Every row names the
+views. Rows M come from a reading of release 1.0 as a chip team taking it to
+tape-out would read it. Every row names the
 test or run that covers it. Testbench runs are named by their ``+test``
 value, and their cases are generated from the reference model. A row whose
 check needs a routed design says so.
@@ -212,3 +213,49 @@ check needs a routed design says so.
        ``read_liberty -min`` at a top.
      - ``make accept-liberty`` (early models within 1.9 ps) and
        ``accept-liberty-fault`` (the early model read as the late one fails)
+   * - M1
+     - Release 1.0 held no spare cells, so any fix after the masks are made
+       needed every layer again.
+     - high
+     - 165 clusters of spare gates, a scan flip-flop, a clock gate and tie
+       cells on a 140 um grid, placed fixed before legalization, with a
+       second set of gates in the dense units (specification, section
+       "Spare cells").
+     - run 018: ``make check-spares`` (every register within 115.5 um of a
+       free spare of each kind; ``check-spares-fault`` fails at 1 um)
+   * - M2
+     - The ID register could not tell one release or metal revision from
+       another.
+     - medium
+     - REVISION at 0x0024, with each of its 32 bits from a tie cell of its
+       own, kept dont_touch through the floorplan's tie repair.
+     - testbench ``registers`` (0x01010000, or ``+revision=HEX``); run 018
+   * - M3
+     - The only ECO stage repaired timing, was never exercised on the
+       signed-off run, and had no path for a metal-only change.
+     - high
+     - ``make metal-eco`` applies a change written as connections, keeps
+       every cell and the base layers, and reroutes only the touched nets.
+     - the metal revision 1 rehearsal on run 018 (sign-off with frozen and
+       equiv)
+   * - M4
+     - Fast-corner hold was +0.012 ns on an SRAM write-data input in run 017,
+       although the flow repairs hold to 0.08 ns. Legalization after the
+       tree's repair and the SRAM's slew-dependent hold time at routing took
+       the margin.
+     - medium
+     - The SRAM clock pins carry 0.06 ns more hold uncertainty through every
+       repair up to global routing, and hold is repaired again after
+       legalization.
+     - run 018 (SRAM inputs at +0.072 ns on the final extraction)
+   * - M5
+     - The hand-off had no timing model of the shift mode, although the chip
+       times scan shift through the block.
+     - medium
+     - Shift-mode Liberty models at both corners beside the functional ones.
+     - ``make accept-liberty`` on run 018's views
+   * - M6
+     - The README named a tag ``v1.0`` that the repository does not hold.
+     - low
+     - The README names each release by its commits.
+     - README

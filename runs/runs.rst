@@ -218,3 +218,22 @@ of run 017, the signed-off design.
      - 0
      - 0 (router), 0 antenna, main deck 0; extra rules 0
      - 2.07
+   * - 018 A
+     - 284990e
+     - release 1.1 from an empty build, stopped in detailed routing once part B had its placement; after the tree +0.042 ns hold (legalization), global route -0.275 (TNS -3.098), hold +0.072
+     - -0.275 (GRT)
+     - -3.098 (GRT)
+     - +0.072 (GRT)
+     - 0
+     - not finished
+     - 
+   * - 018 B
+     - 284990e to placement, 11360cd from the tree
+     - release 1.1: part A's placement with the SRAM hold fix from the tree on; GDS; flow's final report +0.003 ns, hold +0.009 fast; sign-off electrical failed on one SRAM output (65.73 fF of 64), so the ECO repairs
+     - +0.003
+     - 0
+     - +0.009 (fast)
+     - 0
+     - 0 (router)
+     - 2.13
+

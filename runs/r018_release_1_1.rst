@@ -1,0 +1,137 @@
+Run 018: release 1.1 with spare cells and the REVISION register
+================================================================
+
+Run 018 built release 1.1: the REVISION register with a tie cell a bit, 165
+clusters of spare cells, and more hold margin at the SRAM inputs. It ran in
+two parts. Part A started from an empty build at commit 284990e (stage inputs
+of synthesis to detailed placement equal to the release's) and was stopped in
+its detailed routing once part B had what it needed from it. Part B is part
+A's database up to detailed placement, copied, with the clock tree, routing
+and finishing run again at commit 11360cd, whose only change to the stage
+inputs is the hold fix below. Part B is the release.
+
+::
+
+   make flow-final FLOW_CORES=8        (part A at 284990e, part B at 11360cd)
+   make signoff FLOW_CORES=8 JOBS=8 SIGNOFF_ARGS=--record   (part B)
+
+Part B's parent make was stopped by mistake during its detailed routing,
+together with part A's. The router itself ran on, and the remaining ORFS
+steps (fill, final report, GDS) were then run by hand with the same settings
+(``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``). ``make
+signoff`` afterwards found every stage stamp unchanged and went straight on
+to the ECO.
+
+Spare cells and the revision register
+-------------------------------------
+
+``flow/spares.tcl`` placed the clusters before legalization::
+
+   Spare cells: 165 clusters (123 dense), 4281 cells, 52456 um2
+
+``make check-spares`` on the legalized placement put every register within
+115.5 um of a free spare of each kind (XOR2 the farthest, in lane 1's
+weighted-residual registers). The first synthesis of the REVISION register
+showed the floorplan's tie repair replacing its 32 tie cells by new cells
+named after their loads (``u_registers/_1218__834``). The cells are now
+dont_touch from the floorplan hook on, and keep the names that the RTL gives
+them.
+
+Hold at the SRAM inputs
+-----------------------
+
+Run 017's worst hold at the fast corner was +0.012 ns on an SRAM write-data
+input, although every repair aims at 0.08 ns. Two causes were found.
+
+* After the tree, hold repair ends at +0.080 ns, and the detailed placement
+  that follows moves the new hold buffers (up to 60 um in part A). Part A's
+  worst hold was then +0.042 ns.
+* The SRAM's hold time at the fast corner falls steeply with the data slew
+  at its pin (0.42 ns at 4 ps, 0.37 ns at 66 ps, 0.12 ns at 380 ps, for a
+  fast clock edge), and the data comes from a delay cell a few microns away.
+  So every difference between the estimated and the extracted short wire at
+  the pin moves the requirement. Run 017 lost 56 ps between the global-route
+  estimate and the extraction on these paths.
+
+The fix (11360cd) gives the six SRAM clock pins 0.06 ns more hold
+uncertainty through every repair from the tree to global routing, and takes
+it off after global routing, so the written constraints are unchanged. Hold
+is also repaired a second time after the legalization that follows the
+tree's repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Fast hold, worst (ns)
+     - Without the fix
+     - With the fix (part B)
+   * - After the tree's repair and legalization
+     - +0.042 (part A)
+     - +0.080 (1,870 and 50 hold buffers)
+   * - After global routing and its repair
+     - +0.072 (part A)
+     - +0.073
+   * - Final extraction, SRAM inputs
+     - +0.012 (run 017)
+     - +0.072 (``A_BM[6]`` of r-t SRAM 1)
+   * - Final extraction, any endpoint
+     - +0.012 (run 017)
+     - +0.009 (register-file entry 7, loader write)
+
+``scripts/hold_budget.tcl`` split the worst 30 fast-corner hold paths of part
+B's routed design on the flow's final extraction. The SRAM inputs now lie at
++0.072 ns and above. The worst path is a loader write into register-file
+entry 7, whose gated clock branch arrives 0.90 ns after the launch, against
+about 0.85 ns for the other entries, and it is the only path under +0.06 ns.
+The ECO below repaired it.
+
+Flow (part B)
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage (parasitics)
+     - Before repair
+     - After repair
+     - Hold after repair
+   * - Placement (placement estimate, ideal clocks)
+     - -3.437
+     - +0.002
+     - not repaired
+   * - Clock tree (placement estimate, tree built)
+     - -0.267 (as in part A)
+     - -0.267 (TNS -0.361)
+     - +0.080
+   * - Global route (global-route estimate)
+     - 
+     - -0.286 (TNS -3.177) after antenna repair, no overflow
+     - +0.073 (216 hold buffers)
+   * - Routed, flow's final report (final extraction at sign-off scaling)
+     - +0.003 (TNS 0)
+     - no repair
+     - +0.009 fast, +0.181 slow
+
+Global routing had no overflow (Metal2 62.6%, Metal3 53.0%, Metal4 36.0%,
+Metal5 18.3%), against 63.0, 52.4, 35.6 and 17.9% in run 017: the spares
+cost no visible routing. Detailed routing ended with no violation after one
+round of antenna repair (28 nets, 38 diodes). It took 2 h 4 min beside part
+A's router, against 59 min alone in run 017. The clock tree took 14 min,
+global routing with its repair 32 min, and finishing 11 min. The design area
+is 2,134,570 um\ :sup:`2` (64%).
+
+ECO and sign-off
+----------------
+
+Sign-off's extraction of part B's routed design passed the slack check
+(setup +0.003 ns, hold +0.009 ns fast, +0.181 ns slow; shift +13.386 and
++0.009 ns) and failed the electrical check on one pin: A_DOUT[19] of
+geometry SRAM 2 drove 65.73 fF at the slow corner, over its 64 fF. The ECO's
+first pass therefore repaired the design: it moved the two gates on that net
+and their diodes to the pin, resized cells on the extraction (three sizing
+passes, +0.057 ns on the extraction with estimated wires on the changed
+nets), added one hold buffer (register-file entry 7, +0.009 to +0.063 ns),
+and rerouted 251 nets. The routed result and the whole sign-off run had not
+ended when this record was first written, and are added below when they have.

@@ -18,10 +18,12 @@ out the kit's extra DRC rules, as a release of a design over 10,000 cells does, 
 DRC row. The outline is fixed at RTL freeze: core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um.
 `runs/runs.rst` holds the table of runs and a record of each. The text is that of the commit that carries it.
 
-This design is release 1.0 (git tag `v1.0`). `signoff run --release` passed on it as well, `make handoff` wrote
+This design is release 1.0: the flow at commit 9286308, its sign-off at 23948cf, and this README's text at 16a93a5. To rebuild it, check out 16a93a5 and run `make signoff FLOW_CORES=8 JOBS=8` with an empty build. `signoff run --release` passed on it as well, `make handoff` wrote
 its views for chip integration, and the acceptance checks of `make accept` pass on them: the LEF matches the
 layout, the Liberty models are within 2.1 ps of flat timing at both corners, and two blocks read from the views
 into a small top are placed legally with every pin reachable and every arc timed (doc/integration.rst).
+
+Release 1.1 adds the REVISION register (one tie cell a bit), 165 clusters of spare cells for metal-only changes, more hold margin at the SRAM inputs, and a metal-only ECO stage (`make metal-eco`). Its run, run 018, is recorded in runs/r018_release_1_1.rst; the figures below stay those of release 1.0 until its sign-off run has ended.
 
 signoff/pending holds no row. What stays open is listed under Known weaknesses below: thin margins (setup
 +0.066 ns, hold +0.012 ns), an ECO whose repairs were not exercised on run 017, and checks not run at all
