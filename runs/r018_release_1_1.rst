@@ -135,3 +135,11 @@ passes, +0.057 ns on the extraction with estimated wires on the changed
 nets), added one hold buffer (register-file entry 7, +0.009 to +0.063 ns),
 and rerouted 251 nets. The routed result and the whole sign-off run had not
 ended when this record was first written, and are added below when they have.
+
+.. image:: r018/layout_routed.png
+   :width: 700
+   :alt: Run 018 part B routed, coloured by unit, with its key
+
+Part B's routed design (``make layout-picture`` on its 6_final.odb). The
+spare clusters are the short dark bars on a regular grid across the band and
+the solver, drawn in the colour of the top level.
