@@ -35,6 +35,11 @@ a view should cite that line.
    * - hyacinth_cf_slow_early.lib, hyacinth_cf_fast_early.lib
      - The same models with the earliest clock-to-output, for hold at a top
        (OpenSTA: ``read_liberty -min``)
+   * - hyacinth_cf_shift_slow.lib, hyacinth_cf_shift_fast.lib
+     - Timing models of scan shift at both corners, with the latest
+       clock-to-output
+   * - hyacinth_cf_shift_slow_early.lib, hyacinth_cf_shift_fast_early.lib
+     - The same shift models with the earliest clock-to-output
    * - hyacinth_cf_slow.spef, hyacinth_cf_fast.spef
      - Sign-off extraction at both corners
    * - hyacinth_cf_func.sdc, hyacinth_cf_shift.sdc
@@ -46,6 +51,74 @@ a view should cite that line.
 The views of run 017 were written by ``make handoff`` after its ``make
 signoff`` and checked with ``make accept``, described under "Acceptance
 checks".
+
+Timing models
+-------------
+
+Each model is written by OpenSTA in an openroad session of its own, with only
+its corner's cell and SRAM views loaded and its mode's constraints read
+without their driving cells. The arcs carry no derate or clock uncertainty,
+and the output tables come from flat timing of the block at each load point,
+as described under "Acceptance checks". The early twin of each model has the
+same library name with ``_early`` appended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Library
+     - Mode
+     - Conditions
+   * - hyacinth_cf_slow, hyacinth_cf_fast
+     - func
+     - clk at 7.27 ns and axi_clk at 14.54 ns, ``scan_en`` and
+       ``test_mode`` at 0
+   * - hyacinth_cf_shift_slow, hyacinth_cf_shift_fast
+     - shift
+     - both clock ports at the 25 MHz tester clock (40 ns), ``scan_en`` and
+       ``test_mode`` at 1
+
+A top times scan shift with the shift models in a mode of its own and holds
+``scan_en`` and ``test_mode`` at 1 there as well, since neither port has an
+arc in these models. The shift models give setup and hold of ``scan_in`` and
+of every other input, clock-to-output of ``scan_out`` and of every other
+output, and the clock tree arcs. They differ from the func models only at the
+resets. ``test_mode`` routes ``rst_n`` and ``axi_rst_n`` straight to the
+registers' reset pins, so in shift mode each reset has a setup arc against
+both clocks, where in func mode it has one against its own clock. The other
+arcs equal the func models' within 0.3 ps, since the period enters none of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Shift model arc, worst (ns)
+     - Slow
+     - Fast
+   * - ``scan_in`` setup
+     - 0.051
+     - -0.091
+   * - ``scan_in`` hold
+     - 0.576
+     - 0.388
+   * - ``scan_out`` clock-to-output at 10 fF, latest
+     - 2.349
+     - 1.018
+   * - ``scan_out`` clock-to-output at 10 fF, earliest (early model)
+     - 1.866
+     - 0.837
+   * - ``rst_n`` setup against clk, against axi_clk
+     - 5.038, 1.039
+     - 1.665, 0.260
+   * - ``axi_rst_n`` setup against axi_clk, against clk
+     - 2.591, 0.137
+     - 0.841, -0.075
+
+The figures come from the shift models written from run 018's routed
+database before its ECO (variant base), with the flow's final extraction
+scaled to each corner in place of sign-off's SPEF. No shift model was written
+for run 017.
 
 Outline and pins
 ================
@@ -274,7 +347,8 @@ Scan
 
 Every flop is a scan flop on one of eight chains. Chains 0 to 6 are clocked
 by clk and chain 7 by axi_clk, so no chain mixes clocks. In shift mode both
-clock ports carry the 25 MHz tester clock.
+clock ports carry the 25 MHz tester clock, and the shift timing models give
+the ports' arcs at that clock (see "Timing models" under "Views").
 
 .. list-table::
    :header-rows: 1
@@ -344,17 +418,26 @@ Three checks read the views as a top-level owner would, each from
        TopMetal1 straps; nothing on TopMetal2
      - passes; 170 west and 98 east Metal3 pins, 38 VDD and 39 VSS straps
    * - ``accept-liberty``
-     - Setup, hold and clock-to-output of every port at each corner against
-       flat OpenSTA timing of the netlist with its SPEF, within 5 ps
-     - passes; clock-to-output of the late and the early models within
-       2.1 ps of flat timing (slow; 1.1 ps fast), setup, hold, reset and
-       clock tree arcs within 0.1 ps, at both corners
+     - Setup, hold and clock-to-output of every port at each corner, in func
+       and in shift mode, against flat OpenSTA timing of the netlist with its
+       SPEF, within 5 ps
+     - passes for the func models; clock-to-output of the late and the early
+       models within 2.1 ps of flat timing (slow; 1.1 ps fast), setup, hold,
+       reset and clock tree arcs within 0.1 ps, at both corners
    * - ``accept-pair``
      - Two blocks placed from the LEF in a top between router and merger
        registers, pin access on every block pin, and every model arc timed at
        both corners
      - passes; 536 of 536 block pins connected with access points, 1,052 of
        1,052 arcs timed at each corner
+
+On run 018's routed database (part B) before its ECO, with the flow's extraction,
+``accept-liberty`` passes for all eight models, the shift models included.
+Their clock-to-output is within 3.0 ps of flat timing at slow
+(``res_data[21]``) and 1.1 ps at fast, and their setup, hold, reset and clock
+tree arcs are within 0.1 ps. ``accept-liberty-fault`` reads the slow func
+model in place of the shift one, and the check fails it on the resets' arcs to
+the other clock's registers.
 
 The tolerance of 5 ps is a tenth of the 50 ps hold uncertainty. Both sides
 use the same cell views and parasitics, so they should agree to the model's
@@ -383,8 +466,8 @@ What was not run
 
 * Detailed routing of a top with the block, and DRC and LVS of such a top.
 * The stricter antenna deck on a top's GDS.
-* A shift-mode timing model. The models are written in func mode, where the
-  scan inputs have no arcs.
+* The shift models of a signed-off design. They were written and checked on
+  run 018's routed database (part B) before its ECO, with the flow's extraction.
 * Power by group and at the slow and fast corners.
 * DRC density. Sign-off's DRC notes that it was not checked. The kit's main
   and extra rules found nothing on run 017's GDS.

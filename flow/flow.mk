@@ -167,7 +167,8 @@ HANDOFF_LOGS = $(FLOW_WORK)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds) $(HANDOFF_SLOW_SPEF) $(HANDOFF_FAST_SPEF) \
   $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log
-HANDOFF_VIEWS = slow fast func shift netlist abstract
+HANDOFF_MODELS = slow fast shift_slow shift_fast
+HANDOFF_VIEWS = $(HANDOFF_MODELS) func shift netlist abstract
 HANDOFF_LOAD_POINTS = 0 1 2 3 4 5 6
 HANDOFF_ENV = HANDOFF_RESULTS=$(HANDOFF_RESULTS) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_SLOW_SPEF=$(HANDOFF_SLOW_SPEF) \
   HANDOFF_FAST_SPEF=$(HANDOFF_FAST_SPEF) HANDOFF_SDC=$(FLOW_ROOT)/constraints/hyacinth_cf.sdc
@@ -186,31 +187,32 @@ handoff:
 	    > $(HANDOFF_LOGS)/$$view.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$$view.log; exit 1; }; \
 	done
 	@# Output arcs
-	@# Each corner's outputs are timed flat at every point of the model's load
-	@# axis, in a session a point, and the tables are written from those
-	@# arrivals: the latest into the model and the earliest into its early twin.
-	@for corner in slow fast; do \
-	  mv $(HANDOFF_OUT)/hyacinth_cf_$$corner.lib $(HANDOFF_LOGS)/written_$$corner.lib || exit 1; \
-	  $(PYTHON_EXE) flow/output_arcs.py loads $(HANDOFF_LOGS)/written_$$corner.lib \
-	    --points $(words $(HANDOFF_LOAD_POINTS)) > $(HANDOFF_LOGS)/loads_$$corner.txt || exit 1; \
+	@# Each model's outputs are timed flat, in its mode and at its corner, at
+	@# every point of the model's load axis, in a session a point, and the tables
+	@# are written from those arrivals: the latest into the model and the
+	@# earliest into its early twin.
+	@for model in $(HANDOFF_MODELS); do \
+	  mv $(HANDOFF_OUT)/hyacinth_cf_$$model.lib $(HANDOFF_LOGS)/written_$$model.lib || exit 1; \
+	  $(PYTHON_EXE) flow/output_arcs.py loads $(HANDOFF_LOGS)/written_$$model.lib \
+	    --points $(words $(HANDOFF_LOAD_POINTS)) > $(HANDOFF_LOGS)/loads_$$model.txt || exit 1; \
 	  arrivals=; \
 	  for point in $(HANDOFF_LOAD_POINTS); do \
-	    echo "Timing the $$corner outputs at load point $$point"; \
-	    arrivals="$$arrivals $(HANDOFF_LOGS)/arrivals_$${corner}_$$point.txt"; \
-	    cd $(FLOW_ROOT) && HANDOFF_VIEW=$${corner}_outputs $(HANDOFF_ENV) HANDOFF_LOAD_POINT=$$point \
-	      HANDOFF_LOADS=$(HANDOFF_LOGS)/loads_$$corner.txt HANDOFF_ARRIVALS=$(HANDOFF_LOGS)/arrivals_$${corner}_$$point.txt \
+	    echo "Timing the $$model outputs at load point $$point"; \
+	    arrivals="$$arrivals $(HANDOFF_LOGS)/arrivals_$${model}_$$point.txt"; \
+	    cd $(FLOW_ROOT) && HANDOFF_VIEW=$${model}_outputs $(HANDOFF_ENV) HANDOFF_LOAD_POINT=$$point \
+	      HANDOFF_LOADS=$(HANDOFF_LOGS)/loads_$$model.txt HANDOFF_ARRIVALS=$(HANDOFF_LOGS)/arrivals_$${model}_$$point.txt \
 	      openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/handoff.tcl \
-	      > $(HANDOFF_LOGS)/$${corner}_outputs_$$point.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$${corner}_outputs_$$point.log; exit 1; }; \
+	      > $(HANDOFF_LOGS)/$${model}_outputs_$$point.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$${model}_outputs_$$point.log; exit 1; }; \
 	  done; \
-	  $(PYTHON_EXE) flow/output_arcs.py patch $(HANDOFF_LOGS)/written_$$corner.lib $$arrivals --library hyacinth_cf_$$corner \
-	    --late $(HANDOFF_OUT)/hyacinth_cf_$$corner.lib --early $(HANDOFF_OUT)/hyacinth_cf_$${corner}_early.lib || exit 1; \
+	  $(PYTHON_EXE) flow/output_arcs.py patch $(HANDOFF_LOGS)/written_$$model.lib $$arrivals --library hyacinth_cf_$$model \
+	    --late $(HANDOFF_OUT)/hyacinth_cf_$$model.lib --early $(HANDOFF_OUT)/hyacinth_cf_$${model}_early.lib || exit 1; \
 	done
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/hyacinth_cf.gds
 	cp $(HANDOFF_SLOW_SPEF) $(HANDOFF_OUT)/hyacinth_cf_slow.spef
 	cp $(HANDOFF_FAST_SPEF) $(HANDOFF_OUT)/hyacinth_cf_fast.spef
 	cp $(HANDOFF_PORT_REPORTS)/regfile_ports_slow.log $(HANDOFF_PORT_REPORTS)/regfile_ports_fast.log $(HANDOFF_OUT)/
-	@for view in hyacinth_cf.lef hyacinth_cf.v hyacinth_cf_slow.lib hyacinth_cf_fast.lib hyacinth_cf_slow_early.lib \
-	  hyacinth_cf_fast_early.lib hyacinth_cf_func.sdc hyacinth_cf_shift.sdc; do \
+	@for view in hyacinth_cf.lef hyacinth_cf.v $(foreach model,$(HANDOFF_MODELS),hyacinth_cf_$(model).lib \
+	  hyacinth_cf_$(model)_early.lib) hyacinth_cf_func.sdc hyacinth_cf_shift.sdc; do \
 	  test -s $(HANDOFF_OUT)/$$view || { echo "No $$view was written"; exit 1; }; \
 	done
 	@# Manifest: one line a view with its SHA-256, its size in bytes and its name
@@ -232,6 +234,7 @@ ACCEPT_WORK ?= $(FLOW_ROOT)/build/accept
 ACCEPT_THREADS ?= 2
 ACCEPT_TOLERANCE ?= 0.005
 ACCEPT_CORNERS = slow fast
+ACCEPT_MODELS = $(ACCEPT_CORNERS) $(addprefix shift_,$(ACCEPT_CORNERS))
 PYTHON ?= python3
 
 .PHONY: accept accept-fault accept-lef accept-lef-fault accept-liberty accept-liberty-fault accept-pair \
@@ -264,30 +267,41 @@ accept-lef-fault: $(ACCEPT_WORK)/lef/layout.txt
 	done
 	@echo "The LEF check failed the moved pin, the missing Metal4 obstruction and the TopMetal2 strap, as it should"
 
-# Liberty against flat timing, one corner a session
-$(ACCEPT_WORK)/liberty/flat_%.txt: $(ACCEPT_VIEWS)/hyacinth_cf.v $(ACCEPT_VIEWS)/hyacinth_cf_%.spef
+# Liberty against flat timing, one mode and corner a session
+# flat_CORNER.txt is func mode and flat_shift_CORNER.txt scan shift.
+# flat_timing: mode
+define flat_timing
 	@mkdir -p $(dir $@)
-	cd $(FLOW_ROOT) && ACCEPT_CORNER=$* ACCEPT_NETLIST=$< ACCEPT_SPEF=$(ACCEPT_VIEWS)/hyacinth_cf_$*.spef \
+	cd $(FLOW_ROOT) && ACCEPT_MODE=$(1) ACCEPT_CORNER=$* ACCEPT_NETLIST=$< ACCEPT_SPEF=$(ACCEPT_VIEWS)/hyacinth_cf_$*.spef \
 	  ACCEPT_SDC=$(FLOW_ROOT)/constraints/hyacinth_cf.sdc ACCEPT_FLAT=$@.part \
 	  sta -no_init -no_splash -threads $(ACCEPT_THREADS) -exit scripts/accept_liberty.tcl 2>&1 | \
-	  grep -v '^Warning 16[45][0-9]' > $(ACCEPT_WORK)/liberty/flat_$*.log
-	@test -s $@.part || { tail -5 $(ACCEPT_WORK)/liberty/flat_$*.log; exit 1; }
+	  grep -v '^Warning 16[45][0-9]' > $(basename $@).log
+	@test -s $@.part || { tail -5 $(basename $@).log; exit 1; }
 	mv $@.part $@
+endef
 
-# Each corner has a model for the latest and one for the earliest arrivals.
-accept-liberty: $(foreach corner,$(ACCEPT_CORNERS),$(ACCEPT_WORK)/liberty/flat_$(corner).txt)
-	@status=0; for corner in $(ACCEPT_CORNERS); do \
-	  for view in $$corner $${corner}_early; do \
+$(ACCEPT_WORK)/liberty/flat_%.txt: $(ACCEPT_VIEWS)/hyacinth_cf.v $(ACCEPT_VIEWS)/hyacinth_cf_%.spef
+	$(call flat_timing,func)
+
+$(ACCEPT_WORK)/liberty/flat_shift_%.txt: $(ACCEPT_VIEWS)/hyacinth_cf.v $(ACCEPT_VIEWS)/hyacinth_cf_%.spef
+	$(call flat_timing,shift)
+
+# Each mode and corner has a model for the latest and one for the earliest
+# arrivals.
+accept-liberty: $(foreach model,$(ACCEPT_MODELS),$(ACCEPT_WORK)/liberty/flat_$(model).txt)
+	@status=0; for model in $(ACCEPT_MODELS); do \
+	  for view in $$model $${model}_early; do \
 	    $(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_VIEWS)/hyacinth_cf_$$view.lib \
-	      $(ACCEPT_WORK)/liberty/flat_$$corner.txt --corner $$view --tolerance $(ACCEPT_TOLERANCE) \
-	      $$(test $$view = $$corner || echo --early) > $(ACCEPT_WORK)/liberty/accept_liberty_$$view.log || status=1; \
+	      $(ACCEPT_WORK)/liberty/flat_$$model.txt --corner $$view --tolerance $(ACCEPT_TOLERANCE) \
+	      $$(test $$view = $$model || echo --early) > $(ACCEPT_WORK)/liberty/accept_liberty_$$view.log || status=1; \
 	    grep -v '^FIGURE' $(ACCEPT_WORK)/liberty/accept_liberty_$$view.log; \
 	  done; \
 	done; exit $$status
 
 # A fast model with the slow model's setup and hold must fail, and so must the
-# early fast model in place of the late one.
-accept-liberty-fault: $(ACCEPT_WORK)/liberty/flat_fast.txt
+# early fast model in place of the late one and the slow func model in place of
+# the shift one, which lacks the resets' bypass to the other clock's registers.
+accept-liberty-fault: $(ACCEPT_WORK)/liberty/flat_fast.txt $(ACCEPT_WORK)/liberty/flat_shift_slow.txt
 	$(PYTHON) $(FLOW_ROOT)/tests/cases/liberty_damage.py $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib \
 	  $(ACCEPT_VIEWS)/hyacinth_cf_fast.lib $(ACCEPT_WORK)/liberty/damaged_fast.lib
 	$(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_WORK)/liberty/damaged_fast.lib $< --corner fast \
@@ -302,6 +316,14 @@ accept-liberty-fault: $(ACCEPT_WORK)/liberty/flat_fast.txt
 	@grep -q '^FAIL clock_to_output' $(ACCEPT_WORK)/liberty/accept_liberty_fault_early.log || \
 	  { echo "The Liberty check did not fail the early fast model read as the late one"; exit 1; }
 	@echo "The Liberty check failed the early fast model read as the late one, as it should"
+	$(PYTHON) $(FLOW_ROOT)/scripts/accept_liberty.py $(ACCEPT_VIEWS)/hyacinth_cf_slow.lib \
+	  $(ACCEPT_WORK)/liberty/flat_shift_slow.txt --corner shift_slow --tolerance $(ACCEPT_TOLERANCE) \
+	  > $(ACCEPT_WORK)/liberty/accept_liberty_fault_shift.log || true
+	@for rule in 'setup rst_n against axi_clk' 'setup axi_rst_n against clk'; do \
+	  grep -q "^FAIL $$rule" $(ACCEPT_WORK)/liberty/accept_liberty_fault_shift.log || \
+	    { echo "The Liberty check did not fail $$rule with the func model read as the shift one"; exit 1; }; \
+	done
+	@echo "The Liberty check failed the func model read as the shift one, as it should"
 
 # Two fitters in a top from the LEF and the Liberty models alone
 # Yosys maps the top's router and merger registers, OpenROAD places them around

@@ -125,23 +125,28 @@ if {$view eq "netlist"} {
   exit
 }
 
-# Corner
+# Mode and corner
 # A timing view is written with its own corner alone. With both loaded, the
 # fast view would take the slow clock-to-output and hide hold misses at the top.
-# The constraints of each mode are written as read at the slow corner.
-switch $view {
-  slow - slow_outputs - func - shift {
-    set corner slow
+# The constraints of each mode are written as read at the slow corner. The
+# timing views shift_slow and shift_fast model scan shift, the others func.
+if {$view in {func shift}} {
+  set mode $view
+  set corner slow
+} elseif {[regexp {^(shift_)?(slow|fast)(_outputs)?$} $view -> shift corner]} {
+  set mode [expr {$shift eq "" ? "func" : "shift"}]
+} else {
+  error "HANDOFF_VIEW is $view, not a timing view (slow, fast, shift_slow or shift_fast, with or without\
+    _outputs), func, shift, netlist or abstract"
+}
+switch $corner {
+  slow {
     set cell_corner slow_1p08V_125C
     set sram_corner slow_1p08V_125C
   }
-  fast - fast_outputs {
-    set corner fast
+  fast {
     set cell_corner fast_1p32V_m40C
     set sram_corner fast_1p32V_m55C
-  }
-  default {
-    error "HANDOFF_VIEW is $view, not one of slow, fast, slow_outputs, fast_outputs, func, shift, netlist or abstract"
   }
 }
 set spef [expr {$corner eq "slow" ? $::env(HANDOFF_SLOW_SPEF) : $::env(HANDOFF_FAST_SPEF)}]
@@ -170,13 +175,13 @@ if {$view in {func shift}} {
 # one, since set_drive and set_input_transition leave it in place. We therefore
 # ignore set_driving_cell while the SDC is read. The top times its own drivers.
 proc set_driving_cell {args} {}
-set ::env(HYACINTH_CF_MODE) func
+set ::env(HYACINTH_CF_MODE) $mode
 read_sdc $::env(HANDOFF_SDC)
 
 # Loads of one point of the output tables
 # They are set ahead of the parasitics. A load changed after the first timing
 # was not always applied to an annotated net, so each point has its own session.
-if {$view in {slow_outputs fast_outputs}} {
+if {[string match *_outputs $view]} {
   set point $::env(HANDOFF_LOAD_POINT)
   set file [open $::env(HANDOFF_LOADS)]
   foreach line [split [read -nonewline $file] \n] {
@@ -192,8 +197,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Timing view
-if {$view in {slow fast}} {
-  write_timing_model -library_name hyacinth_cf_$corner $out/hyacinth_cf_$corner.lib
+if {![string match *_outputs $view]} {
+  write_timing_model -library_name hyacinth_cf_$view $out/hyacinth_cf_$view.lib
   exit
 }
 

@@ -14,6 +14,9 @@ GROUPS = [
     ("clocks", re.compile(r"(axi_)?clk$")),
 ]
 
+# The flat timing names each check's clock and the model its port.
+CLOCK_PORTS = {"core_clk": "clk", "axi_clk": "axi_clk"}
+
 
 def group_of(port):
     for name, pattern in GROUPS:
@@ -73,6 +76,8 @@ def interpolate(loads, values, load):
 # Flat figures
 # Lines of the flat run: setup|hold PORT rise|fall CLOCK VALUE, output PORT
 # rise|fall CLOCK max|min LOAD(pF) VALUE, tree PORT min|max VALUE.
+# Setup and hold are kept for each clock, since in shift mode a reset reaches
+# registers of both clocks.
 def read_flat(path):
     checks = {}
     outputs = {}
@@ -80,7 +85,7 @@ def read_flat(path):
     for line in open(path):
         fields = line.split()
         if fields[0] in ("setup", "hold"):
-            key = (fields[0], fields[1], fields[2])
+            key = (fields[0], fields[1], fields[2], CLOCK_PORTS.get(fields[3], fields[3]))
             checks[key] = max(checks.get(key, float("-inf")), float(fields[4]))
         elif fields[0] == "output":
             key = (fields[1], fields[2], fields[4])
@@ -109,13 +114,14 @@ def main():
     early = {}
     misses = []
 
-    def compare(rule, port, detail, model, flat):
+    def compare(rule, port, detail, model, flat, clock=None):
         difference = model - flat
         key = (group_of(port), rule)
         if key not in worst or abs(difference) > abs(worst[key][0]):
             worst[key] = (difference, port, detail)
         if abs(difference) > tolerance:
-            misses.append(f"FAIL {rule} {port} {detail}: model {model:.5f} ns, flat {flat:.5f} ns")
+            against = f" against {clock}" if clock else ""
+            misses.append(f"FAIL {rule} {port} {detail}{against}: model {model:.5f} ns, flat {flat:.5f} ns")
 
     # Setup and hold of the inputs
     for port, pin in sorted(pins.items()):
@@ -126,17 +132,18 @@ def main():
             rule = {"setup_rising": "setup", "hold_rising": "hold"}.get(arc["type"])
             if rule is None:
                 continue
-            modelled.add(rule)
+            clock = arc["related"]
+            modelled.add((rule, clock))
             for transition in ("rise", "fall"):
                 model = arc["tables"][f"{transition}_constraint"][1][0]
-                flat = checks.get((rule, port, transition))
+                flat = checks.get((rule, port, transition, clock))
                 if flat is None:
-                    misses.append(f"FAIL {rule} {port} {transition}: in the model, not in the flat timing")
+                    misses.append(f"FAIL {rule} {port} {transition} against {clock}: "
+                                  "in the model, not in the flat timing")
                     continue
-                compare(rule, port, transition, model, flat)
-        for rule in ("setup", "hold"):
-            if rule not in modelled and any(k[:2] == (rule, port) for k in checks):
-                misses.append(f"FAIL {rule} {port}: in the flat timing, not in the model")
+                compare(rule, port, transition, model, flat, clock)
+        for rule, clock in sorted({(k[0], k[3]) for k in checks if k[1] == port} - modelled):
+            misses.append(f"FAIL {rule} {port} against {clock}: in the flat timing, not in the model")
 
     # Clock-to-output at the constraints' load, read from the table by linear
     # interpolation between its two neighbouring loads

@@ -1,7 +1,12 @@
 # Flat port timing of the block's netlist, for comparison with its Liberty model
 
+set mode $::env(ACCEPT_MODE)
 set corner $::env(ACCEPT_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+if {$mode ni {func shift}} {
+  error "ACCEPT_MODE is $mode, not func or shift"
+}
+set model [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 switch $corner {
   slow {
     set cell_corner slow_1p08V_125C
@@ -24,18 +29,18 @@ read_verilog $::env(ACCEPT_NETLIST)
 link_design hyacinth_cf
 
 # Port conditions of the model
-# The hand-off writes its models from the func constraints without driving
-# cells, derates or uncertainty, and with the clocks propagated from zero
-# source latency. The same conditions apply here.
+# The hand-off writes each model from the constraints of its mode without
+# driving cells, derates or uncertainty, and with the clocks propagated from
+# zero source latency. The same conditions apply here.
 proc set_driving_cell {args} {}
-set ::env(HYACINTH_CF_MODE) func
+set ::env(HYACINTH_CF_MODE) $mode
 read_sdc $::env(ACCEPT_SDC)
 read_spef $::env(ACCEPT_SPEF)
 sta::with_output_to_variable annotation { report_parasitic_annotation }
 regexp {Found (\d+) unannotated} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated} $annotation -> partial
-puts "FIGURE liberty_${corner}_unannotated_drivers $unannotated"
-puts "FIGURE liberty_${corner}_partially_annotated_drivers $partial"
+puts "FIGURE liberty_${model}_unannotated_drivers $unannotated"
+puts "FIGURE liberty_${model}_partially_annotated_drivers $partial"
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 unset_timing_derate
@@ -48,16 +53,21 @@ set out [open $::env(ACCEPT_FLAT) w]
 # capture clock's latency plus the register's setup time, and hold the
 # reverse, as the model defines them.
 # The resets keep the constraints' own path delay, which has no input delay.
+# That delay ignores clock latency, so it does not rank a reset's ends by their
+# setup, and in shift mode a reset reaches every register of both clocks:
+# each reset is timed to all of its ends.
 set axi_inputs [get_ports {s_axi_* scan_in[7]} -filter "direction == input"]
 set core_inputs [get_ports {hit_* res_* scan_in[*] scan_en test_mode} -filter "direction == input"]
 set core_inputs [lsearch -all -inline -not -exact $core_inputs [get_ports {scan_in[7]}]]
+set reset_inputs [get_ports {rst_n axi_rst_n}]
 set_input_delay 0 -clock core_clk $core_inputs
 set_input_delay 0 -clock axi_clk $axi_inputs
-foreach port [concat $core_inputs $axi_inputs [get_ports {rst_n axi_rst_n}]] {
+foreach port [concat $core_inputs $axi_inputs $reset_inputs] {
   set name [get_full_name $port]
+  set ends [expr {$name in {rst_n axi_rst_n} ? 1000000 : 100}]
   foreach transition {rise fall} {
     foreach side {max min} {
-      foreach end [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 100 \
+      foreach end [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count $ends \
           -endpoint_path_count 1] {
         set arrival [$end data_arrival_time]
         set latency [$end target_clk_delay]

@@ -27,8 +27,8 @@ Release 1.1 adds the REVISION register (one tie cell a bit), 165 clusters of spa
 
 signoff/pending holds no row. What stays open is listed under Known weaknesses below: thin margins (setup
 +0.066 ns, hold +0.012 ns), an ECO whose repairs were not exercised on run 017, and checks not run at all
-(routing, DRC and LVS of a top with the block, a shift-mode timing model, power by group and at the slow and fast
-corners, DRC density).
+(routing, DRC and LVS of a top with the block, shift-mode timing models of the signed-off design, power by group and
+at the slow and fast corners, DRC density).
 
 | Target (specification) | Measured, run 017 |
 |---|---|
@@ -72,19 +72,20 @@ PDK in `$PDK_ROOT`. `build/` holds every result and is not part of the repositor
 
 The block is one flat level, so no timing across levels is needed.
 
-`make handoff` runs after `make signoff` and reruns no stage of the flow. It writes the views that chip
-integration reads into build/handoff: the GDS, an abstract LEF, the final netlist, a Liberty timing model and the
-sign-off SPEF for the slow and the fast corner, the func and shift constraints as sign-off reads them at the slow
-corner, and both logs of the register-file port report. Each timing model is written in an openroad session of its
-own with only its corner loaded, because a fast model written beside the slow corner takes the slow clock-to-output.
-The models are written from the func constraints with their driving cells left out, so no arc includes a port
-driver. The arcs hold no derate or clock uncertainty either, and the top applies its own. `HANDOFF_RESULTS`,
-`HANDOFF_SLOW_SPEF`, `HANDOFF_FAST_SPEF` and `HANDOFF_PORT_REPORTS` point the target at another routed result, and
-a missing input fails it. The abstract's obstructions cover Metal1 to TopMetal1 with an opening at each pin, and the
-netlist view holds the antenna diodes that the SPEF loads. The models' output tables are written from flat timing
-at each load point, a session for each, and an early model of each corner (`*_early.lib`) gives the earliest
-clock-to-output for hold at a top. Those sessions take most of the target's time (12 min 35 s on run 017).
-doc/integration.rst gives what the chip's top-level owner needs, and `make accept` runs the acceptance checks on the views.
+`make handoff` runs after `make signoff` and reruns no stage of the flow. It writes the views that chip integration
+reads into build/handoff: the GDS, an abstract LEF, the final netlist, Liberty timing models of func mode and of scan
+shift and the sign-off SPEF for the slow and the fast corner, the func and shift constraints as sign-off reads them
+at the slow corner, and both logs of the register-file port report. Each timing model is written in an openroad
+session of its own with only its corner loaded, because a fast model written beside the slow corner takes the slow
+clock-to-output. The models are written from their mode's constraints with the driving cells left out, so no arc
+includes a port driver. The arcs hold no derate or clock uncertainty either, and the top applies its own.
+`HANDOFF_RESULTS`, `HANDOFF_SLOW_SPEF`, `HANDOFF_FAST_SPEF` and `HANDOFF_PORT_REPORTS` point the target at another
+routed result, and a missing input fails it. The abstract's obstructions cover Metal1 to TopMetal1 with an opening at
+each pin, and the netlist view holds the antenna diodes that the SPEF loads. The models' output tables are written
+from flat timing at each load point, a session for each, and an early model of each corner (`*_early.lib`) gives the
+earliest clock-to-output for hold at a top. Those sessions take most of the target's time (12 min 35 s on run 017
+with the func models alone, 39 min with the shift models as well on run 018's routed database (part B)). doc/integration.rst
+gives what the chip's top-level owner needs, and `make accept` runs the acceptance checks on the views.
 
 ## Own checks
 
