@@ -7,6 +7,29 @@ add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
+
+# Supplies of dont_touch cells
+# global_connect skips dont_touch cells, and odb refuses to connect their pins
+# (ODB-0369). Each one (the REVISION tie cells) is released for its supply
+# pins and then held again.
+set block [ord::get_db_block]
+set supply_pins 0
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      $term connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+      incr supply_pins
+    }
+  }
+  $inst setDoNotTouch 1
+}
+puts "Supply pins of dont_touch cells connected: $supply_pins"
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
