@@ -6,6 +6,7 @@ CONFIG = signoff/hyacinth_cf.toml
 JOBS ?= 8
 
 include flow/flow.mk
+include flow/metal_eco.mk
 include scripts/checks.mk
 
 .PHONY: all cases check-generated bench function ci signoff
