@@ -133,8 +133,26 @@ first pass therefore repaired the design: it moved the two gates on that net
 and their diodes to the pin, resized cells on the extraction (three sizing
 passes, +0.057 ns on the extraction with estimated wires on the changed
 nets), added one hold buffer (register-file entry 7, +0.009 to +0.063 ns),
-and rerouted 251 nets. The routed result and the whole sign-off run had not
-ended when this record was first written, and are added below when they have.
+and rerouted 251 nets. Its own end report on the rerouted design read::
+
+   ECO pass 1 end: setup WNS -0.712 ns, TNS -4.895 ns
+   ECO pass 1 end: hold WNS 0.065 ns
+   ECO pass 1 end: 20 slew, 0 capacitance, 1 fanout violations
+
+Moving the gates to the SRAM pin lengthened the nets that they drive, and
+the sizing judged on estimated wires did not hold once they were routed. The
+pass cured the capacitance miss and made the design far worse, and the
+loop's ranking keeps the routed design over it (setup first). The loop was
+stopped while its second pass was extracting, since that pass would have
+repaired the worse design for another 50 minutes, and the routed design was
+copied into variant ``eco`` by hand, as the ranking would have done. The
+miss stands in signoff/pending: A_DOUT[19] of geometry SRAM 2 drives
+65.73 fF at the slow corner against 64 fF (2.7% over), and passes at the
+typical and fast corners.
+
+The whole sign-off run then ran at commit 57e27c7 on that design::
+
+   signoff run signoff/hyacinth_cf.toml -j 8 --record --out build/signoff/hyacinth_cf
 
 .. image:: r018/layout_routed.png
    :width: 700

@@ -23,9 +23,31 @@ its views for chip integration, and the acceptance checks of `make accept` pass 
 layout, the Liberty models are within 2.1 ps of flat timing at both corners, and two blocks read from the views
 into a small top are placed legally with every pin reachable and every arc timed (doc/integration.rst).
 
-Release 1.1 adds the REVISION register (one tie cell a bit), 165 clusters of spare cells for metal-only changes, more hold margin at the SRAM inputs, and a metal-only ECO stage (`make metal-eco`). Its run, run 018, is recorded in runs/r018_release_1_1.rst; the figures below stay those of release 1.0 until its sign-off run has ended.
+Release 1.1 is not signed off. It adds the REVISION register (one tie cell a bit), 165 clusters of spare cells
+for metal-only changes, more hold margin at the SRAM inputs, shift-mode timing models in the hand-off, and a
+metal-only ECO stage (`make metal-eco`). Run 018 built it: the flow at 284990e up to detailed placement and at
+11360cd from the clock tree on, and its sign-off at 57e27c7 (runs/r018_release_1_1.rst). That sign-off run failed
+three checks, each listed in signoff/pending with its cause: one SRAM output drives 65.73 fF against its 64 fF at
+the slow corner (the ECO's repair of it made setup 0.7 ns worse and was not kept), and the 32 REVISION tie cells have
+their supply pins on no net in the database, so the grid check fails and the IR-drop check cannot count their
+current. The tie cells sit on the rails, so the layout itself is whole. flow/pdn.tcl connects them from commit
+590addc on, and the flow has not been run again since. To rebuild release 1.1 as it stands, check out the latest
+commit and run `make signoff FLOW_CORES=8 JOBS=8` with an empty build.
 
-signoff/pending holds no row. What stays open is listed under Known weaknesses below: thin margins (setup
+| Slack, sign-off extraction (ns) | Release 1.0, run 017 | Release 1.1, run 018 |
+|---|---|---|
+| Setup, func, slow | +0.066 | +0.003 |
+| Hold, func, fast | +0.012 (SRAM write data) | +0.009 (register-file entry 7, loader write); SRAM inputs +0.072 on the flow's extraction |
+| Hold, func, slow | +0.029 | +0.181 |
+| Shift setup / hold | +13.475 / +0.034 | +13.386 / +0.009 |
+| Electrical | 0 pins over | 1 pin over (SRAM output capacitance, 65.73 fF of 64, slow) |
+
+The metal-only ECO stage ran on run 018's routed design with the change of eco/metal1 (metal revision 1: one tie
+swap and one spare buffer). It routed clean in 45 minutes, but the router rewrote the wires of nearly every other
+net as well, so the change is metal-only in its cells and base layers, not in which wires move. Its own sign-off run
+(signoff/hyacinth_cf_metal1.toml, frozen and equiv) has not been run.
+
+For release 1.0, signoff/pending held no row. What stays open is listed under Known weaknesses below: thin margins (setup
 +0.066 ns, hold +0.012 ns), an ECO whose repairs were not exercised on run 017, and checks not run at all
 (routing, DRC and LVS of a top with the block, shift-mode timing models of the signed-off design, power by group and
 at the slow and fast corners, DRC density).
@@ -65,6 +87,7 @@ at the slow and fast corners, DRC density).
 | `make cases` | Regenerates tests/cases and the RTL tables from the reference model |
 | `make flow-place-gp`, `flow-place`, `flow-place-report` | Synthesis to global placement; resizing with setup repair and detailed placement; the placed timing |
 | `make layout-picture` | A picture of a database coloured by unit |
+| `make metal-eco` | A metal-only change, written as connections (eco/NAME/changes.txt), applied to a routed database as a new flow variant: no cell added, moved or resized, only the touched nets routed again; `metal-eco-check` tries a change file without routing, `metal-eco-spares` lists the free spares nearest to a pin |
 
 The tools come with the machine image: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 with the ihp-sg13g2 platform, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G2
@@ -100,6 +123,7 @@ planted fault that must fail.
 | `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 017's final netlist (9,921 flip-flops: seven chains of 1,402 or 1,403 and one of 102) |
 | `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 017's routed database with its sign-off SPEF files: core_clk 2.051 ns and 0.513 ns at slow, 0.887 and 0.235 ns at fast; axi_clk +0.063 ns (slow) and +0.042 ns (fast) from the core mean |
 | `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.8% on run 017's routed database |
+| `check-spares` | Distance from every register to the nearest free spare cell of each kind, at most 120 um, spares still fixed in place | a limit of 1 um | passes on run 018's placement: 115.5 um at the farthest (XOR2) |
 | `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup and hold at both corners, with the three worst stages of each path; `make regfile-excerpt` turns the two reports into doc/regfile_ports.rst | a required slack of 10 ns (the excerpt: a cut report) | passes on run 017's routed database: worst setup +0.356 ns (lane 1 write, slow), worst hold +0.059 ns (lane 1 write, fast) |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
