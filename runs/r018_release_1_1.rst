@@ -161,3 +161,56 @@ The whole sign-off run then ran at commit 57e27c7 on that design::
 Part B's routed design (``make layout-picture`` on its 6_final.odb). The
 spare clusters are the short dark bars on a regular grid across the band and
 the solver, drawn in the colour of the top level.
+
+It took 37 minutes on 8 threads and ended::
+
+   SIGNOFF FAIL hyacinth_cf (not signed off): 26 passed; failed: grid, ir, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+* electrical: the SRAM output above, at the slow corner in both modes. Only
+  the func item was listed in signoff/pending when the run started.
+* grid: ``64 supply pins are on no net of their kind``, the VDD and VSS pins
+  of the 32 REVISION tie cells. The floorplan makes them dont_touch so that
+  the tie repair keeps them, and global_connect then skips them, as it skips
+  every dont_touch cell. The spare cells were connected by their own script
+  and pass. The cells stand on the rails, so the layout is whole, and LVS
+  passed (11 of 11).
+* ir: an error, because the same cells' current cannot be counted.
+
+Everything else passed: bench, coverage, mutants, structure, crossings,
+equiv, rtl (6 of 6), gatesim (24 of 24), slack (39 of 39: setup +0.003 ns,
+hold +0.009 ns fast, +0.181 ns slow, shift +13.386 and +0.009 ns), clocks,
+sdc, constrained, exceptions, routing, antenna, LVS and the main DRC deck.
+Power is 107.5 mW (104.2 in run 017), the wire length 5.71 m, and synthesis
+gave 100,278 cells. ``--record`` wrote these figures into runs/signoff.csv.
+
+Since then flow/pdn.tcl connects the supply pins of every dont_touch cell
+after global_connect (commit 590addc). The snippet connected all 64 pins on a
+copy of part B's routed database, but the flow has not been run with it, so
+release 1.1 has no signed-off build yet.
+
+Hold at the fast corner stays thin: sign-off read +0.009 ns on the same
+register-file write that the flow's report named. The ECO's repaired pass
+had mended it with one hold buffer (+0.063 ns), but that pass was not kept.
+
+Metal-only ECO
+--------------
+
+``make metal-eco`` applied eco/metal1/changes.txt (metal revision 1: bit 0
+of REVISION moves from its tie-low cell to a spare buffer whose input moves
+to a spare tie-high, cluster spare_058, 67 um from the read-mux pin) to a copy
+of part B's routed design, which is the design that sign-off judged::
+
+   Metal ECO: 4 nets rerouted: metal1_revision_0, metal1_revision_0_high, spare_058_tie_2, u_registers/revision\[0\]
+   Metal ECO: 0 detailed route violations
+   Metal ECO: 452581 cells, each with its master and place unchanged
+   Metal ECO: 117150 other nets' wires moved by the router
+   Metal ECO: run time 1914 s (global route 13 s, detailed route 1901 s)
+   Metal ECO stage: 2721 s with the final report and GDS
+
+No cell was added, moved or resized, and no base layer changed. The detailed
+router, however, rewrote the wires of almost every other net, so the change
+is not confined to a few wires on a few layers, and a mask set made from it
+would differ on every routing layer. Holding the other nets' wires fixed is
+what the stage cannot yet do. The rehearsal's own sign-off run (frozen and
+equiv against the resynthesized RTL) was not run.

@@ -5,7 +5,7 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
 5% derates and 220 ps setup uncertainty, unless a record says otherwise.
 "Placed" timing uses ideal clocks and placement parasitics.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of run 017, the signed-off design.
+of run 018, release 1.1 (not signed off).
 
 .. list-table::
    :header-rows: 1

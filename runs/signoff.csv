@@ -3,16 +3,16 @@ hyacinth_cf,bench_latency_margin_cycles,2
 hyacinth_cf,bench_results,50
 hyacinth_cf,bench_traffic_end_ns,175988
 hyacinth_cf,bench_traffic_start_ns,117145
-hyacinth_cf,cell_area_um2,1.71081e+06
+hyacinth_cf,cell_area_um2,1.77355e+06
 hyacinth_cf,core_area_um2,3.35297e+06
 hyacinth_cf,die_area_um2,3.43514e+06
-hyacinth_cf,excepted_endpoints,12580
+hyacinth_cf,excepted_endpoints,12592
 hyacinth_cf,exceptions,4
-hyacinth_cf,hold_slack_ns,0.012313
+hyacinth_cf,hold_slack_ns,0.008615
 hyacinth_cf,max_delays_ns,23.6
 hyacinth_cf,period_ns,7.27
-hyacinth_cf,power_mw,104.189
-hyacinth_cf,setup_slack_ns,0.06555
-hyacinth_cf,synth_cells,100320
-hyacinth_cf,timed_endpoints,52941
-hyacinth_cf,wire_length_um,5.6449e+06
+hyacinth_cf,power_mw,107.45
+hyacinth_cf,setup_slack_ns,0.003143
+hyacinth_cf,synth_cells,100278
+hyacinth_cf,timed_endpoints,52952
+hyacinth_cf,wire_length_um,5.7126e+06
