@@ -229,7 +229,7 @@ of run 018, release 1.1 (not signed off).
      - 
    * - 018 B
      - 284990e to placement, 11360cd from the tree
-     - release 1.1: part A's placement with the SRAM hold fix from the tree on; GDS; flow's final report +0.003 ns, hold +0.009 fast; sign-off electrical failed on one SRAM output (65.73 fF of 64), so the ECO repairs
+     - release 1.1: part A's placement with the SRAM hold fix from the tree on; GDS; the ECO's repair of one SRAM output (65.73 fF of 64) came out at -0.712 ns and was not kept; whole sign-off run at 57e27c7 SIGNOFF FAIL, 26 passed (grid, ir: REVISION tie cells' supply pins on no net; electrical: that SRAM output)
      - +0.003
      - 0
      - +0.009 (fast)
