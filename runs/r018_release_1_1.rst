@@ -214,3 +214,22 @@ is not confined to a few wires on a few layers, and a mask set made from it
 would differ on every routing layer. Holding the other nets' wires fixed is
 what the stage cannot yet do. The rehearsal's own sign-off run (frozen and
 equiv against the resynthesized RTL) was not run.
+
+Own checks
+----------
+
+``make own-checks`` on part B's routed design with the sign-off SPEF files
+(run in the same checkout after the sign-off run)::
+
+   PASS check-reset-x        0 of 600 control samples unknown, 0 macro enables and 0 writes at scan exit
+   PASS check-scan-shift     9922 flip-flops in 8 chains of 1402 1403 1403 1403 1403 1403 1403 102
+   PASS check-clocks         core_clk insertion 2.040/0.902 ns, skew 0.520/0.248 ns (slow/fast); axi_clk insertion 1.557/0.733 ns, skew 0.033/0.038 ns (slow/fast); axi_clk mean -0.195/-0.053 ns from core
+   PASS check-utilization    63.7% of the core
+   PASS check-regfile-ports  worst setup +0.860 ns (write lane 1 slow); worst hold +0.009 ns (write loader fast)
+   PASS check-spares         every register within 115.5 um of a free spare of each kind (farthest: xor2), 0 spares in use
+
+The clock check left out the 165 unused spare flip-flops, whose clocks are
+tied low, and found no other flip-flop off both clocks. Not run on release
+1.1: ``make handoff`` and ``make accept`` on the sign-off SPEF (the shift
+models were checked on the flow's extraction of the same design, see the
+integration notes), the extra DRC rules, ``checks-fault``.
