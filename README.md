@@ -143,6 +143,15 @@ simulation of the source.
 
 ## Known weaknesses
 
+- Release 1.1 (run 018) is not signed off: the REVISION tie cells' supply pins are on no net in its database (fixed
+  in flow/pdn.tcl at 590addc, not yet run), and one SRAM output drives 65.73 fF against 64 fF at the slow corner.
+- The ECO's repair of an SRAM output near its load limit moves the net's gates to the pin; on run 018 that cost
+  0.7 ns of setup and 20 slew misses once rerouted, since its sizing sees no wire on the nets it changes.
+- Hold at the fast corner is +0.009 ns on a register-file loader write (entry 7's gated clock branch arrives late).
+  The SRAM inputs, the worst in run 017, now stand at +0.072 ns.
+- The metal-only ECO stage keeps every cell and base layer, but the detailed router rewrites the wires of nearly
+  every other net, and its rehearsal has had no sign-off run (frozen, equiv).
+
 - The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
   cycle, and the kit has no full-adder cell. The frozen RTL synthesizes to 100,320 cells in run 017 (sign-off's
   count), under the ceiling of 102,000 that the locked limits allow (1.5 times 68,000), since the track converter
