@@ -236,8 +236,8 @@ check needs a routed design says so.
      - high
      - ``make metal-eco`` applies a change written as connections, keeps
        every cell and the base layers, and reroutes only the touched nets.
-     - the metal revision 1 rehearsal on run 018 (sign-off with frozen and
-       equiv)
+     - the metal revision 1 rehearsal on run 018 (frozen 11 of 11 and equiv
+       6 of 6, each run alone; whole sign-off run not made)
    * - M4
      - Fast-corner hold was +0.012 ns on an SRAM write-data input in run 017,
        although the flow repairs hold to 0.08 ns. Legalization after the

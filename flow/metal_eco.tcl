@@ -328,7 +328,7 @@ if {![design_is_routed]} {
 
 # Antennas are reported but not repaired here: a diode would be a new cell.
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_metal_eco_antennas.log]
-puts "Metal ECO: check_antennas reports $antenna_nets"
+puts "Metal ECO: $antenna_nets nets over the antenna rule"
 
 puts "Metal ECO: run time [expr {$detail_routed - $started}] s (global route\
   [expr {$global_routed - $started}] s, detailed route [expr {$detail_routed - $global_routed}] s)"

@@ -196,24 +196,57 @@ had mended it with one hold buffer (+0.063 ns), but that pass was not kept.
 Metal-only ECO
 --------------
 
-``make metal-eco`` applied eco/metal1/changes.txt (metal revision 1: bit 0
-of REVISION moves from its tie-low cell to a spare buffer whose input moves
-to a spare tie-high, cluster spare_058, 67 um from the read-mux pin) to a copy
-of part B's routed design, which is the design that sign-off judged::
+``make metal-eco`` applied eco/metal1/changes.txt (metal revision 1: the
+read-mux input of REVISION bit 0, ``u_registers/_1218_/A2``, leaves its
+tie-low cell for a spare buffer, whose input leaves its cluster's tie-low net
+for the cluster's spare tie-high; cluster spare_058, 66 um from the pin) to a
+copy of part B's routed design, the design that sign-off judged. The second
+run of the stage, with its final script, logged::
 
    Metal ECO: 4 nets rerouted: metal1_revision_0, metal1_revision_0_high, spare_058_tie_2, u_registers/revision\[0\]
    Metal ECO: 0 detailed route violations
    Metal ECO: 452581 cells, each with its master and place unchanged
-   Metal ECO: 117150 other nets' wires moved by the router
-   Metal ECO: run time 1914 s (global route 13 s, detailed route 1901 s)
-   Metal ECO stage: 2721 s with the final report and GDS
+   Metal ECO: 161 other nets' wires moved by the router (_0602_, axi_clk, axi_clock_delay_net17520, ...
+   Metal ECO: run time 1791 s (global route 29 s, detailed route 1762 s)
+   Metal ECO stage: 2641 s with the final report and GDS
 
-No cell was added, moved or resized, and no base layer changed. The detailed
-router, however, rewrote the wires of almost every other net, so the change
-is not confined to a few wires on a few layers, and a mask set made from it
-would differ on every routing layer. Holding the other nets' wires fixed is
-what the stage cannot yet do. The rehearsal's own sign-off run (frozen and
-equiv against the resynthesized RTL) was not run.
+Its final report read setup +0.003 ns and fast hold +0.020 ns (+0.003 and
++0.009 before). The stage's first run had counted 117,150 other nets as
+moved, because its wire comparison read a value that OpenROAD returns as a
+pointer. The corrected count, 161 (mostly clock trunks and register-file
+nets), agrees with sign-off's frozen check.
+
+Sign-off judged the result with signoff/hyacinth_cf_metal1.toml, one check at
+a time (``--only``), not as a whole run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - frozen
+     - PASS, 11 of 11: placement, base layers (fill included), pins, pin
+       order, outline, ports and clock tree kept, and TopVia1, TopMetal1,
+       TopVia2 and TopMetal2 unchanged; 161 nets rerouted. The one cell
+       counted as added is the spare tie-high, which joins the netlist once
+       its output is connected.
+   * - frozen, Metal1 to Metal5 and Via1 to Via4 listed as kept
+     - FAIL, 7 of 16, as it should: the check's layer list names the layers
+       that must not change.
+   * - equiv against the patched RTL's synthesis
+     - PASS, 6 of 6 (55 s)
+   * - equiv against the unpatched synthesis
+     - FAIL on exactly one register, ``u_registers.access_rdata[0]``
+   * - bench on the patched RTL, ``+revision=01010001``
+     - PASS, 16 of 16; the registers run reads ``REVISION 0x01010001``
+
+The changed layers are Metal1 to Metal5 and their vias, since the router
+also moved 161 other nets there. The stage cannot hold other nets' wires,
+and it reports antenna violations without repairing them, since a diode
+would be a new cell. The old tie-low cell of bit 0 stays, driving a net
+without a load. The rehearsal's whole sign-off run and the gate-level bench
+on its netlist were not run.
 
 Own checks
 ----------

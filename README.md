@@ -43,9 +43,10 @@ commit and run `make signoff FLOW_CORES=8 JOBS=8` with an empty build.
 | Electrical | 0 pins over | 1 pin over (SRAM output capacitance, 65.73 fF of 64, slow) |
 
 The metal-only ECO stage ran on run 018's routed design with the change of eco/metal1 (metal revision 1: one tie
-swap and one spare buffer). It routed clean in 45 minutes, but the router rewrote the wires of nearly every other
-net as well, so the change is metal-only in its cells and base layers, not in which wires move. Its own sign-off run
-(signoff/hyacinth_cf_metal1.toml, frozen and equiv) has not been run.
+swap and one spare buffer). It routed clean in 44 minutes with 4 nets changed and no cell added, moved or resized,
+and the router also moved the wires of 161 other nets, mostly clock trunks. Sign-off's frozen check (11 of 11) and
+equiv against the patched RTL (6 of 6) passed on it, and the bench on the patched RTL reads 0x01010001. Its whole
+sign-off run was not made.
 
 For release 1.0, signoff/pending held no row. What stays open is listed under Known weaknesses below: thin margins (setup
 +0.066 ns, hold +0.012 ns), an ECO whose repairs were not exercised on run 017, and checks not run at all
@@ -149,8 +150,9 @@ simulation of the source.
   0.7 ns of setup and 20 slew misses once rerouted, since its sizing sees no wire on the nets it changes.
 - Hold at the fast corner is +0.009 ns on a register-file loader write (entry 7's gated clock branch arrives late).
   The SRAM inputs, the worst in run 017, now stand at +0.072 ns.
-- The metal-only ECO stage keeps every cell and base layer, but the detailed router rewrites the wires of nearly
-  every other net, and its rehearsal has had no sign-off run (frozen, equiv).
+- The metal-only ECO stage keeps every cell and base layer, but the detailed router also moves other nets' wires
+  (161 in the rehearsal), and it cannot repair an antenna violation. The rehearsal passed frozen and equiv checked
+  one at a time; its whole sign-off run was not made.
 
 - The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
   cycle, and the kit has no full-adder cell. The frozen RTL synthesizes to 100,320 cells in run 017 (sign-off's
