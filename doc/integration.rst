@@ -398,6 +398,57 @@ the block takes 104.2 mW (run 017, sign-off power). Its
 breakdown by group (sequential, combinational, clock, macros) has not been
 reported, and no power was measured at the slow or fast corner.
 
+Spare cells and the revision register
+=====================================
+
+The layout holds 165 clusters of spare cells on a 140 um grid, so that a fix
+after the masks are made needs only new metal and via masks. Each cluster has
+two NAND2, two NOR2, two inverters, an AND-OR, an XOR2, a MUX2, a buffer, a
+scan flip-flop with reset, a clock gate and a tie-high. The 123 clusters in
+the register file, the lanes, the solver and the sequencer's area hold a
+second set of gates. The design specification, section "Spare cells", gives
+the reasons, the names and how a spare flip-flop gets its clock, reset and
+scan connection. Every input is tied low by the cluster's own tie-low cells,
+no output is connected, and the cells are fixed in place. ``make
+check-spares`` gives the distance from every register to a free spare of
+each kind on a database, and the number of spares in use.
+
+The REVISION register (AXI4-Lite 0x0024) reads the release and the metal
+revision. Release 1.1 reads 0x01010000. Each bit comes from a tie cell of its
+own, ``u_registers/u_revision.g_bit[B].g_low.u_tie`` or ``.g_high.u_tie``,
+placed next to the read-mux gate that it feeds. A metal revision is recorded
+by moving such a gate input to a spare tie-high or to a spare tie-low net.
+
+Metal-only changes
+==================
+
+A change after the masks are made is written as connections in
+``eco/NAME/changes.txt``, one edit a line: ``disconnect INST/PIN`` takes a
+pin off its net, ``connect INST/PIN NET`` puts a free pin on a net (a new net
+if NET does not exist), and ``reroute NET`` routes a net again. Names are
+those of the database. The procedure is:
+
+1. ``make metal-eco-spares METAL_ECO_PIN=INST/PIN`` lists the free spares
+   nearest to the pin that changes.
+2. Write the change file and the RTL patch (``eco/NAME/rtl.patch``, applied
+   to a copy of ``rtl/``), and try the file with ``make metal-eco-check``.
+3. ``make metal-eco METAL_ECO_VARIANT=NAME`` applies the edits to the
+   released routed database, routes only the touched nets and writes the new
+   variant with its GDS and final report. It fails if any cell changed its
+   master, place or status, or if a route violation remains.
+4. ``make metal-eco-synth`` synthesizes the patched RTL, and sign-off judges
+   the variant with its own configuration (``signoff/hyacinth_cf_NAME.toml``:
+   a ``[frozen]`` table against the released database, and equiv against the
+   new synthesis).
+5. Raise the metal revision in REVISION with the same change, so software
+   can tell the two apart.
+
+The detailed router also moves wires of nets that the change does not touch
+(161 nets, mostly clock trunks, in the metal revision 1 rehearsal on run
+018), so a change takes new masks for Metal1 to Metal5 and their vias. The
+stage reports antenna violations but cannot repair them, since a diode would
+be a new cell.
+
 Acceptance checks
 =================
 
