@@ -9,7 +9,7 @@ control, tables and diagnostics are on AXI4-Lite.
 
 <img src="runs/r017/layout_routed.png" width="700" alt="Routed design of run 017, coloured by unit, with the key">
 
-The block is signed off. Run 017, `make signoff` from a fresh checkout with an empty build, ran the flow to GDS
+Release 1.0 of the block is signed off; release 1.1, which this commit builds, is not (below). Run 017, `make signoff` from a fresh checkout with an empty build, ran the flow to GDS
 at commit 9286308. Its ECO found the routed design met and left it unchanged, and the whole sign-off run, at
 commit 23948cf with the same stage inputs and runs/signoff.csv written from this design, ended in
 `SIGNOFF PASS hyacinth_cf: 30 passed`. The project's own checks passed on the same design. Every figure below
