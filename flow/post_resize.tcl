@@ -5,6 +5,11 @@
 # wire alone and the enables come from a flop next to the pin. Global
 # placement left them up to 0.5 mm away, and A_MEN of r-t SRAM 0 broke its
 # slew limit in run 015. Buffers between a register and the pin move too.
+#
+# The scan chains are stitched before this, so a register's Q can also feed the
+# scan input of an unrelated flop. Scan pins are skipped, or that flop follows
+# the pin: in run 018 the A_DOUT[19] register of geometry SRAM 2 was pulled
+# 200 um away to the A_BM[1] pin, and its net broke the pin's 64 fF limit.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo 20.0
@@ -35,6 +40,9 @@ foreach macro [$block getInsts] {
           set inst [$term getInst]
           set master [$inst getMaster]
           if {$inst eq $macro || [$master isBlock] || [$inst isFixed]} {
+            continue
+          }
+          if {[[$term getMTerm] getName] in {SCD SCE}} {
             continue
           }
           if {[$master isSequential]} {
