@@ -5,10 +5,10 @@ Hyacinth-CF integration notes
 Hyacinth-CF is one flat hard block, ``hyacinth_cf``, that the chip places
 between the hit router on its west side and the result merger on its east
 side. These notes give what the chip's top level needs to place, supply,
-clock, constrain and test it. The figures come from run 017, the signed-off
-design (its run record), and each names the run or the command that gave it,
-so that they can be replaced when the block is rebuilt. Anything not measured
-is marked so.
+clock, constrain and test it. The figures come from run 019, which signed
+off release 1.1 (its run record), and each names the run or the command that
+gave it, so that they can be replaced when the block is rebuilt. Anything not
+measured is marked so.
 
 Views
 =====
@@ -48,9 +48,9 @@ a view should cite that line.
      - Register-file port report, summarized in the document Register-file
        port timing
 
-The views of run 017 were written by ``make handoff`` after its ``make
-signoff`` and checked with ``make accept``, described under "Acceptance
-checks".
+The views of run 019 were written by ``make handoff`` from its sign-off
+SPEF files after its ``make signoff``, and checked with ``make accept``,
+described under "Acceptance checks".
 
 Timing models
 -------------
@@ -97,28 +97,27 @@ them.
      - Slow
      - Fast
    * - ``scan_in`` setup
-     - 0.051
-     - -0.091
+     - 0.107
+     - -0.092
    * - ``scan_in`` hold
-     - 0.576
-     - 0.388
+     - 0.480
+     - 0.328
    * - ``scan_out`` clock-to-output at 10 fF, latest
-     - 2.349
-     - 1.018
+     - 2.395
+     - 1.061
    * - ``scan_out`` clock-to-output at 10 fF, earliest (early model)
-     - 1.866
-     - 0.837
+     - 1.861
+     - 0.819
    * - ``rst_n`` setup against clk, against axi_clk
-     - 5.038, 1.039
-     - 1.665, 0.260
+     - 4.935, 1.098
+     - 1.685, 0.294
    * - ``axi_rst_n`` setup against axi_clk, against clk
-     - 2.591, 0.137
-     - 0.841, -0.075
+     - 2.381, 0.165
+     - 0.785, -0.077
 
-The figures come from the shift models written from run 018's routed
-database before its ECO (variant base), with the flow's final extraction
-scaled to each corner in place of sign-off's SPEF. No shift model was written
-for run 017.
+The figures are the flat timing of run 019's hand-off views in shift mode, as
+``make accept-liberty`` computes it (the worst over every input slew and
+port), which the shift models match within 2.5 ps.
 
 Outline and pins
 ================
@@ -151,7 +150,7 @@ Metal3 pitch of 0.48 um in y, pin access found no track through any pin.
      - 0
      -
 
-Pin counts are from ``make accept-lef`` on run 017's views. The ports and
+Pin counts are from ``make accept-lef`` on run 019's views. The ports and
 their protocols are in the Hyacinth-CF interface specification.
 
 Obstructions and spacing
@@ -211,8 +210,8 @@ strap of the same net, and is written by ``scripts/power_sources.tcl``.
      - 50 um above the VDD strap
    * - Feed points
      - 570 on VDD, 546 on VSS
-   * - Worst static drop (run 017, sign-off ir)
-     - 0.765 mV on VDD (0.064%), 0.768 mV on VSS (0.064%), limit 3%
+   * - Worst static drop (run 019, sign-off ir)
+     - 0.846 mV on VDD (0.071%), 0.724 mV on VSS (0.060%), limit 3%
 
 A coarser chip grid raises the drop roughly in proportion to the distance
 between feed points, so a pitch above 100 um needs the analysis repeated with
@@ -356,7 +355,7 @@ the ports' arcs at that clock (see "Timing models" under "Views").
 
    * - Chain
      - Ports
-     - Length (run 017, ``make check-scan-shift``)
+     - Length (run 019, ``make check-scan-shift``)
    * - 0 to 6
      - ``scan_in[0:6]``, ``scan_out[0:6]``
      - 1,402 or 1,403 flops each
@@ -394,9 +393,11 @@ Power
 =====
 
 The workload run of the testbench gives the activity. At the typical corner
-the block takes 104.2 mW (run 017, sign-off power). Its
-breakdown by group (sequential, combinational, clock, macros) has not been
-reported, and no power was measured at the slow or fast corner.
+the block takes 106.7 mW (run 019, sign-off power): 54.6 mW in the clock
+network, 49.0 mW in the flip-flops, 2.9 mW in combinational cells, 0.15 mW in
+the SRAMs and 0.03 mW of leakage. The activity comes from a simulation without
+cell delays, so glitch power is left out. No power was measured at the slow or
+fast corner.
 
 Spare cells and the revision register
 =====================================
@@ -444,8 +445,8 @@ those of the database. The procedure is:
    can tell the two apart.
 
 The detailed router also moves wires of nets that the change does not touch
-(161 nets, mostly clock trunks, in the metal revision 1 rehearsal on run
-018), so a change takes new masks for Metal1 to Metal5 and their vias. The
+(162 nets, mostly clock trunks, in the metal revision 1 rehearsal on run
+019, 161 on run 018), so a change takes new masks for Metal1 to Metal5 and their vias. The
 stage reports antenna violations but cannot repair them, since a diode would
 be a new cell.
 
@@ -461,7 +462,7 @@ Three checks read the views as a top-level owner would, each from
 
    * - Target
      - What it checks
-     - Result on run 017's views
+     - Result on run 019's views
    * - ``accept-lef``
      - Size, pin names, directions, layers, sides and shapes against the
        database and the GDS; obstructions over every drawn extent and the
@@ -472,9 +473,9 @@ Three checks read the views as a top-level owner would, each from
      - Setup, hold and clock-to-output of every port at each corner, in func
        and in shift mode, against flat OpenSTA timing of the netlist with its
        SPEF, within 5 ps
-     - passes for the func models; clock-to-output of the late and the early
-       models within 2.1 ps of flat timing (slow; 1.1 ps fast), setup, hold,
-       reset and clock tree arcs within 0.1 ps, at both corners
+     - passes for all eight models, func and shift; clock-to-output of the
+       late and the early models within 2.5 ps of flat timing (slow; 1.2 ps
+       fast), setup, hold, reset and clock tree arcs within 0.1 ps
    * - ``accept-pair``
      - Two blocks placed from the LEF in a top between router and merger
        registers, pin access on every block pin, and every model arc timed at
@@ -482,13 +483,10 @@ Three checks read the views as a top-level owner would, each from
      - passes; 536 of 536 block pins connected with access points, 1,052 of
        1,052 arcs timed at each corner
 
-On run 018's routed database (part B) before its ECO, with the flow's extraction,
-``accept-liberty`` passes for all eight models, the shift models included.
-Their clock-to-output is within 3.0 ps of flat timing at slow
-(``res_data[21]``) and 1.1 ps at fast, and their setup, hold, reset and clock
-tree arcs are within 0.1 ps. ``accept-liberty-fault`` reads the slow func
-model in place of the shift one, and the check fails it on the resets' arcs to
-the other clock's registers.
+``accept-liberty-fault`` reads the slow func model in place of the shift
+one, and the check fails it on the resets' arcs to the other clock's
+registers. Every planted fault of ``make accept-fault`` failed as it should
+on run 019's views.
 
 The tolerance of 5 ps is a tenth of the 50 ps hold uncertainty. Both sides
 use the same cell views and parasitics, so they should agree to the model's
@@ -502,12 +500,13 @@ the capacitance of the whole port net and put that capacitance on the pin,
 so a top that adds its own load saw ``res_data[91]``, whose buffer drives
 0.29 pF of wire inside the block, 653 ps early at the slow corner. The output
 pins now carry no capacitance, since the tables hold the port's own net. The
-late model's clock-to-output is up to 63 ps (slow) and 42 ps (fast) later
-than the earliest arrival (run 017), so a top times hold at the block's
-outputs with the early models.
+late model's clock-to-output is up to 69 ps (slow) and 50 ps (fast) later
+than the earliest arrival (run 019, ``scan_out[2]``), so a top times hold at
+the block's outputs with the early models.
 
 The acceptance top clocks its router and merger registers with ideal clocks,
-so its hold figures (worst -0.553 ns at slow and -0.270 ns at fast) show the
+so its hold figures (worst -0.252 ns at slow and -0.267 ns at fast on run
+019's views) show the
 block's clock insertion that the chip's tree must balance.
 ``accept-pair`` checks placement, pin access and that every arc is timed,
 not the top's slack.
@@ -517,8 +516,7 @@ What was not run
 
 * Detailed routing of a top with the block, and DRC and LVS of such a top.
 * The stricter antenna deck on a top's GDS.
-* The shift models of a signed-off design. They were written and checked on
-  run 018's routed database (part B) before its ECO, with the flow's extraction.
-* Power by group and at the slow and fast corners.
+* Power at the slow and fast corners.
 * DRC density. Sign-off's DRC notes that it was not checked. The kit's main
-  and extra rules found nothing on run 017's GDS.
+  deck found nothing on run 019's GDS. The extra rules found nothing on run
+  017's GDS and were not run on run 019's.

@@ -966,7 +966,11 @@ The SRAM wrappers' registers are moved after global placement to the macro
 pin that each drives or takes, in the 40 um strip between the macro's halo
 and the band's regions, together with any buffer between them and the pin.
 Then each output register is reached by wire alone, and the enables come
-from a flop next to the pin.
+from a flop next to the pin. The scan chains are already stitched at that
+point, so a register is moved only through its data input or output, never
+through its scan input. Otherwise a data-out register whose scan input hangs
+on an address register follows that register's pin, as happened to one bit of
+geometry SRAM 2 in run 018 (200 um of wire, 65.7 fF on a 64 fF pin).
 
 Signals use Metal1 to Metal5. The macros block Metal1 to Metal4 over much of
 each strip, so Metal5 runs east to west and all vertical routing goes through

@@ -5,7 +5,7 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
 5% derates and 220 ps setup uncertainty, unless a record says otherwise.
 "Placed" timing uses ideal clocks and placement parasitics.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of run 018, release 1.1 (not signed off).
+of run 019, release 1.1 (signed off).
 
 .. list-table::
    :header-rows: 1
@@ -236,4 +236,12 @@ of run 018, release 1.1 (not signed off).
      - 0
      - 0 (router)
      - 2.13
-
+   * - 019
+     - aa32de8
+     - release 1.1 from an empty build with the REVISION ties' supply pins connected and the SRAM output registers at their own pins; GDS; the ECO found the design met; whole sign-off run SIGNOFF PASS, 29 passed
+     - +0.103
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0 (router, main deck)
+     - 2.13

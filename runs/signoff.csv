@@ -3,16 +3,16 @@ hyacinth_cf,bench_latency_margin_cycles,2
 hyacinth_cf,bench_results,50
 hyacinth_cf,bench_traffic_end_ns,175988
 hyacinth_cf,bench_traffic_start_ns,117145
-hyacinth_cf,cell_area_um2,1.77355e+06
+hyacinth_cf,cell_area_um2,1.7708e+06
 hyacinth_cf,core_area_um2,3.35297e+06
 hyacinth_cf,die_area_um2,3.43514e+06
-hyacinth_cf,excepted_endpoints,12592
+hyacinth_cf,excepted_endpoints,12578
 hyacinth_cf,exceptions,4
-hyacinth_cf,hold_slack_ns,0.008615
+hyacinth_cf,hold_slack_ns,0.061914
 hyacinth_cf,max_delays_ns,23.6
 hyacinth_cf,period_ns,7.27
-hyacinth_cf,power_mw,107.45
-hyacinth_cf,setup_slack_ns,0.003143
+hyacinth_cf,power_mw,106.651
+hyacinth_cf,setup_slack_ns,0.103254
 hyacinth_cf,synth_cells,100278
-hyacinth_cf,timed_endpoints,52952
-hyacinth_cf,wire_length_um,5.7126e+06
+hyacinth_cf,timed_endpoints,52945
+hyacinth_cf,wire_length_um,5.67383e+06

@@ -5,10 +5,10 @@
 # by its cluster's spare tie-high. The tie-high stays on a short net inside
 # its cluster and the buffer drives the long wire to the gate.
 #
-# Cluster spare_058 is the nearest one with a free buffer and tie-high, 66 um
-# from the pin on run 018's routed database; the next, spare_075, is 126 um
-# away (make metal-eco-spares METAL_ECO_PIN='u_registers/_1218_/A2'). The
-# names hold for run 018's placement: on another run's database, repeat that
+# Cluster spare_058 is the nearest one with a free buffer and tie-high, 68.5 um
+# from the pin on run 019's database (66 um on run 018's); the next, spare_075,
+# is 128.6 um away (make metal-eco-spares METAL_ECO_PIN='u_registers/_1218_/A2').
+# The names hold for those placements: on another run's database, repeat that
 # query and make metal-eco-check before the stage.
 
 # Read mux pin of bit 0

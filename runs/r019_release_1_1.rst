@@ -1,0 +1,187 @@
+Run 019: release 1.1 from an empty build
+========================================
+
+Run 019 is release 1.1 built in one go: ``make signoff`` from a clean
+checkout of commit aa32de8 with an empty build folder, on 8 threads. It
+carries two fixes for what failed in run 018. The supply pins of the
+dont_touch REVISION tie cells are connected by flow/pdn.tcl (590addc), and the
+SRAM wrapper registers are moved to their own pins, not to a scan neighbour's
+(aa32de8).
+
+::
+
+   make signoff FLOW_CORES=8 JOBS=8 SIGNOFF_ARGS=--record
+
+An SRAM output register 200 um from its pin
+-------------------------------------------
+
+In run 018, A_DOUT[19] of geometry SRAM 2 drove 65.73 fF at the slow corner
+against the pin's 64 fF. Its net had only the output register and an antenna
+diode on it, but the register sat at x = 1,052.6 um while the pin is at
+1,258.1 um. Tracing the register through the stages of run 018 showed it
+already there after resizing, at the x of the macro's ``A_BM[1]`` pin.
+
+``flow/post_resize.tcl`` moves each register and buffer that touches a macro
+pin's net next to that pin. The scan chains are stitched before it runs, and
+the bit-mask register of ``A_BM[1]`` drives the scan input (``SCD``) of the
+``A_DOUT[19]`` register. The hook saw a sequential load on the ``A_BM[1]`` net
+and moved it there, and the later pin in the loop won. In run 018's routed
+design six of geometry SRAM 2's output registers lay 105 to 246 um from their
+pins.
+
+The hook now skips ``SCD`` and ``SCE``. Replayed on run 018's global
+placement (without the resizer's buffers), the old script left wrapper
+registers up to 485 um in x from their pins and the fixed one left none
+(784 cells moved, against 1,323). In run 019 the hook moved 1,206 cells,
+buffers from the resizer included.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage (parasitics)
+     - Before repair
+     - After repair
+     - Hold after repair
+   * - Placement (placement estimate, ideal clocks)
+     - -3.437
+     - +0.002
+     - not repaired
+   * - Clock tree (placement estimate, tree built)
+     - -0.375
+     - +0.055 (TNS 0)
+     - +0.080 (1,884 and 36 hold buffers)
+   * - Global route (global-route estimate)
+     - -0.827
+     - -0.176 (TNS -1.205) after antenna repair, no overflow
+     - +0.074
+   * - Routed, flow's final report (final extraction at sign-off scaling)
+     - +0.103 (TNS 0)
+     - no repair
+     - +0.062 fast, +0.200 slow
+
+Run 018 part B had -0.267, -0.286 and +0.003 ns at the same three points.
+Global routing had no overflow (Metal2 62.7%, Metal3 52.3%, Metal4 35.4%,
+Metal5 18.6%, 7.62 m). Detailed routing ended with no violation after one
+round of antenna repair (31 violations, 36 diodes) and took 2 h 12 min, the
+longest of any run alone on the machine (59 min in run 017). Placement took
+about 50 min, the tree 14 min, global routing with its repair 23 min.
+
+The flow reached the GDS 3 h 59 min after the start (synthesis 3.5 min).
+The clock tree's hold repair added 1,884 buffers, and the second repair after
+legalization another 36, so hold stood at +0.080 ns going into global routing,
+as in run 018 part B. The flow's final electrical count lists 8 fanout
+violations, all on nets whose loads include antenna diodes, which sign-off
+counts as capacitance.
+
+ECO and sign-off
+----------------
+
+The ECO's first pass read sign-off's own extraction of the routed design::
+
+   ECO pass 1 start: setup WNS 0.103 ns, TNS 0.000 ns
+   ECO pass 1 start: hold WNS 0.062 ns
+   ECO pass 1: sign-off's slack and electrical checks pass on this extraction
+   ECO pass 1: met at start, design left unchanged
+
+So variant ``eco`` is a copy of ``base``. The whole sign-off run followed in
+the same make (37 min on 8 threads)::
+
+   signoff run signoff/hyacinth_cf.toml -j 8 --out build/signoff/hyacinth_cf --record
+   SIGNOFF PASS hyacinth_cf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``--record`` wrote the run's figures to runs/signoff.csv, so the record
+check compared nothing in this run. The other 29 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - Run 018 (part B)
+     - Run 019
+   * - Setup, func, slow (ns)
+     - +0.003
+     - +0.103 (``A_DOUT[16]`` of r-t SRAM 0 into its output register)
+   * - Hold, func, fast (ns)
+     - +0.009
+     - +0.062 (scan input of register-file entry 11)
+   * - Hold, func, slow (ns)
+     - +0.181
+     - +0.200
+   * - Shift recovery / hold (ns)
+     - +13.386 / +0.009
+     - +13.518 / +0.062
+   * - Worst SRAM output load, slow (fF, limit 64)
+     - 65.73 (``A_DOUT[19]``, geometry SRAM 2)
+     - 23.22 (``A_DOUT[1]``, geometry SRAM 2)
+   * - Grid
+     - FAIL (64 supply pins on no net)
+     - PASS, 7 of 7
+   * - Static IR drop, VDD / VSS (mV)
+     - error
+     - 0.846 / 0.724 (0.071% / 0.060%, limit 3%)
+   * - Power, typical corner, workload (mW)
+     - 107.5
+     - 106.7
+   * - Wire length (m)
+     - 5.71
+     - 5.67
+   * - Synthesized cells
+     - 100,278
+     - 100,278
+
+Everything else passed as in run 018: bench (twelve runs, 16 of 16 items, latency margin 2
+cycles)), coverage 99.65% of lines and 99.62% of branches, mutants 29 of 30
+and 18 of 20 (the same three survivors), equiv and rtl 6 of 6, gatesim 24 of
+24, clocks (port register skew at most 0.079 ns), electrical 19 of 19 (worst
+slew 1.356 ns of 1.5 at a lane register), routing, antenna, LVS 11 of 11 and
+the kit's main DRC deck. The extra DRC rules were not run on this GDS.
+
+.. image:: r019/layout_routed.png
+   :width: 700
+   :alt: Run 019 routed, coloured by unit, with its key
+
+Run 019's routed design (``make layout-picture`` on its 6_final.odb).
+
+Own checks
+----------
+
+``make own-checks`` on the routed design with the sign-off SPEF files, as the
+last step of the same make::
+
+   PASS check-reset-x        0 of 600 control samples unknown, 0 macro enables and 0 writes at scan exit
+   PASS check-scan-shift     9922 flip-flops in 8 chains of 1402 1403 1403 1403 1403 1403 1403 102
+   PASS check-clocks         core_clk insertion 1.981/0.885 ns, skew 0.475/0.247 ns (slow/fast); axi_clk insertion 1.512/0.698 ns, skew 0.020/0.021 ns (slow/fast); axi_clk mean -0.228/-0.081 ns from core_clk
+   PASS check-utilization    63.6% of the core
+   PASS check-regfile-ports  worst setup +0.312 ns (write lane 1 slow); worst hold +0.084 ns (write loader fast)
+   PASS check-spares         every register within 115.5 um of a free spare of each kind (farthest: xor2), 0 spares in use
+
+The timing checks leave 4,242 drivers without parasitics, the spare cells'
+tie nets and the unloaded spare outputs (4,269 in run 018). ``make signoff``
+took 5 h 4 min in all: the flow to GDS 3 h 59 min, the ECO's pass 10 min, the
+sign-off run 38 min and the own checks 16 min.
+
+Hand-off
+--------
+
+``make handoff`` then wrote the views from the sign-off SPEF files (38 min,
+beside the rehearsal below), with the register-file port reports of a
+separate ``make check-regfile-ports`` run on the same files, whose figures
+equal those of the own checks. ``make accept`` passed on them:
+
+* accept-lef: 170 west and 98 east Metal3 pins, 38 VDD and 39 VSS straps on
+  TopMetal1, nothing on TopMetal2.
+* accept-liberty: all eight models (func and shift, late and early, both
+  corners) within 2.5 ps of flat timing at slow (``s_axi_rdata[29]``) and
+  1.2 ps at fast, setup, hold and clock-tree arcs within 0.1 ps.
+* accept-pair: 536 of 536 block pins connected, 1,052 of 1,052 arcs timed at
+  each corner.
+
+``make accept-fault`` failed each planted fault as it should: the moved pin,
+the missing Metal4 obstruction and the TopMetal2 strap in the LEF, the fast
+model with the slow setup and hold, the early fast model read as the late
+one, the func model read as the shift one, and the overlapping blocks in the acceptance top.
