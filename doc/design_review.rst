@@ -221,23 +221,26 @@ check needs a routed design says so.
        cells on a 140 um grid, placed fixed before legalization, with a
        second set of gates in the dense units (specification, section
        "Spare cells").
-     - run 018: ``make check-spares`` (every register within 115.5 um of a
-       free spare of each kind; ``check-spares-fault`` fails at 1 um)
+     - run 019: ``make check-spares`` (every register within 115.5 um
+       of a free spare of each kind; ``check-spares-fault`` fails at 1 um)
    * - M2
      - The ID register could not tell one release or metal revision from
        another.
      - medium
      - REVISION at 0x0024, with each of its 32 bits from a tie cell of its
        own, kept dont_touch through the floorplan's tie repair.
-     - testbench ``registers`` (0x01010000, or ``+revision=HEX``); run 018
+     - testbench ``registers`` (0x01010000, or ``+revision=HEX``); run 019
+       (sign-off grid passes with the ties' supply pins connected)
    * - M3
      - The only ECO stage repaired timing, was never exercised on the
        signed-off run, and had no path for a metal-only change.
      - high
      - ``make metal-eco`` applies a change written as connections, keeps
        every cell and the base layers, and reroutes only the touched nets.
-     - the metal revision 1 rehearsal on run 018 (frozen 11 of 11 and equiv
-       6 of 6, each run alone; whole sign-off run not made)
+     - the metal revision 1 rehearsal on run 019: whole sign-off run with
+       30 checks passed, frozen 11 of 11 and equiv included, gate-level bench
+       reading 0x01010001; the record check fails until the rehearsal's
+       figures are recorded
    * - M4
      - Fast-corner hold was +0.012 ns on an SRAM write-data input in run 017,
        although the flow repairs hold to 0.08 ns. Legalization after the
@@ -247,15 +250,28 @@ check needs a routed design says so.
      - The SRAM clock pins carry 0.06 ns more hold uncertainty through every
        repair up to global routing, and hold is repaired again after
        legalization.
-     - run 018 (SRAM inputs at +0.072 ns on the final extraction)
+     - run 018 (SRAM inputs at +0.072 ns on the final extraction); run 019
+       (worst fast hold +0.062 ns at sign-off, on a scan path)
    * - M5
      - The hand-off had no timing model of the shift mode, although the chip
        times scan shift through the block.
      - medium
      - Shift-mode Liberty models at both corners beside the functional ones.
-     - ``make accept-liberty`` on run 018's views
+     - ``make accept-liberty`` on run 019's views (all eight models within
+       2.5 ps of flat timing)
    * - M6
      - The README named a tag ``v1.0`` that the repository does not hold.
      - low
      - The README names each release by its commits.
      - README
+   * - M7
+     - An SRAM output register was placed 200 um from its pin in run 018, and
+       the pin drove 65.73 fF against its 64 fF at the slow corner. The hook
+       that moves wrapper registers to their pins followed scan connections,
+       so a register whose scan input hangs on an address or bit-mask
+       register went to that register's pin.
+     - medium
+     - The hook moves a register only through its data pins, never its scan
+       pins.
+     - run 019 (worst SRAM output load 23.22 fF at the slow corner; sign-off
+       electrical passes)

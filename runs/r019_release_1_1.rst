@@ -185,3 +185,47 @@ equal those of the own checks. ``make accept`` passed on them:
 the missing Metal4 obstruction and the TopMetal2 strap in the LEF, the fast
 model with the slow setup and hold, the early fast model read as the late
 one, the func model read as the shift one, and the overlapping blocks in the acceptance top.
+
+Metal-only rehearsal
+--------------------
+
+``make metal-eco`` applied eco/metal1/changes.txt (metal revision 1: REVISION
+bit 0's read-mux input ``u_registers/_1218_/A2`` leaves its tie-low cell for
+the spare buffer ``spare_058_buf_0``, whose input moves from its cluster's
+tie-low net to the spare tie-high ``spare_058_tiehi_0``) to run 019's
+released design, variant ``eco``. ``make metal-eco-spares`` named the same
+cluster as on run 018, 68.5 um from the pin. The stage ran on 6 threads beside
+the sign-off run and the hand-off, and logged::
+
+   Metal ECO: 4 nets rerouted: metal1_revision_0, metal1_revision_0_high, spare_058_tie_2, u_registers/revision\[0\]
+   Metal ECO: 0 detailed route violations
+   Metal ECO: 453331 cells, each with its master and place unchanged
+   Metal ECO: 162 other nets' wires moved by the router (axi_clk, axi_clock_delay_net17517, ...
+   Metal ECO: 0 nets over the antenna rule
+   Metal ECO: run time 2228 s (global route 40 s, detailed route 2188 s)
+   Metal ECO stage: 3013 s with the final report and GDS
+
+Its final report read setup +0.100 ns, fast hold +0.060 ns and slow hold
++0.199 ns (+0.103, +0.062 and +0.200 on the released design), with no slew or
+capacitance miss. ``make metal-eco-synth`` synthesized the patched RTL in
+3 min 37 s, and the whole sign-off run of signoff/hyacinth_cf_metal1.toml
+followed::
+
+   signoff run signoff/hyacinth_cf_metal1.toml -j 6 --out build/signoff/hyacinth_cf_metal1
+   SIGNOFF FAIL hyacinth_cf_metal1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+It took 44 min on 6 threads. The one failure is the record check::
+
+   error run: runs/signoff.csv has no row for hyacinth_cf_metal1: run once with --record, and commit it
+
+Every other check passed: frozen 11 of 11 (placement, base layers, pins, pin
+order, outline, ports and clock tree kept, TopVia1 to TopMetal2 unchanged),
+equiv and rtl 6 of 6 against the patched RTL's synthesis, gatesim 24 of 24
+(the registers runs on the final netlist print ``REVISION 0x01010001``),
+slack 39 of 39 (setup +0.100 ns, hold +0.060 ns), electrical, clocks, grid,
+IR, routing, antenna, LVS 11 of 11 and the main DRC deck. The changed layers
+are Metal1 to Metal5 and Via1 to Via4, since the router also moved 162 other
+nets there. The old tie-low cell of bit 0 stays, driving a net without a load.
+A second run with ``--record`` and then one that compares the record were not
+made, so the rehearsal has no SIGNOFF PASS yet; the item stands in
+signoff/pending.

@@ -7,69 +7,65 @@ fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, d
 programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
 control, tables and diagnostics are on AXI4-Lite.
 
-<img src="runs/r017/layout_routed.png" width="700" alt="Routed design of run 017, coloured by unit, with the key">
+<img src="runs/r019/layout_routed.png" width="700" alt="Routed design of run 019, coloured by unit, with the key">
 
-Release 1.0 of the block is signed off; release 1.1, which this commit builds, is not (below). Run 017, `make signoff` from a fresh checkout with an empty build, ran the flow to GDS
-at commit 9286308. Its ECO found the routed design met and left it unchanged, and the whole sign-off run, at
-commit 23948cf with the same stage inputs and runs/signoff.csv written from this design, ended in
-`SIGNOFF PASS hyacinth_cf: 30 passed`. The project's own checks passed on the same design. Every figure below
-comes from that run (runs/r017_signed_off.rst) unless its row names another. The sign-off configuration leaves
+Release 1.1 of the block is signed off. Run 019, `make signoff` from a clean checkout of commit aa32de8 with an
+empty build folder, ran the flow to GDS, found the routed design met in its ECO and left it unchanged, and ended
+in `SIGNOFF PASS hyacinth_cf: 29 passed` (written with `--record`, so the record check had nothing to compare and
+runs/signoff.csv holds this run's figures). The project's own checks passed on the same design. Every figure below
+comes from that run (runs/r019_release_1_1.rst) unless its row names another. The sign-off configuration leaves
 out the kit's extra DRC rules, as a release of a design over 10,000 cells does, and their state is given in the
 DRC row. The outline is fixed at RTL freeze: core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um.
 `runs/runs.rst` holds the table of runs and a record of each. The text is that of the commit that carries it.
 
-This design is release 1.0: the flow at commit 9286308, its sign-off at 23948cf, and this README's text at 16a93a5. To rebuild it, check out 16a93a5 and run `make signoff FLOW_CORES=8 JOBS=8` with an empty build. `signoff run --release` passed on it as well, `make handoff` wrote
-its views for chip integration, and the acceptance checks of `make accept` pass on them: the LEF matches the
-layout, the Liberty models are within 2.1 ps of flat timing at both corners, and two blocks read from the views
-into a small top are placed legally with every pin reachable and every arc timed (doc/integration.rst).
+Release 1.1 adds the REVISION register (one tie cell a bit, reading 0x01010000), 165 clusters of spare cells for
+metal-only changes, more hold margin at the SRAM inputs, shift-mode timing models in the hand-off, and a metal-only
+ECO stage (`make metal-eco`). Its flow and sign-off ran at commit aa32de8. Later commits change only documents, signoff/pending, run
+records, runs/signoff.csv and the comments of eco/metal1/changes.txt, so every stage input is the same. To rebuild
+it, check out the commit that carries this text and run `make signoff FLOW_CORES=8 JOBS=8` with an empty build
+(5 h 4 min in run 019 on this machine, 2 h 12 min of it in detailed routing).
 
-Release 1.1 is not signed off. It adds the REVISION register (one tie cell a bit), 165 clusters of spare cells
-for metal-only changes, more hold margin at the SRAM inputs, shift-mode timing models in the hand-off, and a
-metal-only ECO stage (`make metal-eco`). Run 018 built it: the flow at 284990e up to detailed placement and at
-11360cd from the clock tree on, and its sign-off at 57e27c7 (runs/r018_release_1_1.rst). That sign-off run failed
-three checks, each listed in signoff/pending with its cause: one SRAM output drives 65.73 fF against its 64 fF at
-the slow corner (the ECO's repair of it made setup 0.7 ns worse and was not kept), and the 32 REVISION tie cells have
-their supply pins on no net in the database, so the grid check fails and the IR-drop check cannot count their
-current. The tie cells sit on the rails, so the layout itself is whole. flow/pdn.tcl connects them from commit
-590addc on, and the flow has not been run again since. To rebuild release 1.1 as it stands, check out the latest
-commit and run `make signoff FLOW_CORES=8 JOBS=8` with an empty build.
+Release 1.0 is the flow at commit 9286308, its sign-off at 23948cf, and its README at 16a93a5 (run 017,
+runs/r017_signed_off.rst, `SIGNOFF PASS hyacinth_cf: 30 passed`). To rebuild it, check out 16a93a5 and run
+`make signoff FLOW_CORES=8 JOBS=8` with an empty build.
 
-| Slack, sign-off extraction (ns) | Release 1.0, run 017 | Release 1.1, run 018 |
+| Slack, sign-off extraction (ns) | Release 1.0, run 017 | Release 1.1, run 019 |
 |---|---|---|
-| Setup, func, slow | +0.066 | +0.003 |
-| Hold, func, fast | +0.012 (SRAM write data) | +0.009 (register-file entry 7, loader write); SRAM inputs +0.072 on the flow's extraction |
-| Hold, func, slow | +0.029 | +0.181 |
-| Shift setup / hold | +13.475 / +0.034 | +13.386 / +0.009 |
-| Electrical | 0 pins over | 1 pin over (SRAM output capacitance, 65.73 fF of 64, slow) |
+| Setup, func, slow | +0.066 (SRAM read, geometry SRAM 1) | +0.103 (SRAM read, r-t SRAM 0 into its output register) |
+| Hold, func, fast | +0.012 (SRAM write data) | +0.062 (scan path between two register-file entries) |
+| Hold, func, slow | +0.029 | +0.200 |
+| Shift setup (recovery) / hold | +13.475 / +0.034 | +13.518 / +0.062 |
+| Electrical | 0 pins over | 0 pins over |
 
-The metal-only ECO stage ran on run 018's routed design with the change of eco/metal1 (metal revision 1: one tie
-swap and one spare buffer). It routed clean in 44 minutes with 4 nets changed and no cell added, moved or resized,
-and the router also moved the wires of 161 other nets, mostly clock trunks. Sign-off's frozen check (11 of 11) and
-equiv against the patched RTL (6 of 6) passed on it, and the bench on the patched RTL reads 0x01010001. Its whole
-sign-off run was not made.
+The metal-only ECO stage was rehearsed on run 019's released design with the change of eco/metal1 (metal revision 1:
+one tie swap through a spare tie-high and one spare buffer, with the matching RTL patch kept beside main's RTL). It
+routed clean in 37 minutes with 4 nets changed and no cell added, moved or resized, and the router also moved the
+wires of 162 other nets, mostly clock trunks, on Metal1 to Metal5. Its whole sign-off run
+(signoff/hyacinth_cf_metal1.toml) passed 30 checks, frozen (11 of 11: TopVia1 to TopMetal2 unchanged) and
+equiv against the patched RTL's synthesis included, and the gate-level bench on its netlist reads REVISION
+0x01010001. It failed only the record check, since runs/signoff.csv has no row for the rehearsal's configuration
+yet (a run with `--record` is needed); that item stands in signoff/pending. It is a rehearsal, not a release
+(runs/r019_release_1_1.rst).
 
-For release 1.0, signoff/pending held no row. What stays open is listed under Known weaknesses below: thin margins (setup
-+0.066 ns, hold +0.012 ns), an ECO whose repairs were not exercised on run 017, and checks not run at all
-(routing, DRC and LVS of a top with the block, shift-mode timing models of the signed-off design, power by group and
-at the slow and fast corners, DRC density).
+What stays open is listed under Known weaknesses below.
 
-| Target (specification) | Measured, run 017 |
+| Target (specification) | Measured, run 019 |
 |---|---|
-| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): met, WNS +0.066 ns, TNS 0 (SRAM read of station 1's geometry table into its output register); shift mode +13.475 ns (recovery) |
-| Hold at slow and fast, 50 ps uncertainty | met in both modes at every corner: func +0.012 ns (fast) and +0.029 ns (slow), shift +0.034 ns (fast) |
-| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass; port register skew at most 0.047 ns |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | core_clk 2.051 ns and 0.513 ns at slow, 0.887 and 0.235 ns at fast, SRAM clock pins included; axi_clk mean +0.063 ns (slow) and +0.042 ns (fast) from the core mean |
-| Starting utilization 54% | 54.1% of the netlist that placement starts from (99,347 cells, 1.453 mm2, plus 0.361 mm2 of SRAMs); 61.8% routed |
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): met, WNS +0.103 ns, TNS 0 (SRAM read of station 0's r-t table into its output register); shift mode +13.518 ns (recovery) |
+| Hold at slow and fast, 50 ps uncertainty | met in both modes at every corner: func +0.062 ns (fast) and +0.200 ns (slow), shift +0.062 ns (fast) |
+| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass; port register skew at most 0.079 ns |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | core_clk 1.981 ns and 0.475 ns at slow, 0.885 and 0.247 ns at fast, SRAM clock pins included; axi_clk mean -0.228 ns (slow) and -0.081 ns (fast) from the core mean |
+| Starting utilization 54% | 54.1% of the netlist that placement starts from (the outline fixed at RTL freeze); 63.6% routed, spare cells included |
 | Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI |
-| Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points): 0.765 mV on VDD and 0.768 mV on VSS (0.064%); sign-off ir passes |
-| Register-file ports (worst routed path at both corners) | every port meets setup at slow (reads: lane 0 +2.478, lane 1 +2.993, rejection +2.909, readout +2.205 ns; writes: loader +3.341, lane 0 +0.656, lane 1 +0.356 ns) and hold at both corners (worst +0.059 ns, lane 1 write, fast); doc/regfile_ports.rst |
-| Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes, no pin over; worst slew 0.372 ns at an SRAM's A_MEN (limit 0.595 ns) |
-| Routing, antennas, DRC, LVS | router 0 violations; sign-off routing and antenna pass; LVS 11 of 11; the kit's main DRC deck finds nothing. The extra rules, run on their own on the same GDS (`make signoff-extra-drc`, 1 h 55 min on 4 threads), find nothing either |
-| About 34,000 cells as placed | 100,320 cells synthesized (sign-off's count), 99,347 at placement, 118,041 instances in the final report; the planned size is corrected in the specification |
+| Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points): 0.846 mV on VDD (0.071%) and 0.724 mV on VSS (0.060%); sign-off ir passes |
+| Register-file ports (worst routed path at both corners) | every port meets setup at slow (reads: lane 0 +2.249, lane 1 +2.712, rejection +2.664, readout +1.622 ns; writes: loader +2.824, lane 0 +1.178, lane 1 +0.312 ns) and hold at both corners (worst +0.084 ns, loader write, fast); doc/regfile_ports.rst |
+| Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes, no pin over; worst slew 1.356 ns at a lane register (limit 1.5 ns), worst SRAM output load 23.22 fF (limit 64 fF) |
+| Routing, antennas, DRC, LVS | router 0 violations; sign-off routing and antenna pass; LVS 11 of 11; the kit's main DRC deck finds nothing. The extra rules were not run on this GDS; on run 017's they found nothing (`make signoff-extra-drc`, 1 h 55 min on 4 threads) |
+| About 34,000 cells as placed | 100,278 cells synthesized (sign-off's count, 94,020 without buffers and ties), 122,509 instances in the final report without fill; the planned size is corrected in the specification |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages |
 | Results bit-exact against the model on RTL | bench passes (all twelve runs); coverage 99.65% of lines and 99.62% of branches; mutants 29 of 30 and 18 of 20 |
 | Results bit-exact on the netlist | gatesim passes (24 runs on the synthesized and final netlists), equiv and rtl pass |
-| Power (no target) | 104.2 mW at the typical corner on the workload run |
+| Power (no target) | 106.7 mW at the typical corner on the workload run |
 
 ## Running it
 
@@ -108,7 +104,7 @@ routed result, and a missing input fails it. The abstract's obstructions cover M
 each pin, and the netlist view holds the antenna diodes that the SPEF loads. The models' output tables are written
 from flat timing at each load point, a session for each, and an early model of each corner (`*_early.lib`) gives the
 earliest clock-to-output for hold at a top. Those sessions take most of the target's time (12 min 35 s on run 017
-with the func models alone, 39 min with the shift models as well on run 018's routed database (part B)). doc/integration.rst
+with the func models alone, 38 min with the shift models as well on run 019). doc/integration.rst
 gives what the chip's top-level owner needs, and `make accept` runs the acceptance checks on the views.
 
 ## Own checks
@@ -120,12 +116,12 @@ planted fault that must fail.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 017's final netlist: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
-| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 017's final netlist (9,921 flip-flops: seven chains of 1,402 or 1,403 and one of 102) |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 017's routed database with its sign-off SPEF files: core_clk 2.051 ns and 0.513 ns at slow, 0.887 and 0.235 ns at fast; axi_clk +0.063 ns (slow) and +0.042 ns (fast) from the core mean |
-| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 61.8% on run 017's routed database |
-| `check-spares` | Distance from every register to the nearest free spare cell of each kind, at most 120 um, spares still fixed in place | a limit of 1 um | passes on run 018's placement: 115.5 um at the farthest (XOR2) |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup and hold at both corners, with the three worst stages of each path; `make regfile-excerpt` turns the two reports into doc/regfile_ports.rst | a required slack of 10 ns (the excerpt: a cut report) | passes on run 017's routed database: worst setup +0.356 ns (lane 1 write, slow), worst hold +0.059 ns (lane 1 write, fast) |
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 019's final netlist: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
+| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 019's final netlist (9,922 flip-flops: seven chains of 1,402 or 1,403 and one of 102; spare flip-flops are in no chain) |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 019's routed database with its sign-off SPEF files: core_clk 1.981 ns and 0.475 ns at slow, 0.885 and 0.247 ns at fast; axi_clk -0.228 ns (slow) and -0.081 ns (fast) from the core mean; the 165 spare flip-flops, whose clocks are tied low, are left out |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 63.6% on run 019's routed database |
+| `check-spares` | Distance from every register to the nearest free spare cell of each kind, at most 120 um, spares still fixed in place | a limit of 1 um | passes on run 019's routed database: 115.5 um at the farthest (XOR2), no spare in use |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup and hold at both corners, with the three worst stages of each path; `make regfile-excerpt` turns the two reports into doc/regfile_ports.rst | a required slack of 10 ns (the excerpt: a cut report) | passes on run 019's routed database: worst setup +0.312 ns (lane 1 write, slow), worst hold +0.084 ns (loader write, fast) |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
@@ -144,25 +140,25 @@ simulation of the source.
 
 ## Known weaknesses
 
-- Release 1.1 (run 018) is not signed off: the REVISION tie cells' supply pins are on no net in its database (fixed
-  in flow/pdn.tcl at 590addc, not yet run), and one SRAM output drives 65.73 fF against 64 fF at the slow corner.
-- The ECO's repair of an SRAM output near its load limit moves the net's gates to the pin; on run 018 that cost
-  0.7 ns of setup and 20 slew misses once rerouted, since its sizing sees no wire on the nets it changes.
-- Hold at the fast corner is +0.009 ns on a register-file loader write (entry 7's gated clock branch arrives late).
-  The SRAM inputs, the worst in run 017, now stand at +0.072 ns.
+- The metal-only rehearsal on run 019 has no SIGNOFF PASS yet: its configuration has no row in runs/signoff.csv, so
+  the record check fails (signoff/pending); all 30 other checks passed.
 - The metal-only ECO stage keeps every cell and base layer, but the detailed router also moves other nets' wires
-  (161 in the rehearsal), and it cannot repair an antenna violation. The rehearsal passed frozen and equiv checked
-  one at a time; its whole sign-off run was not made.
-
+  (162 in the rehearsal on run 019, mostly clock trunks), and it cannot repair an antenna violation, since a diode
+  would be a new cell. The old tie cell of a swapped bit stays, driving a net without a load.
+- The timing ECO's repair of an SRAM output near its load limit moves the net's gates to the pin; on run 018 that
+  cost 0.7 ns of setup and 20 slew misses once rerouted, since its sizing sees no wire on the nets it changes. The
+  cause of that load (a register placed at another pin) is fixed, so run 019 needed no repair.
+- Supply pins of dont_touch cells are connected by hand in two places, flow/spares.tcl for the spares and
+  flow/pdn.tcl for the REVISION tie cells, because global_connect skips dont_touch cells.
 - The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
-  cycle, and the kit has no full-adder cell. The frozen RTL synthesizes to 100,320 cells in run 017 (sign-off's
-  count), under the ceiling of 102,000 that the locked limits allow (1.5 times 68,000), since the track converter
+  cycle, and the kit has no full-adder cell. The RTL synthesizes to 100,278 cells in run 019 (sign-off's
+  count, 94,020 without buffers and ties), under the ceiling of 102,000 that the locked limits allow (1.5 times 68,000), since the track converter
   shares two multipliers over its steps.
-- The margins are small: setup +0.066 ns on an SRAM read into its output register, hold +0.012 ns at the fast
-  corner on an SRAM write-data path (run 017). The ECO was not needed on run 017. Its repairs still see no wire on
+- The margins are small: setup +0.103 ns on an SRAM read into its output register, hold +0.062 ns at the fast
+  corner on a scan path (run 019). The ECO was not needed on runs 017 and 019. Its repairs still see no wire on
   the nets they create: over an extraction, OpenROAD's repairs stop on estimated parasitics (EST-0104), so only
   the next pass's start, on sign-off's extraction, judges a repair. Its buffering fallback stopped with RSZ-0074
-  on run 015, the last design it had to repair.
+  on run 015, and its last repair (run 018) made setup worse.
 - Antenna repair after the global-route repair gives back up to 0.34 ns on a few endpoints (runs 016 and 017:
   +0.021 ns after repair, -0.321 ns after the diodes and jumpers on the global-route estimate). The routed
   design's extraction then read +0.066 ns.
@@ -174,7 +170,7 @@ simulation of the source.
 - The scaling of the extracted capacitance to the sign-off corners is written twice, in `flow/final_timing.tcl`
   and in the ECO's end report. Merging them changes an input of the late stages and would rerun the flow from the
   clock tree, so it waits for the next change there.
-- Mutants: 29 of 30 and 18 of 20 caught (run 017). Three survivors remain, each shown by reasoning and a targeted
+- Mutants: 29 of 30 and 18 of 20 caught (runs 017 and 019). Three survivors remain, each shown by reasoning and a targeted
   test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the pivot is read only at steps
   9 and 16, which follow those steps in the one-hot step flags) and the AXI write data captured outside a write
   accept (the bridge reads it only on its start edge).
