@@ -66,8 +66,8 @@ Flow
 Run 018 part B had -0.267, -0.286 and +0.003 ns at the same three points.
 Global routing had no overflow (Metal2 62.7%, Metal3 52.3%, Metal4 35.4%,
 Metal5 18.6%, 7.62 m). Detailed routing ended with no violation after one
-round of antenna repair (31 violations, 36 diodes) and took 2 h 12 min, the
-longest of any run alone on the machine (59 min in run 017). Placement took
+round of antenna repair (31 violations, 36 diodes) and took 2 h 12 min,
+against 59 min alone in run 017. Placement took
 about 50 min, the tree 14 min, global routing with its repair 23 min.
 
 The flow reached the GDS 3 h 59 min after the start (synthesis 3.5 min).
@@ -164,6 +164,7 @@ The timing checks leave 4,242 drivers without parasitics, the spare cells'
 tie nets and the unloaded spare outputs (4,269 in run 018). ``make signoff``
 took 5 h 4 min in all: the flow to GDS 3 h 59 min, the ECO's pass 10 min, the
 sign-off run 38 min and the own checks 16 min.
+``make checks-fault`` was not run on this design.
 
 Hand-off
 --------

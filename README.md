@@ -140,6 +140,8 @@ simulation of the source.
 
 ## Known weaknesses
 
+- Not run on release 1.1's design (run 019): the kit's extra DRC rules, DRC density, the own checks' planted
+  faults (`make checks-fault`), power at the slow and fast corners, and routing, DRC and LVS of a top with the block.
 - The metal-only rehearsal on run 019 has no SIGNOFF PASS yet: its configuration has no row in runs/signoff.csv, so
   the record check fails (signoff/pending); all 30 other checks passed.
 - The metal-only ECO stage keeps every cell and base layer, but the detailed router also moves other nets' wires
