@@ -440,7 +440,10 @@ those of the database. The procedure is:
 4. ``make metal-eco-synth`` synthesizes the patched RTL, and sign-off judges
    the variant with its own configuration (``signoff/hyacinth_cf_NAME.toml``:
    a ``[frozen]`` table against the released database, and equiv against the
-   new synthesis).
+   new synthesis). A new configuration has no figures in runs/signoff.csv, so
+   its first run takes ``--record`` and a second run compares them (the
+   rehearsal's comparing run ended in ``SIGNOFF PASS hyacinth_cf_metal1: 31
+   passed``).
 5. Raise the metal revision in REVISION with the same change, so software
    can tell the two apart.
 

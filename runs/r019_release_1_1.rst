@@ -135,7 +135,7 @@ check compared nothing in this run. The other 29 checks passed.
      - 100,278
 
 Everything else passed as in run 018: bench (twelve runs, 16 of 16 items, latency margin 2
-cycles)), coverage 99.65% of lines and 99.62% of branches, mutants 29 of 30
+cycles), coverage 99.65% of lines and 99.62% of branches, mutants 29 of 30
 and 18 of 20 (the same three survivors), equiv and rtl 6 of 6, gatesim 24 of
 24, clocks (port register skew at most 0.079 ns), electrical 19 of 19 (worst
 slew 1.356 ns of 1.5 at a lane register), routing, antenna, LVS 11 of 11 and
@@ -164,7 +164,16 @@ The timing checks leave 4,242 drivers without parasitics, the spare cells'
 tie nets and the unloaded spare outputs (4,269 in run 018). ``make signoff``
 took 5 h 4 min in all: the flow to GDS 3 h 59 min, the ECO's pass 10 min, the
 sign-off run 38 min and the own checks 16 min.
-``make checks-fault`` was not run on this design.
+``make checks-fault`` ran afterwards on the same final views and SPEF files
+(24 min on 2 threads beside other runs), and every check failed on its planted
+fault as it should::
+
+   The reset check failed with s_axi_arvalid undriven, as it should
+   The scan check failed the broken chain, as it should
+   The clock report failed the 1 ps skew limit, as it should
+   The utilization check failed a limit of 1%, as it should
+   The port report failed a required slack of 10 ns, as it should
+   The spare check failed a distance of 1 um, as it should
 
 Hand-off
 --------
@@ -209,24 +218,30 @@ the sign-off run and the hand-off, and logged::
 Its final report read setup +0.100 ns, fast hold +0.060 ns and slow hold
 +0.199 ns (+0.103, +0.062 and +0.200 on the released design), with no slew or
 capacitance miss. ``make metal-eco-synth`` synthesized the patched RTL in
-3 min 37 s, and the whole sign-off run of signoff/hyacinth_cf_metal1.toml
-followed::
+3 min 37 s. The first whole sign-off run of signoff/hyacinth_cf_metal1.toml
+(44 min on 6 threads) failed only the record check, since runs/signoff.csv
+held no figures for this configuration::
 
    signoff run signoff/hyacinth_cf_metal1.toml -j 6 --out build/signoff/hyacinth_cf_metal1
    SIGNOFF FAIL hyacinth_cf_metal1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
-
-It took 44 min on 6 threads. The one failure is the record check::
-
    error run: runs/signoff.csv has no row for hyacinth_cf_metal1: run once with --record, and commit it
 
-Every other check passed: frozen 11 of 11 (placement, base layers, pins, pin
-order, outline, ports and clock tree kept, TopVia1 to TopMetal2 unchanged),
-equiv and rtl 6 of 6 against the patched RTL's synthesis, gatesim 24 of 24
-(the registers runs on the final netlist print ``REVISION 0x01010001``),
-slack 39 of 39 (setup +0.100 ns, hold +0.060 ns), electrical, clocks, grid,
-IR, routing, antenna, LVS 11 of 11 and the main DRC deck. The changed layers
-are Metal1 to Metal5 and Via1 to Via4, since the router also moved 162 other
-nets there. The old tie-low cell of bit 0 stays, driving a net without a load.
-A second run with ``--record`` and then one that compares the record were not
-made, so the rehearsal has no SIGNOFF PASS yet; the item stands in
-signoff/pending.
+A second run with ``--record`` wrote its 17 figures (setup +0.100 ns, hold
++0.060 ns, power 106.65 mW, 100,278 synthesized cells, wire 5.674 m), which
+commit 6397dc1 carries. A third run, at that commit, compared them::
+
+   signoff run signoff/hyacinth_cf_metal1.toml -j 8 --record --out build/signoff/hyacinth_cf_metal1_rec
+   SIGNOFF PASS hyacinth_cf_metal1: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff run signoff/hyacinth_cf_metal1.toml -j 8 --out build/signoff/hyacinth_cf_metal1_cmp
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hyacinth_cf_metal1: 31 passed; not applicable: rebuilt, levels, faults
+
+The comparing run took 42 min on 8 threads. In it frozen passed 11 of 11
+(placement, base layers, pins, pin order, outline, ports and clock tree
+kept, TopVia1 to TopMetal2 unchanged), equiv and rtl 6 of 6 against the
+patched RTL's synthesis, gatesim 24 of 24 (the registers runs on the final
+netlist print ``REVISION 0x01010001``), and slack 39 of 39, electrical,
+clocks, grid, IR, routing, antenna, LVS 11 of 11 and the main DRC deck
+passed. The changed layers are Metal1 to Metal5 and Via1 to Via4, since the
+router also moved 162 other nets there. The old tie-low cell of bit 0 stays,
+driving a net without a load.

@@ -5,7 +5,7 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
 5% derates and 220 ps setup uncertainty, unless a record says otherwise.
 "Placed" timing uses ideal clocks and placement parasitics.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of run 019, release 1.1 (signed off).
+of run 019, release 1.1 (signed off), and of its metal revision 1 rehearsal.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +242,15 @@ of run 019, release 1.1 (signed off).
      - +0.103
      - 0
      - +0.062 (fast)
+     - 0
+     - 0 (router, main deck)
+     - 2.13
+   * - 019 metal1
+     - aa32de8; record and sign-off at 6397dc1
+     - metal-only ECO rehearsal on run 019's released design (make metal-eco, eco/metal1): 4 nets rerouted, no cell changed, GDS; whole sign-off run failed only record, then a --record run and a comparing run SIGNOFF PASS, 31 passed
+     - +0.100
+     - 0
+     - +0.060 (fast)
      - 0
      - 0 (router, main deck)
      - 2.13

@@ -40,12 +40,11 @@ runs/r017_signed_off.rst, `SIGNOFF PASS hyacinth_cf: 30 passed`). To rebuild it,
 The metal-only ECO stage was rehearsed on run 019's released design with the change of eco/metal1 (metal revision 1:
 one tie swap through a spare tie-high and one spare buffer, with the matching RTL patch kept beside main's RTL). It
 routed clean in 37 minutes with 4 nets changed and no cell added, moved or resized, and the router also moved the
-wires of 162 other nets, mostly clock trunks, on Metal1 to Metal5. Its whole sign-off run
-(signoff/hyacinth_cf_metal1.toml) passed 30 checks, frozen (11 of 11: TopVia1 to TopMetal2 unchanged) and
-equiv against the patched RTL's synthesis included, and the gate-level bench on its netlist reads REVISION
-0x01010001. It failed only the record check, since runs/signoff.csv has no row for the rehearsal's configuration
-yet (a run with `--record` is needed); that item stands in signoff/pending. It is a rehearsal, not a release
-(runs/r019_release_1_1.rst).
+wires of 162 other nets, mostly clock trunks, on Metal1 to Metal5. Its sign-off configuration
+(signoff/hyacinth_cf_metal1.toml) ended in `SIGNOFF PASS hyacinth_cf_metal1: 31 passed`, frozen (11 of 11: TopVia1
+to TopMetal2 unchanged), equiv against the patched RTL's synthesis and record included, and the gate-level bench on
+its netlist reads REVISION 0x01010001. That run compared the figures that a run with `--record` had written to
+runs/signoff.csv (commit 6397dc1). It is a rehearsal, not a release (runs/r019_release_1_1.rst).
 
 What stays open is listed under Known weaknesses below.
 
@@ -112,7 +111,8 @@ gives what the chip's top-level owner needs, and `make accept` runs the acceptan
 The sign-off command does not trace scan chains, simulate in four states, measure the clock trees at the SRAM
 pins, count utilization as the specification does or report the register-file ports, so the project has short
 checks of its own (scripts/checks.mk). Each prints its figures, fails on a miss and has a `-fault` target with a
-planted fault that must fail.
+planted fault that must fail. On run 019's final views and SPEF files, `make checks-fault` failed each of them as
+it should.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
@@ -140,10 +140,8 @@ simulation of the source.
 
 ## Known weaknesses
 
-- Not run on release 1.1's design (run 019): the kit's extra DRC rules, DRC density, the own checks' planted
-  faults (`make checks-fault`), power at the slow and fast corners, and routing, DRC and LVS of a top with the block.
-- The metal-only rehearsal on run 019 has no SIGNOFF PASS yet: its configuration has no row in runs/signoff.csv, so
-  the record check fails (signoff/pending); all 30 other checks passed.
+- Not run on release 1.1's design (run 019): the kit's extra DRC rules, DRC density, power at the slow and fast
+  corners, and routing, DRC and LVS of a top with the block.
 - The metal-only ECO stage keeps every cell and base layer, but the detailed router also moves other nets' wires
   (162 in the rehearsal on run 019, mostly clock trunks), and it cannot repair an antenna violation, since a diode
   would be a new cell. The old tie cell of a swapped bit stays, driving a net without a load.
