@@ -244,6 +244,24 @@ puts "Metal ECO: [dict size $touched] nets rerouted: [join [lsort [dict keys $to
 global_route -end_incremental
 set global_routed [clock seconds]
 
+# Untouched nets with a non-default rule
+# The tree's nets carry the tree builder's double-spacing rule. Reading a
+# released database back, the router finds places where such a wire stands
+# closer than that rule, though not closer than the kit's spacing (263 on run
+# 019's design), and rips up and reroutes the clock trunks to clear them.
+# Those nets lose their rule for this routing and get it back afterwards, so
+# they stay as released and are held to the kit's spacing, as sign-off holds
+# them.
+set relaxed {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $touched [$net getName]]} {
+    lappend relaxed [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "Metal ECO: [llength $relaxed] untouched nets with a non-default rule held to the kit's spacing while routing"
+
 # Detailed route
 # On a routed block the router can stop with DRT-1231, a pin without an
 # access point, on nets that no edit touched. Routing those nets again from
@@ -288,6 +306,10 @@ if {$failed} {
   }
 }
 set violations [drt::detailed_route_num_drvs]
+foreach pair $relaxed {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
 set detail_routed [clock seconds]
 puts "Metal ECO: $violations detailed route violations"
 
