@@ -249,16 +249,65 @@ set global_routed [clock seconds]
 # released database back, the router finds places where such a wire stands
 # closer than that rule, though not closer than the kit's spacing (263 on run
 # 019's design), and rips up and reroutes the clock trunks to clear them.
-# Those nets lose their rule for this routing and get it back afterwards, so
-# they stay as released and are held to the kit's spacing, as sign-off holds
-# them.
+# Those nets lose their rule for this routing and are held to the kit's
+# spacing, as sign-off holds them. The router then writes their wires back
+# without the rule, so each one whose shapes it left as they were gets its
+# released wire back, and its rule.
+proc via_exit {via layer} {
+  if {[[$via getTopLayer] getName] eq $layer} {
+    return [[$via getBottomLayer] getName]
+  }
+  return [[$via getTopLayer] getName]
+}
+
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set layer ""
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}]
+      if {[llength $last]} {
+        lappend shapes [list $layer {*}[lsort -integer [list [lindex $last 0] [lindex $point 0]]] \
+          {*}[lsort -integer [list [lindex $last 1] [lindex $point 1]]]]
+      } else {
+        lappend shapes [list $layer {*}$point]
+      }
+      set last [lrange $point 0 1]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      lappend shapes [list [$via getName] {*}$last]
+      set layer [via_exit $via $layer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+      lappend shapes [list [$via getName] {*}$last]
+      set layer [via_exit $via $layer]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lappend shapes [list $layer patch {*}$last]
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
 set relaxed {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![dict exists $touched [$net getName]]} {
-    lappend relaxed [list $net $rule]
-    $net setNonDefaultRule NULL
+  if {$rule eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
   }
+  set released [$net getWire]
+  if {$released ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append $released
+    set released $copy
+  }
+  lappend relaxed [list $net $rule $released]
+  $net setNonDefaultRule NULL
 }
 puts "Metal ECO: [llength $relaxed] untouched nets with a non-default rule held to the kit's spacing while routing"
 
@@ -306,10 +355,23 @@ if {$failed} {
   }
 }
 set violations [drt::detailed_route_num_drvs]
-foreach pair $relaxed {
-  lassign $pair net rule
+set restored 0
+foreach item $relaxed {
+  lassign $item net rule released
   $net setNonDefaultRule $rule
+  set wire [$net getWire]
+  if {$released eq "NULL"} {
+    continue
+  }
+  if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $released]} {
+    odb::dbWire_destroy $wire
+    $released attach $net
+    incr restored
+  } else {
+    odb::dbWire_destroy $released
+  }
 }
+puts "Metal ECO: $restored of them have their released wire back, the router having left its shapes"
 set detail_routed [clock seconds]
 puts "Metal ECO: $violations detailed route violations"
 
