@@ -93,12 +93,14 @@ reason = "test_mode routes the reset pins straight to the registers, and the tes
 # the outline and the ports stay, so the chip's top needs no change, and the
 # clock tree's cells and sinks stay. The logic differs by design and is judged
 # by equiv against the patched RTL.
-# The rerouted nets and the neighbours that the router moves may use Metal1 to
-# Metal5 and Via1 to Via4, so those layers change. The layers listed here are
-# the ones held: signal routing ends at Metal5, and the supply straps on
-# TopMetal1 and the vias up to them must be the released ones.
+# The rerouted nets use Metal2 to Metal4 and Via1 to Via3, and Via1's lower
+# enclosures land on Metal1, so those layers change. The stage leaves every
+# other net's wires as released. The layers listed here are held: Metal5 and
+# Via4 carry the grid's horizontal straps and their vias down to the SRAM
+# pins, and the supply straps on TopMetal1 and the vias up to them must be the
+# released ones.
 [frozen]
 start = "$results/$start/6_final.odb"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal revision 1 is a metal-only change on Metal1 to Metal5: every cell, pin and the supply grid stay as released"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal revision 1 is a metal-only change on Metal1 to Metal4: every cell, pin and the supply grid stay as released"
