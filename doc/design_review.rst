@@ -274,3 +274,16 @@ check needs a routed design says so.
        pins.
      - run 019 (worst SRAM output load 23.22 fF at the slow corner; sign-off
        electrical passes)
+   * - M8
+     - A metal-only change moved far more than its own nets. In the first
+       metal revision 1 rehearsal on run 019 the router also rerouted 162
+       untouched nets, mostly clock trunks, so Metal1 to Metal5 and Via1 to
+       Via4 all changed. Reading the released wires back, it found 263 places
+       where a clock wire stands closer than the tree's double-spacing rule,
+       though not closer than the kit's spacing, and rerouted those nets.
+     - medium
+     - The ECO stage holds untouched nets with that rule to the kit's
+       spacing while it routes, as sign-off does, and gives each its released
+       wire and rule back when the router left its shapes.
+     - the second rehearsal on run 019 (stage at d61c1c2): 4 nets rerouted,
+       no other wire moved, frozen 13 of 13 with Metal5 and Via4 held

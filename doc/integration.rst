@@ -447,9 +447,14 @@ those of the database. The procedure is:
 5. Raise the metal revision in REVISION with the same change, so software
    can tell the two apart.
 
-The detailed router also moves wires of nets that the change does not touch
-(162 nets, mostly clock trunks, in the metal revision 1 rehearsal on run
-019, 161 on run 018), so a change takes new masks for Metal1 to Metal5 and their vias. The
+Only the touched nets are rerouted, and every other wire stays as released,
+so a change takes new masks only for the layers that its nets use. Metal
+revision 1 changed Metal1 to Metal4 and Via1 to Via3, and sign-off held
+Metal5, Via4 and everything above. The clock nets carry the tree builder's
+double-spacing rule, which the released wiring misses in places (263 on run
+019's design) while it keeps the kit's spacing. The stage holds them to the
+kit's spacing while it routes, as sign-off does, since otherwise the router
+reroutes the clock trunks, and it gives them their released wires back. The
 stage reports antenna violations but cannot repair them, since a diode would
 be a new cell.
 

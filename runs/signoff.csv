@@ -25,11 +25,11 @@ hyacinth_cf_metal1,core_area_um2,3.35297e+06
 hyacinth_cf_metal1,die_area_um2,3.43514e+06
 hyacinth_cf_metal1,excepted_endpoints,12578
 hyacinth_cf_metal1,exceptions,4
-hyacinth_cf_metal1,hold_slack_ns,0.059984
+hyacinth_cf_metal1,hold_slack_ns,0.061914
 hyacinth_cf_metal1,max_delays_ns,23.6
 hyacinth_cf_metal1,period_ns,7.27
 hyacinth_cf_metal1,power_mw,106.651
-hyacinth_cf_metal1,setup_slack_ns,0.100333
+hyacinth_cf_metal1,setup_slack_ns,0.103254
 hyacinth_cf_metal1,synth_cells,100278
 hyacinth_cf_metal1,timed_endpoints,52945
-hyacinth_cf_metal1,wire_length_um,5.67387e+06
+hyacinth_cf_metal1,wire_length_um,5.67389e+06

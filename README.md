@@ -142,9 +142,13 @@ simulation of the source.
 
 - Not run on release 1.1's design (run 019): the kit's extra DRC rules, DRC density, power at the slow and fast
   corners, and routing, DRC and LVS of a top with the block.
-- The metal-only ECO stage keeps every cell and base layer, but the detailed router also moves other nets' wires
-  (162 in the rehearsal on run 019, mostly clock trunks), and it cannot repair an antenna violation, since a diode
-  would be a new cell. The old tie cell of a swapped bit stays, driving a net without a load.
+- The metal-only ECO stage cannot repair an antenna violation, since a diode would be a new cell. The old tie cell
+  of a swapped bit stays, driving a net without a load.
+- The released clock wiring does not hold the tree builder's double-spacing rule everywhere: reading run 019's
+  database back, the detailed router counts 263 places where a clock wire is closer than that rule (Metal1 beside
+  the rails, Metal2 beside signal wires), though not closer than the kit's spacing, which sign-off holds these nets
+  to. The metal-only ECO stage holds them to the kit's spacing too, since otherwise the router reroutes the clock
+  trunks.
 - The timing ECO's repair of an SRAM output near its load limit moves the net's gates to the pin; on run 018 that
   cost 0.7 ns of setup and 20 slew misses once rerouted, since its sizing sees no wire on the nets it changes. The
   cause of that load (a register placed at another pin) is fixed, so run 019 needed no repair.
