@@ -237,9 +237,9 @@ check needs a routed design says so.
      - high
      - ``make metal-eco`` applies a change written as connections, keeps
        every cell and the base layers, and reroutes only the touched nets.
-     - the metal revision 1 rehearsal on run 019: SIGNOFF PASS with 31
-       checks, frozen 11 of 11, equiv and record included, gate-level bench
-       reading 0x01010001
+     - the metal revision 1 rehearsal on run 019 (stage at d61c1c2):
+       SIGNOFF PASS with 31 checks, frozen 13 of 13, equiv and record
+       included, gate-level bench reading 0x01010001
    * - M4
      - Fast-corner hold was +0.012 ns on an SRAM write-data input in run 017,
        although the flow repairs hold to 0.08 ns. Legalization after the

@@ -526,5 +526,4 @@ What was not run
 * The stricter antenna deck on a top's GDS.
 * Power at the slow and fast corners.
 * DRC density. Sign-off's DRC notes that it was not checked. The kit's main
-  deck found nothing on run 019's GDS. The extra rules found nothing on run
-  017's GDS and were not run on run 019's.
+  deck and its extra rules found nothing on run 019's GDS.

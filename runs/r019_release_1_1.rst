@@ -139,7 +139,12 @@ cycles), coverage 99.65% of lines and 99.62% of branches, mutants 29 of 30
 and 18 of 20 (the same three survivors), equiv and rtl 6 of 6, gatesim 24 of
 24, clocks (port register skew at most 0.079 ns), electrical 19 of 19 (worst
 slew 1.356 ns of 1.5 at a lane register), routing, antenna, LVS 11 of 11 and
-the kit's main DRC deck. The extra DRC rules were not run on this GDS.
+the kit's main DRC deck. The kit's extra DRC rules ran on this GDS on their
+own afterwards (``make signoff-extra-drc``, 14,364 s on 4 threads beside
+other runs) and found nothing::
+
+   PASS  drc          3 of 3 items passed, 14364 s
+   deck pass ran 862 KLayout rules; markers in build/signoff/extra_rules
 
 .. image:: r019/layout_routed.png
    :width: 700
@@ -204,44 +209,118 @@ bit 0's read-mux input ``u_registers/_1218_/A2`` leaves its tie-low cell for
 the spare buffer ``spare_058_buf_0``, whose input moves from its cluster's
 tie-low net to the spare tie-high ``spare_058_tiehi_0``) to run 019's
 released design, variant ``eco``. ``make metal-eco-spares`` named the same
-cluster as on run 018, 68.5 um from the pin. The stage ran on 6 threads beside
-the sign-off run and the hand-off, and logged::
+cluster as on run 018, 68.5 um from the pin.
+
+The first rehearsal, with the stage as of aa32de8 on 6 threads, routed clean
+but also moved 162 nets that no edit touched::
 
    Metal ECO: 4 nets rerouted: metal1_revision_0, metal1_revision_0_high, spare_058_tie_2, u_registers/revision\[0\]
    Metal ECO: 0 detailed route violations
    Metal ECO: 453331 cells, each with its master and place unchanged
    Metal ECO: 162 other nets' wires moved by the router (axi_clk, axi_clock_delay_net17517, ...
-   Metal ECO: 0 nets over the antenna rule
    Metal ECO: run time 2228 s (global route 40 s, detailed route 2188 s)
-   Metal ECO stage: 3013 s with the final report and GDS
 
 Its final report read setup +0.100 ns, fast hold +0.060 ns and slow hold
-+0.199 ns (+0.103, +0.062 and +0.200 on the released design), with no slew or
-capacitance miss. ``make metal-eco-synth`` synthesized the patched RTL in
-3 min 37 s. The first whole sign-off run of signoff/hyacinth_cf_metal1.toml
-(44 min on 6 threads) failed only the record check, since runs/signoff.csv
-held no figures for this configuration::
++0.199 ns, with no slew or capacitance miss. ``make metal-eco-synth``
+synthesized the patched RTL in 3 min 37 s. The first whole sign-off run of
+signoff/hyacinth_cf_metal1.toml (44 min on 6 threads) failed only the record
+check, since runs/signoff.csv held no figures for this configuration. A run
+with ``--record`` wrote them (commit 6397dc1), and a run at that commit
+compared them::
 
    signoff run signoff/hyacinth_cf_metal1.toml -j 6 --out build/signoff/hyacinth_cf_metal1
    SIGNOFF FAIL hyacinth_cf_metal1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
    error run: runs/signoff.csv has no row for hyacinth_cf_metal1: run once with --record, and commit it
-
-A second run with ``--record`` wrote its 17 figures (setup +0.100 ns, hold
-+0.060 ns, power 106.65 mW, 100,278 synthesized cells, wire 5.674 m), which
-commit 6397dc1 carries. A third run, at that commit, compared them::
-
    signoff run signoff/hyacinth_cf_metal1.toml -j 8 --record --out build/signoff/hyacinth_cf_metal1_rec
    SIGNOFF PASS hyacinth_cf_metal1: 30 passed; not applicable: rebuilt, levels, faults, record
    signoff run signoff/hyacinth_cf_metal1.toml -j 8 --out build/signoff/hyacinth_cf_metal1_cmp
+   SIGNOFF PASS hyacinth_cf_metal1: 31 passed; not applicable: rebuilt, levels, faults
+
+In that run frozen passed 11 of 11 with TopVia1 to TopMetal2 held, and
+counted 161 nets rerouted. The layers that changed were Metal1 to Metal5 and
+Via1 to Via4, so a chip would have needed nine new masks for one tie swap
+(seven after the fix below).
+
+In the first rehearsal the router found 264 spacing violations after its
+first iteration, 142 on Metal1 and 122 on Metal2, far from the four nets. A
+detailed route of the released database alone, with no edit and stopped after
+two iterations, reported 263, and every one involves a clock net: on Metal1,
+140 between a clock net and a supply rail and 2 within clock nets; on Metal2,
+93 between a clock wire and a signal wire and 28 within clock nets. The tree builder gives the clock nets a
+non-default rule of double spacing (0.36 um on Metal1, 0.42 um on Metal2,
+against 0.18 and 0.21 um), and the released wiring misses it at those places,
+though not the kit's spacing (sign-off's routing check, which holds such nets
+to the LEF's spacing, and the kit's DRC deck pass). Reading the wires back,
+the router counted them as violations and rerouted the clock trunks in its
+third iteration to clear them.
+
+The stage now (d61c1c2) takes the rule off the untouched nets while it routes
+and puts it back after. The router writes those nets' wires back without the
+rule (DEF marks every segment TAPER, with the same shapes), so the stage
+compares each one shape by shape with its released wire and, where they
+agree, gives the released wire back. A one-off script on run 019's database
+(not kept), standing in for the router, changed one clock net's shapes, and
+the stage's code left that net with the changed wire, as it should.
+The second rehearsal on 8 threads logged::
+
+   Metal ECO: 114 untouched nets with a non-default rule held to the kit's spacing while routing
+   Metal ECO: 114 of them have their released wire back, the router having left its shapes
+   Metal ECO: 0 detailed route violations
+   Metal ECO: 453331 cells, each with its master and place unchanged
+   Metal ECO: 0 other nets' wires moved by the router
+   Metal ECO: 0 nets over the antenna rule
+   Metal ECO: run time 1533 s (global route 51 s, detailed route 1482 s)
+   Metal ECO stage: 2395 s with the final report and GDS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal revision 1 on run 019
+     - Stage at aa32de8
+     - Stage at d61c1c2
+   * - Violations after the first iteration
+     - 264
+     - 1
+   * - Other nets moved (stage), nets rerouted (frozen)
+     - 162, 161
+     - 0, 4
+   * - Layers that changed
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal4, Via1 to Via3
+   * - Layers that sign-off held
+     - TopVia1 to TopMetal2
+     - Via4, Metal5, TopVia1 to TopMetal2
+   * - Routing time
+     - 2,228 s (6 threads)
+     - 1,533 s (8 threads)
+   * - Final report: setup, hold fast, hold slow (ns)
+     - +0.100, +0.060, +0.199
+     - +0.103, +0.062, +0.200
+   * - Sign-off
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+
+The second rehearsal's final report equals the released design's. Sign-off's
+frozen check, now holding Metal5 and Via4 as well, passed 13 of 13 items and
+counted 4 nets rerouted, 0 cells moved, removed or resized, and 1 cell added;
+its items name no added cell, and both netlists hold the same 453,331
+instances, so the cause of that count was not found (the first rehearsal's
+run gave the same 1).
+
+Its sign-off took a run with ``--record``, since its setup slack (+0.103 ns)
+lies 2.9% from the first rehearsal's recorded +0.100 ns, beyond the record
+check's 2%, and then a run at commit b3c05ce that compared the new figures::
+
+   signoff run signoff/hyacinth_cf_metal1.toml -j 8 --record --out build/signoff/hyacinth_cf_metal1_rec2
+   SIGNOFF PASS hyacinth_cf_metal1: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff run signoff/hyacinth_cf_metal1.toml -j 8 --out build/signoff/hyacinth_cf_metal1_cmp2
+   PASS  frozen       13 of 13 items passed, 625 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS hyacinth_cf_metal1: 31 passed; not applicable: rebuilt, levels, faults
 
-The comparing run took 42 min on 8 threads. In it frozen passed 11 of 11
-(placement, base layers, pins, pin order, outline, ports and clock tree
-kept, TopVia1 to TopMetal2 unchanged), equiv and rtl 6 of 6 against the
-patched RTL's synthesis, gatesim 24 of 24 (the registers runs on the final
-netlist print ``REVISION 0x01010001``), and slack 39 of 39, electrical,
-clocks, grid, IR, routing, antenna, LVS 11 of 11 and the main DRC deck
-passed. The changed layers are Metal1 to Metal5 and Via1 to Via4, since the
-router also moved 162 other nets there. The old tie-low cell of bit 0 stays,
-driving a net without a load.
+The comparing run took 40 min on 8 threads. In it equiv and rtl passed 6 of 6 against the patched RTL's
+synthesis, gatesim 24 of 24 (the registers runs on the final netlist print
+``REVISION 0x01010001``), and slack, electrical, clocks, grid, IR, routing,
+antenna, LVS 11 of 11 and the kit's main DRC deck passed. The old tie-low
+cell of bit 0 stays, driving a net without a load.
+

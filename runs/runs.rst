@@ -243,14 +243,23 @@ of run 019, release 1.1 (signed off), and of its metal revision 1 rehearsal.
      - 0
      - +0.062 (fast)
      - 0
-     - 0 (router, main deck)
+     - 0 (router), 0 antenna, main deck 0; extra rules 0
      - 2.13
    * - 019 metal1
      - aa32de8; record and sign-off at 6397dc1
-     - metal-only ECO rehearsal on run 019's released design (make metal-eco, eco/metal1): 4 nets rerouted, no cell changed, GDS; whole sign-off run failed only record, then a --record run and a comparing run SIGNOFF PASS, 31 passed
+     - metal-only ECO rehearsal on run 019's released design (make metal-eco, eco/metal1): 4 nets rerouted and 162 untouched nets moved by the router, no cell changed, GDS; whole sign-off run failed only record, then a --record run and a comparing run SIGNOFF PASS, 31 passed
      - +0.100
      - 0
      - +0.060 (fast)
+     - 0
+     - 0 (router, main deck)
+     - 2.13
+   * - 019 metal1, second
+     - stage at d61c1c2; record at 2195d14, sign-off at b3c05ce
+     - the same change with untouched clock nets held to the kit's spacing while routing: 4 nets rerouted, no other wire moved, Metal5 and Via4 held, GDS; --record run SIGNOFF PASS, 30 passed; comparing run SIGNOFF PASS, 31 passed
+     - +0.103
+     - 0
+     - +0.062 (fast)
      - 0
      - 0 (router, main deck)
      - 2.13

@@ -20,10 +20,11 @@ DRC row. The outline is fixed at RTL freeze: core 2,316.00 x 1,447.74 um, die 2,
 
 Release 1.1 adds the REVISION register (one tie cell a bit, reading 0x01010000), 165 clusters of spare cells for
 metal-only changes, more hold margin at the SRAM inputs, shift-mode timing models in the hand-off, and a metal-only
-ECO stage (`make metal-eco`). Its flow and sign-off ran at commit aa32de8. Later commits change only documents, signoff/pending, run
-records, runs/signoff.csv and the comments of eco/metal1/changes.txt, so every stage input is the same. To rebuild
-it, check out the commit that carries this text and run `make signoff FLOW_CORES=8 JOBS=8` with an empty build
-(5 h 4 min in run 019 on this machine, 2 h 12 min of it in detailed routing).
+ECO stage (`make metal-eco`). Its flow and sign-off ran at commit aa32de8. Later commits change only documents,
+signoff/pending, run records, runs/signoff.csv, the comments of eco/metal1/changes.txt and the metal-only ECO stage
+with its sign-off configuration (flow/metal_eco.tcl, signoff/hyacinth_cf_metal1.toml), which `make signoff` does not
+read, so every stage input is the same. To rebuild it, check out the commit that carries this text and run
+`make signoff FLOW_CORES=8 JOBS=8` with an empty build (5 h 4 min in run 019 on this machine, 2 h 12 min of it in detailed routing).
 
 Release 1.0 is the flow at commit 9286308, its sign-off at 23948cf, and its README at 16a93a5 (run 017,
 runs/r017_signed_off.rst, `SIGNOFF PASS hyacinth_cf: 30 passed`). To rebuild it, check out 16a93a5 and run
@@ -38,13 +39,14 @@ runs/r017_signed_off.rst, `SIGNOFF PASS hyacinth_cf: 30 passed`). To rebuild it,
 | Electrical | 0 pins over | 0 pins over |
 
 The metal-only ECO stage was rehearsed on run 019's released design with the change of eco/metal1 (metal revision 1:
-one tie swap through a spare tie-high and one spare buffer, with the matching RTL patch kept beside main's RTL). It
-routed clean in 37 minutes with 4 nets changed and no cell added, moved or resized, and the router also moved the
-wires of 162 other nets, mostly clock trunks, on Metal1 to Metal5. Its sign-off configuration
-(signoff/hyacinth_cf_metal1.toml) ended in `SIGNOFF PASS hyacinth_cf_metal1: 31 passed`, frozen (11 of 11: TopVia1
-to TopMetal2 unchanged), equiv against the patched RTL's synthesis and record included, and the gate-level bench on
-its netlist reads REVISION 0x01010001. That run compared the figures that a run with `--record` had written to
-runs/signoff.csv (commit 6397dc1). It is a rehearsal, not a release (runs/r019_release_1_1.rst).
+one tie swap through a spare tie-high and one spare buffer, with the matching RTL patch kept beside main's RTL). With
+the stage as of d61c1c2 it routed clean in 26 minutes with the 4 touched nets rerouted, no cell added, moved or
+resized, and no other wire moved, so only Metal1 to Metal4 and Via1 to Via3 changed. Its sign-off configuration
+(signoff/hyacinth_cf_metal1.toml) ended in `SIGNOFF PASS hyacinth_cf_metal1: 31 passed`, with frozen (13 of 13: Via4, Metal5 and
+everything above held), equiv against the patched RTL's synthesis and record included, and the gate-level bench on
+its netlist reads REVISION 0x01010001. The first rehearsal, with the stage as of aa32de8, also rerouted 162
+untouched nets, mostly clock trunks, over Metal1 to Metal5; the record gives the cause. It is a rehearsal, not a
+release (runs/r019_release_1_1.rst).
 
 What stays open is listed under Known weaknesses below.
 
@@ -59,7 +61,7 @@ What stays open is listed under Known weaknesses below.
 | Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points): 0.846 mV on VDD (0.071%) and 0.724 mV on VSS (0.060%); sign-off ir passes |
 | Register-file ports (worst routed path at both corners) | every port meets setup at slow (reads: lane 0 +2.249, lane 1 +2.712, rejection +2.664, readout +1.622 ns; writes: loader +2.824, lane 0 +1.178, lane 1 +0.312 ns) and hold at both corners (worst +0.084 ns, loader write, fast); doc/regfile_ports.rst |
 | Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes, no pin over; worst slew 1.356 ns at a lane register (limit 1.5 ns), worst SRAM output load 23.22 fF (limit 64 fF) |
-| Routing, antennas, DRC, LVS | router 0 violations; sign-off routing and antenna pass; LVS 11 of 11; the kit's main DRC deck finds nothing. The extra rules were not run on this GDS; on run 017's they found nothing (`make signoff-extra-drc`, 1 h 55 min on 4 threads) |
+| Routing, antennas, DRC, LVS | router 0 violations; sign-off routing and antenna pass; LVS 11 of 11; the kit's main DRC deck finds nothing, and its extra rules (862 KLayout rules, run on their own with `make signoff-extra-drc`, 4 h on 4 threads beside other runs) find nothing either |
 | About 34,000 cells as placed | 100,278 cells synthesized (sign-off's count, 94,020 without buffers and ties), 122,509 instances in the final report without fill; the planned size is corrected in the specification |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages |
 | Results bit-exact against the model on RTL | bench passes (all twelve runs); coverage 99.65% of lines and 99.62% of branches; mutants 29 of 30 and 18 of 20 |
@@ -140,8 +142,8 @@ simulation of the source.
 
 ## Known weaknesses
 
-- Not run on release 1.1's design (run 019): the kit's extra DRC rules, DRC density, power at the slow and fast
-  corners, and routing, DRC and LVS of a top with the block.
+- Not run on release 1.1's design (run 019): DRC density, power at the slow and fast corners, and routing, DRC and
+  LVS of a top with the block.
 - The metal-only ECO stage cannot repair an antenna violation, since a diode would be a new cell. The old tie cell
   of a swapped bit stays, driving a net without a load.
 - The released clock wiring does not hold the tree builder's double-spacing rule everywhere: reading run 019's
