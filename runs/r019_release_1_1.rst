@@ -300,7 +300,13 @@ The second rehearsal on 8 threads logged::
      - SIGNOFF PASS, 31 passed
      - SIGNOFF PASS, 31 passed
 
-The second rehearsal's final report equals the released design's. Sign-off's
+The second rehearsal's final report equals the released design's. A DEF
+comparison of its final database with the released one, shape by shape over
+every net, finds wires changed on the 4 touched nets only (Metal2 to Metal4,
+Via1 to Via3), and both DEF files hold the same 1,856 TAPER segments. Without
+the wires given back, the same comparison on the first attempt of the new
+stage (c06b9b9, stopped during its final report) found the same 4 nets but 6,340
+TAPER segments, the clock nets' wires having lost their rule. Sign-off's
 frozen check, now holding Metal5 and Via4 as well, passed 13 of 13 items and
 counted 4 nets rerouted, 0 cells moved, removed or resized, and 1 cell added;
 its items name no added cell, and both netlists hold the same 453,331
