@@ -64,18 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=basic",
-      "+test=rejection",
-      "+test=far_residual",
-      "+test=few_hits",
-      "+test=framing",
-      "+test=settings",
-      "+test=dead_tubes",
-      "+test=stalls",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=registers"
+      "+test=workload +revision=01020000",
+      "+test=basic +revision=01020000",
+      "+test=rejection +revision=01020000",
+      "+test=far_residual +revision=01020000",
+      "+test=few_hits +revision=01020000",
+      "+test=framing +revision=01020000",
+      "+test=settings +revision=01020000",
+      "+test=dead_tubes +revision=01020000",
+      "+test=stalls +revision=01020000",
+      "+test=core_reset +revision=01020000",
+      "+test=axi_reset +revision=01020000",
+      "+test=registers +revision=01020000"
     ]
   },
   "spec": "doc/plan.rst",

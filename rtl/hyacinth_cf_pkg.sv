@@ -8,10 +8,10 @@ package hyacinth_cf_pkg;
   localparam int COUNT_BITS = 6;
   localparam int READ_PORTS = 4;
 
-  // Release 1.1, metal revision 0
+  // Release 1.2, metal revision 0
   // The REVISION register reads these through one tie cell a bit, so a metal-only change can alter any bit.
   localparam logic [7:0]  RELEASE_MAJOR  = 8'd1;
-  localparam logic [7:0]  RELEASE_MINOR  = 8'd1;
+  localparam logic [7:0]  RELEASE_MINOR  = 8'd2;
   localparam logic [15:0] METAL_REVISION = 16'd0;
 
   // Register file entry
