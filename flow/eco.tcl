@@ -373,24 +373,12 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # Timing on the new wires
-# The routed result is extracted with the platform's rules and the kit's via
-# resistance (flow/set_rc.tcl), and each corner reads it with its capacitance
-# scaled as sign-off scales it (1.12 slow, 0.88 fast), as the final report
-# does. The next pass reads sign-off's own extraction.
+# The routed result is extracted with the platform's rules and read at the
+# sign-off corners' scaling, as the final report reads it. The next pass
+# reads sign-off's own extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_end.spef
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  set in [open $::env(RESULTS_DIR)/5_eco_end.spef]
-  set out [open $::env(RESULTS_DIR)/5_eco_end_$corner.spef w]
-  while {[gets $in line] >= 0} {
-    if {$line eq "*C_UNIT 1 PF"} {
-      set line "*C_UNIT $factor PF"
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_end_$corner.spef
-}
+source [file join [file dirname [info script]] scaled_spef.tcl]
+read_scaled_spef $::env(RESULTS_DIR)/5_eco_end.spef
 report_state end

@@ -123,7 +123,8 @@ class Stage:
         variant = f"eco_pass{number}"
         spefs, passed = self.extract(number, start)
         inputs = [self.results(start) / "6_final.odb", self.results(start) / "6_final.sdc",
-                  spefs["slow"], spefs["fast"], self.root / "flow/eco.tcl", self.root / "constraints/hyacinth_cf.sdc"]
+                  spefs["slow"], spefs["fast"], self.root / "flow/eco.tcl", self.root / "flow/scaled_spef.tcl",
+                  self.root / "constraints/hyacinth_cf.sdc"]
         stamp_text = "".join(f"{sha256(path)}  {path}\n" for path in inputs) + f"repair {int(repair)} met {MET_SETUP} {MET_HOLD} signoff {int(passed)}\n"
         stamp = self.stamps / f"{variant}.sha256"
         record_path = self.stamps / f"{variant}.json"

@@ -1,26 +1,8 @@
 # Functional timing on the final extraction at the sign-off corners
-# The final report extracts nominal capacitance, with the kit's via
-# resistance (flow/set_rc.tcl). The sign-off corners scale that capacitance
-# by 1.12 (slow) and 0.88 (fast), so each corner reads a copy of the SPEF
-# with its unit scaled the same way. Run 015's final report, at nominal
-# capacitance and 2 ohm vias, read -0.93 ns on the path where sign-off read
-# -1.40 ns.
-
-set spef $::env(RESULTS_DIR)/6_final.spef
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  set scaled $::env(RESULTS_DIR)/6_final_$corner.spef
-  set in [open $spef]
-  set out [open $scaled w]
-  while {[gets $in line] >= 0} {
-    if {$line eq "*C_UNIT 1 PF"} {
-      set line "*C_UNIT $factor PF"
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  read_spef -corner $corner $scaled
-}
+# Run 015's final report, at nominal capacitance and 2 ohm vias, read
+# -0.93 ns on the path where sign-off read -1.40 ns.
+source [file join [file dirname [info script]] scaled_spef.tcl]
+read_scaled_spef $::env(RESULTS_DIR)/6_final.spef
 
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

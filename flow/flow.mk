@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl fl
 PLACE_INPUTS = flow/scan_chains.tcl flow/pins.tcl flow/set_rc.tcl
 DETAIL_INPUTS = flow/post_resize.tcl flow/pre_detail_place.tcl flow/spares.tcl flow/release_fences.tcl
 LATE_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/sram_antennas.tcl flow/global_route_start.tcl flow/global_route_end.tcl \
-  flow/final_timing.tcl
+  flow/final_timing.tcl flow/scaled_spef.tcl
 
 # content_stamp: sha256 of the files (and earlier stamps), written only on change
 define content_stamp
@@ -87,7 +87,7 @@ flow-final: $(FLOW_RESULTS)/6_final.odb
 # checks and the hand-off read. Each pass keeps a content stamp and a record
 # in build/flow/stamps and is not run again while its inputs are unchanged.
 ECO_PASSES ?= 5
-ECO_INPUTS = flow/eco.tcl flow/eco_passes.py
+ECO_INPUTS = flow/eco.tcl flow/eco_passes.py flow/scaled_spef.tcl
 ECO_FINAL = $(FLOW_WORK)/results/ihp-sg13g2/hyacinth_cf/eco/6_final.odb
 
 $(FLOW_STAMPS)/eco.sha256: flow-force
