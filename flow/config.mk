@@ -97,13 +97,19 @@ export IO_PLACER_V = Metal2
 
 # Clock tree
 # Leaf clusters stay within the fanout limit of 8. Buffers every 500 um on the
-# tree's upper levels, with levels balanced across the clock gates, took the
-# core tree from 2.7 to 2.1 ns at the slow corner. The hook splits the few
-# nets that this leaves over the fanout limit, balances the gated branches,
-# the SRAMs and the AXI tree, and then repairs timing against the constraints
-# read again with the tree built.
+# tree's upper levels took the core tree from 2.7 to 2.1 ns at the slow
+# corner. Left to itself the builder drove every leaf cluster with
+# sg13g2_buf_16, and release 1.1's 1,260 leaf buffers took 34.3 mW of its
+# 112.5 mW on the workload. A cluster of 8 flops needs no more than
+# sg13g2_buf_4, which took 45% off the tree's power on run 019's placement
+# for 0.13 ns more insertion at the slowest flop; sg13g2_buf_2 took that flop
+# to 2.93 ns. The hook splits the few nets that the builder leaves over the
+# fanout limit, balances the gated branches, the SRAMs and the AXI tree, sets
+# the clock nets' spacing rule, and then repairs timing against the
+# constraints read again with the tree built.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 500 \
-  -balance_levels -repair_clock_nets
+  -repair_clock_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HYACINTH_CF_SDC = $(SDC_FILE)

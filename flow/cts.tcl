@@ -114,10 +114,17 @@ puts "Clock fanout: $split_count buffers added to split nets over 8 loads"
 estimate_parasitics -placement
 
 # Gated branches and SRAMs
-# The builder treats the register-file clock gates and the SRAMs as macro
-# sinks and clocks them about 0.3 ns ahead of the register tree, which would
-# take most of the skew target. Each gate and SRAM clock pin gets delay
-# buffers in front of it until the registers behind it sit at the core mean.
+# Most registers sit behind clock gates, each gate with a tree of its own
+# below it, and the builder hangs the gates and the SRAM clock pins on a
+# shallower tree of their own. It balances the branches only roughly, and a
+# branch can only be made later, by delay buffers in front of its gate or
+# SRAM pin. The latest branch, or the registers on the root tree if they are
+# later, therefore sets the target, and every earlier branch is brought up to
+# it. The target is taken once, from the tree as built: found again after a
+# round, it would follow the branches that the round's whole stages overshot.
+# A first round adds whole stages of a nominal 0.15 ns up to the target, and
+# a second round closes what is left at the stage delay that the first one
+# measured.
 set ::trim_cell sg13g2_buf_4
 set trim_pins {}
 foreach inst [$::tree_block getInsts] {
@@ -128,16 +135,39 @@ foreach inst [$::tree_block getInsts] {
     lappend trim_pins [$inst findITerm A_CLK]
   }
 }
-set core_mean [late_mean [lmap pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
-  sta::sta_to_db_pin $pin
-}]]
 
-proc trim_round {pins target step} {
-  set added 0
+set gated_sinks [dict create]
+foreach iterm $trim_pins {
+  foreach sink [clock_sinks $iterm] {
+    dict set gated_sinks [[$sink getInst] getName] 1
+  }
+}
+set root_sinks {}
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![dict exists $gated_sinks [[$iterm getInst] getName]]} {
+    lappend root_sinks $iterm
+  }
+}
+
+proc branch_means {pins root_sinks} {
+  set means {}
   foreach iterm $pins {
-    set behind [expr {[llength [clock_sinks $iterm]] ? [late_mean [clock_sinks $iterm]] : $target}]
-    set stages [expr {int(round(($target - $behind) / $step))}]
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    set sinks [clock_sinks $iterm]
+    if {[llength $sinks]} {
+      lappend means [list $iterm [late_mean $sinks]]
+    }
+  }
+  set root_mean [expr {[llength $root_sinks] ? [late_mean $root_sinks] : 0.0}]
+  return [list $root_mean $means]
+}
+
+proc trim_round {means target step nearest} {
+  set added 0
+  foreach entry $means {
+    lassign $entry iterm behind
+    set stages [expr {($target - $behind) / $step + ($nearest ? 0.5 : 0.0)}]
+    for {set stage 0} {$stage < int($stages)} {incr stage} {
       insert_buffer -buffer_cell $::trim_cell -load_pins [list [sta_pin $iterm]] \
         -location [iterm_location $iterm] -buffer_name clock_trim -net_name clock_trim_net
       incr added
@@ -147,12 +177,25 @@ proc trim_round {pins target step} {
   return $added
 }
 
-set trim_count 0
-foreach step {0.15 0.12} {
-  incr trim_count [trim_round $trim_pins $core_mean $step]
+lassign [branch_means $trim_pins $root_sinks] root_mean means
+puts [format "Clock branches as built: %d registers on the root tree at %.3f ns, %d branches from %.3f to %.3f ns" \
+  [llength $root_sinks] $root_mean [llength $means] \
+  [tcl::mathfunc::min {*}[lmap entry $means { lindex $entry 1 }]] \
+  [tcl::mathfunc::max {*}[lmap entry $means { lindex $entry 1 }]]]
+set target [tcl::mathfunc::max $root_mean {*}[lmap entry $means { lindex $entry 1 }]]
+set first_count [trim_round $means $target 0.15 0]
+lassign [branch_means $trim_pins $root_sinks] root_mean first_means
+set gained 0.0
+foreach before $means after $first_means {
+  set gained [expr {$gained + [lindex $after 1] - [lindex $before 1]}]
 }
-puts [format "Clock trim: %d buffers ahead of %d gate and SRAM clock pins, core mean %.3f ns" \
-  $trim_count [llength $trim_pins] $core_mean]
+set step [expr {$first_count ? max(0.05, $gained / $first_count) : 0.15}]
+set trim_count [expr {$first_count + [trim_round $first_means $target $step 1]}]
+lassign [branch_means $trim_pins $root_sinks] root_mean means
+puts [format "Clock trim: %d buffers ahead of %d gate and SRAM clock pins, target %.3f ns, stage %.3f ns;\
+  root tree at %.3f ns, branches from %.3f to %.3f ns" $trim_count [llength $trim_pins] $target $step $root_mean \
+  [tcl::mathfunc::min {*}[lmap entry $means { lindex $entry 1 }]] \
+  [tcl::mathfunc::max {*}[lmap entry $means { lindex $entry 1 }]]]
 
 # AXI tree delay
 # The axi_clk tree reaches only the AXI engine's registers beside the west
@@ -279,3 +322,24 @@ if {[tcl::mathfunc::min {*}[dict values $offsets]] < 0} {
   }
 }
 report_offsets "with $stage_count chain stages" $offsets
+
+# Clock wire spacing
+# The builder gives its upper nets a rule of double spacing on every layer.
+# The router places the wire ends at cell pins by the kit's spacing, and read
+# back, those ends missed the rule in 263 places on run 019, every one on
+# Metal1 or Metal2: a clock pin's via beside a supply rail, or a clock wire on
+# the track next to another net's pin via. The rule is therefore kept on
+# Metal3 to Metal5, where the long clock wires run, and Metal1 and Metal2
+# keep the kit's spacing. The same nets carry it.
+create_ndr -name clock_spacing -width {Metal1 *1 Metal2 *1 Metal3 *1 Metal4 *1 Metal5 *1 TopMetal1 *1 TopMetal2 *1} \
+  -spacing {Metal1 *1 Metal2 *1 Metal3 *2 Metal4 *2 Metal5 *2 TopMetal1 *1 TopMetal2 *1}
+set spacing_rule [$::tree_block findNonDefaultRule clock_spacing]
+set ruled_nets 0
+foreach net [$::tree_block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && $rule ne $spacing_rule} {
+    $net setNonDefaultRule $spacing_rule
+    incr ruled_nets
+  }
+}
+puts "Clock spacing: $ruled_nets nets carry double spacing on Metal3 to Metal5"
