@@ -364,6 +364,7 @@ module hyacinth_cf
   residual_lane u_lane_0 (
     .clk             (clk),
     .rst_n           (core_rst_n[RESET_LANE_0]),
+    .scan_en         (scan_en),
     .track_offset    (track_offset),
     .track_slope     (track_slope),
     .track_curvature (track_curvature),
@@ -390,6 +391,7 @@ module hyacinth_cf
   residual_lane u_lane_1 (
     .clk             (clk),
     .rst_n           (core_rst_n[RESET_LANE_1]),
+    .scan_en         (scan_en),
     .track_offset    (track_offset),
     .track_slope     (track_slope),
     .track_curvature (track_curvature),
@@ -429,6 +431,7 @@ module hyacinth_cf
   normal_accumulator u_accumulator (
     .clk           (clk),
     .rst_n         (core_rst_n[RESET_ACCUMULATOR]),
+    .scan_en       (scan_en),
     .clear         (accumulator_clear),
     .resolve       (accumulator_resolve),
     .product_valid (product_valid),

@@ -5,6 +5,7 @@
 module normal_accumulator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               clear,
   input  logic               resolve,
@@ -35,7 +36,30 @@ module normal_accumulator (
 
   logic signed [31:0] product [2][SUMS];
   logic signed [31:0] total [SUMS];
+  logic               clear_q;
   logic               resolve_q;
+  logic               unresolved;
+  logic               control_clock;
+  logic               sum_clock;
+
+  // Clock gates
+  // The control registers load only around a clear or resolve pulse. The sums change on clear, resolve and
+  // products, and also while carries of earlier products are still moving through the carry-save pair. unresolved
+  // is set by a product and cleared by clear or resolve, so the carry vectors are zero whenever the sum gate is
+  // closed, and the sums would then hold their values without the gate as well.
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (clear || resolve || clear_q || resolve_q || sums_valid),
+    .scan_en   (scan_en),
+    .gated_clk (control_clock)
+  );
+
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (product_valid[0] || product_valid[1] || clear_q || resolve_q || unresolved),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clock)
+  );
 
   // Products at full width
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -74,7 +98,7 @@ module normal_accumulator (
 
     // Control copies
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clock or negedge rst_n) begin
       if (!rst_n) begin
         clear_sum <= 1'b0;
         resolve_sum <= 1'b0;
@@ -85,7 +109,7 @@ module normal_accumulator (
     end
 
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clock or negedge rst_n) begin
       if (!rst_n) begin
         clear_carry <= 1'b0;
         resolve_carry <= 1'b0;
@@ -95,7 +119,7 @@ module normal_accumulator (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sum_clock or negedge rst_n) begin
       if (!rst_n) begin
         sum_q <= '0;
       end else if (clear_sum) begin
@@ -107,7 +131,7 @@ module normal_accumulator (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sum_clock or negedge rst_n) begin
       if (!rst_n) begin
         carry_q <= '0;
       end else if (clear_carry || resolve_carry) begin
@@ -121,13 +145,23 @@ module normal_accumulator (
   end
 
   // Resolve
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
+      clear_q <= 1'b0;
       resolve_q <= 1'b0;
       sums_valid <= 1'b0;
     end else begin
+      clear_q <= clear;
       resolve_q <= resolve;
       sums_valid <= resolve_q;
+    end
+  end
+
+  always_ff @(posedge sum_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      unresolved <= 1'b0;
+    end else begin
+      unresolved <= (unresolved || product_valid != '0) && !clear_q && !resolve_q;
     end
   end
 

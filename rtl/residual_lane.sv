@@ -7,6 +7,7 @@ module residual_lane
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic signed [23:0]             track_offset,
   input  logic signed [23:0]             track_slope,
@@ -39,38 +40,136 @@ module residual_lane
 
   // A name ending in _k is a register that holds its value in the k-th cycle after the issue cycle.
 
+  // Clock gates
+  // Each gate clocks the registers of two cycles (_1 and _2, _3 and _4, and so on) and is open while a valid issue
+  // holds the cycle before them or either of them. The last term loads the bubble behind the last issue, so the
+  // pair is left holding a bubble's zero weight and the products are back to zero when the product gate closes.
+  logic                           valid_line  [1:9] /*verilator split_var*/;
+  logic                           operand_clock;
+  logic                           slope_clock;
+  logic                           prediction_clock;
+  logic                           residual_clock;
+  logic                           product_clock;
+
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (issue_valid || valid_line[1] || valid_line[2]),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clock)
+  );
+
+  clock_gate u_slope_gate (
+    .clk       (clk),
+    .enable    (valid_line[2] || valid_line[3] || valid_line[4]),
+    .scan_en   (scan_en),
+    .gated_clk (slope_clock)
+  );
+
+  clock_gate u_prediction_gate (
+    .clk       (clk),
+    .enable    (valid_line[4] || valid_line[5] || valid_line[6]),
+    .scan_en   (scan_en),
+    .gated_clk (prediction_clock)
+  );
+
+  clock_gate u_residual_gate (
+    .clk       (clk),
+    .enable    (valid_line[6] || valid_line[7] || valid_line[8]),
+    .scan_en   (scan_en),
+    .gated_clk (residual_clock)
+  );
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (valid_line[8] || valid_line[9] || product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (product_clock)
+  );
+
   // Delay lines
-  logic                           valid_line  [1:9];
-  logic [INDEX_BITS-1:0]          index_line  [1:7];
-  logic [ENTRY_RADIUS_BITS-1:0]   radius_line [1:6];
+  logic [INDEX_BITS-1:0]          index_line  [1:7] /*verilator split_var*/;
+  logic [ENTRY_RADIUS_BITS-1:0]   radius_line [1:6] /*verilator split_var*/;
   logic signed [ENTRY_Y_BITS-1:0] y_1;
   logic signed [ENTRY_Y_BITS-1:0] y_2;
   logic signed [ENTRY_Y_BITS-1:0] y_3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge operand_clock or negedge rst_n) begin
     if (!rst_n) begin
-      valid_line <= '{default: '0};
-      index_line <= '{default: '0};
-      radius_line <= '{default: '0};
+      valid_line[1] <= 1'b0;
+      valid_line[2] <= 1'b0;
+      index_line[1] <= '0;
+      index_line[2] <= '0;
+      radius_line[1] <= '0;
+      radius_line[2] <= '0;
       y_1 <= '0;
       y_2 <= '0;
-      y_3 <= '0;
     end else begin
       valid_line[1] <= issue_valid;
+      valid_line[2] <= valid_line[1];
       index_line[1] <= issue_index;
+      index_line[2] <= index_line[1];
       radius_line[1] <= rf_read_data[ENTRY_RADIUS_LSB +: ENTRY_RADIUS_BITS];
+      radius_line[2] <= radius_line[1];
       y_1 <= rf_read_data[ENTRY_Y_LSB +: ENTRY_Y_BITS];
       y_2 <= y_1;
+    end
+  end
+
+  always_ff @(posedge slope_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_line[3] <= 1'b0;
+      valid_line[4] <= 1'b0;
+      index_line[3] <= '0;
+      index_line[4] <= '0;
+      radius_line[3] <= '0;
+      radius_line[4] <= '0;
+      y_3 <= '0;
+    end else begin
+      valid_line[3] <= valid_line[2];
+      valid_line[4] <= valid_line[3];
+      index_line[3] <= index_line[2];
+      index_line[4] <= index_line[3];
+      radius_line[3] <= radius_line[2];
+      radius_line[4] <= radius_line[3];
       y_3 <= y_2;
-      for (int k = 2; k <= 9; k++) begin
-        valid_line[k] <= valid_line[k-1];
-      end
-      for (int k = 2; k <= 7; k++) begin
-        index_line[k] <= index_line[k-1];
-      end
-      for (int k = 2; k <= 6; k++) begin
-        radius_line[k] <= radius_line[k-1];
-      end
+    end
+  end
+
+  always_ff @(posedge prediction_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_line[5] <= 1'b0;
+      valid_line[6] <= 1'b0;
+      index_line[5] <= '0;
+      index_line[6] <= '0;
+      radius_line[5] <= '0;
+      radius_line[6] <= '0;
+    end else begin
+      valid_line[5] <= valid_line[4];
+      valid_line[6] <= valid_line[5];
+      index_line[5] <= index_line[4];
+      index_line[6] <= index_line[5];
+      radius_line[5] <= radius_line[4];
+      radius_line[6] <= radius_line[5];
+    end
+  end
+
+  always_ff @(posedge residual_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_line[7] <= 1'b0;
+      valid_line[8] <= 1'b0;
+      index_line[7] <= '0;
+    end else begin
+      valid_line[7] <= valid_line[6];
+      valid_line[8] <= valid_line[7];
+      index_line[7] <= index_line[6];
+    end
+  end
+
+  always_ff @(posedge product_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_line[9] <= 1'b0;
+    end else begin
+      valid_line[9] <= valid_line[8];
     end
   end
 
@@ -81,7 +180,7 @@ module residual_lane
   logic signed [19:0]     z_1;
   logic [7:0]             weight_1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge operand_clock or negedge rst_n) begin
     if (!rst_n) begin
       kept_1 <= 1'b0;
       z_1 <= '0;
@@ -95,14 +194,16 @@ module residual_lane
 
   // Track and plane copies
   // The track comes from the sequencer and z0 from the ingress, both far from the lane, so each is copied into a
-  // local register every cycle and the lane computes only from the copies. A copy lags by one cycle, which is
-  // safe because both hold still from the cycle before an issue until the lane has drained (checked below).
+  // local register and the lane computes only from the copies. A copy lags by one cycle, which is safe because
+  // both hold still from the cycle before an issue until the lane has drained (checked below). The copies load on
+  // the operand clock, which runs from the issue cycle through cycle 2, one cycle ahead of every read (z0 in
+  // cycle 1, the curvature in cycle 2, the slope and offset in cycle 3).
   logic signed [23:0] offset_copy;
   logic signed [23:0] slope_copy;
   logic signed [19:0] curvature_copy;
   logic signed [19:0] plane_copy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge operand_clock or negedge rst_n) begin
     if (!rst_n) begin
       offset_copy <= '0;
       slope_copy <= '0;
@@ -152,25 +253,37 @@ module residual_lane
   assign round_down = round_down_sum + round_down_carry;
   assign rounded_dz = dz_wide[20] ? 14'(round_down >>> 8) : 14'(round_up >>> 8);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge operand_clock or negedge rst_n) begin
     if (!rst_n) begin
       dz_2 <= '0;
-      dz_3 <= '0;
-      dz_4 <= '0;
       u_2 <= '0;
       weight_2 <= '0;
+    end else begin
+      dz_2 <= dz;
+      u_2 <= (rounded_dz[13:11] == '0 || rounded_dz[13:11] == '1) ? rounded_dz[11:0] : {rounded_dz[13], {11{~rounded_dz[13]}}};
+      weight_2 <= (valid_line[1] && kept_1) ? weight_1 : 8'd0;
+    end
+  end
+
+  always_ff @(posedge slope_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dz_3 <= '0;
+      dz_4 <= '0;
       weight_3 <= '0;
       weight_4 <= '0;
+    end else begin
+      dz_3 <= dz_2;
+      dz_4 <= dz_3;
+      weight_3 <= weight_2;
+      weight_4 <= weight_3;
+    end
+  end
+
+  always_ff @(posedge prediction_clock or negedge rst_n) begin
+    if (!rst_n) begin
       weight_5 <= '0;
       weight_6 <= '0;
     end else begin
-      dz_2 <= dz;
-      dz_3 <= dz_2;
-      dz_4 <= dz_3;
-      u_2 <= (rounded_dz[13:11] == '0 || rounded_dz[13:11] == '1) ? rounded_dz[11:0] : {rounded_dz[13], {11{~rounded_dz[13]}}};
-      weight_2 <= (valid_line[1] && kept_1) ? weight_1 : 8'd0;
-      weight_3 <= weight_2;
-      weight_4 <= weight_3;
       weight_5 <= weight_4;
       weight_6 <= weight_5;
     end
@@ -203,7 +316,7 @@ module residual_lane
     .RESULT_WIDTH (25),
     .FINAL_ADD    (1'b0)
   ) u_bend_multiplier (
-    .clk           (clk),
+    .clk           (slope_clock),
     .rst_n         (rst_n),
     .a             (curvature_copy),
     .b             (dz_2),
@@ -232,7 +345,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (13)
   ) u_square_multiplier (
-    .clk           (clk),
+    .clk           (slope_clock),
     .rst_n         (rst_n),
     .a             (u_2),
     .b             (u_2),
@@ -253,7 +366,7 @@ module residual_lane
     .SHIFT        (1),
     .RESULT_WIDTH (20)
   ) u_weighted_u_multiplier (
-    .clk           (clk),
+    .clk           (slope_clock),
     .rst_n         (rst_n),
     .a             (u_2),
     .b             ({weight_2, 1'b0}),
@@ -264,7 +377,7 @@ module residual_lane
     .low_carry     ()
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slope_clock or negedge rst_n) begin
     if (!rst_n) begin
       half_bend_4 <= '0;
       mid_slope_4 <= '0;
@@ -297,7 +410,7 @@ module residual_lane
     .SHIFT        (1),
     .RESULT_WIDTH (20)
   ) u_weighted_square_multiplier (
-    .clk           (clk),
+    .clk           (prediction_clock),
     .rst_n         (rst_n),
     .a             (u_square_4),
     .b             ({weight_4, 1'b0}),
@@ -308,7 +421,7 @@ module residual_lane
     .low_carry     ()
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge prediction_clock or negedge rst_n) begin
     if (!rst_n) begin
       local_slope_5 <= '0;
       weighted_u_5 <= '0;
@@ -353,7 +466,7 @@ module residual_lane
     .ADDEND_WIDTH (25),
     .FINAL_ADD    (1'b0)
   ) u_prediction_multiplier (
-    .clk           (clk),
+    .clk           (prediction_clock),
     .rst_n         (rst_n),
     .a             (mid_slope_4),
     .b             (dz_4),
@@ -378,7 +491,7 @@ module residual_lane
 
   // The distance multiplier and the right-hand-side factors each get their own kcos register.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge prediction_clock or negedge rst_n) begin
     if (!rst_n) begin
       dy_6 <= '0;
       kcos_6 <= '0;
@@ -423,7 +536,7 @@ module residual_lane
     .RESULT_WIDTH (21),
     .FINAL_ADD    (1'b0)
   ) u_distance_multiplier (
-    .clk           (clk),
+    .clk           (residual_clock),
     .rst_n         (rst_n),
     .a             (dy_6),
     .b             (kcos_6),
@@ -435,7 +548,7 @@ module residual_lane
     .low_carry     (distance_low_carry)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge residual_clock or negedge rst_n) begin
     if (!rst_n) begin
       radius_negated_7 <= '0;
       dy_negative_7 <= 1'b0;
@@ -474,7 +587,7 @@ module residual_lane
     .SHIFT        (1),
     .RESULT_WIDTH (17)
   ) u_g_multiplier (
-    .clk           (clk),
+    .clk           (residual_clock),
     .rst_n         (rst_n),
     .a             (cos2_6),
     .b             ({weight_6, 1'b0}),
@@ -493,7 +606,7 @@ module residual_lane
     .SHIFT        (1),
     .RESULT_WIDTH (18)
   ) u_v0_multiplier (
-    .clk           (clk),
+    .clk           (residual_clock),
     .rst_n         (rst_n),
     .a             (kcos_factor_6),
     .b             ({weight_6, 1'b0}),
@@ -512,7 +625,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (19)
   ) u_p1_multiplier (
-    .clk           (clk),
+    .clk           (residual_clock),
     .rst_n         (rst_n),
     .a             (weighted_u_6),
     .b             (cos2_6),
@@ -531,7 +644,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (19)
   ) u_p2_multiplier (
-    .clk           (clk),
+    .clk           (residual_clock),
     .rst_n         (rst_n),
     .a             (weighted_square_6),
     .b             (cos2_6),
@@ -550,7 +663,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (20)
   ) u_v1_multiplier (
-    .clk           (clk),
+    .clk           (residual_clock),
     .rst_n         (rst_n),
     .a             (weighted_u_6),
     .b             (kcos_factor_6),
@@ -569,7 +682,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (20)
   ) u_v2_multiplier (
-    .clk           (clk),
+    .clk           (residual_clock),
     .rst_n         (rst_n),
     .a             (weighted_square_6),
     .b             (kcos_factor_6),
@@ -580,7 +693,7 @@ module residual_lane
     .low_carry     ()
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge residual_clock or negedge rst_n) begin
     if (!rst_n) begin
       u_square_7 <= '0;
     end else begin
@@ -601,7 +714,7 @@ module residual_lane
   logic [19:0]        v2_8;
   logic [12:0]        u_square_8;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge residual_clock or negedge rst_n) begin
     if (!rst_n) begin
       lane_write <= 1'b0;
       lane_index <= '0;
@@ -616,7 +729,7 @@ module residual_lane
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge residual_clock or negedge rst_n) begin
     if (!rst_n) begin
       residual_8 <= '0;
       negative_8 <= 1'b0;
@@ -626,7 +739,7 @@ module residual_lane
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge residual_clock or negedge rst_n) begin
     if (!rst_n) begin
       p1_8 <= '0;
       p2_8 <= '0;
@@ -657,7 +770,7 @@ module residual_lane
   logic signed [24:0] q1_term;
   logic signed [25:0] q2_term;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clock or negedge rst_n) begin
     if (!rst_n) begin
       g_9 <= '0;
       p1_9 <= '0;
@@ -677,7 +790,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (21)
   ) u_p3_multiplier (
-    .clk           (clk),
+    .clk           (product_clock),
     .rst_n         (rst_n),
     .a             (p1_8),
     .b             (u_square_8),
@@ -696,7 +809,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (21)
   ) u_p4_multiplier (
-    .clk           (clk),
+    .clk           (product_clock),
     .rst_n         (rst_n),
     .a             (p2_8),
     .b             (u_square_8),
@@ -715,7 +828,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (24)
   ) u_q0_multiplier (
-    .clk           (clk),
+    .clk           (product_clock),
     .rst_n         (rst_n),
     .a             (v0_8),
     .b             (residual_8),
@@ -735,7 +848,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (25)
   ) u_q1_multiplier (
-    .clk           (clk),
+    .clk           (product_clock),
     .rst_n         (rst_n),
     .a             (v1_8),
     .b             (residual_8),
@@ -755,7 +868,7 @@ module residual_lane
     .SHIFT        (10),
     .RESULT_WIDTH (26)
   ) u_q2_multiplier (
-    .clk           (clk),
+    .clk           (product_clock),
     .rst_n         (rst_n),
     .a             (v2_8),
     .b             (residual_8),
@@ -768,7 +881,7 @@ module residual_lane
   );
 
   // Products
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clock or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       p0 <= '0;
