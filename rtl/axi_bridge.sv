@@ -2,12 +2,13 @@
 // access on the register bank and hold the response with the acknowledge until the
 // request falls. While the AXI domain is being reset (axi_down) no access starts and the
 // completion of one already under way is dropped. After a core reset the request must be
-// seen low once before a new access can start. The request fields are loaded in every
-// READY cycle, and the register bank decodes the next access from the same fields.
+// seen low once before a new access can start. The access fields are loaded on the edge
+// that starts the access, and the register bank decodes the next access from the request.
 
 module axi_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        axi_reset_request_n,
   input  logic        core_reset_request_n,
 
@@ -47,6 +48,8 @@ module axi_bridge (
   logic   core_reset_seen_next;
   logic   start;
   logic   complete;
+  logic   access_clock;
+  logic   response_clock;
 
   // Handshake sequence
   assign start    = (state == READY) && request && !axi_down;
@@ -105,36 +108,54 @@ module axi_bridge (
   end
 
   // Access to the register bank
-  // The fields load in READY whether or not the request is up, so their enable is the state alone. They hold
-  // from the start edge until the bridge is back in READY, which is after access_done.
+  // The register bank reads the fields only in the cycle of access_start, so they clock on the start edge alone and
+  // hold until the next one. start is one AND of the request flop and our own state, which reaches the gate well
+  // ahead of the register bank's address decode.
   assign access_start_next   = start;
   assign access_address_next = request_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_start   <= 1'b0;
+      access_start <= 1'b0;
+    end else begin
+      access_start <= start;
+    end
+  end
+
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge rst_n) begin
+    if (!rst_n) begin
       access_write   <= 1'b0;
       access_address <= 16'd0;
       access_wdata   <= 32'd0;
       access_wstrb   <= 4'd0;
     end else begin
-      access_start <= start;
-
-      if (state == READY) begin
-        access_write   <= request_write;
-        access_address <= request_address;
-        access_wdata   <= request_wdata;
-        access_wstrb   <= request_wstrb;
-      end
+      access_write   <= request_write;
+      access_address <= request_address;
+      access_wdata   <= request_wdata;
+      access_wstrb   <= request_wstrb;
     end
   end
 
   // Response held for the slave
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (complete),
+    .scan_en   (scan_en),
+    .gated_clk (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge rst_n) begin
     if (!rst_n) begin
       response       <= 2'b00;
       response_rdata <= 32'd0;
-    end else if (complete) begin
+    end else begin
       response       <= access_response;
       response_rdata <= access_rdata;
     end

@@ -9,6 +9,7 @@ module control_registers
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  access_start_next,
   input  logic [15:0]           access_address_next,
@@ -111,6 +112,13 @@ module control_registers
   logic [31:0] readout_rdata;
   logic [31:0] revision;
 
+  logic        settings_clock;
+  logic        results_clock;
+  logic        errors_clock;
+  logic        sequence_clock_enable;
+  logic        sequence_clock;
+  logic        request_clock;
+
   // Address decode
   // This works on the bridge's next address, so its result is in flops in the cycle of access_start.
   assign aligned         = access_address_next[1:0] == 2'd0;
@@ -174,15 +182,30 @@ module control_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run          <= 1'b0;
-      cut_setting  <= CUT_RESET;
-      zref_setting <= 20'd0;
       busy_seen    <= 1'b0;
       stopped      <= 1'b1;
     end else begin
       run       <= run_next;
       busy_seen <= busy;
       stopped   <= !run_next && !busy;
+    end
+  end
 
+  // Settings
+  // The gate also opens while rst_n is low. CUT_RESET is not zero, and a simulator that starts with the reset
+  // already low sees no reset edge, so these flops would otherwise keep their initial value until the first write.
+  clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (cut_write || zref_write || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_setting  <= CUT_RESET;
+      zref_setting <= 20'd0;
+    end else begin
       // Byte strobes
       if (cut_write && access_wstrb[0]) begin
         cut_setting[7:0] <= access_wdata[7:0];
@@ -223,18 +246,33 @@ module control_registers
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_results_gate (
+    .clk       (clk),
+    .enable    (count_result),
+    .scan_en   (scan_en),
+    .gated_clk (results_clock)
+  );
+
+  clock_gate u_errors_gate (
+    .clk       (clk),
+    .enable    (count_error),
+    .scan_en   (scan_en),
+    .gated_clk (errors_clock)
+  );
+
+  always_ff @(posedge results_clock or negedge rst_n) begin
     if (!rst_n) begin
       results_count <= 32'd0;
-      errors_count  <= 32'd0;
     end else begin
-      if (count_result) begin
-        results_count <= results_count + 32'd1;
-      end
+      results_count <= results_count + 32'd1;
+    end
+  end
 
-      if (count_error) begin
-        errors_count <= errors_count + 32'd1;
-      end
+  always_ff @(posedge errors_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      errors_count <= 32'd0;
+    end else begin
+      errors_count <= errors_count + 32'd1;
     end
   end
 
@@ -277,7 +315,18 @@ module control_registers
                        | ({32{readout_pick_q[2]}} & {16'd0, read_data[79:64]});
 
   // Access sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Between accesses the sequence sits in IDLE with every pulse low and access_rdata at zero. The gate opens with
+  // access_start and closes once access_done has fallen, so all of them are back at their idle values.
+  assign sequence_clock_enable = access_start || state != IDLE || access_done;
+
+  clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (sequence_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock or negedge rst_n) begin
     if (!rst_n) begin
       state            <= IDLE;
       access_done      <= 1'b0;
@@ -340,7 +389,14 @@ module control_registers
   end
 
   // Table and readout request fields
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (access_start),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       table_write     <= 1'b0;
       table_station   <= 2'd0;
@@ -351,7 +407,7 @@ module control_registers
       table_wstrb     <= 4'd0;
       read_index_next <= '0;
       readout_word    <= 2'd0;
-    end else if (access_start) begin
+    end else begin
       table_write     <= access_write;
       table_station   <= station_q;
       table_kind      <= access_address[11];

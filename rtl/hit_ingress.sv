@@ -7,6 +7,7 @@ module hit_ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  hit_valid,
   output logic                  hit_ready,
@@ -95,10 +96,27 @@ module hit_ingress
   logic [2:0]            end_flags_q;
   logic                  busy_q;
 
+  logic                  slice_clock;
+  logic                  seed_a_clock;
+  logic                  seed_b_clock;
+  logic                  seed_c_clock;
+  logic                  load_clock_enable;
+  logic                  load_clock;
+  logic                  end_clock;
+
   // Input slice
   assign take_word = hit_valid && hit_ready_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // hit_valid arrives too late for a clock gate enable, so the gate opens on hit_ready_q alone and the word is still
+  // taken through the hold multiplexer.
+  clock_gate u_slice_gate (
+    .clk       (clk),
+    .enable    (hit_ready_q),
+    .scan_en   (scan_en),
+    .gated_clk (slice_clock)
+  );
+
+  always_ff @(posedge slice_clock or negedge rst_n) begin
     if (!rst_n) begin
       word_q <= '0;
     end else if (take_word) begin
@@ -310,40 +328,75 @@ module hit_ingress
   end
 
   // Seeds and working settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_seed_a_gate (
+    .clk       (clk),
+    .enable    (take_seed_a),
+    .scan_en   (scan_en),
+    .gated_clk (seed_a_clock)
+  );
+
+  clock_gate u_seed_b_gate (
+    .clk       (clk),
+    .enable    (take_seed_b),
+    .scan_en   (scan_en),
+    .gated_clk (seed_b_clock)
+  );
+
+  clock_gate u_seed_c_gate (
+    .clk       (clk),
+    .enable    (take_seed_c),
+    .scan_en   (scan_en),
+    .gated_clk (seed_c_clock)
+  );
+
+  always_ff @(posedge seed_a_clock or negedge rst_n) begin
     if (!rst_n) begin
       seed_a_q <= '0;
       cut_q <= '0;
       z_reference_q <= '0;
-    end else if (take_seed_a) begin
+    end else begin
       seed_a_q <= word_q[23:0];
       cut_q <= cut_setting;
       z_reference_q <= zref_setting;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seed_b_clock or negedge rst_n) begin
     if (!rst_n) begin
       seed_b_q <= '0;
-    end else if (take_seed_b) begin
+    end else begin
       seed_b_q <= word_q[23:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seed_c_clock or negedge rst_n) begin
     if (!rst_n) begin
       seed_c_q <= '0;
+    end else begin
+      seed_c_q <= word_q[19:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       candidate_start_q <= 1'b0;
     end else begin
       candidate_start_q <= take_seed_c;
-      if (take_seed_c) begin
-        seed_c_q <= word_q[19:0];
-      end
     end
   end
 
   // Hit loads
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The fields clock in every LOADING cycle with a word in the slice, and are read only beside load_valid.
+  assign load_clock_enable = (state_q == LOADING && word_valid_q) || load_valid_q;
+
+  clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (load_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (load_clock)
+  );
+
+  always_ff @(posedge load_clock or negedge rst_n) begin
     if (!rst_n) begin
       load_valid_q <= 1'b0;
       load_station_q <= '0;
@@ -365,15 +418,26 @@ module hit_ingress
     if (!rst_n) begin
       end_pending_q <= 1'b0;
       candidate_end_q <= 1'b0;
-      loaded_count_q <= '0;
-      end_flags_q <= '0;
     end else begin
       end_pending_q <= end_now;
       candidate_end_q <= end_pending_q;
-      if (end_pending_q) begin
-        loaded_count_q <= count_q;
-        end_flags_q <= {framing_q, invalid_station_q, overflow_q};
-      end
+    end
+  end
+
+  clock_gate u_end_gate (
+    .clk       (clk),
+    .enable    (end_pending_q),
+    .scan_en   (scan_en),
+    .gated_clk (end_clock)
+  );
+
+  always_ff @(posedge end_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded_count_q <= '0;
+      end_flags_q <= '0;
+    end else begin
+      loaded_count_q <= count_q;
+      end_flags_q <= {framing_q, invalid_station_q, overflow_q};
     end
   end
 

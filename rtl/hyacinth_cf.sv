@@ -135,6 +135,7 @@ module hyacinth_cf
   axi_bridge u_bridge (
     .clk                  (clk),
     .rst_n                (core_rst_n[RESET_CONTROL]),
+    .scan_en              (scan_en),
     .axi_reset_request_n  (axi_reset_request_n),
     .core_reset_request_n (core_reset_request_n),
     .request              (bridge_request),
@@ -186,6 +187,7 @@ module hyacinth_cf
   control_registers u_registers (
     .clk              (clk),
     .rst_n            (core_rst_n[RESET_CONTROL]),
+    .scan_en          (scan_en),
     .access_start_next   (access_start_next),
     .access_address_next (access_address_next),
     .access_start     (access_start),
@@ -238,6 +240,7 @@ module hyacinth_cf
   hit_ingress u_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n[RESET_LOADING]),
+    .scan_en         (scan_en),
     .hit_valid       (hit_valid),
     .hit_ready       (hit_ready),
     .hit_data        (hit_data),
@@ -279,6 +282,7 @@ module hyacinth_cf
   loader u_loader (
     .clk                 (clk),
     .rst_n               (core_rst_n[RESET_LOADING]),
+    .scan_en             (scan_en),
     .load_valid          (load_valid),
     .load_station        (load_station),
     .load_tube           (load_tube),
@@ -303,6 +307,7 @@ module hyacinth_cf
     .rst_n                (core_rst_n[RESET_LOADING]),
     .core_reset_request_n (core_reset_request_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .tables_to_bus        (stopped),
     .lookup_valid         (lookup_valid),
     .lookup_station       (lookup_station),
@@ -490,6 +495,7 @@ module hyacinth_cf
   rejection_unit u_rejection (
     .clk               (clk),
     .rst_n             (core_rst_n[RESET_REGISTER_FILE]),
+    .scan_en           (scan_en),
     .candidate_start   (candidate_start),
     .cut               (cut),
     .rf_load_write     (rf_load_write),

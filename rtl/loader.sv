@@ -7,6 +7,7 @@ module loader
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     load_valid,
   input  logic [1:0]               load_station,
@@ -64,6 +65,9 @@ module loader
   logic [ENTRIES-1:0]            write_select_q;
   logic [ENTRY_HIT_BITS-1:0]     write_data_q;
 
+  logic                          load_clock_enable;
+  logic                          load_clock;
+
   // SRAM lookup
   // These go straight to the wrapper input flops, whose registering is the first stage of the load.
   assign lookup_valid = load_valid;
@@ -71,9 +75,22 @@ module loader
   assign lookup_tube = load_tube;
   assign lookup_bin = load_time[9:2];
 
+  // Pipeline clock
+  // Every register below clocks from load_valid until write_q has fallen again. The flush keeps the valid bits and
+  // the entry select exact, and the data fields are only read beside a valid bit.
+  assign load_clock_enable = load_valid || wait_valid_q[0] || wait_valid_q[1] || wait_valid_q[2] || select_valid_q
+                             || write_q;
+
+  clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (load_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (load_clock)
+  );
+
   // Wait for the tables
   // The station travels one stage less, because its last stage is the pick below.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge load_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < TABLE_CYCLES; stage++) begin
         wait_valid_q[stage] <= 1'b0;
@@ -104,7 +121,7 @@ module loader
   // below is a shallow AND-OR without a long buffered select net. The copies are equal on purpose, and keep on the
   // process stops synthesis from merging them.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge load_clock or negedge rst_n) begin
     if (!rst_n) begin
       pick_y_q <= '0;
       pick_z_q <= '0;
@@ -133,7 +150,7 @@ module loader
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge load_clock or negedge rst_n) begin
     if (!rst_n) begin
       select_valid_q <= 1'b0;
       select_fraction_q <= '0;
@@ -161,7 +178,7 @@ module loader
   // Register file write
   // The entry select is decoded here into one flop per entry, because the register file's clock gates need their
   // enable early in the cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge load_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
       write_index_q <= '0;

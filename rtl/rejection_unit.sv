@@ -7,6 +7,7 @@ module rejection_unit
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic                           candidate_start,
   input  logic [21:0]                    cut,
@@ -62,6 +63,13 @@ module rejection_unit
   logic [INDEX_BITS-1:0]         worst_index;
   logic [INDEX_BITS-1:0]         accumulate_index;
 
+  logic                          pipeline_clock;
+  logic                          accumulate_clock;
+  logic                          finish_clock;
+  logic                          chi_square_clock;
+  logic                          kept_clock_enable;
+  logic                          kept_clock;
+
   // Read issue
   // An entry is read in the cycle after its write-back was presented. Lanes write in index order, so a count of
   // write-backs tells which entries hold this pass's residual. Entries that are not kept are not selected and read
@@ -95,7 +103,15 @@ module rejection_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage clocks while its own valid bit is set, and entries that are not kept run through as zeros.
+  clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (|stage_valid[4:0]),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clock)
+  );
+
+  always_ff @(posedge pipeline_clock) begin
     residual_q <= read_residual;
     weight_q <= read_weight;
     residual_delayed_q <= residual_q;
@@ -112,7 +128,7 @@ module rejection_unit
     .SHIFT        (1),
     .RESULT_WIDTH (SCALED_BITS)
   ) u_scaled_multiplier (
-    .clk           (clk),
+    .clk           (pipeline_clock),
     .rst_n         (rst_n),
     .a             (residual_q),
     .b             ({weight_q, 1'b0}),
@@ -131,7 +147,7 @@ module rejection_unit
     .SHIFT        (16),
     .RESULT_WIDTH (WEIGHTED_BITS)
   ) u_weighted_multiplier (
-    .clk           (clk),
+    .clk           (pipeline_clock),
     .rst_n         (rst_n),
     .a             (scaled_q),
     .b             (scaled_residual_q),
@@ -143,7 +159,14 @@ module rejection_unit
   );
 
   // Chi-square and first largest
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_accumulate_gate (
+    .clk       (clk),
+    .enable    (scan_start || stage_valid[5]),
+    .scan_en   (scan_en),
+    .gated_clk (accumulate_clock)
+  );
+
+  always_ff @(posedge accumulate_clock or negedge rst_n) begin
     if (!rst_n) begin
       chi_sum <= '0;
       largest <= '0;
@@ -154,7 +177,7 @@ module rejection_unit
       largest <= '0;
       worst_index <= '0;
       accumulate_index <= '0;
-    end else if (stage_valid[5]) begin
+    end else begin
       chi_sum <= chi_sum + SUM_BITS'(weighted_q);
       accumulate_index <= accumulate_index + 1'b1;
       if (weighted_q > largest) begin
@@ -170,11 +193,27 @@ module rejection_unit
   assign finish = scanning && scan_count_valid && read_pointer == scan_count && stage_valid == '0;
   assign chi_kept = drop ? chi_dropped : chi_sum;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // finish is the deepest enable in this unit, a 6-bit equality of read_pointer and scan_count under three state
+  // flops. We keep it, because a registered lookahead would need scan_count a cycle early from the ingress.
+  clock_gate u_finish_gate (
+    .clk       (clk),
+    .enable    (finish),
+    .scan_en   (scan_en),
+    .gated_clk (finish_clock)
+  );
+
+  clock_gate u_chi_square_gate (
+    .clk       (clk),
+    .enable    (ending),
+    .scan_en   (scan_en),
+    .gated_clk (chi_square_clock)
+  );
+
+  always_ff @(posedge finish_clock or negedge rst_n) begin
     if (!rst_n) begin
       drop <= 1'b0;
       chi_dropped <= '0;
-    end else if (finish) begin
+    end else begin
       drop <= kept_count > COUNT_BITS'(3) && largest > cut;
       chi_dropped <= chi_sum - SUM_BITS'(largest);
     end
@@ -185,19 +224,32 @@ module rejection_unit
       scanning <= 1'b0;
       ending <= 1'b0;
       scan_done <= 1'b0;
-      chi_square <= '0;
     end else begin
       scanning <= scan_start || (scanning && !finish);
       ending <= finish;
       scan_done <= ending;
-      if (ending) begin
-        chi_square <= |chi_kept[SUM_BITS-1:18] ? '1 : chi_kept[17:0];
-      end
+    end
+  end
+
+  always_ff @(posedge chi_square_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      chi_square <= '0;
+    end else begin
+      chi_square <= |chi_kept[SUM_BITS-1:18] ? '1 : chi_kept[17:0];
     end
   end
 
   // Kept mask
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign kept_clock_enable = candidate_start || rf_load_write || (ending && drop);
+
+  clock_gate u_kept_gate (
+    .clk       (clk),
+    .enable    (kept_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (kept_clock)
+  );
+
+  always_ff @(posedge kept_clock or negedge rst_n) begin
     if (!rst_n) begin
       kept_mask <= '0;
       kept_count <= '0;
@@ -207,7 +259,8 @@ module rejection_unit
     end else if (rf_load_write) begin
       kept_mask[rf_load_index] <= rf_load_tube_flag;
       kept_count <= kept_count + COUNT_BITS'(rf_load_tube_flag);
-    end else if (ending && drop) begin
+    end else begin
+      // Drop at the end of the scan, the only other reason the gate opens
       kept_mask[worst_index] <= 1'b0;
       kept_count <= kept_count - 1'b1;
     end

@@ -9,6 +9,7 @@ module table_memories
   input  logic                     rst_n,
   input  logic                     core_reset_request_n,
   input  logic                     test_mode,
+  input  logic                     scan_en,
   input  logic                     tables_to_bus,
 
   input  logic                     lookup_valid,
@@ -54,6 +55,9 @@ module table_memories
   logic                     merge_valid_q;
   logic [31:0]              table_rdata_q;
   logic                     table_done_q;
+  logic                     return_clock_enable;
+  logic                     return_clock;
+  logic                     merge_clock;
 
   // Request select
   for (genvar s = 0; s < STATIONS; s++) begin : g_enable
@@ -82,6 +86,7 @@ module table_memories
     .clk                  (clk),
     .core_reset_request_n (core_reset_request_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .memory_enable        (geometry_enable[0]),
     .write_enable         (geometry_enable[0] && bus_write),
     .read_enable          (geometry_enable[0] && !bus_write),
@@ -95,6 +100,7 @@ module table_memories
     .clk                  (clk),
     .core_reset_request_n (core_reset_request_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .memory_enable        (geometry_enable[1]),
     .write_enable         (geometry_enable[1] && bus_write),
     .read_enable          (geometry_enable[1] && !bus_write),
@@ -108,6 +114,7 @@ module table_memories
     .clk                  (clk),
     .core_reset_request_n (core_reset_request_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .memory_enable        (geometry_enable[2]),
     .write_enable         (geometry_enable[2] && bus_write),
     .read_enable          (geometry_enable[2] && !bus_write),
@@ -122,6 +129,7 @@ module table_memories
     .clk                  (clk),
     .core_reset_request_n (core_reset_request_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .memory_enable        (rt_enable[0]),
     .write_enable         (rt_enable[0] && bus_write),
     .read_enable          (rt_enable[0] && !bus_write),
@@ -135,6 +143,7 @@ module table_memories
     .clk                  (clk),
     .core_reset_request_n (core_reset_request_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .memory_enable        (rt_enable[1]),
     .write_enable         (rt_enable[1] && bus_write),
     .read_enable          (rt_enable[1] && !bus_write),
@@ -148,6 +157,7 @@ module table_memories
     .clk                  (clk),
     .core_reset_request_n (core_reset_request_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .memory_enable        (rt_enable[2]),
     .write_enable         (rt_enable[2] && bus_write),
     .read_enable          (rt_enable[2] && !bus_write),
@@ -158,8 +168,27 @@ module table_memories
   );
 
   // Bus read return
+  // The return path is idle outside bus accesses. Its gate opens with table_request and stays open until
+  // table_done has fallen, so every valid bit, pick flag and window is back at zero when it closes.
+  assign return_clock_enable = table_request || return_valid_q[0] || return_valid_q[1] || return_valid_q[2]
+                               || merge_valid_q || table_done_q;
+
+  clock_gate u_return_gate (
+    .clk       (clk),
+    .enable    (return_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (return_clock)
+  );
+
+  clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (merge_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clock)
+  );
+
   // The access fields travel one stage less than valid, because their last stage is the pick below.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge return_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < RETURN_CYCLES; stage++) begin
         return_valid_q[stage] <= 1'b0;
@@ -189,7 +218,7 @@ module table_memories
   // We decode station and window one cycle early into one-hot flags per station, so the wide select below is a
   // local AND-OR beside each pair of SRAMs and no select net crosses between stations. A station that is not
   // picked gives zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge return_clock or negedge rst_n) begin
     if (!rst_n) begin
       pick_rt_q <= '0;
       pick_low_q <= '0;
@@ -206,7 +235,7 @@ module table_memories
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge return_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < STATIONS; s++) begin
         station_window_q[s] <= '0;
@@ -221,17 +250,21 @@ module table_memories
   end
 
   // Station merge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge return_clock or negedge rst_n) begin
     if (!rst_n) begin
       merge_valid_q <= 1'b0;
       table_done_q <= 1'b0;
-      table_rdata_q <= '0;
     end else begin
       merge_valid_q <= return_valid_q[RETURN_CYCLES-1];
       table_done_q <= merge_valid_q;
-      if (merge_valid_q) begin
-        table_rdata_q <= station_window_q[0] | station_window_q[1] | station_window_q[2];
-      end
+    end
+  end
+
+  always_ff @(posedge merge_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rdata_q <= '0;
+    end else begin
+      table_rdata_q <= station_window_q[0] | station_window_q[1] | station_window_q[2];
     end
   end
 

@@ -5,6 +5,7 @@ module table_sram #(
   input  logic             clk,
   input  logic             core_reset_request_n,
   input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic             memory_enable,
   input  logic             write_enable,
@@ -24,9 +25,30 @@ module table_sram #(
   logic             macro_enable;
   logic [WIDTH-1:0] macro_data;
   logic [WIDTH-1:0] read_data_q;
+  logic             read_pending_q;
+  logic             request_clock;
+  logic             write_clock;
+  logic             output_clock;
+
+  // Input clock gates
+  // The enables also clock while core_reset_request_n is low, so that the synchronous clear below still happens on
+  // the first edge of the request. Write data and mask are only used by a write, so they clock on writes alone.
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (memory_enable || memory_enable_q || !core_reset_request_n),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
 
   // Enables clear synchronously, so the macro never sees them change between clock edges.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     if (!core_reset_request_n) begin
       memory_enable_q <= 1'b0;
       write_enable_q <= 1'b0;
@@ -38,8 +60,11 @@ module table_sram #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clock) begin
     address_q <= address;
+  end
+
+  always_ff @(posedge write_clock) begin
     write_data_q <= write_data;
     bit_mask_q <= bit_mask;
   end
@@ -90,8 +115,20 @@ module table_sram #(
   end
 
   // Output register
-  // The macro clock-to-output is 5.3 ns at the slow corner, so A_DOUT goes straight into these flops.
+  // The macro clock-to-output is 5.3 ns at the slow corner, so A_DOUT goes straight into these flops. A_DOUT only
+  // changes on a read, so the register clocks once, on the edge after the macro's read edge.
   always_ff @(posedge clk) begin
+    read_pending_q <= macro_enable && read_enable_q;
+  end
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (read_pending_q),
+    .scan_en   (scan_en),
+    .gated_clk (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     read_data_q <= macro_data;
   end
 
