@@ -122,9 +122,11 @@ module axi_bridge (
     end
   end
 
+  // Every gate here also opens while rst_n is low. A simulation that starts with the reset already low sees
+  // no falling edge, and would clear a flop behind a closed gate only on a clock edge.
   clock_gate u_access_gate (
     .clk       (clk),
-    .enable    (start),
+    .enable    (start || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (access_clock)
   );
@@ -146,7 +148,7 @@ module axi_bridge (
   // Response held for the slave
   clock_gate u_response_gate (
     .clk       (clk),
-    .enable    (complete),
+    .enable    (complete || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (response_clock)
   );

@@ -248,14 +248,14 @@ module control_registers
 
   clock_gate u_results_gate (
     .clk       (clk),
-    .enable    (count_result),
+    .enable    (count_result || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (results_clock)
   );
 
   clock_gate u_errors_gate (
     .clk       (clk),
-    .enable    (count_error),
+    .enable    (count_error || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (errors_clock)
   );
@@ -321,7 +321,7 @@ module control_registers
 
   clock_gate u_sequence_gate (
     .clk       (clk),
-    .enable    (sequence_clock_enable),
+    .enable    (sequence_clock_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (sequence_clock)
   );
@@ -391,7 +391,7 @@ module control_registers
   // Table and readout request fields
   clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (access_start),
+    .enable    (access_start || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (request_clock)
   );

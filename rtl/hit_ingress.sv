@@ -107,11 +107,13 @@ module hit_ingress
   // Input slice
   assign take_word = hit_valid && hit_ready_q;
 
+  // Every gate here also opens while rst_n is low. A simulation that starts with the reset already low sees
+  // no falling edge, and would clear a flop behind a closed gate only on a clock edge.
   // hit_valid arrives too late for a clock gate enable, so the gate opens on hit_ready_q alone and the word is still
   // taken through the hold multiplexer.
   clock_gate u_slice_gate (
     .clk       (clk),
-    .enable    (hit_ready_q),
+    .enable    (hit_ready_q || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (slice_clock)
   );
@@ -330,21 +332,21 @@ module hit_ingress
   // Seeds and working settings
   clock_gate u_seed_a_gate (
     .clk       (clk),
-    .enable    (take_seed_a),
+    .enable    (take_seed_a || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (seed_a_clock)
   );
 
   clock_gate u_seed_b_gate (
     .clk       (clk),
-    .enable    (take_seed_b),
+    .enable    (take_seed_b || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (seed_b_clock)
   );
 
   clock_gate u_seed_c_gate (
     .clk       (clk),
-    .enable    (take_seed_c),
+    .enable    (take_seed_c || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (seed_c_clock)
   );
@@ -391,7 +393,7 @@ module hit_ingress
 
   clock_gate u_load_gate (
     .clk       (clk),
-    .enable    (load_clock_enable),
+    .enable    (load_clock_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (load_clock)
   );
@@ -426,7 +428,7 @@ module hit_ingress
 
   clock_gate u_end_gate (
     .clk       (clk),
-    .enable    (end_pending_q),
+    .enable    (end_pending_q || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (end_clock)
   );

@@ -78,12 +78,14 @@ module loader
   // Pipeline clock
   // Every register below clocks from load_valid until write_q has fallen again. The flush keeps the valid bits and
   // the entry select exact, and the data fields are only read beside a valid bit.
+  // The gate also opens while rst_n is low, since a simulation that starts with the reset already low sees no
+  // falling edge and would clear a flop behind a closed gate only on a clock edge.
   assign load_clock_enable = load_valid || wait_valid_q[0] || wait_valid_q[1] || wait_valid_q[2] || select_valid_q
                              || write_q;
 
   clock_gate u_load_gate (
     .clk       (clk),
-    .enable    (load_clock_enable),
+    .enable    (load_clock_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (load_clock)
   );

@@ -47,16 +47,18 @@ module normal_accumulator (
   // products, and also while carries of earlier products are still moving through the carry-save pair. unresolved
   // is set by a product and cleared by clear or resolve, so the carry vectors are zero whenever the sum gate is
   // closed, and the sums would then hold their values without the gate as well.
+  // Both gates also open while rst_n is low, since a simulation that starts with the reset already low sees no
+  // falling edge and would clear a flop behind a closed gate only on a clock edge.
   clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (clear || resolve || clear_q || resolve_q || sums_valid),
+    .enable    (clear || resolve || clear_q || resolve_q || sums_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (control_clock)
   );
 
   clock_gate u_sum_gate (
     .clk       (clk),
-    .enable    (product_valid[0] || product_valid[1] || clear_q || resolve_q || unresolved),
+    .enable    (product_valid[0] || product_valid[1] || clear_q || resolve_q || unresolved || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (sum_clock)
   );

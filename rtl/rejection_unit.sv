@@ -103,10 +103,12 @@ module rejection_unit
     end
   end
 
+  // Every gate here also opens while rst_n is low. A simulation that starts with the reset already low sees
+  // no falling edge, and would clear a flop behind a closed gate only on a clock edge.
   // Each stage clocks while its own valid bit is set, and entries that are not kept run through as zeros.
   clock_gate u_pipeline_gate (
     .clk       (clk),
-    .enable    (|stage_valid[4:0]),
+    .enable    (|stage_valid[4:0] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pipeline_clock)
   );
@@ -161,7 +163,7 @@ module rejection_unit
   // Chi-square and first largest
   clock_gate u_accumulate_gate (
     .clk       (clk),
-    .enable    (scan_start || stage_valid[5]),
+    .enable    (scan_start || stage_valid[5] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (accumulate_clock)
   );
@@ -197,14 +199,14 @@ module rejection_unit
   // flops. We keep it, because a registered lookahead would need scan_count a cycle early from the ingress.
   clock_gate u_finish_gate (
     .clk       (clk),
-    .enable    (finish),
+    .enable    (finish || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (finish_clock)
   );
 
   clock_gate u_chi_square_gate (
     .clk       (clk),
-    .enable    (ending),
+    .enable    (ending || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (chi_square_clock)
   );
@@ -244,7 +246,7 @@ module rejection_unit
 
   clock_gate u_kept_gate (
     .clk       (clk),
-    .enable    (kept_clock_enable),
+    .enable    (kept_clock_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (kept_clock)
   );

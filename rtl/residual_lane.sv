@@ -51,37 +51,40 @@ module residual_lane
   logic                           residual_clock;
   logic                           product_clock;
 
+  // Stage clock gates
+  // Every gate here also opens while rst_n is low. A simulation that starts with the reset already low sees
+  // no falling edge, and would clear a flop behind a closed gate only on a clock edge.
   clock_gate u_operand_gate (
     .clk       (clk),
-    .enable    (issue_valid || valid_line[1] || valid_line[2]),
+    .enable    (issue_valid || valid_line[1] || valid_line[2] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (operand_clock)
   );
 
   clock_gate u_slope_gate (
     .clk       (clk),
-    .enable    (valid_line[2] || valid_line[3] || valid_line[4]),
+    .enable    (valid_line[2] || valid_line[3] || valid_line[4] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (slope_clock)
   );
 
   clock_gate u_prediction_gate (
     .clk       (clk),
-    .enable    (valid_line[4] || valid_line[5] || valid_line[6]),
+    .enable    (valid_line[4] || valid_line[5] || valid_line[6] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (prediction_clock)
   );
 
   clock_gate u_residual_gate (
     .clk       (clk),
-    .enable    (valid_line[6] || valid_line[7] || valid_line[8]),
+    .enable    (valid_line[6] || valid_line[7] || valid_line[8] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (residual_clock)
   );
 
   clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (valid_line[8] || valid_line[9] || product_valid),
+    .enable    (valid_line[8] || valid_line[9] || product_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (product_clock)
   );

@@ -170,19 +170,21 @@ module table_memories
   // Bus read return
   // The return path is idle outside bus accesses. Its gate opens with table_request and stays open until
   // table_done has fallen, so every valid bit, pick flag and window is back at zero when it closes.
+  // Both gates also open while rst_n is low, since a simulation that starts with the reset already low sees no
+  // falling edge and would clear a flop behind a closed gate only on a clock edge.
   assign return_clock_enable = table_request || return_valid_q[0] || return_valid_q[1] || return_valid_q[2]
                                || merge_valid_q || table_done_q;
 
   clock_gate u_return_gate (
     .clk       (clk),
-    .enable    (return_clock_enable),
+    .enable    (return_clock_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (return_clock)
   );
 
   clock_gate u_merge_gate (
     .clk       (clk),
-    .enable    (merge_valid_q),
+    .enable    (merge_valid_q || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (merge_clock)
   );
