@@ -8,6 +8,7 @@ module fit_sequencer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  candidate_start,
   input  logic [23:0]           seed_a,
@@ -97,6 +98,10 @@ module fit_sequencer
   logic [23:0]              next_offset;
   logic [23:0]              next_slope;
   logic [19:0]              next_curvature;
+
+  logic                     track_clock;
+  logic                     convert_clock_enable;
+  logic                     convert_clock;
 
   // Pass hand-over
   // solve_start, the read selects, convert_start and result_valid_in are decoded from flops and not registered
@@ -256,7 +261,14 @@ module fit_sequencer
   assign next_slope = take_solved_track[1] ? solved_slope : track_slope;
   assign next_curvature = take_solved_track[2] ? solved_curvature : track_curvature;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_track_gate (
+    .clk       (clk),
+    .enable    (convert_done || take_solved_track[0]),
+    .scan_en   (scan_en),
+    .gated_clk (track_clock)
+  );
+
+  always_ff @(posedge track_clock or negedge rst_n) begin
     if (!rst_n) begin
       track_offset <= '0;
       track_slope <= '0;
@@ -287,9 +299,26 @@ module fit_sequencer
     end
   end
 
+  // Converter clock
+  // The converter runs from the end of the last pass until its seed conversion for the next candidate is done, and
+  // stops while the passes run. It must run between candidates, because a conversion squares the z_reference that
+  // it took two cycles before convert_start. convert_start itself is too late for the gate, so the result
+  // conversion is covered by the last pass's solve_finished, sums_ready and scan_done, one of which comes with
+  // every pass completion.
+  assign convert_clock_enable = (!solve_pending && !scan_pending) || !track_ready
+                             || (last_pass && (solve_finished || sums_ready || scan_done));
+
+  clock_gate u_convert_gate (
+    .clk       (clk),
+    .enable    (convert_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (convert_clock)
+  );
+
   track_converter u_converter (
-    .clk           (clk),
+    .clk           (convert_clock),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .convert_start (convert_start),
     .direction     (convert_direction),
     .in_a          (convert_in_a),

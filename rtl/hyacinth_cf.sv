@@ -461,6 +461,7 @@ module hyacinth_cf
   ldlt_solver u_solver (
     .clk               (clk),
     .rst_n             (core_rst_n[RESET_SOLVER]),
+    .scan_en           (scan_en),
     .solve_start       (solve_start),
     .s0                (s0),
     .s1                (s1),
@@ -516,6 +517,7 @@ module hyacinth_cf
   fit_sequencer u_sequencer (
     .clk                 (clk),
     .rst_n               (core_rst_n[RESET_SEQUENCER]),
+    .scan_en             (scan_en),
     .candidate_start     (candidate_start),
     .seed_a              (seed_a),
     .seed_b              (seed_b),
@@ -556,6 +558,7 @@ module hyacinth_cf
   result_egress u_egress (
     .clk             (clk),
     .rst_n           (core_rst_n[RESET_SEQUENCER]),
+    .scan_en         (scan_en),
     .result_valid_in (result_valid_in),
     .result_data_in  (result_data_in),
     .res_valid       (res_valid),

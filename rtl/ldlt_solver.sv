@@ -38,6 +38,7 @@
 module ldlt_solver (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               solve_start,
   input  logic signed [27:0] s0,
@@ -60,6 +61,13 @@ module ldlt_solver (
 );
 
   localparam int LAST_STEP = 28;
+
+  // Steps in which a register group loads, each behind a gate of its own
+  localparam logic [LAST_STEP:0] LOADING_STEPS = (LAST_STEP + 1)'((1 << 1) | (1 << 2) | (1 << 3) | (1 << 4) | (1 << 5)
+                                                                 | (1 << 6) | (1 << 8) | (1 << 9) | (1 << 10)
+                                                                 | (1 << 11) | (1 << 12) | (1 << 13) | (1 << 15)
+                                                                 | (1 << 16) | (1 << 22) | (1 << 24) | (1 << 26)
+                                                                 | (1 << 28));
 
   function automatic logic signed [44:0] clamp(input logic signed [44:0] value, input int bits);
     logic signed [44:0] high;
@@ -109,6 +117,15 @@ module ldlt_solver (
   logic [LAST_STEP:1] at;
   logic               failed;
 
+  logic               solve_clock_enable;
+  logic               solve_clock;
+  logic               update_clock;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LAST_STEP:1] step_clock;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               pivot_clock;
+  logic               y2_clock;
+
   logic [5:0]         sums_length;
   logic [5:0]         rhs_length;
   logic [5:0]         sums_shift;
@@ -120,8 +137,8 @@ module ldlt_solver (
   logic signed [31:0] normal_input [3];
   logic [5:0]         normal_shift [3];
   logic signed [16:0] normal_output [3];
-  logic signed [16:0] s_normal [5];
-  logic signed [16:0] t_normal [3];
+  logic signed [16:0] s_normal [5] /*verilator split_var*/;
+  logic signed [16:0] t_normal [3] /*verilator split_var*/;
 
   logic signed [20:0] c11, c12, c22, c1t, c2t, cee, cey;
   logic signed [17:0] l10, l20, l21;
@@ -194,10 +211,67 @@ module ldlt_solver (
     end
   end
 
+  // Clock gates
+  // The solve clock runs in steps 1 to 26 on a flag registered beside the step flags, which takes the last issue
+  // (step 25) into the difference register. The flag is set in reset as well, because the operand selects have no
+  // reset and must hold their idle zeros when the next solve starts. The track update runs in steps 22 to 27.
+  // Every other group loads in one step of the schedule (two for the pivot and y2) and has a gate that opens only
+  // then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_clock_enable <= 1'b1;
+    end else begin
+      solve_clock_enable <= solve_start || at[25:1] != '0;
+    end
+  end
+
+  clock_gate u_solve_gate (
+    .clk       (clk),
+    .enable    (solve_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (solve_clock)
+  );
+
+  clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (at[22] || at[23] || at[24] || at[25] || at[26] || at[27]),
+    .scan_en   (scan_en),
+    .gated_clk (update_clock)
+  );
+
+  for (genvar k = 1; k <= LAST_STEP; k++) begin : g_step_gate
+    if (LOADING_STEPS[k]) begin : g_gate
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (at[k]),
+        .scan_en   (scan_en),
+        .gated_clk (step_clock[k])
+      );
+    end else begin : g_none
+      assign step_clock[k] = 1'b0;
+    end
+  end
+
+  clock_gate u_pivot_gate (
+    .clk       (clk),
+    .enable    (at[8] || at[15]),
+    .scan_en   (scan_en),
+    .gated_clk (pivot_clock)
+  );
+
+  clock_gate u_y2_gate (
+    .clk       (clk),
+    .enable    (at[10] || at[16]),
+    .scan_en   (scan_en),
+    .gated_clk (y2_clock)
+  );
+
   // Shift amounts
   // The model shifts by bit length - 15, to the left for small sums. We shift v * 2^15 to the right by the bit
   // length instead, which gives the same rounded value for both directions with one shifter. The sums hold still
-  // from solve_start on, so the lengths are taken every cycle and need no load enable.
+  // from solve_start on, so the lengths are taken every cycle and need no load enable. These registers and the
+  // shifters' copies stay on the free clock, because step 1 reads the load made in the solve_start cycle, and
+  // solve_start arrives too late to open a gate.
   assign sums_length = thermometer_count(reached_powers(32'(s0)) | reached_powers(32'(s2)) | reached_powers(32'(s4)));
   assign rhs_length = thermometer_count(reached_powers(t0) | reached_powers(t1) | reached_powers(t2));
 
@@ -221,7 +295,7 @@ module ldlt_solver (
   for (genvar k = 0; k < 3; k++) begin : g_normal_select
     for (genvar half = 0; half < 2; half++) begin : g_half
       (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge solve_clock or negedge rst_n) begin
         if (!rst_n) begin
           normal_select[k][half] <= 3'b001;
         end else begin
@@ -279,22 +353,22 @@ module ldlt_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (at[1]) begin
-      s_normal[0] <= normal_output[0];
-      s_normal[1] <= normal_output[1];
-      s_normal[2] <= normal_output[2];
-      scale <= $signed({1'b0, sums_shift}) - $signed({1'b0, rhs_shift});
-    end
-    if (at[2]) begin
-      t_normal[0] <= normal_output[0];
-      s_normal[3] <= normal_output[1];
-      s_normal[4] <= normal_output[2];
-    end
-    if (at[3]) begin
-      t_normal[1] <= normal_output[0];
-      t_normal[2] <= normal_output[1];
-    end
+  always_ff @(posedge step_clock[1]) begin
+    s_normal[0] <= normal_output[0];
+    s_normal[1] <= normal_output[1];
+    s_normal[2] <= normal_output[2];
+    scale <= $signed({1'b0, sums_shift}) - $signed({1'b0, rhs_shift});
+  end
+
+  always_ff @(posedge step_clock[2]) begin
+    t_normal[0] <= normal_output[0];
+    s_normal[3] <= normal_output[1];
+    s_normal[4] <= normal_output[2];
+  end
+
+  always_ff @(posedge step_clock[3]) begin
+    t_normal[1] <= normal_output[0];
+    t_normal[2] <= normal_output[1];
   end
 
   // Reciprocal
@@ -304,6 +378,7 @@ module ldlt_solver (
   reciprocal u_reciprocal (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (reciprocal_start),
     .value    (reciprocal_value),
     .mantissa (r),
@@ -329,7 +404,7 @@ module ldlt_solver (
   // One-hot flops, loaded one step ahead of the issue for the sources read in the issue cycle and two steps ahead
   // for the registered early operands, so every operand is a plain AND-OR of flops.
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clock) begin
     late_a0 <= {at[24], at[22], at[13], at[12], at[1]};
     late_a1 <= {at[22], at[1]};
     early_a0 <= {at[18], at[9], at[8], at[6], at[5], at[4], at[1] || at[2]};
@@ -343,7 +418,7 @@ module ldlt_solver (
   // Early operands
   // Sources that are ready a cycle before the issue are selected then and registered. Only what is written in the
   // cycle before the issue (s1, s2, t0, cee, cey, x2, x1) and the reciprocal are selected in the issue cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clock) begin
     early_operand_a[0] <= ({24{early_a0[0]}} & 24'(s_normal[2]))
                         | ({24{early_a0[1]}} & 24'(c11))
                         | ({24{early_a0[2]}} & 24'(c1t))
@@ -368,7 +443,7 @@ module ldlt_solver (
 
   // Rounding shift of each product: 15, e, e + 1, e + 3, 14
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clock) begin
     select_shift[0] <= {at[22] || at[24], at[19], 1'b0, at[5] || at[6] || at[7] || at[12] || at[13],
                         at[1] || at[2] || at[3] || at[9] || at[10]};
     select_shift[1] <= {at[22], at[9] || at[13], at[7] || at[8] || at[12], at[5] || at[6], at[1] || at[2]};
@@ -376,7 +451,7 @@ module ldlt_solver (
 
   // Subtractions and addend selects
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clock) begin
     subtract[0] <= at[5] || at[6] || at[7] || at[12] || at[13] || at[22] || at[24];
     subtract[1] <= at[5] || at[6] || at[22];
     addend_select0 <= {at[13], at[12], at[7], at[6], at[5]};
@@ -424,7 +499,7 @@ module ldlt_solver (
   assign addend_source[1] = ({18{addend_select1[0]}} & 18'(s_normal[3]))
                           | ({18{addend_select1[1]}} & 18'(s_normal[4]));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clock) begin
     addend[0] <= (44'(addend_source[0]) <<< e)
                | ({44{at[23]}} & (44'(z1) <<< 14))
                | ({44{at[25]}} & (44'(post_result[1]) <<< 14));
@@ -436,7 +511,7 @@ module ldlt_solver (
     solver_multiplier #(
       .SATURATED_OUTPUT (k == 0)
     ) u_multiplier (
-      .clk        (clk),
+      .clk        (solve_clock),
       .operand_a  (issue_a[k]),
       .operand_b  (issue_b[k]),
       .negate     (subtract[k]),
@@ -448,7 +523,7 @@ module ldlt_solver (
   end
 
   // Post stage limits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clock) begin
     limit_18[0] <= at[7] || at[8] || at[9] || at[14] || at[15];
     limit_24[0] <= at[21];
     limit_18[1] <= at[7] || at[8] || at[9] || at[10] || at[14];
@@ -469,53 +544,64 @@ module ldlt_solver (
   end
 
   // Post stage results
-  always_ff @(posedge clk) begin
-    if (at[4]) begin
-      c11 <= 21'(post_result[0]);
-      c12 <= 21'(post_result[1]);
-    end
-    if (at[5]) begin
-      c22 <= 21'(post_result[0]);
-      c1t <= 21'(post_result[1]);
-    end
-    if (at[6]) begin
-      c2t <= 21'(post_result[0]);
-    end
-    if (at[8] || at[15]) begin
-      pivot <= 18'(post_result[0]);
-    end
-    if (at[8]) begin
-      e12 <= 18'(post_result[1]);
-    end
-    if (at[9]) begin
-      y1 <= 18'(post_result[0]);
-      f22 <= 18'(post_result[1]);
-    end
-    if (at[10] || at[16]) begin
-      y2 <= 18'(post_result[0]);
-    end
-    if (at[10]) begin
-      l10 <= 18'(post_result[1]);
-    end
-    if (at[11]) begin
-      l20 <= 18'(post_result[1]);
-    end
-    if (at[12]) begin
-      cee <= 21'(post_result[0]);
-      z0 <= 24'(post_result[1]);
-    end
-    if (at[13]) begin
-      cey <= 21'(post_result[0]);
-    end
-    if (at[15]) begin
-      l21 <= 18'(post_result[1]);
-    end
-    if (at[16]) begin
-      z1 <= 24'(post_result[1]);
-    end
-    if (at[22]) begin
-      x2 <= 24'(post_result[0]);
-    end
+  always_ff @(posedge step_clock[4]) begin
+    c11 <= 21'(post_result[0]);
+    c12 <= 21'(post_result[1]);
+  end
+
+  always_ff @(posedge step_clock[5]) begin
+    c22 <= 21'(post_result[0]);
+    c1t <= 21'(post_result[1]);
+  end
+
+  always_ff @(posedge step_clock[6]) begin
+    c2t <= 21'(post_result[0]);
+  end
+
+  always_ff @(posedge pivot_clock) begin
+    pivot <= 18'(post_result[0]);
+  end
+
+  always_ff @(posedge step_clock[8]) begin
+    e12 <= 18'(post_result[1]);
+  end
+
+  always_ff @(posedge step_clock[9]) begin
+    y1 <= 18'(post_result[0]);
+    f22 <= 18'(post_result[1]);
+  end
+
+  always_ff @(posedge y2_clock) begin
+    y2 <= 18'(post_result[0]);
+  end
+
+  always_ff @(posedge step_clock[10]) begin
+    l10 <= 18'(post_result[1]);
+  end
+
+  always_ff @(posedge step_clock[11]) begin
+    l20 <= 18'(post_result[1]);
+  end
+
+  always_ff @(posedge step_clock[12]) begin
+    cee <= 21'(post_result[0]);
+    z0 <= 24'(post_result[1]);
+  end
+
+  always_ff @(posedge step_clock[13]) begin
+    cey <= 21'(post_result[0]);
+  end
+
+  always_ff @(posedge step_clock[15]) begin
+    l21 <= 18'(post_result[1]);
+  end
+
+  always_ff @(posedge step_clock[16]) begin
+    z1 <= 24'(post_result[1]);
+  end
+
+  always_ff @(posedge step_clock[22]) begin
+    x2 <= 24'(post_result[0]);
   end
 
   // Track update controls
@@ -524,7 +610,7 @@ module ldlt_solver (
   // because a left shift of 26 already saturates any nonzero correction and a right shift of 25 leaves zero.
   assign update_place = scale + (at[24] ? 7'sd29 : 7'sd28);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clock) begin
     if (update_place < 7'sd0) begin
       update_shift <= '0;
     end else if (update_place > 7'sd51) begin
@@ -551,7 +637,7 @@ module ldlt_solver (
   assign update_round = update_extended[update_shift] && (!update_source[23] || update_below != '0);
   assign update_shifted = update_scaled >>> update_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clock) begin
     update_correction <= update_shifted[25:0];
     update_carry <= update_round;
     update_overflow <= update_shifted[51:25] != '0 && update_shifted[51:25] != '1;
@@ -571,23 +657,29 @@ module ldlt_solver (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clock[24] or negedge rst_n) begin
+    if (!rst_n) begin
+      updated_curvature <= '0;
+    end else begin
+      updated_curvature <= failed ? track_curvature : update_narrow;
+    end
+  end
+
+  always_ff @(posedge step_clock[26] or negedge rst_n) begin
+    if (!rst_n) begin
+      updated_slope <= '0;
+    end else begin
+      updated_slope <= failed ? track_slope : update_wide;
+    end
+  end
+
+  always_ff @(posedge step_clock[LAST_STEP] or negedge rst_n) begin
     if (!rst_n) begin
       solve_ok <= 1'b0;
       updated_offset <= '0;
-      updated_slope <= '0;
-      updated_curvature <= '0;
     end else begin
-      if (at[24]) begin
-        updated_curvature <= failed ? track_curvature : update_narrow;
-      end
-      if (at[26]) begin
-        updated_slope <= failed ? track_slope : update_wide;
-      end
-      if (at[LAST_STEP]) begin
-        updated_offset <= failed ? track_offset : update_wide;
-        solve_ok <= !failed;
-      end
+      solve_ok <= !failed;
+      updated_offset <= failed ? track_offset : update_wide;
     end
   end
 

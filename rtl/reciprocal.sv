@@ -3,6 +3,7 @@
 module reciprocal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [16:0] value,
   output logic [15:0] mantissa,
@@ -14,6 +15,8 @@ module reciprocal (
   // normalize shift, the table and mantissa times seed, the correction, and the refinement.
 
   logic [2:0]  valid_q;
+  logic        pipeline_clock;
+  logic        result_clock;
 
   logic        step_8;
   logic        step_4;
@@ -65,6 +68,23 @@ module reciprocal (
     end
   end
 
+  // Clock gates
+  // The three stage registers load in the start cycle and the two after it. A stage that loads a cycle early or
+  // late carries a value that the result register never takes.
+  clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (start || valid_q[0] || valid_q[1]),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clock)
+  );
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (valid_q[2]),
+    .scan_en   (scan_en),
+    .gated_clk (result_clock)
+  );
+
   // Leading one and mantissa
   // Below 2^16 the value is normalized in four shift steps of 8, 4, 2 and 1, each taken when the bits it would
   // move past the top are all zero, and the steps taken add up to 15 - exponent.
@@ -95,7 +115,7 @@ module reciprocal (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     normal_mantissa_q <= normal_mantissa;
     exponent_q <= normal_exponent;
   end
@@ -141,7 +161,7 @@ module reciprocal (
     assign seed_node[SEED_ROWS+2*j+1] = ((x & y) | (x & z) | (y & z)) << 1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     product_sum_q <= seed_node[SEED_NODES-2];
     product_carry_q <= seed_node[SEED_NODES-1];
     seed_next_q <= table_seed;
@@ -156,7 +176,7 @@ module reciprocal (
   assign correction = $signed(10'(error >> 15));
   assign correction_window = {correction, 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     for (int k = 0; k < FACTOR_ROWS; k++) begin
       factor_one_q[k] <= correction_window[2*k+1] ^ correction_window[2*k];
       factor_two_q[k] <= (correction_window[2*k+2] && !correction_window[2*k+1] && !correction_window[2*k])
@@ -199,11 +219,9 @@ module reciprocal (
 
   assign refined = factor_node[FACTOR_NODES-2] + factor_node[FACTOR_NODES-1];
 
-  always_ff @(posedge clk) begin
-    if (valid_q[2]) begin
-      mantissa <= refined[30:15];
-      exponent <= exponent_last_q;
-    end
+  always_ff @(posedge result_clock) begin
+    mantissa <= refined[30:15];
+    exponent <= exponent_last_q;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module result_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        result_valid_in,
   input  logic [95:0] result_data_in,
@@ -17,6 +18,7 @@ module result_egress (
   logic [95:0] res_data_q;
   logic        handshake;
   logic        result_accepted_q;
+  logic        data_clock;
 
   // Handshake
   // res_ready arrives late from outside, so it only clears the valid flop here and sets the acceptance flop. The
@@ -41,10 +43,19 @@ module result_egress (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Data
+  // The gate opens on result_valid_in alone. res_ready comes too late in the cycle for a gate enable.
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (result_valid_in),
+    .scan_en   (scan_en),
+    .gated_clk (data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge rst_n) begin
     if (!rst_n) begin
       res_data_q <= '0;
-    end else if (result_valid_in) begin
+    end else begin
       res_data_q <= result_data_in;
     end
   end

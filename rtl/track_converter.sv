@@ -8,6 +8,7 @@
 module track_converter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               convert_start,
   input  logic               direction,
@@ -48,6 +49,9 @@ module track_converter (
   logic signed [27:0] offset_partial_q;
   logic signed [22:0] curvature_square_q;
   logic signed [28:0] offset_sum;
+
+  logic               partial_clock;
+  logic               result_clock;
 
   // Step pipe
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,19 +177,32 @@ module track_converter (
   // Saturated sums
   assign offset_sum = 29'(offset_partial_q) + 29'(curvature_square_q);
 
-  always_ff @(posedge clk) begin
-    if (step_q[1]) begin
-      offset_partial_q <= offset_product;
-      curvature_square_q <= curvature_product[22:0];
-    end
-    if (step_q[2]) begin
-      out_b <= (curvature_product[24] == curvature_product[23])
-             ? curvature_product[23:0]
-             : {curvature_product[24], {23{~curvature_product[24]}}};
-      out_a <= (offset_sum[28:23] == '0 || offset_sum[28:23] == '1)
-             ? offset_sum[23:0]
-             : {offset_sum[28], {23{~offset_sum[28]}}};
-    end
+  clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (step_q[1]),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clock)
+  );
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (step_q[2]),
+    .scan_en   (scan_en),
+    .gated_clk (result_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    offset_partial_q <= offset_product;
+    curvature_square_q <= curvature_product[22:0];
+  end
+
+  always_ff @(posedge result_clock) begin
+    out_b <= (curvature_product[24] == curvature_product[23])
+           ? curvature_product[23:0]
+           : {curvature_product[24], {23{~curvature_product[24]}}};
+    out_a <= (offset_sum[28:23] == '0 || offset_sum[28:23] == '1)
+           ? offset_sum[23:0]
+           : {offset_sum[28], {23{~offset_sum[28]}}};
   end
 
   // Checks
