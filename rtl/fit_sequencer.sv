@@ -261,9 +261,12 @@ module fit_sequencer
   assign next_slope = take_solved_track[1] ? solved_slope : track_slope;
   assign next_curvature = take_solved_track[2] ? solved_curvature : track_curvature;
 
+  // Track clock
+  // Every gate here also opens while rst_n is low. A simulation that starts with the reset already low sees
+  // no falling edge, and would clear a flop behind a closed gate only on a clock edge.
   clock_gate u_track_gate (
     .clk       (clk),
-    .enable    (convert_done || take_solved_track[0]),
+    .enable    (convert_done || take_solved_track[0] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (track_clock)
   );
@@ -310,7 +313,7 @@ module fit_sequencer
 
   clock_gate u_convert_gate (
     .clk       (clk),
-    .enable    (convert_clock_enable),
+    .enable    (convert_clock_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (convert_clock)
   );

@@ -217,6 +217,8 @@ module ldlt_solver (
   // reset and must hold their idle zeros when the next solve starts. The track update runs in steps 22 to 27.
   // Every other group loads in one step of the schedule (two for the pivot and y2) and has a gate that opens only
   // then.
+  // Every gate also opens while rst_n is low, since a simulation that starts with the reset already low sees no
+  // falling edge and would clear a flop behind a closed gate only on a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       solve_clock_enable <= 1'b1;
@@ -227,14 +229,14 @@ module ldlt_solver (
 
   clock_gate u_solve_gate (
     .clk       (clk),
-    .enable    (solve_clock_enable),
+    .enable    (solve_clock_enable || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (solve_clock)
   );
 
   clock_gate u_update_gate (
     .clk       (clk),
-    .enable    (at[22] || at[23] || at[24] || at[25] || at[26] || at[27]),
+    .enable    (at[22] || at[23] || at[24] || at[25] || at[26] || at[27] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (update_clock)
   );
@@ -243,7 +245,7 @@ module ldlt_solver (
     if (LOADING_STEPS[k]) begin : g_gate
       clock_gate u_gate (
         .clk       (clk),
-        .enable    (at[k]),
+        .enable    (at[k] || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (step_clock[k])
       );
@@ -254,14 +256,14 @@ module ldlt_solver (
 
   clock_gate u_pivot_gate (
     .clk       (clk),
-    .enable    (at[8] || at[15]),
+    .enable    (at[8] || at[15] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pivot_clock)
   );
 
   clock_gate u_y2_gate (
     .clk       (clk),
-    .enable    (at[10] || at[16]),
+    .enable    (at[10] || at[16] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (y2_clock)
   );

@@ -71,16 +71,18 @@ module reciprocal (
   // Clock gates
   // The three stage registers load in the start cycle and the two after it. A stage that loads a cycle early or
   // late carries a value that the result register never takes.
+  // Both gates also open while rst_n is low, since a simulation that starts with the reset already low sees no
+  // falling edge and would clear a flop behind a closed gate only on a clock edge.
   clock_gate u_pipeline_gate (
     .clk       (clk),
-    .enable    (start || valid_q[0] || valid_q[1]),
+    .enable    (start || valid_q[0] || valid_q[1] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pipeline_clock)
   );
 
   clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (valid_q[2]),
+    .enable    (valid_q[2] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (result_clock)
   );

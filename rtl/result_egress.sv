@@ -45,9 +45,11 @@ module result_egress (
 
   // Data
   // The gate opens on result_valid_in alone. res_ready comes too late in the cycle for a gate enable.
+  // It also opens while rst_n is low, since a simulation that starts with the reset already low sees no falling
+  // edge and would clear a flop behind a closed gate only on a clock edge.
   clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (result_valid_in),
+    .enable    (result_valid_in || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (data_clock)
   );

@@ -177,16 +177,19 @@ module track_converter (
   // Saturated sums
   assign offset_sum = 29'(offset_partial_q) + 29'(curvature_square_q);
 
+  // Step clocks
+  // Every gate here also opens while rst_n is low. A simulation that starts with the reset already low sees
+  // no falling edge, and would clear a flop behind a closed gate only on a clock edge.
   clock_gate u_partial_gate (
     .clk       (clk),
-    .enable    (step_q[1]),
+    .enable    (step_q[1] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (partial_clock)
   );
 
   clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (step_q[2]),
+    .enable    (step_q[2] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (result_clock)
   );
