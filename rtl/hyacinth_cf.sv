@@ -135,6 +135,7 @@ module hyacinth_cf
   axi_bridge u_bridge (
     .clk                  (clk),
     .rst_n                (core_rst_n[RESET_CONTROL]),
+    .scan_en              (scan_en),
     .axi_reset_request_n  (axi_reset_request_n),
     .core_reset_request_n (core_reset_request_n),
     .request              (bridge_request),
@@ -186,6 +187,7 @@ module hyacinth_cf
   control_registers u_registers (
     .clk              (clk),
     .rst_n            (core_rst_n[RESET_CONTROL]),
+    .scan_en          (scan_en),
     .access_start_next   (access_start_next),
     .access_address_next (access_address_next),
     .access_start     (access_start),
@@ -238,6 +240,7 @@ module hyacinth_cf
   hit_ingress u_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n[RESET_LOADING]),
+    .scan_en         (scan_en),
     .hit_valid       (hit_valid),
     .hit_ready       (hit_ready),
     .hit_data        (hit_data),
@@ -279,6 +282,7 @@ module hyacinth_cf
   loader u_loader (
     .clk                 (clk),
     .rst_n               (core_rst_n[RESET_LOADING]),
+    .scan_en             (scan_en),
     .load_valid          (load_valid),
     .load_station        (load_station),
     .load_tube           (load_tube),
@@ -303,6 +307,7 @@ module hyacinth_cf
     .rst_n                (core_rst_n[RESET_LOADING]),
     .core_reset_request_n (core_reset_request_n),
     .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .tables_to_bus        (stopped),
     .lookup_valid         (lookup_valid),
     .lookup_station       (lookup_station),
@@ -364,6 +369,7 @@ module hyacinth_cf
   residual_lane u_lane_0 (
     .clk             (clk),
     .rst_n           (core_rst_n[RESET_LANE_0]),
+    .scan_en         (scan_en),
     .track_offset    (track_offset),
     .track_slope     (track_slope),
     .track_curvature (track_curvature),
@@ -390,6 +396,7 @@ module hyacinth_cf
   residual_lane u_lane_1 (
     .clk             (clk),
     .rst_n           (core_rst_n[RESET_LANE_1]),
+    .scan_en         (scan_en),
     .track_offset    (track_offset),
     .track_slope     (track_slope),
     .track_curvature (track_curvature),
@@ -429,6 +436,7 @@ module hyacinth_cf
   normal_accumulator u_accumulator (
     .clk           (clk),
     .rst_n         (core_rst_n[RESET_ACCUMULATOR]),
+    .scan_en       (scan_en),
     .clear         (accumulator_clear),
     .resolve       (accumulator_resolve),
     .product_valid (product_valid),
@@ -461,6 +469,7 @@ module hyacinth_cf
   ldlt_solver u_solver (
     .clk               (clk),
     .rst_n             (core_rst_n[RESET_SOLVER]),
+    .scan_en           (scan_en),
     .solve_start       (solve_start),
     .s0                (s0),
     .s1                (s1),
@@ -490,6 +499,7 @@ module hyacinth_cf
   rejection_unit u_rejection (
     .clk               (clk),
     .rst_n             (core_rst_n[RESET_REGISTER_FILE]),
+    .scan_en           (scan_en),
     .candidate_start   (candidate_start),
     .cut               (cut),
     .rf_load_write     (rf_load_write),
@@ -516,6 +526,7 @@ module hyacinth_cf
   fit_sequencer u_sequencer (
     .clk                 (clk),
     .rst_n               (core_rst_n[RESET_SEQUENCER]),
+    .scan_en             (scan_en),
     .candidate_start     (candidate_start),
     .seed_a              (seed_a),
     .seed_b              (seed_b),
@@ -556,6 +567,7 @@ module hyacinth_cf
   result_egress u_egress (
     .clk             (clk),
     .rst_n           (core_rst_n[RESET_SEQUENCER]),
+    .scan_en         (scan_en),
     .result_valid_in (result_valid_in),
     .result_data_in  (result_data_in),
     .res_valid       (res_valid),
