@@ -137,8 +137,16 @@ module ldlt_solver (
   logic signed [31:0] normal_input [3];
   logic [5:0]         normal_shift [3];
   logic signed [16:0] normal_output [3];
-  logic signed [16:0] s_normal [5] /*verilator split_var*/;
-  logic signed [16:0] t_normal [3] /*verilator split_var*/;
+  logic signed [16:0] s_normal [5];
+  logic signed [16:0] t_normal [3];
+  logic signed [16:0] s_normal_0;
+  logic signed [16:0] s_normal_1;
+  logic signed [16:0] s_normal_2;
+  logic signed [16:0] s_normal_3;
+  logic signed [16:0] s_normal_4;
+  logic signed [16:0] t_normal_0;
+  logic signed [16:0] t_normal_1;
+  logic signed [16:0] t_normal_2;
 
   logic signed [20:0] c11, c12, c22, c1t, c2t, cee, cey;
   logic signed [17:0] l10, l20, l21;
@@ -355,23 +363,28 @@ module ldlt_solver (
     end
   end
 
+  // The operands load on three step clocks, so each is a register of its own. An array written on several clocks
+  // would be read by synthesis as a memory that it cannot map.
   always_ff @(posedge step_clock[1]) begin
-    s_normal[0] <= normal_output[0];
-    s_normal[1] <= normal_output[1];
-    s_normal[2] <= normal_output[2];
+    s_normal_0 <= normal_output[0];
+    s_normal_1 <= normal_output[1];
+    s_normal_2 <= normal_output[2];
     scale <= $signed({1'b0, sums_shift}) - $signed({1'b0, rhs_shift});
   end
 
   always_ff @(posedge step_clock[2]) begin
-    t_normal[0] <= normal_output[0];
-    s_normal[3] <= normal_output[1];
-    s_normal[4] <= normal_output[2];
+    t_normal_0 <= normal_output[0];
+    s_normal_3 <= normal_output[1];
+    s_normal_4 <= normal_output[2];
   end
 
   always_ff @(posedge step_clock[3]) begin
-    t_normal[1] <= normal_output[0];
-    t_normal[2] <= normal_output[1];
+    t_normal_1 <= normal_output[0];
+    t_normal_2 <= normal_output[1];
   end
+
+  assign s_normal = '{s_normal_0, s_normal_1, s_normal_2, s_normal_3, s_normal_4};
+  assign t_normal = '{t_normal_0, t_normal_1, t_normal_2};
 
   // Reciprocal
   assign reciprocal_start = at[2] || at[9] || at[16];
