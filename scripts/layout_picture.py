@@ -11,7 +11,7 @@ COLOURS = {
     "u_solver": 0xe0e020, "u_accumulator": 0xff9900, "u_rejection": 0xd040d0, "u_ingress": 0x4060ff,
     "u_loader": 0x8080ff, "u_tables": 0xa0a0a0, "u_egress": 0xffffff, "u_sequencer": 0x60ffff,
     "u_axi_slave": 0xff80c0, "u_bridge": 0xc08060, "u_registers": 0x806040, "top": 0x404040,
-    "fence": 0xffffff, "die": 0x202020, "pin": 0xffff00,
+    "fence": 0xffffff, "die": 0x202020, "pin": 0xffff00, "clock_gate": 0x000000,
 }
 
 # Key, in the order of the band from west to east
@@ -21,7 +21,7 @@ KEY = [
     ("u_register_file", "hit register file"), ("u_rejection", "rejection unit"), ("u_lane_0", "residual lane 0"),
     ("u_lane_1", "residual lane 1"), ("u_accumulator", "accumulator"), ("u_solver", "solver"),
     ("u_sequencer", "sequencer"), ("u_egress", "result egress"), ("top", "top level, clock tree"),
-    ("macro", "SRAM"), ("pin", "signal pins"),
+    ("macro", "SRAM"), ("pin", "signal pins"), ("clock_gate", "clock gate (enlarged)"),
 ]
 
 
@@ -35,6 +35,8 @@ def main(boxes, png, width=1800, height=900):
         x0, y0, x1, y1 = map(int, values)
         if kind == "pin":
             x0, x1, y0, y1 = x0 - 3000, x1 + 3000, y0 - 600, y1 + 600
+        elif kind == "clock_gate":
+            x0, x1, y0, y1 = x0 - 4000, x1 + 4000, y0 - 4000, y1 + 4000
         if kind not in layers:
             layers[kind] = (len(layers) + 1, layout.layer(len(layers) + 1, 0))
         top.shapes(layers[kind][1]).insert(db.Box(x0, y0, x1, y1))
@@ -62,7 +64,7 @@ def main(boxes, png, width=1800, height=900):
         node.source = f"{number}/0"
         colour = COLOURS.get(kind, 0x999999)
         node.fill_color = colour
-        node.frame_color = colour
+        node.frame_color = 0xffffff if kind == "clock_gate" else colour
         node.dither_pattern = 1 if kind in ("fence", "die") else 0
         view.insert_layer(view.end_layers(), node)
     node = lay.LayerPropertiesNode()

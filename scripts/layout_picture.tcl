@@ -13,8 +13,14 @@ foreach region [$block getRegions] {
 }
 
 # Cells by the unit that owns them
+# Clock gates go last, so that they are drawn over their units.
+set gates {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match spare_* [$inst getName]]} {
+    lappend gates $box
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
     set unit macro
   } else {
@@ -24,6 +30,9 @@ foreach inst [$block getInsts] {
     }
   }
   puts $out "$unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach box $gates {
+  puts $out "clock_gate [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
 # Signal pins

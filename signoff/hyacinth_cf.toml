@@ -13,6 +13,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 # The flow's own routed design is the variant base (-D variant=base).
 [vars]
 variant = "eco"
+power_corner = "typ_1p20V_25C"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hyacinth_cf/base/1_2_yosys.v"
@@ -75,3 +76,12 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test_mode routes the reset pins straight to the registers, and the tester holds them steady while it shifts"
+
+# Power over the workload's traffic, from its first hit word to its last
+# result. The workload spends two thirds of its run loading tables and
+# settings before that, with the datapath idle. The slow and fast figures come
+# from -D power_corner=slow_1p08V_125C or fast_1p32V_m40C.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+corner = "$power_corner"
