@@ -320,6 +320,7 @@ module fit_sequencer
 
   track_converter u_converter (
     .clk           (convert_clock),
+    .free_clk      (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .convert_start (convert_start),

@@ -7,6 +7,7 @@
 
 module track_converter (
   input  logic               clk,
+  input  logic               free_clk,
   input  logic               rst_n,
   input  logic               scan_en,
 
@@ -178,17 +179,20 @@ module track_converter (
   assign offset_sum = 29'(offset_partial_q) + 29'(curvature_square_q);
 
   // Step clocks
-  // Every gate here also opens while rst_n is low. A simulation that starts with the reset already low sees
-  // no falling edge, and would clear a flop behind a closed gate only on a clock edge.
+  // clk is already gated by the sequencer, and a gate below it would add a gate delay and a tree level to the
+  // clock path, so these gates take the free clock. step_q changes only while the sequencer's gate is open, and
+  // that gate stays open through every conversion. Every gate here also opens while rst_n is low. A simulation
+  // that starts with the reset already low sees no falling edge, and would clear a flop behind a closed gate only
+  // on a clock edge.
   clock_gate u_partial_gate (
-    .clk       (clk),
+    .clk       (free_clk),
     .enable    (step_q[1] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (partial_clock)
   );
 
   clock_gate u_result_gate (
-    .clk       (clk),
+    .clk       (free_clk),
     .enable    (step_q[2] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (result_clock)
