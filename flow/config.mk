@@ -107,9 +107,13 @@ export IO_PLACER_V = Metal2
 # fanout limit, balances the gated branches, the SRAMs and the AXI tree, sets
 # the clock nets' spacing rule, and then repairs timing against the
 # constraints read again with the tree built.
+# The gates are copied by location first (flow/clock_gates.tcl). The tree's
+# upper levels, which carry every clock edge to the gates over long wires,
+# keep sg13g2_buf_16.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 500 \
-  -repair_clock_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-  -sink_clustering_buffer sg13g2_buf_4
+  -repair_clock_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HYACINTH_CF_SDC = $(SDC_FILE)

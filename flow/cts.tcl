@@ -116,9 +116,11 @@ estimate_parasitics -placement
 # Gated branches and SRAMs
 # Most registers sit behind clock gates, each gate with a tree of its own
 # below it, and the builder hangs the gates and the SRAM clock pins on a
-# shallower tree of their own. It balances the branches only roughly, and a
-# branch can only be made later, by delay buffers in front of its gate or
-# SRAM pin. The latest branch, or the registers on the root tree if they are
+# shallower tree of their own. It is told to leave the branches unbalanced
+# (-no_insertion_delay), since its own balancing delayed every branch to the
+# latest one as it estimated it, 3.28 ns on run 020's placement. A branch can
+# only be made later, by delay buffers in front of its gate, SRAM pin or the
+# root of the registers' own tree. The latest branch, or the registers on the root tree if they are
 # later, therefore sets the target, and every earlier branch is brought up to
 # it. The target is taken once, from the tree as built: found again after a
 # round, it would follow the branches that the round's whole stages overshot.
@@ -133,6 +135,21 @@ foreach inst [$::tree_block getInsts] {
     lappend trim_pins [$inst findITerm CLK]
   } elseif {[$master isBlock]} {
     lappend trim_pins [$inst findITerm A_CLK]
+  }
+}
+
+# The builder gives the registers on the root tree a tree of their own, on a
+# net named after the clock net with _regs, and that tree is one more branch.
+set register_tree [$::tree_block findNet "[[[$::tree_block findBTerm clk] getNet] getName]_regs"]
+if {$register_tree ne "NULL"} {
+  foreach iterm [$register_tree getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend trim_pins $pin
+        }
+      }
+    }
   }
 }
 
