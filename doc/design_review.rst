@@ -8,7 +8,9 @@ from that review (ordinary operation, errors and mode changes, budgets).
 Rows S come from a second reading of the specification. Rows H come from
 the chip owner's acceptance checks of the hand-off views, run on run 013's
 views. Rows M come from a reading of release 1.0 as a chip team taking it to
-tape-out would read it. Every row names the
+tape-out would read it. Rows P come from the review of the release 1.2 plan
+(clock gating through the datapath), made before any work on it against the
+requirements and release 1.1 as built. Every row names the
 test or run that covers it. Testbench runs are named by their ``+test``
 value, and their cases are generated from the reference model. A row whose
 check needs a routed design says so.
@@ -287,3 +289,93 @@ check needs a routed design says so.
        wire and rule back when the router left its shapes.
      - the second rehearsal on run 019 (stage at d61c1c2): 4 nets rerouted,
        no other wire moved, frozen 13 of 13 with Metal5 and Via4 held
+   * - P1
+     - Enables taken from a registered valid alone break bit-exact results.
+       An idle lane's gated product registers keep their last products, and
+       the accumulator adds both lanes every cycle, so lane 1's stale
+       products enter pass 1. Some registers load every cycle on purpose
+       (the lanes' track and z reference copies, the solver's shift amounts,
+       the converter's inputs, the SRAM enables cleared at reset).
+     - high
+     - A gate is open in every cycle in which its registers would load a
+       value that is read later, zeros included. Each enable is written as
+       work, flush, lookahead and reset terms in the specification's Clock
+       gating section. The shift amounts stay on the free clock.
+     - the locked testbench on RTL (all twelve runs pass at 045b9dd) and on
+       both netlists (sign-off gatesim, from the release 1.2 run)
+   * - P2
+     - The clock-tree hook balanced gate and SRAM pins to a core mean taken
+       once and could only add delay. With most flops gated the mean moves
+       about 0.25 ns early and skew passes 0.6 ns.
+     - high
+     - Gates over 32 flops are copied by location before the tree, so each
+       copy drives one tree level. The builder leaves the branches
+       unbalanced, and the hook raises every gate, SRAM and register-tree
+       branch to the latest one as built, in a round of whole stages and a
+       round at the measured stage delay.
+     - run 020's clock-tree trials (branches up to 3.79 ns as built with
+       one gate a group and the builder's balancing, latest flop 2.93 ns with
+       copies over 32 flops); own clock check and sign-off hold on the routed
+       release 1.2 design
+   * - P3
+     - Gates squeeze two budgets: 102,000 synthesized cells against 100,278
+       in release 1.1, and 55% of the locked core for the starting netlist.
+       Gates of 8 flops would need about 1,100 gates.
+     - medium
+     - Enables are shared by phase, a gate drives a large group through the
+       tree below it, and a gate replaces the hold multiplexers of a group
+       that already loaded under an enable.
+     - sign-off size check and the floorplan check in CI; synthesis count of
+       run 020
+   * - P4
+     - The release does not fit one working session: measuring release 1.1
+       needs its routed design, and an empty-build run takes about five
+       hours before the hand-off and a second sign-off run.
+     - medium
+     - Release 1.1 was measured on its kept routed design, and the empty-build
+       run of release 1.2 is run on its own.
+     - run records 020 and the release 1.2 run
+   * - P5
+     - A mutant that holds a gate open may survive, and the locked testbench
+       cannot gain a test.
+     - low
+     - Enables are shared per unit, and mutants run on the gated RTL before
+       layout. A survivor is answered by sign-off's proof or stands listed.
+     - sign-off mutants on the gated RTL
+   * - P6
+     - A gate's clock pin sees the edge before its flops, so its enable has
+       less than a cycle. An enable from a port, a macro output or a long
+       compare misses the gate's setup (``hit_valid`` at 2.9 ns, ``res_ready``
+       at 3.6 ns, ``solve_start`` from the accumulator's resolve).
+     - medium
+     - Enables come from flops through a few gate levels. Late enables are
+       registered a cycle ahead (the solve clock) or left out, so the input
+       slice keeps its hold multiplexer, the egress valid bit and the shift
+       amounts stay on the free clock.
+     - clock-gating checks in sign-off timing at both corners
+   * - P7
+     - The released clock wiring misses the tree builder's double-spacing
+       rule in 263 places when the router reads it back, every one on
+       Metal1 or Metal2 at a cell pin: the router places wire ends at pins
+       by the kit's spacing and never held them to the rule.
+     - medium
+     - The clock nets carry a rule of their own with double spacing on
+       Metal3 to Metal5 and the kit's spacing on Metal1 and Metal2.
+     - the router's read-back of the release 1.2 design (routing check with
+       the rule on the final database)
+   * - P8
+     - Sign-off's power covered the whole workload run, two thirds of which
+       passes before the first hit, with the datapath idle. A gated design
+       would read far better there than under traffic.
+     - low
+     - Sign-off's power window is the workload's traffic window
+       (``traffic_start_ns`` to ``traffic_end_ns``).
+     - sign-off power of the release 1.2 run; release 1.1 measured over the
+       same window (run 020 record)
+   * - P9
+     - Gating changes what a cycle-exact bench sees inside the block, and a
+       bench edited alongside the RTL could follow a bug.
+     - low
+     - The testbench and its cases are locked from release 1.2 on. REVISION
+       is checked through the bench's ``+revision`` plusarg.
+     - sign-off lock check; every bench run passes ``+revision=01020000``

@@ -392,12 +392,33 @@ This was not run on a top.
 Power
 =====
 
-The workload run of the testbench gives the activity. At the typical corner
-the block takes 106.7 mW (run 019, sign-off power): 54.6 mW in the clock
-network, 49.0 mW in the flip-flops, 2.9 mW in combinational cells, 0.15 mW in
-the SRAMs and 0.03 mW of leakage. The activity comes from a simulation without
-cell delays, so glitch power is left out. No power was measured at the slow or
-fast corner.
+The workload run of the testbench gives the activity. Release 1.1's power,
+from sign-off's power check on run 019's final design (run 020 for the
+traffic window and the slow and fast corners):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Release 1.1 (mW)
+     - Slow
+     - Typical
+     - Fast
+   * - Traffic window (first hit to last result)
+     - 90.0
+     - 112.5
+     - 139.1
+   * - Whole workload run
+     - 85.0
+     - 106.7
+     - 132.0
+
+Over the traffic window at the typical corner, 54.7 mW is in the clock
+network, 50.0 mW in the flip-flops, 7.8 mW in combinational cells, and the
+SRAMs and leakage take under 0.1 mW. The activity comes from a simulation
+without cell delays, so glitch power is left out. A chip budgeting two blocks
+should take the traffic window, because the whole run spends two thirds of
+its time loading tables with the datapath idle.
 
 Spare cells and the revision register
 =====================================
@@ -524,6 +545,5 @@ What was not run
 
 * Detailed routing of a top with the block, and DRC and LVS of such a top.
 * The stricter antenna deck on a top's GDS.
-* Power at the slow and fast corners.
 * DRC density. Sign-off's DRC notes that it was not checked. The kit's main
   deck and its extra rules found nothing on run 019's GDS.

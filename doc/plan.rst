@@ -1046,13 +1046,45 @@ most 500 um apart on its upper levels. With the tree builder's usual 100 um
 spacing the tree was about 0.6 ns deeper. The kit's fanout limit of 8 binds
 every tree net, so a leaf cluster holds at most 8 sinks, and a net that the
 tree builder leaves with more loads is split into groups of 8 by position,
-each behind a buffer of its own.
+each behind a buffer of its own. Each leaf cluster is driven by
+sg13g2_buf_4. Left to itself the builder used sg13g2_buf_16 there, and in
+release 1.1 those 1,260 leaf buffers took 34.3 mW of the block's 112.5 mW
+on the workload. On run 019's placement sg13g2_buf_4 took 45% off the tree's
+power for 0.13 ns more insertion at the latest register, and sg13g2_buf_2
+passed the 2.7 ns limit (run 020).
 
-The six SRAM clock pins and the 32 register-file clock gates hang on a second,
-shallower tree from the same root wire. The tree builder clocks them about
-0.3 ns ahead of the registers, so each of these pins gets buffers in front of
-it until the registers behind the gate, or the SRAM itself, sit at the core
-tree's mean.
+Most registers sit behind clock gates (see Clock gating). A gate drives its
+group through a tree of its own, so the clock reaches a gated flop through
+the root tree, the gate and that tree in series. A group spread over a unit
+makes its tree deep: the solver's 604 flops behind one gate, over its 1.4 mm
+strip, saw the clock 1.1 ns after the gate's own pin on run 020's placement.
+Before the tree is built, every gate with more than 32 flops is therefore
+copied by location (flow/clock_gates.tcl). The group's box is cut across its
+longer side until each cluster holds at most 32 flops, and each cluster gets
+a copy of the gate at its centre, with the gate's clock, enable and test
+enable. A copy then drives at most four leaf buffers, one tree level. The
+112 gates of the RTL become about 330 in the layout.
+
+The builder hangs every gate's clock pin and the six SRAM clock pins on a
+second, shallower tree from the same root wire, and gives the registers left
+on the root tree a tree of their own. It is told not to balance these
+branches, because its balancing delays every branch to the latest one as it
+estimates it, which put the latest flop at 3.28 ns on run 020's placement. A
+branch can only be made later, by buffers in front of its gate, its SRAM pin
+or the root of the registers' tree, so the latest branch as built sets the
+target, and every earlier branch gets buffers in front of it until the mean
+of the registers behind it, or the SRAM itself, reaches the target. The first
+round adds whole stages of a nominal 0.15 ns, and the second closes what is
+left at the stage delay that the first one measured. The target is not taken
+again after a round, since it would then follow the branches that the round
+overshot.
+
+The builder gives its upper nets a rule of double spacing. The router places
+the wire ends at cell pins by the kit's spacing and does not hold them to
+that rule, so read back, run 019's routed design missed it in 263 places,
+every one on Metal1 or Metal2 at a cell pin. These nets therefore carry a
+rule of our own, ``clock_spacing``, with double spacing on Metal3 to Metal5,
+where the long clock wires run, and the kit's spacing on Metal1 and Metal2.
 
 The axi_clk tree serves only the AXI engine's registers beside the west pins,
 so as built it arrives about 1.3 ns before the core tree at the slow corner.
@@ -1122,6 +1154,141 @@ halo.
 Note that the repairs may put a buffer on a long SRAM output net. It stands
 between the macro and its output register, which costs about 0.2 ns of the
 2 ns that the register has after the SRAM's 5.3 ns clock-to-output.
+
+Clock gating
+============
+
+Release 1.1 clocked every flop in every cycle, and on the workload the clock
+tree and the flops took 104 of its 112.5 mW (typical corner, traffic window,
+run 019). Each unit works only in its phase of a candidate, so from release
+1.2 on nearly every register group sits behind a clock gate that opens only
+in the cycles where the group has work. The function is unchanged bit for
+bit, and every output holds the value it had in every cycle.
+
+The rule for an enable is simple to state. A gate must be open in every
+cycle in which its registers, ungated, would load a value that is read
+later, and zeros count as values. The accumulator, for example, adds both
+lanes' products in every cycle and expects exactly zero from an idle lane,
+so a lane's product registers must load the zero products of the bubble
+behind its last issue before their gate closes. We write each enable as up to
+four terms:
+
+* work: the cycles in which the group loads data that is used,
+* flush: the cycles after the work in which valid bits, pulses and zero
+  products must still load their idle values,
+* lookahead: a term that opens the gate a cycle early, or a registered copy
+  of the enable taken a cycle ahead, where the natural enable is late,
+* reset: ``!rst_n`` of the unit.
+
+The reset term needs a word. The flops clear asynchronously, so silicon needs
+no clock for it. A simulation that starts with the reset already low sees no
+falling edge, though, and would clear a flop behind a closed gate only on a
+clock edge. Every gate is therefore also open while its unit's reset is
+asserted.
+
+Each gate is the ``clock_gate`` wrapper around sg13g2_slgcp_1, with its test
+enable on ``scan_en``, so every gate is open in scan shift. An enable comes
+from flops through a few gate levels, because the gate's clock pin sits above
+the tree that it drives and sees the edge about 0.6 to 0.9 ns before its
+flops do. Where an enable would come from a long path, a port or a macro
+output, the register stays on the free clock or the enable is registered a
+cycle ahead. Where a group already loaded under an enable, the gate takes
+that enable and the group loads unconditionally on the gated clock, so the
+hold multiplexer is gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Gates
+     - Groups and enables
+   * - Residual lane (each)
+     - 5
+     - One gate per two pipeline stages: cycles 1 and 2 (operand registers,
+       the track and z reference copies), 3 and 4, 5 and 6, 7 and 8
+       (residual, sign and the register-file write), 9 and 10 (products and
+       ``product_valid``). Each opens on the valid bits of the stage before
+       it and of its own two stages, so the last opening loads the bubble.
+       The first opens on ``issue_valid``, which also loads the copies in the
+       cycle before they are read.
+   * - Normal-matrix accumulator
+     - 2
+     - Sum and carry vectors: any ``product_valid``, a registered clear or
+       resolve, and ``unresolved``, a flag set by a product and cleared by
+       clear or resolve. While the gate is closed the carry vectors are zero,
+       so the sums hold exactly what the free clock would give. The clear and
+       resolve copies and ``sums_valid`` have a gate of their own.
+   * - LDL\ :sup:`T` solver
+     - 22
+     - The solve clock is open in steps 1 to 26 on a flag registered from
+       ``solve_start`` and the step flags, and carries the operand selects,
+       the addends and both multipliers. The track update opens in steps 22
+       to 27. Every group that loaded in one step (two for the pivot and y2)
+       has a gate on that step's flag.
+   * - Reciprocal
+     - 2
+     - The three stages on ``start`` and the first two stage valid bits, the
+       result on the last one.
+   * - Sequencer and track converter
+     - 4
+     - The track registers open when a conversion or a solve hands over a
+       track. The whole converter sits on one gate that is open while no
+       pass runs, until the seed conversion is done, and in the cycles of the
+       last pass that can start the result conversion, because
+       ``convert_start`` is too late for an enable. Inside it, the partial
+       sums and the outputs open on their step flags.
+   * - Result egress
+     - 1
+     - The data slice on ``result_valid_in``. ``res_ready`` arrives 3.6 ns
+       into the cycle and never reaches an enable.
+   * - Table memories
+     - 20
+     - In each SRAM wrapper, the request flops open on ``A_MEN``'s input and
+       its registered copy and while ``core_reset_request_n`` is low, so the
+       synchronous clear of the enables still happens on the first edge of
+       the request. Write data and mask open on a write. The output
+       register opens one cycle after each read, on a registered copy of
+       the read, because ``A_DOUT`` changes only on a read. The bus return
+       path opens on ``table_request`` until ``table_done`` has fallen.
+   * - Loader
+     - 1
+     - Every register on ``load_valid`` until the write pulse has fallen.
+   * - Hit ingress
+     - 6
+     - The input slice's word on ``hit_ready_q`` (``hit_valid`` is late, so
+       its hold multiplexer stays), the seed words on their take pulses, the
+       load fields while a hit is loaded, the end fields on ``end_pending``.
+   * - Rejection unit
+     - 5
+     - The scan pipeline on its stage valid bits, the accumulators on the last
+       valid bit and ``scan_start``, drop, chi-square and the kept mask on
+       their own pulses.
+   * - Register bank and bridge
+     - 7
+     - Settings on a CUT or ZREF write, the two counters on their count
+       pulses, the access sequence from ``access_start`` until
+       ``access_done`` has fallen, the bridge's access and response fields
+       on the bridge's start and complete pulses.
+   * - Register file
+     - 32
+     - As before, one gate per entry for the loader's fields and one for
+       residual and sign.
+
+Some registers stay on the free clock on purpose. The solver's shift amounts
+load every cycle, because step 1 reads the load made in the ``solve_start``
+cycle and ``solve_start`` is too late for an enable. The step flags, the
+sequencer's counters and state, the ingress parser, the rejection unit's
+pointers, the bridge and bank state, the egress valid bit and each wrapper's
+read flag are enable sources or change in most cycles. The SRAM wrappers'
+address flops load every cycle as before. The AXI domain is not gated.
+
+Each gate's clock pin is a sink of the root tree, and each gate drives a
+tree of its own. The converter's two step gates take the free clock rather
+than the converter's gated clock, because a gate below a gate would put two
+gate delays and two trees on one clock path. The layout copies every gate
+with more than 32 flops by location, and how the branches are balanced is
+given under Clock tree.
 
 Resets
 ======

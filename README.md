@@ -23,8 +23,18 @@ metal-only changes, more hold margin at the SRAM inputs, shift-mode timing model
 ECO stage (`make metal-eco`). Its flow and sign-off ran at commit aa32de8. Later commits change only documents,
 signoff/pending, run records, runs/signoff.csv, the comments of eco/metal1/changes.txt and the metal-only ECO stage
 with its sign-off configuration (flow/metal_eco.tcl, signoff/hyacinth_cf_metal1.toml), which `make signoff` does not
-read, so every stage input is the same. To rebuild it, check out the commit that carries this text and run
-`make signoff FLOW_CORES=8 JOBS=8` with an empty build (5 h 4 min in run 019 on this machine, 2 h 12 min of it in detailed routing).
+read, so every stage input is the same. To rebuild it, check out f785154, the last commit before release 1.2's
+work, and run `make signoff FLOW_CORES=8 JOBS=8` with an empty build (5 h 4 min in run 019 on this machine, 2 h 12 min
+of it in detailed routing).
+
+Release 1.2 is in progress on main and is not signed off. It keeps the function, the outline and every target,
+and recovers power: clock gates through the datapath (the specification's Clock gating section), a clock tree of
+smaller leaf buffers whose hook balances the gated branches, and a spacing rule for the clock nets that the router
+can hold. REVISION reads 0x01020000, and the testbench is locked. Run 020 measured release 1.1 over the workload's
+traffic window (112.5 mW at the typical corner, 90.0 mW slow, 139.1 mW fast) and took the gated design through the
+clock tree (runs/r020_release_1_2_gating.rst). No `make signoff` has run on release 1.2's commits, so every figure
+in the table below is still release 1.1's (run 019) unless its row says otherwise. The target is 70 mW at the
+typical corner over the traffic window.
 
 Release 1.0 is the flow at commit 9286308, its sign-off at 23948cf, and its README at 16a93a5 (run 017,
 runs/r017_signed_off.rst, `SIGNOFF PASS hyacinth_cf: 30 passed`). To rebuild it, check out 16a93a5 and run
@@ -142,15 +152,17 @@ simulation of the source.
 
 ## Known weaknesses
 
-- Not run on release 1.1's design (run 019): DRC density, power at the slow and fast corners, and routing, DRC and
-  LVS of a top with the block.
+- Not run on release 1.1's design (run 019): DRC density, and routing, DRC and LVS of a top with the block. Power
+  at the slow and fast corners was measured afterwards over the traffic window (run 020).
 - The metal-only ECO stage cannot repair an antenna violation, since a diode would be a new cell. The old tie cell
   of a swapped bit stays, driving a net without a load.
-- The released clock wiring does not hold the tree builder's double-spacing rule everywhere: reading run 019's
+- Release 1.1's clock wiring does not hold the tree builder's double-spacing rule everywhere: reading run 019's
   database back, the detailed router counts 263 places where a clock wire is closer than that rule (Metal1 beside
   the rails, Metal2 beside signal wires), though not closer than the kit's spacing, which sign-off holds these nets
-  to. The metal-only ECO stage holds them to the kit's spacing too, since otherwise the router reroutes the clock
-  trunks.
+  to. The flow's own routed result (before fill and ECO) reads back with the same 263 (run 020), so the router's
+  pin access placed them. The metal-only ECO stage holds such nets to the kit's spacing. Release 1.2's flow gives
+  the clock nets a rule with double spacing on Metal3 to Metal5 only; no routed release 1.2 design has been read
+  back yet.
 - The timing ECO's repair of an SRAM output near its load limit moves the net's gates to the pin; on run 018 that
   cost 0.7 ns of setup and 20 slew misses once rerouted, since its sizing sees no wire on the nets it changes. The
   cause of that load (a register placed at another pin) is fixed, so run 019 needed no repair.
@@ -173,13 +185,16 @@ simulation of the source.
 - OpenSTA counts antenna diodes as loads, so the flow's final report lists 12 fanout violations and the ECO's
   start 15, where sign-off's electrical check counts a diode as capacitance and finds none. The ECO takes
   sign-off's verdict.
-- The scaling of the extracted capacitance to the sign-off corners is written twice, in `flow/final_timing.tcl`
-  and in the ECO's end report. Merging them changes an input of the late stages and would rerun the flow from the
-  clock tree, so it waits for the next change there.
 - Mutants: 29 of 30 and 18 of 20 caught (runs 017 and 019). Three survivors remain, each shown by reasoning and a targeted
   test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the pivot is read only at steps
   9 and 16, which follow those steps in the one-hot step flags) and the AXI write data captured outside a write
-  accept (the bridge reads it only on its start edge).
+  accept (the bridge reads it only on its start edge). On release 1.2's gated RTL (run 020, at 1b048d2) 30 of 30 and
+  18 of 20 are caught, with five more proved equivalent. The two survivors are the AXI write data again and
+  `track_ready` stuck at 0 in the converter gate's enable, which holds that gate open in more cycles; the prover did
+  not decide it, and the locked testbench cannot gain a test.
+- Release 1.2's layout copies every clock gate with more than 32 flops (about 330 gates from the RTL's 112), so the
+  final netlist holds gates that synthesis does not. Sign-off's equivalence and gate-level checks have not yet run on
+  such a netlist.
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
 - Sign-off's DRC notes that density was not checked. The kit's extra DRC rules are left out of whole runs
