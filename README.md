@@ -56,7 +56,8 @@ resized, and no other wire moved, so only Metal1 to Metal4 and Via1 to Via3 chan
 everything above held), equiv against the patched RTL's synthesis and record included, and the gate-level bench on
 its netlist reads REVISION 0x01010001. The first rehearsal, with the stage as of aa32de8, also rerouted 162
 untouched nets, mostly clock trunks, over Metal1 to Metal5; the record gives the cause. It is a rehearsal, not a
-release (runs/r019_release_1_1.rst).
+release (runs/r019_release_1_1.rst). eco/metal1 names cells and nets of release 1.1's netlist, so it applies to a
+rebuild of release 1.1 (f785154), not to main.
 
 What stays open is listed under Known weaknesses below.
 
