@@ -1065,18 +1065,21 @@ a copy of the gate at its centre, with the gate's clock, enable and test
 enable. A copy then drives at most four leaf buffers, one tree level. The
 112 gates of the RTL become about 330 in the layout.
 
-The builder hangs every gate's clock pin and the six SRAM clock pins on a
-second, shallower tree from the same root wire, and gives the registers left
-on the root tree a tree of their own. It is told not to balance these
+The builder hangs the gates, the SRAM clock pins and the registers left on
+the root tree on one tree from the root wire. It is told not to balance its
 branches, because its balancing delays every branch to the latest one as it
 estimates it, which put the latest flop at 3.28 ns on run 020's placement. A
-branch can only be made later, by buffers in front of its gate, its SRAM pin
-or the root of the registers' tree, so the latest branch as built sets the
-target, and every earlier branch gets buffers in front of it until the mean
-of the registers behind it, or the SRAM itself, reaches the target. The first
-round adds whole stages of a nominal 0.15 ns, and the second closes what is
-left at the stage delay that the first one measured. The target is not taken
-again after a round, since it would then follow the branches that the round
+branch can only be made later, by delay in front of it, so the latest branch
+as built sets the target and every earlier branch is brought up to it. The
+branches are the gates, the SRAM clock pins, and each group of root-tree
+registers behind one tree net, which first gets a delay cell of its own in
+front of those registers. A gated flop sees the clock a gate and a tree level
+after a root-tree register, so those groups start early. The first round adds
+whole stages of sg13g2_dlygate4sd3_1 (about 0.55 ns at the slow corner), and
+the second closes what is left with sg13g2_buf_4 stages (about 0.13 ns). A
+delay cell spends about a third of a buffer's energy for each nanosecond it
+delays. The target is taken once, from the tree as built, since a target
+taken again after a round would follow the branches that the round
 overshot.
 
 The builder gives its upper nets a rule of double spacing. The router places

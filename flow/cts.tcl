@@ -41,6 +41,12 @@ proc net_loads {net} {
   return $loads
 }
 
+# Cells that pass the clock on: buffers, delay cells and clock gates
+proc clock_passes {master} {
+  set name [$master getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] || $name eq "sg13g2_slgcp_1"}]
+}
+
 # Clock nets from a port: every net reached through buffers and clock gates
 proc clock_nets {port} {
   set pending [list [[$::tree_block findBTerm $port] getNet]]
@@ -51,7 +57,7 @@ proc clock_nets {port} {
     lappend nets $net
     foreach iterm [net_loads $net] {
       set master [[$iterm getInst] getMaster]
-      if {![string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"} {
+      if {![clock_passes $master]} {
         continue
       }
       set output [output_net [$iterm getInst]]
@@ -66,7 +72,7 @@ proc clock_nets {port} {
 # Registers and SRAMs below a clock pin
 proc clock_sinks {iterm} {
   set master [[$iterm getInst] getMaster]
-  if {![string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"} {
+  if {![clock_passes $master]} {
     return [list $iterm]
   }
   set sinks {}
@@ -113,43 +119,34 @@ foreach port {clk axi_clk} {
 puts "Clock fanout: $split_count buffers added to split nets over 8 loads"
 estimate_parasitics -placement
 
-# Gated branches and SRAMs
+# Branches
 # Most registers sit behind clock gates, each gate with a tree of its own
-# below it, and the builder hangs the gates and the SRAM clock pins on a
-# shallower tree of their own. It is told to leave the branches unbalanced
-# (-no_insertion_delay), since its own balancing delayed every branch to the
-# latest one as it estimated it, 3.28 ns on run 020's placement. A branch can
-# only be made later, by delay buffers in front of its gate, SRAM pin or the
-# root of the registers' own tree. The latest branch, or the registers on the root tree if they are
-# later, therefore sets the target, and every earlier branch is brought up to
-# it. The target is taken once, from the tree as built: found again after a
-# round, it would follow the branches that the round's whole stages overshot.
-# A first round adds whole stages of a nominal 0.15 ns up to the target, and
-# a second round closes what is left at the stage delay that the first one
-# measured.
-set ::trim_cell sg13g2_buf_4
+# below it, so a gated flop sees the clock one gate and one tree level later
+# than a register on the root tree. The builder is told to leave its branches
+# unbalanced (-no_insertion_delay), since its own balancing delayed every
+# branch to the latest one as it estimated it, 3.28 ns on run 020's
+# placement. A branch can only be made later, by delay in front of it, so the
+# latest branch as built sets the target and every earlier one is brought up
+# to it. The branches are the gates, the SRAM clock pins, and each group of
+# registers on the root tree behind one tree net, which first gets a delay
+# cell of its own in front of those registers. The target is taken once,
+# from the tree as built: found again after a round, it would follow the
+# branches that the round's whole stages overshot. Whole stages of
+# sg13g2_dlygate4sd3_1 (about 0.55 ns at the slow corner) and then of
+# sg13g2_dlygate4sd1_1 (about 0.22 ns) go in first, and sg13g2_buf_4 stages
+# (about 0.13 ns) close what is left. A delay cell spends a third to a half of
+# a buffer's energy for each nanosecond it delays, and with buffers alone the
+# trim put 1,073 sg13g2_buf_4 ahead of the gates on run 020's placement.
 set trim_pins {}
 foreach inst [$::tree_block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master getName] eq "sg13g2_slgcp_1"} {
     lappend trim_pins [$inst findITerm CLK]
   } elseif {[$master isBlock]} {
     lappend trim_pins [$inst findITerm A_CLK]
-  }
-}
-
-# The builder gives the registers on the root tree a tree of their own, on a
-# net named after the clock net with _regs, and that tree is one more branch.
-set register_tree [$::tree_block findNet "[[[$::tree_block findBTerm clk] getNet] getName]_regs"]
-if {$register_tree ne "NULL"} {
-  foreach iterm [$register_tree getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach pin [[$iterm getInst] getITerms] {
-        if {[$pin isInputSignal]} {
-          lappend trim_pins $pin
-        }
-      }
-    }
   }
 }
 
@@ -159,15 +156,24 @@ foreach iterm $trim_pins {
     dict set gated_sinks [[$sink getInst] getName] 1
   }
 }
-set root_sinks {}
+set root_groups [dict create]
 foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {![dict exists $gated_sinks [[$iterm getInst] getName]]} {
-    lappend root_sinks $iterm
+    dict lappend root_groups [[$iterm getNet] getName] $iterm
   }
 }
+set root_count 0
+dict for {net_name iterms} $root_groups {
+  set group_buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [sta_net [[lindex $iterms 0] getNet]] \
+    -load_pins [lmap iterm $iterms { sta_pin $iterm }] -location [iterm_location [lindex $iterms 0]] \
+    -buffer_name clock_root_group -net_name clock_root_group_net]
+  lappend trim_pins [sta::sta_to_db_pin [get_pins -of_objects $group_buffer -filter "direction == input"]]
+  incr root_count [llength $iterms]
+}
+estimate_parasitics -placement
 
-proc branch_means {pins root_sinks} {
+proc branch_means {pins} {
   set means {}
   foreach iterm $pins {
     set sinks [clock_sinks $iterm]
@@ -175,17 +181,16 @@ proc branch_means {pins root_sinks} {
       lappend means [list $iterm [late_mean $sinks]]
     }
   }
-  set root_mean [expr {[llength $root_sinks] ? [late_mean $root_sinks] : 0.0}]
-  return [list $root_mean $means]
+  return $means
 }
 
-proc trim_round {means target step nearest} {
+proc trim_round {means target cell step nearest} {
   set added 0
   foreach entry $means {
     lassign $entry iterm behind
     set stages [expr {($target - $behind) / $step + ($nearest ? 0.5 : 0.0)}]
     for {set stage 0} {$stage < int($stages)} {incr stage} {
-      insert_buffer -buffer_cell $::trim_cell -load_pins [list [sta_pin $iterm]] \
+      insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $iterm]] \
         -location [iterm_location $iterm] -buffer_name clock_trim -net_name clock_trim_net
       incr added
     }
@@ -194,25 +199,18 @@ proc trim_round {means target step nearest} {
   return $added
 }
 
-lassign [branch_means $trim_pins $root_sinks] root_mean means
-puts [format "Clock branches as built: %d registers on the root tree at %.3f ns, %d branches from %.3f to %.3f ns" \
-  [llength $root_sinks] $root_mean [llength $means] \
-  [tcl::mathfunc::min {*}[lmap entry $means { lindex $entry 1 }]] \
-  [tcl::mathfunc::max {*}[lmap entry $means { lindex $entry 1 }]]]
-set target [tcl::mathfunc::max $root_mean {*}[lmap entry $means { lindex $entry 1 }]]
-set first_count [trim_round $means $target 0.15 0]
-lassign [branch_means $trim_pins $root_sinks] root_mean first_means
-set gained 0.0
-foreach before $means after $first_means {
-  set gained [expr {$gained + [lindex $after 1] - [lindex $before 1]}]
-}
-set step [expr {$first_count ? max(0.05, $gained / $first_count) : 0.15}]
-set trim_count [expr {$first_count + [trim_round $first_means $target $step 1]}]
-lassign [branch_means $trim_pins $root_sinks] root_mean means
-puts [format "Clock trim: %d buffers ahead of %d gate and SRAM clock pins, target %.3f ns, stage %.3f ns;\
-  root tree at %.3f ns, branches from %.3f to %.3f ns" $trim_count [llength $trim_pins] $target $step $root_mean \
-  [tcl::mathfunc::min {*}[lmap entry $means { lindex $entry 1 }]] \
-  [tcl::mathfunc::max {*}[lmap entry $means { lindex $entry 1 }]]]
+set means [branch_means $trim_pins]
+set values [lmap entry $means { lindex $entry 1 }]
+puts [format "Clock branches as built: %d, %d registers of the root tree in %d groups, from %.3f to %.3f ns" \
+  [llength $means] $root_count [dict size $root_groups] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+set target [tcl::mathfunc::max {*}$values]
+set long_count [trim_round $means $target sg13g2_dlygate4sd3_1 0.55 0]
+set short_count [trim_round [branch_means $trim_pins] $target sg13g2_dlygate4sd1_1 0.22 0]
+set buffer_count [trim_round [branch_means $trim_pins] $target sg13g2_buf_4 0.13 1]
+set values [lmap entry [branch_means $trim_pins] { lindex $entry 1 }]
+puts [format "Clock trim: %d long and %d short delay cells and %d buffers ahead of %d branches, target %.3f ns,\
+  branches from %.3f to %.3f ns" $long_count $short_count $buffer_count [llength $trim_pins] $target \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
 # AXI tree delay
 # The axi_clk tree reaches only the AXI engine's registers beside the west
