@@ -292,8 +292,76 @@ in its own hook (cfe9775). Release 1.1's tree reached its latest flop at
 2.42 ns on the same kind of estimate and 1.98 ns in sign-off's extraction,
 so these estimates read about 0.45 ns high.
 
+The clock tree in the flow
+--------------------------
+
+With the gate copies and the hook's balancing, the flow's clock stage
+(``do-4_1_cts`` on the gated placement at 1b048d2's RTL, hook as at
+cfe9775 with the root-register groups of e584d6f but buffers alone in the
+trim) gave:
+
+::
+
+  Clock gate copies: 216 copies of 62 gates with more than 32 flops, 112 gates in all
+  Clock branches as built: 488, 605 registers of the root tree in 154 groups, from 1.907 to 2.957 ns
+  Clock trim: 53 delay cells and 1084 buffers ahead of 488 branches, target 2.957 ns, branches from 2.881 to 3.026 ns
+  AXI tree with 7 chain stages: slow -0.018 ns, fast +0.063 ns from the core mean
+  Clock spacing: 673 nets carry double spacing on Metal3 to Metal5
+
+A second run with the committed trim (e584d6f, whole stages of
+sg13g2_dlygate4sd3_1, then sg13g2_dlygate4sd1_1, then sg13g2_buf_4) put 53
+long and 445 short delay cells and 360 buffers ahead of the branches for the
+same spread (2.879 to 3.028 ns). Figures after the first run's tree and
+repairs, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After the clock tree
+     - Run 019 (release 1.1)
+     - Run 020
+   * - Insertion, every register, slow (ns)
+     - 2.052 to 2.424
+     - 2.846 to 3.139
+   * - Spread, slow / fast (ns)
+     - 0.372 / 0.275
+     - 0.293 / 0.273
+   * - Setup after the tree's repair (flow log)
+     - +0.065 ns, 4 endpoints under margin
+     - -0.116 ns, 4 endpoints
+   * - Hold buffers (func, then both modes)
+     - 1,884 + 36
+     - 2,224 + 81
+   * - Worst clock-gate enable, setup
+     - not timed
+     - +0.17 ns (a register-file result gate)
+
+.. image:: r020/layout_clock_tree.png
+   :width: 700
+   :alt: The gated design after the clock tree, coloured by unit, with every clock gate and copy enlarged
+
+The gate copies stand at the centres of their clusters across each unit.
+The spread of the branch means meets the 0.45 ns aim, but the latest
+register's estimate, 3.139 ns, is 0.72 ns above release 1.1's. Release 1.1's
+estimate of 2.424 ns came out at 1.981 ns in sign-off's extraction, so this
+tree would read about 2.7 ns there, at the limit. Before the enable terms
+were repaired, the worst setup path after the tree ended at a lane gate
+copy's enable (-1.633 ns), since an enable now fans out to every copy of its
+gate.
+
+Re-timing the saved database with a scratch script (functional constraints
+read again, propagated clocks, placement parasitics) read -3.374 ns at
+``u_solver/g_multiplier[0].u_multiplier/total_q[6]``, on a path through a
+chain of 47 sg13g2_buf_1 cells named ``rebuffer*``, where the flow's repair
+log ends at -0.116 ns on the same endpoint. This is not explained yet and
+must be before the empty-build run.
+
 What was not run
 ----------------
 
-Routing, the ECO, sign-off, the own checks and power of the gated design.
-These wait for the empty-build run of release 1.2.
+Routing, the ECO, sign-off, the own checks and power of the gated design,
+and the own clock check on its tree (the figures above come from a scratch
+report on the clock-tree database). These wait for the empty-build run of
+release 1.2. The gate open fractions on the workload come from that run's
+sign-off power activity (``scripts/gate_activity.py``).

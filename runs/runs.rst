@@ -263,3 +263,12 @@ of run 019, release 1.1 (signed off), and of its metal revision 1 rehearsal.
      - 0
      - 0 (router, main deck)
      - 2.13
+   * - 020
+     - 71c8bf1 to e584d6f
+     - release 1.1 measured for power over the traffic window at three corners; gated RTL (release 1.2) synthesized (98,343 cells), placed and taken through the clock tree, with clock-tree trials; not routed (r020_release_1_2_gating.rst)
+     - -0.116 (after the tree's repair, flow log)
+     - not read
+     - +0.080 (after the tree's repair)
+     - not run
+     - not run
+     - 1.69 (synthesis)

@@ -32,7 +32,9 @@ and recovers power: clock gates through the datapath (the specification's Clock 
 smaller leaf buffers whose hook balances the gated branches, and a spacing rule for the clock nets that the router
 can hold. REVISION reads 0x01020000, and the testbench is locked. Run 020 measured release 1.1 over the workload's
 traffic window (112.5 mW at the typical corner, 90.0 mW slow, 139.1 mW fast) and took the gated design through the
-clock tree (runs/r020_release_1_2_gating.rst). No `make signoff` has run on release 1.2's commits, so every figure
+clock tree (runs/r020_release_1_2_gating.rst). That tree's latest register sits at 3.14 ns in the placement
+estimate, which release 1.1's ratio to extraction puts at about 2.7 ns, the limit, and a re-timing of that database
+reads an unexplained -3.37 ns on one solver path; both are open. No `make signoff` has run on release 1.2's commits, so every figure
 in the table below is still release 1.1's (run 019) unless its row says otherwise. The target is 70 mW at the
 typical corner over the traffic window.
 
