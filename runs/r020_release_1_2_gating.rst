@@ -311,39 +311,45 @@ trim) gave:
 A second run with the committed trim (e584d6f, whole stages of
 sg13g2_dlygate4sd3_1, then sg13g2_dlygate4sd1_1, then sg13g2_buf_4) put 53
 long and 445 short delay cells and 360 buffers ahead of the branches for the
-same spread (2.879 to 3.028 ns). Figures after the first run's tree and
-repairs, placement parasitics:
+same spread (2.879 to 3.028 ns). Figures after each run's tree and repairs,
+placement parasitics:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - After the clock tree
      - Run 019 (release 1.1)
-     - Run 020
+     - Run 020, buffers
+     - Run 020, delay cells
    * - Insertion, every register, slow (ns)
      - 2.052 to 2.424
      - 2.846 to 3.139
+     - 2.822 to 3.129
    * - Spread, slow / fast (ns)
      - 0.372 / 0.275
      - 0.293 / 0.273
+     - 0.306 / 0.274
    * - Setup after the tree's repair (flow log)
      - +0.065 ns, 4 endpoints under margin
      - -0.116 ns, 4 endpoints
+     - -0.063 ns, 2 endpoints
    * - Hold buffers (func, then both modes)
      - 1,884 + 36
      - 2,224 + 81
+     - 2,332 + 149
    * - Worst clock-gate enable, setup
      - not timed
      - +0.17 ns (a register-file result gate)
+     - not timed
 
 .. image:: r020/layout_clock_tree.png
    :width: 700
    :alt: The gated design after the clock tree, coloured by unit, with every clock gate and copy enlarged
 
 The gate copies stand at the centres of their clusters across each unit.
-The spread of the branch means meets the 0.45 ns aim, but the latest
-register's estimate, 3.139 ns, is 0.72 ns above release 1.1's. Release 1.1's
+The spread meets the 0.45 ns aim, but the latest register's estimate,
+3.13 ns, is 0.71 ns above release 1.1's. Release 1.1's
 estimate of 2.424 ns came out at 1.981 ns in sign-off's extraction, so this
 tree would read about 2.7 ns there, at the limit. Before the enable terms
 were repaired, the worst setup path after the tree ended at a lane gate
