@@ -360,8 +360,11 @@ Re-timing the saved database with a scratch script (functional constraints
 read again, propagated clocks, placement parasitics) read -3.374 ns at
 ``u_solver/g_multiplier[0].u_multiplier/total_q[6]``, on a path through a
 chain of 47 sg13g2_buf_1 cells named ``rebuffer*``, where the flow's repair
-log ends at -0.116 ns on the same endpoint. This is not explained yet and
-must be before the empty-build run.
+log ends at -0.116 ns on the same endpoint. The chain's cells all drive one
+load each, from a cell of the multiplier's adder to the next chain cell.
+Release 1.1's tree stage also left chains of such cells (13 at most after the
+tree, 24 in its final design), off its critical paths. This is not explained
+yet and must be before the empty-build run.
 
 What was not run
 ----------------
