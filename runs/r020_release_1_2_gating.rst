@@ -363,8 +363,14 @@ chain of 47 sg13g2_buf_1 cells named ``rebuffer*``, where the flow's repair
 log ends at -0.116 ns on the same endpoint. The chain's cells all drive one
 load each, from a cell of the multiplier's adder to the next chain cell.
 Release 1.1's tree stage also left chains of such cells (13 at most after the
-tree, 24 in its final design), off its critical paths. This is not explained
-yet and must be before the empty-build run.
+tree, 24 in its final design), off its critical paths. A probe of the tree
+stage's repairs, counting those cells after each one, found the chain built by
+the setup repair itself (the longest chain went from 1 to 44 cells, and
+sg13g2_buf_1 rebuffers from 69 to 285), while the same session's timer read
+-0.063 ns at that endpoint. The repair's own timer thus misses the chain's
+delay, which a fresh session sees. The repair's buffering move
+(``SETUP_MOVE_SEQUENCE``) and a fresh timing after each repair are to be
+tried before the empty-build run.
 
 What was not run
 ----------------
