@@ -14,7 +14,7 @@ import re
 import sys
 from collections import defaultdict
 
-TREE_NAME = re.compile(r"^(clkbuf|clkload|clock_split|clock_trim|delaybuf|axi_clock)")
+TREE_NAME = re.compile(r"^(clkbuf|clkload|clock_split|clock_trim|clock_root_group|delaybuf|axi_clock)")
 GATE_CELL = re.compile(r"^sg13g2_[a-z]*lgcp")
 FLOP_CELL = re.compile(r"^sg13g2_(s?dfr|dl)")
 SRAM_CELL = re.compile(r"^RM_IHPSG13")
