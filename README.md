@@ -30,11 +30,12 @@ of it in detailed routing).
 Release 1.2 is in progress on main and is not signed off. It keeps the function, the outline and every target,
 and recovers power: clock gates through the datapath (the specification's Clock gating section), a clock tree of
 smaller leaf buffers whose hook balances the gated branches, and a spacing rule for the clock nets that the router
-can hold. REVISION reads 0x01020000, and the testbench is locked. Run 020 measured release 1.1 over the workload's
+can hold. REVISION reads 0x01020000, and the testbench is locked. Run 020 (commits 71c8bf1 to e584d6f) measured release 1.1 over the workload's
 traffic window (112.5 mW at the typical corner, 90.0 mW slow, 139.1 mW fast) and took the gated design through the
-clock tree (runs/r020_release_1_2_gating.rst). That tree's latest register sits at 3.14 ns in the placement
-estimate, which release 1.1's ratio to extraction puts at about 2.7 ns, the limit, and a re-timing of that database
-reads an unexplained -3.37 ns on one solver path; both are open. No `make signoff` has run on release 1.2's commits, so every figure
+clock tree (runs/r020_release_1_2_gating.rst). With the committed hook the tree's latest register sits at 3.13 ns
+in the placement estimate, which release 1.1's ratio to extraction puts at about 2.7 ns, the limit. A fresh timing
+of the tree stage's database reads -3.37 ns on one solver path, through a chain of buffers that the stage's setup
+repair builds while its own timer reads -0.06 ns there. Both are open. No `make signoff` has run on release 1.2's commits, so every figure
 in the table below is still release 1.1's (run 019) unless its row says otherwise. The target is 70 mW at the
 typical corner over the traffic window.
 
