@@ -56,6 +56,8 @@ module axi_lite_slave (
   logic        core_down;
   logic        core_down_next;
   logic        can_start;
+  logic        write_handshake;
+  logic        read_handshake;
   logic        bridge_answered;
   logic        answer_write;
   logic        answer_read;
@@ -66,6 +68,10 @@ module axi_lite_slave (
   // Core reset seen from this side
   assign core_down_next = !(core_reset_request_n && core_rst_n);
   assign can_start      = bridge_idle && !core_down_next && axi_reset_request_n;
+
+  // Handshake edges: the slave's ready is high exactly in the ACCEPT states
+  assign write_handshake = (state == ACCEPT_WRITE) && s_axi_awvalid && s_axi_wvalid;
+  assign read_handshake  = (state == ACCEPT_READ) && s_axi_arvalid;
 
   // Transaction sequence
   always_comb begin
@@ -78,15 +84,21 @@ module axi_lite_slave (
           state_next = ACCEPT_READ;
         end
       end
+      // The ready outputs are high in these states, so the access is taken at this edge only if its valids are
+      // still high. A master entering reset may drop them without a handshake, and the access is then not taken.
       ACCEPT_WRITE: begin
-        if (core_down_next) begin
+        if (!write_handshake) begin
+          state_next = IDLE;
+        end else if (core_down_next) begin
           state_next = WRITE_RESPONSE;
         end else begin
           state_next = WAIT_BRIDGE;
         end
       end
       ACCEPT_READ: begin
-        if (core_down_next) begin
+        if (!read_handshake) begin
+          state_next = IDLE;
+        end else if (core_down_next) begin
           state_next = READ_RESPONSE;
         end else begin
           state_next = WAIT_BRIDGE;
@@ -178,14 +190,14 @@ module axi_lite_slave (
     end else begin
       request <= state_next == WAIT_BRIDGE;
 
-      if (state == ACCEPT_WRITE) begin
+      if (write_handshake) begin
         request_write   <= 1'b1;
         request_address <= s_axi_awaddr;
         request_wdata   <= s_axi_wdata;
         request_wstrb   <= s_axi_wstrb;
       end
 
-      if (state == ACCEPT_READ) begin
+      if (read_handshake) begin
         request_write   <= 1'b0;
         request_address <= s_axi_araddr;
       end

@@ -1795,6 +1795,86 @@ module hyacinth_cf_tb;
     wait_results();
     check_table_sample();
     check_counters();
+
+    // accesses presented as the AXI reset arrives, never accepted
+    presented_at_axi_reset(1'b1, 1'b0, CUT_ADDRESS, case_cut, 1);
+    stop_fitter();
+    presented_at_axi_reset(1'b1, 1'b0, rt_address(0, 77), rt_words[0][77], 2);
+    presented_at_axi_reset(1'b0, 1'b0, rt_address(1, 77), rt_words[1][77], 3);
+    presented_at_axi_reset(1'b1, 1'b1, rt_address(2, 77), rt_words[2][77], 1);
+    presented_at_axi_reset(1'b0, 1'b1, rt_address(2, 78), rt_words[2][78], 1);
+  endtask
+
+  // The slave has raised its ready for a presented access, and in that cycle the master
+  // enters reset with the AXI domain. It drops its valid and changes the write data, as
+  // AXI4 allows a master in reset, so no handshake takes place. The access must not be
+  // done and no response may follow. With core set, rst_n falls as the access is
+  // presented, so the slave sees the core reset before the handshake edge.
+  task automatic presented_at_axi_reset(bit write, bit core, logic [15:0] address,
+                                        logic [31:0] old_value, int low_cycles);
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited;
+
+    section = $sformatf("for a %s presented as the AXI reset%s arrives", write ? "write" : "read",
+                        core ? " and a core reset" : "");
+    axi_wait();
+    do
+      @(posedge clk);
+    while (axi_clk != 1'b1);
+    #(period_ns / 4.0);
+    if (core)
+      rst_n = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = ~old_value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+
+    // the cycle in which the ready is high
+    waited = 0;
+    do begin
+      do
+        @(posedge clk);
+      while (axi_clk != 1'b1);
+      #(period_ns / 4.0);
+      if (++waited > 8)
+        fail_now("the slave did not raise its ready for the presented access");
+    end while (!(write ? s_axi_awready && s_axi_wready : s_axi_arready));
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_wdata = old_value ^ 32'h00FF_FF00;
+
+    // no response, during the reset and after it
+    for (int edge_index = 1; edge_index <= 2 * low_cycles + 16; edge_index++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (s_axi_bvalid || s_axi_rvalid)
+        report_error($sformatf("%s valid %0d clk edges into the AXI reset, for an access that was never accepted",
+                               s_axi_bvalid ? "s_axi_bvalid" : "s_axi_rvalid", edge_index));
+      if (edge_index == 2 * low_cycles + 1)
+        axi_rst_n = 1'b1;
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (core)
+      release_core_reset();
+    while (axi_high_edges < 3)
+      @(posedge clk);
+
+    axi_read(address, data, response);
+    if (response !== OKAY || data !== old_value)
+      report_error($sformatf("0x%04h after the reset: 0x%08h %s, expected the old 0x%08h OKAY", address,
+                             data, response_name(response), old_value));
   endtask
 
   // axi_rst_n is low for exactly one axi_clk edge, and the slave takes the table access
