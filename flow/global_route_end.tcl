@@ -1,6 +1,8 @@
 # After global routing and its repair
 
 unset_case_analysis [get_ports {scan_en test_mode}]
+source [file join [file dirname [info script]] buffer_chains.tcl]
+report_rebuffer_chains
 
 # SRAM hold margin off
 # The repairs are done, so the SRAM clock pins go back to the clocks'

@@ -46,6 +46,8 @@ repair_design_helper
 # with both held low, as sign-off times the functional mode.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper -setup
+source [file join [file dirname [info script]] buffer_chains.tcl]
+report_rebuffer_chains
 
 # Hold in both modes
 # Hold is repaired in the functional mode first, and then with the test
