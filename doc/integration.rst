@@ -283,11 +283,12 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
 passes a shift register of its own domain (five stages on clk, three on
 axi_clk), so the chip needs no synchronizer. Both clocks must run while either
-reset is asserted. ``rst_n`` must stay low for at least two clk cycles and
-``axi_rst_n`` for at least one axi_clk cycle. The two resets may be released
-in either order, and the core leaves reset five clk cycles after ``rst_n``
-rises. The wire from each reset pin to its first stage is bounded by a path
-delay of 3.6 ns, which the models give as a setup arc against clk or axi_clk.
+reset is asserted. ``rst_n`` must stay low for at least five clk cycles and
+``axi_rst_n`` for at least three axi_clk cycles, so that every output is low
+before the reset is released. The two resets may be released in either order,
+and the core leaves reset five clk cycles after ``rst_n`` rises. The wire from
+each reset pin to its first stage is bounded by a path delay of 3.6 ns, which
+the models give as a setup arc against clk or axi_clk.
 
 Port budgets
 ============
@@ -436,10 +437,11 @@ check-spares`` gives the distance from every register to a free spare of
 each kind on a database, and the number of spares in use.
 
 The REVISION register (AXI4-Lite 0x0024) reads the release and the metal
-revision. Release 1.1 reads 0x01010000. Each bit comes from a tie cell of its
-own, ``u_registers/u_revision.g_bit[B].g_low.u_tie`` or ``.g_high.u_tie``,
-placed next to the read-mux gate that it feeds. A metal revision is recorded
-by moving such a gate input to a spare tie-high or to a spare tie-low net.
+revision (interface specification, section "Register map"). Each bit comes
+from a tie cell of its own, ``u_registers/u_revision.g_bit[B].g_low.u_tie`` or
+``.g_high.u_tie``, placed next to the read-mux gate that it feeds. A metal
+revision is recorded by moving such a gate input to a spare tie-high or to a
+spare tie-low net.
 
 Metal-only changes
 ==================

@@ -162,10 +162,11 @@ hit has station 3. Its result then has hits kept 0 and fit failure 1.
 * while the core is in reset,
 * while CTRL.RUN = 0 and no candidate is in flight (a candidate already
   started completes),
-* from the cycle after the word that ends a candidate until three cycles
-  after that candidate's result has been accepted on the result link (the
-  acceptance is registered at the result slice and again at the hit slice,
-  because the two links are on opposite edges of the block).
+* from the cycle after the word that ends a candidate until the second
+  rising edge of clk after the edge that accepts that candidate's result on
+  the result link (the acceptance is registered at the result slice and again
+  at the hit slice, because the two links are on opposite edges of the
+  block).
 
 So at most one candidate is in flight, and the result link's back-pressure
 reaches the hit link.
@@ -194,7 +195,8 @@ a. These are the cases and their outcomes.
    * - Hit with station 3
      - Taken and dropped. The result has invalid station = 1.
    * - Hit after ``ENTRIES`` hits have been loaded
-     - Taken and dropped. The result has overflow = 1.
+     - Taken and dropped. The result has overflow = 1. A hit with station 3
+       sets invalid station only.
    * - Dropped hit with last = 1
      - Still ends the candidate.
    * - Seed a while hits are loading (last flag missing)
@@ -265,7 +267,8 @@ AXI4-Lite
 =========
 
 Addresses are byte addresses of 16 bits and data is 32 bits. The slave takes
-one transaction at a time. A write is taken only when both ``s_axi_awvalid``
+one transaction at a time (the next address is taken only after the previous
+response has been accepted). A write is taken only when both ``s_axi_awvalid``
 and ``s_axi_wvalid`` are high, and ``s_axi_awready`` and ``s_axi_wready``
 then rise together for one cycle. When a complete write and a read address
 are both waiting, the write goes first. The response follows after a number
@@ -335,18 +338,19 @@ Register map
    * - 0x0024
      - REVISION
      - RO
-     - 0x01010000
+     - 0x01020000
      - [31:24] release major, [23:16] release minor, [15:0] metal revision
 
-REVISION gives the release and its metal revision. Release 1.1 reads
-0x01010000. Each of its 32 bits comes from a tie cell of its own, so a change
-made in the metal layers alone (see the integration notes, section "Metal-only
-changes") can set any bit, and the metal revision counts such changes.
+REVISION gives the release and its metal revision. Each of its 32 bits comes
+from a tie cell of its own, so a change made in the metal layers alone (see
+the integration notes, section "Metal-only changes") can set any bit, and the
+metal revision counts such changes.
 
 BUSY is set from the cycle after a seed a is taken on the link until that
-candidate's result is accepted. A seed a that waits in the input slice after
-a missing last flag counts as busy again only when RUN lets the parser take
-it, so STOPPED can be 1 while such a seed waits.
+candidate's result is accepted, or until it is discarded before its seed c. A
+seed a that waits in the input slice after a missing last flag counts as busy
+again only when RUN lets the parser take it, so STOPPED can be 1 while such a
+seed waits.
 
 Table and register-file windows
 -------------------------------
@@ -436,9 +440,9 @@ Resets
 ======
 
 Each reset acts on one domain, and both clocks must run while either
-reset is asserted. ``rst_n`` must stay low for at least two clk cycles and
-``axi_rst_n`` for at least one axi_clk cycle, so that the other domain sees
-the reset.
+reset is asserted. ``rst_n`` must stay low for at least five clk cycles and
+``axi_rst_n`` for at least three axi_clk cycles, so that every output is low
+before the reset is released.
 
 Core reset alone
 ----------------
@@ -459,9 +463,9 @@ edge 1:
   since the reset began are lost with their candidate.
 
 The core reset clears the fitter, CTRL, CUT, ZREF, RESULTS, ERRORS, KEPT and
-LOADED to their reset values, and the SRAM contents are kept. The AXI domain
-keeps running, and the slave keeps its ready outputs low until the core is
-out of reset and the bridge is idle.
+LOADED to their reset values and drops a pending framing status, and the SRAM
+contents are kept. The AXI domain keeps running, and the slave keeps its ready
+outputs low until the core is out of reset and the bridge is idle.
 
 The core leaves reset five clk cycles after ``rst_n`` rises. An AXI access
 presented in the first cycle after that is held until the bridge is idle,
@@ -534,7 +538,8 @@ Requests that meet
        link applies to that candidate, and a write whose address and data
        are taken after it applies from the next. Between the two the order
        is free. For a seed a held after a missing last flag, the acceptance
-       of the previous result takes the place of the seed's transfer.
+       of the previous result takes the place of the seed's transfer, or,
+       if RUN = 0 then, the write that sets RUN does.
    * - CTRL.RUN cleared while a candidate is in flight
      - The candidate completes and its result leaves. STOPPED rises after
        the result is accepted.

@@ -313,13 +313,14 @@ Each lane evaluates one entry per cycle at the track (A, B, C). This is
      - rna(r v2, 10)
      - 26
 
-The slope table holds kcos = 640 cos(theta) and cos2 = 400
-cos\ :sup:`2`\ (theta) at the center of each slope bin of width 1/32, for
-\|tan(theta)\| up to 4. Both are generated from the model, and the RTL
-instantiates the generated module without editing it. The distance from the
-parabola to the tube center is the vertical offset dy times cos(theta), so
-``distance`` is in um. With the Jacobian row of a hit equal to a scale factor
-times (1, u, u\ :sup:`2`), the normal matrix has only five distinct sums.
+The slope table holds kcos = 640 cos(theta) and cos2 = 400 cos\ :sup:`2`\
+(theta) at tan(theta) = (2i + 1)/64 for index i, each rounded to the nearest
+integer, for \|tan(theta)\| up to 4. Both are generated from the model, and
+the RTL instantiates the generated module without editing it. The distance
+from the parabola to the tube center is the vertical offset dy times
+cos(theta), so ``distance`` is in um. With the Jacobian row of a hit equal to
+a scale factor times (1, u, u\ :sup:`2`), the normal matrix has only five
+distinct sums.
 
 Each entry gets its residual and sign written back in each pass, kept or not.
 The products of an entry that is not kept are zero.
@@ -350,7 +351,8 @@ with 1/v close to r 2\ :sup:`-(15+e)`. It takes e = bitlength(v) - 1 and
 normalizes v to a mantissa m in [2\ :sup:`15`, 2\ :sup:`16`) (a left shift,
 or rna for a right shift, and if that rounds up to 2\ :sup:`16` then
 m = 2\ :sup:`15` and e grows by one). The seed table gives
-seed = round(2\ :sup:`30` / m) at the center of bin m[14:8] (15u). One
+seed = round(2\ :sup:`30` / c) to the nearest integer, where
+c = 2\ :sup:`15` + 256 m[14:8] + 128 (15u). One
 Newton-Raphson step follows: error = 2\ :sup:`31` - m seed (31u),
 correction = rna(error, 15) (16u) and r = rna(seed correction, 15) (16u,
 2\ :sup:`14` to 2\ :sup:`15`).
@@ -1462,13 +1464,14 @@ legalization.
 Revision register
 =================
 
-REVISION (AXI4-Lite address 0x0024) holds the release and a metal revision.
-Release 1.1 reads 0x01010000. Each of the 32 bits comes from a kit tie cell
-of its own, ``u_registers/u_revision.g_bit[B].g_low.u_tie`` (``g_high`` for
-a 1), which feeds one AND gate of the register read mux. Synthesis keeps the
-cells, since the tie cells are instances in the RTL. The floorplan step sets
-them dont_touch, because its tie repair would otherwise replace every tie
-cell by new ones named after their loads. Global placement puts each one
-beside the gate it feeds. A metal-only change sets a bit by moving the
-gate's input to a spare tie-high cell (a tie swap), and clears one by moving
-it to a spare tie-low net.
+REVISION (AXI4-Lite address 0x0024) holds the release and a metal revision, as
+the interface specification's register map gives it. Each of the 32 bits comes
+from a kit tie cell of its own,
+``u_registers/u_revision.g_bit[B].g_low.u_tie`` (``g_high`` for a 1), which
+feeds one AND gate of the register read mux. Synthesis keeps the cells, since
+the tie cells are instances in the RTL. The floorplan step sets them
+dont_touch, because its tie repair would otherwise replace every tie cell by
+new ones named after their loads. Global placement puts each one beside the
+gate it feeds. A metal-only change sets a bit by moving the gate's input to a
+spare tie-high cell (a tie swap), and clears one by moving it to a spare
+tie-low net.
