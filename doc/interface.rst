@@ -269,11 +269,13 @@ AXI4-Lite
 Addresses are byte addresses of 16 bits and data is 32 bits. The slave takes
 one transaction at a time (the next address is taken only after the previous
 response has been accepted). A write is taken only when both ``s_axi_awvalid``
-and ``s_axi_wvalid`` are high, and ``s_axi_awready`` and ``s_axi_wready``
-then rise together for one cycle. When a complete write and a read address
-are both waiting, the write goes first. The response follows after a number
-of cycles that depends on the target, and it is held until the master takes
-it.
+and ``s_axi_wvalid`` are high, and ``s_axi_awready`` and ``s_axi_wready`` then
+rise together for one cycle. An access is taken at the edge where its valids
+and readies are high together: if the valids fall while the readies are high,
+as a master entering reset may drop them, it is not taken and no response
+follows. When a complete write and a read address are both waiting, the write
+goes first. The response follows after a number of cycles that depends on the
+target, and it is held until the master takes it.
 
 Register map
 ------------
