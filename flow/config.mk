@@ -128,13 +128,6 @@ export HOLD_SLACK_MARGIN = 0.08
 # Setup is repaired to 0.1 ns, after the tree and again at global route, to
 # leave room for the difference between the estimates and the extraction.
 export SETUP_SLACK_MARGIN = 0.1
-# Setup repair moves, without the buffering move. On the gated design the
-# tree stage's repair built a chain of 44 sg13g2_buf_1 rebuffer cells on one
-# solver path while its own timer read that path at -0.063 ns, and a fresh
-# timing read it at -3.374 ns. Release 1.1's layout also held such chains.
-# Sizing, swapping, cloning and load splitting stay; the slew and capacitance
-# repair still buffers long nets.
-export SETUP_MOVE_SEQUENCE = unbuffer,sizedown,sizeup,swap,clone,split
 
 # Routing
 # Diodes at the SRAM pins go in ahead of global routing.

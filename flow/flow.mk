@@ -24,7 +24,7 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(FLOW_RTL) flow/config.mk flow/synth_registers.tc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/regions.tcl \
   flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_chains.tcl flow/pins.tcl flow/set_rc.tcl
-DETAIL_INPUTS = flow/post_resize.tcl flow/pre_detail_place.tcl flow/spares.tcl flow/release_fences.tcl
+DETAIL_INPUTS = flow/post_resize.tcl flow/buffer_chains.tcl flow/pre_detail_place.tcl flow/spares.tcl flow/release_fences.tcl
 LATE_INPUTS = flow/clock_gates.tcl flow/cts.tcl flow/post_cts.tcl flow/sram_antennas.tcl flow/global_route_start.tcl flow/global_route_end.tcl \
   flow/final_timing.tcl flow/scaled_spef.tcl
 

@@ -47,7 +47,11 @@ repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper -setup
 source [file join [file dirname [info script]] buffer_chains.tcl]
-report_rebuffer_chains
+if {[remove_rebuffer_chains] > 0} {
+  set ::env(SETUP_MOVE_SEQUENCE) $::sizing_moves
+  repair_timing_helper -setup
+  unset ::env(SETUP_MOVE_SEQUENCE)
+}
 
 # Hold in both modes
 # Hold is repaired in the functional mode first, and then with the test

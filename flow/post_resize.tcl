@@ -84,8 +84,9 @@ estimate_parasitics -placement
 # repaired with both held low, as sign-off times the functional mode, and the
 # hold on them is lifted again afterwards.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 60 \
-  -sequence $::env(SETUP_MOVE_SEQUENCE)
+repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 60
 source [file join [file dirname [info script]] buffer_chains.tcl]
-report_rebuffer_chains
+if {[remove_rebuffer_chains] > 0} {
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 60 -sequence $::sizing_moves
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
