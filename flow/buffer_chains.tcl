@@ -11,12 +11,18 @@
 set ::sizing_moves "unbuffer,sizedown,sizeup,swap,clone,split"
 set ::chain_limit 6
 
+# The repair names its cells rebuffer<N> inside the module of the net it
+# buffers, so the flat name ends in that
+proc is_rebuffer {inst} {
+  return [string match rebuffer* [lindex [split [$inst getName] /] end]]
+}
+
 # Rebuffer cell driving a rebuffer cell's input, or ""
 proc rebuffer_driver {inst} {
   foreach term [$inst getITerms] {
     if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
       foreach other [[$term getNet] getITerms] {
-        if {[$other isOutputSignal] && [string match rebuffer* [[$other getInst] getName]]} {
+        if {[$other isOutputSignal] && [is_rebuffer [$other getInst]]} {
           return [$other getInst]
         }
       }
@@ -29,7 +35,7 @@ proc rebuffer_driver {inst} {
 proc rebuffer_groups {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match rebuffer* [$inst getName]]} {
+    if {[is_rebuffer $inst]} {
       lappend cells $inst
     }
   }
@@ -74,8 +80,10 @@ proc report_rebuffer_chains {} {
 }
 
 # Remove every group whose series chain reaches chain_limit cells, and
-# return the number of cells removed
-proc remove_rebuffer_chains {} {
+# return the number of cells removed. One remove_buffers call takes out only
+# part of a chain (23 of 81 cells on run 021's tree stage), so it repeats
+# until no such group is left or a call removes nothing.
+proc chain_cells {} {
   set names {}
   set lengths {}
   foreach group [rebuffer_groups] {
@@ -86,12 +94,65 @@ proc remove_rebuffer_chains {} {
       }
     }
   }
-  puts "Rebuffer chains of $::chain_limit cells or more: [llength $lengths] (series lengths [lsort -integer -decreasing $lengths]), [llength $names] cells removed"
-  # remove_buffers without an argument strips every buffer, the clock tree's too
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
+  return [list $lengths $names]
+}
+
+proc remove_rebuffer_chains {} {
+  lassign [chain_cells] lengths names
+  puts "Rebuffer chains of $::chain_limit cells or more: [llength $lengths] (series lengths [lsort -integer -decreasing $lengths]), [llength $names] cells"
+  set before [report_rebuffer_chains_count]
+  set removed 0
+  # remove_buffers strips every buffer, the clock tree's too, when its
+  # argument is empty or matches nothing, and it reads a name as a pattern,
+  # where the brackets of g_multiplier[1] are a character class. So it gets
+  # instances found by exact name, and the count of all buffers is checked
+  # after the call.
+  while {[llength $names] > 0} {
+    set patterns {}
+    foreach name $names {
+      set instance [sta::find_instance $name]
+      if {$instance eq "NULL" || $instance eq ""} {
+        error "rebuffer cell $name not found by its name"
+      }
+      lappend patterns $instance
+    }
+    set buffers [buffer_count]
+    remove_buffers {*}$patterns
+    if {$buffers - [buffer_count] > [llength $patterns]} {
+      error "remove_buffers took [expr {$buffers - [buffer_count]}] buffers for [llength $patterns] names"
+    }
+    set now [report_rebuffer_chains_count]
+    if {$now == $before} {
+      break
+    }
+    incr removed [expr {$before - $now}]
+    set before $now
+    lassign [chain_cells] lengths names
+  }
+  if {$removed > 0} {
     estimate_parasitics -placement
   }
+  puts "Rebuffer cells removed: $removed"
   report_rebuffer_chains
-  return [llength $names]
+  return $removed
+}
+
+proc buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc report_rebuffer_chains_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_rebuffer $inst]} {
+      incr count
+    }
+  }
+  return $count
 }

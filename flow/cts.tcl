@@ -346,6 +346,12 @@ report_offsets "with $stage_count chain stages" $offsets
 # the track next to another net's pin via. The rule is therefore kept on
 # Metal3 to Metal5, where the long clock wires run, and Metal1 and Metal2
 # keep the kit's spacing. The same nets carry it.
+# With a rule on the root net of every gate copy's tree, the incremental
+# global route after the global-route repair stopped with GRT-0183 (heap
+# underflow during 3D maze routing) on such a net in run 021's first
+# attempt. So the nets are only marked here (property clock_spacing) and
+# carry no rule through global routing and its repairs; the hook after
+# global routing gives them the rule ahead of detailed routing.
 create_ndr -name clock_spacing -width {Metal1 *1 Metal2 *1 Metal3 *1 Metal4 *1 Metal5 *1 TopMetal1 *1 TopMetal2 *1} \
   -spacing {Metal1 *1 Metal2 *1 Metal3 *2 Metal4 *2 Metal5 *2 TopMetal1 *1 TopMetal2 *1}
 set spacing_rule [$::tree_block findNonDefaultRule clock_spacing]
@@ -353,8 +359,9 @@ set ruled_nets 0
 foreach net [$::tree_block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && $rule ne $spacing_rule} {
-    $net setNonDefaultRule $spacing_rule
+    odb::dbBoolProperty_create $net clock_spacing 1
+    $net setNonDefaultRule NULL
     incr ruled_nets
   }
 }
-puts "Clock spacing: $ruled_nets nets carry double spacing on Metal3 to Metal5"
+puts "Clock spacing: $ruled_nets nets marked for double spacing on Metal3 to Metal5 after global routing"
