@@ -1077,8 +1077,9 @@ branches are the gates, the SRAM clock pins, and each group of root-tree
 registers behind one tree net, which first gets a delay cell of its own in
 front of those registers. A gated flop sees the clock a gate and a tree level
 after a root-tree register, so those groups start early. The first round adds
-whole stages of sg13g2_dlygate4sd3_1 (about 0.55 ns at the slow corner), and
-the second closes what is left with sg13g2_buf_4 stages (about 0.13 ns). A
+whole stages of sg13g2_dlygate4sd3_1 (about 0.55 ns at the slow corner), the
+second stages of sg13g2_dlygate4sd1_1 (about 0.22 ns), and the third closes
+what is left with sg13g2_buf_4 stages (about 0.13 ns). A
 delay cell spends about a third of a buffer's energy for each nanosecond it
 delays. The target is taken once, from the tree as built, since a target
 taken again after a round would follow the branches that the round
@@ -1090,6 +1091,10 @@ that rule, so read back, run 019's routed design missed it in 263 places,
 every one on Metal1 or Metal2 at a cell pin. These nets therefore carry a
 rule of our own, ``clock_spacing``, with double spacing on Metal3 to Metal5,
 where the long clock wires run, and the kit's spacing on Metal1 and Metal2.
+The nets get the rule after global routing, ahead of detailed routing: with
+it on the root net of every gate copy's tree, the global router's
+incremental pass after its repair stopped with GRT-0183 (heap underflow in
+its 3D maze routing) on such a net.
 
 The axi_clk tree serves only the AXI engine's registers beside the west pins,
 so as built it arrives about 1.3 ns before the core tree at the slow corner.
@@ -1116,6 +1121,16 @@ router's own wires, with ``scan_en`` and ``test_mode`` held low as in the
 functional mode, and aims at 0.1 ns of setup and 0.08 ns of hold. The
 register-file select nets detour through the file's crowded wiring, and only
 global routing sees that detour (run 016 record).
+
+The setup repair's buffering move can string its rebuffer cells into long
+chains of sg13g2_buf_1 on one path while its own timer reads the path as
+nearly met; after the tree a fresh timing read a 47-cell chain 3.3 ns short
+(run 020). Without the move some paths cannot be met, since their last gate
+drives a long wire. So after the setup repairs at placement and after the
+tree, every group of rebuffer cells that holds a series chain of six or more
+is removed, the wires are estimated again, and a second repair sizes without
+buffering (flow/buffer_chains.tcl). The repair after global routing sizes
+only, since a chain there could not be removed without routing again.
 
 The last repair is an ECO on the routed design, run as passes of one stage
 (``make flow-eco``). Each pass reads the sign-off extraction of the routed
