@@ -250,32 +250,31 @@ block's insertion delay.
      - Slow
      - Fast
      - Source
-   * - core_clk insertion, earliest to latest register (ns)
-     - 1.150 to 1.671
-     - 0.513 to 0.759
-     - Liberty clock tree arcs (rise)
-   * - axi_clk insertion, earliest to latest register (ns)
-     - 1.629 to 1.683
-     - 0.720 to 0.766
-     - Liberty clock tree arcs (rise)
    * - core_clk insertion at every flop and SRAM pin, worst (ns)
-     - 2.051
-     - 0.887
+     - 1.981
+     - 0.885
      - ``make check-clocks``
    * - core_clk skew (ns)
-     - 0.513
-     - 0.235
+     - 0.475
+     - 0.247
+     - ``make check-clocks``
+   * - axi_clk insertion at every flop, worst (ns)
+     - 1.512
+     - 0.698
      - ``make check-clocks``
    * - axi_clk mean less core_clk mean (ns)
-     - +0.063
-     - +0.042
+     - -0.228
+     - -0.081
      - ``make check-clocks``
 
-The Liberty arcs count the registers only and start at the clock pin with a
-zero transition, while the own check counts the SRAM and clock-gate pins as
-well, which is why the two worst figures differ. A top that balances its tree
-to the Liberty arcs will see its own hold at the block's pins as the models
-give it.
+The timing models also carry the clock tree's earliest and latest arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``). They count the
+registers only and start at the clock pin with a zero transition, while the
+own check counts the SRAM and clock-gate pins as well, so the two worst
+figures differ. A top that balances its tree to the Liberty arcs will see its
+own hold at the block's pins as the models give it. The arcs of run 019's
+models were not read into these notes, and the models are not kept, so the
+table gives the own check's figures only.
 
 Resets
 ======
