@@ -117,6 +117,43 @@ foreach port {clk axi_clk} {
   }
 }
 puts "Clock fanout: $split_count buffers added to split nets over 8 loads"
+
+# Gated trees
+# Below each gate copy (at most 32 flops) the builder puts an H-tree of its
+# root and tree buffer, sg13g2_buf_16: a buffer driving eight more, each
+# driving about four flops. On run 021's placement that was 2,578
+# sg13g2_buf_16 behind the gates, 117,000 um2 or 3.5% of the core, each
+# switching with its gate. The loads below a gate are a few flops and buffers
+# within the copy's cluster, so these buffers become sg13g2_buf_4, the leaf
+# clusters' cell, before the branches are measured.
+set small_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set gated_swapped 0
+foreach inst [$::tree_block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set pending [list [output_net $inst]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [net_loads $net] {
+      set load [$iterm getInst]
+      set name [[$load getMaster] getName]
+      if {![string match sg13g2_buf_* $name]} {
+        continue
+      }
+      if {$name ne "sg13g2_buf_4" && $name ne "sg13g2_buf_2" && $name ne "sg13g2_buf_1"} {
+        $load swapMaster $small_buffer
+        incr gated_swapped
+      }
+      lappend pending [output_net $load]
+    }
+  }
+}
+puts "Gated trees: $gated_swapped buffers below clock gates made sg13g2_buf_4"
 estimate_parasitics -placement
 
 # Branches
