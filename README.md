@@ -29,15 +29,20 @@ of it in detailed routing).
 
 Release 1.2 is in progress on main and is not signed off. It keeps the function, the outline and every target,
 and recovers power: clock gates through the datapath (the specification's Clock gating section), a clock tree of
-smaller leaf buffers whose hook balances the gated branches, and a spacing rule for the clock nets that the router
-can hold. REVISION reads 0x01020000, and the testbench is locked. Run 020 (commits 71c8bf1 to e584d6f) measured release 1.1 over the workload's
-traffic window (112.5 mW at the typical corner, 90.0 mW slow, 139.1 mW fast) and took the gated design through the
-clock tree (runs/r020_release_1_2_gating.rst). With the committed hook the tree's latest register sits at 3.13 ns
-in the placement estimate, which release 1.1's ratio to extraction puts at about 2.7 ns, the limit. A fresh timing
-of the tree stage's database reads -3.37 ns on one solver path, through a chain of buffers that the stage's setup
-repair builds while its own timer reads -0.06 ns there. Both are open. No `make signoff` has run on release 1.2's commits, so every figure
-in the table below is still release 1.1's (run 019) unless its row says otherwise. The target is 70 mW at the
-typical corner over the traffic window.
+smaller buffers whose hook balances the gated branches, and a spacing rule for the clock nets. It also takes an
+AXI4-Lite access only at its handshake edge, so an access whose valids fall as the master enters reset is not taken,
+and REVISION reads 0x01020000. The testbench is the locked one.
+
+Run 021 (c7aaac0, runs/r021_release_1_2_routed.rst) took release 1.2 from an empty build through detailed routing,
+which ended with no violation, but the routed design missed setup by 3.11 ns. Below the 330-odd gate copies the tree
+builder had put 2,578 sg13g2_buf_16, which crowded the solver's strip, and the global router detoured short solver
+nets up to six times their length. fe3857d makes those buffers sg13g2_buf_4; on run 021's placement the clock stage
+then ended at +0.009 ns and global routing at -0.372 ns on a fresh timing (was -3.339 ns). Sign-off's power check
+on run 021's routed design read 42.9 mW at the typical corner over the workload's traffic window, against 112.5 mW
+for release 1.1 and a target of 70 mW; 93.8% of the core's flops sit behind a gate and 16.3% of the clock's edges
+reach them. Read back by the detailed router, run 021's wiring misses the clock spacing rule in 15 places on Metal3
+and Metal4 (release 1.1: 263). No `make signoff` has passed on release 1.2, so every figure in the table below is
+still release 1.1's (run 019) unless its row says otherwise.
 
 Release 1.0 is the flow at commit 9286308, its sign-off at 23948cf, and its README at 16a93a5 (run 017,
 runs/r017_signed_off.rst, `SIGNOFF PASS hyacinth_cf: 30 passed`). To rebuild it, check out 16a93a5 and run
@@ -165,8 +170,13 @@ simulation of the source.
   the rails, Metal2 beside signal wires), though not closer than the kit's spacing, which sign-off holds these nets
   to. The flow's own routed result (before fill and ECO) reads back with the same 263 (run 020), so the router's
   pin access placed them. The metal-only ECO stage holds such nets to the kit's spacing. Release 1.2's flow gives
-  the clock nets a rule with double spacing on Metal3 to Metal5 only; no routed release 1.2 design has been read
-  back yet.
+  the clock nets a rule with double spacing on Metal3 to Metal5 only, after global routing. Read back, run 021's
+  routed design misses it in 15 places on Metal3 and Metal4, each between a gated tree's root net and a neighbour
+  (10 at the register file's entry trees), though its own detailed route reported none; the cause is not found.
+- Release 1.1 takes an AXI4-Lite access that had no handshake when the master enters reset in the cycle in which
+  the slave's ready is high: a write is done with the data left on the bus, and with a core reset under way a
+  response follows no access. Main takes an access only at its handshake edge (bf13ae3); no released layout has
+  the fix yet.
 - The timing ECO's repair of an SRAM output near its load limit moves the net's gates to the pin; on run 018 that
   cost 0.7 ns of setup and 20 slew misses once rerouted, since its sizing sees no wire on the nets it changes. The
   cause of that load (a register placed at another pin) is fixed, so run 019 needed no repair.
@@ -192,13 +202,20 @@ simulation of the source.
 - Mutants: 29 of 30 and 18 of 20 caught (runs 017 and 019). Three survivors remain, each shown by reasoning and a targeted
   test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the pivot is read only at steps
   9 and 16, which follow those steps in the one-hot step flags) and the AXI write data captured outside a write
-  accept (the bridge reads it only on its start edge). On release 1.2's gated RTL (run 020, at 1b048d2) 30 of 30 and
-  18 of 20 are caught, with five more proved equivalent. The two survivors are the AXI write data again and
+  accept (the bridge reads it only on its start edge). On release 1.2's gated RTL (run 020, at 1b048d2, and again
+  with the AXI handshake fix at 47a87ee) 30 of 30 and 18 of 20 are caught, with five more proved equivalent. The two survivors are the AXI write data again and
   `track_ready` stuck at 0 in the converter gate's enable, which holds that gate open in more cycles; the prover did
   not decide it, and the locked testbench cannot gain a test.
 - Release 1.2's layout copies every clock gate with more than 32 flops (about 330 gates from the RTL's 112), so the
   final netlist holds gates that synthesis does not. Sign-off's equivalence and gate-level checks have not yet run on
   such a netlist.
+- The setup repair's buffering move can build long chains of rebuffer cells while its own timer reads the path as
+  nearly met (run 020: 47 cells, -3.37 ns on a fresh timing). The flow removes every chain of six or more after the
+  setup repairs at placement and after the tree and sizes again (run 021: 81 cells at its tree stage, 74 in the
+  probe with fe3857d), and the repair after
+  global routing only sizes. The removal matches the repair's cell names (rebuffer<N>).
+- The clock stage's hook recognises the cells that pass the clock (buffers, delay cells, the clock gate) by their
+  names, in flow/cts.tcl and in scripts/check_floorplan.tcl.
 - The RTL assertions in the result slice and the register file fire before reset when every flop starts at one;
   gate-level runs, which have no assertions, are not affected.
 - Sign-off's DRC notes that density was not checked. The kit's extra DRC rules are left out of whole runs
