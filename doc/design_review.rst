@@ -308,15 +308,16 @@ check needs a routed design says so.
        once and could only add delay. With most flops gated the mean moves
        about 0.25 ns early and skew passes 0.6 ns.
      - high
-     - Gates over 32 flops are copied by location before the tree, so each
-       copy drives one tree level. The builder leaves the branches
-       unbalanced, and the hook raises every gate, SRAM and register-tree
-       branch to the latest one as built, in a round of whole stages and a
-       round at the measured stage delay.
+     - Gates over 32 flops are copied by location before the tree, and the
+       buffers that the builder puts below each copy are made sg13g2_buf_4.
+       The builder leaves the branches unbalanced, and the hook raises every
+       gate, SRAM and register-tree branch to the latest one as built, in
+       rounds of whole delay-cell stages and a round of buffer stages.
      - run 020's clock-tree trials (branches up to 3.79 ns as built with
        one gate a group and the builder's balancing, latest flop 2.93 ns with
-       copies over 32 flops); own clock check and sign-off hold on the routed
-       release 1.2 design
+       copies over 32 flops); run 021 (branches 2.985 to 3.136 ns with the
+       buffers below the gates on sg13g2_buf_4); own clock check and sign-off
+       hold on the routed release 1.2 design, not yet run
    * - P3
      - Gates squeeze two budgets: 102,000 synthesized cells against 100,278
        in release 1.1, and 55% of the locked core for the starting netlist.

@@ -1064,8 +1064,13 @@ Before the tree is built, every gate with more than 32 flops is therefore
 copied by location (flow/clock_gates.tcl). The group's box is cut across its
 longer side until each cluster holds at most 32 flops, and each cluster gets
 a copy of the gate at its centre, with the gate's clock, enable and test
-enable. A copy then drives at most four leaf buffers, one tree level. The
-112 gates of the RTL become about 330 in the layout.
+enable. The 112 gates of the RTL become about 330 in the layout. Below each
+copy the builder still puts a tree of its root and tree buffer, a buffer
+driving eight more that drive about four flops each. As sg13g2_buf_16 those
+were 2,578 cells, 3.5% of the core and most of them in the solver's strip,
+where the global router then detoured short nets up to six times their
+length (run 021). Every buffer below a gate is therefore made sg13g2_buf_4
+before the branches are measured.
 
 The builder hangs the gates, the SRAM clock pins and the registers left on
 the root tree on one tree from the root wire. It is told not to balance its
