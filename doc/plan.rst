@@ -1099,7 +1099,10 @@ where the long clock wires run, and the kit's spacing on Metal1 and Metal2.
 The nets get the rule after global routing, ahead of detailed routing: with
 it on the root net of every gate copy's tree, the global router's
 incremental pass after its repair stopped with GRT-0183 (heap underflow in
-its 3D maze routing) on such a net.
+its 3D maze routing) on such a net. Only the root tree's nets, from the port
+to the gates, carry it. Read back, run 021's routed design missed the rule
+in 15 places, all on root nets of the short trees below gates (10 in the
+register file's entry trees).
 
 The axi_clk tree serves only the AXI engine's registers beside the west pins,
 so as built it arrives about 1.3 ns before the core tree at the slow corner.
@@ -1110,7 +1113,11 @@ both corners.
 Buffers alone would not do, because buffer delay grows about a third more
 than the core tree's delay from the fast to the slow corner. A chain of
 buffers alone left the AXI tree 0.16 ns late at the slow corner and 0.19 ns
-early at the fast one.
+early at the fast one. The placement estimate overstates the trunk's long
+wire against the core tree, whose delay is mostly in cells: run 021's tree
+stage put the AXI mean -0.030 ns (slow) and +0.046 ns (fast) from the core
+mean, and its extraction -0.337 and -0.117 ns. The chain's length is
+therefore chosen with those differences added to the estimate.
 
 Timing closure
 --------------

@@ -128,6 +128,7 @@ puts "Clock fanout: $split_count buffers added to split nets over 8 loads"
 # clusters' cell, before the branches are measured.
 set small_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set gated_swapped 0
+set ::gated_nets [dict create]
 foreach inst [$::tree_block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -139,6 +140,7 @@ foreach inst [$::tree_block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
+    dict set ::gated_nets [$net getName] 1
     foreach iterm [net_loads $net] {
       set load [$iterm getInst]
       set name [[$load getMaster] getName]
@@ -283,11 +285,18 @@ proc mean_arrivals {clock} {
   return $means
 }
 
+# The placement estimate overstates the AXI trunk's long wire against the
+# core tree, whose delay is mostly in cells. Run 021's tree stage put the AXI
+# mean -0.030 ns (slow) and +0.046 ns (fast) from the core mean, and its
+# extraction -0.337 and -0.117 ns, past the 0.3 ns limit. The offsets are
+# therefore judged with that shift added, so that the chain aims at the
+# routed design.
+set ::axi_extraction_shift [dict create slow -0.307 fast -0.163]
 proc axi_offsets {core_means} {
   estimate_parasitics -placement
   set offsets [dict create]
   dict for {corner time} [mean_arrivals axi_clk] {
-    dict set offsets $corner [expr {$time - [dict get $core_means $corner]}]
+    dict set offsets $corner [expr {$time - [dict get $core_means $corner] + [dict get $::axi_extraction_shift $corner]}]
   }
   return $offsets
 }
@@ -298,7 +307,7 @@ proc worst_offset {offsets} {
 
 proc report_offsets {label offsets} {
   set text [lmap {corner value} $offsets { format "%s %+.3f ns" $corner $value }]
-  puts "AXI tree $label: [join $text {, }] from the core mean"
+  puts "AXI tree $label: [join $text {, }] from the core mean, extraction shift included"
 }
 
 set core_means [mean_arrivals core_clk]
@@ -389,6 +398,10 @@ report_offsets "with $stage_count chain stages" $offsets
 # attempt. So the nets are only marked here (property clock_spacing) and
 # carry no rule through global routing and its repairs; the hook after
 # global routing gives them the rule ahead of detailed routing.
+# Only the root tree's nets, from the port to the gates, are marked. Read
+# back, run 021's routed design missed the rule in 15 places, every one on
+# the root net of a tree below a gate (10 in the register file's entry
+# trees), whose short wires run among the unit's own dense wiring.
 create_ndr -name clock_spacing -width {Metal1 *1 Metal2 *1 Metal3 *1 Metal4 *1 Metal5 *1 TopMetal1 *1 TopMetal2 *1} \
   -spacing {Metal1 *1 Metal2 *1 Metal3 *2 Metal4 *2 Metal5 *2 TopMetal1 *1 TopMetal2 *1}
 set spacing_rule [$::tree_block findNonDefaultRule clock_spacing]
@@ -396,9 +409,11 @@ set ruled_nets 0
 foreach net [$::tree_block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && $rule ne $spacing_rule} {
-    odb::dbBoolProperty_create $net clock_spacing 1
+    if {![dict exists $::gated_nets [$net getName]]} {
+      odb::dbBoolProperty_create $net clock_spacing 1
+      incr ruled_nets
+    }
     $net setNonDefaultRule NULL
-    incr ruled_nets
   }
 }
 puts "Clock spacing: $ruled_nets nets marked for double spacing on Metal3 to Metal5 after global routing"
