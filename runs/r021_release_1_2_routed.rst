@@ -124,6 +124,50 @@ and ended at setup +0.009 ns and hold +0.080 ns. Its global route ended at
 -0.372 ns on a fresh timing (-0.387 ns in the repair's timer), against
 -3.339 ns without the fix.
 
+Clock trees, extracted
+----------------------
+
+``make check-clocks`` on the third attempt's final database with the flow's
+final extraction (6_final_slow.spef and 6_final_fast.spef; the check reports
+4,263 drivers without annotation at each corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ns)
+     - Slow
+     - Fast
+     - Limit
+   * - core_clk insertion, earliest / mean / latest
+     - 2.118 / 2.346 / 2.598
+     - 0.922 / 1.009 / 1.172
+     - 2.7
+   * - core_clk skew
+     - 0.480
+     - 0.250
+     - 0.6
+   * - axi_clk insertion, latest
+     - 2.022
+     - 0.906
+     - 2.7
+   * - axi_clk mean less core_clk mean
+     - -0.337 (fails)
+     - -0.117
+     - 0.3 either way
+
+The tree stage had put the AXI mean -0.030 ns (slow) and +0.046 ns (fast)
+from the core mean on placement parasitics: the estimate overstates the AXI
+trunk's long wire against the core tree, whose delay is mostly in cells.
+1fc9666 chooses the AXI chain with those differences added; on the same
+placement, with the gated trees on sg13g2_buf_4, it took 12 stages (was 7)
+for +0.002 / +0.041 ns expected after extraction.
+
+The latest core register at 2.598 ns came from a tree stage whose trim target
+was 2.904 ns. With the gated trees on sg13g2_buf_4 the target is 3.066 ns, so
+by the same ratio the latest register would sit near 2.74 ns, over the
+2.7 ns limit; that is not yet measured on a routed design.
+
 Power
 -----
 
@@ -178,6 +222,8 @@ and 1 at lane 1's ``prediction_clock_copy9`` root beside VSS. The
 flow's own detailed route had reported 0 violations after its last round, so
 these are places where the wiring holds the kit's spacing but not the rule's
 double spacing. The router's second iteration in the read-back left all 15.
+Since 1fc9666 only the root tree's nets, from the port to the gates, are
+marked for the rule (22 nets on run 021's placement, where 673 were).
 
 Layout
 ------
