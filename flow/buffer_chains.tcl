@@ -80,9 +80,9 @@ proc report_rebuffer_chains {} {
 }
 
 # Remove every group whose series chain reaches chain_limit cells, and
-# return the number of cells removed. One remove_buffers call takes out only
-# part of a chain (23 of 81 cells on run 021's tree stage), so it repeats
-# until no such group is left or a call removes nothing.
+# return the number of cells removed. The removal repeats while such groups
+# remain and a call removes cells (one call took all 81 on run 021's tree
+# stage).
 proc chain_cells {} {
   set names {}
   set lengths {}
