@@ -1070,7 +1070,9 @@ driving eight more that drive about four flops each. As sg13g2_buf_16 those
 were 2,578 cells, 3.5% of the core and most of them in the solver's strip,
 where the global router then detoured short nets up to six times their
 length (run 021). Every buffer below a gate is therefore made sg13g2_buf_4
-before the branches are measured.
+before the branches are measured, but for the one that the gate drives, which
+drives the eight others and becomes sg13g2_buf_8: with sg13g2_buf_4 there
+the latest register sat at 2.723 ns on a probe's extraction.
 
 The builder hangs the gates, the SRAM clock pins and the registers left on
 the root tree on one tree from the root wire. It is told not to balance its

@@ -125,17 +125,22 @@ puts "Clock fanout: $split_count buffers added to split nets over 8 loads"
 # sg13g2_buf_16 behind the gates, 117,000 um2 or 3.5% of the core, each
 # switching with its gate. The loads below a gate are a few flops and buffers
 # within the copy's cluster, so these buffers become sg13g2_buf_4, the leaf
-# clusters' cell, before the branches are measured.
+# clusters' cell, before the branches are measured. The buffer that the gate
+# drives, which drives the eight others, becomes sg13g2_buf_8: with
+# sg13g2_buf_4 there too, a probe on run 021's placement put the latest
+# register at 2.723 ns on its extraction, over the 2.7 ns limit.
 set small_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set first_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set gated_swapped 0
 set ::gated_nets [dict create]
 foreach inst [$::tree_block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
   }
-  set pending [list [output_net $inst]]
+  # entries: net, and whether the gate drives it
+  set pending [list [list [output_net $inst] 1]]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net first
     set pending [lrange $pending 1 end]
     if {$net eq "NULL"} {
       continue
@@ -147,15 +152,17 @@ foreach inst [$::tree_block getInsts] {
       if {![string match sg13g2_buf_* $name]} {
         continue
       }
-      if {$name ne "sg13g2_buf_4" && $name ne "sg13g2_buf_2" && $name ne "sg13g2_buf_1"} {
-        $load swapMaster $small_buffer
+      set master [expr {$first ? $first_buffer : $small_buffer}]
+      if {$name ne [$master getName]} {
+        $load swapMaster $master
         incr gated_swapped
       }
-      lappend pending [output_net $load]
+      lappend pending [list [output_net $load] 0]
     }
   }
 }
-puts "Gated trees: $gated_swapped buffers below clock gates made sg13g2_buf_4"
+puts "Gated trees: $gated_swapped buffers below clock gates resized, sg13g2_buf_8 where the gate drives them and\
+  sg13g2_buf_4 below"
 estimate_parasitics -placement
 
 # Branches
