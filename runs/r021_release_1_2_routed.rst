@@ -122,7 +122,22 @@ placement the probe's clock stage then swapped 2,578 buffers, trimmed with
 branches 2.985 to 3.136 ns), removed chains of 21, 18, 15, 7, 7 and 6 cells,
 and ended at setup +0.009 ns and hold +0.080 ns. Its global route ended at
 -0.372 ns on a fresh timing (-0.387 ns in the repair's timer), against
--3.339 ns without the fix.
+-3.339 ns without the fix. The probe then ran the flow's detailed route (52
+min on 11 threads, 0 violations), fill and final report. On the final
+extraction: setup -0.211 ns (TNS -0.705 ns, six solver endpoints, the worst
+``u_solver/g_multiplier[1].u_multiplier/sum_q[21]``), hold +0.062 ns (fast)
+and +0.201 ns (slow), 2 slew and 0 capacitance violations, 2.090 mm2 of
+cells (62% of the core). The ECO was not run on it.
+
+The own clock check on the probe's extraction: core_clk insertion 2.284 /
+2.498 / 2.723 ns (earliest / mean / latest) at slow, over the 2.7 ns limit,
+and 0.967 / 1.056 / 1.150 ns at fast; skew 0.439 / 0.183 ns; the AXI mean
+-0.350 / -0.102 ns from the core mean (the probe predates 1fc9666's chain
+aim). The buffer that each gate drives is therefore sg13g2_buf_8 since
+4b29116, and sg13g2_buf_4 stays below it. That tree stage on the same
+placement took a trim target of 2.915 ns (branches 2.839 to 2.984 ns),
+against 3.066 ns with sg13g2_buf_4 throughout and 2.904 ns with run 021's
+sg13g2_buf_16, whose extraction gave 2.598 ns; it was not routed.
 
 Clock trees, extracted
 ----------------------
@@ -196,16 +211,24 @@ By group (scripts/power_breakdown.py):
      - 15.71
      - 9.08
      - 42.86
+   * - Release 1.2, probe with fe3857d (setup not met)
+     - 12.93
+     - 16.15
+     - 9.14
+     - 38.25
 
 Of the clock network, the root tree takes 9.17 mW and the gated trees 7.93
 mW (solver 2.53, lane 0 2.44, lane 1 1.25, accumulator 0.71, rejection 0.40,
 the rest 0.60), most of it in the sg13g2_buf_16 that fe3857d makes
-sg13g2_buf_4. scripts/gate_activity.py on the same activity: 93.8% of the
+sg13g2_buf_4; on the probe's routed design, with them made so, the gated
+trees take 3.03 mW and the root tree 9.06 mW. scripts/gate_activity.py on
+run 021's activity: 93.8% of the
 9,831 core-domain flops sit behind a gate, and 16.3% of the clock's edges
 reach them (release 1.1: 13.0% and 87.0%).
 
-These figures are of a design that misses setup, at the typical corner
-only; the slow and fast corners and the whole run were not measured.
+These figures are of designs that miss setup, at the typical corner only;
+the slow and fast corners and the whole run were not measured. The probe's
+check ran the same way on its final database (PASS, ``power_mw=38.254``).
 
 Clock spacing rule, read back
 -----------------------------
@@ -223,7 +246,9 @@ flow's own detailed route had reported 0 violations after its last round, so
 these are places where the wiring holds the kit's spacing but not the rule's
 double spacing. The router's second iteration in the read-back left all 15.
 Since 1fc9666 only the root tree's nets, from the port to the gates, are
-marked for the rule (22 nets on run 021's placement, where 673 were).
+marked for the rule (22 nets on run 021's placement, where 673 were). The
+probe's routed design, which predates that change, read back with 12
+violations.
 
 Layout
 ------
