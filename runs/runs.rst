@@ -274,10 +274,10 @@ of run 019, release 1.1 (signed off), and of its metal revision 1 rehearsal.
      - 1.69 (synthesis)
    * - 021
      - c7aaac0 (attempts at 47a87ee and f2fbbbb stopped); probe with fe3857d
-     - make signoff from an empty build to the final report, stopped in the ECO; the probe rebuilt the clock stage and global route on its placement with the gated trees on sg13g2_buf_4 (r021_release_1_2_routed.rst)
-     - -3.113 (final report, extracted); probe -0.372 (global route)
-     - -194.8
-     - +0.039 (fast)
+     - make signoff from an empty build to the final report, stopped in the ECO; the probe rebuilt the clock stage and everything after it to the final report on its placement, with the gated trees on sg13g2_buf_4 (r021_release_1_2_routed.rst)
+     - -3.113 (final report, extracted); probe -0.211
+     - -194.8; probe -0.705
+     - +0.039 (fast); probe +0.062
      - 0
-     - 0 (router); read-back 15 clock spacing
+     - 0 (router); read-back 15 and 12 clock spacing
      - 2.17
