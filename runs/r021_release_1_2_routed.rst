@@ -99,13 +99,14 @@ slew and 2.79 ns of delay::
      1    0.243    3.583    2.787    6.483 ^ u_solver/_09592_/Y (sg13g2_o21ai_1)
      5    0.228    0.416    1.303    7.786 ^ u_solver/g_multiplier[1].u_multiplier/wire7801/X (sg13g2_buf_4)
 
-Its net, ``u_solver/issue_a[10]``, spans 264 um between its two pins, and the
-global router's guides for it are 1,685 um long. Four more solver nets read
-the same way on the global-route database (inv_1 and o21ai_1 drivers, 120 to
-230 um between pins, 1.5 to 2.4 mm of guides), among them the enable of
-``u_solver/g_step_gate[16]``. The detailed router followed the guides. A
-second global route of the same tree database with a repair that only sizes
-up and swaps pins read -3.188 ns, so the repair was not the cause.
+A second global route of the same tree database (3 threads), with a repair
+that only sizes up and swaps pins, read -3.188 ns at the end of the stage,
+so the repair's moves were not the cause. On that second database the net of
+``_09592_``, ``u_solver/issue_a[10]``, spans 264 um between its two pins, and
+the global router's guides for it are 1,685 um long. Four more solver nets
+read the same way there (inv_1 and o21ai_1 drivers, 120 to 230 um between
+pins, 1.5 to 2.4 mm of guides), among them the enable of
+``u_solver/g_step_gate[16]``. The detailed router follows the guides.
 
 The router detours there because the solver's strip is full: below each gate
 copy the tree builder had put an H-tree of sg13g2_buf_16, its root and tree
