@@ -138,7 +138,10 @@ aim). The buffer that each gate drives is therefore sg13g2_buf_8 since
 4b29116, and sg13g2_buf_4 stays below it. That tree stage on the same
 placement took a trim target of 2.915 ns (branches 2.839 to 2.984 ns),
 against 3.066 ns with sg13g2_buf_4 throughout and 2.904 ns with run 021's
-sg13g2_buf_16, whose extraction gave 2.598 ns; it was not routed.
+sg13g2_buf_16, whose extraction gave 2.598 ns. That stage, with 1fc9666's
+AXI chain and spacing marks as well, removed chains of 22, 20, 19, 15, 7 and
+6 cells (89) and ended at setup +0.018 ns and hold +0.078 ns; it was not
+routed.
 
 Clock trees, extracted
 ----------------------
