@@ -80,10 +80,8 @@ proc report_rebuffer_chains {} {
 }
 
 # Remove every group whose series chain reaches chain_limit cells, and
-# return the number of cells removed. The removal repeats while such groups
-# remain and a call removes cells (one call took all 81 on run 021's tree
-# stage).
-proc chain_cells {} {
+# return the number of cells removed
+proc remove_rebuffer_chains {} {
   set names {}
   set lengths {}
   foreach group [rebuffer_groups] {
@@ -94,45 +92,29 @@ proc chain_cells {} {
       }
     }
   }
-  return [list $lengths $names]
-}
-
-proc remove_rebuffer_chains {} {
-  lassign [chain_cells] lengths names
   puts "Rebuffer chains of $::chain_limit cells or more: [llength $lengths] (series lengths [lsort -integer -decreasing $lengths]), [llength $names] cells"
-  set before [report_rebuffer_chains_count]
-  set removed 0
+  if {[llength $names] == 0} {
+    return 0
+  }
   # remove_buffers strips every buffer, the clock tree's too, when its
   # argument is empty or matches nothing, and it reads a name as a pattern,
   # where the brackets of g_multiplier[1] are a character class. So it gets
-  # instances found by exact name, and the count of all buffers is checked
-  # after the call.
-  while {[llength $names] > 0} {
-    set patterns {}
-    foreach name $names {
-      set instance [sta::find_instance $name]
-      if {$instance eq "NULL" || $instance eq ""} {
-        error "rebuffer cell $name not found by its name"
-      }
-      lappend patterns $instance
+  # instances found by exact name, and must remove exactly those.
+  set instances {}
+  foreach name $names {
+    set instance [sta::find_instance $name]
+    if {$instance eq "NULL" || $instance eq ""} {
+      error "rebuffer cell $name not found by its name"
     }
-    set buffers [buffer_count]
-    remove_buffers {*}$patterns
-    if {$buffers - [buffer_count] > [llength $patterns]} {
-      error "remove_buffers took [expr {$buffers - [buffer_count]}] buffers for [llength $patterns] names"
-    }
-    set now [report_rebuffer_chains_count]
-    if {$now == $before} {
-      break
-    }
-    incr removed [expr {$before - $now}]
-    set before $now
-    lassign [chain_cells] lengths names
+    lappend instances $instance
   }
-  if {$removed > 0} {
-    estimate_parasitics -placement
+  set before [buffer_count]
+  remove_buffers {*}$instances
+  set removed [expr {$before - [buffer_count]}]
+  if {$removed != [llength $instances]} {
+    error "remove_buffers took $removed buffers for [llength $instances] rebuffer cells"
   }
-  puts "Rebuffer cells removed: $removed"
+  estimate_parasitics -placement
   report_rebuffer_chains
   return $removed
 }
@@ -140,17 +122,7 @@ proc remove_rebuffer_chains {} {
 proc buffer_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc report_rebuffer_chains_count {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_rebuffer $inst]} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       incr count
     }
   }
