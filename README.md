@@ -41,14 +41,18 @@ then ended at +0.009 ns and global routing at -0.372 ns on a fresh timing (was -
 final extraction read -0.211 ns on six solver endpoints, without the ECO. Sign-off's power check
 on run 021's routed design read 42.9 mW at the typical corner over the workload's traffic window, against 112.5 mW
 for release 1.1 and a target of 70 mW; 93.8% of the core's flops sit behind a gate and 16.3% of the clock's edges
-reach them; on the probe's routed design it read 38.3 mW. Read back by the detailed router, run 021's wiring misses the clock spacing rule in 15 places on Metal3
-and Metal4 (release 1.1: 263), all on nets below gates, which since 1fc9666 no longer carry it. The own clock check on
+reach them; on the probe's routed design it read 38.3 mW. Read back by the detailed router, run 021's wiring misses
+the clock spacing rule in 15 places on Metal3 and Metal4 (release 1.1: 263), all on nets below gates, which since 1fc9666 no longer carry it. The own clock check on
 run 021's extraction gave core_clk 2.598 ns insertion and 0.480 ns skew at slow, but the AXI tree's mean 0.337 ns
 before the core's, over the 0.3 ns limit; 1fc9666 aims the AXI chain at the extracted offset. With the gated trees
 on sg13g2_buf_4 the probe's latest register sat at 2.723 ns, over the 2.7 ns limit; 4b29116 puts sg13g2_buf_8 on the
 buffer that each gate drives, which brought the tree stage's target back to 2.915 ns (run 021: 2.904 ns, 2.598 ns
 extracted), not yet routed. No `make signoff` has passed on release 1.2, so every figure in the table below is
-still release 1.1's (run 019) unless its row says otherwise.
+still release 1.1's (run 019) unless its row says otherwise. Open for release 1.2: `make signoff` from an empty build
+at one commit with the --record and --release runs, `make handoff` and `make accept`, power at the slow and fast
+corners and over the whole run, and equivalence and gate-level runs on a netlist with the gate copies. signoff/pending
+holds no row, since no sign-off run has been made with release 1.2's flow as it stands; run 021's misses (setup, the
+AXI clock offset, the latest register) are of its earlier commits and are given in its record.
 
 Release 1.0 is the flow at commit 9286308, its sign-off at 23948cf, and its README at 16a93a5 (run 017,
 runs/r017_signed_off.rst, `SIGNOFF PASS hyacinth_cf: 30 passed`). To rebuild it, check out 16a93a5 and run
