@@ -205,7 +205,40 @@ if {[dict size $moved] > 0} {
 
 # Electrical repair
 # The margins leave room for the wires that the router gives the new buffers.
+# OpenSTA counts antenna diodes as loads and sign-off does not, so a net that
+# passes the kit's fanout limit of 8 only by its diodes is held from the
+# repair. Left free, the repair split such nets with sg13g2_buf_1 cells that
+# drove 0.24 pF of wire they could not see, 1.2 ns a stage once routed.
+set fanout_limit 8
+set diode_held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    if {[[[$term getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+    } else {
+      incr loads
+    }
+  }
+  if {$loads <= $fanout_limit && $loads + $diodes > $fanout_limit} {
+    lappend diode_held [sta::find_net [$net getName]]
+  }
+}
+puts "ECO: [llength $diode_held] nets over the fanout limit only by their antenna diodes held from repair_design"
+if {[llength $diode_held] > 0} {
+  set_dont_touch $diode_held
+}
 repair_design -slew_margin 20 -cap_margin 10
+if {[llength $diode_held] > 0} {
+  unset_dont_touch $diode_held
+}
 read_extraction
 
 # Setup in the functional mode
