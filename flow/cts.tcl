@@ -132,6 +132,7 @@ puts "Clock fanout: $split_count buffers added to split nets over 8 loads"
 set small_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set first_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set gated_swapped 0
+set small_buffers {}
 set ::gated_nets [dict create]
 foreach inst [$::tree_block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -157,12 +158,33 @@ foreach inst [$::tree_block getInsts] {
         $load swapMaster $master
         incr gated_swapped
       }
+      if {!$first} {
+        lappend small_buffers $load
+      }
       lappend pending [list [output_net $load] 0]
     }
   }
 }
 puts "Gated trees: $gated_swapped buffers below clock gates resized, sg13g2_buf_8 where the gate drives them and\
   sg13g2_buf_4 below"
+estimate_parasitics -placement
+
+# Sign-off holds the clock edge at a register to 150 ps at the typical
+# corner. Run 022 had six leaf nets below gates whose sg13g2_buf_4 drove 135
+# to 214 fF once routed, with edges up to 251 ps there. The placement
+# estimate gave those nets 77 to 129 fF, as little as 0.57 of the extracted
+# load, and sg13g2_buf_4 reaches 150 ps near 130 fF, so a leaf buffer whose
+# net is estimated above 60 fF becomes sg13g2_buf_8.
+set leaf_load_limit 0.06e-12
+set leaf_upsized 0
+foreach inst $small_buffers {
+  set net [output_net $inst]
+  if {$net ne "NULL" && [sta::Net_capacitance [sta_net $net] [sta::cmd_scene] max] > $leaf_load_limit} {
+    $inst swapMaster $first_buffer
+    incr leaf_upsized
+  }
+}
+puts "Gated trees: $leaf_upsized leaf buffers over [expr {$leaf_load_limit * 1e15}] fF estimated made sg13g2_buf_8"
 estimate_parasitics -placement
 
 # Branches
@@ -174,8 +196,8 @@ estimate_parasitics -placement
 # placement. A branch can only be made later, by delay in front of it, so the
 # latest branch as built sets the target and every earlier one is brought up
 # to it. The branches are the gates, the SRAM clock pins, and each group of
-# registers on the root tree behind one tree net, which first gets a delay
-# cell of its own in front of those registers. The target is taken once,
+# up to four registers on the root tree behind one tree net, which first gets
+# a delay cell of its own in front of those registers. The target is taken once,
 # from the tree as built: found again after a round, it would follow the
 # branches that the round's whole stages overshot. Whole stages of
 # sg13g2_dlygate4sd3_1 (about 0.55 ns at the slow corner) and then of
@@ -209,13 +231,24 @@ foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_p
     dict lappend root_groups [[$iterm getNet] getName] $iterm
   }
 }
+
+# A delay cell drives at most four registers. Its output is weak, and run
+# 022's groups of five to eight registers (34 to 45 fF once routed) gave clock
+# edges of 150 to 182 ps at the typical corner, over sign-off's 150 ps.
+set group_size 4
 set root_count 0
+set root_group_count 0
 dict for {net_name iterms} $root_groups {
-  set group_buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [sta_net [[lindex $iterms 0] getNet]] \
-    -load_pins [lmap iterm $iterms { sta_pin $iterm }] -location [iterm_location [lindex $iterms 0]] \
-    -buffer_name clock_root_group -net_name clock_root_group_net]
-  lappend trim_pins [sta::sta_to_db_pin [get_pins -of_objects $group_buffer -filter "direction == input"]]
-  incr root_count [llength $iterms]
+  set iterms [lsort -real -index 1 [lmap iterm $iterms { list $iterm {*}[iterm_location $iterm] }]]
+  for {set first 0} {$first < [llength $iterms]} {incr first $group_size} {
+    set group [lmap entry [lrange $iterms $first [expr {$first + $group_size - 1}]] { lindex $entry 0 }]
+    set group_buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [sta_net [[lindex $group 0] getNet]] \
+      -load_pins [lmap iterm $group { sta_pin $iterm }] -location [iterm_location [lindex $group 0]] \
+      -buffer_name clock_root_group -net_name clock_root_group_net]
+    lappend trim_pins [sta::sta_to_db_pin [get_pins -of_objects $group_buffer -filter "direction == input"]]
+    incr root_count [llength $group]
+    incr root_group_count
+  }
 }
 estimate_parasitics -placement
 
@@ -248,7 +281,7 @@ proc trim_round {means target cell step nearest} {
 set means [branch_means $trim_pins]
 set values [lmap entry $means { lindex $entry 1 }]
 puts [format "Clock branches as built: %d, %d registers of the root tree in %d groups, from %.3f to %.3f ns" \
-  [llength $means] $root_count [dict size $root_groups] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  [llength $means] $root_count $root_group_count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 set target [tcl::mathfunc::max {*}$values]
 set long_count [trim_round $means $target sg13g2_dlygate4sd3_1 0.55 0]
 set short_count [trim_round [branch_means $trim_pins] $target sg13g2_dlygate4sd1_1 0.22 0]
