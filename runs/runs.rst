@@ -281,3 +281,12 @@ of run 019, release 1.1 (signed off), and of its metal revision 1 rehearsal.
      - 0
      - 0 (router); read-back 15 and 12 clock spacing
      - 2.17
+   * - 022
+     - flow at 25d0115 from an empty build; ECO and sign-off at cadc673
+     - make signoff to sign-off: ECO met in two passes; SIGNOFF FAIL, 28 passed, clocks failed (293 register clock pins over 150 ps at the typical corner) (r022_release_1_2_clock_edges.rst)
+     - -0.430 (final report); +0.001 after the ECO (sign-off)
+     - -8.755; 0 after the ECO
+     - +0.031 (fast, sign-off)
+     - 0
+     - 0 (router, sign-off drc); read-back 0
+     - 1.73
