@@ -145,12 +145,30 @@ set met_hold $::env(ECO_MET_HOLD)
 set setup_margin 0.05
 set hold_margin 0.03
 
+# Clock edges at registers
+# Sign-off holds the clock edge at every register to 150 ps at the typical
+# corner, which the slow corner reads as about 0.24 ns (0.62 of it on run
+# 022's extraction). Edges over 0.22 ns at the slow corner are repaired below.
+set clock_edge_limit 0.22
+proc slow_clock_edges {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $::clock_edge_limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 set moved [dict create]
 lassign [report_state start] start_setup start_hold start_violations
+set start_edges [llength [slow_clock_edges]]
+puts "ECO pass $pass start: $start_edges register clock pins over $clock_edge_limit ns at the slow corner"
 if {$::env(ECO_SIGNOFF_MET)} {
   puts "ECO pass $pass: sign-off's slack and electrical checks pass on this extraction"
 }
-if {$::env(ECO_SIGNOFF_MET) || ($start_setup >= $met_setup && $start_hold >= $met_hold && $start_violations == 0)} {
+if {$start_edges == 0 && ($::env(ECO_SIGNOFF_MET) ||
+    ($start_setup >= $met_setup && $start_hold >= $met_hold && $start_violations == 0))} {
   puts "ECO pass $pass: met at start, design left unchanged"
   exit
 }
@@ -200,6 +218,47 @@ foreach macro [$block getInsts] {
 }
 puts "ECO: [dict size $moved] cells moved to SRAM outputs"
 if {[dict size $moved] > 0} {
+  read_extraction
+}
+
+# A register whose clock edge is too slow behind a delay cell that also
+# clocks other registers gets a delay cell of its own, fed from the same net
+# and placed beside it. Its arrival stays close to its group's, and the other
+# registers keep the old cell with less wire. Run 023's flow put two
+# registers about 300 um apart behind one sg13g2_dlygate4sd3_1 (49 fF, edges
+# of 0.326 ns at the slow corner).
+set edge_cells 0
+foreach pin [slow_clock_edges] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set group_cell ""
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set group_cell [$term getInst]
+    } elseif {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$group_cell eq "" || $loads < 2 || ![string match sg13g2_dlygate* [[$group_cell getMaster] getName]]} {
+    continue
+  }
+  incr edge_cells
+  set name "clock_edge_cell${pass}_$edge_cells"
+  set cell [odb::dbInst_create $block [$group_cell getMaster] $name]
+  set cell_net [odb::dbNet_create $block "${name}_net"]
+  $cell_net setSigType CLOCK
+  [$cell findITerm A] connect [[$group_cell findITerm A] getNet]
+  [$cell findITerm X] connect $cell_net
+  $iterm disconnect
+  $iterm connect $cell_net
+  set box [[$iterm getInst] getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  dict set moved $name $cell
+}
+puts "ECO: $edge_cells registers given a clock delay cell of their own"
+if {$edge_cells > 0} {
   read_extraction
 }
 
