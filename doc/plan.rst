@@ -1072,7 +1072,12 @@ where the global router then detoured short nets up to six times their
 length (run 021). Every buffer below a gate is therefore made sg13g2_buf_4
 before the branches are measured, but for the one that the gate drives, which
 drives the eight others and becomes sg13g2_buf_8: with sg13g2_buf_4 there
-the latest register sat at 2.723 ns on a probe's extraction.
+the latest register sat at 2.723 ns on a probe's extraction. A leaf buffer
+whose net the placement estimate puts above 60 fF also stays sg13g2_buf_8,
+because sign-off holds the clock edge at every register to 150 ps at the
+typical corner. The estimate gave 0.57 to 0.83 of the routed load on run 022,
+where six such leaves on sg13g2_buf_4 drove 135 to 214 fF with edges up to
+251 ps.
 
 The builder hangs the gates, the SRAM clock pins and the registers left on
 the root tree on one tree from the root wire. It is told not to balance its
@@ -1080,9 +1085,11 @@ branches, because its balancing delays every branch to the latest one as it
 estimates it, which put the latest flop at 3.28 ns on run 020's placement. A
 branch can only be made later, by delay in front of it, so the latest branch
 as built sets the target and every earlier branch is brought up to it. The
-branches are the gates, the SRAM clock pins, and each group of root-tree
-registers behind one tree net, which first gets a delay cell of its own in
-front of those registers. A gated flop sees the clock a gate and a tree level
+branches are the gates, the SRAM clock pins, and each group of up to four
+root-tree registers behind one tree net, which first gets a delay cell of its
+own in front of those registers. The delay cell's output is weak, and run
+022's groups of five to eight registers (34 to 45 fF) gave edges of 150 to
+182 ps at the typical corner. A gated flop sees the clock a gate and a tree level
 after a root-tree register, so those groups start early. The first round adds
 whole stages of sg13g2_dlygate4sd3_1 (about 0.55 ns at the slow corner), the
 second stages of sg13g2_dlygate4sd1_1 (about 0.22 ns), and the third closes
@@ -1151,7 +1158,8 @@ The last repair is an ECO on the routed design, run as passes of one stage
 wires at both corners and first reports setup, hold and the slew,
 capacitance and fanout counts. Sign-off's own slack and electrical checks run on the same extraction, and a
 design that passes both, or that meets setup and hold with no electrical
-violation in the pass's own count, goes through unchanged. Run 016's routed design started with hold at
+violation in the pass's own count, goes through unchanged if no register's
+clock edge is too slow (below). Run 016's routed design started with hold at
 +0.012 ns, and an earlier margin of 0.02 ns made the pass repair it, to
 -0.345 ns of setup and 9 slew misses. Otherwise the pass repairs slew,
 capacitance, setup and hold against the extraction. Only the new, resized and
@@ -1179,6 +1187,22 @@ pass the rerouted design is extracted with the platform's rules and timed
 again. That view is not sign-off's. On run 015's second-round design it read
 +0.019 ns and no slew miss where sign-off's extraction of the same result
 read -0.376 ns and 7 slew misses, so only the next pass's start counts.
+
+OpenSTA counts antenna diodes as loads, and sign-off does not. A net that
+passes the fanout limit of 8 only by its diodes is therefore held from the
+electrical repair (``set_dont_touch`` while ``repair_design`` runs). On run
+021's routed probe the repair had split 20 such nets with sg13g2_buf_1 cells
+that then drove 0.24 pF of routed wire, and its pass ended at -1.074 ns from
+-0.211 ns.
+
+A clock edge at a register is judged at the typical corner (150 ps), which
+the slow corner reads as about 0.24 ns (0.62 of it on run 022's extraction).
+A pass counts the register clock pins over 0.22 ns at the slow corner and is
+not met while any remain. Each such register behind a delay cell that also
+clocks other registers gets a copy of that cell, fed from the same net and
+placed beside it, so its arrival stays near its group's and the others keep
+the old cell with less wire. Run 023's flow had left two registers about
+300 um apart behind one delay cell (49 fF, 0.326 ns at the slow corner).
 
 An SRAM output may drive 64 fF, and the repair cannot buffer a macro pin.
 Where the extracted load of an SRAM output passes 80% of that, the ECO moves
