@@ -338,6 +338,56 @@ proc restore_cells {cells} {
 }
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Weak drivers on long wires
+# Some gates come in one size only (sg13g2_nand3_1, sg13g2_xnor2_1), and the
+# buffering move cannot build its trees on the extraction (RSZ-0075 for every
+# driver it tried in run 023's first pass). A gate on a failing path that
+# drives more than 50 fF therefore gets an sg13g2_buf_8 beside it, which then
+# drives the net. The worst path of run 023's routed design had an
+# sg13g2_nand3_1 on 108 fF, 1.2 ns of its delay.
+set weak_driver_limit 50e-15
+proc weak_drivers {} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      if {![sta::Pin_is_driver $pin]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [$master isBlock]} {
+        continue
+      }
+      if {[sta::Net_capacitance [get_nets -of_objects $pin] $::slow_scene max] > $::weak_driver_limit} {
+        dict set found [$net getName] $iterm
+      }
+    }
+  }
+  return $found
+}
+
+set weak [weak_drivers]
+dict for {name iterm} $weak {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name weak_driver -net_name weak_driver_net
+}
+if {[dict size $weak] > 0} {
+  read_extraction
+}
+puts "ECO: [dict size $weak] weak drivers buffered, setup [format %.3f [lindex [worst_setup] 0]] ns on the extraction"
+
 set best_setup [lindex [worst_setup] 0]
 set best_cells [changed_cells]
 set best_pass 0
