@@ -1172,7 +1172,12 @@ by hold, and the best one is copied into the variant ``eco``, which sign-off,
 the own checks and the hand-off read.
 
 Setup is repaired by sizing and pin swaps first, and buffering is used only
-where they leave a miss. The repairs run on the extraction alone, so a net
+where they leave a miss. Some gates come in one size only (sg13g2_nand3_1,
+sg13g2_xnor2_1), and on the extraction the buffering move fails to build its
+trees (RSZ-0075). Before the sizing passes, every gate on a failing path that
+drives more than 50 fF therefore gets an sg13g2_buf_8 at its own location,
+which then drives the net. Run 023's worst routed path had an sg13g2_nand3_1
+on 108 fF, 1.2 ns of its delay. The repairs run on the extraction alone, so a net
 that they create has no wire while they run. Once they end, every net gets a
 placement estimate, the extraction is read over it, and each net whose pins
 changed is estimated again, so the repaired figures include the new wires.
