@@ -1175,7 +1175,7 @@ Setup is repaired by sizing and pin swaps first, and buffering is used only
 where they leave a miss. Some gates come in one size only (sg13g2_nand3_1,
 sg13g2_xnor2_1), and on the extraction the buffering move fails to build its
 trees (RSZ-0075). Before the sizing passes, every gate on a failing path that
-drives more than 50 fF therefore gets an sg13g2_buf_8 at its own location,
+drives more than 30 fF therefore gets an sg13g2_buf_8 at its own location,
 which then drives the net. Run 023's worst routed path had an sg13g2_nand3_1
 on 108 fF, 1.2 ns of its delay. The repairs run on the extraction alone, so a net
 that they create has no wire while they run. Once they end, every net gets a

@@ -343,10 +343,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Some gates come in one size only (sg13g2_nand3_1, sg13g2_xnor2_1), and the
 # buffering move cannot build its trees on the extraction (RSZ-0075 for every
 # driver it tried in run 023's first pass). A gate on a failing path that
-# drives more than 50 fF therefore gets an sg13g2_buf_8 beside it, which then
+# drives more than 30 fF therefore gets an sg13g2_buf_8 beside it, which then
 # drives the net. The worst path of run 023's routed design had an
-# sg13g2_nand3_1 on 108 fF, 1.2 ns of its delay.
-set weak_driver_limit 50e-15
+# sg13g2_nand3_1 on 108 fF, 1.2 ns of its delay. With a limit of 50 fF the
+# first pass left an sg13g2_a221oi_1 on 46 fF (0.93 ns) as the worst stage.
+set weak_driver_limit 30e-15
 proc weak_drivers {} {
   set found [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
