@@ -240,10 +240,21 @@ foreach pin [slow_clock_edges] {
       incr loads
     }
   }
-  if {$group_cell eq "" || $loads < 2 || ![string match sg13g2_dlygate* [[$group_cell getMaster] getName]]} {
+  if {$group_cell eq "" || ![string match sg13g2_dlygate* [[$group_cell getMaster] getName]]} {
     continue
   }
   incr edge_cells
+
+  # A delay cell left with this register alone is moved beside it, so the
+  # long wire hangs on the stronger buffer ahead of it. In run 023's first
+  # ECO the copy took one register of a pair and left the other 160 um from
+  # the old cell (38 fF, 0.168 ns at the typical corner).
+  if {$loads < 2} {
+    set box [[$iterm getInst] getBBox]
+    $group_cell setLocation [$box xMin] [$box yMin]
+    dict set moved [$group_cell getName] $group_cell
+    continue
+  }
   set name "clock_edge_cell${pass}_$edge_cells"
   set cell [odb::dbInst_create $block [$group_cell getMaster] $name]
   set cell_net [odb::dbNet_create $block "${name}_net"]
