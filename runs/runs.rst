@@ -5,7 +5,8 @@ Figures are at the slow corner (1.08 V, 125 C) in the functional mode with
 5% derates and 220 ps setup uncertainty, unless a record says otherwise.
 "Placed" timing uses ideal clocks and placement parasitics.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of run 019, release 1.1 (signed off), and of its metal revision 1 rehearsal.
+of run 023, release 1.2 (signed off), and of release 1.1's metal revision 1
+rehearsal on run 019.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +288,15 @@ of run 019, release 1.1 (signed off), and of its metal revision 1 rehearsal.
      - -0.430 (final report); +0.001 after the ECO (sign-off)
      - -8.755; 0 after the ECO
      - +0.031 (fast, sign-off)
+     - 0
+     - 0 (router, sign-off drc); read-back 0
+     - 1.73
+   * - 023
+     - flow at 2cc85ed from an empty build; ECO and sign-off at b29255a (a first ECO at 2cc85ed stopped in its third pass)
+     - make signoff: ECO met in three passes; SIGNOFF PASS, 29 passed; release 1.2 (r023_release_1_2.rst)
+     - -0.429 (final report); +0.042 after the ECO (sign-off)
+     - -2.672; 0 after the ECO
+     - +0.053 (fast, sign-off)
      - 0
      - 0 (router, sign-off drc); read-back 0
      - 1.73
