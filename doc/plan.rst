@@ -1206,8 +1206,11 @@ A pass counts the register clock pins over 0.22 ns at the slow corner and is
 not met while any remain. Each such register behind a delay cell that also
 clocks other registers gets a copy of that cell, fed from the same net and
 placed beside it, so its arrival stays near its group's and the others keep
-the old cell with less wire. Run 023's flow had left two registers about
-300 um apart behind one delay cell (49 fF, 0.326 ns at the slow corner).
+the old cell with less wire. A delay cell left with the slow register alone
+is moved beside it instead, so the long wire hangs on the stronger buffer
+ahead of it. Run 023's flow had left two registers about 300 um apart behind
+one delay cell (49 fF, 0.326 ns at the slow corner), and a copy for one of
+them alone left the other at 0.168 ns at the typical corner.
 
 An SRAM output may drive 64 fF, and the repair cannot buffer a macro pin.
 Where the extracted load of an SRAM output passes 80% of that, the ECO moves
