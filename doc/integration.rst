@@ -5,10 +5,14 @@ Hyacinth-CF integration notes
 Hyacinth-CF is one flat hard block, ``hyacinth_cf``, that the chip places
 between the hit router on its west side and the result merger on its east
 side. These notes give what the chip's top level needs to place, supply,
-clock, constrain and test it. The figures come from run 019, which signed
-off release 1.1 (its run record), and each names the run or the command that
-gave it, so that they can be replaced when the block is rebuilt. Anything not
-measured is marked so.
+clock, constrain and test it. Release 1.2 (run 023) keeps release 1.1's
+outline, pins, supply straps, ports, budgets and scan chains, and adds clock
+gates through the datapath. Its hand-off views have not been written yet, so
+the figures of the views, the pins and the acceptance checks come from run 019,
+which signed off release 1.1, while the clock, power and IR figures are
+release 1.2's. Each figure names the run or the command that gave it, so that
+it can be replaced when the block is rebuilt. Anything not measured is marked
+so.
 
 Views
 =====
@@ -210,8 +214,8 @@ strap of the same net, and is written by ``scripts/power_sources.tcl``.
      - 50 um above the VDD strap
    * - Feed points
      - 570 on VDD, 546 on VSS
-   * - Worst static drop (run 019, sign-off ir)
-     - 0.846 mV on VDD (0.071%), 0.724 mV on VSS (0.060%), limit 3%
+   * - Worst static drop (run 023, sign-off ir)
+     - 0.454 mV (0.038%), limit 3%
 
 A coarser chip grid raises the drop roughly in proportion to the distance
 between feed points, so a pitch above 100 um needs the analysis repeated with
@@ -251,30 +255,29 @@ block's insertion delay.
      - Fast
      - Source
    * - core_clk insertion at every flop and SRAM pin, worst (ns)
-     - 1.981
-     - 0.885
-     - ``make check-clocks``
+     - 2.569
+     - 1.080
+     - ``make check-clocks``, run 023
    * - core_clk skew (ns)
-     - 0.475
-     - 0.247
-     - ``make check-clocks``
+     - 0.455
+     - 0.183
+     - ``make check-clocks``, run 023
    * - axi_clk insertion at every flop, worst (ns)
-     - 1.512
-     - 0.698
-     - ``make check-clocks``
+     - 2.289
+     - 1.016
+     - ``make check-clocks``, run 023
    * - axi_clk mean less core_clk mean (ns)
-     - -0.228
-     - -0.081
-     - ``make check-clocks``
+     - -0.067
+     - +0.015
+     - ``make check-clocks``, run 023
 
 The timing models also carry the clock tree's earliest and latest arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``). They count the
 registers only and start at the clock pin with a zero transition, while the
 own check counts the SRAM and clock-gate pins as well, so the two worst
 figures differ. A top that balances its tree to the Liberty arcs will see its
-own hold at the block's pins as the models give it. The arcs of run 019's
-models were not read into these notes, and the models are not kept, so the
-table gives the own check's figures only.
+own hold at the block's pins as the models give it. Release 1.2's models
+have not been written yet, so the table gives the own check's figures only.
 
 Resets
 ======
@@ -355,10 +358,10 @@ the ports' arcs at that clock (see "Timing models" under "Views").
 
    * - Chain
      - Ports
-     - Length (run 019, ``make check-scan-shift``)
+     - Length (run 023, ``make check-scan-shift``)
    * - 0 to 6
      - ``scan_in[0:6]``, ``scan_out[0:6]``
-     - 1,402 or 1,403 flops each
+     - 1,404 or 1,405 flops each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - 102 flops
@@ -392,30 +395,43 @@ This was not run on a top.
 Power
 =====
 
-The workload run of the testbench gives the activity. Release 1.1's power,
-from sign-off's power check on run 019's final design (run 020 for the
-traffic window and the slow and fast corners):
+The workload run of the testbench gives the activity. Power from sign-off's
+power check on run 023's final design (release 1.2), and release 1.1's on run
+019's (run 020 for the traffic window and the slow and fast corners):
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Release 1.1 (mW)
+   * - Power (mW)
      - Slow
      - Typical
      - Fast
-   * - Traffic window (first hit to last result)
+   * - Release 1.2, traffic window (first hit to last result)
+     - 31.8
+     - 38.9
+     - 47.7
+   * - Release 1.2, whole workload run
+     - 22.3
+     - 27.5
+     - 33.9
+   * - Release 1.1, traffic window
      - 90.0
      - 112.5
      - 139.1
-   * - Whole workload run
+   * - Release 1.1, whole workload run
      - 85.0
      - 106.7
      - 132.0
 
-Over the traffic window at the typical corner, 54.7 mW is in the clock
-network, 50.0 mW in the flip-flops, 7.8 mW in combinational cells, and the
-SRAMs and leakage take under 0.1 mW. The activity comes from a simulation
+Over the traffic window at the typical corner, release 1.2 spends 13.3 mW in
+the clock tree, 16.4 mW in the flip-flops and 9.2 mW in combinational cells
+(release 1.1: 54.7, 50.0 and 7.8 mW), and the SRAMs take under 0.1 mW. The
+saving comes from clock gating (the design specification, section "Clock
+gating"): each unit's registers are grouped by the phase in which they load,
+and each group's gate opens only in the cycles in which its registers would
+load a value that is read later. 93.8% of the 9,831 core-domain flops sit
+behind a gate, and 16.3% of the clock's edges reach them over the workload. The activity comes from a simulation
 without cell delays, so glitch power is left out. A chip budgeting two blocks
 should take the traffic window, because the whole run spends two thirds of
 its time loading tables with the datapath idle.
@@ -547,4 +563,6 @@ What was not run
 * Detailed routing of a top with the block, and DRC and LVS of such a top.
 * The stricter antenna deck on a top's GDS.
 * DRC density. Sign-off's DRC notes that it was not checked. The kit's main
-  deck and its extra rules found nothing on run 019's GDS.
+  deck found nothing on run 023's GDS. Its extra rules found nothing on run
+  019's GDS and were not run on run 023's.
+* ``make handoff`` and ``make accept`` on release 1.2 (run 023).

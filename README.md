@@ -7,95 +7,88 @@ fit to the drift circles on two residual lanes and a fixed-point LDL^T solver, d
 programmed cut after each pass. Hits arrive on a 32-bit valid/ready link, results leave on a 96-bit link, and
 control, tables and diagnostics are on AXI4-Lite.
 
-<img src="runs/r019/layout_routed.png" width="700" alt="Routed design of run 019, coloured by unit, with the key">
+<img src="runs/r023/layout_routed.png" width="700" alt="Routed design of run 023, coloured by unit, with the clock gates in the key">
 
-Release 1.1 of the block is signed off. Run 019, `make signoff` from a clean checkout of commit aa32de8 with an
-empty build folder, ran the flow to GDS, found the routed design met in its ECO and left it unchanged, and ended
-in `SIGNOFF PASS hyacinth_cf: 29 passed` (written with `--record`, so the record check had nothing to compare and
-runs/signoff.csv holds this run's figures). The project's own checks passed on the same design. Every figure below
-comes from that run (runs/r019_release_1_1.rst) unless its row names another. The sign-off configuration leaves
-out the kit's extra DRC rules, as a release of a design over 10,000 cells does, and their state is given in the
-DRC row. The outline is fixed at RTL freeze: core 2,316.00 x 1,447.74 um, die 2,336.16 x 1,470.42 um.
-`runs/runs.rst` holds the table of runs and a record of each. The text is that of the commit that carries it.
+Release 1.2 of the block is signed off. Run 023, `make signoff FLOW_CORES=12 JOBS=12 SIGNOFF_ARGS=--record` from a
+clean checkout with an empty build folder, ran the flow to GDS at commit 2cc85ed and its ECO and sign-off at
+b29255a, which changes only the ECO script (flow/eco.tcl, read by no stage before the ECO, so every earlier stage's
+content stamp matched). The ECO met timing in three passes, and the run ended in
+`SIGNOFF PASS hyacinth_cf: 29 passed` (with `--record`, so runs/signoff.csv holds this run's figures).
+The comparing `signoff run signoff/hyacinth_cf.toml --release` on the same build ended in
+`SIGNOFF PASS hyacinth_cf: 30 passed`, with record 19 of 19. The project's own checks passed on the same design. Every figure below comes from run 023
+(runs/r023_release_1_2.rst) unless its row names another. To rebuild it, check out b29255a or a later commit that
+changes no stage input, and run `make signoff FLOW_CORES=12 JOBS=12` with an empty build (about 4 h here on 12
+threads: 1 h 45 min to the final report, 1 h 46 min in the ECO and 24 min of sign-off, then the own checks). Runs repeat exactly only
+at the same thread count. The sign-off configuration leaves out the kit's extra DRC rules, as a release of a design
+over 10,000 cells does, and their state is given in the DRC row. The outline is fixed at RTL freeze: core 2,316.00 x
+1,447.74 um, die 2,336.16 x 1,470.42 um. `runs/runs.rst` holds the table of runs and a record of each. The text is
+that of the commit that carries it.
 
-Release 1.1 adds the REVISION register (one tie cell a bit, reading 0x01010000), 165 clusters of spare cells for
-metal-only changes, more hold margin at the SRAM inputs, shift-mode timing models in the hand-off, and a metal-only
-ECO stage (`make metal-eco`). Its flow and sign-off ran at commit aa32de8. Later commits change only documents,
-signoff/pending, run records, runs/signoff.csv, the comments of eco/metal1/changes.txt and the metal-only ECO stage
-with its sign-off configuration (flow/metal_eco.tcl, signoff/hyacinth_cf_metal1.toml), which `make signoff` does not
-read, so every stage input is the same. To rebuild it, check out f785154, the last commit before release 1.2's
-work, and run `make signoff FLOW_CORES=8 JOBS=8` with an empty build (5 h 4 min in run 019 on this machine, 2 h 12 min
-of it in detailed routing).
+Release 1.2 keeps the function, the outline and every target of release 1.1, and recovers power. Clock gates run
+through the datapath (the specification's Clock gating section), the clock tree is built for a design whose flops
+sit mostly behind gates, and the ECO mends slow clock edges and weak drivers on the routed design. Sign-off's power
+check reads 38.9 mW at the typical corner over the workload's traffic window, against 112.5 mW for release 1.1 and
+the project's target of 70 mW. The AXI4-Lite slave takes an access only at its handshake edge, so an access whose
+valids fall as the master enters reset is not taken (release 1.1 takes it). REVISION reads 0x01020000, and the
+testbench is the locked one.
+`make handoff` and `make accept` have not been run on release 1.2, so doc/integration.rst gives release 1.1's views
+(run 019) with release 1.2's clock, power and IR figures.
 
-Release 1.2 is in progress on main and is not signed off. It keeps the function, the outline and every target,
-and recovers power: clock gates through the datapath (the specification's Clock gating section), a clock tree of
-smaller buffers whose hook balances the gated branches, and a spacing rule for the clock nets. It also takes an
-AXI4-Lite access only at its handshake edge, so an access whose valids fall as the master enters reset is not taken,
-and REVISION reads 0x01020000. The testbench is the locked one.
-
-Run 021 (c7aaac0, runs/r021_release_1_2_routed.rst) took release 1.2 from an empty build through detailed routing,
-which ended with no violation, but the routed design missed setup by 3.11 ns. Below the 330-odd gate copies the tree
-builder had put 2,578 sg13g2_buf_16, which crowded the solver's strip, and the global router detoured short solver
-nets up to six times their length. fe3857d makes those buffers sg13g2_buf_4; on run 021's placement the clock stage
-then ended at +0.009 ns and global routing at -0.372 ns on a fresh timing (was -3.339 ns), and the routed probe's
-final extraction read -0.211 ns on six solver endpoints, without the ECO. Sign-off's power check
-on run 021's routed design read 42.9 mW at the typical corner over the workload's traffic window, against 112.5 mW
-for release 1.1 and a target of 70 mW; 93.8% of the core's flops sit behind a gate and 16.3% of the clock's edges
-reach them; on the probe's routed design it read 38.3 mW. Read back by the detailed router, run 021's wiring misses
-the clock spacing rule in 15 places on Metal3 and Metal4 (release 1.1: 263), all on nets below gates, which since 1fc9666 no longer carry it. The own clock check on
-run 021's extraction gave core_clk 2.598 ns insertion and 0.480 ns skew at slow, but the AXI tree's mean 0.337 ns
-before the core's, over the 0.3 ns limit; 1fc9666 aims the AXI chain at the extracted offset. With the gated trees
-on sg13g2_buf_4 the probe's latest register sat at 2.723 ns, over the 2.7 ns limit; 4b29116 puts sg13g2_buf_8 on the
-buffer that each gate drives, which brought the tree stage's target back to 2.915 ns (run 021: 2.904 ns, 2.598 ns
-extracted), not yet routed. No `make signoff` has passed on release 1.2, so every figure in the table below is
-still release 1.1's (run 019) unless its row says otherwise. Open for release 1.2: `make signoff` from an empty build
-at one commit with the --record and --release runs, `make handoff` and `make accept`, power at the slow and fast
-corners and over the whole run, and equivalence and gate-level runs on a netlist with the gate copies. signoff/pending
-holds no row, since no sign-off run has been made with release 1.2's flow as it stands; run 021's misses (setup, the
-AXI clock offset, the latest register) are of its earlier commits and are given in its record.
+Release 1.1 (run 019, `SIGNOFF PASS hyacinth_cf: 29 passed`, runs/r019_release_1_1.rst) added the REVISION
+register, 165 clusters of spare cells for metal-only changes, more hold margin at the SRAM inputs, shift-mode timing
+models in the hand-off, and a metal-only ECO stage (`make metal-eco`). Its flow and sign-off ran at commit aa32de8.
+To rebuild it, check out f785154, the last commit before release 1.2's work, whose stage inputs equal aa32de8's, and
+run `make signoff FLOW_CORES=8 JOBS=8` with an empty build (5 h 4 min in run 019, 2 h 12 min of it in detailed
+routing).
 
 Release 1.0 is the flow at commit 9286308, its sign-off at 23948cf, and its README at 16a93a5 (run 017,
 runs/r017_signed_off.rst, `SIGNOFF PASS hyacinth_cf: 30 passed`). To rebuild it, check out 16a93a5 and run
 `make signoff FLOW_CORES=8 JOBS=8` with an empty build.
 
-| Slack, sign-off extraction (ns) | Release 1.0, run 017 | Release 1.1, run 019 |
+| Slack, sign-off extraction (ns) | Release 1.0, run 017 | Release 1.1, run 019 | Release 1.2, run 023 |
+|---|---|---|---|
+| Setup, func, slow | +0.066 (SRAM read, geometry SRAM 1) | +0.103 (SRAM read, r-t SRAM 0 into its output register) | +0.042 (solver: a multiplier's shift-amount register into an accumulate addend) |
+| Hold, func, fast | +0.012 (SRAM write data) | +0.062 (scan path between two register-file entries) | +0.053 (between two lane 0 pipeline registers) |
+| Hold, func, slow | +0.029 | +0.200 | +0.204 |
+| Shift setup / hold | +13.475 (recovery) / +0.034 | +13.518 (recovery) / +0.062 | +12.974 (rst_n into a clock gate) / +0.053 |
+| Electrical | 0 pins over | 0 pins over | 0 pins over |
+
+| Power, sign-off's check (mW) | Release 1.1 (run 019; run 020 for the window and the slow and fast corners) | Release 1.2, run 023 |
 |---|---|---|
-| Setup, func, slow | +0.066 (SRAM read, geometry SRAM 1) | +0.103 (SRAM read, r-t SRAM 0 into its output register) |
-| Hold, func, fast | +0.012 (SRAM write data) | +0.062 (scan path between two register-file entries) |
-| Hold, func, slow | +0.029 | +0.200 |
-| Shift setup (recovery) / hold | +13.475 / +0.034 | +13.518 / +0.062 |
-| Electrical | 0 pins over | 0 pins over |
+| Traffic window, typical | 112.5 | 38.9 |
+| Traffic window, slow / fast | 90.0 / 139.1 | 31.8 / 47.7 |
+| Whole workload run, typical / slow / fast | 106.7 / 85.0 / 132.0 | 27.5 / 22.3 / 33.9 |
 
 The metal-only ECO stage was rehearsed on run 019's released design with the change of eco/metal1 (metal revision 1:
-one tie swap through a spare tie-high and one spare buffer, with the matching RTL patch kept beside main's RTL). With
-the stage as of d61c1c2 it routed clean in 26 minutes with the 4 touched nets rerouted, no cell added, moved or
-resized, and no other wire moved, so only Metal1 to Metal4 and Via1 to Via3 changed. Its sign-off configuration
-(signoff/hyacinth_cf_metal1.toml) ended in `SIGNOFF PASS hyacinth_cf_metal1: 31 passed`, with frozen (13 of 13: Via4, Metal5 and
-everything above held), equiv against the patched RTL's synthesis and record included, and the gate-level bench on
-its netlist reads REVISION 0x01010001. The first rehearsal, with the stage as of aa32de8, also rerouted 162
-untouched nets, mostly clock trunks, over Metal1 to Metal5; the record gives the cause. It is a rehearsal, not a
-release (runs/r019_release_1_1.rst). eco/metal1 names cells and nets of release 1.1's netlist, so it applies to a
-rebuild of release 1.1 (f785154), not to main.
+one tie swap through a spare tie-high and one spare buffer, with the matching RTL patch kept beside release 1.1's
+RTL). With the stage as of d61c1c2 it routed clean in 26 minutes with the 4 touched nets rerouted, no cell added,
+moved or resized, and no other wire moved, so only Metal1 to Metal4 and Via1 to Via3 changed. Its sign-off
+configuration (signoff/hyacinth_cf_metal1.toml) ended in `SIGNOFF PASS hyacinth_cf_metal1: 31 passed`, with frozen
+(13 of 13: Via4, Metal5 and everything above held), equiv against the patched RTL's synthesis and record included,
+and the gate-level bench on its netlist reads REVISION 0x01010001. The first rehearsal, with the stage as of aa32de8,
+also rerouted 162 untouched nets, mostly clock trunks, over Metal1 to Metal5; the record gives the cause. It is a
+rehearsal, not a release (runs/r019_release_1_1.rst). eco/metal1 names cells and nets of release 1.1's netlist, so
+it stays in the tree outside the build and CI and applies to a rebuild of release 1.1 at f785154, not to main.
 
 What stays open is listed under Known weaknesses below.
 
-| Target (specification) | Measured, run 019 |
+| Target (specification) | Measured, run 023 |
 |---|---|
-| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): met, WNS +0.103 ns, TNS 0 (SRAM read of station 0's r-t table into its output register); shift mode +13.518 ns (recovery) |
-| Hold at slow and fast, 50 ps uncertainty | met in both modes at every corner: func +0.062 ns (fast) and +0.200 ns (slow), shift +0.062 ns (fast) |
-| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass; port register skew at most 0.079 ns |
-| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | core_clk 1.981 ns and 0.475 ns at slow, 0.885 and 0.247 ns at fast, SRAM clock pins included; axi_clk mean -0.228 ns (slow) and -0.081 ns (fast) from the core mean |
-| Starting utilization 54% | 54.1% of the netlist that placement starts from (the outline fixed at RTL freeze); 63.6% routed, spare cells included |
+| Core clock 137.5 MHz (7.27 ns), setup at slow 1.08 V 125 C, 5% OCV, 220 ps uncertainty | routed, extracted (sign-off): met, WNS +0.042 ns, TNS 0 (solver: a multiplier's shift-amount register into an accumulate addend); shift mode +12.974 ns |
+| Hold at slow and fast, 50 ps uncertainty | met in both modes at every corner: func +0.053 ns (fast) and +0.204 ns (slow), shift +0.053 ns (fast) |
+| Hit input delay 2.9 ns, result output delay 3.6 ns, AXI 6.5 ns of 14.54 ns | in the constraints; the sign-off sdc, constrained and clocks checks pass; port register skew at most 0.108 ns |
+| Clock insertion at most 2.7 ns, skew at most 0.6 ns, axi_clk within 0.3 ns of the core mean | core_clk 2.569 ns and 0.455 ns at slow, 1.080 and 0.183 ns at fast, SRAM clock pins included; axi_clk mean -0.067 ns (slow) and +0.015 ns (fast) from the core mean; the clock edge at every register at most 144.6 ps at the typical corner (sign-off's limit 150 ps) |
+| Starting utilization 54% | 53.7% of the netlist that placement starts from, on the outline fixed at RTL freeze; 62.5% routed, spare cells included |
 | Outline 1.6:1, SRAMs north and south facing the core, pins per edge | met; the floorplan check passes in CI |
-| Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points): 0.846 mV on VDD (0.071%) and 0.724 mV on VSS (0.060%); sign-off ir passes |
-| Register-file ports (worst routed path at both corners) | every port meets setup at slow (reads: lane 0 +2.249, lane 1 +2.712, rejection +2.664, readout +1.622 ns; writes: loader +2.824, lane 0 +1.178, lane 1 +0.312 ns) and hold at both corners (worst +0.084 ns, loader write, fast); doc/regfile_ports.rst |
-| Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes, no pin over; worst slew 1.356 ns at a lane register (limit 1.5 ns), worst SRAM output load 23.22 fF (limit 64 fF) |
-| Routing, antennas, DRC, LVS | router 0 violations; sign-off routing and antenna pass; LVS 11 of 11; the kit's main DRC deck finds nothing, and its extra rules (862 KLayout rules, run on their own with `make signoff-extra-drc`, 4 h on 4 threads beside other runs) find nothing either |
-| About 34,000 cells as placed | 100,278 cells synthesized (sign-off's count, 94,020 without buffers and ties), 122,509 instances in the final report without fill; the planned size is corrected in the specification |
+| Static IR drop 3% per rail | static, fed at the crossings of an assumed 100 um TopMetal2 grid (570 VDD and 546 VSS points): worst 0.454 mV (0.038%); sign-off ir passes |
+| Register-file ports (worst routed path at both corners) | every port meets setup at slow (reads: lane 0 +2.688, lane 1 +3.277, rejection +3.389, readout +1.515 ns; writes: loader +2.634, lane 0 +0.367, lane 1 +0.149 ns) and hold at both corners (worst +0.104 ns, loader write, fast); doc/regfile_ports.rst |
+| Slew, capacitance and fanout limits | sign-off electrical passes at every corner in both modes, no pin over |
+| Routing, antennas, DRC, LVS | router 0 violations, and 0 when the router reads the final database back; sign-off routing and antenna pass; LVS 11 of 11; the kit's main DRC deck finds nothing; its extra rules (862 KLayout rules, `make signoff-extra-drc`) were not run on release 1.2 and found nothing on release 1.1 (run 019) |
+| About 34,000 cells as placed | 98,244 cells synthesized (sign-off's count, 92,325 without buffers and ties), 122,973 placed; the planned size is corrected in the specification |
 | Latency at most 2.5 n + 140 cycles | margin 2 cycles at the tightest point (n = 3), since the solver's track update takes two stages |
-| Results bit-exact against the model on RTL | bench passes (all twelve runs); coverage 99.65% of lines and 99.62% of branches; mutants 29 of 30 and 18 of 20 |
-| Results bit-exact on the netlist | gatesim passes (24 runs on the synthesized and final netlists), equiv and rtl pass |
-| Power (no target) | 106.7 mW at the typical corner on the workload run |
+| Results bit-exact against the model on RTL | bench passes (all twelve runs, 16 of 16 items); coverage 99.66% of lines and 99.60% of branches; mutants 30 of 30 and 19 of 20 |
+| Results bit-exact on the netlist | gatesim passes (24 runs on the synthesized and final netlists, the final one with the layout's gate copies), equiv and rtl pass |
+| Power, the project's target of 70 mW at the typical corner over the traffic window | 38.9 mW (sign-off's power check; release 1.1: 112.5 mW); the other corners and the whole run are in the power table above |
 
 ## Running it
 
@@ -147,12 +140,12 @@ it should.
 
 | Target | What it checks | Planted fault | Status |
 |---|---|---|---|
-| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 019's final netlist: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
-| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 019's final netlist (9,922 flip-flops: seven chains of 1,402 or 1,403 and one of 102; spare flip-flops are in no chain) |
-| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 019's routed database with its sign-off SPEF files: core_clk 1.981 ns and 0.475 ns at slow, 0.885 and 0.247 ns at fast; axi_clk -0.228 ns (slow) and -0.081 ns (fast) from the core mean; the 165 spare flip-flops, whose clocks are tied low, are left out |
-| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 63.6% on run 019's routed database |
-| `check-spares` | Distance from every register to the nearest free spare cell of each kind, at most 120 um, spares still fixed in place | a limit of 1 um | passes on run 019's routed database: 115.5 um at the farthest (XOR2), no spare in use |
-| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup and hold at both corners, with the three worst stages of each path; `make regfile-excerpt` turns the two reports into doc/regfile_ports.rst | a required slack of 10 ns (the excerpt: a cut report) | passes on run 019's routed database: worst setup +0.312 ns (lane 1 write, slow), worst hold +0.084 ns (loader write, fast) |
+| `check-reset-x` | No control output is X or Z after reset, and the scan exit sequence gives no SRAM enable (Icarus, on the RTL as Yosys elaborates it, or on a netlist) | `s_axi_arvalid` left floating | passes on run 023's final netlist: 0 of 600 control samples unknown, no SRAM enable or write at scan exit |
+| `check-scan-shift` | A single one and then a random pattern pass through each of the eight chains (Verilator); each chain is as long as the flow stitched it, and together they hold every flip-flop | the scan inputs of chain 3's first two flip-flops swapped, traced through buffers | passes on run 023's final netlist (9,933 flip-flops: seven chains of 1,404 or 1,405 and one of 102; the 165 spare flip-flops are in no chain) |
+| `check-clocks` | Insertion and skew at every flop and SRAM clock pin, both clocks, both corners, and the axi_clk tree's mean against the core tree's | a skew limit of 1 ps | passes on run 023's routed database with its sign-off SPEF files: core_clk 2.569 ns and 0.455 ns at slow, 1.080 and 0.183 ns at fast; axi_clk -0.067 ns (slow) and +0.015 ns (fast) from the core mean; the 165 spare flip-flops, whose clocks are tied low, are left out |
+| `check-utilization` | Standard cells and macros over the core area, at most 70%; filler cells are left out | a limit of 1% | 62.5% on run 023's routed database |
+| `check-spares` | Distance from every register to the nearest free spare cell of each kind, at most 120 um, spares still fixed in place | a limit of 1 um | passes on run 023's routed database: 114.2 um at the farthest (DFF), no spare in use |
+| `check-regfile-ports` | Worst path of each of the four read and three write ports of the register file, setup and hold at both corners, with the three worst stages of each path; `make regfile-excerpt` turns the two reports into doc/regfile_ports.rst | a required slack of 10 ns (the excerpt: a cut report) | passes on run 023's routed database: worst setup +0.149 ns (lane 1 write, slow), worst hold +0.104 ns (loader write, fast) |
 
 The timing checks read the parasitics given as `SLOW_SPEF` and `FAST_SPEF`, print how many drivers they leave
 unannotated, and fail if a file is missing. Without them the parasitics are estimated from placement. The scan
@@ -171,8 +164,9 @@ simulation of the source.
 
 ## Known weaknesses
 
-- Not run on release 1.1's design (run 019): DRC density, and routing, DRC and LVS of a top with the block. Power
-  at the slow and fast corners was measured afterwards over the traffic window (run 020).
+- Not run on release 1.2's design (run 023): `make handoff` and `make accept` (release 1.2 has no hand-off views
+  yet), DRC density, the kit's extra DRC rules (`make signoff-extra-drc`, about 4 h), and routing, DRC and LVS of a
+  top with the block.
 - The metal-only ECO stage cannot repair an antenna violation, since a diode would be a new cell. The old tie cell
   of a swapped bit stays, driving a net without a load.
 - Release 1.1's clock wiring does not hold the tree builder's double-spacing rule everywhere: reading run 019's
@@ -180,34 +174,35 @@ simulation of the source.
   the rails, Metal2 beside signal wires), though not closer than the kit's spacing, which sign-off holds these nets
   to. The flow's own routed result (before fill and ECO) reads back with the same 263 (run 020), so the router's
   pin access placed them. The metal-only ECO stage holds such nets to the kit's spacing. Release 1.2's flow gives
-  the clock nets a rule with double spacing on Metal3 to Metal5 only, after global routing. Read back, run 021's
-  routed design misses it in 15 places on Metal3 and Metal4, each between a gated tree's root net and a neighbour
-  (10 at the register file's entry trees), though its own detailed route reported none; the cause is not found.
+  only the root tree's nets, from the port to the gates, a rule with double spacing on Metal3 to Metal5, after
+  global routing. Run 021, whose gated trees still carried it, read back with 15 misses on those nets; run 022 read
+  back with none, and run 023 read back with none as well (its final database, one iteration of the detailed router on 3 threads).
 - Release 1.1 takes an AXI4-Lite access that had no handshake when the master enters reset in the cycle in which
   the slave's ready is high: a write is done with the data left on the bus, and with a core reset under way a
-  response follows no access. Main takes an access only at its handshake edge (bf13ae3); no released layout has
-  the fix yet.
+  response follows no access. Release 1.2 takes an access only at its handshake edge, and its gate-level runs
+  on both netlists (run 023) include the locked bench's test of it.
 - The timing ECO's repair of an SRAM output near its load limit moves the net's gates to the pin; on run 018 that
   cost 0.7 ns of setup and 20 slew misses once rerouted, since its sizing sees no wire on the nets it changes. The
   cause of that load (a register placed at another pin) is fixed, so run 019 needed no repair.
 - Supply pins of dont_touch cells are connected by hand in two places, flow/spares.tcl for the spares and
   flow/pdn.tcl for the REVISION tie cells, because global_connect skips dont_touch cells.
 - The design is about three times the planned 34,000 cells: each lane forms fifteen products an entry every
-  cycle, and the kit has no full-adder cell. The RTL synthesizes to 100,278 cells in run 019 (sign-off's
-  count, 94,020 without buffers and ties), under the ceiling of 102,000 that the locked limits allow (1.5 times 68,000), since the track converter
+  cycle, and the kit has no full-adder cell. The RTL synthesizes to 98,244 cells in run 023 (sign-off's
+  count; release 1.1: 100,278 in run 019), under the ceiling of 102,000 that the locked limits allow (1.5 times 68,000), since the track converter
   shares two multipliers over its steps.
-- The margins are small: setup +0.103 ns on an SRAM read into its output register, hold +0.062 ns at the fast
-  corner on a scan path (run 019). The ECO was not needed on runs 017 and 019. Its repairs still see no wire on
-  the nets they create: over an extraction, OpenROAD's repairs stop on estimated parasitics (EST-0104), so only
-  the next pass's start, on sign-off's extraction, judges a repair. Its buffering fallback stopped with RSZ-0074
-  on run 015, and its last repair (run 018) made setup worse.
+- The margins are small: setup +0.042 ns on a solver path, hold +0.053 ns at the fast corner between two lane registers, and the clock edge at the registers 144.6 ps at the typical corner against sign-off's 150 ps (run 023). The flow's routed design missed setup by 0.429 ns, and
+  the ECO took three passes to meet it. Its repairs still see no wire on the nets they create: over an
+  extraction, OpenROAD's repairs stop on estimated parasitics (EST-0104), so only the next pass's start, on
+  sign-off's extraction, judges a repair. In run 023 a buffer added in the second pass read +0.051 ns with its
+  wires estimated and -0.014 ns once routed, and the third pass sized the path. The buffering move of OpenROAD's
+  setup repair cannot build its trees on the extraction (RSZ-0075), so the ECO puts an sg13g2_buf_8 after each gate
+  on a failing path that drives more than 30 fF.
 - Antenna repair after the global-route repair gives back up to 0.34 ns on a few endpoints (runs 016 and 017:
   +0.021 ns after repair, -0.321 ns after the diodes and jumpers on the global-route estimate). The routed
   design's extraction then read +0.066 ns.
 - The placement estimate of the clock wires puts 0.3 to 0.45 ns more insertion on each path than the extraction,
   which moves slack in the placement and tree repairs by up to 0.1 ns (run 016 record).
-- OpenSTA counts antenna diodes as loads, so the flow's final report lists 12 fanout violations and the ECO's
-  start 15, where sign-off's electrical check counts a diode as capacitance and finds none. The ECO takes
+- OpenSTA counts antenna diodes as loads, so the ECO's start lists 25 fanout violations in run 023, where sign-off's electrical check counts a diode as capacitance and finds none. The ECO takes
   sign-off's verdict.
 - Mutants: 29 of 30 and 18 of 20 caught (runs 017 and 019). Three survivors remain, each shown by reasoning and a targeted
   test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the pivot is read only at steps
@@ -217,8 +212,8 @@ simulation of the source.
   `track_ready` stuck at 0 in the converter gate's enable, which holds that gate open in more cycles; the prover did
   not decide it, and the locked testbench cannot gain a test.
 - Release 1.2's layout copies every clock gate with more than 32 flops (about 330 gates from the RTL's 112), so the
-  final netlist holds gates that synthesis does not. Sign-off's equivalence and gate-level checks have not yet run on
-  such a netlist.
+  final netlist holds gates that synthesis does not. Sign-off's equivalence, rtl and gate-level checks pass on that
+  netlist (run 023).
 - The setup repair's buffering move can build long chains of rebuffer cells while its own timer reads the path as
   nearly met (run 020: 47 cells, -3.37 ns on a fresh timing). The flow removes every chain of six or more after the
   setup repairs at placement and after the tree and sizes again (run 021: 81 cells at its tree stage, 74 in the
