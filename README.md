@@ -204,13 +204,12 @@ simulation of the source.
   which moves slack in the placement and tree repairs by up to 0.1 ns (run 016 record).
 - OpenSTA counts antenna diodes as loads, so the ECO's start lists 25 fanout violations in run 023, where sign-off's electrical check counts a diode as capacitance and finds none. The ECO takes
   sign-off's verdict.
-- Mutants: 29 of 30 and 18 of 20 caught (runs 017 and 019). Three survivors remain, each shown by reasoning and a targeted
-  test to change no output: the solver's pivot load at steps 8 and 15 (two draws; the pivot is read only at steps
-  9 and 16, which follow those steps in the one-hot step flags) and the AXI write data captured outside a write
-  accept (the bridge reads it only on its start edge). On release 1.2's gated RTL (run 020, at 1b048d2, and again
-  with the AXI handshake fix at 47a87ee) 30 of 30 and 18 of 20 are caught, with five more proved equivalent. The two survivors are the AXI write data again and
-  `track_ready` stuck at 0 in the converter gate's enable, which holds that gate open in more cycles; the prover did
-  not decide it, and the locked testbench cannot gain a test.
+- Mutants: on release 1.2 (run 023) 30 of 30 and 19 of 20 are caught, with five more proved equivalent and three set
+  aside by sign-off's rule. The survivor is `track_ready` stuck at 0 in the converter gate's enable, which holds that
+  gate open in more cycles; the prover did not decide it, and the locked testbench cannot gain a test. Release 1.1
+  (runs 017 and 019) caught 29 of 30 and 18 of 20, and its survivors were each shown by reasoning and a targeted test
+  to change no output: the solver's pivot load at steps 8 and 15 (the pivot is read only at steps 9 and 16) and the
+  AXI write data captured outside a write accept (the bridge reads it only on its start edge).
 - Release 1.2's layout copies every clock gate with more than 32 flops (about 330 gates from the RTL's 112), so the
   final netlist holds gates that synthesis does not. Sign-off's equivalence, rtl and gate-level checks pass on that
   netlist (run 023).
