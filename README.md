@@ -60,7 +60,7 @@ runs/r017_signed_off.rst, `SIGNOFF PASS hyacinth_cf: 30 passed`). To rebuild it,
 | Whole workload run, typical / slow / fast | 106.7 / 85.0 / 132.0 | 27.5 / 22.3 / 33.9 |
 
 The metal-only ECO stage was rehearsed on run 019's released design with the change of eco/metal1 (metal revision 1:
-one tie swap through a spare tie-high and one spare buffer, with the matching RTL patch kept beside release 1.1's
+one tie swap through a spare tie-high and one spare buffer, with the matching RTL patch kept in eco/metal1 beside the
 RTL). With the stage as of d61c1c2 it routed clean in 26 minutes with the 4 touched nets rerouted, no cell added,
 moved or resized, and no other wire moved, so only Metal1 to Metal4 and Via1 to Via3 changed. Its sign-off
 configuration (signoff/hyacinth_cf_metal1.toml) ended in `SIGNOFF PASS hyacinth_cf_metal1: 31 passed`, with frozen
