@@ -6,11 +6,11 @@ Hyacinth-CF is one flat hard block, ``hyacinth_cf``, that the chip places
 between the hit router on its west side and the result merger on its east
 side. These notes give what the chip's top level needs to place, supply,
 clock, constrain and test it. Release 1.2 (run 023) keeps release 1.1's
-outline, pins, supply straps, ports, budgets and scan chains, and adds clock
+outline, pins, supply straps, ports, budgets and eight scan chains, and adds clock
 gates through the datapath. Its hand-off views have not been written yet, so
 the figures of the views, the pins and the acceptance checks come from run 019,
-which signed off release 1.1, while the clock, power and IR figures are
-release 1.2's. Each figure names the run or the command that gave it, so that
+which signed off release 1.1, while the clock, scan chain, power and IR
+figures are release 1.2's. Each figure names the run or the command that gave it, so that
 it can be replaced when the block is rebuilt. Anything not measured is marked
 so.
 
